@@ -91,7 +91,7 @@ $(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/fta_top/pdn.tcl
 
 place-top: $(TOP_BUILD)/3_place.odb ## place and repair the band's cells, timing and congestion reports
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb flow/fta_top/place.tcl
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb flow/fta_top/place.tcl flow/fta_top/scan.tcl
 	@rm -f $(TOP_BUILD)/reports/3_place.metrics
 	$(TOP_OPENROAD) flow/fta_top/place.tcl > $(TOP_LOGS)/3_place.log 2>&1 || { tail -30 $(TOP_LOGS)/3_place.log; exit 1; }
 	grep "^METRIC\|^CHECK" $(TOP_LOGS)/3_place.log

@@ -19,7 +19,7 @@ views-port: ## copy the partition's final LEF and Liberty views into build/flow/
 	@cat $(PARTITION_COPY)/source.txt
 KIT_GDS := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_LIBS)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 
-.PHONY: TOP_FORCE cts-top route-top groute-top finish-top signoff-top flat-timing clock-figures-top
+.PHONY: TOP_FORCE cts-top route-top groute-top repair-top finish-top signoff-top flat-timing clock-figures-top
 TOP_FORCE:
 
 # A stamp holds the md5 of a stage's inputs and is rewritten only when they differ, so a stage reruns
@@ -82,9 +82,19 @@ $(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/route.md5
 
 route-top: $(TOP_BUILD)/5_route.odb ## global and detailed routing of the top
 
+# REPAIR ON EXTRACTED WIRES
+$(TOP_STAMPS)/repair.md5: $(TOP_BUILD)/5_route.odb TOP_FORCE
+	$(call top_stamp,$< flow/fta_top/repair.tcl flow/fta_top/extracted.tcl flow/fta_top/extract.tcl $(TOP_BACK_FLOW),$(TOP_ROUTE_THREADS))
+
+$(TOP_BUILD)/5_repair.odb: $(TOP_STAMPS)/repair.md5
+	@rm -f $(TOP_BUILD)/reports/5_repair.metrics
+	$(call top_stage,5_repair,$(TOP_ROUTE_OPENROAD) flow/fta_top/repair.tcl)
+
+repair-top: $(TOP_BUILD)/5_repair.odb ## slew, capacitance, setup and hold repaired on the routed top's extracted wires, touched nets routed again
+
 # FINAL VIEWS
-$(TOP_STAMPS)/final.md5: $(TOP_BUILD)/5_route.odb TOP_FORCE
-	$(call top_stamp,$< flow/fta_top/finish.tcl $(TOP_BACK_FLOW),$(TOP_ROUTE_THREADS))
+$(TOP_STAMPS)/final.md5: $(TOP_BUILD)/5_repair.odb TOP_FORCE
+	$(call top_stamp,$< flow/fta_top/finish.tcl flow/fta_top/extracted.tcl flow/fta_top/extract.tcl $(TOP_BACK_FLOW),$(TOP_ROUTE_THREADS))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final.md5
 	@rm -f $(TOP_BUILD)/reports/6_final.metrics
@@ -106,7 +116,9 @@ finish-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds ## final database,
 # The whole top; the partition must have passed or been run whole first ('signoff help levels')
 TOP_SIGNOFF := $(TOP_BUILD)/signoff
 signoff-top: ## signoff run of the whole top into build/flow/fta_top/signoff
-	signoff run signoff/fta_top.toml --out $(TOP_SIGNOFF) -j 8 2>&1 | tee $(TOP_LOGS)/signoff.log
+	@mkdir -p $(TOP_LOGS)
+	signoff run signoff/fta_top.toml --out $(TOP_SIGNOFF) -j 8 > $(TOP_LOGS)/signoff.log 2>&1; \
+	  status=$$?; tail -40 $(TOP_LOGS)/signoff.log; exit $$status
 
 # FLAT TIMING
 # Each level's final netlist and parasitics, by default from its whole sign-off run; CORNER in a SPEF's
@@ -134,7 +146,7 @@ flat-timing: ## flat timing of the whole design in OpenSTA from both levels' fin
 # PICTURE
 # The routed top, supplies hidden, small enough to commit
 .PHONY: picture-top-routed
-picture-top-routed: $(TOP_BUILD)/5_route.odb ## PNG of the routed top into doc/pictures
+picture-top-routed: $(TOP_BUILD)/6_final.odb ## PNG of the routed top into doc/pictures
 	mkdir -p doc/pictures
 	QT_QPA_PLATFORM=offscreen LAYOUT_DB=$< LAYOUT_PNG=doc/pictures/fta_top_routed.png LAYOUT_HIDE_SUPPLIES=1 LAYOUT_WIDTH_PX=520 \
 	  openroad -no_splash -gui -exit scripts/layout_picture.tcl > $(TOP_LOGS)/picture_routed.log 2>&1 || { tail -20 $(TOP_LOGS)/picture_routed.log; exit 1; }

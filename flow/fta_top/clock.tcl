@@ -215,7 +215,7 @@ global_connect
 # that evens the two worst hold slacks is built as a chain of buffers ahead of the later side's tree,
 # sized first by an estimated stage delay, then once more by what the first chain measured.
 set ::clock_tree_built 1
-read_constraints $sdc_flow
+top_read_constraints
 set_propagated_clock [all_clocks]
 set partition_inputs {}
 set partition_clocks {}
@@ -295,7 +295,7 @@ stage_metric setup_wns_before_repair_ns [format %.3f [worst_slack -max -corner s
 stage_metric hold_wns_fast_before_repair_ns [format %.3f [worst_slack -min -corner fast]]
 
 # Setup at slow and hold at every corner, with a small hold margin that the extracted wires eat
-repair_timing -setup -hold -hold_margin 0.03 -repair_tns 100 -skip_last_gasp -verbose
+repair_timing -setup -hold -setup_margin $setup_margin_ns -hold_margin 0.03 -repair_tns 100 -skip_last_gasp -verbose
 detailed_placement -max_displacement {1000 250}
 optimize_mirroring
 check_placement -verbose

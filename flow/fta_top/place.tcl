@@ -139,10 +139,10 @@ check_constrained
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+top_repair_design
 detailed_placement -max_displacement {1000 250}
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -skip_last_gasp
 
 # Repair can string dozens of single buffers on a side path and then fail on that path. Such chains are
 # taken out and the paths repaired again by sizing and swapping alone.
@@ -169,7 +169,7 @@ stage_metric rebuffer_chain_cells_removed [llength $chained]
 if {[llength $chained]} {
   remove_buffers {*}$chained
   estimate_parasitics -placement
-  repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
+  repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -skip_last_gasp -skip_buffering
 }
 detailed_placement -max_displacement {1000 250}
 optimize_mirroring

@@ -6,23 +6,8 @@ source flow/fta_top/timing.tcl
 set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
 set ::clock_tree_built 1
 
-# Cells and shapes of the top's routing
-set diode_master sg13g2_antennanp
-set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Shapes of the top's routing; its cells and layers are in setup.tcl
 set diode_reach 40.0                  ;# um from a partition pin to the nearest free row
-
-# Top signals on Metal2 to TopMetal1. Over a partition TopMetal1 is the only layer left to the top, and
-# the top's grid keeps off it there.
-proc top_routing_layers {} {
-  kit_routing_layers $::top_signal_layer
-  set_global_routing_layer_adjustment TopMetal1 0.0
-
-  # Each crossing net jogs in a plain channel from its partition pin to its TopMetal1 track, on Metal3
-  # and Metal5, the channel's only horizontal layers: all their tracks are given to the router
-  foreach layer {Metal3 Metal5} {
-    set_global_routing_layer_adjustment $layer 0.0
-  }
-}
 
 # ANTENNA CELLS AT THE PARTITIONS
 # The partition's views carry no antenna figures, so the router can't see a long top wire on a gate inside
@@ -228,10 +213,10 @@ if {$step eq "global"} {
 
   # REPAIR ON ROUTED WIRES
   estimate_parasitics -global_routing
-  repair_design
+  top_repair_design
   top_incremental_place
   estimate_parasitics -global_routing
-  repair_timing -setup -hold -hold_margin 0.03 -repair_tns 100 -skip_last_gasp
+  repair_timing -setup -hold -setup_margin $setup_margin_ns -hold_margin 0.03 -repair_tns 100 -skip_last_gasp
   top_incremental_place
 
   # ANTENNAS OF THE TOP'S OWN NETS

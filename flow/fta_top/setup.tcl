@@ -1,5 +1,6 @@
 set design fta_top
-set build_dir build/flow/fta_top
+# TOP_BUILD_DIR moves a trial of a stage out of the build folder
+set build_dir [expr {[info exists ::env(TOP_BUILD_DIR)] ? $::env(TOP_BUILD_DIR) : "build/flow/fta_top"}]
 set macros {RM_IHPSG13_1P_256x32_c2_bm_bist}
 set sdc_flow constraints/fta_top.func.sdc
 set threads 4
@@ -27,6 +28,18 @@ set partition_orient {u_port3 MX u_port2 MX u_port1 R0 u_port0 R0}
 # PLACEMENT
 set place_density 0.55
 
+# REPAIR LIMITS OF THE FLOW
+# Sign-off reads the SDC alone; these bind only the flow's repairs. On the routed top of run top-route-4 the
+# extracted capacitance of nets over 100 fF was 1.13 to 1.20 times the global route's estimate (median), 1.5
+# times at the tenth worst, and the counters' paths, through drive-1 cells at 1.1 to 2.4 ns of slew on
+# 700 to 870 um nets, came out 1.8 ns late at sign-off where the global route had read -0.13 ns. The SRAMs'
+# outputs (64 fF limit) reached 138 fF. So the flow repairs slew to 0.75 ns, in place of the kit's 2.5 ns,
+# capacitance with 40% to spare, and setup with 0.3 ns to spare until the wires are extracted.
+set flow_max_transition_ns 0.75
+set repair_slew_margin_pct 20
+set repair_cap_margin_pct 40
+set setup_margin_ns 0.30
+
 # VIEWS OF THE PARTITION
 # The abstract of make abstract-port, or the folder that PARTITION_VIEWS names (the partition's final views)
 set partition_views [expr {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) ne "" ? $::env(PARTITION_VIEWS) : $abstract_dir}]
@@ -51,7 +64,43 @@ proc top_read_timing {} {
 proc top_stage_load {name} {
   top_read_timing
   read_db [stage_db $name]
-  read_constraints $::sdc_flow
+  top_read_constraints
   kit_set_rc
   kit_dont_use
+}
+
+# The functional SDC with the flow's own limits. scan_en is left free in the flow, as the SDC's case analysis
+# would hide its net from repair_design (a constant net gets no buffer tree: the 3,901 scan-enable pins of
+# run top-route-4 stayed on one net) and the shift paths from hold repair; sign-off holds it in each mode.
+# Left free, scan_en times at the functional periods into samp_clk's flops from its clk-relative input
+# delay, where the two clocks share no edge: -5.986 ns at placement (run top-route-5, first try). In shift
+# both clocks run at the tester's one period and sign-off's shift mode times those paths; in functional mode
+# scan_en is static. The flow leaves their setup out and keeps their hold.
+proc top_read_constraints {} {
+  read_constraints $::sdc_flow
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks samp_clk]
+  set_max_transition $::flow_max_transition_ns [current_design]
+}
+
+proc top_repair_design {} {
+  repair_design -slew_margin $::repair_slew_margin_pct -cap_margin $::repair_cap_margin_pct
+}
+
+# ROUTING
+# Cells of the routing stages
+set diode_master sg13g2_antennanp
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Top signals on Metal2 to TopMetal1. Over a partition TopMetal1 is the only layer left to the top, and
+# the top's grid keeps off it there.
+proc top_routing_layers {} {
+  kit_routing_layers $::top_signal_layer
+  set_global_routing_layer_adjustment TopMetal1 0.0
+
+  # Each crossing net jogs in a plain channel from its partition pin to its TopMetal1 track, on Metal3
+  # and Metal5, the channel's only horizontal layers: all their tracks are given to the router
+  foreach layer {Metal3 Metal5} {
+    set_global_routing_layer_adjustment $layer 0.0
+  }
 }
