@@ -296,6 +296,13 @@ stage_metric hold_wns_fast_before_repair_ns [format %.3f [worst_slack -min -corn
 
 # Setup at slow and hold at every corner, with a small hold margin that the extracted wires eat
 repair_timing -setup -hold -setup_margin $setup_margin_ns -hold_margin 0.03 -repair_tns 100 -skip_last_gasp -verbose
+set chained [top_remove_rebuffer_chains]
+stage_metric rebuffer_chain_cells_removed $chained
+if {$chained > 0} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -skip_last_gasp -skip_buffering -verbose
+  repair_timing -hold -hold_margin 0.03 -verbose
+}
 detailed_placement -max_displacement {1000 250}
 optimize_mirroring
 check_placement -verbose

@@ -217,6 +217,12 @@ if {$step eq "global"} {
   top_incremental_place
   estimate_parasitics -global_routing
   repair_timing -setup -hold -setup_margin $setup_margin_ns -hold_margin 0.03 -repair_tns 100 -skip_last_gasp
+  set chained [top_remove_rebuffer_chains]
+  stage_metric rebuffer_chain_cells_removed $chained
+  if {$chained > 0} {
+    repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -skip_last_gasp -skip_buffering
+    repair_timing -hold -hold_margin 0.03
+  }
   top_incremental_place
 
   # ANTENNAS OF THE TOP'S OWN NETS

@@ -103,3 +103,35 @@ proc top_path_start {pins} {
   }
   return [lindex $pins end]
 }
+
+# REBUFFER CHAINS
+# repair_timing can string dozens of single buffers on a side path and then fail on that path: after the tree,
+# 25 rebuffer cells of drive 1 in a row put 3 ns on a counter's path (-1.125 ns, run top-route-5, first try).
+# Cells named rebuffer* that drive or are driven by another such cell are taken out, and the caller repairs
+# setup again by sizing and swapping alone. Returns how many were removed.
+proc top_remove_rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set neighbours 0
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        incr neighbours
+      }
+    }
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        incr neighbours
+      }
+    }
+    if {$neighbours > 0} {
+      lappend chained [$inst getName]
+    }
+  }
+  # remove_buffers with no names strips every buffer, the clock tree too
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
+  return [llength $chained]
+}
