@@ -180,8 +180,17 @@ Derates, drivers and loads are those of the partition: 5% early and late on ever
 
 Unlike the partition, the top holds ``scan_en`` and ``test_mode`` at 0 in ``func``. Both reach the sample-clock
 flops as well as the core-clock ones, and a free input timed against ``clk`` would then start paths into the
-``samp_clk`` domain, whose period shares no useful edge with 8.51 ns. The shift paths of the top's own two
-chains are therefore timed in ``shift`` only, and the flow does not repair their hold.
+``samp_clk`` domain, whose period shares no useful edge with 8.51 ns.
+
+The flow reads the ``func`` constraints and then frees ``scan_en`` (flow/fta_top/setup.tcl,
+``top_read_constraints``). With the case analysis in place the scan-enable net was a constant: ``buffer_ports``
+skipped the port, ``repair_design`` left its 3,901 pins on one unbuffered net, and sign-off found 3,950 pins over
+the slew limit (run top-route-4). Freed, the net gets a port buffer and a buffer tree, and the shift paths of the
+top's two chains get hold repair. The flow leaves out the setup of ``scan_en`` into ``samp_clk`` flops, which at
+the functional periods read -5.986 ns at placement (run top-route-5, first try); sign-off times them in
+``shift``, where both clocks run at one period. The flow also repairs slew to 1.0 ns and capacitance with 40% to
+spare, tighter than the kit's limits, since extracted wires read heavier than the global route's estimate; these
+limits are the flow's only and sign-off never reads them.
 
 Port budgets, counted from the mean clock arrival at the registers (``at_mean_arrival``). Minimum delays are 0.0 ns.
 
@@ -230,7 +239,7 @@ Exceptions of the top
 The crossings keep a bound of 8.5 ns, the locked ``max_delay_ns``, with ``-ignore_clock_latency``, and each has a
 hold false path of the same reach. There is no clock group and no false path from one clock to the other. The
 sample-clock side is named by its clock: only the Gray count, the epoch flag and the held pair reach the
-endpoints below. Both modes carry the same list.
+endpoints below. Both modes carry the same list; only the bound from ``rst_n`` differs.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +259,9 @@ endpoints below. Both modes carry the same list.
        has passed its synchroniser
    * - ``rst_n``
      - every endpoint
-     - asserted asynchronously, released through a synchroniser in each clock
+     - asserted asynchronously, released through a synchroniser in each clock. In ``shift`` the bound is one
+       shift period, 40.0 ns: the tester drives ``rst_n`` 12.0 ns after the clock there, as every other input,
+       so 8.5 ns could not be met (recovery -7.490 ns at slow, run top-route-4)
 
 The capture registers of the held pair are named as synthesis names them, after the grid's own wires; a
 change of those names stops the flow at the SDC read. One more exception holds a partition's ``reg_rdata[31:16]``

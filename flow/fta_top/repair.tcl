@@ -113,7 +113,10 @@ proc repair_round {round} {
   }
   stage_metric cells_added_resized_or_moved_round$round $changed
   stage_metric nets_rerouted_round$round [dict size $touched]
-  global_route -end_incremental
+  # Without -allow_congestion the incremental router kept maze-routing 5,914 touched nets for over 20
+  # minutes on one thread (trial on the routed top of run top-route-4); the detailed router takes what
+  # overflow is left, and its markers are counted
+  global_route -end_incremental -allow_congestion -congestion_iterations 20
 
   set drc_file $::build_dir/reports/5_repair.drc.rpt
   set route_args [list -output_drc $drc_file -verbose 1]

@@ -33,9 +33,11 @@ set place_density 0.55
 # extracted capacitance of nets over 100 fF was 1.13 to 1.20 times the global route's estimate (median), 1.5
 # times at the tenth worst, and the counters' paths, through drive-1 cells at 1.1 to 2.4 ns of slew on
 # 700 to 870 um nets, came out 1.8 ns late at sign-off where the global route had read -0.13 ns. The SRAMs'
-# outputs (64 fF limit) reached 138 fF. So the flow repairs slew to 0.75 ns, in place of the kit's 2.5 ns,
-# capacitance with 40% to spare, and setup with 0.3 ns to spare until the wires are extracted.
-set flow_max_transition_ns 0.75
+# outputs (64 fF limit) reached 138 fF. So the flow repairs slew to 1.0 ns, in place of the kit's 2.5 ns,
+# capacitance with 40% to spare, and setup with 0.3 ns to spare until the wires are extracted. A limit of
+# 0.75 ns put wire buffers in the side strips whose nets filled the strips' vertical tracks, and the global
+# route overflowed by 127 (run top-route-5, second try).
+set flow_max_transition_ns 1.0
 set repair_slew_margin_pct 20
 set repair_cap_margin_pct 40
 set setup_margin_ns 0.30
@@ -97,6 +99,13 @@ set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 proc top_routing_layers {} {
   kit_routing_layers $::top_signal_layer
   set_global_routing_layer_adjustment TopMetal1 0.0
+
+  # The side strips' vertical tracks carry every rx and iq port net to its channel: Metal2 and Metal4 keep
+  # 15% of their tracks in reserve, not 30%, after the strips overflowed vertically by one or two tracks in
+  # 40 gcells (run top-route-5, second try)
+  foreach layer {Metal2 Metal4} {
+    set_global_routing_layer_adjustment $layer 0.15
+  }
 
   # Each crossing net jogs in a plain channel from its partition pin to its TopMetal1 track, on Metal3
   # and Metal5, the channel's only horizontal layers: all their tracks are given to the router

@@ -106,7 +106,7 @@ proc top_path_start {pins} {
 
 # REBUFFER CHAINS
 # repair_timing can string dozens of single buffers on a side path and then fail on that path: after the tree,
-# 25 rebuffer cells of drive 1 in a row put 3 ns on a counter's path (-1.125 ns, run top-route-5, first try).
+# 25 rebuffer cells of drive 1 in a row put 3 ns on a counter's path (-1.125 ns, run top-route-5, second try).
 # Cells named rebuffer* that drive or are driven by another such cell are taken out, and the caller repairs
 # setup again by sizing and swapping alone. Returns how many were removed.
 proc top_remove_rebuffer_chains {} {
