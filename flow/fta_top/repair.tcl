@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 # the routed top of run top-route-4 went to sign-off with setup at -1.836 ns and SRAM outputs at twice their
 # capacitance limit, against -0.127 ns at global route. Here the routed top is extracted as sign-off
 # extracts it, and what the extracted wires miss is repaired: slew and capacitance by buffers and sizing,
-# setup by sizing, pin swaps and buffers, hold by hold buffers. Nets that keep their wires keep their extracted
+# setup by sizing and pin swaps, hold by hold buffers. Nets that keep their wires keep their extracted
 # parasitics; a net that a repair cuts, makes or resizes a driver of is estimated from placement. Only the nets
 # of new, resized or moved cells lose their wires and are routed again. A round ends with a new extraction,
 # and a second round runs if the first left misses.
@@ -80,12 +80,9 @@ proc repair_round {round} {
     read_spef -corner $corner $::build_dir/5_repair_in.$corner.spef
   }
   top_repair_design
-  repair_timing -setup -skip_gate_cloning -setup_margin $::eco_setup_margin_ns -repair_tns 100 -verbose
-  set chained [top_remove_rebuffer_chains]
-  stage_metric rebuffer_chain_cells_removed_round$round $chained
-  if {$chained > 0} {
-    repair_timing -setup -skip_buffering -skip_gate_cloning -setup_margin $::eco_setup_margin_ns -repair_tns 100
-  }
+  # Setup by sizing and pin swaps only: buffering leaves rebuffer chains, and removing them inside the
+  # router's incremental mode stopped on GRT-0703 (trial on the routed top of run top-route-4)
+  repair_timing -setup -skip_buffering -skip_gate_cloning -setup_margin $::eco_setup_margin_ns -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::eco_hold_margin_ns -verbose
   detailed_placement -max_displacement {1000 250}
   check_placement -verbose
