@@ -190,6 +190,15 @@ if {$step eq "global"} {
   set_propagated_clock [all_clocks]
   top_routing_layers
 
+  # The side strips beside the partitions carry every rx and iq port net and the wire buffers on them up
+  # and down the die, on Metal2 and Metal4 alone: 28 overflow, all in the west strip and at its edge but
+  # two, 1 track over in each gcell (run top-route-5, third try). Metal2 and Metal4 keep 5% of their tracks in
+  # reserve for the global route, not 15%. A region adjustment for the strips alone underflowed the router's
+  # capacities where a partition leaves none (GRT-0114, 2,617 overflow, fourth try).
+  foreach layer {Metal2 Metal4} {
+    set_global_routing_layer_adjustment $layer 0.05
+  }
+
   obstruct_srams
   place_partition_diodes
   set_placement_padding -global -left 1 -right 1
