@@ -57,8 +57,12 @@ proc load_routed {db} {
   top_routing_layers
 }
 
+# The flow frees scan_en; its setup into the partitions' scan_en pins then reads -0.110 ns at global route
+# and held the setup repair here at -0.447 ns (run top-route-5), on a path that sign-off times only in shift,
+# at 40 ns. This stage leaves the setup of every path from scan_en out, and keeps its hold.
 proc read_flow_constraints {} {
   top_read_constraints
+  set_false_path -setup -from [get_ports scan_en]
   set_propagated_clock [all_clocks]
 }
 
@@ -80,9 +84,10 @@ proc repair_round {round} {
     read_spef -corner $corner $::build_dir/5_repair_in.$corner.spef
   }
   top_repair_design
-  # Setup by sizing and pin swaps only: buffering leaves rebuffer chains, and removing them inside the
-  # router's incremental mode stopped on GRT-0703 (trial on the routed top of run top-route-4)
-  repair_timing -setup -skip_buffering -skip_gate_cloning -setup_margin $::eco_setup_margin_ns -repair_tns 100 -verbose
+  # Setup by sizing and pin swaps only: buffering leaves rebuffer chains, and removing a buffer inside the
+  # router's incremental mode stops on GRT-0703 (a trial on the routed top of run top-route-4, and the
+  # unbuffering move in run top-route-5's first pass of this stage)
+  repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -setup_margin $::eco_setup_margin_ns -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::eco_hold_margin_ns -verbose
   detailed_placement -max_displacement {1000 250}
   check_placement -verbose
