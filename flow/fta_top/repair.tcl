@@ -55,6 +55,11 @@ proc load_routed {db} {
   kit_set_rc
   kit_dont_use
   top_routing_layers
+  # The global route stage's reserve on Metal2 and Metal4 (flow/fta_top/route.tcl): with the 15% of
+  # top_routing_layers the incremental route of run top-route-5's first pass here ended congested
+  foreach layer {Metal2 Metal4} {
+    set_global_routing_layer_adjustment $layer 0.05
+  }
 }
 
 # The flow frees scan_en; its setup into the partitions' scan_en pins then reads -0.110 ns at global route
@@ -126,6 +131,11 @@ proc repair_round {round} {
   set antenna_rounds 0
   while {[check_antennas] > 0 && $antenna_rounds < 2} {
     repair_antennas $::diode_master -iterations 1
+    # repair_antennas reroutes its nets without -allow_congestion, which marks the guides congested where
+    # any gcell overflows, and the detailed router then refuses them (DRT-0352, run top-route-5's first pass
+    # here). An empty incremental round with -allow_congestion saves them unmarked.
+    global_route -start_incremental
+    global_route -end_incremental -allow_congestion
     check_placement -verbose
     detailed_route {*}$route_args
     incr antenna_rounds
