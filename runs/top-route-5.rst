@@ -54,3 +54,17 @@ Stages
 - ``5_groute`` (214 s): overflow 0 at 15.96% usage; 14 rebuffer cells taken out; setup +0.135 ns on the top's own
   paths and -0.110 ns from ``scan_en`` to a partition's ``scan_en`` pin, a path that sign-off times in ``shift``
   only; hold +0.030 ns at fast; 19,048 cells, 416,837 um2; 340 hold cells, 1.33% of cell area.
+- ``5_route`` (5,017 s): the router's faults by iteration 13,852, 5,061, 4,285, 298, 144, 77, 75, 75, 3, 3,
+  3, 0; iterations 5 to 8 took about 15 minutes each on 75 faults (66 shorts, 9 spacing, most on Metal2),
+  where run top-route-4, with 30% of Metal2 and Metal4 in reserve, needed five iterations. Two antenna rounds
+  left 1 net; 0 router faults at the end.
+- ``5_repair``, on the kit's extraction of that database with the flow's constraints: before the repair setup
+  -2.055 ns at slow (TNS -13.810 ns), all on the counters' carry chains (``u_evcnt.u_bank1.candidate``), hold
+  -0.011 ns, 139 pins over the flow's slew and capacitance limits. Round 1 changed 415 cells (110 buffers, 64
+  resized by ``repair_design``; 14 resized for setup; 59 hold buffers) and routed 853 nets again: 0 router
+  faults, 0 antenna nets after one antenna round. Its own extraction then read setup -2.993 ns (TNS -6.641 ns),
+  hold +0.050 ns, 68 pins over the limits. The new worst path, to ``u_evcnt.u_bank1.pin_din[21]``, runs through
+  a ``repair_design`` buffer of drive 2 that legalisation set far from its driver: a ``nand3_1`` drives 161 fF
+  to it, at 2.18 ns of slew. The stage's first two passes stopped on GRT-0703 (buffer removal inside the
+  router's incremental mode) and DRT-0352 (guides marked congested by ``repair_antennas``); each cause is fixed
+  in the stage and named in its comments.
