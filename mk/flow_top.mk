@@ -9,6 +9,8 @@ TOP_LOGS := $(TOP_BUILD)/logs
 PORT_BUILD := build/flow/fta_port
 TOP_THREADS := 4
 TOP_OPENROAD := openroad -no_splash -threads $(TOP_THREADS) -exit
+TOP_PLACE_THREADS := 4
+TOP_PLACE_OPENROAD := openroad -no_splash -threads $(TOP_PLACE_THREADS) -exit
 TOP_CORNERS := slow typ fast
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -57,7 +59,12 @@ $(TOP_ABSTRACT)/fta_port_slow.lib $(TOP_ABSTRACT)/fta_port.lef:
 # The partitions are black boxes, known by their slow view
 synth-top: $(TOP_BUILD)/1_synth.v ## synthesise fta_top with the partitions as black boxes
 
-$(TOP_BUILD)/1_synth.v: $(TOP_SYNTH_FILES) $(TOP_ABSTRACT)/fta_port_slow.lib flow/synth/synth.tcl
+# Each stage up to placement reruns when its inputs' content changes, not their dates: a checkout laid anew
+# gives every file a new date, and a placement that reran from the same inputs would be a new run
+$(TOP_BUILD)/stamps/synth.md5: $(TOP_ABSTRACT)/fta_port_slow.lib FORCE
+	$(call content_stamp,$(TOP_SYNTH_FILES) $(TOP_ABSTRACT)/fta_port_slow.lib flow/synth/synth.tcl flow/synth/abc_delay.script,synth)
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth.md5
 	@test -n "$(TOP_SYNTH_FILES)" || { echo "synth-top FAIL: no RTL files from $(TOP_DESIGN_JSON)"; exit 1; }
 	mkdir -p $(TOP_LOGS)
 	SYNTH_TOP=fta_top \
@@ -84,16 +91,23 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan.md5
 	$(TOP_OPENROAD) flow/fta_top/floorplan.tcl > $(TOP_LOGS)/2_floorplan.log 2>&1 || { tail -30 $(TOP_LOGS)/2_floorplan.log; exit 1; }
 	grep "^METRIC\|^CHECK" $(TOP_LOGS)/2_floorplan.log
 
-$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/fta_top/pdn.tcl
+$(TOP_BUILD)/stamps/pdn.md5: $(TOP_BUILD)/2_floorplan.odb FORCE
+	$(call content_stamp,$< flow/fta_top/pdn.tcl flow/fta_top/setup.tcl $(foreach library,kit stage checks,flow/lib/$(library).tcl),$(TOP_THREADS))
+
+$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/stamps/pdn.md5
 	@rm -f $(TOP_BUILD)/reports/2_pdn.metrics
 	$(TOP_OPENROAD) flow/fta_top/pdn.tcl > $(TOP_LOGS)/2_pdn.log 2>&1 || { tail -30 $(TOP_LOGS)/2_pdn.log; exit 1; }
 	grep "^METRIC\|^CHECK" $(TOP_LOGS)/2_pdn.log
 
 place-top: $(TOP_BUILD)/3_place.odb ## place and repair the band's cells, timing and congestion reports
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb flow/fta_top/place.tcl flow/fta_top/scan.tcl
+$(TOP_BUILD)/stamps/place.md5: $(TOP_BUILD)/2_pdn.odb FORCE
+	$(call content_stamp,$< $(PARTITION_VIEW_FILES) flow/fta_top/place.tcl flow/fta_top/scan.tcl flow/fta_top/setup.tcl \
+	  constraints/fta_top.func.sdc $(foreach library,kit stage checks report scan,flow/lib/$(library).tcl),$(TOP_PLACE_THREADS))
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/place.md5
 	@rm -f $(TOP_BUILD)/reports/3_place.metrics
-	$(TOP_OPENROAD) flow/fta_top/place.tcl > $(TOP_LOGS)/3_place.log 2>&1 || { tail -30 $(TOP_LOGS)/3_place.log; exit 1; }
+	$(TOP_PLACE_OPENROAD) flow/fta_top/place.tcl > $(TOP_LOGS)/3_place.log 2>&1 || { tail -30 $(TOP_LOGS)/3_place.log; exit 1; }
 	grep "^METRIC\|^CHECK" $(TOP_LOGS)/3_place.log
 
 # EARLY SIGN-OFF

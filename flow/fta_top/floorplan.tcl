@@ -155,8 +155,15 @@ foreach {lower upper} {u_port0 u_port1 u_port2 u_port3} {
                               [microns [$box_upper xMax]] [microns [$box_upper yMin]]]
 }
 
-# The SRAMs' pin channel keeps half its rows free under their pins
-create_blockage -max_density 50 -region [list $sram_x [expr {$sram_lower_y + $sram_height}] [expr {$sram_x + $sram_width}] $sram_upper_y]
+# The SRAMs' pin channel has no blockage of its own: its rows are open to the counters' logic at the band's
+# density, and the SRAM halo keeps the two rows in front of each pin edge free. Detailed placement takes a
+# partial blockage for a full one (as the partition's flow found in its own pin channel): with one of 50%
+# here the channel held 0 cells after placement, and the counters' logic stood in the gaps above and below
+# the SRAMs, at their west end and in the strip east of them (404 cells in a column 28 um wide). Every SRAM
+# net then left the channel sideways; the placement's trial global route overflowed by 95 in 82 gcells,
+# most of them at the SRAMs' ends, and the detailed router of run top-route-5 took 500 um detours at the
+# east end. Without the blockage the channel takes 624 cells and the trial global route overflows by 13 in
+# 13 gcells, none at the SRAMs (run top-route-6, first and second tries).
 
 # PINS
 # rx{p} on the west edge level with partition p's ingress pins, iq{p} on the east edge level with its egress
