@@ -50,3 +50,13 @@ What passed:
 The clone was moved forward twice during its later steps (to 06ac23f at about 08:45 and to 3116dbd at about
 09:05), after its top had stopped at the global route (07:58). The only files that changed were
 flow/fta_top/repair.tcl and the record of run top-route-5; no step that ran after the moves read either.
+
+Correction from run top-route-6
+-------------------------------
+
+The cause given above for ``finish-top``, that the top's placement does not repeat at 4 threads, is not
+borne out. In run top-route-6 the placement stage ran three times on one floorplan, twice at 4 threads and
+once at 1 thread, and wrote the same database three times, md5 for md5, with every cell at the same place.
+Without the SRAM channel's blockage of that run, the old floorplan placed 17,464 cells at +0.300 ns there,
+the figures of this clone, not those of run top-route-5 (17,462 cells, +0.297 ns). Which input of run
+top-route-5's placement differed from this clone's was not found.
