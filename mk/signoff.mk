@@ -3,17 +3,40 @@
 # checks. It takes hours, so it runs outside CI. A step that fails is listed and the chain goes on, so that one
 # run lists every failing step; a step whose inputs a failed step left out fails in turn. The list is in
 # build/signoff_steps.txt, and the target fails if any step did.
-SIGNOFF_STEPS := signoff-port antenna-strict-port views-port finish-top signoff-top antenna-strict-top flat-timing \
-  measure-clock-port measure-channels hold-buffers ir-sum dft-checks signoff-eco-port signoff-eco-top handoff
+#
+# The partition is built first. Then two chains run side by side, as neither reads what the other writes:
+# the partition's sign-off, strict antenna check, clock figures and ECO build; and the top, from the
+# partition's final views to its sign-off and the checks that read it. The steps that read both levels come
+# last. Each chain is one make at a time, so no stage is ever built by two makes at once.
+SIGNOFF_FIRST := finish-port
+SIGNOFF_PORT_CHAIN := signoff-port antenna-strict-port measure-clock-port signoff-eco-port
+SIGNOFF_TOP_CHAIN := views-port finish-top signoff-top antenna-strict-top measure-channels hold-buffers dft-checks
+SIGNOFF_LAST := flat-timing ir-sum signoff-eco-top handoff
+SIGNOFF_STEPS := $(SIGNOFF_FIRST) $(SIGNOFF_PORT_CHAIN) $(SIGNOFF_TOP_CHAIN) $(SIGNOFF_LAST)
 SIGNOFF_LIST := build/signoff_steps.txt
+SIGNOFF_LOGS := build/signoff_logs
+
+# One chain: each step's verdict and seconds appended to the list, its output to a log of its own
+define signoff_chain
+for step in $(1); do \
+  start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+  echo "$$verdict $$step $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_LIST); \
+  echo "$$verdict $$step (log $(SIGNOFF_LOGS)/$$step.log)"; \
+done
+endef
+
 .PHONY: signoff
 signoff: ## rebuild both levels and their ECO builds, run signoff on each and the project's own checks
-	@mkdir -p build
+	@mkdir -p build $(SIGNOFF_LOGS)
 	@echo "# make signoff from $$(git rev-parse --short HEAD 2>/dev/null || echo 'no git'), started $$(date -u +%FT%TZ)" > $(SIGNOFF_LIST)
-	@failed=0; for step in $(SIGNOFF_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
-	  echo "$$verdict $$step $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LIST); \
-	done; \
-	echo "# ended $$(date -u +%FT%TZ), $$failed of $(words $(SIGNOFF_STEPS)) steps failed" >> $(SIGNOFF_LIST); \
-	cat $(SIGNOFF_LIST); test $$failed -eq 0
+	@$(call signoff_chain,$(SIGNOFF_FIRST))
+	@{ $(call signoff_chain,$(SIGNOFF_PORT_CHAIN)); } & \
+	  { $(call signoff_chain,$(SIGNOFF_TOP_CHAIN)); } & \
+	  wait
+	@$(call signoff_chain,$(SIGNOFF_LAST))
+	@failed=$$(grep -c '^FAIL' $(SIGNOFF_LIST)); ran=$$(grep -c -E '^(PASS|FAIL)' $(SIGNOFF_LIST)); \
+	echo "# ended $$(date -u +%FT%TZ), $$failed of $$ran steps failed" >> $(SIGNOFF_LIST); \
+	cat $(SIGNOFF_LIST); \
+	test $$ran -eq $(words $(SIGNOFF_STEPS)) || { echo "make signoff: $$ran of $(words $(SIGNOFF_STEPS)) steps listed"; exit 1; }; \
+	test $$failed -eq 0
