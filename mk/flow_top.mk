@@ -135,11 +135,14 @@ measure-channels: $(TOP_CHECK_DB) ## widths of the plain channels between partit
 # MEASURES OF BOTH LEVELS
 # Hold buffers under 8% of each level's cell area, on its latest database; the static drop of each rail,
 # partition and top added, under 3% once both levels have a whole sign-off run
-HOLD_DBS = $(lastword $(wildcard $(PORT_BUILD)/*_place.odb $(PORT_BUILD)/*_cts.odb $(PORT_BUILD)/*_route.odb)) \
-           $(lastword $(wildcard $(TOP_BUILD)/*_place.odb $(TOP_BUILD)/*_cts.odb $(TOP_BUILD)/*_route.odb))
+# The latest stage is the last pattern that matches: the top's repair on extracted wires adds hold buffers
+# after its routing stage, so its final database is read, not its routed one
+HOLD_STAGES := place cts route repair final
+HOLD_DBS = $(lastword $(wildcard $(foreach stage,$(HOLD_STAGES),$(PORT_BUILD)/*_$(stage).odb))) \
+           $(lastword $(wildcard $(foreach stage,$(HOLD_STAGES),$(TOP_BUILD)/*_$(stage).odb)))
 .PHONY: hold-buffers ir-sum
 hold-buffers: ## hold buffers of each level under 8% of its cell area
-	@test -n "$(strip $(HOLD_DBS))" || { echo "HOLD_BUFFERS FAIL: no database of either level"; exit 1; }
+	@test $(words $(HOLD_DBS)) -eq 2 || { echo "HOLD_BUFFERS FAIL: a database of each level is needed, found: $(HOLD_DBS)"; exit 1; }
 	@status=0; for db in $(HOLD_DBS); do \
 	  out=$$(ODB=$$db openroad -no_splash -exit scripts/measure_hold_buffers.tcl 2>&1); rc=$$?; \
 	  echo "$$db: $$(echo "$$out" | grep '^HOLD_BUFFERS')"; [ $$rc -eq 0 ] || status=1; \
