@@ -34,3 +34,18 @@ clock-tree database (``make abstract-port``), in a folder outside the build.
 The regions are counted by scripts/cells_in_box.tcl on each try's 3_place.odb, and the congested gcells
 by scripts/congestion_by_region.py on each try's 3_place.congestion.rpt; the overflow is the place stage's own
 figure (``congestion_overflow``). Each script fails on a bad input (no box; a report entry it cannot parse).
+
+Stages
+------
+
+- ``3_place`` (459 s): setup +0.302 ns with ideal clocks; 17,442 cells, 380 um2 short of run top-route-5's
+  count; 39.07% of the band's and strips' free rows; the trial global route 13 overflow in 13 gcells. The
+  figures are those of the second try, on the partition's final views instead of its abstract.
+- ``4_cts`` (237 s): before repair setup -1.599 ns, hold -0.246 ns at fast; 13 rebuffer cells taken out;
+  after repair setup -0.035 ns on the top's own paths and -0.448 ns from ``scan_en`` to a partition's
+  ``scan_en`` pin (a path that sign-off times in ``shift`` only), hold +0.022 ns at fast; 18,817 cells; 268
+  hold cells, 1.06% of cell area.
+- ``5_groute`` (323 s): overflow 0 at 14.85% usage (run top-route-5: 15.96%); 9 rebuffer cells taken out;
+  setup +0.008 ns on the top's own paths, -0.644 ns on the four ``scan_en`` paths into the partitions; hold
+  -0.035 ns at fast, from ``u_port2`` to ``ev_lost[29]``, left to the repair on extracted wires; 18,934 cells,
+  415,147 um2; 293 hold cells, 1.15% of cell area.
