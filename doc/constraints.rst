@@ -293,8 +293,11 @@ The floorplan script finds the partitions and the counter SRAMs by their masters
 top of the die: ``u_port3`` (MX), ``u_port2`` (MX), the band, ``u_port1``, ``u_port0``. Every partition's north
 edge faces the band. The band is as tall as the larger of two figures: the two SRAMs facing each other across a
 60.48 um pin channel, with keep-outs; and the top's synthesized cells at 45% of the band's rows, plus the SRAMs.
-The SRAMs stand at the band's east end, where the partitions' event pins are. The plain channels and the side
-strips beside the partitions are fixed widths of the setup file.
+The SRAMs stand at the band's east end, where the partitions' event pins are. Their pin channel has no
+blockage: its rows are open to the counters' logic, and the SRAMs' halo keeps the two rows in front of each pin
+edge free (run top-route-6: 624 cells in the channel, and no congested gcell at the SRAMs in the placement's
+trial global route). The plain channels and the side strips beside the partitions are fixed widths of the
+setup file.
 
 .. list-table:: Floorplan in run top-place-2
    :header-rows: 1
