@@ -76,9 +76,9 @@ set_max_delay 8.5 -ignore_clock_latency -from [get_clocks samp_clk] -to [get_cel
 # Hold has no meaning for data that is stable at every capture edge
 set_false_path -hold -from [get_clocks samp_clk] -to [get_cells {u_tgrid.loaded_sample* u_tgrid.loaded_count*}]
 
-# rst_n is asserted asynchronously and released through a synchroniser in each clock. In shift the tester
-# drives it 12.0 ns after the core clock, as every other input, so the functional bound of 8.5 ns could never
-# be met (recovery -7.490 ns at slow, run top-route-4); the bound here is one shift period.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
-# Hold has no meaning for an asynchronous input; the reset synchronisers resolve its release
-set_false_path -hold -from [get_ports rst_n]
+# rst_n is held high by the tester through scan shift: the reset synchronisers' own flops stand in the chains
+# with rst_n at their reset pins, so a reset in shift would clear the data being shifted. The mode holds it
+# inactive, as it holds scan_en and test_mode, and no path starts at rst_n in shift. A bound of its own in
+# shift could not meet the 8.5 ns limit on an asynchronous input: the tester drives every input 12.0 ns after
+# the core clock (recovery -7.490 ns at slow with 8.5 ns, run top-route-4).
+set_case_analysis 1 [get_ports rst_n]

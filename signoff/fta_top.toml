@@ -119,7 +119,7 @@ reason = "asynchronous reset, released through a two-flop synchroniser in each c
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "in scan shift test_mode holds both synchronised resets inactive after their last stage, so rst_n reaches no flop's reset"
+reason = "in scan shift the tester holds rst_n high (the shift SDC's case analysis), and test_mode holds both synchronised resets inactive after their last stage"
 
 # SCAN
 [[inserted]]
