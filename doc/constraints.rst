@@ -239,7 +239,8 @@ Exceptions of the top
 The crossings keep a bound of 8.5 ns, the locked ``max_delay_ns``, with ``-ignore_clock_latency``, and each has a
 hold false path of the same reach. There is no clock group and no false path from one clock to the other. The
 sample-clock side is named by its clock: only the Gray count, the epoch flag and the held pair reach the
-endpoints below. Both modes carry the same list; only the bound from ``rst_n`` differs.
+endpoints below. Both modes carry the same list of crossings. ``rst_n`` has its bound in ``func`` only; in
+``shift`` it is held at 1 by case analysis.
 
 .. list-table::
    :header-rows: 1
@@ -259,9 +260,11 @@ endpoints below. Both modes carry the same list; only the bound from ``rst_n`` d
        has passed its synchroniser
    * - ``rst_n``
      - every endpoint
-     - asserted asynchronously, released through a synchroniser in each clock. In ``shift`` the bound is one
-       shift period, 40.0 ns: the tester drives ``rst_n`` 12.0 ns after the clock there, as every other input,
-       so 8.5 ns could not be met (recovery -7.490 ns at slow, run top-route-4)
+     - ``func``: asserted asynchronously, released through a synchroniser in each clock. ``shift``: held at 1,
+       since the synchronisers' own flops stand in the chains with ``rst_n`` at their reset pins, and the
+       scan flush bench holds it at 1. A bound in ``shift`` could not meet 8.5 ns: the tester drives every
+       input 12.0 ns after the clock there (recovery -7.490 ns at slow, run top-route-4), and a bound of one
+       shift period would break the locked limit of 8.5 ns
 
 The capture registers of the held pair are named as synthesis names them, after the grid's own wires; a
 change of those names stops the flow at the SDC read. One more exception holds a partition's ``reg_rdata[31:16]``
