@@ -22,9 +22,13 @@ PORT_FLOORPLAN_DB = $(lastword $(wildcard $(PORT_BUILD)/2_floorplan.odb $(PORT_B
 PORT_SOURCE_DB = $(or $(PORT_TREE_DB),$(PORT_PLACED_DB),$(PORT_FLOORPLAN_DB))
 
 # The partition's views: a copy of its final views taken by make views-port, so that a later pass of the
-# partition's back end moves the top only when the copy is taken again; else the abstract
+# partition's back end moves the top only when the copy is taken again; else the abstract. PARTITION_VIEWS_DIR
+# names another folder. Each make chooses afresh: a PARTITION_VIEWS inherited from a parent make must not
+# decide, since make signoff exported its choice, the abstract, before views-port had taken the copy, and
+# every top stage of its sub-makes then read the abstract (run make-signoff-2).
 PARTITION_COPY := $(TOP_BUILD)/partition
-PARTITION_VIEWS ?= $(if $(wildcard $(PARTITION_COPY)/fta_port.lef),$(PARTITION_COPY),$(TOP_ABSTRACT))
+PARTITION_VIEWS_DIR ?=
+PARTITION_VIEWS = $(or $(PARTITION_VIEWS_DIR),$(if $(wildcard $(PARTITION_COPY)/fta_port.lef),$(PARTITION_COPY),$(TOP_ABSTRACT)))
 export PARTITION_VIEWS
 PARTITION_VIEW_FILES = $(PARTITION_VIEWS)/fta_port.lef $(foreach corner,$(TOP_CORNERS),$(PARTITION_VIEWS)/fta_port_$(corner).lib)
 PARTITION_GDS ?= $(PORT_BUILD)/8_final.gds

@@ -115,12 +115,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset, released through a two-flop synchroniser in each clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan shift the tester holds rst_n high (the shift SDC's case analysis), and test_mode holds both synchronised resets inactive after their last stage"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
