@@ -57,6 +57,8 @@ Correction from run top-route-6
 The cause given above for ``finish-top``, that the top's placement does not repeat at 4 threads, is not
 borne out. In run top-route-6 the placement stage ran three times on one floorplan, twice at 4 threads and
 once at 1 thread, and wrote the same database three times, md5 for md5, with every cell at the same place.
-Without the SRAM channel's blockage of that run, the old floorplan placed 17,464 cells at +0.300 ns there,
-the figures of this clone, not those of run top-route-5 (17,462 cells, +0.297 ns). Which input of run
-top-route-5's placement differed from this clone's was not found.
+On the partition's abstract, the old floorplan placed 17,464 cells at +0.300 ns there, the figures of this
+clone, not those of run top-route-5 (17,462 cells, +0.297 ns, on the partition's final views). The cause was
+found in run make-signoff-2: ``make signoff`` exported its own choice of the partition's views, the abstract,
+before ``views-port`` had taken the copy of the final views, and every sub-make inherited it. This clone's top
+was built on the abstract, and so its global route differed from run top-route-5's.
