@@ -14,7 +14,8 @@ machine had been replaced). The partition's stages had been built just before by
     PASS measure-clock-port 71 s
     PASS finish-top 5350 s
 
-``signoff-eco-port`` had built the partition's ECO (``BANNED pass: none of 5 banned cells among 89295
+Commits landed while it ran; the one that its steps read is d49f0bd (the top's shift SDC holding ``rst_n`` at
+1, and the matching crossing reason), which came before its ``signoff-top`` began. ``signoff-eco-port`` had built the partition's ECO (``BANNED pass: none of 5 banned cells among 89295
 instances``) and was in its sign-off; ``signoff-top`` was in its DRC.
 
 Why it was stopped
