@@ -1,11 +1,14 @@
 top-route-6: the whole design rebuilt by make signoff, with the SRAM pin channel open to the counters' logic
 ============================================================================================================
 
-``make signoff`` at commit dc91423, in a build folder that was empty at the start (the machine had been
-replaced, and the build with it). The partition was built first by ``make signoff-port`` at commit 97f1ad9
-(its flow files are the same at dc91423); that command was stopped as its sign-off began, and ``make signoff``
-then found the partition's stages up to date by their content stamps and ran every step. Placement, clock trees
-and global route of the top on 4 threads; detailed route and the repair on extracted wires on 8.
+The top built twice by ``make signoff`` in a build folder that was empty at the start of the day (the machine
+had been replaced, and the build with it). Placement, clock trees and global route on 4 threads; detailed
+route and the repair on extracted wires on 8.
+
+- First build, in run make-signoff-2 (commit dc91423): every top stage read the partition's abstract instead of
+  its final views, through a fault of the make files (see that run). Its figures are kept below as the first
+  build's; they are not the top's.
+- Second build, in run make-signoff-3 (commit c94ce6c): the same flow on the partition's final views.
 
 The flow changed from run top-route-5 in one way, read from a trial placement:
 
@@ -35,8 +38,8 @@ The regions are counted by scripts/cells_in_box.tcl on each try's 3_place.odb, a
 by scripts/congestion_by_region.py on each try's 3_place.congestion.rpt; the overflow is the place stage's own
 figure (``congestion_overflow``). Each script fails on a bad input (no box; a report entry it cannot parse).
 
-Stages
-------
+Stages of the first build, on the abstract
+-----------------------------------------
 
 - ``3_place`` (459 s): setup +0.302 ns with ideal clocks; 17,442 cells, 380 um2 short of run top-route-5's
   count; 39.07% of the band's and strips' free rows; the trial global route 13 overflow in 13 gcells. The
@@ -49,3 +52,12 @@ Stages
   setup +0.008 ns on the top's own paths, -0.644 ns on the four ``scan_en`` paths into the partitions; hold
   -0.035 ns at fast, from ``u_port2`` to ``ev_lost[29]``, left to the repair on extracted wires; 18,934 cells,
   415,147 um2; 293 hold cells, 1.15% of cell area.
+- ``5_route`` (1,849 s, run top-route-5: 5,017 s): the router's faults by iteration 12,291 (first pass), 4,184,
+  3,534, 68, 19, 19, 0; two antenna rounds left 1 net; 0 router faults at the end.
+- ``5_repair`` (2,392 s): before the repair, on the kit's extraction, setup +0.292 ns at slow (TNS 0), hold
+  +0.015 ns, 88 pins over the flow's slew and capacitance limits (run top-route-5: -2.055 ns, 139 pins). Round
+  1 changed 342 cells and routed 657 nets again: setup +0.301 ns, hold +0.045 ns, 49 pins. Round 2 changed 120
+  cells and routed 156 nets: setup +0.301 ns, hold +0.050 ns, 51 pins, 0 antenna nets, and 2 router markers
+  left (see run make-signoff-2). 19,148 cells, 418,513 um2; 363 hold cells, 1.42% of cell area.
+- ``6_final``: GDS merged (292 cells, 3 layout files). On the partition's final views the flow's extraction of
+  this top reads one hold miss at fast, -0.035 ns from ``u_port2/reg_rdata[14]``; sign-off read -0.012 ns.
