@@ -40,3 +40,16 @@ signoff: ## rebuild both levels and their ECO builds, run signoff on each and th
 	cat $(SIGNOFF_LIST); \
 	test $$ran -eq $(words $(SIGNOFF_STEPS)) || { echo "make signoff: $$ran of $(words $(SIGNOFF_STEPS)) steps listed"; exit 1; }; \
 	test $$failed -eq 0
+
+# EXCERPTS
+# Short excerpts of each level's reports and of the project's measures from the last make signoff, into
+# runs/excerpts to commit beside the run's record (scripts/collect_excerpts.py); a missing report fails
+.PHONY: excerpts
+excerpts: ## excerpts of both levels' stage metrics, worst paths and sign-off summaries into runs/excerpts
+	python3 scripts/collect_excerpts.py --level fta_port --build build/flow/fta_port --signoff build/flow/fta_port/signoff \
+	  --summary-log $(SIGNOFF_LOGS)/signoff-port.log \
+	  --out runs/excerpts/fta_port --stages 5_place 6_cts 7_route 8_final --measure $(SIGNOFF_LOGS)/measure-clock-port.log
+	python3 scripts/collect_excerpts.py --level fta_top --build build/flow/fta_top --signoff build/flow/fta_top/signoff \
+	  --summary-log build/flow/fta_top/logs/signoff.log \
+	  --out runs/excerpts/fta_top --stages 3_place 4_cts 5_groute 5_route 5_repair 6_final \
+	  --measure $(SIGNOFF_LOGS)/measure-channels.log $(SIGNOFF_LOGS)/hold-buffers.log $(SIGNOFF_LOGS)/flat-timing.log
