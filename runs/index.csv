@@ -26,3 +26,6 @@ top-route-2,2026-12-21,fta_top,5_route (stopped: 258 faults over the upper SRAM)
 top-route-3,2026-12-21,fta_top,5_route (stopped: 175 faults over the upper SRAM),-0.304 (global route),-0.648,0.030,0,175 (router),389974,top-route-3.rst
 top-route-4,2026-12-21,fta_top,"6_final, routed (signoff: slack and electrical fail; DRC not ended)",-1.836,-6.141,0.022 (flow),0,0 (router),390163,top-route-4.rst
 flat-timing-2,2026-12-21,fta_top+fta_port,flat timing on the routed top,-1.928,-11.575,0.025,n/a,n/a,n/a,flat-timing-2.rst
+top-route-5,2026-12-21,fta_top,"6_final, routed (flow figures; its sign-off did not end)",-2.821 (flow extraction),-4.546,0.050 (flow),0,0 (router),420235,top-route-5.rst
+make-signoff-1,2026-12-21,fta_top+fta_port,"make signoff in a clean clone: 8 of 15 steps failed, the top at global route",n/a,n/a,n/a,27 (top),n/a,n/a,make-signoff-1.rst
+make-signoff-2,2026-12-21,fta_top+fta_port,"make signoff stopped at the top's sign-off: top built on the partition's abstract",0.301 (top flow; abstract),0.000,-0.012 (top signoff),0,2 (router),418513,make-signoff-2.rst
