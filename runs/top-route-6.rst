@@ -61,3 +61,36 @@ Stages of the first build, on the abstract
   left (see run make-signoff-2). 19,148 cells, 418,513 um2; 363 hold cells, 1.42% of cell area.
 - ``6_final``: GDS merged (292 cells, 3 layout files). On the partition's final views the flow's extraction of
   this top reads one hold miss at fast, -0.035 ns from ``u_port2/reg_rdata[14]``; sign-off read -0.012 ns.
+
+Stages of the second build, on the final views
+----------------------------------------------
+
+Run make-signoff-3, commit c94ce6c; the floorplan's stamp names build/flow/fta_top/partition.
+
+- ``3_place`` (503 s): setup +0.302 ns with ideal clocks; 17,442 cells, 379,897 um2; 39.07% of the free rows;
+  the trial global route 15 overflow in 15 gcells.
+- ``4_cts`` (237 s): before repair setup -1.352 ns, hold -0.198 ns at fast; 16 rebuffer cells taken out; after
+  repair setup +0.242 ns on the top's own paths and -0.199 ns on the ``scan_en`` paths into the partitions,
+  hold +0.023 ns at fast; 18,722 cells; 176 hold cells, 0.70% of cell area.
+- ``5_groute`` (364 s): overflow 0 at 14.80% usage; 8 rebuffer cells taken out; setup +0.194 ns on the top's
+  own paths, -0.378 ns on the ``scan_en`` paths; hold +0.009 ns at fast; 18,834 cells, 413,493 um2; 201 hold
+  cells, 0.79%.
+- ``5_route`` (1,538 s): the router's faults by iteration 12,505, 4,269, 3,420, 64, 2, 2, 0; one antenna
+  round, then 873, 60, 38, 0; 0 antenna nets and 0 router faults at the end.
+- ``5_repair`` (1,906 s): before the repair setup +0.174 ns at slow (TNS 0), hold +0.009 ns, 80 pins over the
+  flow's limits. Round 1 changed 309 cells and routed 606 nets again: setup +0.160 ns, hold +0.047 ns, 41 pins.
+  Round 2 changed 116 cells and routed 143 nets: setup +0.160 ns, hold +0.050 ns, 43 pins, 0 antenna nets.
+  19,026 cells, 416,564 um2; 265 hold cells, 1.04% of cell area.
+- ``6_final`` (76 s): the flow's extraction reads setup +0.160 ns on the top's own paths at slow and hold
+  +0.050 ns at fast (+0.162 ns on the paths from the partitions); the ``scan_en`` paths into the partitions,
+  which sign-off holds at 0 in ``func`` and times at 40 ns in ``shift``, read -0.290 ns at the functional
+  period. GDS merged: 292 cells from 3 layout files.
+
+The repair stage's detailed route ended each round with 4 markers, TopMetal1 shorts to the first supply-strap
+pair of ``u_port1`` (x 85.52 and 95.52 um) named on nets of ``g_edge[0]``, as in the first build; the first
+build's sign-off DRC of the metal layers (its back-end deck) reported 0 items and its LVS passed.
+
+The routed top (``make picture-top-routed``): the counters' logic now fills the SRAM pin channel at the band's
+east end.
+
+.. image:: ../doc/pictures/fta_top_routed.png
