@@ -1,0 +1,39 @@
+make-signoff-3: make signoff with the top on the partition's final views
+=======================================================================
+
+``make signoff`` at commit c94ce6c in the main checkout, started at 13:04:35Z, after run make-signoff-2 was
+stopped. The build folder had been empty at 10:09Z; the partition's stages were those built then (their content
+stamps unchanged), and the top was built again from its floorplan on the partition's final views (the floorplan
+stamp names build/flow/fta_top/partition). The partition's chain and the top's chain ran side by side.
+
+Steps as build/signoff_steps.txt listed them at 15:28Z::
+
+    # make signoff from c94ce6c, started 2026-12-21T13:04:35Z
+    PASS finish-port 1 s
+    PASS views-port 0 s
+    PASS signoff-port 3041 s
+    PASS antenna-strict-port 635 s
+    PASS measure-clock-port 83 s
+    PASS finish-top 4647 s
+    PASS signoff-eco-port 3804 s
+    FAIL signoff-top 3302 s
+
+- ``signoff-port``: ``SIGNOFF PASS fta_port: 30 passed``, setup +0.053769 ns, hold +0.085954 ns.
+- ``antenna-strict-port``: pass. ``measure-clock-port``: each SRAM leads its bank's registers by 1.540 ns or more
+  at slow, 0.613 ns or more at fast (parasitics estimated from placement, on the clock-tree database).
+- ``finish-top``: run top-route-6, second build (see its record).
+- ``signoff-eco-port``: ``SIGNOFF PASS fta_port-eco: 32 passed``; none of the 5 banned cells among 89,295
+  instances.
+- ``signoff-top``: ``SIGNOFF FAIL fta_top (not signed off): 29 passed; failed: slack; open: record``. The slack
+  check's timing items all passed (setup_slack_ns 0.33211, hold_slack_ns 0.069554); it failed on ``pending/*:
+  nothing fails under the pending row fta_top:slack: remove the row``. The row was dropped at commit 0a31cef,
+  seconds after this sign-off had read the list. ``record`` was open on ``runs/signoff.csv has no row for
+  fta_top``. DRC passed 3 of 3 items (3,290 s), LVS 11 of 11, and every other check that applies.
+
+Commits that landed while it ran, and what its steps read of them: 0a31cef (the pending list, read by no step
+after ``signoff-top`` had started), scripts and records that no step reads. The top's ECO build was started by
+hand (``make eco-top``, the same target that ``signoff-eco-top`` needs) at 14:33Z, once ``finish-top`` had
+written the frozen top, so that its last steps would not wait for it.
+
+After ``signoff-top``, the pending row ``fta_top:record`` was dropped (commit 4b50b32) and ``signoff run
+signoff/fta_top.toml --record --out build/flow/fta_top/signoff_record -j 8`` started at 15:28Z on the same top.

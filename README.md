@@ -12,12 +12,20 @@ and 18 SRAMs.
 The picture is the routed partition of run port-route-4 (`make pictures-route-port`, scripts/layout_picture.tcl),
 north up: the four banks on the south edge with their pin channel, the logic above them.
 
-**State: not signed off.** The partition `fta_port` ends SIGNOFF PASS (run port-route-4), and so does its ECO
-build under the updated kit (run port-eco-5). The top `fta_top` is routed with 0 router faults and its GDS is
-merged (run top-route-4); its whole sign-off run passes DRC, LVS, IR, gate-level simulation, crossings, levels and
-every other check but two: setup (-1.836 ns) and slew (an unbuffered scan-enable net).
+**State: not signed off.** The partition `fta_port` ends SIGNOFF PASS, rebuilt from an empty build folder with
+the figures of run port-route-4 (run make-signoff-3), and so does its ECO build under the updated kit (run
+port-eco-5). The top `fta_top` is routed on the partition's final views with 0 router faults, its GDS merged (run
+top-route-6, second build, commit c94ce6c). Its sign-off in run make-signoff-3 meets setup (+0.332 ns at slow) and
+hold (+0.070 ns at fast) and passes LVS, IR, electrical, crossings and every other check that has ended; it fails
+`slack` only on a pending row that had nothing left under it (the row was dropped as that run began), and the top
+has no recorded figures in runs/signoff.csv yet (pending row `fta_top:record`). The state of its DRC and of the
+rest of run make-signoff-3 is in the closed and open lists below.
 
-![Routed top fta_top, run top-route-4](doc/pictures/fta_top_routed.png)
+![Routed top fta_top, run top-route-6](doc/pictures/fta_top_routed.png)
+
+The routed top of run top-route-6 (`make picture-top-routed`), north up: `u_port3` and `u_port2` above the band,
+`u_port1` and `u_port0` below it; the counter SRAMs at the band's east end, their pin channel filled by the
+counters' logic.
 
 ## Targets and results
 
@@ -33,8 +41,9 @@ every other check but two: setup (-1.836 ns) and slew (an unbuffered scan-enable
 | partition starting utilization | 56% | 55.97% | run port-placed-1 |
 | partition hold buffers | under 8% of cell area | 4.17% (1,215 cells) | run port-route-4 |
 | SRAM clock lead over its bank | at least 0.9 ns at slow | 1.638 to 1.667 ns | run port-route-4 |
-| top setup at slow | slack at least 0 | -1.836 ns (23 endpoints in the event counters) | signoff, run top-route-4 |
-| top hold | slack at least 0 | +0.022 ns at fast (flow's figure; sign-off passes hold at every corner) | run top-route-4 |
+| top setup at slow, 8.51 ns | slack at least 0 | +0.332 ns (func; shift +7.587 ns at 40 ns) | signoff's timing reports, run make-signoff-3 (top-route-6) |
+| top hold at every corner | slack at least 0 | +0.070 ns at fast (func and shift) | same |
+| top DRC, LVS, antennas | clean | DRC 3 of 3 items, LVS 11 of 11, antenna 1 of 1 | signoff, run make-signoff-3 |
 | channels between partitions | at most 40 um | 37.80 um | run top-route-4 (floorplan) |
 | top hold buffers | under 8% of cell area | 1.29% (308 cells) | run top-route-4 |
 | top IR drop, and the sum of both levels | 1.5% and 3% | top 0.155% VDD, 0.323% VSS; sums 0.236% and 0.434% | signoff and `make ir-sum`, runs top-route-4 and port-route-4 |
@@ -59,11 +68,16 @@ The test command is `make ci`; CI runs it through `.ci/run`, which installs pyte
 if it is missing and names the Python that has the klayout module. It runs the model's unit tests, the function
 checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`), the partition's flow through
 global placement, `signoff run --early` on both levels, the floorplan checks and their planted faults, the strict
-antenna check's drawn faults, and ends with a line `N passed, N failed`. It passed, 12 of 12 steps, in 9 minutes
-(538 s of steps) in a clean clone with an empty HOME and a bare PATH at commit 6f47663.
+antenna check's drawn faults, and ends with a line `N passed, N failed`. It passed, 12 of 12 steps (922 s of steps),
+in a clean clone with an empty HOME and a bare PATH at commit da59b11. At commit 86722b5 it had failed one step,
+`early-top`: the top's shift SDC bounded `rst_n` at 40 ns, over the locked 8.5 ns limit on an asynchronous input
+(fixed at d49f0bd, where shift mode holds `rst_n` at 1).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, the ECO builds, runs the command on each and the
-project's own checks, and collects the hand-off views (`make handoff`). It takes hours and runs outside CI.
+project's own checks, and collects the hand-off views (`make handoff`). The partition is built first; then the
+partition's sign-off chain and the top's chain run side by side; the steps that read both levels come last. Each
+step's verdict goes to build/signoff_steps.txt and its output to build/signoff_logs. It takes hours and runs
+outside CI. `make excerpts` then writes short excerpts of both levels' reports into runs/excerpts.
 `make help` lists every target. The main ones:
 
 | target | does |
@@ -96,35 +110,44 @@ A stage reruns when the content of its inputs changes, not their dates. build/ m
 
 RTL freeze: the RTL is frozen at commit 88fccc6. Outlines: the partition is 2,154.72 x 861.84 um at a starting
 utilization of 55.97% (run port-placed-1); the top's die is 2,229.60 x 3,953.88 um (run top-cts-1, unchanged in
-run top-groute-2). The figures below come from commits 2c13917 (partition), 273af0d (its ECO build) and 2f810b2
-(top, run top-route-4).
+run top-route-6). The figures below come from run make-signoff-3 (commit c94ce6c, build folder empty at the start
+of the day) unless a line names another run.
 
 Closed:
 
-- The partition `fta_port` ends SIGNOFF PASS, 30 checks (run port-route-4, commit 2c13917): setup +0.054 ns at
-  slow, hold +0.086 ns at fast, DRC 0, LVS pass, IR drop 0.110%. Its 255 north pins stand at one pitch of 8.11 um.
-- The partition's ECO build ends SIGNOFF PASS, 32 checks (run port-eco-5, commit 273af0d): 919 banned instances
-  to 0, setup +0.057 ns, hold +0.104 ns under the updated kit, ports, pins, outline and clock tree unchanged.
-- The top `fta_top` is routed with 0 router faults and 0 antenna nets, its GDS merged with the partitions' and
-  SRAMs' layouts (run top-route-4, commit 2f810b2); its whole sign-off run passes DRC, LVS, IR and every check but
-  slack and electrical. The IR drops of both levels add to 0.236% on VDD and 0.434% on VSS (`make ir-sum`).
-- The strict antenna deck passes the partition's GDS with 0 nets over 200 (run antenna-strict-port), and fails on
-  its drawn faults (`make antenna-strict-faults`, in CI).
-- Every run of both level benches passes; coverage and mutants pass at both levels (top: 27 of 30, commit f6721d2).
+- The partition `fta_port` ends `SIGNOFF PASS fta_port: 30 passed`, rebuilt from an empty build folder: setup
+  +0.053769 ns at slow, hold +0.085954 ns at fast, the figures of run port-route-4. Its strict antenna check passes
+  (0 nets over 200) and each SRAM's clock leads its bank by 1.540 ns or more at slow.
+- The partition's ECO build ends `SIGNOFF PASS fta_port-eco: 32 passed`, with none of the 5 banned cells among
+  89,295 instances.
+- The top `fta_top`, built on the partition's final views (run top-route-6, second build): 0 overflow at global
+  route, 0 router faults after detailed route (1,538 s), setup +0.160 ns and hold +0.050 ns on the flow's
+  extraction; 19,026 cells. Its sign-off passes 29 checks, DRC (3 of 3 items), LVS (11 of 11), IR, electrical,
+  crossings, clocks, gate-level simulation, coverage, mutants, levels and goals among them, with setup +0.33211
+  ns at slow and hold +0.069554 ns at fast (figures of that run).
+- The SRAM pin channel of the top is open to the counters' logic (commit 118b355): 624 cells stand in it, and the
+  routed top's worst setup on extracted wires went from -2.055 ns (run top-route-5) to +0.174 ns before repair.
+- CI passes 12 of 12 steps at commit da59b11.
+- Every run of both level benches passes; coverage and mutants pass at both levels.
 - The project's own checks: every scan chain flushes and no control output is unknown after reset at both levels
   (run dft-1); utilization, channel widths, hold-buffer share, the SRAM clock lead and the Murphi models, each
   seen to fail on a planted bad input.
 
 Open:
 
-- The top fails sign-off on setup and slew (run top-route-4, signoff/pending): its counters' paths miss by
-  1.836 ns at slow, as the top's flow has no repair on extracted wires; its scan stitch leaves the scan-enable
-  net of 3,900 pins unbuffered; shift-mode recovery from `rst_n` to the `samp_clk` reset synchroniser misses by
-  7.490 ns. Its DRC, LVS and every other check pass.
-- The strict antenna check of the top's GDS and the top's ECO build have not run on the routed top.
-  Flat timing has run (run flat-timing-2): setup -1.928 ns at slow in the top alone, nothing inside a partition or
-  across its edge missing, hold +0.025 ns at fast.
+- The top is not signed off. Its sign-off in run make-signoff-3 ended `SIGNOFF FAIL fta_top (not signed off): 29
+  passed; failed: slack; open: record`. Slack failed only because the pending row `fta_top:slack` still stood
+  with nothing failing under it (it was dropped at commit 0a31cef as that run began, and the run had read
+  the list already); record was open because runs/signoff.csv has no fta_top rows. A sign-off run with
+  `--record` on the same top was started after it; its result is in runs/make-signoff-3.rst.
+- The top's repair stage leaves 4 router markers, TopMetal1 shorts to the first supply straps of `u_port1` named
+  on nets of `g_edge[0]`; sign-off's DRC and LVS pass on the same layout, and the cause in the router was not
+  found.
+- The rest of run make-signoff-3 (the top's strict antenna check, channels, hold buffers, scan and four-state
+  checks, flat timing, the IR sum, the top's ECO build and its sign-off, hand-off) is listed in
+  runs/make-signoff-3.rst as far as it ran.
 - The outer partitions' 226 north inputs have no antenna diode at the pin: their channels' rows have no supply
   rails (runs/top-groute-2.rst, run H).
-- `make signoff` has not been run end to end from a clean checkout. The top's global-route stamp was rewritten by
-  hand twice, after changes to the detailed step alone (runs/top-groute-2.rst, runs/top-route-4.rst).
+- The top's placement, global route and repair stages read the partition's views from build/flow/fta_top/partition
+  only after `make views-port`; before this day's fix (commit c94ce6c) `make signoff` built its top on the
+  abstract (runs make-signoff-1 and make-signoff-2).
