@@ -6,7 +6,7 @@ stopped. The build folder had been empty at 10:09Z; the partition's stages were 
 stamps unchanged), and the top was built again from its floorplan on the partition's final views (the floorplan
 stamp names build/flow/fta_top/partition). The partition's chain and the top's chain ran side by side.
 
-Steps as build/signoff_steps.txt listed them at 15:28Z::
+Steps as build/signoff_steps.txt listed them at 15:27Z::
 
     # make signoff from c94ce6c, started 2026-12-21T13:04:35Z
     PASS finish-port 1 s
@@ -36,4 +36,4 @@ hand (``make eco-top``, the same target that ``signoff-eco-top`` needs) at 14:33
 written the frozen top, so that its last steps would not wait for it.
 
 After ``signoff-top``, the pending row ``fta_top:record`` was dropped (commit 4b50b32) and ``signoff run
-signoff/fta_top.toml --record --out build/flow/fta_top/signoff_record -j 8`` started at 15:28Z on the same top.
+signoff/fta_top.toml --record --out build/flow/fta_top/signoff_record -j 8`` started at 15:27Z on the same top.
