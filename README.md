@@ -13,13 +13,13 @@ The picture is the routed partition of run port-route-4 (`make pictures-route-po
 north up: the four banks on the south edge with their pin channel, the logic above them.
 
 **State: not signed off.** The partition `fta_port` ends SIGNOFF PASS, rebuilt from an empty build folder with
-the figures of run port-route-4 (run make-signoff-3), and so does its ECO build under the updated kit (run
-port-eco-5). The top `fta_top` is routed on the partition's final views with 0 router faults, its GDS merged (run
-top-route-6, second build, commit c94ce6c). Its sign-off in run make-signoff-3 meets setup (+0.332 ns at slow) and
-hold (+0.070 ns at fast) and passes LVS, IR, electrical, crossings and every other check that has ended; it fails
-`slack` only on a pending row that had nothing left under it (the row was dropped as that run began), and the top
-has no recorded figures in runs/signoff.csv yet (pending row `fta_top:record`). The state of its DRC and of the
-rest of run make-signoff-3 is in the closed and open lists below.
+the figures of run port-route-4, and so does its ECO build under the updated kit (run make-signoff-3). The top
+`fta_top` is routed on the partition's final views with 0 router faults and its GDS merged (run top-route-6,
+second build, commit c94ce6c). Its sign-off in run make-signoff-3 passed 29 checks, DRC, LVS, IR, electrical and
+crossings among them, and met setup (+0.332 ns at slow) and hold (+0.070 ns at fast). It ended SIGNOFF FAIL on
+two items that are not the design's: `slack` failed only on a pending row left with nothing under it, and
+`record` was open because runs/signoff.csv had no figures of the top. A sign-off run with `--record` on the same
+top followed; runs/make-signoff-3.rst gives its verdict.
 
 ![Routed top fta_top, run top-route-6](doc/pictures/fta_top_routed.png)
 
