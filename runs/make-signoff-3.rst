@@ -37,3 +37,9 @@ written the frozen top, so that its last steps would not wait for it.
 
 After ``signoff-top``, the pending row ``fta_top:record`` was dropped (commit 4b50b32) and ``signoff run
 signoff/fta_top.toml --record --out build/flow/fta_top/signoff_record -j 8`` started at 15:27Z on the same top.
+
+The top's ECO build (``make eco-top``, started by hand at 14:33Z, ended rc 0): 1,055 banned instances in the
+frozen top (419 ``sg13g2_xor2_1``, 636 ``sg13g2_xnor2_1``) swapped, 2,124 cells new, moved or resized in round 1,
+0 router faults and 0 antenna nets after one antenna round; ``BANNED pass: none of 5 banned cells among 79038
+instances``. The ECO flow's own figures under the updated kit: setup -0.293 ns before, -0.035 ns after (TNS
+-0.035 ns, the ``scan_en`` paths aside), which the ECO's sign-off in this run judges.
