@@ -43,3 +43,14 @@ frozen top (419 ``sg13g2_xor2_1``, 636 ``sg13g2_xnor2_1``) swapped, 2,124 cells 
 0 router faults and 0 antenna nets after one antenna round; ``BANNED pass: none of 5 banned cells among 79038
 instances``. The ECO flow's own figures under the updated kit: setup -0.293 ns before, -0.035 ns after (TNS
 -0.035 ns, the ``scan_en`` paths aside), which the ECO's sign-off in this run judges.
+
+Later steps of the top's chain:
+
+- ``antenna-strict-top`` FAIL (1,316 s): ``ANTENNA_STRICT FAIL: 69 nets over a ratio of 220``. Rules Ant.a,
+  Ant.c and the Metal1 and Metal2 ratios have 0 markers; Ant.b on Metal3 has 128 markers (worst ratio 1,103.4),
+  on Metal4 to TopMetal2 up to 144 (worst 2,680.7). Every listed gate lies inside ``u_port0`` (y 839 to 856 um)
+  or ``u_port3`` (y 3,096 to 3,112 um), just within their north edges at x 1,729 to 1,815 um: the outer
+  partitions' north inputs, which have no antenna diode at the pin.
+- ``measure-channels`` PASS: the plain channels are 37.80 um (at most 40 um).
+- ``hold-buffers`` PASS: the partition 1,215 hold buffers, 4.17% of 475,327 um2; the top 265, 1.04% of
+  416,564 um2 (each under 8%).

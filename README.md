@@ -39,13 +39,13 @@ counters' logic.
 | partition DRC, LVS, antennas | clean | 0 markers, LVS pass, 0 antenna nets | same |
 | partition static IR drop | at most 1.5% | 0.110% | same |
 | partition starting utilization | 56% | 55.97% | run port-placed-1 |
-| partition hold buffers | under 8% of cell area | 4.17% (1,215 cells) | run port-route-4 |
+| partition hold buffers | under 8% of cell area | 4.17% (1,215 cells) | runs port-route-4 and make-signoff-3 |
 | SRAM clock lead over its bank | at least 0.9 ns at slow | 1.638 to 1.667 ns | run port-route-4 |
 | top setup at slow, 8.51 ns | slack at least 0 | +0.332 ns (func; shift +7.587 ns at 40 ns) | signoff's timing reports, run make-signoff-3 (top-route-6) |
 | top hold at every corner | slack at least 0 | +0.070 ns at fast (func and shift) | same |
 | top DRC, LVS, antennas | clean | DRC 3 of 3 items, LVS 11 of 11, antenna 1 of 1 | signoff, run make-signoff-3 |
-| channels between partitions | at most 40 um | 37.80 um | run top-route-4 (floorplan) |
-| top hold buffers | under 8% of cell area | 1.29% (308 cells) | run top-route-4 |
+| channels between partitions | at most 40 um | 37.80 um | `make measure-channels`, run make-signoff-3 |
+| top hold buffers | under 8% of cell area | 1.04% (265 cells, 4,327 of 416,564 um2) | `make hold-buffers`, run make-signoff-3 |
 | top IR drop, and the sum of both levels | 1.5% and 3% | top 0.155% VDD, 0.323% VSS; sums 0.236% and 0.434% | signoff and `make ir-sum`, runs top-route-4 and port-route-4 |
 | partition size | about 17,000 cells | 13,133 logic cells | runs/lanes-choice.rst |
 | top size | about 9,000 cells of its own | 14,041 cells (13,238 without buffers) | runs/top-place-2.rst |
@@ -146,8 +146,11 @@ Open:
 - The rest of run make-signoff-3 (the top's strict antenna check, channels, hold buffers, scan and four-state
   checks, flat timing, the IR sum, the top's ECO build and its sign-off, hand-off) is listed in
   runs/make-signoff-3.rst as far as it ran.
-- The outer partitions' 226 north inputs have no antenna diode at the pin: their channels' rows have no supply
-  rails (runs/top-groute-2.rst, run H).
+- The strict antenna check of the merged top GDS fails (run make-signoff-3, `make antenna-strict-top`, 1,316 s):
+  69 nets over a ratio of 220, worst 2,680.7 on the Metal4 to TopMetal2 cumulative rules, all at gates inside
+  `u_port0` and `u_port3` just within their north edges. These are the outer partitions' north inputs, which
+  have no antenna diode at the pin because their channels' rows have no supply rails (runs/top-groute-2.rst, run
+  H); sign-off's own antenna check, which reads the partition as an abstract, passes.
 - The top's placement, global route and repair stages read the partition's views from build/flow/fta_top/partition
   only after `make views-port`; before this day's fix (commit c94ce6c) `make signoff` built its top on the
   abstract (runs make-signoff-1 and make-signoff-2).
