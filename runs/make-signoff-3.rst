@@ -54,3 +54,10 @@ Later steps of the top's chain:
 - ``measure-channels`` PASS: the plain channels are 37.80 um (at most 40 um).
 - ``hold-buffers`` PASS: the partition 1,215 hold buffers, 4.17% of 475,327 um2; the top 265, 1.04% of
   416,564 um2 (each under 8%).
+- ``dft-checks`` PASS (710 s): the partition's 4 chains and the top's 18 flush with 0 mismatches; four-state
+  runs pass, 3 of the partition and 2 of the top.
+- ``flat-timing`` PASS (178 s): 110,295 instances with the partitions linked from the partition's sign-off
+  netlist; setup +0.160 ns and hold +0.139 ns at slow, hold +0.050 ns at fast; 0 failing endpoints inside,
+  in the top and across; 907 drivers with no load left unannotated.
+- ``ir-sum`` PASS: VDD 0.081% in the partition and 0.186% in the top, 0.267% in all; VSS 0.110% and 0.286%,
+  0.396%; each under 3%.

@@ -1,6 +1,6 @@
 """Writes short excerpts of one level's build and sign-off reports into a folder to commit.
 
-For the level's stage metrics, the worst setup and hold path of its sign-off at the slow and fast corners, its
+For the level's stage metrics, the setup and hold path of least slack in its sign-off reports at the slow and fast corners, its
 sign-off summary lines and, where given, the output of the project's own measures. Each excerpt names the file
 it came from. A report that is missing or holds no path is an error: the script exits 1 and names it."""
 import argparse
@@ -9,13 +9,16 @@ import re
 import sys
 
 
-def first_path(report):
-    """The first full path of an OpenSTA report, from its Startpoint to its slack line."""
+def worst_path(report):
+    """The full path of an OpenSTA report with the least slack, from its Startpoint to its slack line."""
     text = report.read_text()
-    match = re.search(r"^Startpoint:.*?slack \((?:MET|VIOLATED)\)\n", text, re.S | re.M)
-    if not match:
+    paths = re.findall(r"^Startpoint:.*?^\s*(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)\n", text, re.S | re.M)
+    if not paths:
         raise ValueError(f"{report} holds no path")
-    return match.group(0)
+    blocks = re.findall(r"^Startpoint:.*?slack \((?:MET|VIOLATED)\)\n", text, re.S | re.M)
+    slacks = [float(value) for value in paths]
+    index = min(range(len(slacks)), key=slacks.__getitem__)
+    return blocks[index], len(blocks)
 
 
 def main():
@@ -46,7 +49,8 @@ def main():
                                ("worst_hold_fast.txt", "fast_1p32V_m40C", "hold")):
         report = timing / corner / f"{kind}.rpt"
         try:
-            (args.out / name).write_text(f"# {report}, first path\n" + first_path(report))
+            path, count = worst_path(report)
+            (args.out / name).write_text(f"# {report}, the path with the least slack of its {count}\n" + path)
         except (OSError, ValueError) as error:
             missing.append(str(error))
 

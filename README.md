@@ -46,7 +46,7 @@ counters' logic.
 | top DRC, LVS, antennas | clean | DRC 3 of 3 items, LVS 11 of 11, antenna 1 of 1 | signoff, run make-signoff-3 |
 | channels between partitions | at most 40 um | 37.80 um | `make measure-channels`, run make-signoff-3 |
 | top hold buffers | under 8% of cell area | 1.04% (265 cells, 4,327 of 416,564 um2) | `make hold-buffers`, run make-signoff-3 |
-| top IR drop, and the sum of both levels | 1.5% and 3% | top 0.155% VDD, 0.323% VSS; sums 0.236% and 0.434% | signoff and `make ir-sum`, runs top-route-4 and port-route-4 |
+| top IR drop, and the sum of both levels | 1.5% and 3% | top 0.186% VDD, 0.286% VSS; sums 0.267% and 0.396% | signoff and `make ir-sum`, run make-signoff-3 |
 | partition size | about 17,000 cells | 13,133 logic cells | runs/lanes-choice.rst |
 | top size | about 9,000 cells of its own | 14,041 cells (13,238 without buffers) | runs/top-place-2.rst |
 | ECO: banned instances | 0 | 919 to 0 in the partition | run port-eco-5 |
@@ -103,8 +103,8 @@ A stage reruns when the content of its inputs changes, not their dates. build/ m
 - doc/verification.rst: the scan shift and four-state checks.
 - doc/eco.rst: the late kit update and how the ECO applies it.
 - doc/integration.rst: notes for chip integration.
-- runs/: the table of runs (runs/index.csv), signoff's recorded figures (runs/signoff.csv) and a record of each
-  run that decided something.
+- runs/: the table of runs (runs/index.csv), signoff's recorded figures (runs/signoff.csv), a record of each
+  run that decided something, and report excerpts of the last make signoff (runs/excerpts, by `make excerpts`).
 
 ## Closed and open
 
@@ -127,6 +127,13 @@ Closed:
   ns at slow and hold +0.069554 ns at fast (figures of that run).
 - The SRAM pin channel of the top is open to the counters' logic (commit 118b355): 624 cells stand in it, and the
   routed top's worst setup on extracted wires went from -2.055 ns (run top-route-5) to +0.174 ns before repair.
+- Flat timing of the whole design from both levels' sign-off netlists and parasitics (`make flat-timing`, run
+  make-signoff-3): setup +0.160 ns at slow, hold +0.139 ns at slow and +0.050 ns at fast, 0 failing endpoints
+  inside the partitions, in the top or across their edges (runs/excerpts/fta_top/measure_flat-timing.txt).
+- The IR drops of both levels add to 0.267% on VDD and 0.396% on VSS, under 3% (`make ir-sum`); the plain
+  channels are 37.80 um; hold buffers are 1.04% of the top's cell area and 4.17% of the partition's; every scan
+  chain of both levels flushes and no control output is unknown after reset (`make dft-checks`), all in run
+  make-signoff-3.
 - CI passes 12 of 12 steps at commit da59b11.
 - Every run of both level benches passes; coverage and mutants pass at both levels.
 - The project's own checks: every scan chain flushes and no control output is unknown after reset at both levels
@@ -143,9 +150,9 @@ Open:
 - The top's repair stage leaves 4 router markers, TopMetal1 shorts to the first supply straps of `u_port1` named
   on nets of `g_edge[0]`; sign-off's DRC and LVS pass on the same layout, and the cause in the router was not
   found.
-- The rest of run make-signoff-3 (the top's strict antenna check, channels, hold buffers, scan and four-state
-  checks, flat timing, the IR sum, the top's ECO build and its sign-off, hand-off) is listed in
-  runs/make-signoff-3.rst as far as it ran.
+- The top's ECO build and its sign-off, and the hand-off step, ran last in run make-signoff-3; their results are
+  in runs/make-signoff-3.rst as far as they ran. The ECO flow's own figure under the updated kit is setup
+  -0.035 ns after 1,055 banned instances were swapped.
 - The strict antenna check of the merged top GDS fails (run make-signoff-3, `make antenna-strict-top`, 1,316 s):
   69 nets over a ratio of 220, worst 2,680.7 on the Metal4 to TopMetal2 cumulative rules, all at gates inside
   `u_port0` and `u_port3` just within their north edges. These are the outer partitions' north inputs, which
