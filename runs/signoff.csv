@@ -33,3 +33,17 @@ fta_port-eco,setup_slack_ns,0.057244
 fta_port-eco,synth_cells,13155
 fta_port-eco,timed_endpoints,22852
 fta_port-eco,wire_length_um,1.82862e+06
+fta_top,bench_rx_stall_cycles,0
+fta_top,cell_area_um2,422808
+fta_top,core_area_um2,8.78356e+06
+fta_top,die_area_um2,8.81557e+06
+fta_top,excepted_endpoints,248
+fta_top,exceptions,21
+fta_top,hold_slack_ns,0.069554
+fta_top,max_delays_ns,8.5
+fta_top,period_ns,8.51
+fta_top,power_mw,129.567
+fta_top,setup_slack_ns,0.33211
+fta_top,synth_cells,14041
+fta_top,timed_endpoints,21204
+fta_top,wire_length_um,1.92623e+06
