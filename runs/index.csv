@@ -31,3 +31,4 @@ make-signoff-1,2026-12-21,fta_top+fta_port,"make signoff in a clean clone: 8 of 
 make-signoff-2,2026-12-21,fta_top+fta_port,"make signoff stopped at the top's sign-off: top built on the partition's abstract",0.301 (top flow; abstract),0.000,-0.012 (top signoff),0,2 (router),418513,make-signoff-2.rst
 top-route-6,2026-12-21,fta_top,"6_final on the partition's final views (signoff: 29 passed; slack failed on a stale pending row; record open)",0.332 (signoff),0.000,0.070 (signoff),0,0 (signoff DRC),416564,top-route-6.rst
 make-signoff-3,2026-12-21,fta_top+fta_port,"make signoff from c94ce6c; see its record for the steps that ran",0.332 (top signoff),0.000,0.070 (top signoff),0,0,n/a,make-signoff-3.rst
+top-record-1,2026-12-21,fta_top,"signoff --record on top-route-6: SIGNOFF PASS fta_top, 30 passed",0.332,0.000,0.070,0,0 (signoff DRC),422808,make-signoff-3.rst

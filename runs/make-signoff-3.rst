@@ -61,3 +61,14 @@ Later steps of the top's chain:
   in the top and across; 907 drivers with no load left unannotated.
 - ``ir-sum`` PASS: VDD 0.081% in the partition and 0.186% in the top, 0.267% in all; VSS 0.110% and 0.286%,
   0.396%; each under 3%.
+
+Run top-record-1
+----------------
+
+After ``signoff-top`` the pending list was left empty (commit 4b50b32) and ``signoff run signoff/fta_top.toml
+--record --out build/flow/fta_top/signoff_record -j 8`` ran on the same top from 15:27Z to about 16:15Z, beside
+this run's later steps: ``SIGNOFF PASS fta_top: 30 passed; not applicable: frozen, rebuilt, faults, record``. Its
+figures: setup_slack_ns 0.33211, hold_slack_ns 0.069554, power_mw 129.567, cell_area_um2 422,808,
+wire_length_um 1,926,230, timed_endpoints 21,204, synth_cells 14,041; DRC 3 of 3 items (2,763 s), LVS 11 of 11,
+slack 36 of 36. It wrote them into runs/signoff.csv (commit 44a894a), against which the next run's record check
+compares.

@@ -12,14 +12,15 @@ and 18 SRAMs.
 The picture is the routed partition of run port-route-4 (`make pictures-route-port`, scripts/layout_picture.tcl),
 north up: the four banks on the south edge with their pin channel, the logic above them.
 
-**State: not signed off.** The partition `fta_port` ends SIGNOFF PASS, rebuilt from an empty build folder with
-the figures of run port-route-4, and so does its ECO build under the updated kit (run make-signoff-3). The top
-`fta_top` is routed on the partition's final views with 0 router faults and its GDS merged (run top-route-6,
-second build, commit c94ce6c). Its sign-off in run make-signoff-3 passed 29 checks, DRC, LVS, IR, electrical and
-crossings among them, and met setup (+0.332 ns at slow) and hold (+0.070 ns at fast). It ended SIGNOFF FAIL on
-two items that are not the design's: `slack` failed only on a pending row left with nothing under it, and
-`record` was open because runs/signoff.csv had no figures of the top. A sign-off run with `--record` on the same
-top followed; runs/make-signoff-3.rst gives its verdict.
+**State: both levels end SIGNOFF PASS; the project's strict antenna check of the merged top fails.** The
+partition `fta_port` ends SIGNOFF PASS, rebuilt from an empty build folder with the figures of run port-route-4,
+and so does its ECO build under the updated kit (run make-signoff-3). The top `fta_top`, routed on the
+partition's final views (run top-route-6, commit c94ce6c), ends `SIGNOFF PASS fta_top: 30 passed` in a sign-off
+run with `--record` (run top-record-1, at commit 4b50b32; the figures it recorded in runs/signoff.csv landed at
+commit 44a894a): setup +0.33211 ns at slow, hold +0.069554 ns at fast, DRC, LVS and IR clean. The same top's
+sign-off inside run make-signoff-3 had passed 29 checks and failed only on a stale pending row and an unrecorded
+figure set. Open: the strict antenna check of the merged GDS finds 69 nets over a ratio of 220 at the outer
+partitions' north inputs, and the top's ECO build misses setup by 0.035 ns in its own flow's figures.
 
 ![Routed top fta_top, run top-route-6](doc/pictures/fta_top_routed.png)
 
@@ -41,7 +42,7 @@ counters' logic.
 | partition starting utilization | 56% | 55.97% | run port-placed-1 |
 | partition hold buffers | under 8% of cell area | 4.17% (1,215 cells) | runs port-route-4 and make-signoff-3 |
 | SRAM clock lead over its bank | at least 0.9 ns at slow | 1.638 to 1.667 ns | run port-route-4 |
-| top setup at slow, 8.51 ns | slack at least 0 | +0.332 ns (func; shift +7.587 ns at 40 ns) | signoff's timing reports, run make-signoff-3 (top-route-6) |
+| top setup at slow, 8.51 ns | slack at least 0 | +0.332 ns (func; shift +7.587 ns at 40 ns) | signoff, runs make-signoff-3 and top-record-1 (top-route-6) |
 | top hold at every corner | slack at least 0 | +0.070 ns at fast (func and shift) | same |
 | top DRC, LVS, antennas | clean | DRC 3 of 3 items, LVS 11 of 11, antenna 1 of 1 | signoff, run make-signoff-3 |
 | channels between partitions | at most 40 um | 37.80 um | `make measure-channels`, run make-signoff-3 |
@@ -120,6 +121,8 @@ Closed:
   (0 nets over 200) and each SRAM's clock leads its bank by 1.540 ns or more at slow.
 - The partition's ECO build ends `SIGNOFF PASS fta_port-eco: 32 passed`, with none of the 5 banned cells among
   89,295 instances.
+- The top `fta_top` ends `SIGNOFF PASS fta_top: 30 passed` (run top-record-1, with `--record`): setup +0.33211 ns
+  at slow, hold +0.069554 ns at fast, 129.57 mW, 422,808 um2 of cells, DRC 3 of 3 items, LVS 11 of 11.
 - The top `fta_top`, built on the partition's final views (run top-route-6, second build): 0 overflow at global
   route, 0 router faults after detailed route (1,538 s), setup +0.160 ns and hold +0.050 ns on the flow's
   extraction; 19,026 cells. Its sign-off passes 29 checks, DRC (3 of 3 items), LVS (11 of 11), IR, electrical,
@@ -142,11 +145,11 @@ Closed:
 
 Open:
 
-- The top is not signed off. Its sign-off in run make-signoff-3 ended `SIGNOFF FAIL fta_top (not signed off): 29
-  passed; failed: slack; open: record`. Slack failed only because the pending row `fta_top:slack` still stood
-  with nothing failing under it (it was dropped at commit 0a31cef as that run began, and the run had read
-  the list already); record was open because runs/signoff.csv has no fta_top rows. A sign-off run with
-  `--record` on the same top was started after it; its result is in runs/make-signoff-3.rst.
+- The top's sign-off inside run make-signoff-3 ended `SIGNOFF FAIL fta_top (not signed off): 29 passed; failed:
+  slack; open: record`: the pending row `fta_top:slack` still stood with nothing failing under it (dropped at
+  commit 0a31cef as that run began; the run had read the list already), and runs/signoff.csv had no fta_top
+  rows. Run top-record-1 on the same top then ended SIGNOFF PASS and recorded them; the next `make signoff` is
+  the first to compare the top against recorded figures.
 - The top's repair stage leaves 4 router markers, TopMetal1 shorts to the first supply straps of `u_port1` named
   on nets of `g_edge[0]`; sign-off's DRC and LVS pass on the same layout, and the cause in the router was not
   found.
