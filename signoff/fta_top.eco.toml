@@ -146,12 +146,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset, released through a two-flop synchroniser in each clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan shift test_mode holds both synchronised resets inactive after their last stage, so rst_n reaches no flop's reset"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
