@@ -6,7 +6,7 @@ stopped. The build folder had been empty at 10:09Z; the partition's stages were 
 stamps unchanged), and the top was built again from its floorplan on the partition's final views (the floorplan
 stamp names build/flow/fta_top/partition). The partition's chain and the top's chain ran side by side.
 
-Steps as build/signoff_steps.txt listed them at 15:27Z::
+The run ended at 16:43:58Z. Its list, as build/signoff_steps.txt holds it::
 
     # make signoff from c94ce6c, started 2026-12-21T13:04:35Z
     PASS finish-port 1 s
@@ -17,6 +17,15 @@ Steps as build/signoff_steps.txt listed them at 15:27Z::
     PASS finish-top 4647 s
     PASS signoff-eco-port 3804 s
     FAIL signoff-top 3302 s
+    FAIL antenna-strict-top 1316 s
+    PASS measure-channels 2 s
+    PASS hold-buffers 4 s
+    PASS dft-checks 710 s
+    PASS flat-timing 178 s
+    PASS ir-sum 0 s
+    FAIL signoff-eco-top 2932 s
+    PASS handoff 71 s
+    # ended 2026-12-21T16:43:58Z, 3 of 16 steps failed
 
 - ``signoff-port``: ``SIGNOFF PASS fta_port: 30 passed``, setup +0.053769 ns, hold +0.085954 ns.
 - ``antenna-strict-port``: pass. ``measure-clock-port``: each SRAM leads its bank's registers by 1.540 ns or more
@@ -72,3 +81,16 @@ figures: setup_slack_ns 0.33211, hold_slack_ns 0.069554, power_mw 129.567, cell_
 wire_length_um 1,926,230, timed_endpoints 21,204, synth_cells 14,041; DRC 3 of 3 items (2,763 s), LVS 11 of 11,
 slack 36 of 36. It wrote them into runs/signoff.csv (commit 44a894a), against which the next run's record check
 compares.
+
+Last steps
+----------
+
+- ``signoff-eco-top`` FAIL: ``SIGNOFF FAIL fta_top-eco (not signed off): 30 passed; failed: crossings, record``.
+  Slack passed 36 of 36 (setup_slack_ns 0.50044, hold_slack_ns 0.055038 under the updated kit), DRC 3 of 3 items,
+  LVS 11 of 11, frozen 5 of 5. ``crossings`` failed on the ECO configuration's shift-mode entry for ``rst_n``,
+  which the frozen configuration had dropped and the ECO's had kept (dropped at commit f02f434); ``record`` had no
+  rows for fta_top-eco.
+- ``handoff`` PASS: every view of both levels from the frozen and the ECO builds, 0 files missing.
+
+After the run, ``signoff run signoff/fta_top.eco.toml --record --out build/eco/fta_top/signoff_record -j 8``
+started at 16:31Z on the same ECO build, with the configuration of commit f02f434.
