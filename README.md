@@ -20,7 +20,8 @@ run with `--record` (run top-record-1, at commit 4b50b32; the figures it recorde
 commit 44a894a): setup +0.33211 ns at slow, hold +0.069554 ns at fast, DRC, LVS and IR clean. The same top's
 sign-off inside run make-signoff-3 had passed 29 checks and failed only on a stale pending row and an unrecorded
 figure set. Open: the strict antenna check of the merged GDS finds 69 nets over a ratio of 220 at the outer
-partitions' north inputs, and the top's ECO build misses setup by 0.035 ns in its own flow's figures.
+partitions' north inputs. The top's ECO build under the updated kit meets setup (+0.500 ns) and hold (+0.055 ns)
+at sign-off (run make-signoff-3), which failed it only on a stale crossing entry and unrecorded figures.
 
 ![Routed top fta_top, run top-route-6](doc/pictures/fta_top_routed.png)
 
@@ -153,9 +154,13 @@ Open:
 - The top's repair stage leaves 4 router markers, TopMetal1 shorts to the first supply straps of `u_port1` named
   on nets of `g_edge[0]`; sign-off's DRC and LVS pass on the same layout, and the cause in the router was not
   found.
-- The top's ECO build and its sign-off, and the hand-off step, ran last in run make-signoff-3; their results are
-  in runs/make-signoff-3.rst as far as they ran. The ECO flow's own figure under the updated kit is setup
-  -0.035 ns after 1,055 banned instances were swapped.
+- The top's ECO build is not signed off. It swapped 1,055 banned instances to 0 and its sign-off in run
+  make-signoff-3 passed 30 checks, slack (setup +0.50044 ns, hold +0.055038 ns), DRC and LVS among them, but
+  failed `crossings` on a shift-mode entry for `rst_n` left in its configuration (dropped at commit f02f434)
+  and `record` (no fta_top-eco rows). A run with `--record` on it followed (runs/make-signoff-3.rst).
+- `make signoff` from the last commit has not run: run make-signoff-3 (commit c94ce6c) listed 3 of 16 steps
+  failing, two of them on configuration since fixed (the pending row, the ECO crossing entry) and one on the
+  strict antenna check above.
 - The strict antenna check of the merged top GDS fails (run make-signoff-3, `make antenna-strict-top`, 1,316 s):
   69 nets over a ratio of 220, worst 2,680.7 on the Metal4 to TopMetal2 cumulative rules, all at gates inside
   `u_port0` and `u_port3` just within their north edges. These are the outer partitions' north inputs, which
