@@ -47,3 +47,17 @@ fta_top,setup_slack_ns,0.33211
 fta_top,synth_cells,14041
 fta_top,timed_endpoints,21204
 fta_top,wire_length_um,1.92623e+06
+fta_top-eco,bench_rx_stall_cycles,0
+fta_top-eco,cell_area_um2,424909
+fta_top-eco,core_area_um2,8.78356e+06
+fta_top-eco,die_area_um2,8.81557e+06
+fta_top-eco,excepted_endpoints,248
+fta_top-eco,exceptions,21
+fta_top-eco,hold_slack_ns,0.055038
+fta_top-eco,max_delays_ns,8.5
+fta_top-eco,period_ns,8.51
+fta_top-eco,power_mw,132.292
+fta_top-eco,setup_slack_ns,0.50044
+fta_top-eco,synth_cells,14041
+fta_top-eco,timed_endpoints,21204
+fta_top-eco,wire_length_um,1.93637e+06
