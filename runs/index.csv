@@ -32,3 +32,4 @@ make-signoff-2,2026-12-21,fta_top+fta_port,"make signoff stopped at the top's si
 top-route-6,2026-12-21,fta_top,"6_final on the partition's final views (signoff: 29 passed; slack failed on a stale pending row; record open)",0.332 (signoff),0.000,0.070 (signoff),0,0 (signoff DRC),416564,top-route-6.rst
 make-signoff-3,2026-12-21,fta_top+fta_port,"make signoff from c94ce6c; see its record for the steps that ran",0.332 (top signoff),0.000,0.070 (top signoff),0,0,n/a,make-signoff-3.rst
 top-record-1,2026-12-21,fta_top,"signoff --record on top-route-6: SIGNOFF PASS fta_top, 30 passed",0.332,0.000,0.070,0,0 (signoff DRC),422808,make-signoff-3.rst
+top-eco-record-1,2026-12-21,fta_top-eco,"signoff --record on the top ECO build of make-signoff-3: SIGNOFF PASS fta_top-eco, 31 passed",0.500,0.000,0.055,0,0 (signoff DRC),424909,make-signoff-3.rst

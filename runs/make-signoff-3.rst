@@ -94,3 +94,12 @@ Last steps
 
 After the run, ``signoff run signoff/fta_top.eco.toml --record --out build/eco/fta_top/signoff_record -j 8``
 started at 16:31Z on the same ECO build, with the configuration of commit f02f434.
+
+Run top-eco-record-1
+--------------------
+
+``signoff run signoff/fta_top.eco.toml --record --out build/eco/fta_top/signoff_record -j 8`` from 16:31Z to
+about 17:20Z, configuration of commit f02f434, on the ECO build of this run: ``SIGNOFF PASS fta_top-eco: 31
+passed; not applicable: rebuilt, faults, record``. Crossings 6 of 6, slack 36 of 36 (setup_slack_ns 0.50044,
+hold_slack_ns 0.055038), LVS 11 of 11, DRC 3 of 3 items (2,570 s); power_mw 132.292, cell_area_um2 424,909. Its
+figures went into runs/signoff.csv (commit 3fac29b).
