@@ -20,8 +20,8 @@ run with `--record` (run top-record-1, at commit 4b50b32; the figures it recorde
 commit 44a894a): setup +0.33211 ns at slow, hold +0.069554 ns at fast, DRC, LVS and IR clean. The same top's
 sign-off inside run make-signoff-3 had passed 29 checks and failed only on a stale pending row and an unrecorded
 figure set. Open: the strict antenna check of the merged GDS finds 69 nets over a ratio of 220 at the outer
-partitions' north inputs. The top's ECO build under the updated kit meets setup (+0.500 ns) and hold (+0.055 ns)
-at sign-off (run make-signoff-3), which failed it only on a stale crossing entry and unrecorded figures.
+partitions' north inputs. The top's ECO build under the updated kit ends `SIGNOFF PASS fta_top-eco: 31 passed`
+(run top-eco-record-1, with `--record`, commit f02f434): setup +0.50044 ns, hold +0.055038 ns.
 
 ![Routed top fta_top, run top-route-6](doc/pictures/fta_top_routed.png)
 
@@ -51,8 +51,9 @@ counters' logic.
 | top IR drop, and the sum of both levels | 1.5% and 3% | top 0.186% VDD, 0.286% VSS; sums 0.267% and 0.396% | signoff and `make ir-sum`, run make-signoff-3 |
 | partition size | about 17,000 cells | 13,133 logic cells | runs/lanes-choice.rst |
 | top size | about 9,000 cells of its own | 14,041 cells (13,238 without buffers) | runs/top-place-2.rst |
-| ECO: banned instances | 0 | 919 to 0 in the partition | run port-eco-5 |
+| ECO: banned instances | 0 | 919 to 0 in the partition; 1,055 to 0 in the top | runs port-eco-5 and make-signoff-3 |
 | ECO partition timing under the updated kit | slack at least 0 | setup +0.057 ns, hold +0.104 ns | signoff of the ECO build, run port-eco-5 |
+| ECO top timing under the updated kit | slack at least 0 | setup +0.500 ns, hold +0.055 ns | signoff of the ECO build, run top-eco-record-1 |
 
 `LANES` is 1. It was set once, at the partition's first synthesis, which gave 17,544 logic cells at `LANES` = 1
 and 19,838 at `LANES` = 2; 1 came nearer the estimate of 17,000 (runs/lanes-choice.rst). The flow then moved to
@@ -122,6 +123,11 @@ Closed:
   (0 nets over 200) and each SRAM's clock leads its bank by 1.540 ns or more at slow.
 - The partition's ECO build ends `SIGNOFF PASS fta_port-eco: 32 passed`, with none of the 5 banned cells among
   89,295 instances.
+- The top's ECO build swapped its 1,055 banned instances (419 `sg13g2_xor2_1`, 636 `sg13g2_xnor2_1`) and ends
+  `SIGNOFF PASS fta_top-eco: 31 passed` (run top-eco-record-1, with `--record`): setup +0.50044 ns, hold
+  +0.055038 ns under the updated kit, DRC 3 of 3 items, LVS 11 of 11. Its sign-off inside run make-signoff-3 had
+  failed only `crossings`, on a shift-mode entry for `rst_n` left in its configuration (dropped at f02f434), and
+  `record`. The hand-off step collected every view of both levels from both builds, 0 missing.
 - The top `fta_top` ends `SIGNOFF PASS fta_top: 30 passed` (run top-record-1, with `--record`): setup +0.33211 ns
   at slow, hold +0.069554 ns at fast, 129.57 mW, 422,808 um2 of cells, DRC 3 of 3 items, LVS 11 of 11.
 - The top `fta_top`, built on the partition's final views (run top-route-6, second build): 0 overflow at global
@@ -154,13 +160,9 @@ Open:
 - The top's repair stage leaves 4 router markers, TopMetal1 shorts to the first supply straps of `u_port1` named
   on nets of `g_edge[0]`; sign-off's DRC and LVS pass on the same layout, and the cause in the router was not
   found.
-- The top's ECO build is not signed off. It swapped 1,055 banned instances to 0 and its sign-off in run
-  make-signoff-3 passed 30 checks, slack (setup +0.50044 ns, hold +0.055038 ns), DRC and LVS among them, but
-  failed `crossings` on a shift-mode entry for `rst_n` left in its configuration (dropped at commit f02f434)
-  and `record` (no fta_top-eco rows). A run with `--record` on it followed (runs/make-signoff-3.rst).
 - `make signoff` from the last commit has not run: run make-signoff-3 (commit c94ce6c) listed 3 of 16 steps
   failing, two of them on configuration since fixed (the pending row, the ECO crossing entry) and one on the
-  strict antenna check above.
+  strict antenna check (next item).
 - The strict antenna check of the merged top GDS fails (run make-signoff-3, `make antenna-strict-top`, 1,316 s):
   69 nets over a ratio of 220, worst 2,680.7 on the Metal4 to TopMetal2 cumulative rules, all at gates inside
   `u_port0` and `u_port3` just within their north edges. These are the outer partitions' north inputs, which
