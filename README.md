@@ -71,8 +71,8 @@ The test command is `make ci`; CI runs it through `.ci/run`, which installs pyte
 if it is missing and names the Python that has the klayout module. It runs the model's unit tests, the function
 checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`), the partition's flow through
 global placement, `signoff run --early` on both levels, the floorplan checks and their planted faults, the strict
-antenna check's drawn faults, and ends with a line `N passed, N failed`. It passed, 12 of 12 steps (922 s of steps),
-in a clean clone with an empty HOME and a bare PATH at commit da59b11. At commit 86722b5 it had failed one step,
+antenna check's drawn faults, and ends with a line `N passed, N failed`. It passed, 12 of 12 steps (738 s of steps),
+in a clean clone with an empty HOME and a bare PATH at commit 266e0af, as it had at da59b11. At commit 86722b5 it had failed one step,
 `early-top`: the top's shift SDC bounded `rst_n` at 40 ns, over the locked 8.5 ns limit on an asynchronous input
 (fixed at d49f0bd, where shift mode holds `rst_n` at 1).
 
@@ -144,7 +144,7 @@ Closed:
   channels are 37.80 um; hold buffers are 1.04% of the top's cell area and 4.17% of the partition's; every scan
   chain of both levels flushes and no control output is unknown after reset (`make dft-checks`), all in run
   make-signoff-3.
-- CI passes 12 of 12 steps at commit da59b11.
+- CI passes 12 of 12 steps at commit 266e0af.
 - Every run of both level benches passes; coverage and mutants pass at both levels.
 - The project's own checks: every scan chain flushes and no control output is unknown after reset at both levels
   (run dft-1); utilization, channel widths, hold-buffer share, the SRAM clock lead and the Murphi models, each
