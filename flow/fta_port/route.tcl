@@ -199,6 +199,43 @@ proc buffer_long_nets {master} {
   return $count
 }
 
+# ANTENNA DIODES AT THE INPUTS
+# The abstract carries no antenna figures, so the top's router can't see the gates behind an input pin.
+# The top puts a diode beside each input from outside where a row lies within reach, but the outer
+# partitions' north pins face a channel without rows: make-signoff-3's strict antenna check of the top
+# found 69 nets over a ratio of 220 (worst 2,680.7) on gates just inside those edges. A diode inside the
+# partition, in the row nearest each input pin, covers every input wherever the top puts the partition.
+# Detailed placement then legalises them.
+proc place_input_diodes {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no $master_name in the libraries"
+  }
+  set core [$block getCoreArea]
+  set rows [lmap row [$block getRows] {[$row getBBox] yMin}]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ni {SIGNAL CLOCK}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row_y [lindex [lsort -integer -index 1 [lmap row_y $rows {list $row_y [expr {abs($row_y - $y)}]}]] 0 0]
+    set diode [odb::dbInst_create $block $master antenna_port_in_$count]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $row_y
+    $diode setPlacementStatus PLACED
+    incr count
+  }
+  if {$count == 0} {
+    error "no input pin got a diode"
+  }
+  stage_metric antenna_cells_inputs $count
+  return $count
+}
+
 # A detailed route of every net without wires; returns the router's violations
 proc route_detail {pass} {
   set drc_file $::build_dir/reports/$::stage_name.drc.rpt
@@ -218,6 +255,7 @@ if {$step eq "global"} {
   route_load 6_cts
   route_layers
   split_clock_fanout
+  place_input_diodes $diode
   global_connect
   detailed_placement
 
