@@ -61,7 +61,7 @@ $(ECO_PORT)/7_route.odb: $(ECO_PORT)/stamps/eco.md5
 
 # The flow's own finish script writes the views, from the ECO's folder and with the updated kit's rules
 $(ECO_PORT)/8_final.odb: $(ECO_PORT)/7_route.odb flow/fta_port/finish.tcl
-	$(call eco_step,8_final,$(ECO_PORT),FLOW_BUILD_DIR=$(ECO_PORT) $(ECO_OPENROAD) flow/fta_port/finish.tcl)
+	$(call eco_step,8_final,$(ECO_PORT),FINISH_SOURCE=7_route FLOW_BUILD_DIR=$(ECO_PORT) $(ECO_OPENROAD) flow/fta_port/finish.tcl)
 
 $(ECO_PORT)/fta_port_%.lib: $(ECO_PORT)/8_final.odb
 	$(call eco_step,8_final_view_$*,$(ECO_PORT),FINISH_VIEW=$* FLOW_BUILD_DIR=$(ECO_PORT) $(ECO_OPENROAD) flow/fta_port/finish.tcl)

@@ -3,21 +3,21 @@
 
 # ROUTING
 $(PORT_STAMPS)/global_route.md5: $(PORT_DIR)/6_cts.odb FORCE
-	$(call content_stamp,$< flow/fta_port/route.tcl $(PORT_FLOW))
+	$(call content_stamp,$< flow/fta_port/route.tcl flow/fta_port/route_procs.tcl $(PORT_FLOW))
 
 $(PORT_DIR)/7_1_global_route.odb: $(PORT_STAMPS)/global_route.md5
 	@rm -f $(PORT_DIR)/reports/7_1_global_route.metrics
 	$(call port_stage,7_1_global_route,ROUTE_STEP=global $(PORT_OPENROAD) flow/fta_port/route.tcl)
 
 $(PORT_STAMPS)/detail_route.md5: $(PORT_DIR)/7_1_global_route.odb FORCE
-	$(call content_stamp,$< flow/fta_port/route.tcl $(PORT_FLOW))
+	$(call content_stamp,$< flow/fta_port/route.tcl flow/fta_port/route_procs.tcl $(PORT_FLOW))
 
 $(PORT_DIR)/7_2_detail_route.odb: $(PORT_STAMPS)/detail_route.md5
 	@rm -f $(PORT_DIR)/reports/7_2_detail_route.metrics
 	$(call port_stage,7_2_detail_route,ROUTE_STEP=detail $(PORT_OPENROAD) flow/fta_port/route.tcl)
 
 $(PORT_STAMPS)/route.md5: $(PORT_DIR)/7_2_detail_route.odb FORCE
-	$(call content_stamp,$< flow/fta_port/route.tcl $(PORT_FLOW))
+	$(call content_stamp,$< flow/fta_port/route.tcl flow/fta_port/route_procs.tcl $(PORT_FLOW))
 
 $(PORT_DIR)/7_route.odb: $(PORT_STAMPS)/route.md5
 	@rm -f $(PORT_DIR)/reports/7_route.metrics
@@ -26,11 +26,21 @@ $(PORT_DIR)/7_route.odb: $(PORT_STAMPS)/route.md5
 global-route-port: $(PORT_DIR)/7_1_global_route.odb ## global route, repair and antenna diodes; stops on overflow or setup past the gate
 route-port: $(PORT_DIR)/7_route.odb ## fill, detailed route, antenna rounds, then clock, slew, setup and hold repaired on the extracted wires
 
+# The last slew and capacitance misses on the routed, extracted database: drivers resized, their nets routed again
+$(PORT_STAMPS)/limits.md5: $(PORT_DIR)/7_route.odb FORCE
+	$(call content_stamp,$< flow/fta_port/limits.tcl flow/fta_port/route_procs.tcl $(PORT_FLOW))
+
+$(PORT_DIR)/7_3_limits.odb: $(PORT_STAMPS)/limits.md5
+	@rm -f $(PORT_DIR)/reports/7_3_limits.metrics
+	$(call port_stage,7_3_limits,$(PORT_OPENROAD) flow/fta_port/limits.tcl)
+
+limits-port: $(PORT_DIR)/7_3_limits.odb ## each driver still over a slew or capacitance limit on the extracted wires resized, its nets routed again
+
 # FINAL DATABASE AND VIEWS
 PORT_VIEW_CORNERS := slow typ fast
 PORT_VIEWS := $(foreach corner,$(PORT_VIEW_CORNERS),$(PORT_DIR)/fta_port_$(corner).lib)
 
-$(PORT_STAMPS)/final.md5: $(PORT_DIR)/7_route.odb FORCE
+$(PORT_STAMPS)/final.md5: $(PORT_DIR)/7_3_limits.odb FORCE
 	$(call content_stamp,$< flow/fta_port/finish.tcl flow/lib/stream_gds.py $(PORT_FLOW))
 
 $(PORT_DIR)/8_final.odb: $(PORT_STAMPS)/final.md5
@@ -64,7 +74,7 @@ pictures-route-port: $(PORT_DIR)/8_final.odb ## PNG of the routed partition
 	LAYOUT_DB=$(PORT_DIR)/8_final.odb LAYOUT_PNG=$(PORT_DIR)/pictures/routed.png LAYOUT_WIDTH_PX=800 LAYOUT_HIDE_SUPPLIES=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui scripts/layout_picture.tcl
 
-.PHONY: global-route-port route-port finish-port measure-clock-port signoff-port pictures-route-port
+.PHONY: global-route-port route-port limits-port finish-port measure-clock-port signoff-port pictures-route-port
 
 # The clock measure on its planted cases: no tree at all, and bank 0's SRAM on a leaf of its bank's tree
 measure-clock-faults-port: $(PORT_DIR)/5_place.odb $(PORT_DIR)/6_cts.odb ## measure_clock fails on a database without a tree and on an SRAM clocked from a leaf

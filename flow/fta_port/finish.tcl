@@ -31,9 +31,12 @@ if {$view ne "database"} {
   exit
 }
 
+# The last routed stage: the limit repair's in the flow, the ECO's own 7_route in the ECO's folder
+set source_stage [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "7_3_limits"}]
+
 stage_begin 8_final
 kit_read_timing $macros
-read_db [stage_db 7_route]
+read_db [stage_db $source_stage]
 kit_set_rc
 global_connect
 check_supplies $supply_nets
@@ -58,7 +61,7 @@ write_verilog -remove_cells $physical_only $build_dir/8_final.v
 # The routing stage extracted these wires, one SPEF a corner; the SDC is read after them, so that the
 # budgets' reference register is the one nearest the mean arrival on them, as sign-off picks it
 foreach corner [dict keys $kit_corners] {
-  file copy -force $build_dir/7_route.$corner.spef $build_dir/8_final.$corner.spef
+  file copy -force $build_dir/$source_stage.$corner.spef $build_dir/8_final.$corner.spef
   read_spef -corner $corner $build_dir/8_final.$corner.spef
 }
 read_constraints $sdc_flow

@@ -1,0 +1,181 @@
+source flow/fta_port/setup.tcl
+source flow/fta_port/route_procs.tcl
+
+# LAST LIMIT MISSES ON THE ROUTED DATABASE (stage 7_3_limits)
+# The hold stage repairs slew and capacitance on the detailed route's extraction, then routes the nets
+# that it touched again; nothing judged the limits on the wires that came out of that. In run
+# make-signoff-4 one register output, g_bank[2].u_bank.dout_valid, carried 309.5 fF against its 300 fF
+# limit at slow, and sign-off's electrical check failed on it. Here each driver over a Liberty limit on
+# the final extraction takes the next stronger cell of its family; only the resized cells move, only
+# their nets and those of cells that the legaliser moved are routed again, and the wires are extracted
+# and judged once more. The stage fails if a pin is still over after the rounds allowed.
+set rounds_allowed 2
+
+# Drivers of the nets with a pin over its Liberty slew or capacitance limit at any corner
+proc limit_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set printed [sta::redirect_string_end]
+  set drivers {}
+  set pins 0
+  foreach line [split $printed \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    incr pins
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "report_check_types names $name, which is no pin"
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+      error "the pin $name over its limit is on no net"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "the net [$net getName] over its limit has no driving cell"
+    }
+    puts "LIMITS $name over its limit; driver [$driver getName] ([[$driver getMaster] getName])"
+    dict set drivers [$driver getName] $driver
+  }
+  if {$pins == 0 && [regexp {VIOLATED} $printed]} {
+    error "report_check_types printed a violation that was not parsed"
+  }
+  return [list $pins [dict values $drivers]]
+}
+
+# The next stronger cell of MASTER's family (sg13g2_sdfrbp_1 to sg13g2_sdfrbp_2), or an error
+proc stronger_master {master} {
+  set name [$master getName]
+  if {![regexp {^(.*)_([0-9]+)$} $name -> family drive]} {
+    error "$name has no drive strength in its name"
+  }
+  foreach stronger {2 4 8 16} {
+    if {$stronger <= $drive} continue
+    set candidate [[ord::get_db] findMaster ${family}_$stronger]
+    if {$candidate ne "NULL" && [lsearch -exact $::kit_dont_use ${family}_$stronger] < 0} {
+      return $candidate
+    }
+  }
+  error "no stronger cell than $name in its family"
+}
+
+# One round: resize the drivers, legalise with every other cell locked, route their nets again
+proc limits_round {round drivers} {
+  set block [ord::get_db_block]
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  global_route -start_incremental
+  set resized {}
+  foreach inst $drivers {
+    set master [stronger_master [$inst getMaster]]
+    puts "LIMITS round $round: [$inst getName] [[$inst getMaster] getName] to [$master getName]"
+    $inst swapMaster $master
+    lappend resized [$inst getName]
+  }
+  # Only the resized cells move: the others are locked around the legaliser
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set touched {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  stage_metric cells_resized_or_moved_round$round $changed
+  stage_metric nets_rerouted_round$round [dict size $touched]
+  global_route -end_incremental
+  set violations [route_detail limits$round]
+  set antennas [antenna_nets $::build_dir/reports/$::stage_name.antenna.rpt]
+  if {$antennas > 0} {
+    repair_antennas $::diode -iterations 3 -ratio_margin 10
+    check_placement -verbose
+    set violations [route_detail limits${round}_antenna]
+    set antennas [antenna_nets $::build_dir/reports/$::stage_name.antenna.rpt]
+  }
+  filler_placement $::fill_cells
+  check_placement -verbose
+  global_connect
+  return [list $violations $antennas]
+}
+
+stage_begin 7_3_limits
+route_load 7_route
+route_layers
+foreach corner [dict keys $kit_corners] {
+  read_spef -corner $corner $build_dir/7_route.$corner.spef
+}
+route_constraints
+lassign [limit_drivers] pins drivers
+stage_metric limit_pins_before $pins
+
+# The routing stage's own figures stand if no round runs
+set previous [open $build_dir/reports/7_route.metrics]
+foreach line [split [read $previous] \n] {
+  if {[regexp {^(router_violations|antenna_nets) (\S+)$} $line -> key value]} {
+    set $key $value
+  }
+}
+close $previous
+
+set round 0
+while {[llength $drivers] > 0} {
+  incr round
+  if {$round > $rounds_allowed} {
+    error "LIMITS FAIL: $pins pins still over their limits after $rounds_allowed rounds"
+  }
+  lassign [limits_round $round $drivers] router_violations antenna_nets
+  # Saved before extraction, which drops the router's patches
+  check_supplies $supply_nets
+  stage_save 7_3_limits
+  route_extract $build_dir/7_3_limits
+  lassign [limit_drivers] pins drivers
+  stage_metric limit_pins_after_round$round $pins
+}
+if {$round == 0} {
+  check_supplies $supply_nets
+  stage_save 7_3_limits
+  foreach corner [dict keys $kit_corners] {
+    file copy -force $build_dir/7_route.$corner.spef $build_dir/7_3_limits.$corner.spef
+  }
+}
+stage_metric limit_rounds $round
+stage_metric limit_pins $pins
+stage_metric router_violations $router_violations
+stage_metric antenna_nets $antenna_nets
+if {$router_violations > 0 || $antenna_nets > 0} {
+  error "LIMITS FAIL: $router_violations router violations and $antenna_nets antenna nets after the rounds"
+}
+report_stage_area
+report_stage_timing

@@ -1,0 +1,246 @@
+# Settings and procedures of the partition's routing stages (route.tcl) and of its last limit
+# repair on the routed database (limits.tcl)
+
+# The tree is built: port budgets count from the registers' mean arrival
+set ::clock_tree_built 1
+
+# Detailed routing starts only from a global route without overflow and with setup within this of
+# met at the slow corner. Global-route parasitics misread setup by a few hundred ps either way; long
+# nets into the bank fences read short (run port-route-1).
+set setup_gate_ns -0.30
+set diode sg13g2_antennanp
+
+# Hold is repaired to these margins at every corner, on global routes and again once extracted:
+# 0.03 ns left nothing at sign-off on this kit
+set hold_margin_ns 0.12
+set eco_hold_margin_ns 0.05
+set max_fanout 8
+
+# Global routes read long nets short: nets into the bank fences came out of detailed routing with up
+# to 1.1 ns more slew than the limit. Slew and capacitance are repaired with this margin in percent.
+set slew_margin_pct 30
+set long_net_buffer sg13g2_buf_4
+
+# Clock buffers slower than this at their output after routing are sized up
+set clock_slew_ns 0.15
+set clock_buffer_largest sg13g2_buf_16
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Metal2 keeps the most spare tracks for pin access; Metal4 and Metal5 carry the long wires
+proc route_layers {} {
+  kit_routing_layers $::top_signal_layer
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-$::top_signal_layer 0.15
+}
+
+# Timing views, the database and the layers' RC. The SDC is read only once the wires have parasitics,
+# so that the budgets' reference register is the one nearest the mean arrival on those wires, as
+# sign-off picks it: the reference is fixed when the SDC is read.
+proc route_load {name} {
+  kit_read_timing $::macros
+  read_db [stage_db $name]
+  kit_set_rc
+  kit_dont_use
+}
+
+proc route_constraints {} {
+  read_constraints $::sdc_flow
+  set_propagated_clock [all_clocks]
+}
+
+# Usage and overflow from the router's own congestion table
+proc route_congestion {printed} {
+  if {![regexp -line {^Total\s+([0-9]+)\s+([0-9]+)\s+([0-9.]+)%\s+([0-9]+)\s*/\s*([0-9]+)\s*/\s*([0-9]+)} $printed \
+        -> resource demand usage max_horizontal max_vertical overflow]} {
+    error "the global route printed no congestion table"
+  }
+  return [list $usage $overflow]
+}
+
+proc antenna_nets {{report ""}} {
+  sta::redirect_string_begin
+  if {$report eq ""} {
+    check_antennas
+  } else {
+    check_antennas -report_file $report
+  }
+  set printed [sta::redirect_string_end]
+  puts $printed
+  if {![regexp -line {Found ([0-9]+) net violations} $printed -> nets]} {
+    error "check_antennas printed no count"
+  }
+  return $nets
+}
+
+# Extraction with the kit's rules, which are nominal only: the slow corner takes their capacitance
+# times 1.12 and the fast corner times 0.88, as sign-off does. One SPEF a corner, named PREFIX.CORNER.spef.
+# The database must be saved first: extraction drops the router's patches.
+proc route_extract {prefix} {
+  extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
+  write_spef $prefix.typ.spef
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $prefix.slow.spef
+  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+  write_spef $prefix.fast.spef
+  foreach corner [dict keys $::kit_corners] {
+    read_spef -corner $corner $prefix.$corner.spef
+  }
+}
+
+# A new buffer of MASTER at X Y (dbu) takes the load pins LOADS off NET onto a net of its own. The
+# net's name differs from the buffer's: in the Verilog netlist both share one name space.
+proc buffer_loads {net master loads x y name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set branch [odb::dbNet_create $block ${name}_out]
+  $branch setSigType [$net getSigType]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# The tree builder leaves some clock nets with more than the kit's fanout of 8: their loads are split
+# by position between new buffers of the net's own driver type
+proc split_clock_fanout {} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {[llength $loads] <= $::max_fanout || $driver eq ""} continue
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {int(ceil([llength $loads] / double($::max_fanout)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+      buffer_loads $net [$driver getMaster] [lmap member $members {lindex $member 2}] $x $y clock_split_$split
+      incr split
+    }
+    puts "REPAIR [$net getName]: [llength $loads] loads split over $groups buffers"
+  }
+  stage_metric clock_buffers_added $split
+}
+
+# Clock buffers of the tree whose extracted load slows their edge past SLEW_NS at any corner take the
+# largest buffer. A slow branch puts its registers late: on port paths they must stay within 0.5 ns
+# of the mean arrival.
+proc size_clock_buffers {slew_ns master} {
+  set sized 0
+  foreach pin [get_pins -quiet clkbuf_*/X] {
+    if {[get_property $pin slew_max] <= $slew_ns} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[$inst getMaster] eq $master} continue
+    $inst swapMaster $master
+    incr sized
+  }
+  stage_metric clock_buffers_sized $sized
+  return $sized
+}
+
+# Nets whose extracted slew or capacitance breaks a limit at the slow corner: a buffer at the driver
+# takes every load. These are long nets that global routes read short.
+proc buffer_long_nets {master} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -corner slow
+  set printed [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $printed \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "report_check_types names $name, which is no pin"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL"} continue
+    dict set nets [$net getName] $net
+  }
+  set count 0
+  foreach net [dict values $nets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]]} continue
+    lassign [[$driver getInst] getLocation] x y
+    buffer_loads $net $master $loads $x $y long_net_buffer_$count
+    incr count
+  }
+  stage_metric long_net_buffers $count
+  return $count
+}
+
+# ANTENNA DIODES AT THE INPUTS
+# The abstract carries no antenna figures, so the top's router can't see the gates behind an input pin.
+# The top puts a diode beside each input from outside where a row lies within reach, but the outer
+# partitions' north pins face a channel without rows: make-signoff-3's strict antenna check of the top
+# found 69 nets over a ratio of 220 (worst 2,680.7) on gates just inside those edges. A diode inside the
+# partition, in the row nearest each input pin, covers every input wherever the top puts the partition.
+# Detailed placement then legalises them.
+proc place_input_diodes {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no $master_name in the libraries"
+  }
+  set core [$block getCoreArea]
+  set rows [lmap row [$block getRows] {[$row getBBox] yMin}]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ni {SIGNAL CLOCK}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row_y [lindex [lsort -integer -index 1 [lmap row_y $rows {list $row_y [expr {abs($row_y - $y)}]}]] 0 0]
+    set diode [odb::dbInst_create $block $master antenna_port_in_$count]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $row_y
+    $diode setPlacementStatus PLACED
+    incr count
+  }
+  if {$count == 0} {
+    error "no input pin got a diode"
+  }
+  stage_metric antenna_cells_inputs $count
+  return $count
+}
+
+# A detailed route of every net without wires; returns the router's violations
+proc route_detail {pass} {
+  set drc_file $::build_dir/reports/$::stage_name.drc.rpt
+  detailed_route -output_drc $drc_file -verbose 1
+  set violations 0
+  if {[file exists $drc_file]} {
+    set report [open $drc_file]
+    set violations [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+  }
+  stage_metric router_violations_pass$pass $violations
+  return $violations
+}
