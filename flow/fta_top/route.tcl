@@ -113,6 +113,46 @@ proc place_partition_diodes {} {
   close $file
 }
 
+# ANTENNA CELLS AT THE SRAM CLOCK PINS
+# The counter SRAMs' clock pins share one net from the buffer beside them (clock.tcl). The flow's antenna
+# check counts that buffer's output as protection, but the strict check of make-signoff-4 did not: it found
+# this net over a ratio of 220 (239.0, two gates inside the SRAMs, 33 um from the pin). A diode beside each
+# SRAM clock pin is counted by both checks. A pin with no free row within reach stops the stage.
+proc place_sram_clock_diodes {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::diode_master]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows [free_rows $block]
+  set count 0
+  foreach inst [$block getInsts] {
+    set inst_master [$inst getMaster]
+    if {![$inst_master isBlock] || [$inst_master getName] eq $::partition} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      # The pin's own type: the net is still typed SIGNAL after the tree
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+      # The BIST clock pins are tied off: a tie cell's short net needs no diode
+      set tied 0
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match *tie* [[[$driver getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {$tied} continue
+      lassign [$iterm getAvgXY] found x y
+      set point [free_point_near $rows $x $y [expr {$::diode_reach * $dbu}] [$master getWidth]]
+      if {$point eq ""} {
+        error "no free row within $::diode_reach um of [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      add_diode $block $master $net {*}$point "antenna_sram_clock_[incr count]"
+    }
+  }
+  if {$count == 0} {
+    error "no SRAM clock pin found for a diode"
+  }
+  stage_metric antenna_cells_sram_clock_pins $count
+}
+
 # SRAM KEEP-OUTS
 # The counter SRAMs leave Metal2 and Metal4 partly open over themselves, between their supply pins, and the
 # top's grid over them has Metal5 and TopMetal1 straps. A first detailed route ran the band's crossing
@@ -201,6 +241,7 @@ if {$step eq "global"} {
 
   obstruct_srams
   place_partition_diodes
+  place_sram_clock_diodes
   set_placement_padding -global -left 1 -right 1
   detailed_placement -max_displacement {1000 250}
   global_connect
