@@ -113,12 +113,15 @@ proc place_partition_diodes {} {
   close $file
 }
 
-# ANTENNA CELLS AT THE SRAM CLOCK PINS
-# The counter SRAMs' clock pins share one net from the buffer beside them (clock.tcl). The flow's antenna
-# check counts that buffer's output as protection, but the strict check of make-signoff-4 did not: it found
-# this net over a ratio of 220 (239.0, two gates inside the SRAMs, 33 um from the pin). A diode beside each
-# SRAM clock pin is counted by both checks. A pin with no free row within reach stops the stage.
-proc place_sram_clock_diodes {} {
+# ANTENNA CELLS AT THE SRAM INPUTS
+# A counter SRAM's input pin leads to a gate of 0.2 um2 inside it (its LEF's ANTENNAGATEAREA), so a top net
+# of about 45 um2 of metal reaches a ratio of 220. The flow's antenna check counts the driver's diffusion as
+# protection; the strict check counts only diodes. The strict check of make-signoff-4 found such a gate inside
+# the lower counter SRAM at a ratio of 239.0, and 241.9 in run top-limits-1, which had a diode only on the
+# SRAM clock net: the net is net3070, to pin A_MEN, routed up to Metal5 from a repair buffer. So every SRAM
+# input driven by logic gets a diode beside its pin; pins held by tie cells, whose nets are a few microns
+# long, get none. A pin with no free row within reach stops the stage.
+proc place_sram_input_diodes {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::diode_master]
   set dbu [$block getDbUnitsPerMicron]
@@ -129,9 +132,7 @@ proc place_sram_clock_diodes {} {
     if {![$inst_master isBlock] || [$inst_master getName] eq $::partition} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      # The pin's own type: the net is still typed SIGNAL after the tree
-      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
-      # The BIST clock pins are tied off: a tie cell's short net needs no diode
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
       set tied 0
       foreach driver [$net getITerms] {
         if {[$driver isOutputSignal] && [string match *tie* [[[$driver getInst] getMaster] getName]]} {
@@ -144,13 +145,13 @@ proc place_sram_clock_diodes {} {
       if {$point eq ""} {
         error "no free row within $::diode_reach um of [$inst getName]/[[$iterm getMTerm] getName]"
       }
-      add_diode $block $master $net {*}$point "antenna_sram_clock_[incr count]"
+      add_diode $block $master $net {*}$point "antenna_sram_in_[incr count]"
     }
   }
   if {$count == 0} {
-    error "no SRAM clock pin found for a diode"
+    error "no SRAM input pin found for a diode"
   }
-  stage_metric antenna_cells_sram_clock_pins $count
+  stage_metric antenna_cells_sram_inputs $count
 }
 
 # SRAM KEEP-OUTS
@@ -241,7 +242,7 @@ if {$step eq "global"} {
 
   obstruct_srams
   place_partition_diodes
-  place_sram_clock_diodes
+  place_sram_input_diodes
   set_placement_padding -global -left 1 -right 1
   detailed_placement -max_displacement {1000 250}
   global_connect
