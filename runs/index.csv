@@ -33,3 +33,6 @@ top-route-6,2026-12-21,fta_top,"6_final on the partition's final views (signoff:
 make-signoff-3,2026-12-21,fta_top+fta_port,"make signoff from c94ce6c; see its record for the steps that ran",0.332 (top signoff),0.000,0.070 (top signoff),0,0,n/a,make-signoff-3.rst
 top-record-1,2026-12-21,fta_top,"signoff --record on top-route-6: SIGNOFF PASS fta_top, 30 passed",0.332,0.000,0.070,0,0 (signoff DRC),422808,make-signoff-3.rst
 top-eco-record-1,2026-12-21,fta_top-eco,"signoff --record on the top ECO build of make-signoff-3: SIGNOFF PASS fta_top-eco, 31 passed",0.500,0.000,0.055,0,0 (signoff DRC),424909,make-signoff-3.rst
+make-signoff-4,2026-12-21,fta_top+fta_port,"make signoff from f969347 in a clean clone: 6 of 16 steps failed (partition electrical, top levels, strict antenna 1 net, both ECO builds' steps); see its record",0.327 (top signoff),0.000,0.072 (top signoff),0,0 (signoff DRC),422986,make-signoff-4.rst
+port-limits-1,2026-12-21,fta_port,"limit stage of b3661ab on make-signoff-4's 7_route: SIGNOFF PASS fta_port, 29 passed",0.085,0.000,0.079,0,0 (signoff DRC),477064,make-signoff-4.rst
+top-limits-1,2026-12-21,fta_top,"top of e3fe780 on port-limits-1's views: SIGNOFF PASS fta_top, 30 passed; strict antenna 1 net over 220 (241.9)",0.298 (signoff),0.000,0.072 (signoff),0,0 (signoff DRC),423624,make-signoff-4.rst
