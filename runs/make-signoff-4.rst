@@ -6,9 +6,10 @@ started at 17:53:31Z. Commit f969347 adds an antenna diode in the row nearest ea
 partition (170 diodes: 96 at north pins, 74 at west pins), for the 69 nets that the strict antenna check of the
 top had found over a ratio of 220 in run make-signoff-3.
 
-The clone has no lock beside it, so every sign-off of this run reports ``N/A lock: there is no ../shared/lock, so
-nothing was compared``. ``signoff lock`` in the main checkout at commit e3fe780 printed ``pass files: 0 of 2
-locked files are missing or changed`` and ``LOCK PASS``.
+The clone has no lock beside it, so every sign-off of this run, and of the follow-up runs below, reports
+``lock`` not applicable: nothing was compared. ``signoff lock`` in the main checkout at commit e3fe780 printed
+``pass files: 0 of 2 locked files are missing or changed`` and ``LOCK PASS``. The report excerpts in runs/excerpts
+were not regenerated from this run and remain those of run make-signoff-3.
 
 The run ended at 22:03:45Z. Its list, as build/signoff_steps.txt holds it::
 
