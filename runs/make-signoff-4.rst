@@ -62,9 +62,10 @@ Top
 - Strict antenna check of the same top GDS, run by hand beside ``signoff-top`` into build/antenna/fta_top_early
   (1,277 s): ``ANTENNA_STRICT FAIL: 1 nets over a ratio of 220``, worst 239.0, on Metal3 to TopMetal2; 0 markers on
   every other rule. In run make-signoff-3 it was 69 nets, worst 2,680.7: the partition's input diodes cleared
-  all of those. The one net left has two gates inside the counter SRAMs, 33 um in from their pin edge: it is
-  ``sram_clk``, the SRAMs' shared clock net from ``sram_clk_buffer`` (all on Metal2, about 100 um). The flow's own
-  antenna check counts the buffer's output as protection; the strict deck does not.
+  all of those. The one net left has two gate shapes; the first lies inside the lower counter SRAM, 33 um in
+  from its pin edge. It was first taken for ``sram_clk``, the SRAMs' shared clock net from ``sram_clk_buffer``
+  (all on Metal2, about 100 um), whose pin lies 0.4 um away across x; commit e3fe780 put diodes on that net.
+  Run top-limits-1 (below) showed that guess wrong.
 
 Later steps
 -----------
