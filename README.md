@@ -77,8 +77,8 @@ The test command is `make ci`; CI runs it through `.ci/run`, which installs pyte
 if it is missing and names the Python that has the klayout module. It runs the model's unit tests, the function
 checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`), the partition's flow through
 global placement, `signoff run --early` on both levels, the floorplan checks and their planted faults, the strict
-antenna check's drawn faults, and ends with a line `N passed, N failed`. It passed, 12 of 12 steps (1,052 s of steps), in a clean clone with an empty HOME and a bare PATH at commit
-e3fe780. At commit e30d882 it had failed after 6 s on a Debian 13 machine: the distribution's python3-pytest
+antenna check's drawn faults, and ends with a line `N passed, N failed`. It passed, 12 of 12 steps, in a clean clone with an empty HOME and a bare PATH at commit e3fe780 (1,052 s of
+steps) and at a56d9fd (808 s). At commit e30d882 it had failed after 6 s on a Debian 13 machine: the distribution's python3-pytest
 serves only /usr/bin/python3, not the python3 on PATH; since 9010203 `.ci/run` then installs pytest with pip.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, the ECO builds, runs the command on each and the
@@ -141,7 +141,7 @@ Closed:
 - The top on that partition's views ends `SIGNOFF PASS fta_top: 30 passed` (run top-limits-1, commit e3fe780):
   setup +0.29776 ns at slow, hold +0.071509 ns at fast, DRC 3 of 3 items, LVS 11 of 11, levels 1 of 1, record
   16 of 16; flat timing setup +0.112 ns, hold +0.043 ns at fast, 0 failing endpoints; hold buffers 1.18%.
-- CI passes 12 of 12 steps at commit e3fe780.
+- CI passes 12 of 12 steps at commit a56d9fd (and at e3fe780).
 - Every run of both level benches passes; coverage and mutants pass at both levels.
 - The project's own checks: utilization, channel widths, hold-buffer share, the SRAM clock lead, the strict
   antenna check and the Murphi models, each seen to fail on a planted bad input.
