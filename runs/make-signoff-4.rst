@@ -147,5 +147,8 @@ its three Liberty views differ. Flow figures: placement setup +0.302 ns; global 
 
 Commit db016f6 then puts a diode beside every SRAM input pin driven by logic (88), and run top-limits-2 rebuilds
 this top from its clock tree with it (clone /var/cache/cuckfield/lim2, started 22:14Z), then runs the strict
-antenna check. It had not ended when this record was written; its global route placed the 88 diodes with 0
-overflow and setup -0.327 ns.
+antenna check. Its global route placed the 88 diodes with 0 overflow and setup -0.327 ns; the top was finished at 23:29:24Z
+(repair: setup +0.129 ns, hold +0.049 ns on the flow's extraction, 2 router markers of the kind above, 287 hold
+cells, 1.12% of cell area). Its strict antenna check (``make antenna-strict-top``, 1,459 s): ``ANTENNA_STRICT
+PASS: no net over a ratio of 220 and no marker of another rule``; 1 net over 200 (200.2, allowed up to 220),
+worst 200.2. Its sign-off had not run when this was written.
