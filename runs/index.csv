@@ -36,4 +36,4 @@ top-eco-record-1,2026-12-21,fta_top-eco,"signoff --record on the top ECO build o
 make-signoff-4,2026-12-21,fta_top+fta_port,"make signoff from f969347 in a clean clone: 6 of 16 steps failed (partition electrical, top levels, strict antenna 1 net, both ECO builds' steps); see its record",0.327 (top signoff),0.000,0.072 (top signoff),0,0 (signoff DRC),422986,make-signoff-4.rst
 port-limits-1,2026-12-21,fta_port,"limit stage of b3661ab on make-signoff-4's 7_route: SIGNOFF PASS fta_port, 29 passed",0.085,0.000,0.079,0,0 (signoff DRC),477064,make-signoff-4.rst
 top-limits-1,2026-12-21,fta_top,"top of e3fe780 on port-limits-1's views: SIGNOFF PASS fta_top, 30 passed; strict antenna 1 net over 220 (241.9)",0.298 (signoff),0.000,0.072 (signoff),0,0 (signoff DRC),423624,make-signoff-4.rst
-top-limits-2,2026-12-21,fta_top,"top of db016f6 (88 SRAM input diodes) on port-limits-1's views: strict antenna PASS, worst 200.2; sign-off not run",0.129 (flow),0.000,0.049 (flow),0,2 (router),417345,make-signoff-4.rst
+top-limits-2,2026-12-21,fta_top,"top of db016f6 (88 SRAM input diodes) on port-limits-1's views: strict antenna PASS, worst 200.2; signoff FAIL on antenna (2 nets into repair wire buffers)",0.129 (flow),0.000,0.049 (flow),0,2 (router),417345,make-signoff-4.rst

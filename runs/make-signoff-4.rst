@@ -151,4 +151,9 @@ antenna check. Its global route placed the 88 diodes with 0 overflow and setup -
 (repair: setup +0.129 ns, hold +0.049 ns on the flow's extraction, 2 router markers of the kind above, 287 hold
 cells, 1.12% of cell area). Its strict antenna check (``make antenna-strict-top``, 1,459 s): ``ANTENNA_STRICT
 PASS: no net over a ratio of 220 and no marker of another rule``; 1 net over 200 (200.2, allowed up to 220),
-worst 200.2. Its sign-off had not run when this was written.
+worst 200.2. Its sign-off (``make signoff-top``, 23:59Z to 00:50Z) ended ``SIGNOFF FAIL fta_top (not signed off): 29
+passed; failed: antenna``: ``2 nets break an antenna rule: g_edge[0].u_edge.port_reg_rdata[4] on Metal3 at
+wire4768/A (ratio 489.47, at most 200.00), port_rma_tdata[248] on Metal3 at wire4756/A (ratio 347.10, at most
+200.00)``. Both gates are wire buffers of the top's repair stage. Everything else passed: setup_slack_ns 0.27665,
+hold_slack_ns 0.071559, DRC 3 of 3 items, LVS 11 of 11, levels 1 of 1, record 16 of 16. Sign-off's antenna check
+and the strict deck disagree on these two nets; the cause was not looked into.

@@ -14,7 +14,7 @@ north up: the four banks on the south edge with their pin channel, the logic abo
 
 **State: not signed off from the last commit.** Run make-signoff-4 (`make signoff` in a clean clone at commit
 f969347, empty build folder) rebuilt both levels and listed 6 of 16 steps failing, for three faults. The first has
-a fix that a follow-up run shows; the second a fix whose strict check a follow-up run passes; the third none:
+a fix that a follow-up run shows; the second a fix whose strict check passes but whose sign-off fails on 2 other nets; the third none:
 
 1. One register output of the partition, `g_bank[2].u_bank.dout_valid`, carried 309.5 fF against its 300 fF
    limit at slow: the partition's sign-off failed `electrical`, the top's failed `levels` on it, and the
@@ -27,7 +27,8 @@ a fix that a follow-up run shows; the second a fix whose strict check a follow-u
    +0.29776 ns, hold +0.071509 ns; but the strict check still finds 1 net over 220 (241.9) at the same gate, so
    its net is not `sram_clk` but, by elimination, `net3070` to the SRAM's `A_MEN` pin. Commit db016f6 puts a
    diode beside every SRAM input driven by logic (88). Run top-limits-2 (db016f6, same partition): `ANTENNA_STRICT
-   PASS: no net over a ratio of 220`, worst 200.2; its sign-off has not run.
+   PASS: no net over a ratio of 220`, worst 200.2; but its sign-off ends `SIGNOFF FAIL fta_top: 29 passed;
+   failed: antenna` on 2 nets into repair wire buffers (ratios 489.47 and 347.10 on Metal3, at most 200).
 3. The top's ECO build stopped in its second round (OpenROAD RSZ-0074 in `repair_timing`). Not fixed.
 
 ![Routed top fta_top, run top-limits-1](doc/pictures/fta_top_routed.png)
@@ -156,8 +157,9 @@ Open:
   runs above, not inside a `make signoff`.
 - The strict antenna check of the top failed on 1 net (241.9 against 220, run top-limits-1), at a gate inside the
   lower counter SRAM, found by elimination to be on `net3070` (pin `A_MEN`). With the 88 SRAM input diodes of
-  commit db016f6 it passes (run top-limits-2, worst 200.2), but that top has not yet been through sign-off or a
-  `make signoff`.
+  commit db016f6 it passes (run top-limits-2, worst 200.2), but that top's sign-off fails its own antenna check on 2 nets
+  into repair wire buffers (489.47 and 347.10 on Metal3, at most 200); setup +0.27665 ns, hold +0.071559 ns and
+  every other check pass. Not yet looked into.
 - The top's ECO build stops in its second round: `[ERROR RSZ-0074] Failed to build tree from global routes for
   pin 'fanout1328/X' and net 'net1327' ... found route to 1 pins, expected 4`, in `repair_timing` after
   `repair_design` (run make-signoff-4; the first round had swapped all 1,055 banned instances, 0 router faults,
