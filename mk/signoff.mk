@@ -4,15 +4,21 @@
 # run lists every failing step; a step whose inputs a failed step left out fails in turn. The list is in
 # build/signoff_steps.txt, and the target fails if any step did.
 #
-# The partition is built first. Then two chains run side by side, as neither reads what the other writes:
-# the partition's sign-off, strict antenna check, clock figures and ECO build; and the top, from the
-# partition's final views to its sign-off and the checks that read it. The steps that read both levels come
-# last. Each chain is one make at a time, so no stage is ever built by two makes at once.
+# The partition is built first. Then three chains run side by side, and each is one make at a time, so no
+# stage is ever built by two makes at once:
+# - the partition's sign-off, strict antenna check and clock figures;
+# - the top, from the partition's final views to its sign-off and the checks that read it;
+# - the ECO builds: the partition's ECO and its sign-off, then, once the top's finish step is listed, the
+#   top's ECO (which reads the frozen top and the partition's ECO views) and its sign-off.
+# The steps that read both levels and both builds come last. Nothing is started by hand.
 SIGNOFF_FIRST := finish-port
-SIGNOFF_PORT_CHAIN := signoff-port antenna-strict-port measure-clock-port signoff-eco-port
+SIGNOFF_PORT_CHAIN := signoff-port antenna-strict-port measure-clock-port
 SIGNOFF_TOP_CHAIN := views-port finish-top signoff-top antenna-strict-top measure-channels hold-buffers dft-checks
-SIGNOFF_LAST := flat-timing ir-sum signoff-eco-top handoff
-SIGNOFF_STEPS := $(SIGNOFF_FIRST) $(SIGNOFF_PORT_CHAIN) $(SIGNOFF_TOP_CHAIN) $(SIGNOFF_LAST)
+SIGNOFF_ECO_CHAIN := signoff-eco-port
+SIGNOFF_ECO_TOP_CHAIN := signoff-eco-top
+SIGNOFF_LAST := flat-timing ir-sum handoff
+SIGNOFF_STEPS := $(SIGNOFF_FIRST) $(SIGNOFF_PORT_CHAIN) $(SIGNOFF_TOP_CHAIN) $(SIGNOFF_ECO_CHAIN) \
+  $(SIGNOFF_ECO_TOP_CHAIN) $(SIGNOFF_LAST)
 SIGNOFF_LIST := build/signoff_steps.txt
 SIGNOFF_LOGS := build/signoff_logs
 
@@ -26,6 +32,12 @@ for step in $(1); do \
 done
 endef
 
+# Wait until a step of another chain is listed, whatever its verdict; a step that reads its output then
+# fails on its own if that step failed
+define signoff_wait_for
+while ! grep -q -E '^(PASS|FAIL) $(1) ' $(SIGNOFF_LIST); do sleep 30; done
+endef
+
 .PHONY: signoff
 signoff: ## rebuild both levels and their ECO builds, run signoff on each and the project's own checks
 	@mkdir -p build $(SIGNOFF_LOGS)
@@ -33,6 +45,8 @@ signoff: ## rebuild both levels and their ECO builds, run signoff on each and th
 	@$(call signoff_chain,$(SIGNOFF_FIRST))
 	@{ $(call signoff_chain,$(SIGNOFF_PORT_CHAIN)); } & \
 	  { $(call signoff_chain,$(SIGNOFF_TOP_CHAIN)); } & \
+	  { $(call signoff_chain,$(SIGNOFF_ECO_CHAIN)); $(call signoff_wait_for,finish-top); \
+	    $(call signoff_chain,$(SIGNOFF_ECO_TOP_CHAIN)); } & \
 	  wait
 	@$(call signoff_chain,$(SIGNOFF_LAST))
 	@failed=$$(grep -c '^FAIL' $(SIGNOFF_LIST)); ran=$$(grep -c -E '^(PASS|FAIL)' $(SIGNOFF_LIST)); \
