@@ -1,0 +1,78 @@
+# DOCUMENT TABLES AND PICTURE
+# The generated tables of the integration notes and the README's picture, from the databases and reports that a
+# finished make signoff left in build/. DOCS_RUN names that run as runs/index.csv lists it; the commit is the one
+# that build/signoff_steps.txt names. Each table says which files it came from.
+DOCS_RUN ?=
+DOCS_BUILD := build/docs
+DOCS_OUT := doc/generated
+DOCS_COMMIT = $(shell sed -n 's/^# make signoff from \([0-9a-f]*\),.*/\1/p' build/signoff_steps.txt 2>/dev/null)
+DOCS_SIGNOFF_CORNERS := slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
+DOCS_TOP_DB := build/flow/fta_top/6_final.odb
+DOCS_PORT_DB := build/flow/fta_port/8_final.odb
+DOCS_ARGS = --run $(DOCS_RUN) --commit $(DOCS_COMMIT)
+
+# The specification's size estimates
+DOCS_PARTITION_ESTIMATE := 17000
+DOCS_TOP_ESTIMATE := 9000
+DOCS_TOTAL_ESTIMATE := 77000
+
+# Scan shift at 25 MHz
+DOCS_SHIFT_PERIOD_NS := 40.0
+
+.PHONY: docs-tables docs-pins docs-cells docs-clocks docs-scan docs-picture docs-check-run
+
+docs-tables: docs-pins docs-cells docs-clocks docs-scan ## tables of doc/integration.rst from the last make signoff's build (DOCS_RUN=run name)
+
+docs-check-run:
+	@test -n "$(DOCS_RUN)" || { echo "DOCS FAIL: name the run whose build this is, DOCS_RUN=..."; exit 1; }
+	@test -n "$(DOCS_COMMIT)" || { echo "DOCS FAIL: build/signoff_steps.txt names no commit"; exit 1; }
+	@mkdir -p $(DOCS_BUILD)/logs $(DOCS_OUT)
+
+# Pins and supply straps of the top, from its final database
+docs-pins: docs-check-run
+	ODB=$(DOCS_TOP_DB) OUT=$(DOCS_BUILD)/fta_top_pins.tsv openroad -no_splash -exit scripts/dump_pins.tcl \
+	  > $(DOCS_BUILD)/logs/dump_pins.log 2>&1 || { tail -5 $(DOCS_BUILD)/logs/dump_pins.log; exit 1; }
+	python3 scripts/table_pins.py --shapes $(DOCS_BUILD)/fta_top_pins.tsv --level fta_top --source $(DOCS_TOP_DB) \
+	  $(DOCS_ARGS) --pins-out $(DOCS_OUT)/fta_top_pins.rst --supplies-out $(DOCS_OUT)/fta_top_supplies.rst
+
+# Placed cells of both levels, from their final databases
+docs-cells: docs-check-run
+	ODB=$(DOCS_TOP_DB) OUT=$(DOCS_BUILD)/fta_top_cells.tsv openroad -no_splash -exit scripts/dump_cells.tcl \
+	  > $(DOCS_BUILD)/logs/dump_cells_top.log 2>&1 || { tail -5 $(DOCS_BUILD)/logs/dump_cells_top.log; exit 1; }
+	ODB=$(DOCS_PORT_DB) OUT=$(DOCS_BUILD)/fta_port_cells.tsv openroad -no_splash -exit scripts/dump_cells.tcl \
+	  > $(DOCS_BUILD)/logs/dump_cells_port.log 2>&1 || { tail -5 $(DOCS_BUILD)/logs/dump_cells_port.log; exit 1; }
+	python3 scripts/table_cells.py --partition $(DOCS_BUILD)/fta_port_cells.tsv --top $(DOCS_BUILD)/fta_top_cells.tsv \
+	  --instances 4 --partition-estimate $(DOCS_PARTITION_ESTIMATE) --top-estimate $(DOCS_TOP_ESTIMATE) \
+	  --total-estimate $(DOCS_TOTAL_ESTIMATE) --package rtl/common/fta_pkg.sv \
+	  --sources $(DOCS_PORT_DB) $(DOCS_TOP_DB) $(DOCS_ARGS) --out $(DOCS_OUT)/cells.rst
+
+# Clock insertion: the top's clock measure on its final database and extracted wires, one session a corner, on
+# the partition's final views that the top's sign-off read; then sign-off's mean arrival and the Liberty views
+docs-clocks: docs-check-run
+	@test -f $(PARTITION_COPY)/fta_port.lef || { echo "DOCS FAIL: no partition views in $(PARTITION_COPY)"; exit 1; }
+	for corner in $(TOP_CORNERS); do \
+	  ODB=$(DOCS_TOP_DB) SPEF=build/flow/fta_top/6_final.$$corner.spef CORNER=$$corner PARTITION_VIEWS=$(PARTITION_COPY) \
+	    openroad -no_splash -threads 4 -exit scripts/measure_clock_top.tcl > $(DOCS_BUILD)/logs/clock_top_$$corner.log 2>&1 \
+	    || { tail -5 $(DOCS_BUILD)/logs/clock_top_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/table_clocks.py --corners $(DOCS_SIGNOFF_CORNERS) --clocks clk samp_clk \
+	  --measure '$(DOCS_BUILD)/logs/clock_top_{corner}.log' --liberty 'build/handoff/frozen/fta_top/fta_top_{corner}.lib' \
+	  --report build/flow/fta_top/signoff/report.json $(DOCS_ARGS) --out $(DOCS_OUT)/clocks.rst
+
+# Scan chains as the scan flush traced them
+docs-scan: docs-check-run
+	python3 scripts/table_scan.py --level fta_top --chains build/dft/fta_top/scan/chains.txt \
+	  --flush-log build/dft/fta_top/scan/run.log --shift-period-ns $(DOCS_SHIFT_PERIOD_NS) $(DOCS_ARGS) \
+	  --out $(DOCS_OUT)/scan_fta_top.rst
+	python3 scripts/table_scan.py --level fta_port --chains build/dft/fta_port/scan/chains.txt \
+	  --flush-log build/dft/fta_port/scan/run.log --shift-period-ns $(DOCS_SHIFT_PERIOD_NS) $(DOCS_ARGS) \
+	  --out $(DOCS_OUT)/scan_fta_port.rst
+
+# The merged GDS, so that the partitions' contents show; the top's TopMetal2 straps (134/0) and their vias
+# (133/0) cover the whole die and are left out
+docs-picture: ## PNG of the routed top's merged GDS into doc/pictures (KLayout in batch)
+	@test -n "$$PYTHON_EXE" || { echo "DOCS FAIL: PYTHON_EXE, the Python with the klayout module, is not set"; exit 1; }
+	@mkdir -p doc/pictures
+	$$PYTHON_EXE scripts/gds_picture.py --gds build/flow/fta_top/6_final.gds --out doc/pictures/fta_top_gds.png \
+	  --width 520 --hide 134/0 133/0
+	@ls -la doc/pictures/fta_top_gds.png
