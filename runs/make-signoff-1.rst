@@ -1,9 +1,9 @@
 make-signoff-1: make signoff from a clean clone
 ===============================================
 
-``make signoff`` in a fresh ``git clone`` of commit ff7df75 under /var/cache (build/ a plain folder there, empty at
-the start), with ``PYTHON_EXE=/opt/eda/bin/python3``, at nice 5 beside run top-route-5. It started at 07:13:25Z
-and ended at 09:08:51Z. Each step is one ``make`` target; a failed step is listed and the chain goes on.
+``make signoff`` in a fresh ``git clone`` of commit ff7df75 on the build machine's scratch disk (build/ a plain
+folder there, empty at the start), with ``PYTHON_EXE`` naming the Python that has the klayout module, at nice 5
+beside run top-route-5. It started at 07:13:25Z and ended at 09:08:51Z. Each step is one ``make`` target; a failed step is listed and the chain goes on.
 The list, as the target wrote it to build/signoff_steps.txt::
 
     # make signoff from ff7df75, started 2026-12-21T07:13:25Z

@@ -1,7 +1,7 @@
 make-signoff-2: make signoff on an empty build, stopped when its top was found built on the abstract
 ======================================================================================================
 
-``make signoff`` at commit dc91423 in the main checkout, build/ a link to an empty folder under /var/cache (the
+``make signoff`` at commit dc91423 in the main checkout, build/ a link to an empty folder on the scratch disk (the
 machine had been replaced). The partition's stages had been built just before by ``make signoff-port`` at
 97f1ad9 (the same partition flow), stopped as its sign-off began. The run started at 10:50:04Z and was stopped at
 13:04Z, while the top's sign-off ran its DRC. Its list, as build/signoff_steps.txt held it then::

@@ -1,7 +1,7 @@
 make-signoff-4: make signoff from a clean clone, with diodes at the partition's inputs
 =====================================================================================
 
-``make signoff`` at commit f969347, in a fresh clone (/var/cache/cuckfield/ms4) with an empty build folder,
+``make signoff`` at commit f969347, in a fresh clone with an empty build folder,
 started at 17:53:31Z. Commit f969347 adds an antenna diode in the row nearest each connected input pin of the
 partition (170 diodes: 96 at north pins, 74 at west pins), for the 69 nets that the strict antenna check of the
 top had found over a ratio of 220 in run make-signoff-3.
@@ -114,7 +114,7 @@ The partition's limit stage of commit b3661ab (``flow/fta_port/limits.tcl``, sta
 run's 7_route, at 4 threads (437 s): it named the same pin that sign-off had failed, 1 pin over before; it took
 the driver from ``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2``, 1 cell moved or resized, 6 nets routed again, 0
 router faults, 0 antenna nets, 0 pins over after one round; flow setup +0.023 ns, hold +0.041 ns at fast. The
-finish stage and its three views then ran in a clone at b3661ab (/var/cache/cuckfield/limclone), 4 threads,
+finish stage and its three views then ran in a clone at b3661ab, 4 threads,
 and ``signoff run signoff/fta_port.toml --out build/flow/fta_port/signoff -j 4`` on it ended ``SIGNOFF PASS
 fta_port: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``: electrical 19 of 19,
 setup_slack_ns 0.084878, hold_slack_ns 0.079354, DRC 3 of 3 items (2,938 s), LVS 10 of 10, record 19 of 19.
@@ -146,7 +146,7 @@ its three Liberty views differ. Flow figures: placement setup +0.302 ns; global 
   endpoints. ``make ir-sum``: VDD 0.265%, VSS 0.401%.
 
 Commit db016f6 then puts a diode beside every SRAM input pin driven by logic (88), and run top-limits-2 rebuilds
-this top from its clock tree with it (clone /var/cache/cuckfield/lim2, started 22:14Z), then runs the strict
+this top from its clock tree with it (in a clone of its own, started 22:14Z), then runs the strict
 antenna check. Its global route placed the 88 diodes with 0 overflow and setup -0.327 ns; the top was finished at 23:29:24Z
 (repair: setup +0.129 ns, hold +0.049 ns on the flow's extraction, 2 router markers of the kind above, 287 hold
 cells, 1.12% of cell area). Its strict antenna check (``make antenna-strict-top``, 1,459 s): ``ANTENNA_STRICT

@@ -8,7 +8,7 @@ Trials of the second top ECO round (commit a1cd728)
 ---------------------------------------------------
 
 Each trial reran the top ECO's second round (``ECO_ROUND=2 ... flow/fta_top/eco.tcl``, 4 threads) on a copy of
-run make-signoff-4's first-round database (/var/cache/cuckfield/ecotest), with that run's updated kit and the
+run make-signoff-4's first-round database, with that run's updated kit and the
 partition's ECO views. In make-signoff-4 the round had stopped on ``[ERROR RSZ-0074] Failed to build tree from
 global routes for pin 'fanout1328/X' and net 'net1327' ... found route to 1 pins, expected 4``.
 
@@ -26,7 +26,7 @@ global routes for pin 'fanout1328/X' and net 'net1327' ... found route to 1 pins
 Trial top-antenna-1: a diode at each new gate on a partition's net (not landed)
 -------------------------------------------------------------------------------
 
-A copy of run top-limits-2's clone (/var/cache/cuckfield/ant5, commit db016f6 plus the trial) reran the top's repair
+A copy of run top-limits-2's clone (commit db016f6 plus the trial) reran the top's repair
 stage from that run's 5_route (``make -o build/flow/fta_top/5_route.odb repair-top``, 8 threads, 1,734 s). The
 trial put a diode at the place of each cell that a repair round added on a net that a partition drives, before
 the touched nets were routed again, and allowed three diode rounds in place of two.
@@ -51,7 +51,7 @@ route then stopped on ``DRT-0206 checkConnectivity error``. Not landed.
 Trial top-antenna-2: larger input gates for the buffers still over the rule (commit ce3e548)
 --------------------------------------------------------------------------------------------
 
-On run top-limits-2's repaired database with its fill removed (/var/cache/cuckfield/antgate, 8 threads), the
+On run top-limits-2's repaired database with its fill removed (a scratch copy, 8 threads), the
 procs of commit ce3e548's repair stage ran the passes that the stage runs after its diode rounds:
 
 - Pass 1: ``wire4768/A`` over the rule by 2.45 (sg13g2_buf_4 to sg13g2_buf_16) and ``wire4756/A`` by 1.74
@@ -67,8 +67,12 @@ extraction, not inside the stage, so the run below is the test of the stage itse
 Run make-signoff-5
 ------------------
 
-``make signoff`` at commit ce3e548 in a checkout beside the lock (/work/ms5, build folder
-/var/cache/cuckfield/ms5/build), started at 02:16:19Z. The checkout was cloned at commit 6c18256 at 01:03Z and
+``make signoff`` at commit ce3e548, started at 02:16:19Z, in a checkout placed beside the locked limits: in the
+folder where ``signoff lock`` looks for them (``signoff help project``, section lock), so that each level's
+sign-off compared them. Its build/ was a link to an empty folder on the scratch disk. To repeat the run, clone the
+repository at that place, link or create build/, set ``PDK_ROOT`` and ``PYTHON_EXE`` as for CI, and run ``make
+signoff``; a clone elsewhere runs too, but every sign-off then reports ``lock`` not applicable (run
+make-signoff-4). The checkout was cloned at commit 6c18256 at 01:03Z and
 ``make finish-port`` built the partition there from an empty build folder (01:05Z to 01:50Z). Commits a1cd728,
 ce3e548 and their records change no input of the partition's stages, so after ``git pull`` the content stamps
 held them current and ``finish-port`` took 2 s. Every top stage and both ECO builds ran from scratch in this run.

@@ -16,7 +16,7 @@ The router's faults by iteration: 11,052, 3,235, 2,694, 381, then 272 at the 8th
 5 minutes an iteration on one thread. It did not converge and was stopped after 75 minutes.
 
 A separate detailed route of the same database, stopped after iteration 5 so that it wrote its report
-(``/var/cache`` scratch script, not part of the flow), showed where the 282 faults it left were: all over the
+(a scratch script outside the repository, not part of the flow), showed where the 282 faults it left were: all over the
 upper counter SRAM (y = 2,010 to 2,130 um), between the SRAM's own Metal4 supply pins and the top's Metal5 and
 TopMetal1 straps over it.
 

@@ -8,7 +8,7 @@ The router's faults by iteration: 10,917, 3,120, 2,497, 321, then 192 from the 6
 converging; no routed database of the top exists.
 
 A separate detailed route of the same database, stopped after iteration 4 so that it wrote its report
-(``/var/cache`` scratch script, not part of the flow), left 203 faults; 189 of them lie over the upper counter
+(a scratch script outside the repository, not part of the flow), left 203 faults; 189 of them lie over the upper counter
 SRAM (x = 1,900 to 2,100 um, y = 2,000 to 2,130 um):
 
 .. list-table::

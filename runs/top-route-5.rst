@@ -40,7 +40,7 @@ Each was stopped once its figures showed the cause; the fix went into the next.
 5. The run: Metal2 and Metal4 keep 5% in reserve everywhere for the global route.
 
 A trial of ``5_repair`` on a copy of run top-route-4's routed database, with a buffer put on its ``scan_en`` port
-(/var/cache only, not a run of record), found two faults of the stage before the run used it: its incremental
+(in a scratch copy outside the repository, not a run of record), found two faults of the stage before the run used it: its incremental
 global route maze-routed 5,914 touched nets for over 20 minutes on one thread without ``-allow_congestion``, and
 ``remove_buffers`` inside the router's incremental mode stopped on GRT-0703. The stage now lets the detailed
 router take what congestion is left, and repairs setup by sizing and pin swaps only.
