@@ -1,76 +1,209 @@
 Integration notes
 =================
 
-Cuckfield-FTA is delivered as the hardened top ``fta_top`` with its four port partitions inside. These notes give
-what chip integration needs beyond the ports and registers of *Interface of Cuckfield-FTA*.
+Cuckfield-FTA is delivered as the hardened, routed top ``fta_top`` with its four port partitions (``u_port0`` to
+``u_port3``, each an ``fta_port``) and two counter SRAMs inside. These notes give what chip integration needs beyond
+the ports and registers of *Interface of Cuckfield-FTA*. Every figure is from run make-signoff-5 (``make signoff``
+at commit ce3e548) unless it names another run. The tables marked as generated are written by ``make
+docs-tables`` from that run's databases and reports, and are renewed the same way from a later run.
 
 Views
 -----
 
-``make handoff`` collects, for each level and for both the frozen and the ECO build, the GDS, the Verilog netlist,
-the LEF abstract, one Liberty view for each corner (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C), the SPEFs and
-the SDC of each mode, under build/handoff. The partition writes one SPEF for each corner; the top's flow writes
-one. The top is not routed yet, so ``make handoff`` stops on its 14 missing views; the partition's 12 views of each
-build were collected at 20:45 (doc/eco.rst).
-Each Liberty view was written in a session with only its own corner loaded, from an SDC without a driving cell, so
-that the clock-to-output of one corner does not leak into another.
-
-Clocks and reset
-----------------
-
-* ``clk`` runs at 117.5 MHz (8.51 ns) from the system PLL. ``samp_clk`` runs at 30.72 MHz and is asynchronous to
-  it. In scan shift both run at 25 MHz.
-* ``rst_n`` is asserted asynchronously and released inside the block by a two-flop synchroniser in each clock.
-  It needs no synchronisation outside. ``rx*_tready`` stays 0 for 108 ``clk`` cycles after ``rst_n`` rises.
-* The block keeps its own clock trees. The insertion delay of each clock is in its Liberty view.
-
-Timing budgets at the ports
----------------------------
+``make handoff`` collects the views of both levels from both builds into build/handoff:
 
 .. list-table::
    :header-rows: 1
 
+   * - folder
+     - views of each level (``fta_top``, ``fta_port``)
+   * - ``eco/``
+     - the ECO build under the updated kit: GDS, Verilog netlist, LEF abstract, Liberty views at
+       slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, one SPEF a corner, the ``func`` and ``shift`` SDC,
+       and the md5 of the database they came from
+   * - ``frozen/``
+     - the same views of the frozen build, on the kit as installed
+
+We hand the ECO build's views to the chip. The updated kit bans five cells, and the frozen build still holds 919
+of them in each partition and 1,055 in the top's own logic. The ECO build holds none, and its SPEFs carry the 12%
+higher capacitance of Metal2 to Metal5. The frozen views stay for comparison: they are the design that the RTL
+freeze rebuilds, and the ECO build's sign-off judges its changes against them.
+
+* ``fta_top.gds`` is complete: the partitions' GDS, the SRAMs' and the standard cells' layouts are merged into it.
+  The chip needs no other layout of the block.
+* ``fta_top.v`` instantiates ``fta_port`` four times. Chip timing reads either the top's Liberty view alone, or the
+  top's netlist and SPEF with the partition's netlist and SPEF (or its Liberty view) below it.
+* ``fta_top.lef`` blocks Metal1 to TopMetal2 over the whole die, so the chip routes nothing across the block. Its
+  signal pins are on Metal3 and its supply pins are the TopMetal2 straps below. The frozen and ECO builds' abstracts
+  are the same file (md5 f86f09ec for the top and 434123f9 for the partition).
+* Both SDC files take the port budgets' reference from sign-off's SDC library (``at_mean_arrival``, see Clocks).
+  A chip team without the ``signoff`` command must replace that call by the clock and its mean arrival (section
+  Clocks) before it reads the files.
+
+Pins
+----
+
+Every signal pin is on Metal3, on the die's west and east edges. The north and south edges have none. ``rx{p}``
+pins lie beside partition *p*'s ingress and ``iq{p}`` pins beside its egress. Clocks, reset, the epoch inputs,
+``cfg_tx_*`` and scan lie on the west edge beside the shared band.
+
+.. include:: generated/fta_top_pins.rst
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are horizontal TopMetal2 straps across the whole die. The top joins the partitions' TopMetal1
+supply pins up to them, and the counter SRAMs through TopMetal1 straps over each SRAM.
+
+.. include:: generated/fta_top_supplies.rst
+
+The static IR-drop limit of 3% per rail is shared between the levels, since their drops add. Each partition has
+1.5% from its TopMetal1 pins down, and the top has the other 1.5%, from the feed points down to those pins.
+
+.. list-table:: Static IR drop, run make-signoff-5
+   :header-rows: 1
+
+   * - rail
+     - partition
+     - top
+     - sum
+     - limit
+   * - ``VDD``
+     - 0.080%
+     - 0.185%
+     - 0.265%
+     - 3%
+   * - ``VSS``
+     - 0.115%
+     - 0.286%
+     - 0.401%
+     - 3%
+
+The top's analysis feeds the straps from a flip-chip bump array of 200 um pitch, ``VDD`` and ``VSS`` alternating in
+a checkerboard, each bump on the nearest TopMetal2 strap of its net at the bump's x. That gives 105 ``VDD`` and 104
+``VSS`` feed points, held as ideal sources (the sign-off configuration's ``[power]`` table, printed by
+scripts/top_feed_points.tcl from the top's grid). The drop in the chip's own supply network up to those points is
+in neither figure, and is the chip's to budget. A chip that feeds the straps another way, for example from the die
+edges only, must run the top's IR analysis again with its own feed points.
+
+Clocks
+------
+
+``clk`` runs at 117.5 MHz (8.51 ns) from the system PLL. ``samp_clk`` runs at 30.72 MHz (32.55 ns) and is
+asynchronous to it. It clocks only the time grid's sample counter and epoch capture. In scan shift both run at
+25 MHz (40 ns). The block keeps its own clock trees. The partitions' trees hang below the top's, and each
+partition's view carries its own insertion delay.
+
+.. include:: generated/clocks.rst
+
+Every port budget counts from the mean clock arrival at the block's registers (``at_mean_arrival``), not from the
+clock pin. In ``func`` at slow, ``clk`` reaches the registers 2.864 ns after the pin on average. An input budget of
+3.4 ns therefore means that the data, launched by a chip register clocked at that mean arrival, reaches the block's
+pin within 3.4 ns of that edge. An output budget of 4.6 ns means that the chip's register, clocked at that mean
+arrival, needs the data 4.6 ns before its edge. Minimum delays are 0.0 ns against the same reference. The chip
+meets the budgets when its clock reaches the MAC's and the modulator's registers at the block's mean arrival. A
+chip tree that clocks them *d* ns later takes *d* ns from every input budget and gives it to every output budget,
+and the reverse for earlier, with the hold margins moving the other way.
+
+The Liberty views' port arcs are timed from the clock pin and are what chip timing should use. Their clock tree
+path of ``clk`` (0.775 to 0.975 ns at slow) is about the arrival at the partitions' clock pins, not at the
+registers, and must not be used to balance the chip's tree on the block.
+
+.. list-table:: Port budgets in ``func``, from the mean clock arrival
+   :header-rows: 1
+
    * - ports
-     - budget in func
+     - clock
+     - input
+     - output
      - note
-   * - ``rx*``
-     - 3.4 ns input delay, 3.4 ns output delay on ``rx*_tready``
+   * - ``rx{p}_tdata``, ``rx{p}_tkeep``, ``rx{p}_tvalid``, ``rx{p}_tlast``; ``rx{p}_tready``
+     - ``clk``
+     - 3.4 ns
+     - 3.4 ns
      - the MAC sits beside the west edge
-   * - ``iq*``
-     - 4.6 ns output delay
+   * - ``iq{p}_*``
+     - ``clk``
+     - \-
+     - 4.6 ns
      - the modulator is across the die
-   * - ``cfg_tx_*``
-     - 3.4 ns each way
+   * - ``cfg_tx_tready``; ``cfg_tx_tdata``, ``cfg_tx_tkeep``, ``cfg_tx_tvalid``, ``cfg_tx_tlast``
+     - ``clk``
+     - 3.4 ns
+     - 3.4 ns
      - MAC 0's transmit side
    * - ``epoch_load``, ``epoch_sample``
-     - 14.6 ns input delay on ``samp_clk``
+     - ``samp_clk``
+     - 14.6 ns
+     - \-
      -
-   * - scan ports
-     - 12.0 ns each way in shift
-     - held at 0 in func
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``; ``scan_out``
+     - ``clk``, ``samp_clk`` for chain 17
+     - 3.4 ns
+     - 3.4 ns
+     - static in ``func``; 12.0 ns each way in ``shift``
 
-Budgets count from the mean clock arrival at the block's registers. Drivers are taken as sg13g2_buf_2 and loads
-as 10 fF, or 20 fF on ``iq*``.
+Drivers are taken as ``sg13g2_buf_2`` and loads as 10 fF, or 20 fF on ``iq*`` (*Constraints of Cuckfield-FTA*,
+section Constraints of ``fta_top``).
 
-Floorplan and pins
-------------------
+Reset and test mode
+-------------------
 
-The block is one column of the four partitions with the shared logic in a band across its middle. ``rx{p}`` pins
-lie on the west edge beside partition *p*'s ingress, ``iq{p}`` pins on the east edge beside its egress. Clocks,
-reset, the epoch inputs, ``cfg_tx_*`` and scan are on the band's west edge. Signals use Metal2 to TopMetal1; the
-supplies VDD and VSS are on TopMetal2 straps, which the chip's grid joins from above.
+``rst_n`` is active low and asserted asynchronously. It is released inside the block by a two-flop synchroniser in
+each clock, so it needs no synchronisation outside. After the release each partition empties its ring and the
+counter block clears its SRAMs; ``rx{p}_tready`` stays 0 until the partition's sweep ends, as *Interface of
+Cuckfield-FTA*, section Reset, specifies. The chip must not count on a transfer before ``rx{p}_tready`` rises.
+
+``test_mode`` and ``scan_en`` are 0 in functional operation, and the constraints hold them there by case analysis.
+While ``test_mode`` is 1 both synchronised resets are held inactive, so ``rst_n`` does not reach the flops during
+scan. Scan shift needs ``scan_en`` = 1 and ``test_mode`` = 1. Every clock gate's test enable is
+``scan_en``.
 
 Scan
 ----
 
-There are 18 chains: ``scan_in[4p+k]`` to ``scan_out[4p+k]`` through partition *p*, and chains 16 (``clk``) and
-17 (``samp_clk``) through the shared logic. Shift needs ``scan_en`` = 1 and ``test_mode`` = 1. ``test_mode`` also
-holds the synchronised resets inactive, so ``rst_n`` does not reach the flops during shift. Every clock gate's
-test enable is ``scan_en``.
+The top has 18 chains. Chains 0 to 15 pass through the partitions: ``scan_in[4p+k]`` to ``scan_out[4p+k]`` is
+partition *p*'s chain *k*. Chain 16 holds the top's ``clk`` flops and chain 17 its ``samp_clk`` flops. Each chain
+below was flushed end to end by the scan shift bench, on netlists written from the final databases.
 
-Power
------
+.. include:: generated/scan_fta_top.rst
 
-The static IR-drop budget of 3% per rail is split: 1.5% inside each partition, from its TopMetal1 pins, and 1.5% in
-the top, up to those pins. The chip's grid feeds the block's TopMetal2 straps and must keep its own drop out of
-that budget.
+.. include:: generated/scan_fta_port.rst
+
+Chain 16 holds 3,818 flops against 1,042 or 1,043 in the others, so it sets the shift time of one load.
+
+Size
+----
+
+.. include:: generated/cells.rst
+
+The synthesized netlists' cells come to 65,941, under the total estimate of 77,000, though the top's own 13,249 are
+over its estimate of 9,000. The placed totals are over every estimate because of the cells that the back end adds:
+tie cells, repair and clock buffers, hold cells and antenna diodes. Nothing was added or cut to meet an estimate.
+
+ECO build
+---------
+
+The ECO build applies the late kit update to each level's frozen final database (*Late kit update by ECO*). The
+outline, the pins, the abstracts and the RTL are the frozen build's. What differs:
+
+* Every banned instance is replaced by allowed cells of the same function: 919 in each partition and 1,055 in the
+  top, 0 left at either level. Timing is repaired under the updated kit and the changed nets are routed again.
+* The SPEFs and Liberty views are extracted and written with the 12% higher capacitance of Metal2 to Metal5.
+* Placed cells rise from 22,725 to 24,194 in each partition and from 20,322 to 21,393 in the top (sign-off's
+  ``placed_cells``).
+* Sign-off of the ECO build: setup +0.070 ns in the partition and +0.442 ns in the top at slow, hold +0.096 ns and
+  +0.055 ns at fast. Power in the sign-off workload: 27.44 mW for the partition and 132.37 mW for the top, against
+  26.84 mW and 129.59 mW in the frozen build.
+* The SDC files are the same.
+
+The instances that each ECO build added, removed and resized, per level, and the hand-off manifest are pending.
+
+Open
+----
+
+* The figures above are to be renewed from ``make signoff`` from an empty build in a fresh clone.
+* The hand-off manifest and the ECO builds' change counts per level are pending.
+* The top's Liberty views give a clock tree path for ``clk`` that is not the registers' insertion delay (see
+  Clocks).
+* The SDC files need sign-off's SDC library for their budgets' reference (see Views).
