@@ -67,7 +67,7 @@ def main():
     corners = [entry.split("=", 1) for entry in args.corners]
     rows = []
     partition_rows = []
-    sources = [args.measure, args.liberty, args.report]
+    sources = [args.measure.replace("{corner}", "CORNER"), args.liberty.replace("{corner}", "CORNER"), args.report]
     try:
         figures = json.loads(args.report.read_text())["figures"]
         for corner, signoff_corner in corners:

@@ -69,7 +69,10 @@ by hand beside the other steps (runs/make-signoff-5.rst). It runs outside CI. Th
 excerpts of both levels' reports into runs/excerpts, and `make docs-tables DOCS_RUN=name` and `make docs-picture`
 renew the generated tables of the integration notes and the picture above.
 
-`make help` lists every target. A stage reruns when the content of its inputs changes, not their dates.
+The main targets are `make finish-port` and `make finish-top` (each level to its final database, views and
+GDS), `make signoff-port` and `make signoff-top`, `make eco-port` and `make eco-top` with their `signoff-eco-*`,
+and `make handoff`; `make help` lists every target. A stage reruns when the content of its inputs changes, not
+their dates.
 
 ## Documents
 
@@ -80,7 +83,8 @@ renew the generated tables of the integration notes and the picture above.
 - doc/record_queue.rst: the record queue's sizing.
 - doc/verification.rst: the scan shift and four-state checks.
 - doc/eco.rst: the late kit update and how the ECO applies it.
-- doc/integration.rst: notes for chip integration: views, pins, supplies, clocks, reset, scan and the ECO build.
+- doc/integration.rst: notes for chip integration: views, pins, supplies, clocks, reset, scan and the ECO build,
+  with tables in doc/generated that `make docs-tables` writes.
 - runs/: the table of runs (runs/index.csv), sign-off's recorded figures (runs/signoff.csv), a record of each run
   that decided something, the history of the sign-off runs (runs/history.rst), and report excerpts of the last
   `make signoff` (runs/excerpts).
