@@ -91,13 +91,12 @@ Clocks
 
 ``clk`` runs at 117.5 MHz (8.51 ns) from the system PLL. ``samp_clk`` runs at 30.72 MHz (32.55 ns) and is
 asynchronous to it. It clocks only the time grid's sample counter and epoch capture. In scan shift both run at
-25 MHz (40 ns). The block keeps its own clock trees. The partitions' trees hang below the top's, and each
-partition's view carries its own insertion delay.
+25 MHz (40 ns). The block keeps its own clock trees, and the partitions' trees hang below the top's.
 
 .. include:: generated/clocks.rst
 
 Every port budget counts from the mean clock arrival at the block's registers (``at_mean_arrival``), not from the
-clock pin. In ``func`` at slow, ``clk`` reaches the registers 2.864 ns after the pin on average. An input budget of
+clock pin. Sign-off's mean arrival of ``clk`` in ``func`` at slow is 2.864 ns after the pin. An input budget of
 3.4 ns therefore means that the data, launched by a chip register clocked at that mean arrival, reaches the block's
 pin within 3.4 ns of that edge. An output budget of 4.6 ns means that the chip's register, clocked at that mean
 arrival, needs the data 4.6 ns before its edge. Minimum delays are 0.0 ns against the same reference. The chip
@@ -105,9 +104,14 @@ meets the budgets when its clock reaches the MAC's and the modulator's registers
 chip tree that clocks them *d* ns later takes *d* ns from every input budget and gives it to every output budget,
 and the reverse for earlier, with the hold margins moving the other way.
 
-The Liberty views' port arcs are timed from the clock pin and are what chip timing should use. Their clock tree
-path of ``clk`` (0.775 to 0.975 ns at slow) is about the arrival at the partitions' clock pins, not at the
-registers, and must not be used to balance the chip's tree on the block.
+The Liberty views' clock tree paths are not the registers' insertion delay. The top's view gives ``clk`` 0.775 /
+0.975 ns at slow, about the arrival at the partitions' ``clk`` pins, where the top's registers see 2.692 to
+3.095 ns and the partitions' registers 2.961 to 3.642 ns. The partition's view gives 0.219 / 2.184 ns, where its
+registers see 2.161 to 2.667 ns (mean 2.398 ns). Chip timing should use the views' arcs, which are timed from the
+clock pin. The clock tree paths must not be used to balance the chip's tree on the block. The top's own clock
+measure (scripts/measure_clock_top.tcl) takes the partition's insertion from that view, so the balance that it
+reports between the top's edge registers and the partitions' registers is off by the difference of 2.184 and
+2.398 ns, 0.214 ns at slow.
 
 .. list-table:: Port budgets in ``func``, from the mean clock arrival
    :header-rows: 1
@@ -204,6 +208,6 @@ Open
 
 * The figures above are to be renewed from ``make signoff`` from an empty build in a fresh clone.
 * The hand-off manifest and the ECO builds' change counts per level are pending.
-* The top's Liberty views give a clock tree path for ``clk`` that is not the registers' insertion delay (see
-  Clocks).
+* The Liberty views of both levels give a clock tree path for ``clk`` that is not the registers' insertion delay,
+  and the top's clock measure reads the partition's from its view (see Clocks).
 * The SDC files need sign-off's SDC library for their budgets' reference (see Views).

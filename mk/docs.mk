@@ -47,7 +47,8 @@ docs-cells: docs-check-run
 	  --sources $(DOCS_PORT_DB) $(DOCS_TOP_DB) $(DOCS_ARGS) --out $(DOCS_OUT)/cells.rst
 
 # Clock insertion: the top's clock measure on its final database and extracted wires, one session a corner, on
-# the partition's final views that the top's sign-off read; then sign-off's mean arrival and the Liberty views
+# the partition's final views that the top's sign-off read; the partition's own clock measure of make signoff;
+# each level's mean arrival in sign-off and the clock tree paths of the Liberty views
 docs-clocks: docs-check-run
 	@test -f $(PARTITION_COPY)/fta_port.lef || { echo "DOCS FAIL: no partition views in $(PARTITION_COPY)"; exit 1; }
 	for corner in $(TOP_CORNERS); do \
@@ -57,7 +58,9 @@ docs-clocks: docs-check-run
 	done
 	python3 scripts/table_clocks.py --corners $(DOCS_SIGNOFF_CORNERS) --clocks clk samp_clk \
 	  --measure '$(DOCS_BUILD)/logs/clock_top_{corner}.log' --liberty 'build/handoff/frozen/fta_top/fta_top_{corner}.lib' \
-	  --report build/flow/fta_top/signoff/report.json $(DOCS_ARGS) --out $(DOCS_OUT)/clocks.rst
+	  --report build/flow/fta_top/signoff/report.json --port-measure build/flow/fta_port/logs/measure_clock_8_final.log \
+	  --port-liberty '$(PARTITION_COPY)/fta_port_{corner}.lib' --port-report build/flow/fta_port/signoff/report.json \
+	  $(DOCS_ARGS) --out $(DOCS_OUT)/clocks.rst
 
 # Scan chains as the scan flush traced them
 docs-scan: docs-check-run

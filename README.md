@@ -132,9 +132,10 @@ Open:
 - The flow's own figures after the top's repair list 35 pins over its slew and capacitance limits (run
   make-signoff-5); the flow's slew limit is 1.0 ns in place of the kit's 2.5 ns (flow/fta_top/setup.tcl).
   Sign-off's electrical check of the top passes.
-- The top's Liberty views give `clk` a clock tree path of 0.775 to 0.975 ns at slow, about the arrival at the
-  partitions' clock pins, where the registers see 2.692 to 3.158 ns (run make-signoff-5). A chip clock tree
-  balanced on that figure would clock the MAC's registers about 1.9 ns ahead of the block's
+- The Liberty views give `clk` a clock tree path that is not the registers' insertion delay: 0.775 to 0.975 ns at
+  slow in the top's view, about the arrival at the partitions' clock pins, where the top's registers see 2.692 to
+  3.095 ns; 0.219 to 2.184 ns in the partition's, where its registers see 2.161 to 2.667 ns (run make-signoff-5).
+  A chip clock tree balanced on the top's figure would clock the MAC's registers about 1.9 ns ahead of the block's
   (*Integration notes*, section Clocks).
 - The constraints of each level, and so the hand-off SDC, take the port budgets' reference from sign-off's SDC
   library (`at_mean_arrival`); a chip team without the `signoff` command must replace that call
