@@ -147,7 +147,7 @@ reports between the top's edge registers and the partitions' registers is off by
      - 3.4 ns
      - static in ``func``; 12.0 ns each way in ``shift``
 
-Drivers are taken as ``sg13g2_buf_2`` and loads as 10 fF, or 20 fF on ``iq*`` (*Constraints of Cuckfield-FTA*,
+Drivers are taken as ``sg13g2_buf_2`` and loads as 10 fF, or 20 fF on ``iq*`` (*Constraints of fta_port*,
 section Constraints of ``fta_top``).
 
 Reset and test mode
@@ -197,7 +197,7 @@ outline, the pins, the abstracts and the RTL are the frozen build's. What differ
 * Placed cells rise from 22,725 to 24,194 in each partition and from 20,322 to 21,393 in the top (sign-off's
   ``placed_cells``).
 * Sign-off of the ECO build: setup +0.070 ns in the partition and +0.442 ns in the top at slow, hold +0.096 ns and
-  +0.055 ns at fast. Power in the sign-off workload: 27.44 mW for the partition and 132.37 mW for the top, against
+  +0.055 ns. Power in the sign-off workload: 27.44 mW for the partition and 132.37 mW for the top, against
   26.84 mW and 129.59 mW in the frozen build.
 * The SDC files are the same.
 
