@@ -132,32 +132,68 @@ signoff-eco-top: eco-top ## banned count and the whole sign-off of the top's ECO
 	  status=$$?; tail -40 $(ECO_TOP)/logs/signoff.log; exit $$status
 
 # HAND-OFF
-# GDS, netlist, abstract, Liberty by corner, parasitics and constraints of each level from both builds.
-# The top's flow writes no abstract or Liberty of its own: they are written here from each build's final
-# database and parasitics. A missing file stops the target and is named.
+# GDS, netlist, abstract, Liberty by corner, SPEF by corner and the SDC of each mode, of each level from both
+# builds; each read back by the tool that an integrator uses; the ECO's instance changes counted; and a
+# manifest of every view. The top's frozen flow writes no abstract or Liberty of its own: they are written here
+# from its final database and parasitics. A missing view, or one that does not load or link, fails the target,
+# after every other view has been collected and read.
 HANDOFF := build/handoff
 HANDOFF_FROZEN_PORT := build/flow/fta_port
 HANDOFF_FROZEN_TOP := build/flow/fta_top
+HANDOFF_OPENROAD := openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
+# The run that made the builds and the commit of this checkout, for the manifest
+HANDOFF_RUN ?= unnamed
+HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=7 2>/dev/null || echo no-git)
 
-# build, level, source folder, stage prefix of the final files, folder of the abstract and Liberty views;
-# a missing file is listed in missing.txt and the collection goes on. Parasitics are one SPEF a corner
-# where the build wrote them, else its one SPEF.
+# The outlines frozen at RTL freeze, which both builds must keep
+HANDOFF_OUTLINE_fta_port := 2154.72 861.84
+HANDOFF_OUTLINE_fta_top := 2229.60 3953.88
+HANDOFF_MACROS_fta_port := RM_IHPSG13_1P_512x64_c2_bm_bist
+HANDOFF_MACROS_fta_top := RM_IHPSG13_1P_256x32_c2_bm_bist
+HANDOFF_GDS_CELLS_fta_port := RM_IHPSG13_1P_512x64_c2_bm_bist
+HANDOFF_GDS_CELLS_fta_top := fta_port RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Liberty suffixes of the kit's cells and SRAMs by corner, as the flow reads them
+HANDOFF_CELL_CORNER_slow := slow_1p08V_125C
+HANDOFF_CELL_CORNER_typ := typ_1p20V_25C
+HANDOFF_CELL_CORNER_fast := fast_1p32V_m40C
+HANDOFF_MACRO_CORNER_slow := slow_1p08V_125C
+HANDOFF_MACRO_CORNER_typ := typ_1p20V_25C
+HANDOFF_MACRO_CORNER_fast := fast_1p32V_m55C
+HANDOFF_TECH_LEF := $(ECO_KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef
+# The ECO build links against the updated kit's cell LEF, which has no banned cell
+HANDOFF_CELL_LEF_frozen := $(ECO_KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+HANDOFF_CELL_LEF_eco := $(ECO_KIT)/sg13g2_stdcell.lef
+
+# The updated kit's cell LEF leaves out the banned cells, which its Liberty files keep
+HANDOFF_CELLS_WITHOUT_LEF_frozen :=
+HANDOFF_CELLS_WITHOUT_LEF_eco = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["banned"]))' $(ECO_KIT)/kit.json)
+
+# LEF files of a level's cells and macros: build, level; the top adds the partition's views of the same build
+handoff_lefs = $(HANDOFF_TECH_LEF) $(HANDOFF_CELL_LEF_$(1)) \
+  $(foreach macro,$(HANDOFF_MACROS_$(2)),$(ECO_KIT_LIBS)/sg13g2_sram/lef/$(macro).lef) \
+  $(if $(filter fta_top,$(2)),$(HANDOFF)/$(1)/fta_port/fta_port.lef)
+# Liberty files of a level's cells and macros as corner and file pairs
+handoff_libs = $(foreach corner,$(ECO_CORNERS), \
+  $(corner) $(ECO_KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_$(HANDOFF_CELL_CORNER_$(corner)).lib \
+  $(foreach macro,$(HANDOFF_MACROS_$(2)),$(corner) $(ECO_KIT_LIBS)/sg13g2_sram/lib/$(macro)_$(HANDOFF_MACRO_CORNER_$(corner)).lib) \
+  $(if $(filter fta_top,$(2)),$(corner) $(HANDOFF)/$(1)/fta_port/fta_port_$(corner).lib))
+
+# build, level, source folder, stage prefix of the final files, folder of the abstract and Liberty views.
+# Each view copied is listed with its source in sources.txt, for the manifest; a missing one in missing.txt.
 define handoff_level
 	@mkdir -p $(HANDOFF)/$(1)/$(2)
 	@for file in $(3)/$(4).gds:$(2).gds $(3)/$(4).v:$(2).v $(5)/$(2).lef:$(2).lef \
-	            $(foreach corner,$(ECO_CORNERS),$(5)/$(2)_$(corner).lib:$(2)_$(corner).lib) \
+	            $(foreach corner,$(ECO_CORNERS),$(5)/$(2)_$(corner).lib:$(2)_$(corner).lib $(3)/$(4).$(corner).spef:$(2).$(corner).spef) \
 	            constraints/$(2).func.sdc:$(2).func.sdc constraints/$(2).shift.sdc:$(2).shift.sdc; do \
 	  source=$${file%%:*}; \
-	  if [ -f $$source ]; then cp $$source $(HANDOFF)/$(1)/$(2)/$${file##*:}; echo "HANDOFF $(1)/$(2)/$${file##*:} from $$source"; \
+	  if [ -f $$source ]; then \
+	    cp $$source $(HANDOFF)/$(1)/$(2)/$${file##*:}; echo "view $(1)/$(2)/$${file##*:} $$source" >> $(HANDOFF)/sources.txt; \
 	  else echo "$(1)/$(2): $$source" >> $(HANDOFF)/missing.txt; echo "HANDOFF MISSING $(1)/$(2): $$source"; fi; \
 	done
-	@if [ -f $(3)/$(4).slow.spef ] && [ -f $(3)/$(4).typ.spef ] && [ -f $(3)/$(4).fast.spef ]; then \
-	  for corner in $(ECO_CORNERS); do cp $(3)/$(4).$$corner.spef $(HANDOFF)/$(1)/$(2)/$(2).$$corner.spef; done; \
-	  echo "HANDOFF $(1)/$(2)/$(2).{slow,typ,fast}.spef from $(3)/$(4).*.spef"; \
-	elif [ -f $(3)/$(4).spef ]; then \
-	  cp $(3)/$(4).spef $(HANDOFF)/$(1)/$(2)/$(2).spef; echo "HANDOFF $(1)/$(2)/$(2).spef from $(3)/$(4).spef, one for every corner"; \
-	else echo "$(1)/$(2): $(3)/$(4).spef or $(3)/$(4).CORNER.spef" >> $(HANDOFF)/missing.txt; echo "HANDOFF MISSING $(1)/$(2): no SPEF"; fi
-	@if [ -f $(3)/$(4).odb ]; then md5sum $(3)/$(4).odb > $(HANDOFF)/$(1)/$(2)/database.md5; fi
+	@if [ -f $(3)/$(4).odb ]; then echo "database $(1)/$(2) $$(md5sum < $(3)/$(4).odb | cut -c1-32)" >> $(HANDOFF)/sources.txt; \
+	else echo "$(1)/$(2): $(3)/$(4).odb" >> $(HANDOFF)/missing.txt; fi
+	@echo "HANDOFF $(1)/$(2): $$(ls $(HANDOFF)/$(1)/$(2) | wc -l) views"
 endef
 
 # The frozen top's abstract and Liberty views, written from its final database and parasitics
@@ -172,17 +208,64 @@ define handoff_top_views
 	fi
 endef
 
-handoff: ## hand-off views of both levels from the frozen and the ECO builds into build/handoff
+# Read-back of one level of one build: abstract and Liberty; netlist, SPEF and the functional SDC; netlist and
+# the shift SDC; GDS. Each session's log goes to readback/, with the drivers that have no parasitics because
+# they have no wire; a level that fails is listed in unread.txt.
+define handoff_read
+	@mkdir -p $(HANDOFF)/readback
+	@dir=$(HANDOFF)/$(1)/$(2); log=$(HANDOFF)/readback/$(1).$(2); status=0; rm -f $$log.unwired.txt; \
+	HANDOFF_DESIGN=$(2) HANDOFF_OUTLINE="$(HANDOFF_OUTLINE_$(2))" HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) \
+	  HANDOFF_VIEW_LEF=$$dir/$(2).lef HANDOFF_VIEW_LIBS="$(foreach corner,$(ECO_CORNERS),$(corner) $$dir/$(2)_$(corner).lib)" \
+	  HANDOFF_PINS_OUT=$$log.pins.txt $(HANDOFF_OPENROAD) scripts/handoff_read_views.tcl > $$log.views.log 2>&1 || status=1; \
+	for mode in func shift; do \
+	  spefs=""; \
+	  if [ $$mode = func ]; then spefs="$(foreach corner,$(ECO_CORNERS),$(corner) $$dir/$(2).$(corner).spef)"; fi; \
+	  HANDOFF_DESIGN=$(2) HANDOFF_LEFS="$(strip $(call handoff_lefs,$(1),$(2)))" HANDOFF_LIBS="$(strip $(call handoff_libs,$(1),$(2)))" \
+	    HANDOFF_CELLS_WITHOUT_LEF="$(HANDOFF_CELLS_WITHOUT_LEF_$(1))" HANDOFF_UNWIRED_OUT=$$log.unwired.txt \
+	    HANDOFF_NETLIST=$$dir/$(2).v HANDOFF_PINS=$$log.pins.txt HANDOFF_SPEFS="$$spefs" HANDOFF_SDC=$$dir/$(2).$$mode.sdc \
+	    $(HANDOFF_OPENROAD) scripts/handoff_read_netlist.tcl > $$log.netlist_$$mode.log 2>&1 || status=1; \
+	done; \
+	$(PYTHON_EXE) scripts/handoff_read_gds.py --gds $$dir/$(2).gds --top $(2) --outline $(HANDOFF_OUTLINE_$(2)) \
+	  $(foreach cell,$(HANDOFF_GDS_CELLS_$(2)),--cell $(cell)) > $$log.gds.log 2>&1 || status=1; \
+	grep -h -E '^(HANDOFF READ|Error|Traceback)' $$log.views.log $$log.netlist_func.log $$log.netlist_shift.log $$log.gds.log \
+	  | sed 's|^|$(1)/$(2): |'; \
+	if [ $$status -ne 0 ]; then echo "$(1)/$(2)" >> $(HANDOFF)/unread.txt; fi
+endef
+
+# Instance list of one final database, for the ECO's change count: build, level, database
+define handoff_cells
+	@mkdir -p $(HANDOFF)/counts
+	@COUNT_DB=$(3) COUNT_OUT=$(HANDOFF)/counts/$(1).$(2).tsv $(HANDOFF_OPENROAD) scripts/count_eco_changes.tcl \
+	  > $(HANDOFF)/counts/$(1).$(2).log 2>&1 || { tail -5 $(HANDOFF)/counts/$(1).$(2).log; echo "HANDOFF FAIL: no instance list of $(3)"; exit 1; }
+endef
+
+handoff: ## hand-off views of both levels from the frozen and the ECO builds into build/handoff, read back, counted and listed
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
-	@touch $(HANDOFF)/missing.txt
+	@touch $(HANDOFF)/missing.txt $(HANDOFF)/unread.txt $(HANDOFF)/sources.txt
 	$(call handoff_top_views,frozen,$(HANDOFF_FROZEN_TOP),$(ECO_TOP_FROZEN_VIEWS))
 	$(call handoff_level,frozen,fta_port,$(HANDOFF_FROZEN_PORT),8_final,$(HANDOFF_FROZEN_PORT))
 	$(call handoff_level,frozen,fta_top,$(HANDOFF_FROZEN_TOP),6_final,$(HANDOFF)/views/frozen)
 	$(call handoff_level,eco,fta_port,$(ECO_PORT),8_final,$(ECO_PORT))
 	$(call handoff_level,eco,fta_top,$(ECO_TOP),6_final,$(ECO_TOP))
+	@sed -i 's| $(HANDOFF)/views/frozen/\(fta_top[^ ]*\)$$| flow/fta_top/eco.tcl:$(HANDOFF_FROZEN_TOP)/6_final.odb|' $(HANDOFF)/sources.txt
 	@if [ -s $(HANDOFF)/missing.txt ]; then echo "HANDOFF FAIL: $$(wc -l < $(HANDOFF)/missing.txt) views missing"; cat $(HANDOFF)/missing.txt; exit 1; fi
-	@echo "HANDOFF pass: every view of both levels from both builds in $(HANDOFF)"
+	$(call handoff_read,frozen,fta_port)
+	$(call handoff_read,frozen,fta_top)
+	$(call handoff_read,eco,fta_port)
+	$(call handoff_read,eco,fta_top)
+	$(call handoff_cells,frozen,fta_port,$(HANDOFF_FROZEN_PORT)/8_final.odb)
+	$(call handoff_cells,eco,fta_port,$(ECO_PORT)/8_final.odb)
+	$(call handoff_cells,frozen,fta_top,$(HANDOFF_FROZEN_TOP)/6_final.odb)
+	$(call handoff_cells,eco,fta_top,$(ECO_TOP)/6_final.odb)
+	python3 scripts/count_eco_changes.py --kit $(ECO_KIT)/kit.json --out $(HANDOFF)/eco_changes.txt \
+	  --source "Run $(HANDOFF_RUN), commit $(HANDOFF_COMMIT): $(HANDOFF_FROZEN_PORT)/8_final.odb, $(HANDOFF_FROZEN_TOP)/6_final.odb and their ECO builds" \
+	  --level fta_port $(HANDOFF)/counts/frozen.fta_port.tsv $(HANDOFF)/counts/eco.fta_port.tsv \
+	  --level fta_top $(HANDOFF)/counts/frozen.fta_top.tsv $(HANDOFF)/counts/eco.fta_top.tsv
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --builds frozen eco --run $(HANDOFF_RUN) --commit $(HANDOFF_COMMIT) \
+	  --out $(HANDOFF)/manifest.csv
+	@if [ -s $(HANDOFF)/unread.txt ]; then echo "HANDOFF FAIL: views that do not load or link: $$(cat $(HANDOFF)/unread.txt | xargs)"; exit 1; fi
+	@echo "HANDOFF pass: every view of both levels from both builds in $(HANDOFF), each read back; manifest $(HANDOFF)/manifest.csv"
 
 # PLANTED FAULTS
 # Each must fail: the kit derived from a platform whose setRC.tcl lacks Metal4; a swap that leaves the
