@@ -141,8 +141,9 @@ HANDOFF := build/handoff
 HANDOFF_FROZEN_PORT := build/flow/fta_port
 HANDOFF_FROZEN_TOP := build/flow/fta_top
 HANDOFF_OPENROAD := openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
-# The run that made the builds and the commit of this checkout, for the manifest
-HANDOFF_RUN ?= unnamed
+# The run that made the builds and the commit of this checkout, for the manifest; the run defaults to the
+# heading of the last make signoff's list of steps
+HANDOFF_RUN ?= $(or $(shell sed -n '1s/^\# //p' build/signoff_steps.txt 2>/dev/null),not named)
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=7 2>/dev/null || echo no-git)
 
 # The outlines frozen at RTL freeze, which both builds must keep
@@ -262,7 +263,7 @@ handoff: ## hand-off views of both levels from the frozen and the ECO builds int
 	  --source "Run $(HANDOFF_RUN), commit $(HANDOFF_COMMIT): $(HANDOFF_FROZEN_PORT)/8_final.odb, $(HANDOFF_FROZEN_TOP)/6_final.odb and their ECO builds" \
 	  --level fta_port $(HANDOFF)/counts/frozen.fta_port.tsv $(HANDOFF)/counts/eco.fta_port.tsv \
 	  --level fta_top $(HANDOFF)/counts/frozen.fta_top.tsv $(HANDOFF)/counts/eco.fta_top.tsv
-	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --builds frozen eco --run $(HANDOFF_RUN) --commit $(HANDOFF_COMMIT) \
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --builds frozen eco --run "$(HANDOFF_RUN)" --commit $(HANDOFF_COMMIT) \
 	  --out $(HANDOFF)/manifest.csv
 	@if [ -s $(HANDOFF)/unread.txt ]; then echo "HANDOFF FAIL: views that do not load or link: $$(cat $(HANDOFF)/unread.txt | xargs)"; exit 1; fi
 	@echo "HANDOFF pass: every view of both levels from both builds in $(HANDOFF), each read back; manifest $(HANDOFF)/manifest.csv"
