@@ -113,3 +113,7 @@ Not checked here
 * GDS against the netlist (LVS) and DRC: sign-off's checks of each build.
 * The timing in the Liberty views, and timing on the SPEFs: only their loading and annotation were checked.
 * The shift SDC was read on the netlist without the SPEFs; the func SDC after them.
+
+Run handoff-2 repeated ``make handoff`` with its defaults at commit fcb8225 on the same copies. It passed in
+209 s, with the same 44 md5s and the same counts; its manifest names the run "not named" and commit fcb8225,
+since that build holds no list of a make signoff.

@@ -42,3 +42,4 @@ top-antenna-1,2026-12-22,fta_top,"5_repair of db016f6 with a diode at each new g
 top-antenna-2,2026-12-22,fta_top,"larger-gate passes of ce3e548 on top-limits-2's repaired database: 3 passes, 0 antenna nets",not measured,not measured,not measured,not measured,0 (router),not measured,make-signoff-5.rst
 make-signoff-5,2026-12-22,fta_top+fta_port,"make signoff from ce3e548 beside the lock: 16 of 16 steps passed; SIGNOFF PASS fta_port 30, fta_top 31, fta_port-eco 32, fta_top-eco 32",0.277 (top signoff),0.000,0.072 (top signoff),0,0 (signoff DRC),424210,make-signoff-5.rst
 handoff-1,2026-12-22,fta_top+fta_port,"make handoff at 941af9c on copies of make-signoff-5's frozen and ECO builds: 44 views collected (md5 equal to that run's own), all read back; ECO counts partition 2388 added 919 removed 33 resized, top 2126 1055 9; banned after 0",not measured,not measured,not measured,not measured,not run,not measured,handoff-1.rst
+handoff-2,2026-12-22,fta_top+fta_port,"make handoff at fcb8225 with its defaults on the same copies: all 44 views read back again, the same md5s and counts (209 s)",not measured,not measured,not measured,not measured,not run,not measured,handoff-1.rst
