@@ -36,6 +36,7 @@ commit ce3e548, 16 of 16 steps passed).** Every figure below is from that run un
 | size | about 17,000 cells a partition, 9,000 in the top, 77,000 in all | placed 22,725, 20,322 and 111,222 (`LANES` = 1) | make-signoff-5 | ce3e548 |
 | SRAMs | 18 | 16 in the partitions, 2 in the top | make-signoff-5 | ce3e548 |
 | ECO banned instances | 0 at each level | partition 919 to 0, top 1,055 to 0 | make-signoff-5 | ce3e548 |
+| ECO instances changed (the project's count, fill cells left out) | reported for each level | partition 2,388 added (73 antenna diodes), 919 removed, 33 resized, 8 moved; top 2,126 added (9 diodes), 1,055 removed, 9 resized, 1 moved | handoff-1 on make-signoff-5's builds | ce3e548 |
 | SRAM clock lead (the project's own) | at least 0.9 ns at slow | 1.657 ns or more | make-signoff-5 | ce3e548 |
 
 `LANES` is 1, as set at the partition's first synthesis (runs/lanes-choice.rst). Placed cells are every standard
@@ -54,7 +55,8 @@ The test command is `make ci`; CI runs it through `.ci/run`, which installs pyte
 pip) and tclsh if they are missing and names the Python that has the klayout module. It runs the model's unit tests,
 the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`), the partition's
 flow through global placement, `signoff run --early` on both levels, the floorplan checks and their planted
-faults, the strict antenna check's drawn faults and the unit tests of the top repair stage's antenna-gate procs,
+faults, the strict antenna check's drawn faults, the unit tests of the top repair stage's antenna-gate procs and the
+planted faults of the hand-off read-back, ECO count and manifest (tests/handoff),
 and ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, builds both ECOs, runs `signoff` on each and the
@@ -102,7 +104,10 @@ Closed:
   compared (run make-signoff-5).
 - Both ECO builds sign off under the updated kit with 0 banned instances: `SIGNOFF PASS fta_port-eco: 32 passed`
   and `SIGNOFF PASS fta_top-eco: 32 passed` (run make-signoff-5).
-- `make handoff` collected every view of both levels from both builds (run make-signoff-5).
+- `make handoff` collected all 44 views of both levels from both builds and read each back: abstracts in OpenROAD,
+  Liberty in OpenSTA, netlists linked, the SPEF of each corner onto them with every net that has a driver and a
+  load annotated, both SDC modes, GDS in KLayout (run handoff-1 on make-signoff-5's builds, runs/handoff-1.rst);
+  its manifest is runs/handoff-manifest.make-signoff-5.csv and its ECO counts runs/eco-changes.make-signoff-5.txt.
 - Flat timing of the hierarchy, the IR sum, the scan flush of all 22 chains, the four-state runs, the channels and
   the hold-buffer shares pass (run make-signoff-5).
 - CI passes 13 of 13 steps at commit 3936248, in a clean clone with an empty HOME.
@@ -116,8 +121,8 @@ Open:
   are the project's own observations.
 - The figures are to be renewed by `make signoff` from an empty build in a fresh clone; run make-signoff-5 reused
   partition stages built earlier in its checkout and started the top's ECO build by hand.
-- The hand-off manifest and the number of instances that each ECO build changed, per level, are pending; the
-  banned counts above are the run's.
+- The hand-off manifest and the ECO counts are from make-signoff-5's builds; they are to be renewed from the
+  proof run.
 - The top's repair stage leaves 2 router markers that sign-off's DRC and LVS do not see (run make-signoff-5; 0
   in run top-limits-1): TopMetal1 shorts at `u_port1`'s supply pins (x 85.52 to 89.52 um and 95.52 to 99.52
   um), named on `g_edge[0].u_edge.port_reg_rdata[15]`. Cause not found. A trial that put diodes at the repair's
