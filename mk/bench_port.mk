@@ -1,6 +1,6 @@
 PYTHON ?= python3
 
-.PHONY: cases-port bench-port model-port-test
+.PHONY: cases-port bench-port model-port-test hold-room
 
 # case files of the partition bench, from the reference model
 cases-port:
@@ -13,3 +13,7 @@ bench-port:
 # unit tests of the reference model
 model-port-test:
 	$(PYTHON) -m pytest -q tests/model
+
+# rx_parse's hold_room assertion: silent before the unit's first reset, stopping the run on an overrun after it
+hold-room: ## rx_parse hold_room assertion: silent before reset, fires on an overrun after it
+	tests/unit/ingress/hold_room.sh

@@ -436,8 +436,18 @@ module rx_parse
   end
 
 `ifndef SYNTHESIS
+  // From a random start rst_n can read 1 before the top's synchroniser has been reset, with every register
+  // still arbitrary, so the check starts only once this unit has been in reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the hold never overruns: a frame's type is known by its third beat
-  hold_room: assert property (@(posedge clk) disable iff (!rst_n)
+  hold_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     beat_valid |-> (~hold_full[write_index] | pop))
     else $error("rx_parse: RMA hold overrun");
 `endif
