@@ -1,14 +1,20 @@
 PYTHON ?= python3
 
-.PHONY: cases-port bench-port model-port-test hold-room
+.PHONY: cases-port bench-port bench-port-directed model-port-test hold-room
 
 # case files of the partition bench, from the reference model
 cases-port:
 	$(PYTHON) model/gen_port_cases.py
+	$(PYTHON) model/gen_port_directed.py
 
 # the partition bench under sign-off
 bench-port:
 	signoff run signoff/fta_port.toml --only lock,design,bench
+
+# directed runs of the partition bench outside sign-off's twelve, at LANES 1 and 2, and the wrong model rules
+# that the bench must fail
+bench-port-directed: ## partition bench on a keep fault in the header beat, one eAxC ID on both carriers, strobes in the sweep
+	tests/unit/port/directed.sh
 
 # unit tests of the reference model
 model-port-test:

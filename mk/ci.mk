@@ -25,6 +25,8 @@ ci: ## CI: function checks of both levels, the partition through global placemen
 	@mkdir -p $(CI_BUILD)/logs $(CI_BUILD)/faults $(CI_SIGNOFF)
 	$(call ci_step,model-tests,python3 -m pytest -q tests/model)
 	$(call ci_step,flow-proc-tests,python3 -m pytest -q tests/flow)
+	$(call ci_step,directed-port,tests/unit/port/directed.sh)
+	$(call ci_step,hold-room,tests/unit/ingress/hold_room.sh)
 	$(call ci_step,function-port,signoff run signoff/fta_port.toml --only $(CI_FUNCTION_CHECKS) -j 8 --out $(CI_SIGNOFF)/fta_port.function)
 	$(call ci_step,function-top,signoff run signoff/fta_top.toml --only $(CI_FUNCTION_CHECKS) -j 8 --out $(CI_SIGNOFF)/fta_top.function)
 	$(call ci_step,flow-port,$(MAKE) --no-print-directory $(CI_PORT_PLACED))

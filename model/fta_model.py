@@ -29,6 +29,16 @@ WRITE_MARGIN = 8                  # register writes stay this far from strobes a
 EVENT_CODES = {"accepted": 0, "lost": 1, "duplicate": 2, "early": 3, "late": 4, "overflow": 5,
                "late_record": 6, "released": 7, "frame_drop": 8, "section_drop": 9, "rma_drop": 10}
 
+# A strobe at the port is taken from the cycle before rx_tready rises: its edge register holds it in the
+# first cycle after the sweep's last write. Earlier strobes of a reset, from its first cycle on, are ignored.
+STROBE_TAKEN_AFTER = SWEEP_CYCLES - 1
+
+
+def strobe_ignored(cycle, reset):
+    start, release = reset
+    return start <= cycle < release + STROBE_TAKEN_AFTER
+
+
 # REGISTERS
 
 STATUS, CTRL, EAXC0, EAXC1, GAIN0, GAIN1, OPEN0, CLOSE0, OPEN1, CLOSE1 = range(10)
@@ -240,8 +250,14 @@ class PortModel:
     def apply_strobe(self, cycle, payload, stimulus, expected):
         carrier, tag = payload
         start, release = self.reset_at
-        if start <= cycle < release + SWEEP_CYCLES + 16:
-            raise AmbiguousCase("strobe %d during reset or the sweep" % cycle)
+        if strobe_ignored(cycle, self.reset_at):
+            # no release and no released symbol; from the first cycle out of reset it still restarts the
+            # carrier's drain time (the grid view) and names the symbol of its late records
+            if cycle >= release:
+                self.strobes_since_reset[carrier].append((cycle, tag))
+            expected.log.append("cycle %d: strobe carrier %d tag %s ignored, %s"
+                                % (cycle, carrier, tag, "in reset" if cycle < release else "in the sweep"))
+            return
         if cycle <= self.release_busy_until:
             raise AmbiguousCase("strobe %d while a release runs" % cycle)
         for other in stimulus.requests:
@@ -302,7 +318,9 @@ class PortModel:
                 expected.log.append(note + ", no verdict")
                 return
             if broken == header_beat:
-                raise AmbiguousCase("keep broken in the header beat")
+                # the header is never presented: no verdict, the sequence number is not judged
+                expected.log.append(note + ", in the header beat, no verdict")
+                return
             if result.section_drop and result.section_drop_byte // 8 < broken:
                 raise AmbiguousCase("section drop before a keep break")
             result.section_drop = False
@@ -375,7 +393,7 @@ class PortModel:
             return
         half = slot_of(record.prb, tag[2]) >= 106
         for strobe, strobe_tag in stimulus.grid.strobes[carrier]:
-            if (strobe_tag[2] % 2 == 1) != half:
+            if (strobe_tag[2] % 2 == 1) != half or any(strobe_ignored(strobe, reset) for reset in stimulus.resets):
                 continue
             after = RECORD_MARGIN_AFTER if strobe_tag == tag else RELEASED_WINDOW
             if strobe - RECORD_MARGIN_BEFORE < cycle < strobe + after:

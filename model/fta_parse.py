@@ -61,9 +61,8 @@ def parse_frame(data, keep_legal, port_id, enabled, eaxc):
         return ParseResult("frame_drop", "payload size")
 
     pcid = int.from_bytes(data[header + 4:header + 6], "big")
+    # both enabled carriers on one eAxC ID: the packet is carrier 0's
     matches = [c for c in (0, 1) if enabled[c] and eaxc[c] == pcid]
-    if len(matches) > 1:
-        raise AmbiguousCase("both carriers enabled with one eAxC ID")
     if not matches:
         return ParseResult("frame_drop", "eaxc")
     direction = data[header + 8]

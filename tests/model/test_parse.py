@@ -1,9 +1,7 @@
 import random
 
-import pytest
-
 from fta_frame import Section, keep_is_legal, random_prb, split_beats, uplane_frame
-from fta_parse import AmbiguousCase, parse_frame
+from fta_parse import parse_frame
 
 ENABLED = [True, True]
 EAXC = [0x10, 0x11]
@@ -60,9 +58,11 @@ def test_frame_ending_before_its_payload_counts_a_section_drop():
     assert result.section_drop and len(result.records) == 2
 
 
-def test_both_carriers_on_one_id_is_left_out():
-    with pytest.raises(AmbiguousCase):
-        parse_frame(uplane_frame(0x10, 0, (0, 0, 0), [Section(0, 1, prbs(1))]).data, True, 1, ENABLED, [0x10, 0x10])
+def test_both_carriers_on_one_id_go_to_carrier_0():
+    frame = uplane_frame(0x10, 0, (0, 0, 0), [Section(0, 1, prbs(1))])
+    assert parse_frame(frame.data, True, 1, ENABLED, [0x10, 0x10]).carrier == 0
+    assert parse_frame(frame.data, True, 1, [False, True], [0x10, 0x10]).carrier == 1
+    assert parse_frame(frame.data, True, 1, [False, False], [0x10, 0x10]).kind == "frame_drop"
 
 
 def test_beats_and_keep():
