@@ -190,7 +190,7 @@ The frame is parsed from byte 0. With *h* = 14, or 18 when bytes 12 and 13 are 0
      - bytes after the common header; bytes of the frame past it are padding and are ignored
    * - h+4 to h+5
      - ecpriPcid (eAxC ID)
-     - must equal EAXC0 or EAXC1 of an enabled carrier, else frame drop
+     - must equal EAXC0 or EAXC1 of an enabled carrier, else frame drop; carrier 0 when both match
    * - h+6
      - ecpriSeqid, sequence number
      - judged per carrier, below
@@ -209,9 +209,15 @@ The frame is parsed from byte 0. With *h* = 14, or 18 when bytes 12 and 13 are 0
 
 A frame must hold at least one byte after byte h+11, within its payload size (a payload size of at least 9);
 otherwise it is a frame drop. Each frame drop counts once. A keep of 0x00 on the last beat breaks the keep rule.
-When the keep rule breaks in mid-frame, the records completed before that beat stay written, the rest of the frame
-is dropped, and one frame drop is counted with no section drop. An RMA frame whose keep breaks after its message
-type is known is still forwarded whole, and a frame drop is counted.
+What stands of a frame whose keep rule breaks depends on the beat in which it breaks:
+
+1. In or before the beat that holds byte h+11 (beat 3, with or without a VLAN tag), an IQ frame gets no verdict.
+   One frame drop is counted. Its sequence number is not judged, so the carrier's reference stays, and nothing of
+   the frame is written.
+2. After that beat, the packet's verdict stands. The records completed before the faulty beat stay written, the
+   rest of the frame is dropped, and one frame drop is counted with no section drop.
+3. An RMA frame whose keep breaks after its message type is known is still forwarded whole, and a frame drop is
+   counted.
 
 Sections follow from byte h+12 until the end of the payload. Each has a 6-byte header:
 sectionId (12 bits), rb (1), symInc (1), startPrbu (10), numPrbu (8), udIqWidth (4), udCompMeth (4) and a reserved byte.
@@ -302,8 +308,17 @@ not *T* gives zeros. Every record of the half is emptied once read, whatever its
 ``iq_i`` and ``iq_q`` are 0 in every cycle where ``iq_valid`` is 0.
 
 A release runs from the cycle its strobe is taken until the cycle its last element is at ``iq_*``. A strobe that
-comes while a release runs, or before the reset sweep has ended, is ignored and counts no released symbol; the time
-grid never sends one. If both strobe bits are 1 in one cycle, carrier 0 is taken.
+comes while a release runs is ignored and counts no released symbol; the time grid never sends one. If both strobe
+bits are 1 in one cycle, carrier 0 is taken.
+
+Strobes around a reset are taken as follows, with *R* the first cycle in which ``rst_n`` is 1 at the port:
+
+1. A strobe at the port while ``rst_n`` is 0 is ignored and has no effect.
+2. A strobe at the port in cycles *R* to *R* + 104, during the reset sweep, is ignored and counts no released
+   symbol. It still counts as its carrier's last strobe, as every strobe from cycle *R* on does: for the 1,300
+   cycles of the window rule and for the late-record rule.
+3. From cycle *R* + 105, the cycle before ``rx_tready`` rises, a strobe is taken. Its release finds only empty
+   records and sends zeros.
 
 Each element is computed from its 9-bit mantissa *m*, the record's exponent *e* and the carrier's gain *g* (signed
 Q2.14) as
@@ -361,6 +376,12 @@ before the acknowledge. Addresses not listed read 0 and ignore writes.
      - close bound of carrier 0, 1, samples before the strobe; values under 352 act as 352
 
 A disabled carrier matches no packet. Its strobes still release its half, as zeros.
+
+Both carriers may hold the same eAxC ID:
+
+1. While both are enabled, every packet with that ID is carrier 0's. It is judged, counted and written as carrier
+   0's, and carrier 1's sequence reference and ring are untouched.
+2. While only one of them is enabled, that carrier takes every packet with the ID.
 
 Time grid
 ---------

@@ -322,6 +322,13 @@ enough for gate-level simulation and mutants. Each finding of the design review 
    * - partition bench, 12 runs
      - tb/fta_port_tb.sv, cases from model/gen_port_cases.py
      - every element, event, register answer and RMA beat against the model, at its cycle
+   * - partition directed runs, 3 runs at both ``LANES``
+     - tb/fta_port_tb.sv, cases from model/gen_port_directed.py; ``make bench-port-directed``, in CI
+     - as the partition bench, on a keep fault in the header beat, both carriers on one eAxC ID, and strobes in
+       reset and the sweep; the bench must also fail the same runs written from four wrong model rules
+   * - ``hold_room`` assertion of ``rx_parse``
+     - tests/unit/ingress/hold_room.sh; ``make hold-room``, in CI
+     - silent on an overrun forced before the first reset and on clean beats; stops the run on an overrun after it
    * - top bench
      - tb/fta_top_tb.sv, cases from model/gen_top_cases.py
      - IQ data of four ports, symbol timing against the grid, RMA responses byte for byte, counters
