@@ -99,8 +99,11 @@ What was not run
 * The directed runs were not run on netlists. They stay outside sign-off's bench, which has its twelve runs.
 * No run exercises the late-record effect of a strobe ignored in the sweep. No packet can be in flight then, and
   the window rule judges that symbol late afterwards. The rule stands in the note and the model from the RTL.
-* At the top, whether the time grid can send a strobe within the partitions' sweep was not examined. The top model
-  still refuses a strobe within its conversion time of a load.
+* At the top, no run placed a strobe in the partitions' sweep. By reading ``tgrid``, it cannot send one: after a
+  reset the grid needs a load, and once its ``clk`` side, which leaves reset with the partitions, has taken the load
+  it waits ``LOAD_DELAY`` (32 samples, about 122 cycles) before ``tg_valid`` rises and the first strobe follows.
+  This reasoning was not checked by a run. The top model still refuses a strobe within its conversion time of a
+  load.
 * ``make ci`` was not run as a whole. Its two new steps were run alone: 31 s and 13 s.
 * The change of ``rtl/port/rx_parse.sv`` changes the partition's RTL as sign-off sees it, though not its netlist.
   Sign-off of ``fta_port`` on the new file was not run beyond the function checks above.
