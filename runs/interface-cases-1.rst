@@ -101,7 +101,8 @@ What was not run
   the window rule judges that symbol late afterwards. The rule stands in the note and the model from the RTL.
 * At the top, no run placed a strobe in the partitions' sweep. By reading ``tgrid``, it cannot send one: after a
   reset the grid needs a load, and once its ``clk`` side, which leaves reset with the partitions, has taken the load
-  it waits ``LOAD_DELAY`` (32 samples, about 122 cycles) before ``tg_valid`` rises and the first strobe follows.
+  counts at least 31 sample ticks (``LOAD_DELAY`` of 32 less the current tick, about 118 cycles) before
+  ``tg_valid`` rises, and the first strobe comes after that, so more than 105 cycles after *R*.
   This reasoning was not checked by a run. The top model still refuses a strobe within its conversion time of a
   load.
 * ``make ci`` was not run as a whole. Its two new steps were run alone: 31 s and 13 s.
