@@ -43,3 +43,4 @@ top-antenna-2,2026-12-22,fta_top,"larger-gate passes of ce3e548 on top-limits-2'
 make-signoff-5,2026-12-22,fta_top+fta_port,"make signoff from ce3e548 beside the lock: 16 of 16 steps passed; SIGNOFF PASS fta_port 30, fta_top 31, fta_port-eco 32, fta_top-eco 32",0.277 (top signoff),0.000,0.072 (top signoff),0,0 (signoff DRC),424210,make-signoff-5.rst
 handoff-1,2026-12-22,fta_top+fta_port,"make handoff at 941af9c on copies of make-signoff-5's frozen and ECO builds: 44 views collected (md5 equal to that run's own), all read back; ECO counts partition 2388 added 919 removed 33 resized, top 2126 1055 9; banned after 0",not measured,not measured,not measured,not measured,not run,not measured,handoff-1.rst
 handoff-2,2026-12-22,fta_top+fta_port,"make handoff at fcb8225 with its defaults on the same copies: all 44 views read back again, the same md5s and counts (209 s)",not measured,not measured,not measured,not measured,not run,not measured,handoff-1.rst
+interface-cases-1,2026-12-22,fta_port,"RTL bench: directed runs keep_header, shared_eaxc, sweep_strobe pass at LANES 1 and 2, 0 mismatches; 4 wrong model rules failed; hold_room silent before reset, fires after; 1_synth.v unchanged",not run,not run,not run,not run,not run,not run,interface-cases-1.rst
