@@ -55,8 +55,9 @@ The test command is `make ci`; CI runs it through `.ci/run`, which installs pyte
 pip) and tclsh if they are missing and names the Python that has the klayout module. It runs the model's unit tests,
 the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`), the partition's
 flow through global placement, `signoff run --early` on both levels, the floorplan checks and their planted
-faults, the strict antenna check's drawn faults, the unit tests of the top repair stage's antenna-gate procs and the
-planted faults of the hand-off read-back, ECO count and manifest (tests/handoff),
+faults, the strict antenna check's drawn faults, the unit tests of the top repair stage's antenna-gate procs, the
+planted faults of the hand-off read-back, ECO count and manifest (tests/handoff), the partition's three directed
+interface runs (`make bench-port-directed`) and the `hold_room` assertion's bench (`make hold-room`),
 and ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, builds both ECOs, runs `signoff` on each and the
@@ -110,7 +111,13 @@ Closed:
   its manifest is runs/handoff-manifest.make-signoff-5.csv and its ECO counts runs/eco-changes.make-signoff-5.txt.
 - Flat timing of the hierarchy, the IR sum, the scan flush of all 22 chains, the four-state runs, the channels and
   the hold-buffer shares pass (run make-signoff-5).
-- CI passes 13 of 13 steps at commit 3936248, in a clean clone with an empty HOME.
+- CI passed 13 of 13 steps at commit 3936248, in a clean clone with an empty HOME; it has 16 steps since
+  the hand-off read-back faults, the directed interface runs and the `hold_room` bench joined it.
+- The three interface cases that the model refused are settled: a keep fault in a header beat, both carriers on
+  one eAxC ID, and symbol strobes around a reset (*Interface*, run interface-cases-1). The frozen RTL handles
+  each safely; the directed partition runs compare it with the model at `LANES` 1 and 2 with 0 mismatches, and
+  fail on each of four wrong model rules. The `hold_room` assertion in `rx_parse` holds only after a reset, fires
+  on an overrun after reset, and leaves the synthesized netlist unchanged (run interface-cases-1).
 - The project's own checks (utilization, channel widths, hold-buffer share, the SRAM clock lead, the strict
   antenna check and the Murphi models) were each seen to fail on a planted bad input, and the unit tests of the
   repair stage's antenna-gate procs on a mutated proc.
@@ -145,5 +152,10 @@ Open:
 - The constraints of each level, and so the hand-off SDC, take the port budgets' reference from sign-off's SDC
   library (`at_mean_arrival`); a chip team without the `signoff` command must replace that call
   (*Integration notes*, section Views).
+- RTL runs of the top bench from a random start fail `cfg_tx frame bytes` in 5 of 24 seeds, on the frozen RTL
+  too: a register with an asynchronous reset behind a clock gate keeps its start value in Verilator when reset is
+  already low at time zero (run interface-cases-1). Sign-off's gate-level runs from random starts pass. Not
+  investigated further.
+- The directed interface runs are RTL runs only; sign-off's bench holds its limit of twelve runs.
 - Placed cells are 111,222 against the estimate of about 77,000 (run make-signoff-5); the netlists alone hold
   65,941.
