@@ -114,7 +114,7 @@ Closed:
 - CI passed 13 of 13 steps at commit 3936248, in a clean clone with an empty HOME; it has 16 steps since
   the hand-off read-back faults, the directed interface runs and the `hold_room` bench joined it.
 - The three interface cases that the model refused are settled: a keep fault in a header beat, both carriers on
-  one eAxC ID, and symbol strobes around a reset (*Interface*, run interface-cases-1). The frozen RTL handles
+  one eAxC ID, and symbol strobes around a reset (*Interface of Cuckfield-FTA*, run interface-cases-1). The frozen RTL handles
   each safely; the directed partition runs compare it with the model at `LANES` 1 and 2 with 0 mismatches, and
   fail on each of four wrong model rules. The `hold_room` assertion in `rx_parse` holds only after a reset, fires
   on an overrun after reset, and leaves the synthesized netlist unchanged (run interface-cases-1).
