@@ -22,6 +22,51 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets
 
+# CLOCK FANOUT
+# The tree builder can still leave a clock net over the kit's fanout of 8: the tree of run port-cts-1 gave
+# two nets of u_regs.gated_clk 16 loads each. Such a net's loads are split by position between new buffers
+# of its driver's cell here, before the tree is measured and timing is repaired, so that both count them.
+set max_fanout 8
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= $max_fanout || $driver eq ""} continue
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {int(ceil([llength $loads] / double($max_fanout)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    # The branch net's name differs from the buffer's: in the Verilog netlist both share one name space
+    set buffer [odb::dbInst_create $block [$driver getMaster] clock_split_$split]
+    set branch [odb::dbNet_create $block clock_split_${split}_out]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+  puts "REPAIR [$net getName]: [llength $loads] loads split over $groups buffers"
+}
+stage_metric clock_buffers_added $split
+
 # One buffer in the middle of the pin channel drives the four SRAM clock pins
 set root_net [[$block findBTerm clk] getNet]
 set sram_clock [odb::dbNet_create $block sram_clk]

@@ -11,7 +11,6 @@ if {$step eq "global"} {
   stage_begin 7_1_global_route
   route_load 6_cts
   route_layers
-  split_clock_fanout
   place_input_diodes $diode
   global_connect
   detailed_placement

@@ -14,7 +14,6 @@ set diode sg13g2_antennanp
 # 0.03 ns left nothing at sign-off on this kit
 set hold_margin_ns 0.12
 set eco_hold_margin_ns 0.05
-set max_fanout 8
 
 # Global routes read long nets short: nets into the bank fences came out of detailed routing with up
 # to 1.1 ns more slew than the limit. Slew and capacitance are repaired with this margin in percent.
@@ -104,39 +103,6 @@ proc buffer_loads {net master loads x y name} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $buffer
-}
-
-# The tree builder leaves some clock nets with more than the kit's fanout of 8: their loads are split
-# by position between new buffers of the net's own driver type
-proc split_clock_fanout {} {
-  set block [ord::get_db_block]
-  set split 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        lassign [$iterm getAvgXY] found x y
-        lappend loads [list $x $y $iterm]
-      }
-    }
-    if {[llength $loads] <= $::max_fanout || $driver eq ""} continue
-    set loads [lsort -integer -index 0 $loads]
-    set groups [expr {int(ceil([llength $loads] / double($::max_fanout)))}]
-    set size [expr {int(ceil([llength $loads] / double($groups)))}]
-    for {set group 0} {$group < $groups} {incr group} {
-      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-      set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-      buffer_loads $net [$driver getMaster] [lmap member $members {lindex $member 2}] $x $y clock_split_$split
-      incr split
-    }
-    puts "REPAIR [$net getName]: [llength $loads] loads split over $groups buffers"
-  }
-  stage_metric clock_buffers_added $split
 }
 
 # Clock buffers of the tree whose extracted load slows their edge past SLEW_NS at any corner take the
