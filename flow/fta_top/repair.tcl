@@ -4,6 +4,7 @@ foreach library {kit stage checks report} {
 source flow/fta_top/setup.tcl
 source flow/fta_top/timing.tcl
 source flow/fta_top/extracted.tcl
+source flow/fta_top/repair_limits.tcl
 set ::clock_tree_built 1
 
 # REPAIR ON EXTRACTED WIRES
@@ -18,13 +19,6 @@ set ::clock_tree_built 1
 set rounds_allowed 2
 set eco_hold_margin_ns 0.05
 set eco_setup_margin_ns 0.10
-
-# Pins over the flow's slew and capacitance limits at the slow corner
-proc limit_misses {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -corner slow
-  return [regexp -all {VIOLATED} [sta::redirect_string_end]]
-}
 
 proc timing_figures {when} {
   set setup [worst_slack -max -corner slow]
@@ -222,7 +216,7 @@ proc repair_round {round} {
   foreach corner [dict keys $::kit_corners] {
     read_spef -corner $corner $::build_dir/5_repair_in.$corner.spef
   }
-  top_repair_design
+  repair_design_static_inputs
   # Setup by sizing and pin swaps only: buffering leaves rebuffer chains, and removing a buffer inside the
   # router's incremental mode stops on GRT-0703 (a trial on the routed top of run top-route-4, and the
   # unbuffering move in run top-route-5's first pass of this stage)
