@@ -18,7 +18,8 @@ proc repair_design_static_inputs {} {
 # 0.22 pF of extracted wire and 1.04 to 1.42 ns of slew at slow, with a wire buffer at the nearest legal
 # site. The pins of a net driven by a partition's output are therefore held to the kit's own limit, which
 # sign-off applies, and are listed; every other pin is held to the flow's limit of setup.tcl. Returns the
-# number of pins over their limit at the slow corner.
+# number of pins over their limit at the slow corner, then the number of partition output pins over the
+# flow's limit and within the kit's.
 proc kit_max_transition {} {
   set handle [open [lindex [kit_liberty slow {}] 0]]
   set limit ""
@@ -77,5 +78,5 @@ proc limit_misses {} {
   }
   puts "LIMITS $misses pins over the flow's limits; $held pins of partition output nets over the flow's\
         limit and within the kit's $kit_limit ns (worst $worst_held ns)"
-  return $misses
+  return [list $misses $held]
 }
