@@ -23,12 +23,15 @@ set eco_setup_margin_ns 0.10
 proc timing_figures {when} {
   set setup [worst_slack -max -corner slow]
   set hold [tcl::mathfunc::min {*}[lmap corner [dict keys $::kit_corners] {worst_slack -min -corner $corner}]]
-  set misses [limit_misses]
+  lassign [limit_misses] misses held
   stage_metric setup_wns_slow_${when}_ns [format %.3f $setup]
   stage_metric setup_tns_slow_${when}_ns [format %.3f [total_negative_slack -max -corner slow]]
   stage_metric hold_wns_${when}_ns [format %.3f $hold]
   stage_metric slew_and_capacitance_misses_${when} $misses
-  return [list $setup $hold $misses]
+  stage_metric partition_output_pins_over_flow_limit_${when} $held
+  # Another round runs while a partition's output pin is over the flow's limit as well: a round's wire
+  # buffer can still move nearer the pin
+  return [list $setup $hold [expr {$misses + $held}]]
 }
 
 proc router_markers {file} {
