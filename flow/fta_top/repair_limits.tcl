@@ -13,25 +13,14 @@ proc repair_design_static_inputs {} {
 # PINS OVER THE FLOW'S LIMITS
 # A partition drives each output through its own sg13g2_buf_1, sized for the 10 fF output load of the
 # partition's SDC, and the top can neither size that buffer nor place a cell in a plain channel or over a
-# partition. The outer partitions' north pins face the inner ones, so their nets reach their first cell in
-# a side strip or in the band, about 600 um to 920 um away. In run make-signoff-5, 8 such nets carried 0.16 to
-# 0.22 pF of extracted wire and 1.04 to 1.42 ns of slew at slow, with a wire buffer at the nearest legal
-# site. The pins of a net driven by a partition's output are therefore held to the kit's own limit, which
-# sign-off applies, and are listed; every other pin is held to the flow's limit of setup.tcl. Returns the
-# number of pins over their limit at the slow corner, then the number of partition output pins over the
-# flow's limit and within the kit's.
-proc kit_max_transition {} {
-  set handle [open [lindex [kit_liberty slow {}] 0]]
-  set limit ""
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^\s*default_max_transition\s*:\s*([0-9.]+)\s*;} $line -> limit]} break
-  }
-  close $handle
-  if {$limit eq ""} {
-    error "the slow Liberty gives no default_max_transition"
-  }
-  return $limit
-}
+# partition. The outer partitions' north pins face the inner ones, so the wire from such a pin to the nearest
+# row that takes cells is up to 850 um long (u_port0/scan_out[0], to the east strip, run top-limits-3). The
+# nets of those pins reach 1.91 ns of slew per mm of wire to their first load (u_port0/rma_tkeep[1], 1.13 ns
+# over 593 um, extracted, same run), so the longest such wire gives about 1.6 ns. The pins of a net driven by
+# a partition's output are held to that limit, and listed; every other pin is held to the flow's limit of
+# setup.tcl. A partition pin that a repair round leaves over 1.6 ns (a detour, or a buffer legalised away
+# from the pin) is a miss.
+set partition_output_max_transition_ns 1.6
 
 proc driven_by_partition {pin_name} {
   set pin [get_pins -quiet $pin_name]
@@ -49,8 +38,10 @@ proc driven_by_partition {pin_name} {
   return 0
 }
 
+# Returns the number of pins over their limit at the slow corner, then the number of partition output pins
+# over the flow's limit and within their own
 proc limit_misses {} {
-  set kit_limit [kit_max_transition]
+  set held_limit $::partition_output_max_transition_ns
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators -corner slow
   set report [sta::redirect_string_end]
@@ -67,8 +58,8 @@ proc limit_misses {} {
     if {$check eq ""} {
       error "limit report row before its section: $line"
     }
-    if {$check eq "slew" && [driven_by_partition $pin] && $value <= $kit_limit} {
-      puts "LIMITS partition output net: $pin slew $value ns, flow limit $limit, kit limit $kit_limit"
+    if {$check eq "slew" && [driven_by_partition $pin] && $value <= $held_limit} {
+      puts "LIMITS partition output net: $pin slew $value ns, flow limit $limit, partition output limit $held_limit"
       incr held
       set worst_held [expr {max($worst_held, $value)}]
       continue
@@ -77,6 +68,6 @@ proc limit_misses {} {
     incr misses
   }
   puts "LIMITS $misses pins over the flow's limits; $held pins of partition output nets over the flow's\
-        limit and within the kit's $kit_limit ns (worst $worst_held ns)"
+        limit and within their own $held_limit ns (worst $worst_held ns)"
   return [list $misses $held]
 }
