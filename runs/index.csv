@@ -41,3 +41,5 @@ eco-top-round2-trials,2026-12-22,fta_top-eco,"second top ECO round on make-signo
 top-antenna-1,2026-12-22,fta_top,"5_repair of db016f6 with a diode at each new gate on a partition net (trial, not landed): 0 antenna nets, 11 TopMetal1 shorts over u_port1",0.140 (flow),0.000,0.050 (flow),not measured,11 (router),417267,make-signoff-5.rst
 top-antenna-2,2026-12-22,fta_top,"larger-gate passes of ce3e548 on top-limits-2's repaired database: 3 passes, 0 antenna nets",not measured,not measured,not measured,not measured,0 (router),not measured,make-signoff-5.rst
 make-signoff-5,2026-12-22,fta_top+fta_port,"make signoff from ce3e548 beside the lock: 16 of 16 steps passed; SIGNOFF PASS fta_port 30, fta_top 31, fta_port-eco 32, fta_top-eco 32",0.277 (top signoff),0.000,0.072 (top signoff),0,0 (signoff DRC),424210,make-signoff-5.rst
+port-split-1,2026-12-22,fta_port,"7_1_global_route of b23c5a1 (clock fanout split in the clock-tree stage) on make-signoff-5's 5_place: 0 nets split; 6_cts and 7_1_global_route databases byte-identical to make-signoff-5's",0.002,0.000,0.117 (fast),0,not run,474578,port-split-1.rst
+top-limits-3,2026-12-22,fta_top,"5_repair with repair_limits.tcl on make-signoff-5's 5_route: 0 pins over the flow's limits (35 in make-signoff-5); 34 partition output pins held to their own limit, worst 1.41 ns",0.123 (flow),0.000,0.050 (flow),not measured,2 (router),417477,top-limits-3.rst
