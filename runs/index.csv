@@ -44,3 +44,5 @@ make-signoff-5,2026-12-22,fta_top+fta_port,"make signoff from ce3e548 beside the
 handoff-1,2026-12-22,fta_top+fta_port,"make handoff at 941af9c on copies of make-signoff-5's frozen and ECO builds: 44 views collected (md5 equal to that run's own), all read back; ECO counts partition 2388 added 919 removed 33 resized, top 2126 1055 9; banned after 0",not measured,not measured,not measured,not measured,not run,not measured,handoff-1.rst
 handoff-2,2026-12-22,fta_top+fta_port,"make handoff at fcb8225 with its defaults on the same copies: all 44 views read back again, the same md5s and counts (209 s)",not measured,not measured,not measured,not measured,not run,not measured,handoff-1.rst
 interface-cases-1,2026-12-22,fta_port,"RTL bench: directed runs keep_header, shared_eaxc, sweep_strobe pass at LANES 1 and 2, 0 mismatches; 4 wrong model rules failed; hold_room silent before reset, fires after; 1_synth.v unchanged",not run,not run,not run,not run,not run,not run,interface-cases-1.rst
+port-split-1,2026-12-22,fta_port,"7_1_global_route of b23c5a1 (clock fanout split in the clock-tree stage) on make-signoff-5's 5_place: 0 nets split; 6_cts and 7_1_global_route databases byte-identical to make-signoff-5's",0.002,0.000,0.117 (fast),0,not run,474578,port-split-1.rst
+top-limits-3,2026-12-22,fta_top,"5_repair with repair_limits.tcl on make-signoff-5's 5_route: 0 pins over the flow's limits (35 in make-signoff-5); 34 partition output pins held to their own limit, worst 1.41 ns",0.123 (flow),0.000,0.050 (flow),not measured,2 (router),417477,top-limits-3.rst
