@@ -12,10 +12,14 @@ set kit_corners {
 # Platform's list, without the gate cells that only the wrappers instantiate
 set kit_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# The cells' Liberty is the platform's copy, which sign-off reads. The kit's own (revision 0.1.4 against
+# 0.1.3) gives each input a capacitance range, which OpenSTA reads as a larger load on late paths and a
+# smaller one on early paths: the top's flow read 0.24 ns less setup slack than sign-off on one counter path
+# (run make-signoff-5).
 proc kit_liberty {corner macros} {
-  global kit_root kit_corners
+  global kit_root kit_platform kit_corners
   lassign [dict get $kit_corners $corner] cell_suffix macro_suffix
-  set files [list $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib]
+  set files [list $kit_platform/lib/sg13g2_stdcell_$cell_suffix.lib]
   foreach macro $macros {
     lappend files $kit_root/sg13g2_sram/lib/${macro}_$macro_suffix.lib
   }
