@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 set final_db [stage_db 8_final]
 
 if {$view ne "database"} {
+  source flow/lib/view.tcl
   foreach file [kit_liberty $view $macros] {
     read_liberty $file
   }
@@ -14,7 +15,8 @@ if {$view ne "database"} {
   set spef $build_dir/8_final.$view.spef
   read_spef $spef
 
-  # The clock port's driving cell would be counted into every arc of the view
+  # A driving cell would be counted into the arcs of its port: the clock's into every arc. The view's
+  # checks take the input slew from their tables instead.
   rename ::set_driving_cell ::set_driving_cell_kept
   proc ::set_driving_cell {args} {
     puts "VIEW set_driving_cell on [llength [lindex $args end]] ports left out of the timing view"
@@ -26,7 +28,7 @@ if {$view ne "database"} {
 
   # The model takes the clock's latency into its arcs; the source latency is the top's
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${design}_$view -cell_name $design $build_dir/${design}_$view.lib
+  view_write ${design}_$view $design $build_dir/${design}_$view.lib clk
   puts "VIEW $build_dir/${design}_$view.lib at $view, with the parasitics of $spef"
   exit
 }
