@@ -7,7 +7,8 @@
 # OUT names the TSV written. KEYS, if set, names a TSV of paths to time (class, start, pin, end); else
 # each class's COUNT worst paths are found and written. CELL_LIBERTY replaces the standard cells' Liberty,
 # PARTITION_LIB the partition's slow view, DB and SPEF the database and the top's slow SPEF (SPEF_PREFIX
-# for flow: PREFIX.CORNER.spef). A path that this reading does not time is written as "untimed".
+# for flow: PREFIX.CORNER.spef), FLOW_SDC=signoff the flow's SDC. A path that this reading does not time is
+# written as "untimed".
 source flow/lib/kit.tcl
 
 proc fail {message} {
@@ -69,7 +70,12 @@ if {$view eq "flow"} {
   }
   top_read_timing
   read_db [require_file [setting DB [stage_db 6_final]]]
-  top_read_constraints
+  # FLOW_SDC=signoff reads the SDC alone, as sign-off does, in place of the flow's own limits
+  if {[setting FLOW_SDC flow] eq "signoff"} {
+    read_constraints $sdc_flow
+  } else {
+    top_read_constraints
+  }
   kit_set_rc
   kit_dont_use
   set_propagated_clock [all_clocks]
