@@ -86,7 +86,9 @@ Before the fixes (run correlation-1)
 After the fixes (run correlation-2)
 -----------------------------------
 
-.. include:: timing-correlation-after.rst
+The path tables after the fixes were not finished; the finish stage's figures below are the evidence that
+was run. The tables come from ``scripts/correlation_tables.py --stage after`` on the three readings of the
+same 44 paths, with the new views.
 
 What must be rebuilt
 --------------------
