@@ -46,3 +46,5 @@ handoff-2,2026-12-22,fta_top+fta_port,"make handoff at fcb8225 with its defaults
 interface-cases-1,2026-12-22,fta_port,"RTL bench: directed runs keep_header, shared_eaxc, sweep_strobe pass at LANES 1 and 2, 0 mismatches; 4 wrong model rules failed; hold_room silent before reset, fires after; 1_synth.v unchanged",not run,not run,not run,not run,not run,not run,interface-cases-1.rst
 port-split-1,2026-12-22,fta_port,"7_1_global_route of b23c5a1 (clock fanout split in the clock-tree stage) on make-signoff-5's 5_place: 0 nets split; 6_cts and 7_1_global_route databases byte-identical to make-signoff-5's",0.002,0.000,0.117 (fast),0,not run,474578,port-split-1.rst
 top-limits-3,2026-12-22,fta_top,"5_repair with repair_limits.tcl on make-signoff-5's 5_route: 0 pins over the flow's limits (35 in make-signoff-5); 34 partition output pins held to their own limit, worst 1.41 ns",0.123 (flow),0.000,0.050 (flow),not measured,2 (router),417477,top-limits-3.rst
+correlation-1,2026-12-22,fta_top,6_final (readings of make-signoff-5),-0.095,-0.098,0.049,not measured,not run,417403,timing-correlation.rst
+correlation-2,2026-12-22,fta_top,6_final (finish stage rerun on new views),0.277,0.000,0.072,not measured,not run,417403,timing-correlation.rst
