@@ -445,28 +445,43 @@ proc eco_read_cells {file} {
   return $cells
 }
 
-# SETUP AND HOLD REPAIR
-# On a routed database the resizer builds a net's buffer tree from the global router's routes. The top's
-# second round stopped there on RSZ-0074 ("Failed to build tree from global routes for pin 'fanout1328/X'
-# and net 'net1327' ...: found route to 1 pins, expected 4"; run make-signoff-4). Trials on that run's
-# first-round database met the same error with: global routes renewed after repair_design, a full global
-# route first, an estimate from placement, dont_touch on the net and its driver, and a retry with buffer
-# removal, sizing and pin swaps. A retry with sizing and pin swaps alone, as the top's repair stage runs
-# repair_timing, completed. So when RSZ-0074 stops the repair, it runs again with those two moves; the retry
-# is counted; the moves that the first try made before the error stay. An error of any other kind, or
-# RSZ-0074 in the retry, stops the ECO.
-proc eco_repair_timing {args} {
-  set retried 0
-  if {[catch {tee -variable printed [list repair_timing {*}$args]} message]} {
-    if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} \
-            $printed -> net_name]} {
-      error $message
+# GLOBAL ROUTES OF THE DATABASE
+# On a routed database repair_timing builds each net's buffer tree from the global router's routes. A session
+# that reads a database starts with none: global_route -start_incremental sets up the grid and the nets but
+# reads no route, so every tree held only the loads in the driver's own grid cell. The resizer then skipped the
+# net (RSZ-0075) or, when such a load was there, stopped the round (RSZ-0074, run make-signoff-5). The routes are
+# read back from the guides that every net with two or more pins carries. grt::have_routes reads them when no
+# such net lacks its guides, and reads nothing otherwise, which stops the round.
+proc eco_load_routes {} {
+  set block [ord::get_db_block]
+  if {[info exists ::env(ECO_FAULT)] && $::env(ECO_FAULT) eq "guides_missing"} {
+    # Deliberate fault: the first signal net with two or more pins loses its guides
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && [$net getTermCount] > 1 && [llength [$net getGuides]] > 0} {
+        $net clearGuides
+        puts "ECO_FAULT guides_missing: net [$net getName] has no guides"
+        break
+      }
     }
-    puts "ECO RSZ-0074 on net $net_name: repair_timing runs again with sizing and pin swaps alone"
-    set retried 1
-    repair_timing {*}$args -sequence sizeup,swap -skip_last_gasp
   }
-  stage_metric repair_timing_retried_without_buffering $retried
+  set bare {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getTermCount] < 2 || [$net isConnectedByAbutment]} continue
+    if {[llength [$net getGuides]] == 0} {
+      lappend bare [$net getName]
+    }
+  }
+  stage_metric nets_without_guides [llength $bare]
+  if {![grt::have_routes]} {
+    error "ECO FAIL: the global router read no routes; [llength $bare] nets without guides: [lrange $bare 0 9]"
+  }
+}
+
+# SETUP AND HOLD REPAIR
+# Nets whose buffer tree could not be built from the routes are counted (RSZ-0075 names each one)
+proc eco_repair_timing {args} {
+  tee -variable printed [list repair_timing {*}$args]
+  stage_metric buffer_trees_failed [regexp -all {RSZ-0075\]} $printed]
 }
 
 # THE ECO
@@ -505,6 +520,7 @@ proc eco_apply {round source spef_prefix result_db} {
   # global router follows every change from here on, so that the new nets get routes too.
   eco_route_layers
   global_route -start_incremental
+  eco_load_routes
   remove_fillers
   eco_swap_banned
   eco_legalise $before
