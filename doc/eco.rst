@@ -83,7 +83,8 @@ ECO steps
 2. ``before``: the frozen database is extracted with the updated rules, with the slow corner's capacitance times
    1.12 and the fast corner's times 0.88 as the level's route stage and sign-off scale them, and timed.
 3. Round 1: the frozen database with those SPEFs, the new dont-use list and the new layer RC. The global router
-   starts its incremental mode, so that it follows every change from here on. Fill is removed, the banned
+   starts its incremental mode, so that it follows every change from here on, and reads the database's routes
+   back from its guides, which the repair needs (below). Fill is removed, the banned
    instances are swapped, and only the new cells are legalised; every other cell is locked. ``repair_design``
    mends fanout, slew and capacitance (each input of a swapped XOR2 or XNOR2 now drives two pins), then setup and
    hold are repaired at every corner, and the changed cells are legalised again. The nets of every new, resized or
@@ -102,6 +103,25 @@ ECO steps
 
 An extraction is never made in a session that then writes a database, because extraction drops the router's
 patches. The partition's route stage does the same.
+
+Routes for the repair
+---------------------
+
+On a routed database ``repair_timing`` takes the parasitics source as detailed routing and builds each net's
+buffer tree from the global router's routes. Each round reads its database in a fresh session, and
+``global_route -start_incremental`` sets up the grid and the nets but reads no route. Up to commit a1cd728 the
+router therefore held no route during the repair, and every tree came out with only the loads in the driver's own
+grid cell. The resizer then skipped the net with ``RSZ-0075`` (29 times in each partition round and twice in each
+top round of run make-signoff-5), or stopped the round with ``RSZ-0074`` when such a load was there. The top's
+second round stopped so on net ``net1327`` in run make-signoff-4 and on net ``_06504_`` in run make-signoff-5
+(``found route to 1 pins, expected 4`` both times).
+
+Each round now reads the routes back from the guides (``grt::have_routes``) right after the incremental start.
+Every net with two or more pins carries guides at both levels (checked on the frozen and first-round databases
+of make-signoff-5), and the call reads nothing if one net lacks them, so the round stops then with ``ECO FAIL``
+and the count of such nets. The retry without buffering of commit a1cd728 is removed. The metric
+``buffer_trees_failed`` counts the ``RSZ-0075`` lines of each repair. Run eco-top-round2-routes holds the
+diagnosis and the figures.
 
 Function check
 --------------
@@ -199,6 +219,10 @@ swaps stop before routing, on the partition's frozen final database. Its run at 
    * - every XOR2 built as an XNOR2 and the reverse (``ECO_FAULT=wrong_function``)
      - the function check
      - ``Of those cells 41692 are proven and 723 are unproven``
+   * - one net's guides removed before the routes are read (``ECO_FAULT=guides_missing``, top round 2, run
+       eco-top-round2-routes; not yet in ``make eco-faults``)
+     - the route read of each round
+     - ``ECO FAIL: the global router read no routes; 1 nets without guides: _00000_``
 
 What was run and what was not
 -----------------------------
