@@ -111,17 +111,20 @@ On a routed database ``repair_timing`` takes the parasitics source as detailed r
 buffer tree from the global router's routes. Each round reads its database in a fresh session, and
 ``global_route -start_incremental`` sets up the grid and the nets but reads no route. Up to commit a1cd728 the
 router therefore held no route during the repair, and every tree came out with only the loads in the driver's own
-grid cell. The resizer then skipped the net with ``RSZ-0075`` (29 times in each partition round and twice in each
-top round of run make-signoff-5), or stopped the round with ``RSZ-0074`` when such a load was there. The top's
-second round stopped so on net ``net1327`` in run make-signoff-4 and on net ``_06504_`` in run make-signoff-5
-(``found route to 1 pins, expected 4`` both times).
+grid cell. The resizer then skipped the net with ``RSZ-0075``, or stopped the round with ``RSZ-0074`` when such
+a load was there. The top's second round stopped so on net ``net1327`` in run make-signoff-4 and on net
+``_06504_`` in run make-signoff-5 (``found route to 1 pins, expected 4`` both times).
 
 Each round now reads the routes back from the guides (``grt::have_routes``) right after the incremental start.
 Every net with two or more pins carries guides at both levels (checked on the frozen and first-round databases
 of make-signoff-5), and the call reads nothing if one net lacks them, so the round stops then with ``ECO FAIL``
 and the count of such nets. The retry without buffering of commit a1cd728 is removed. The metric
-``buffer_trees_failed`` counts the ``RSZ-0075`` lines of each repair. Run eco-top-round2-routes holds the
-diagnosis and the figures.
+``buffer_trees_failed`` counts the ``RSZ-0075`` lines of each repair. With the routes read, the top's second round
+prints neither message (run eco-top-round2-routes). ``RSZ-0075`` still names the same drivers as before in the
+first round of both levels and in the partition's second round: 2 drivers at the top, and 8 drivers in 29 lines in
+each partition round (high-fanout buffers, the scan enable buffer and one input buffer among them). Reading the
+routes changes none of them, and their cause was not found. Runs eco-top-round2-routes, eco-port-routes and
+eco-top-routes hold the diagnosis and the figures.
 
 Function check
 --------------

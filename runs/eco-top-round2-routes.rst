@@ -48,10 +48,11 @@ route. The installed OpenROAD names itself 26Q2 and carries no source, so we rea
   empty and the resizer skips the net (``RSZ-0075``); with one there the count of loads differs and it stops
   (``RSZ-0074``).
 
-So both messages have one cause, the state of the session and not of the net. make-signoff-5's logs show the
-warning in every round: 29 times in each partition round, twice in each top round. The trials of make-signoff-5
-(dont-touch on the net and its driver, placement estimates, a retry that kept buffer removal) left that state
-as it was.
+So the error comes from the state of the session, not of the net. The trials of make-signoff-5 (dont-touch on
+the net and its driver, placement estimates, a retry that kept buffer removal) left that state as it was.
+make-signoff-5's logs show ``RSZ-0075`` in every round: 29 times in each partition round, twice in each top round.
+Only the top's second round lost its warnings to the fix below (runs eco-port-routes and eco-top-routes hold the
+others).
 
 Fix
 ---
