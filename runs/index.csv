@@ -48,3 +48,4 @@ port-split-1,2026-12-22,fta_port,"7_1_global_route of b23c5a1 (clock fanout spli
 top-limits-3,2026-12-22,fta_top,"5_repair with repair_limits.tcl on make-signoff-5's 5_route: 0 pins over the flow's limits (35 in make-signoff-5); 34 partition output pins held to their own limit, worst 1.41 ns",0.123 (flow),0.000,0.050 (flow),not measured,2 (router),417477,top-limits-3.rst
 correlation-1,2026-12-22,fta_top,6_final (readings of make-signoff-5),-0.095,-0.098,0.049,not measured,not run,417403,timing-correlation.rst
 correlation-2,2026-12-22,fta_top,6_final (finish stage rerun on new views),0.277,0.000,0.072,not measured,not run,417403,timing-correlation.rst
+eco-top-round2-routes,2026-12-22,fta_top-eco,"second top ECO round on make-signoff-5's first-round database with the route read of 42a766e: completed without the retry, 0 RSZ-0074, 0 RSZ-0075",-0.111 (flow),-0.132 (flow),0.042 (flow),0 (incremental route),0 (router),419424,eco-top-round2-routes.rst
