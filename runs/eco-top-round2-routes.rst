@@ -131,3 +131,66 @@ first-round database, as ``make eco-top`` runs them (683 s for the round).
 
 Not run on this result: the finish views, the function check, the banned count and sign-off. The fix also
 changes the first round of both levels, so those were run on whole ECO builds instead (below).
+
+Runs eco-port-routes and eco-top-routes: both ECO builds with the fix
+----------------------------------------------------------------------
+
+Both levels' rounds run the route read, so both ECO builds were made again at commit 42a766e from make-signoff-5's
+frozen databases and kit. Run eco-port-routes was ``make signoff-eco-port`` in a clone of the branch whose build
+folder held copies of make-signoff-5's partition builds. It lay away from the lock, so ``lock`` reads N/A. Run
+eco-top-routes was ``make -o build/eco/fta_port/8_final.odb signoff-eco-top`` in the worktree. It held
+make-signoff-5's partition ECO views, which were built without the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition, make-signoff-5
+     - partition, eco-port-routes
+     - top, make-signoff-5
+     - top, eco-top-routes
+   * - ``RSZ-0075`` lines, round 1 / round 2
+     - 29 / 29
+     - 29 / 29 (same drivers)
+     - 2 / 2, then ``RSZ-0074``
+     - 2 / 0 (same round-1 drivers)
+   * - flow setup WNS / TNS at slow after round 2, extracted
+     - -0.087 / -0.337 ns
+     - -0.080 / -0.373 ns
+     - -0.129 / -0.247 ns
+     - -0.081 / -0.081 ns
+   * - the same without the scan enable paths
+     - +0.010 ns
+     - -0.038 ns
+     - -0.129 ns
+     - -0.081 ns
+   * - flow hold WNS at fast
+     - +0.080 ns
+     - +0.081 ns
+     - +0.042 ns
+     - +0.045 ns
+   * - instances added, removed, resized
+     - 2,388, 919, 33
+     - 2,396, 919, 34
+     - 2,126, 1,055, 9
+     - 2,124, 1,055, 9
+   * - function check, proven points
+     - all proven
+     - 42,385 of 42,385
+     - 38,023 of 38,023
+     - 38,023 of 38,023
+   * - sign-off
+     - ``SIGNOFF PASS fta_port-eco: 32 passed``
+     - ``SIGNOFF PASS fta_port-eco: 31 passed; not applicable: lock, rebuilt, levels``
+     - ``SIGNOFF PASS fta_top-eco: 32 passed``
+     - ``SIGNOFF PASS fta_top-eco: 32 passed; not applicable: rebuilt, faults``
+   * - sign-off setup / hold slack
+     - 0.06964 / 0.096358 ns
+     - 0.081292 / 0.10266 ns
+     - 0.44155 / 0.055004 ns
+     - 0.46434 / 0.058411 ns
+
+The fix changes the partition's ECO result. Its route read changes the repair of both rounds, although the same 29
+``RSZ-0075`` lines remain. The flow's own setup figure without the scan enable paths went from +0.010 to -0.038 ns,
+and sign-off's setup slack went from 0.06964 to 0.081292 ns. The top's ECO in eco-top-routes read the partition's
+ECO views of make-signoff-5, not those of eco-port-routes, so no single build yet holds both levels with the fix.

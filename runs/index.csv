@@ -42,3 +42,5 @@ top-antenna-1,2026-12-22,fta_top,"5_repair of db016f6 with a diode at each new g
 top-antenna-2,2026-12-22,fta_top,"larger-gate passes of ce3e548 on top-limits-2's repaired database: 3 passes, 0 antenna nets",not measured,not measured,not measured,not measured,0 (router),not measured,make-signoff-5.rst
 make-signoff-5,2026-12-22,fta_top+fta_port,"make signoff from ce3e548 beside the lock: 16 of 16 steps passed; SIGNOFF PASS fta_port 30, fta_top 31, fta_port-eco 32, fta_top-eco 32",0.277 (top signoff),0.000,0.072 (top signoff),0,0 (signoff DRC),424210,make-signoff-5.rst
 eco-top-round2-routes,2026-12-22,fta_top-eco,"second top ECO round on make-signoff-5's first-round database with the route read of 42a766e: completed without the retry, 0 RSZ-0074, 0 RSZ-0075",-0.111 (flow),-0.132 (flow),0.042 (flow),0 (incremental route),0 (router),419424,eco-top-round2-routes.rst
+eco-port-routes,2026-12-22,fta_port-eco,"partition ECO at 42a766e from make-signoff-5's frozen database, in a clone away from the lock: SIGNOFF PASS fta_port-eco 31 (lock N/A); 29 RSZ-0075 per round remain",0.081292 (signoff),-0.373 (flow),0.10266 (signoff),not measured,0 (router),484920,eco-top-round2-routes.rst
+eco-top-routes,2026-12-22,fta_top-eco,"top ECO at 42a766e on make-signoff-5's frozen top and partition ECO views: both rounds without RSZ-0074 or the retry; SIGNOFF PASS fta_top-eco 32",0.46434 (signoff),-0.081 (flow),0.058411 (signoff),not measured,0 (router),426250,eco-top-round2-routes.rst
