@@ -271,7 +271,8 @@ handoff: ## hand-off views of both levels from the frozen and the ECO builds int
 # PLANTED FAULTS
 # Each must fail: the kit derived from a platform whose setRC.tcl lacks Metal4; a swap that leaves the
 # mux4 cells, which the banned count catches; a swap that builds each XOR as an XNOR and the reverse, which
-# the function check catches. The swaps stop before routing, on the partition's frozen database.
+# the function check catches; a net whose guides are removed, which stops the route read. The swaps stop
+# before routing, on the partition's frozen database.
 ECO_FAULTS := $(ECO_BUILD)/faults
 eco-faults: $(ECO_KIT)/kit.json ## the kit derivation, banned count and function check, each on its planted fault
 	@rm -rf $(ECO_FAULTS)
@@ -288,6 +289,12 @@ eco-faults: $(ECO_KIT)/kit.json ## the kit derivation, banned count and function
 	     > $(ECO_FAULTS)/banned.log 2>&1; then \
 	  echo "ECO_FAULT banned entry missing: passed, so it misses its fault"; status=1; \
 	else echo "ECO_FAULT banned entry missing: failed as it must: $$(grep -h 'BANNED FAIL' $(ECO_FAULTS)/banned.log | head -1)"; fi; \
+	if ECO_FAULT=guides_missing ECO_ROUND=1 ECO_STOP=swap ECO_BUILD_DIR=$(ECO_FAULTS)/guides $(ECO_OPENROAD) flow/fta_port/eco.tcl \
+	     > $(ECO_FAULTS)/guides.log 2>&1; then \
+	  echo "ECO_FAULT guides missing: the round went on, so the route read misses its fault"; status=1; \
+	elif grep -q 'ECO FAIL: the global router read no routes' $(ECO_FAULTS)/guides.log; then \
+	  echo "ECO_FAULT guides missing: failed as it must: $$(grep -h -o 'ECO FAIL: the global router.*' $(ECO_FAULTS)/guides.log | head -1)"; \
+	else echo "ECO_FAULT guides missing: failed for another reason, see $(ECO_FAULTS)/guides.log"; status=1; fi; \
 	if ECO_FAULT=wrong_function ECO_ROUND=1 ECO_STOP=swap ECO_BUILD_DIR=$(ECO_FAULTS)/function $(ECO_OPENROAD) flow/fta_port/eco.tcl \
 	     > $(ECO_FAULTS)/function_eco.log 2>&1 \
 	   && python3 eco/cut_registers.py $(ECO_FAULTS)/function/eco_before.v $(ECO_FAULTS)/function/eco_before_cut.v $(ECO_CUT_LIBERTY) \
