@@ -71,6 +71,69 @@ proc read_flow_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
+# ROUTING TOUCHED NETS AGAIN
+# The global router counts each wire that it finds when it starts as used tracks, and a wire destroyed while
+# its incremental mode runs stays counted. In run make-signoff-5 this stage removed the wires of
+# g_edge[0].u_edge.port_reg_rdata[12] to [15] after the incremental mode had begun, so their four TopMetal1
+# columns over u_port1 stayed full. The incremental route sent those nets west round the partition, with
+# Metal5 guides over u_port1's west edge, where the top's own obstruction leaves no horizontal layer (29
+# gcells of horizontal overflow there). The detailed router then ran rdata[15] in TopMetal1 across u_port1's
+# VSS and VDD straps at x 85.52 um and 95.52 um, 2 shorts that it could not remove (run top-markers-1).
+# Here the wires go first, and a global route started afresh routes the nets left without wires.
+proc reroute_nets {nets label} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  sta::redirect_string_begin
+  set failed [catch {global_route -allow_congestion -congestion_iterations 20 -verbose} message]
+  set printed [sta::redirect_string_end]
+  puts $printed
+  if {$failed} {
+    error "global route of the nets without wires failed: $message"
+  }
+  lassign [top_overflow $printed] overflow usage
+  stage_metric global_route_overflow_$label $overflow
+  stage_metric guides_over_partitions_$label [guides_over_partitions]
+}
+
+# Guides on a layer other than TopMetal1 inside a partition's outline, less the halo at its edges, where the
+# pins' own guides reach in by less than one gcell. Over a partition the top has TopMetal1 alone, so each such
+# guide leads the detailed router across the partition's supply straps or into its obstructions.
+proc guides_over_partitions {} {
+  set block [ord::get_db_block]
+  set margin [expr {round($::partition_halo * [$block getDbUnitsPerMicron])}]
+  set outlines {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::partition} continue
+    set box [$inst getBBox]
+    lappend outlines [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+                        [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+  }
+  if {[llength $outlines] != $::partition_count} {
+    error "found [llength $outlines] partitions, not $::partition_count"
+  }
+  set count 0
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] eq "TopMetal1"} continue
+      set box [$guide getBox]
+      foreach outline $outlines {
+        lassign $outline x1 y1 x2 y2
+        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+          puts "ROUTE guide over a partition: [$net getName] [[$guide getLayer] getName]\
+                [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]"
+          incr count
+          break
+        }
+      }
+    }
+  }
+  return $count
+}
+
 # ANTENNA NETS LEFT: LARGER INPUT GATES
 # The repair's wire buffers can land where the rows are full: in run top-limits-2 two sg13g2_buf_4 went to
 # the west end of the band, at the end of 767 um and 524 um of Metal3 from u_port0's pins. The band's ten
@@ -169,7 +232,6 @@ proc enlarge_antenna_gates {report} {
 proc enlarge_and_reroute_antenna_gates {antenna_report round route_args} {
   set block [ord::get_db_block]
   # Larger input gates where diodes did not help; their cells are legalised and their nets routed again
-  global_route -start_incremental
   set places [dict create]
   foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -195,13 +257,8 @@ proc enlarge_and_reroute_antenna_gates {antenna_report round route_args} {
       }
     }
   }
-  foreach net [dict values $nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
   stage_metric antenna_gates_moved_cells_round$round [llength $moved]
-  global_route -end_incremental -allow_congestion
+  reroute_nets [dict values $nets] antenna_gates_round$round
   detailed_route {*}$route_args
 }
 
@@ -217,15 +274,14 @@ proc repair_round {round} {
   # Nets that a repair cuts, makes or resizes a driver of are estimated from placement; the others keep the
   # extracted parasitics. Estimates on the incremental global routes took over 12 minutes of repair_design
   # without a single net repaired on the routed top of run top-route-4.
-  global_route -start_incremental
   estimate_parasitics -placement
   foreach corner [dict keys $::kit_corners] {
     read_spef -corner $corner $::build_dir/5_repair_in.$corner.spef
   }
   top_repair_design
   # Setup by sizing and pin swaps only: buffering leaves rebuffer chains, and removing a buffer inside the
-  # router's incremental mode stops on GRT-0703 (a trial on the routed top of run top-route-4, and the
-  # unbuffering move in run top-route-5's first pass of this stage)
+  # router's incremental mode stopped on GRT-0703 (a trial on the routed top of run top-route-4, and the
+  # unbuffering move in run top-route-5's first pass of this stage, when the repair ran in that mode)
   repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -setup_margin $::eco_setup_margin_ns -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::eco_hold_margin_ns -verbose
   detailed_placement -max_displacement {1000 250}
@@ -246,18 +302,12 @@ proc repair_round {round} {
       }
     }
   }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
   stage_metric cells_added_resized_or_moved_round$round $changed
   stage_metric nets_rerouted_round$round [dict size $touched]
   # Without -allow_congestion the incremental router kept maze-routing 5,914 touched nets for over 20
-  # minutes on one thread (trial on the routed top of run top-route-4); the detailed router takes what
-  # overflow is left, and its markers are counted
-  global_route -end_incremental -allow_congestion -congestion_iterations 20
+  # minutes on one thread (trial on the routed top of run top-route-4); the global route's overflow and its
+  # guides over the partitions are counted, and the detailed router's markers
+  reroute_nets [dict values $touched] round$round
 
   set drc_file $::build_dir/reports/5_repair.drc.rpt
   set route_args [list -output_drc $drc_file -verbose 1]
