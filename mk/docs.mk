@@ -79,3 +79,20 @@ docs-picture: ## PNG of the routed top's merged GDS into doc/pictures (KLayout i
 	$$PYTHON_EXE scripts/gds_picture.py --gds build/flow/fta_top/6_final.gds --out doc/pictures/fta_top_gds.png \
 	  --width 520 --hide 134/0 133/0
 	@ls -la doc/pictures/fta_top_gds.png
+
+# The area of the top where run make-signoff-5's repair left 2 TopMetal1 short markers (u_port1's first VSS and
+# VDD straps, x 85.52 to 99.52 um, y 1317.18 to 1318.82 um), from the repaired database with the router's markers
+# and from the merged GDS, into runs/pictures (runs/top-markers-1.rst)
+MARKERS_AREA := 60 1300 125 1336
+MARKERS_LAYERS := Metal5 TopVia1 TopMetal1
+.PHONY: markers-pictures
+markers-pictures: ## PNGs of the top's former marker area from 5_repair.odb and the merged GDS into runs/pictures
+	@test -n "$$PYTHON_EXE" || { echo "DOCS FAIL: PYTHON_EXE, the Python with the klayout module, is not set"; exit 1; }
+	@mkdir -p runs/pictures $(DOCS_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen AREA_DB=build/flow/fta_top/5_repair.odb AREA_PNG=runs/pictures/top-markers-repair.png \
+	  AREA_UM="$(MARKERS_AREA)" AREA_LAYERS="$(MARKERS_LAYERS)" openroad -gui -no_splash -exit scripts/area_picture.tcl \
+	  > $(DOCS_BUILD)/logs/markers_repair.log 2>&1 || { tail -5 $(DOCS_BUILD)/logs/markers_repair.log; exit 1; }
+	@grep '^PICTURE' $(DOCS_BUILD)/logs/markers_repair.log
+	$$PYTHON_EXE scripts/gds_area_picture.py --gds build/flow/fta_top/6_final.gds --cell fta_top --area $(MARKERS_AREA) \
+	  --layers $(MARKERS_LAYERS) --box 85.52 1317.18 89.52 1318.82 --box 95.52 1317.18 99.52 1318.82 \
+	  --out runs/pictures/top-markers-gds.png
