@@ -22,7 +22,9 @@ Cause
 -----
 
 1. The partition's abstract gives its supply straps on TopMetal1 as pins, and over a partition the top may
-   route on TopMetal1 only. The abstract and the GDS agree there; the shorts are wires of the top.
+   route on TopMetal1 only. The shorts are the top's wires against those pins. The fix below removes them
+   with the abstract unchanged, so the abstract is not their cause; its shapes were not compared with the
+   partition's GDS in this run.
 2. The repair stage started the global router's incremental mode, then destroyed the wires of the nets
    that it had touched. The router went on counting those wires' tracks as used.
 3. In round 1 the four TopMetal1 columns of ``port_reg_rdata[12]`` to ``[15]`` over ``u_port1`` stayed
