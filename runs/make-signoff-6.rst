@@ -1,0 +1,50 @@
+Run make-signoff-6: the proof run from an empty build (in progress)
+===================================================================
+
+Run make-signoff-6 is ``make signoff`` at commit 99256f6, in a fresh clone placed beside the signed-off limits,
+with an empty build folder: no stage built beforehand and no step started by hand. It started on 2026-12-22 at
+14:14:28 UTC. The environment set ``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE`` and ``TMPDIR`` as ``.ci/run``
+sets them.
+
+This record gives the run's state when this commit was made. The run had not ended; its remaining steps,
+their verdicts, runs/signoff.csv, the excerpts and the pictures are to come from it or from its repetition.
+
+Steps listed so far (build/signoff_steps.txt)
+---------------------------------------------
+
+::
+
+  # make signoff from 99256f6, started 2026-12-22T14:14:28Z
+  PASS finish-port 2577 s
+  PASS views-port 1 s
+  PASS signoff-port 2624 s
+
+The partition's sign-off, with the lock compared (``lock 2 of 2 items passed``)::
+
+  SIGNOFF PASS fta_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures line gives setup slack +0.03457 ns at slow and hold slack +0.061601 ns, 22,852 timed endpoints,
+cell area 468,150 um2, 13,155 cells in the synthesized netlist, power 26.751 mW. DRC took 2,619 s of the
+2,624 s step.
+
+The top's stages so far, from their logs (the flow's own figures, not sign-off's):
+
+* ``3_place``: setup +0.313 ns, hold -0.206 ns at fast before the tree, congestion overflow 8, 312.9 s;
+* ``4_cts``: setup +0.255 ns and hold +0.022 ns at fast after repair (-0.520 ns and -0.199 ns before);
+* ``5_groute``: overflow 0, setup +0.165 ns, hold +0.028 ns at fast, 191 hold cells (0.75% of cell area),
+  218.9 s;
+* ``5_route``: ``route_drc_markers 0``, 1,758.6 s;
+* ``5_repair``, round 1: 343 cells added, resized or moved, 581 nets rerouted, global route overflow 0, guides
+  over the partitions 0. The stage had not ended.
+
+What the new commits change against run make-signoff-5
+------------------------------------------------------
+
+* The flow reads sign-off's cell Liberty, checks no setup on ``scan_en`` paths, and the partition's views
+  carry derated checks as slew tables (run correlation-2).
+* The top's repair reroutes touched nets by a fresh global route (run top-markers-1) and buffers
+  ``test_mode`` with its case analysis lifted (run top-limits-3).
+* The ECO rounds read the database's routes (run eco-top-round2-routes); the ECO builds run in a third chain
+  of ``make signoff`` (commit a4a2a23).
+* The partition's die area is 1,857,024 um2 or less, judged by sign-off's ``goals`` check (``goals 5 of 5
+  items passed`` above).

@@ -14,7 +14,8 @@ the top's TopMetal2 straps. North is up: `u_port3` and `u_port2` (mirrored) abov
 `u_port0` below it, each partition's four banks at its outer edge, the two counter SRAMs at the band's east end.
 
 **State: signed off at both levels, and both ECO builds signed off, in run make-signoff-5 (`make signoff` at
-commit ce3e548, 16 of 16 steps passed).** Every figure below is from that run unless its row says otherwise.
+commit ce3e548, 16 of 16 steps passed). The current commit's proof run from an empty build, make-signoff-6, has not
+ended (section Closed and open).** Every figure below is from make-signoff-5 unless its row says otherwise.
 
 ## Targets and results
 
@@ -95,55 +96,75 @@ their dates.
 ## Closed and open
 
 The RTL is frozen at commit 88fccc6. The partition is 2,154.72 x 861.84 um and the top's die 2,229.60 x
-3,953.88 um. The figures of this file come from run make-signoff-5 at commit ce3e548. Later commits change no input
-of a flow stage; commit f6ba62a adds the outline's die-area goals to both limits files, which run make-signoff-5
-did not judge (runs/history.rst).
+3,953.88 um. The figures of this file come from run make-signoff-5 at commit ce3e548 unless a line names another
+run. Commits after ce3e548 change flow inputs (the cell Liberty that the flow reads, the top's repair, the
+partition's views, the ECO's route read); make-signoff-5's figures do not show them. Run make-signoff-6, the proof
+run of commit 99256f6 from an empty build, was started on 2026-12-22 at 14:14 UTC; its state is in
+runs/make-signoff-6.rst. **Until it ends in 16 passed steps, the figures above are not those of the current
+commit, and release 1.0 is not made.**
 
 Closed:
 
 - Both levels sign off: `SIGNOFF PASS fta_port: 30 passed` and `SIGNOFF PASS fta_top: 31 passed`, the lock
   compared (run make-signoff-5).
 - Both ECO builds sign off under the updated kit with 0 banned instances: `SIGNOFF PASS fta_port-eco: 32 passed`
-  and `SIGNOFF PASS fta_top-eco: 32 passed` (run make-signoff-5).
+  and `SIGNOFF PASS fta_top-eco: 32 passed` (run make-signoff-5). With the ECO's route read (below), again
+  `SIGNOFF PASS fta_port-eco: 31 passed` (lock not applicable in that clone) and `SIGNOFF PASS fta_top-eco: 32
+  passed`, setup +0.46434 ns and hold +0.058411 ns (runs eco-port-routes and eco-top-routes).
+- The die-area goals of the RTL freeze outline are in both limits files and the ECO configurations: partition at
+  most 1,857,024 um2, top at most 8,815,571 um2; make-signoff-5's 1,857,023.88 and 8,815,570.85 um2 fit;
+  `signoff lock`: LOCK PASS at commit f6ba62a.
+- The top repair's 2 TopMetal1 router markers over `u_port1` have their cause: wires destroyed after the global
+  router's incremental mode began stayed counted as used, so four nets detoured on Metal5 over the partition. The
+  repair now routes the touched nets by a fresh global route: 0 router markers, 0 overflow, 0 guides over the
+  partitions, setup +0.149 ns and hold +0.050 ns in the flow (run top-markers-1, runs/top-markers-1.rst).
+- The top ECO's RSZ-0074 has its cause: an ECO session that starts an incremental global route reads no routes,
+  so the resizer's buffer trees saw only the loads in the driver's gcell. The rounds now read the database's
+  routes, and fail if a net lacks guides (planted fault `ECO_FAULT=guides_missing`); the retry without buffering
+  is removed (run eco-top-round2-routes, doc/eco.rst). `make eco-faults` sees the planted fault fail as it must:
+  `ECO FAIL: the global router read no routes` (run eco-faults-1).
+- The top's repair leaves 0 pins over the flow's slew and capacitance limits (35 in make-signoff-5): `test_mode` is
+  buffered with its case analysis lifted, and 31 partition output pins are held to a limit of 1.6 ns with the
+  reason in flow/fta_top/repair_limits.tcl, inside the kit's 2.5074 ns (run top-limits-3). The partition's
+  clock-gate fanout split is in its clock-tree stage (run port-split-1).
+- Four causes of the flow's disagreement with sign-off are fixed: the cell Liberty that the flow reads, setup on
+  `scan_en` paths, derates and input slew in the partition's views. The top's finish stage then reads +0.277 ns
+  setup and +0.072 ns hold at sign-off's +0.27665 and +0.071559 ns (run correlation-2,
+  runs/timing-correlation.rst). The tolerance, 35 ps, is derived there.
+- No file of the repository names a path of this machine. `make signoff` runs in a checkout placed beside the
+  signed-off limits, as `signoff help project` (section lock) describes.
 - `make handoff` collected all 44 views of both levels from both builds and read each back: abstracts in OpenROAD,
   Liberty in OpenSTA, netlists linked, the SPEF of each corner onto them with every net that has a driver and a
   load annotated, both SDC modes, GDS in KLayout (run handoff-1 on make-signoff-5's builds, runs/handoff-1.rst);
   its manifest is runs/handoff-manifest.make-signoff-5.csv and its ECO counts runs/eco-changes.make-signoff-5.txt.
 - Flat timing of the hierarchy, the IR sum, the scan flush of all 22 chains, the four-state runs, the channels and
   the hold-buffer shares pass (run make-signoff-5).
-- CI passed 13 of 13 steps at commit 3936248, in a clean clone with an empty HOME; it has 16 steps since
-  the hand-off read-back faults, the directed interface runs and the `hold_room` bench joined it.
 - The three interface cases that the model refused are settled: a keep fault in a header beat, both carriers on
-  one eAxC ID, and symbol strobes around a reset (*Interface of Cuckfield-FTA*, run interface-cases-1). The frozen RTL handles
-  each safely; the directed partition runs compare it with the model at `LANES` 1 and 2 with 0 mismatches, and
-  fail on each of four wrong model rules. The `hold_room` assertion in `rx_parse` holds only after a reset, fires
-  on an overrun after reset, and leaves the synthesized netlist unchanged (run interface-cases-1).
+  one eAxC ID, and symbol strobes around a reset (*Interface of Cuckfield-FTA*, run interface-cases-1). The frozen
+  RTL handles each safely; the directed partition runs compare it with the model at `LANES` 1 and 2 with 0
+  mismatches, and fail on each of four wrong model rules. The `hold_room` assertion in `rx_parse` holds only after
+  a reset, fires on an overrun after reset, and leaves the synthesized netlist unchanged (run interface-cases-1).
+- CI: `make ci` passed 16 of 16 steps at commit 99256f6 in a clean clone with an empty HOME, in about 13 minutes
+  (run ci-7, runs/ci-7.rst).
 - The project's own checks (utilization, channel widths, hold-buffer share, the SRAM clock lead, the strict
   antenna check and the Murphi models) were each seen to fail on a planted bad input, and the unit tests of the
   repair stage's antenna-gate procs on a mutated proc.
 
 Open:
 
-- Nothing that `make signoff` runs is failing or pending at commit ce3e548 (run make-signoff-5). The items below
-  are the project's own observations.
-- The figures are to be renewed by `make signoff` from an empty build in a fresh clone; run make-signoff-5 reused
-  partition stages built earlier in its checkout and started the top's ECO build by hand.
-- The hand-off manifest and the ECO counts are from make-signoff-5's builds; they are to be renewed from the
-  proof run.
-- The top's repair stage leaves 2 router markers that sign-off's DRC and LVS do not see (run make-signoff-5; 0
-  in run top-limits-1): TopMetal1 shorts at `u_port1`'s supply pins (x 85.52 to 89.52 um and 95.52 to 99.52
-  um), named on `g_edge[0].u_edge.port_reg_rdata[15]`. Cause not found. A trial that put diodes at the repair's
-  new gates raised them to 11, on a net that really crosses those pins on TopMetal1 (trial top-antenna-1); that
-  change did not land.
-- The top's finish stage times the paths through the partitions at -0.095 ns at slow on its own extraction
-  (run make-signoff-5; -0.077 ns in run top-limits-1, -0.046 ns in run make-signoff-4), where sign-off's slack
-  (+0.27665 ns) and the flat timing (+0.112 ns) pass. The difference was not looked into.
-- The top ECO's second round retried its repair without buffering (RSZ-0074); the moves of the first try stay,
-  and the cause in the resizer is not known. The ECO flow's own setup figure after the round reads -0.129 ns
-  under the updated kit, where sign-off of the ECO build reads +0.44155 ns; the difference was not looked into.
-- The flow's own figures after the top's repair list 35 pins over its slew and capacitance limits (run
-  make-signoff-5); the flow's slew limit is 1.0 ns in place of the kit's 2.5 ns (flow/fta_top/setup.tcl).
-  Sign-off's electrical check of the top passes.
+- The proof run (make-signoff-6) has not ended; runs/signoff.csv, runs/excerpts, the pictures, the hand-off
+  manifest and the ECO counts are still those of make-signoff-5's builds.
+- `signoff run --release` has not been run on the four configurations, and release 1.0 is not made: both wait
+  for the proof run.
+- Timing correlation, not yet fixed: every path to or from a top port differs by 0.158 ns between the flow and
+  sign-off, since the finish stage reads the SDC before the SPEF and the port budgets' reference register is
+  picked on unextracted wires; the path tables after the fixes were not finished; the top's own hand-off Liberty
+  view is written without derates, from zero slews and with the driving cell on `clk` and `samp_clk`, so it is
+  optimistic against flat timing; the clock slew at the partition pins, a term of the tolerance, is assumed
+  (0.07 ns), not measured; the ECO flow reads -0.081 ns where sign-off of the ECO build reads +0.46434 ns (run
+  eco-top-routes), not traced (runs/timing-correlation.rst, section Open).
+- The partition outputs are budgeted at 10 fF in the partition's SDC while the top loads them with 0.16 to
+  0.22 pF; the top holds their slew to 1.6 ns (run top-limits-3).
 - The Liberty views give `clk` a clock tree path that is not the registers' insertion delay: 0.775 to 0.975 ns at
   slow in the top's view, about the arrival at the partitions' clock pins, where the top's registers see 2.692 to
   3.095 ns; 0.219 to 2.184 ns in the partition's, where its registers see 2.161 to 2.667 ns (run make-signoff-5).
