@@ -63,3 +63,24 @@ What was lost and what stays to do
   ``scripts/gds_area_picture.py`` (KLayout). ``make markers-pictures`` draws both into runs/pictures from
   the build of the last ``make signoff``. They are to be drawn from the proof run's build.
 * The fix is to be confirmed by the proof run: its repair stage must end with ``route_drc_markers 0``.
+
+Confirmed in run make-signoff-6
+-------------------------------
+
+Run make-signoff-6 (``make signoff`` at commit 99256f6 from an empty build) built the top afresh with the fix.
+Its repair stage's lines (``logs/5_repair.log``)::
+
+  METRIC 5_repair router_markers_round1 0
+  METRIC 5_repair router_markers_round2 0
+  METRIC 5_repair route_drc_markers 0
+  METRIC 5_repair global_route_overflow_round1 0
+  METRIC 5_repair guides_over_partitions_round1 0
+  METRIC 5_repair setup_wns_ns 0.167
+  METRIC 5_repair hold_wns_fast_ns 0.052
+
+``make markers-pictures`` drew the area (x 60 to 125 um, y 1,300 to 1,336 um) from that run's build:
+
+* runs/pictures/top-markers-repair.png: ``5_repair.odb`` with Metal5, TopVia1 and TopMetal1 and the router's
+  markers (``PICTURE markers: 0``); ``u_port1``'s first VSS and VDD pins on TopMetal1, no top wire on them.
+* runs/pictures/top-markers-gds.png: the merged GDS on the same layers, the two former marker places outlined
+  in black; the partition's straps with their TopVia1 arrays, and the top's TopMetal1 wires clear of them.
