@@ -18,6 +18,9 @@ Steps listed so far (build/signoff_steps.txt)
   PASS finish-port 2577 s
   PASS views-port 1 s
   PASS signoff-port 2624 s
+  PASS antenna-strict-port 541 s
+  PASS measure-clock-port 64 s
+  PASS finish-top 4543 s
 
 The partition's sign-off, with the lock compared (``lock 2 of 2 items passed``)::
 
@@ -34,8 +37,12 @@ The top's stages so far, from their logs (the flow's own figures, not sign-off's
 * ``5_groute``: overflow 0, setup +0.165 ns, hold +0.028 ns at fast, 191 hold cells (0.75% of cell area),
   218.9 s;
 * ``5_route``: ``route_drc_markers 0``, 1,758.6 s;
-* ``5_repair``, round 1: 343 cells added, resized or moved, 581 nets rerouted, global route overflow 0, guides
-  over the partitions 0. The stage had not ended.
+* ``5_repair``: 0 router markers in both rounds and at the end (``route_drc_markers 0``), global route
+  overflow 0 and 0 guides over the partitions; 17 pins over the flow's limits before the stage, 0 after each
+  round; 68 partition output pins over 1.0 ns and within their own 1.6 ns, worst 1.54 ns; setup +0.167 ns, hold
+  +0.052 ns at fast, 198 hold cells (0.77%), 2,006.9 s;
+* ``6_final``: setup +0.167 ns, hold +0.052 ns at fast and +0.092 ns at typical, 19,017 cells, cell area
+  421,097 um2; ``finish-top`` took 4,543 s from the top's synthesis to the merged GDS.
 
 What the new commits change against run make-signoff-5
 ------------------------------------------------------
