@@ -21,6 +21,8 @@ Steps listed so far (build/signoff_steps.txt)
   PASS antenna-strict-port 541 s
   PASS measure-clock-port 64 s
   PASS finish-top 4543 s
+  FAIL signoff-eco-port 6121 s
+  PASS signoff-top 2624 s
 
 The partition's sign-off, with the lock compared (``lock 2 of 2 items passed``)::
 
@@ -43,6 +45,35 @@ The top's stages so far, from their logs (the flow's own figures, not sign-off's
   +0.052 ns at fast, 198 hold cells (0.77%), 2,006.9 s;
 * ``6_final``: setup +0.167 ns, hold +0.052 ns at fast and +0.092 ns at typical, 19,017 cells, cell area
   421,097 um2; ``finish-top`` took 4,543 s from the top's synthesis to the merged GDS.
+
+The top's sign-off, with the lock compared::
+
+  SIGNOFF PASS fta_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its figures line gives setup slack +0.16706 ns at slow and hold slack +0.052334 ns, 21,204 timed endpoints,
+cell area 427,550 um2, power 129.33 mW. The top's finish stage read +0.167 ns and +0.052 ns: the flow and
+sign-off agree within 1 ps on the top (issue 10, item 3, on the worst paths only).
+
+The partition's ECO build failed its sign-off on setup::
+
+  SIGNOFF FAIL fta_port-eco (not signed off): 31 passed; failed: slack; not applicable: rebuilt, levels
+
+Its figures line gives setup slack -0.077939 ns at slow and hold slack +0.077734 ns. The ECO rounds' own lines
+(``build/eco/fta_port/logs``)::
+
+  METRIC eco_round1 setup_wns_swapped_ns -0.107
+  METRIC eco_round1 buffer_trees_failed 19
+  METRIC eco_round1 setup_wns_repaired_ns -0.001
+  METRIC eco_measure_round1 setup_wns_round1_ns -0.104
+  METRIC eco_round2 setup_wns_swapped_ns -0.104
+  METRIC eco_round2 buffer_trees_failed 37
+  METRIC eco_round2 setup_wns_repaired_ns -0.105
+
+The frozen partition now starts the ECO with +0.035 ns of setup at slow (make-signoff-5: +0.085 ns), since its
+flow repairs on sign-off's cell Liberty. The swap to the updated kit costs about 0.14 ns; round 1's repair
+reached -0.001 ns before routing and lost 0.103 ns in routing; round 2's repair moved nothing (37 buffer trees
+failed). The cause of the round 2 failures was not read in this session. This failure is the next work; the
+top's ECO build reads the partition's ECO views and was still running when this record was written.
 
 What the new commits change against run make-signoff-5
 ------------------------------------------------------

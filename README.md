@@ -13,9 +13,11 @@ The merged GDS of the routed top from run make-signoff-5 (commit ce3e548), drawn
 the top's TopMetal2 straps. North is up: `u_port3` and `u_port2` (mirrored) above the shared band, `u_port1` and
 `u_port0` below it, each partition's four banks at its outer edge, the two counter SRAMs at the band's east end.
 
-**State: signed off at both levels, and both ECO builds signed off, in run make-signoff-5 (`make signoff` at
-commit ce3e548, 16 of 16 steps passed). The current commit's proof run from an empty build, make-signoff-6, has not
-ended (section Closed and open).** Every figure below is from make-signoff-5 unless its row says otherwise.
+**State: at commit 99256f6, the proof run from an empty build (make-signoff-6) signed off both levels with the
+lock compared (`SIGNOFF PASS fta_port: 30 passed`, `SIGNOFF PASS fta_top: 31 passed`), but the partition's ECO
+build failed sign-off on setup (-0.077939 ns at slow), so the ECO builds are not signed off at this commit and the
+design is not released.** The table below is from run make-signoff-5 (commit ce3e548, 16 of 16 steps passed)
+unless its row says otherwise; runs/make-signoff-6.rst gives the proof run's figures so far.
 
 ## Targets and results
 
@@ -99,14 +101,16 @@ The RTL is frozen at commit 88fccc6. The partition is 2,154.72 x 861.84 um and t
 3,953.88 um. The figures of this file come from run make-signoff-5 at commit ce3e548 unless a line names another
 run. Commits after ce3e548 change flow inputs (the cell Liberty that the flow reads, the top's repair, the
 partition's views, the ECO's route read); make-signoff-5's figures do not show them. Run make-signoff-6, the proof
-run of commit 99256f6 from an empty build, was started on 2026-12-22 at 14:14 UTC; its state is in
-runs/make-signoff-6.rst. **Until it ends in 16 passed steps, the figures above are not those of the current
-commit, and release 1.0 is not made.**
+run of commit 99256f6 from an empty build, started on 2026-12-22 at 14:14 UTC; its state is in
+runs/make-signoff-6.rst. **It has not passed: the partition's ECO build failed sign-off on setup, so the figures
+above are not those of the current commit, and release 1.0 is not made.**
 
 Closed:
 
-- Both levels sign off: `SIGNOFF PASS fta_port: 30 passed` and `SIGNOFF PASS fta_top: 31 passed`, the lock
-  compared (run make-signoff-5).
+- Both levels sign off from an empty build at commit 99256f6, nothing started by hand, the lock compared:
+  `SIGNOFF PASS fta_port: 30 passed` (setup +0.03457 ns, hold +0.061601 ns) and `SIGNOFF PASS fta_top: 31
+  passed` (setup +0.16706 ns, hold +0.052334 ns); the top's flow read +0.167 and +0.052 ns, and its repair ended
+  with 0 router markers and 0 pins over the flow's limits (run make-signoff-6).
 - Both ECO builds sign off under the updated kit with 0 banned instances: `SIGNOFF PASS fta_port-eco: 32 passed`
   and `SIGNOFF PASS fta_top-eco: 32 passed` (run make-signoff-5). With the ECO's route read (below), again
   `SIGNOFF PASS fta_port-eco: 31 passed` (lock not applicable in that clone) and `SIGNOFF PASS fta_top-eco: 32
@@ -152,8 +156,13 @@ Closed:
 
 Open:
 
-- The proof run (make-signoff-6) has not ended; runs/signoff.csv, runs/excerpts, the pictures, the hand-off
-  manifest and the ECO counts are still those of make-signoff-5's builds.
+- The partition's ECO build from the proof run fails sign-off: `SIGNOFF FAIL fta_port-eco (not signed off): 31
+  passed; failed: slack`, setup -0.077939 ns at slow (run make-signoff-6). The frozen partition now enters the
+  ECO with +0.035 ns (it repairs on sign-off's cell Liberty), the swap costs about 0.14 ns, and the ECO's second
+  repair round moved nothing (37 buffer trees failed). Cause not yet read.
+- The proof run had not ended when these figures were written: the top's ECO build, flat timing, the IR sum
+  and the hand-off were still to run. runs/signoff.csv, runs/excerpts, the pictures, the hand-off manifest and
+  the ECO counts are still those of make-signoff-5's builds.
 - `signoff run --release` has not been run on the four configurations, and release 1.0 is not made: both wait
   for the proof run.
 - Timing correlation, not yet fixed: every path to or from a top port differs by 0.158 ns between the flow and
