@@ -130,11 +130,11 @@ eco-top: $(ECO_TOP)/6_final.gds $(ECO_TOP)/fta_top.lef $(foreach corner,$(ECO_CO
 # SIGN-OFF OF THE ECO BUILDS
 # The banned count is the project's own check; the sign-off configurations add the updated kit's views
 signoff-eco-port: eco-port ## banned count and the whole sign-off of the partition's ECO build
-	signoff run signoff/fta_port.eco.toml --out $(ECO_PORT)/signoff -j $(ECO_THREADS) > $(ECO_PORT)/logs/signoff.log 2>&1; \
+	signoff run signoff/fta_port.eco.toml $(SIGNOFF_RECORD_FLAG) --out $(ECO_PORT)/signoff -j $(ECO_THREADS) > $(ECO_PORT)/logs/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(ECO_PORT)/logs/signoff.log; exit $$status
 
 signoff-eco-top: eco-top ## banned count and the whole sign-off of the top's ECO build
-	signoff run signoff/fta_top.eco.toml --out $(ECO_TOP)/signoff -j $(ECO_THREADS) > $(ECO_TOP)/logs/signoff.log 2>&1; \
+	signoff run signoff/fta_top.eco.toml $(SIGNOFF_RECORD_FLAG) --out $(ECO_TOP)/signoff -j $(ECO_THREADS) > $(ECO_TOP)/logs/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(ECO_TOP)/logs/signoff.log; exit $$status
 
 # HAND-OFF

@@ -66,7 +66,7 @@ measure-clock-port: $(PORT_DIR)/6_cts.odb ## skew, insertion and each SRAM's clo
 
 # SIGN-OFF
 signoff-port: finish-port ## the whole sign-off of the partition, into build/flow/fta_port/signoff
-	signoff run signoff/fta_port.toml --out $(PORT_DIR)/signoff -j 8
+	signoff run signoff/fta_port.toml $(SIGNOFF_RECORD_FLAG) --out $(PORT_DIR)/signoff -j 8
 
 # PICTURES
 pictures-route-port: $(PORT_DIR)/8_final.odb ## PNG of the routed partition

@@ -117,7 +117,7 @@ finish-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds ## final database,
 TOP_SIGNOFF := $(TOP_BUILD)/signoff
 signoff-top: ## signoff run of the whole top into build/flow/fta_top/signoff
 	@mkdir -p $(TOP_LOGS)
-	signoff run signoff/fta_top.toml --out $(TOP_SIGNOFF) -j 8 > $(TOP_LOGS)/signoff.log 2>&1; \
+	signoff run signoff/fta_top.toml $(SIGNOFF_RECORD_FLAG) --out $(TOP_SIGNOFF) -j 8 > $(TOP_LOGS)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(TOP_LOGS)/signoff.log; exit $$status
 
 # FLAT TIMING

@@ -20,6 +20,11 @@ SIGNOFF_LAST := flat-timing ir-sum handoff
 SIGNOFF_STEPS := $(SIGNOFF_FIRST) $(SIGNOFF_PORT_CHAIN) $(SIGNOFF_TOP_CHAIN) $(SIGNOFF_ECO_CHAIN) \
   $(SIGNOFF_ECO_TOP_CHAIN) $(SIGNOFF_LAST)
 SIGNOFF_LIST := build/signoff_steps.txt
+# SIGNOFF_RECORD=1 gives each sign-off run of both levels and both ECO builds --record, so that the run writes
+# its figures into runs/signoff.csv for committing ('signoff help project', record). Off by default: a run
+# that is not meant to become the record then compares its figures with the committed ones.
+SIGNOFF_RECORD ?= 0
+SIGNOFF_RECORD_FLAG := $(if $(filter 1,$(SIGNOFF_RECORD)),--record,)
 SIGNOFF_LOGS := build/signoff_logs
 
 # One chain: each step's verdict and seconds appended to the list, its output to a log of its own

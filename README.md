@@ -78,7 +78,9 @@ to a folder elsewhere. Run it in a checkout placed beside the signed-off limits,
 `signoff lock` looks for them (`signoff help project`, section lock). Each level's sign-off then compares the
 lock; in a clone elsewhere every sign-off reports `lock` as not applicable. In run make-signoff-5 the steps took
 3 h 58 min, with the partition's stages built before in the same checkout (45 min) and the top's ECO build started
-by hand beside the other steps (runs/make-signoff-5.rst). It runs outside CI. Then `make excerpts` writes short
+by hand beside the other steps (runs/make-signoff-5.rst). It runs outside CI. `make signoff SIGNOFF_RECORD=1` gives each of
+its four sign-off runs (both levels, both ECO builds) `--record`, so that the run writes its figures into
+runs/signoff.csv; the variable is off by default, and CI never records. Then `make excerpts` writes short
 excerpts of both levels' reports into runs/excerpts, and `make docs-tables DOCS_RUN=name` and `make docs-picture`
 renew the generated tables of the integration notes and the picture above.
 
