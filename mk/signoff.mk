@@ -72,3 +72,27 @@ excerpts: ## excerpts of both levels' stage metrics, worst paths and sign-off su
 	  --summary-log build/flow/fta_top/logs/signoff.log \
 	  --out runs/excerpts/fta_top --stages 3_place 4_cts 5_groute 5_route 5_repair 6_final \
 	  --measure $(SIGNOFF_LOGS)/measure-channels.log $(SIGNOFF_LOGS)/hold-buffers.log $(SIGNOFF_LOGS)/flat-timing.log
+
+# RELEASE BARS
+# The four configurations with --release on the build that make signoff left, side by side, each into a folder
+# of its own under build/release, at a pinned thread count each. record then compares the figures committed in
+# runs/signoff.csv, so this runs at the commit that carries them. The list build/release/verdicts.txt gives each
+# configuration's verdict line, figures line and seconds; the target fails unless all four end in SIGNOFF PASS.
+RELEASE_CONFIGS := fta_port fta_top fta_port.eco fta_top.eco
+RELEASE_THREADS ?= 4
+RELEASE_DIR := build/release
+
+.PHONY: release
+release: ## signoff run --release on both levels and both ECO builds of the present build, side by side
+	@mkdir -p $(RELEASE_DIR)
+	@echo "# make release from $$(git rev-parse --short HEAD 2>/dev/null || echo 'no git'), started $$(date -u +%FT%TZ)" > $(RELEASE_DIR)/verdicts.txt
+	@for config in $(RELEASE_CONFIGS); do \
+	  { start=$$(date +%s); \
+	    signoff run signoff/$$config.toml --release --out $(RELEASE_DIR)/$$config -j $(RELEASE_THREADS) \
+	      > $(RELEASE_DIR)/$$config.log 2>&1; \
+	    { echo "$$config $$(( $$(date +%s) - start )) s: $$(grep -E '^SIGNOFF ' $(RELEASE_DIR)/$$config.log | tail -1)"; \
+	      echo "  $$(grep -E '^figures: ' $(RELEASE_DIR)/$$config.log | tail -1)"; } >> $(RELEASE_DIR)/verdicts.txt; } & \
+	done; wait
+	@echo "# ended $$(date -u +%FT%TZ)" >> $(RELEASE_DIR)/verdicts.txt
+	@cat $(RELEASE_DIR)/verdicts.txt
+	@test $$(grep -c ': SIGNOFF PASS' $(RELEASE_DIR)/verdicts.txt) -eq $(words $(RELEASE_CONFIGS))
