@@ -1,4 +1,4 @@
-foreach library {kit stage checks report} {
+foreach library {kit stage checks report connectivity} {
   source flow/lib/$library.tcl
 }
 source flow/fta_top/setup.tcl
@@ -263,10 +263,7 @@ proc enlarge_and_reroute_antenna_gates {antenna_report round route_args} {
 proc repair_round {round} {
   set block [ord::get_db_block]
   remove_fillers
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
+  set before [cell_signatures]
 
   # Nets that a repair cuts, makes or resizes a driver of are estimated from placement; the others keep the
   # extracted parasitics. Estimates on the incremental global routes took over 12 minutes of repair_design
@@ -282,13 +279,11 @@ proc repair_round {round} {
   detailed_placement -max_displacement {1000 250}
   check_placement -verbose
 
-  # Nets of every new, resized or moved cell lose their wires, so that the router takes them again
+  # Nets of every new, resized, moved or pin-swapped cell lose their wires, so that the router takes them
+  # again (flow/lib/connectivity.tcl)
   set touched {}
   set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach inst [cells_changed_since $before] {
     incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -363,6 +358,8 @@ while {$round < $rounds_allowed && ($setup < 0 || $hold < 0 || $misses > 0)} {
 }
 stage_metric repair_rounds $round
 stage_metric route_drc_markers $markers
+# The last extraction's SPEFs are loaded: every driver's wire must reach all its loads
+require_connected_parasitics "5_repair, [file tail $build_dir]/5_repair_in"
 
 # The last extraction stands for this stage's figures; sign-off extracts its own
 report_stage_timing

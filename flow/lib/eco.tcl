@@ -1,4 +1,5 @@
 # ECO of the late kit update on a level's frozen database: the steps that both levels share
+source flow/lib/connectivity.tcl
 
 # UPDATED KIT
 # The banned cells and the dont-use list come from the kit that eco/kit_update.py derived; the
@@ -227,28 +228,15 @@ proc eco_legalise {before} {
   return [dict values $changed]
 }
 
-# Place and master of every cell but fill
+# Place, master and pin nets of every cell but fill (flow/lib/connectivity.tcl: a pin swap changes only
+# the last)
 proc eco_places {} {
-  set places [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isFiller]} continue
-    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient] [$master getName]]
-  }
-  return $places
+  return [cell_signatures]
 }
 
-# Cells that are new, or stand elsewhere or on another master than in the start database
+# Cells that are new, or stand elsewhere, on another master or with other pin nets than in the start database
 proc eco_moved_cells {places} {
-  set moved {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isFiller]} continue
-    set name [$inst getName]
-    if {[dict exists $places $name] &&
-        [dict get $places $name] eq [list [$inst getLocation] [$inst getOrient] [$master getName]]} continue
-    lappend moved $inst
-  }
+  set moved [cells_changed_since $places]
   stage_metric cells_new_moved_or_resized [llength $moved]
   return $moved
 }
@@ -418,6 +406,8 @@ proc eco_measure {when db} {
     error "ECO FAIL: $db has no routed wires to extract"
   }
   eco_extract $::build_dir/eco_$when
+  # A round that left a net open stops here, before its views and sign-off
+  require_connected_parasitics "ECO measure $when"
 
   # Read again on the extracted wires, so that the port budgets count from the register nearest the mean
   # clock arrival on them, as sign-off and the level's finish script pick it
