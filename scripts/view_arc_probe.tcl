@@ -1,8 +1,8 @@
-# ODB and SPEF: the partition's final database and slow SPEF; VIEW: its slow Liberty view; PINS: output and
-# load (pF) pairs, the loads as the SDC sets them.
-# Each output's latest arrival from clk in the view's own session (a step at clk, the SDC's loads), with the
-# SDC's derates and without them, beside the view's clock-to-output arc at the same load: whether the arcs
-# carry the derates that the top applies to them again.
+# ODB and SPEF: the partition's final database and a corner's SPEF; VIEW: its Liberty view of that corner;
+# PINS: output and load (pF) pairs, the loads as the SDC sets them; CORNER: slow unless set.
+# Each output's latest and earliest arrival from clk in the view's own session (a step at clk, the SDC's
+# loads), with the SDC's derates and without them, beside the view's clock-to-output arc at the same load:
+# whether the arcs carry the derates that the top applies to them again.
 foreach library {kit stage view} {
   source flow/lib/$library.tcl
 }
@@ -24,7 +24,11 @@ foreach file [list $::env(ODB) $::env(SPEF) $::env(VIEW)] {
   }
 }
 
-foreach file [kit_liberty slow $macros] {
+set corner [expr {[info exists ::env(CORNER)] && $::env(CORNER) ne "" ? $::env(CORNER) : "slow"}]
+if {![dict exists $kit_corners $corner]} {
+  fail "CORNER is '$corner', not one of [dict keys $kit_corners]"
+}
+foreach file [kit_liberty $corner $macros] {
   read_liberty $file
 }
 read_db $::env(ODB)
@@ -59,12 +63,12 @@ proc view_arc {text pin load} {
   }
 }
 
-# Latest rising arrival at an output port from the worst path to it
-proc latest {pin} {
+# Latest (max) or earliest (min) rising arrival at an output port, from the worst path to it
+proc arrival {pin {side max}} {
   if {[get_ports -quiet $pin] eq ""} {
     fail "the database has no port $pin"
   }
-  set path_end [lindex [find_timing_paths -path_delay max -rise_to [get_ports $pin] -group_path_count 1 \
+  set path_end [lindex [find_timing_paths -path_delay $side -rise_to [get_ports $pin] -group_path_count 1 \
                           -endpoint_path_count 1] 0]
   if {$path_end eq ""} {
     fail "no path to $pin"
@@ -74,11 +78,12 @@ proc latest {pin} {
 
 set derated {}
 foreach {pin load} $::env(PINS) {
-  dict set derated $pin [latest $pin]
+  dict set derated $pin [list [arrival $pin max] [arrival $pin min]]
 }
 set_timing_derate -late 1.0
 set_timing_derate -early 1.0
 foreach {pin load} $::env(PINS) {
-  puts [format "ARC_PROBE %s load %.3f pF: derated %.4f ns, underated %.4f ns, view arc %.4f ns" \
-          $pin $load [dict get $derated $pin] [latest $pin] [view_arc $text $pin $load]]
+  lassign [dict get $derated $pin] late early
+  puts [format "ARC_PROBE %s %s load %.3f pF: derated late %.4f early %.4f ns, underated late %.4f early %.4f ns, view arc %.4f ns" \
+          $corner $pin $load $late $early [arrival $pin max] [arrival $pin min] [view_arc $text $pin $load]]
 }
