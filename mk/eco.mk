@@ -192,12 +192,13 @@ HANDOFF_CLOCKS_fta_port := clk
 HANDOFF_CLOCKS_fta_top := clk samp_clk
 handoff_block_views = $(if $(filter fta_top,$(2)),fta_port {$(foreach corner,$(ECO_CORNERS),$(corner) $(HANDOFF)/$(1)/fta_port/fta_port_$(corner).lib)})
 
-# build, level, source folder, stage prefix of the final files, folder of the abstract and Liberty views.
-# Each view copied is listed with its source in sources.txt, for the manifest; a missing one in missing.txt.
+# build, level, source folder, stage prefix of the final files, folder of the abstract, folder of the Liberty
+# views. Each view copied is listed with its source in sources.txt, for the manifest; a missing one in
+# missing.txt.
 define handoff_level
 	@mkdir -p $(HANDOFF)/$(1)/$(2)
 	@for file in $(3)/$(4).gds:$(2).gds $(3)/$(4).v:$(2).v $(5)/$(2).lef:$(2).lef \
-	            $(foreach corner,$(ECO_CORNERS),$(5)/$(2)_$(corner).lib:$(2)_$(corner).lib $(3)/$(4).$(corner).spef:$(2).$(corner).spef) \
+	            $(foreach corner,$(ECO_CORNERS),$(6)/$(2)_$(corner).lib:$(2)_$(corner).lib $(3)/$(4).$(corner).spef:$(2).$(corner).spef) \
 	            constraints/$(2).func.sdc:$(2).func.sdc constraints/$(2).shift.sdc:$(2).shift.sdc; do \
 	  source=$${file%%:*}; \
 	  if [ -f $$source ]; then \
@@ -209,11 +210,12 @@ define handoff_level
 	@echo "HANDOFF $(1)/$(2): $$(ls $(HANDOFF)/$(1)/$(2) | wc -l) views"
 endef
 
-# The frozen top's abstract and Liberty views, written from its final database and parasitics
+# The frozen top's abstract, written from its final database; its Liberty views are the hand-off views of
+# build/views (mk/views.mk)
 define handoff_top_views
 	@mkdir -p $(HANDOFF)/views/$(1)
 	@if [ -f $(2)/6_final.odb ]; then \
-	  for view in lef $(ECO_CORNERS); do \
+	  for view in lef; do \
 	    ECO_VIEW=$$view ECO_VIEW_DB=$(2)/6_final.odb ECO_VIEW_OUT=$(HANDOFF)/views/$(1) PARTITION_VIEWS=$(3) \
 	      $(ECO_OPENROAD) flow/fta_top/eco.tcl > $(HANDOFF)/views/$(1)/$$view.log 2>&1 \
 	      || echo "$(1)/fta_top: the $$view view failed, see $(HANDOFF)/views/$(1)/$$view.log" >> $(HANDOFF)/missing.txt; \
@@ -326,11 +328,13 @@ handoff: ## hand-off views of both levels from the frozen and the ECO builds int
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	@touch $(HANDOFF)/missing.txt $(HANDOFF)/unread.txt $(HANDOFF)/sources.txt $(HANDOFF)/sdc_faults.txt
+	@# Every hand-off Liberty view that its database allows; a view not written is listed as missing below
+	@$(MAKE) --no-print-directory -k views-handoff || true
 	$(call handoff_top_views,frozen,$(HANDOFF_FROZEN_TOP),$(ECO_TOP_FROZEN_VIEWS))
-	$(call handoff_level,frozen,fta_port,$(HANDOFF_FROZEN_PORT),8_final,$(HANDOFF_FROZEN_PORT))
-	$(call handoff_level,frozen,fta_top,$(HANDOFF_FROZEN_TOP),6_final,$(HANDOFF)/views/frozen)
-	$(call handoff_level,eco,fta_port,$(ECO_PORT),8_final,$(ECO_PORT))
-	$(call handoff_level,eco,fta_top,$(ECO_TOP),6_final,$(ECO_TOP))
+	$(call handoff_level,frozen,fta_port,$(HANDOFF_FROZEN_PORT),8_final,$(HANDOFF_FROZEN_PORT),$(VIEWS)/frozen)
+	$(call handoff_level,frozen,fta_top,$(HANDOFF_FROZEN_TOP),6_final,$(HANDOFF)/views/frozen,$(VIEWS)/frozen)
+	$(call handoff_level,eco,fta_port,$(ECO_PORT),8_final,$(ECO_PORT),$(VIEWS)/eco)
+	$(call handoff_level,eco,fta_top,$(ECO_TOP),6_final,$(ECO_TOP),$(VIEWS)/eco)
 	@sed -i 's| $(HANDOFF)/views/frozen/\(fta_top[^ ]*\)$$| flow/fta_top/eco.tcl:$(HANDOFF_FROZEN_TOP)/6_final.odb|' $(HANDOFF)/sources.txt
 	@if [ -s $(HANDOFF)/missing.txt ]; then echo "HANDOFF FAIL: $$(wc -l < $(HANDOFF)/missing.txt) views missing"; cat $(HANDOFF)/missing.txt; exit 1; fi
 	$(call handoff_read,frozen,fta_port)
