@@ -49,7 +49,7 @@ $(VIEWS)/eco/fta_top_%.lib: $(VIEWS_TOP_DB_eco).odb $(VIEWS)/eco/fta_port_%.lib 
 # is derived in runs/timing-correlation.rst, section Tolerance; a path over it, or a path that one reading
 # has and the other has not, fails the target. VIEW_BOUNDARY_VIEWS names the views' folder and
 # VIEW_BOUNDARY_OUT the results' folder.
-VIEW_BOUNDARY_TOLERANCE_NS := 0.015
+VIEW_BOUNDARY_TOLERANCE_NS := 0.0125
 VIEW_BOUNDARY_VIEWS ?= $(VIEWS)/frozen
 VIEW_BOUNDARY_OUT ?= build/view_boundary
 VIEW_BOUNDARY_TOP ?= build/flow/fta_top/6_final

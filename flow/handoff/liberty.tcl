@@ -8,7 +8,10 @@
 # of slew at slow (run correlation-3), which the step leaves out. Here every check is a table over the clock
 # pin's slew and the data pin's slew, with the derates in place, since the top derates no check. Every
 # clock-to-output arc is a table over the clock pin's slew and the load, without derates, since the top
-# derates it as any cell. The clock tree paths stay those of a step.
+# derates it as any cell. The clock tree paths stay those of a step. A clock pin keeps the model's capacitance,
+# the level's whole clock net lumped; the top's buffer sees it unshielded (run views-2: the partitions' clk
+# pins 16 to 19 ps late at slow against flat timing). The capacitance that a sg13g2_buf_16 effectively sees
+# instead made them 6 to 20 ps early, and the paths' errors larger, so it was not kept.
 
 # Clock pin slews of the tables, in ns: the partitions' clk pins see 0.08 to 0.25 ns in the top (run
 # correlation-3); the last entry leaves room for a slower chip tree
