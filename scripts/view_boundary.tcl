@@ -334,7 +334,7 @@ proc compare {label ranked flat view} {
     puts [format "BOUNDARY %s %s %s: ranked %.4f ns; %s; view optimistic by %.4f ns, %s" $label $kind $name \
             $rank_slack [join $cells {; }] $optimism $verdict]
   }
-  puts [format "BOUNDARY %s: worst optimism %.4f ns against a tolerance of %.3f ns, %d paths over or unmatched" \
+  puts [format "BOUNDARY %s: worst optimism %.4f ns against a tolerance of %.4f ns, %d paths over or unmatched" \
           $label $worst_optimism $::tolerance $failures]
   return $failures
 }
