@@ -84,7 +84,8 @@ view-boundary-faults: ## the boundary comparison on a planted bad view, after ma
 	@test -f $(VIEW_BOUNDARY_OUT)/crossing_flat_fast.txt || { echo "VIEW BOUNDARY FAIL: no flat results in $(VIEW_BOUNDARY_OUT): run make view-boundary"; exit 1; }
 	@rm -rf $(VIEW_BOUNDARY_FAULT)
 	@mkdir -p $(VIEW_BOUNDARY_FAULT)
-	@cp $(VIEW_BOUNDARY_OUT)/crossing_flat_fast.txt $(VIEW_BOUNDARY_OUT)/conditions_fast.tcl $(VIEW_BOUNDARY_OUT)/rank_fast.txt $(VIEW_BOUNDARY_FAULT)/
+	@cp $(VIEW_BOUNDARY_OUT)/crossing_flat_fast.txt $(VIEW_BOUNDARY_OUT)/clock_flat_fast.txt $(VIEW_BOUNDARY_OUT)/conditions_fast.tcl \
+	  $(VIEW_BOUNDARY_OUT)/rank_fast.txt $(VIEW_BOUNDARY_FAULT)/
 	@pin=$$(awk '$$1 == "into" { worst = ($$3 < $$4 || $$4 == "none") ? $$3 : $$4; print worst, $$2 }' $(VIEW_BOUNDARY_FAULT)/crossing_flat_fast.txt \
 	  | grep -v '^none' | sort -g | head -1 | awk '{ print $$2 }'); \
 	port=$${pin#*/}; echo "VIEW_BOUNDARY_FAULT: hold checks of $$port (worst through $$pin) 0.040 ns lower"; \
@@ -93,6 +94,6 @@ view-boundary-faults: ## the boundary comparison on a planted bad view, after ma
 	if STEP=hier $(call view_boundary_settings,fast) OUT_DIR=$(VIEW_BOUNDARY_FAULT) PARTITION_LIB=$(VIEW_BOUNDARY_FAULT)/fta_port_fast.lib \
 	     sta -threads $(VIEWS_THREADS) -no_splash -exit scripts/view_boundary.tcl > $(VIEW_BOUNDARY_FAULT)/hier_fast.log 2>&1; then \
 	  echo "VIEW_BOUNDARY_FAULT: the comparison passed, so it misses its fault"; exit 1; \
-	elif grep -q "^BOUNDARY fast hold partition .* $$pin: .*, OVER" $(VIEW_BOUNDARY_FAULT)/hier_fast.log; then \
+	elif grep '^BOUNDARY fast hold partition ' $(VIEW_BOUNDARY_FAULT)/hier_fast.log | grep -F " $$pin: " | grep -q ', OVER$$'; then \
 	  echo "VIEW_BOUNDARY_FAULT: failed as it must:"; grep -h "OVER\|^BOUNDARY fast hold partition [^ ]*:" $(VIEW_BOUNDARY_FAULT)/hier_fast.log; \
 	else echo "VIEW_BOUNDARY_FAULT: failed for another reason, see $(VIEW_BOUNDARY_FAULT)/hier_fast.log"; exit 1; fi
