@@ -33,6 +33,15 @@ freeze rebuilds, and the ECO build's sign-off judges its changes against them.
   The chip needs no other layout of the block.
 * ``fta_top.v`` instantiates ``fta_port`` four times. Chip timing reads either the top's Liberty view alone, or the
   top's netlist and SPEF with the partition's netlist and SPEF (or its Liberty view) below it.
+* The Liberty views are written for the hand-off by flow/handoff/write_liberty.tcl (``make views-handoff``),
+  one session a corner, from the level's final database and SPEF. Every setup and hold check is a table over
+  the clock pin's slew (0 to 0.5 ns) and the data pin's slew (0 to 1.0 ns), with the SDC's 5% derates inside,
+  since the chip derates no check. Every clock-to-output arc and its output slew is a table over the clock
+  pin's slew and the load outside the pin, without derates, since the chip derates an arc as it derates any
+  cell. Those outputs have zero pin capacitance, as the level's own wire is inside the arc. The chip reads the
+  views with propagated clocks and its own derates, and its tree's slew at the clock pins selects the row. The
+  partition's views that the top's own build read (build/flow/fta_port) are the flow's, timed from a step at
+  ``clk`` with the late derate inside the arcs, and are not handed over.
 * ``fta_top.lef`` blocks Metal1 to TopMetal2 over the whole die, so the chip routes nothing across the block. Its
   signal pins are on Metal3 and its supply pins are the TopMetal2 straps below. The frozen and ECO builds' abstracts
   are the same file (md5 f86f09ec for the top and 434123f9 for the partition).
@@ -55,6 +64,53 @@ freeze rebuilds, and the ECO build's sign-off judges its changes against them.
   reference moved by 5 ps, and the ``iq_*`` output delay alone moved by 5 ps, both failed
   (``make handoff-sdc-faults``). The top's plain files come from the same scripts and targets, but no run has
   written or checked them yet.
+
+The hand-off Liberty views are held to flat timing on each class's ten worst boundary paths, setup at slow and
+hold at fast, within 12.5 ps of optimism (``make view-boundary``; the tolerance is derived in *Timing
+correlation between the flow, sign-off and flat timing*, section Tolerance). The views lump the partition's
+clock net into its ``clk`` pin, and the top's clock then reaches the partitions 14.5 to 17.4 ps late on the
+early side at slow, against flat timing, which makes setup into the partitions optimistic. A chip that times
+the block from these views adds the guard band below to the setup checks named, and the 12.5 ps tolerance to
+every other check. Typical was not compared; the slow figures serve for it.
+
+.. list-table:: Guard bands of the Liberty views, run views-2 (make-signoff-7's builds)
+   :header-rows: 1
+
+   * - view
+     - corner, check
+     - port group
+     - worst optimism
+     - guard band
+   * - ``fta_port``
+     - slow, setup
+     - every input pin (the checks of ``rst_n``, ``tg_next_tag[*]`` and ``reg_wdata[*]`` among the ten worst)
+     - 23.9 ps
+     - 24 ps
+   * - ``fta_port``
+     - slow, setup
+     - outputs
+     - pessimistic by 6.5 ps or more
+     - none
+   * - ``fta_port``
+     - fast, hold
+     - inputs and outputs
+     - 7.1 ps
+     - none beyond the tolerance
+   * - ``fta_top``
+     - slow, setup
+     - inputs whose paths end in a partition (``scan_in[*]``, ``rx{p}_*``)
+     - 25.7 ps
+     - 26 ps
+   * - ``fta_top``
+     - slow, setup
+     - outputs
+     - pessimistic by 12.0 ps or more
+     - none
+   * - ``fta_top``
+     - fast, hold
+     - inputs and outputs (``iq2_*`` the worst)
+     - 11.9 ps
+     - none beyond the tolerance
 
 Pins
 ----
@@ -126,10 +182,9 @@ build's extracted wires with propagated clocks. Each arrival is taken midway bet
 the SDC's even derates is the arrival without derates. The path starts from a step at the clock pin, as the
 views' arcs do, so a chip driver with a slow edge adds its own delay. The SDC's ``sg13g2_buf_2`` driving cell
 adds about 0.47 ns at slow (run views-1). In the top of run make-signoff-7 the partition clock pins see a slew
-of 0.1855 to 0.2517 ns at slow, which makes the flip-flops' clock 0.089 to 0.121 ns later than the view gives
-(run correlation-3). The partition view's clock-to-output arcs already hold the SDC's 5% late derate, so a
-chip that derates them again counts about 5% of each arc twice, 0.14 to 0.19 ns on the outputs at slow
-(run correlation-3). Neither is corrected in the views yet. The SRAMs' clock pins sit on an early branch of
+of 0.1855 to 0.2517 ns at slow, which makes the flip-flops' clock 0.089 to 0.121 ns later than the clock tree
+paths give (run correlation-3). The views' checks and arcs take that slew from their tables, but the clock tree
+paths do not: in the top's view the partitions' flip-flops count that much early. The SRAMs' clock pins sit on an early branch of
 their own and are left out. In the top's view the partitions' flip-flops count through the partition view's clock tree paths.
 ``make handoff`` times each hand-off netlist, SPEF and ``func`` SDC again and fails when a view's clock tree
 path differs from that build's insertion by more than 10 ps. The views must be read with propagated clocks.
@@ -243,12 +298,9 @@ Open
 
 * The figures above are to be renewed from ``make signoff`` from an empty build in a fresh clone.
 * The hand-off manifest and the ECO builds' change counts per level are pending.
-* The top's Liberty view was first written on a real top in run top-view-1, after three fixes to its writer
-  (``rst_n`` is checked against both clocks and held by a max delay). Against flat timing on the ten worst
-  inputs and outputs, setup at slow is within the 35 ps tolerance (worst optimism 4.6 ps), but the view has
-  no arc for the falling edge of ``rst_n``, and hold at fast on the ``iq2_*`` outputs is 75 to 80 ps
-  optimistic. Until that is fixed, a chip that times the block from the top's view must take its ``iq``
-  outputs' hold as 80 ps optimistic.
+* The Liberty views are optimistic for setup at slow on paths into the partitions, by the lumped clock pin,
+  beyond their 12.5 ps tolerance; the guard bands are in Views. The ECO builds' hand-off views have not been
+  written yet.
 * The top's clock measure balances against the partition's latest flip-flop, not its mean (see Clocks).
 * The plain SDC files have been checked on the frozen partition only (run handoff-sdc-1). The top's and the ECO
   build's are written and checked by the next ``make handoff`` (see Views).

@@ -70,3 +70,5 @@ reference-corners-1,2026-12-22,fta_port,"port budgets' reference register with t
 correlation-3,2026-12-22,fta_top,"6_final of make-signoff-7 (da26ae3), flow, sign-off and flat readings: flow - sign-off within 0.005 ns on crossing paths (0.151 ns read with the SDC before the SPEFs); clk slew 0.1855 to 0.2517 ns at slow at the partition pins, 0.089 to 0.121 ns of insertion that the views lack, 35 ps tolerance not held",0.122,0.000,0.053,not measured,not run,406988,timing-correlation.rst
 ci-9,2026-12-22,both,".ci/run at bada318 in a clean clone with an empty HOME: 18 passed, 0 failed, about 15 min",not run,not run,not run,not run,not run,not run,ci-9.rst
 antenna-rounds-1,2026-12-22,fta_top,"make-signoff-7's top, repair stage rerun at 72b1675 with four diode rounds: the third round's one diode clears the last antenna net (0 left, 0 router markers)",0.123,not measured,0.053,0,0,not measured,antenna-rounds-1.rst
+views-2,2026-12-23,both,"hand-off Liberty views of make-signoff-7's finals (da26ae3) by flow/handoff/write_liberty.tcl at d3b992f, compared at f03a6dc: checks and arcs over the clock pin's slew, arcs underated; iq2_* hold optimism 0.0749-0.0797 to 0.0066-0.0119 ns, every hold path within 12.5 ps; setup at slow into the partitions 0.0147-0.0239 ns and from scan_in up to 0.0257 ns optimistic (lumped clock pin), guard band; rst_n fall is a max-delay path to an antenna diode; planted 40 ps fault fails",not measured,not measured,not measured,not measured,not run,not measured,views-2.rst
+views-3,2026-12-23,both,"hand-off Liberty views of the 1f1a9c6 proof run's finals, all six written at d3b992f; comparison stopped: 2 open nets in that top (_06512_ and net1351, sign-off's routing and lvs fail), FLAT FAIL on their parasitics",not measured,not measured,not measured,not measured,not run,not measured,views-3.rst

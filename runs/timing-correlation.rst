@@ -64,7 +64,69 @@ and slow and fast are 1.12 and 0.88 times them in both), so it adds no differenc
 Tolerance
 ---------
 
-We hold a view's optimism against flat timing, and the flow's difference from sign-off, to 35 ps. It was set
+The hand-off views (flow/handoff/write_liberty.tcl, run views-2) hold every check and clock-to-output arc as a
+table over the clock pin's slew, with the derates where the top applies none, so the clock slew and the double
+derate of correlation-3 are no longer terms. We hold a view's optimism against flat timing, on the ten worst
+boundary paths of each class, to 12.5 ps. Each term below can make a view optimistic; each was measured on
+make-signoff-7's views in run views-2, and the tolerance is the largest sum that one path can meet.
+
+.. list-table:: Terms of the views' tolerance, make-signoff-7's views, run views-2
+   :header-rows: 1
+
+   * - term
+     - partition, slow
+     - partition, fast
+     - top, slow
+     - top, fast
+   * - check, interpolation over the data slew (setup at slow, hold at fast)
+     - 4.63 ps
+     - 2.94 ps
+     - 4.27 ps
+     - 2.95 ps
+   * - check, interpolation over the clock slew
+     - 1.67 ps
+     - 1.83 ps
+     - 1.84 ps
+     - 1.95 ps
+   * - arc, interpolation over the load
+     - 5.32 ps
+     - 5.65 ps
+     - 2.17 ps
+     - 2.06 ps
+   * - arc, interpolation over the clock slew
+     - 1.76 ps
+     - 1.74 ps
+     - 1.94 ps
+     - 1.85 ps
+   * - arc, late less early arrival (the top reads both from one table)
+     - 0.46 ps
+     - 0.18 ps
+     - 0.15 ps
+     - 0.03 ps
+
+* The interpolation bounds come from ``scripts/view_interpolation.py``: on each interval of each axis, h²/8 times
+  the largest second derivative that the neighbouring entries give, over the range that the top uses (data slew
+  to 1.0 ns, clock slew to 0.3 ns, load to 0.61 pF). The spread is the writer's own line (``VIEW clock-to-output
+  arcs: late less early arrival at most ...``).
+* A path into a partition meets one check: 4.63 + 1.67 = 6.30 ps at slow, 2.94 + 1.83 = 4.77 ps at fast. A path
+  out of one meets one arc: 5.32 + 1.76 + 0.46 = 7.54 ps and 5.65 + 1.74 + 0.18 = 7.57 ps.
+* A path of the top's view meets the top's own table, which was timed through the partition's view, so it adds
+  the partition's terms: inputs 4.27 + 1.84 + 6.30 = 12.41 ps at slow and 2.95 + 1.95 + 4.77 = 9.67 ps at fast;
+  outputs 2.17 + 1.94 + 0.15 + 7.54 = 11.80 ps and 2.06 + 1.85 + 0.03 + 7.57 = 11.51 ps.
+* The largest, 12.41 ps, is the tolerance, rounded to 12.5 ps (``VIEW_BOUNDARY_TOLERANCE_NS`` in mk/views.mk).
+
+One measured effect is not in it, since it is the views' remaining error rather than a bound of their method:
+the view lumps the partition's clock net (0.1538 pF at slow) into its ``clk`` pin, and the top's clock buffers,
+which see it unshielded, bring the clock to the pins 16.0 to 19.3 ps late at slow (14.5 to 17.4 ps on the early
+side) and 6.9 to 9.8 ps late at fast, against flat timing (``BOUNDARY CLOCK`` lines, run views-2). It makes
+setup into a partition optimistic and setup out of one pessimistic, and hold the other way. Two ways of writing
+the pin were tried (run views-2, section Found on the way); the paths that it takes over the tolerance carry a
+guard band in *Integration notes*, section Views.
+
+The 35 ps tolerance before
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We held a view's optimism against flat timing, and the flow's difference from sign-off, to 35 ps. It was set
 as the sum of the two effects that the fixed views still leave out:
 
 * Slew-table interpolation: the checks are linear between slews of 0, 0.1, 0.2 and 0.4 ns. From the second
@@ -114,8 +176,9 @@ tolerance does not hold.** A view's clock-to-output arcs lack the late figure on
 partition, and its input checks take the capture clock inside too early by the early figure, so they are
 pessimistic for setup and optimistic for hold by it. The remedy is the one
 named before: index the views' arcs and checks by the clock pin's slew as well, so that the top reads them
-at the slew that it delivers. That was not done here; the view writer is unchanged and this stays open.
-The tables below are still held to 35 ps, to show where it fails.
+at the slew that it delivers. That was not done in correlation-3, and its tables below are still held to
+35 ps, to show where it failed. Run views-2 did it in the hand-off views; the flow's views, which the top's
+build reads, are still timed from a step.
 
 Before the fixes (run correlation-1)
 ------------------------------------
@@ -258,19 +321,13 @@ Open
   settled here.
 * The flat reading on sign-off's Liberty of correlation-1 was not run, so the "Liberty" part of sign-off
   against flat in the tables before the fixes is marked "not run" and sits in the rest.
-* The top's own Liberty view is now written as the partition's (derated checks over the input slew, no driving
-  cell, the flip-flops' insertion as clock tree paths). Against flat timing it is within 35 ps for setup on the
-  ten worst ports each way and for hold on the inputs, and 74.9 to 79.7 ps optimistic for hold on the ten worst
-  ``iq2_*`` outputs (run top-view-1); that part stays open.
-* The clock pin's slew: measured at 0.1855 to 0.2517 ns (correlation-3), which costs 89 to 121 ps late at
-  slow, so the 35 ps tolerance does not hold (see Tolerance). Indexing the views' arcs and checks by the
-  clock pin's slew is open work; the view writer was not changed. At fast the cost is 26 to 45 ps, on the
-  hold side of the input checks.
-* The views' clock-to-output arcs carry the SDC's derates, and the top derates them again: 0.14 to 0.19 ns
-  of pessimism on the partition outputs at slow (correlation-3, ``scripts/view_arc_probe.tcl``), which
-  today hides part of the clock slew's optimism. The view writer was not changed; writing those arcs
-  without derates, together with the clock slew index, is open work. Whether the views' clock tree paths
-  and the fast and typical views hold the same was not read.
+* The views. The hand-off views of run views-2 index checks and arcs by the clock pin's slew and write the
+  arcs without derates; the top's ``iq2_*`` hold optimism fell from 74.9 to 79.7 ps (top-view-1) to at most
+  11.9 ps, and ``rst_n``'s falling "path" was a max-delay path to an antenna diode, not a check (runs/views-2.rst).
+  Setup at slow into the partitions, and from the top's inputs through them, stays over the 12.5 ps tolerance
+  by the lumped clock pin (see Tolerance) and carries a guard band. The flow's views, which the top's build
+  reads, still time the arcs from a step and keep the double derate; bringing the top's build onto the hand-off
+  writer rebuilds the top and was not done. The clock tree paths of both are still from a step.
 * The top ECO's flow against its sign-off: see the next section. Its remainder after the cell Liberty was
   not traced.
 

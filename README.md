@@ -132,6 +132,12 @@ Closed:
   view more than 10 ps from its build (run views-1, partition); the top's view is written as the partition's, with
   derated slew-indexed checks and no driving cell (run top-view-1 wrote it from make-signoff-7's top after three
   fixes to the writer).
+- The hand-off Liberty views (flow/handoff/write_liberty.tcl, `make views-handoff`) index every check and
+  clock-to-output arc by the clock pin's slew, and write the arcs without derates, which the top applied twice.
+  Against flat timing on make-signoff-7's builds the top's `iq2_*` hold optimism fell from 74.9 to 79.7 ps to
+  6.6 to 11.9 ps, and every hold path and every setup path out of a partition is within the 12.5 ps tolerance
+  derived in runs/timing-correlation.rst (run views-2, `make view-boundary`). `rst_n` has no falling check:
+  flat timing's only falling path ends on an antenna diode under its max delay.
 - `make handoff` writes each level's SDC of each mode and corner as plain SDC with the reference arrival as a
   figure, and reads it back against the project's SDC within 1 ps (run handoff-sdc-1, frozen partition only).
 - The top bench's random-start failures are settled: its power-on reset now falls after time zero, and 24 of 24
@@ -204,21 +210,18 @@ Open:
   longer buffers them, and 103 of 568 north pins carried more, up to 0.5388 pF (`u_port0/rma_tvalid`, run
   output-loads-1). The budget is now 0.61 pF and the top's 1.6 ns exception on partition output pins is removed
   (0 pins over 1.0 ns in make-signoff-7); neither has been built yet.
-- The top's view is 74.9 to 79.7 ps optimistic for hold at fast on the ten worst `iq2_*` outputs against flat
-  timing, over the 35 ps tolerance; setup and the inputs are within it; the falling edge of `rst_n` has no arc in
-  the view (run top-view-1). Cause not found.
-- The view writer at da26ae3 stops on the real top (`rst_n has checks against both samp_clk and clk`), so
-  make-signoff-7's top ECO views and hand-off lack the top's Liberty views; fixed after it (run top-view-1).
+- The Liberty views lump the partition's clock net into its `clk` pin, so the top's clock reaches the pins 16 to
+  19 ps late at slow against flat timing; setup at slow into the partitions, and from the top's inputs through
+  them, is up to 23.9 and 25.7 ps optimistic, over the 12.5 ps tolerance (run views-2). An effective pin
+  capacitance made it worse. *Integration notes*, section Views, gives the guard band to add; `make view-boundary`
+  fails on these paths. The ECO builds' hand-off views and a whole `make handoff` on the new views have not run.
 - Timing correlation: the flow and sign-off of the top agree within 5 ps on every crossing path (0.158 ns before
   the SDC was read again after the SPEFs; the 5 ps is the reference register that three corners pick) and
   within 1 ps on its own paths (run correlation-3, on make-signoff-7). The clock slew at the partitions' `clk`
-  pins is 0.1855 to 0.2517 ns at slow, not the 0.07 ns assumed, and the views, timed from a step at that pin, lack 89 to
-  121 ps of clock insertion for it, so the 35 ps tolerance does not hold; the views' arcs are not yet indexed by
-  the clock pin's slew. Against flat timing the partition views are 0.027 to 0.081 ns optimistic on the partition
-  outputs (7 of 10 over 35 ps). That is 0.129 ns between the port budgets' reference registers of the two readings
-  (flat timing picks one inside a partition, sign-off one of the top), plus the clock slew's part, less 0.14 to
-  0.19 ns because the views' clock-to-output arcs keep the SDC's derates and the top derates them again
-  (scripts/view_arc_probe.tcl). The trace of the top ECO's -0.081 ns against sign-off's +0.46434 ns is not
+  pins is 0.1855 to 0.2517 ns at slow, not the 0.07 ns assumed; the hand-off views now take it from their tables
+  (run views-2), while the flow's views, which the top's build reads, are still timed from a step and keep the
+  double derate. The port budgets' reference registers of sign-off and flat timing are 0.129 ns apart (flat
+  timing picks one inside a partition, sign-off one of the top). The trace of the top ECO's -0.081 ns against sign-off's +0.46434 ns is not
   finished (runs/timing-correlation.rst). Sign-off reads the partition ECO build 0.127 ns better than the ECO's
   own measure (run eco-fix-2), not traced.
 - `signoff run --release` has not been run, runs/signoff.csv, the excerpts, the pictures, the manifest and the ECO
