@@ -30,16 +30,34 @@ define views_write
 	@grep -h '^VIEW \(clock-to\|build\)' $(VIEWS)/$(1)/$(2)_$(3).log | cut -c1-250
 endef
 
-$(VIEWS)/frozen/fta_port_%.lib: $(VIEWS_PORT_DB_frozen).odb $(VIEWS_WRITER)
+# A view reruns when its database, SPEFs or writer change in content. The stamp names the database only in
+# its recipe, so that no view ever builds a database: a missing one fails the view, and make handoff lists it.
+define views_stamp
+	@mkdir -p $(@D)
+	@for file in $(1); do test -f $$file || { echo "VIEW FAIL: $$file is missing"; exit 1; }; done
+	@md5sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+views_inputs = $(1).odb $(foreach corner,$(VIEWS_CORNERS),$(1).$(corner).spef) $(VIEWS_WRITER) constraints/fta_port.func.sdc \
+  constraints/fta_top.func.sdc
+
+.PHONY: VIEWS_FORCE
+VIEWS_FORCE:
+
+$(VIEWS)/stamps/%.md5: VIEWS_FORCE
+	$(call views_stamp,$(call views_inputs,$(VIEWS_$(word 2,$(subst _, ,$*))_DB_$(word 1,$(subst _, ,$*)))))
+
+$(VIEWS)/frozen/fta_port_%.lib: $(VIEWS)/stamps/frozen_PORT.md5
 	$(call views_write,frozen,fta_port,$*,$(VIEWS_PORT_DB_frozen),)
 
-$(VIEWS)/eco/fta_port_%.lib: $(VIEWS_PORT_DB_eco).odb $(VIEWS_WRITER)
+$(VIEWS)/eco/fta_port_%.lib: $(VIEWS)/stamps/eco_PORT.md5
 	$(call views_write,eco,fta_port,$*,$(VIEWS_PORT_DB_eco),)
 
-$(VIEWS)/frozen/fta_top_%.lib: $(VIEWS_TOP_DB_frozen).odb $(VIEWS)/frozen/fta_port_%.lib $(VIEWS_WRITER)
+$(VIEWS)/frozen/fta_top_%.lib: $(VIEWS)/stamps/frozen_TOP.md5 $(VIEWS)/frozen/fta_port_%.lib
 	$(call views_write,frozen,fta_top,$*,$(VIEWS_TOP_DB_frozen),VIEW_BLOCK=$(VIEWS)/frozen/fta_port_$*.lib)
 
-$(VIEWS)/eco/fta_top_%.lib: $(VIEWS_TOP_DB_eco).odb $(VIEWS)/eco/fta_port_%.lib $(VIEWS_WRITER)
+$(VIEWS)/eco/fta_top_%.lib: $(VIEWS)/stamps/eco_TOP.md5 $(VIEWS)/eco/fta_port_%.lib
 	$(call views_write,eco,fta_top,$*,$(VIEWS_TOP_DB_eco),VIEW_BLOCK=$(VIEWS)/eco/fta_port_$*.lib)
 
 # BOUNDARY PATHS AGAINST FLAT TIMING
