@@ -299,8 +299,8 @@ Open
 * The figures above are to be renewed from ``make signoff`` from an empty build in a fresh clone.
 * The hand-off manifest and the ECO builds' change counts per level are pending.
 * The Liberty views are optimistic for setup at slow on paths into the partitions, by the lumped clock pin,
-  beyond their 12.5 ps tolerance; the guard bands are in Views. The ECO builds' hand-off views have not been
-  written yet.
+  beyond their 12.5 ps tolerance; the guard bands are in Views. The ECO builds' hand-off views were written
+  once, at slow, to try the make path (run views-2), and not compared with flat timing.
 * The top's clock measure balances against the partition's latest flip-flop, not its mean (see Clocks).
 * The plain SDC files have been checked on the frozen partition only (run handoff-sdc-1). The top's and the ECO
   build's are written and checked by the next ``make handoff`` (see Views).

@@ -192,9 +192,14 @@ view by 0.040 ns and runs the partition comparison on it::
 Not done
 --------
 
-* The ECO builds' views were not written here; ``make views-handoff`` writes them with the updated kit's rules.
+* The ECO builds' views were written once through make (``build/views/eco/fta_port_slow.lib`` and
+  ``fta_top_slow.lib`` on make-signoff-7's ECO finals, with the updated kit's rules and the SDCs of commit
+  1f1a9c6), to try the make path; they were not compared. The frozen partition's slow view was written the
+  same way, and a second make left it.
 * ``make handoff`` as a whole was not run on the new views; the views were read back by OpenSTA in the
   comparison only.
+* The tolerance's terms are bounds from the tables; the lumped clock pin is measured at the four pins, not
+  bounded, and the guard bands rest on the ten worst paths of each class at slow and fast only.
 * The clock tree paths are still from a step: in the top's view the partitions' flip-flops count 0.089 to
   0.121 ns early at slow (run correlation-3).
 * Only the ten worst paths of each class were compared.

@@ -214,7 +214,10 @@ Open:
   19 ps late at slow against flat timing; setup at slow into the partitions, and from the top's inputs through
   them, is up to 23.9 and 25.7 ps optimistic, over the 12.5 ps tolerance (run views-2). An effective pin
   capacitance made it worse. *Integration notes*, section Views, gives the guard band to add; `make view-boundary`
-  fails on these paths. The ECO builds' hand-off views and a whole `make handoff` on the new views have not run.
+  fails on these paths. The ECO builds' hand-off views were written once to try the make path, not compared, and
+  a whole `make handoff` on the new views has not run. On the 1f1a9c6 proof run the views were written but not
+  compared: its top has two open nets (`_06512_`, `net1351`; sign-off's routing and LVS fail), which stop flat
+  timing (run views-3).
 - Timing correlation: the flow and sign-off of the top agree within 5 ps on every crossing path (0.158 ns before
   the SDC was read again after the SPEFs; the 5 ps is the reference register that three corners pick) and
   within 1 ps on its own paths (run correlation-3, on make-signoff-7). The clock slew at the partitions' `clk`
