@@ -19,7 +19,10 @@ PORT_ABC ?= default
 PORT_ABC_SCRIPT := $(if $(filter delay,$(PORT_ABC)),flow/synth/abc_delay.script)
 
 # The ECO library serves only the ECO build, so the frozen stages do not follow it
-PORT_FLOW := $(filter-out flow/lib/eco.tcl,$(wildcard flow/lib/*.tcl)) flow/fta_port/setup.tcl constraints/fta_port.func.sdc
+# The partition's stages read every flow library but the ECO's and the repair-connectivity procs, which only
+# the top's repair and the ECO source; a library added here reruns every partition stage
+PORT_FLOW := $(filter-out flow/lib/eco.tcl flow/lib/connectivity.tcl,$(wildcard flow/lib/*.tcl)) flow/fta_port/setup.tcl \
+  constraints/fta_port.func.sdc
 
 # A stamp holds the md5 of its stage's inputs and settings and is rewritten only when they differ,
 # so a stage reruns when its inputs' content changes, not their dates
