@@ -30,13 +30,22 @@ build/eco/kit. Nothing of the kit is copied into the repository.
    * - ``platforms/ihp-sg13g2/rcx_patterns.rules``
      - coupling and fringe capacitance times 1.12 in every row of the OVER, UNDER, DIAGUNDER and OVERUNDER tables
        of Metal2 to Metal5: 865 rows in 16 tables. RESOVER tables hold resistance only and stay.
-     - the ECO's extraction, the finish scripts, and sign-off through ``rcx`` of each ``[[corner]]``
+     - the ECO's extraction, the finish scripts, and sign-off through ``rcx`` of its typical ``[[corner]]``
+   * - ``rcx_patterns_max.rules``, ``rcx_patterns_min.rules``
+     - the updated rules with every coupling and fringe capacitance of every layer times 1.12 and 0.88: 1,242 rows each
+     - sign-off through ``rcx`` of its slow and fast ``[[corner]]``
    * - ``dont_use.txt``, ``platforms/ihp-sg13g2/config.mk``
      - the platform's four dont-use cells and the five banned ones
      - ``set_dont_use`` before every repair of the ECO
    * - ``sg13g2_stdcell.lef``
      - the kit's cell LEF without the five banned cells
      - sign-off's ``[platform]``, so that a database that still holds a banned cell is not the platform's
+
+Sign-off times the frozen levels with the kit's rules at maximum RC at slow and minimum RC at fast: its SPEFs
+carry every capacitance times 1.12 and 0.88 (``*C_UNIT 1.12 PF`` and ``0.88 PF``). Rules that a ``[[corner]]``
+names are taken as they are, and ``rc = "max"`` beside them changes nothing (``*C_UNIT 1 PF``, run
+eco-corr-port-1). Each RC corner therefore gets its own copy of the updated rules, so that the ECO builds are
+timed at the same RC corners as the frozen ones, and as the ECO's own extraction times them.
 
 Every other platform file is a link to the installed one. The script stops with ``KIT FAIL`` when one of the four
 ``set_layer_rc`` lines, either ``set_wire_rc`` line, any of the 16 tables, the dont-use list, or a banned cell in the
@@ -81,7 +90,8 @@ ECO steps
 1. The frozen final database is copied to build/eco/LEVEL/frozen.odb, which every later session reads, so that a
    rebuild of the frozen level meanwhile changes nothing.
 2. ``before``: the frozen database is extracted with the updated rules, with the slow corner's capacitance times
-   1.12 and the fast corner's times 0.88 as the level's route stage and sign-off scale them, and timed.
+   1.12 and the fast corner's times 0.88 as the level's route stage scales them and as sign-off reads its
+   corner copies of the rules, and timed.
 3. Round 1: the frozen database with those SPEFs, the new dont-use list and the new layer RC. The global router
    starts its incremental mode, so that it follows every change from here on, and reads the database's routes
    back from its guides, which the repair needs (below). Fill is removed, the banned

@@ -7,6 +7,14 @@ import sys
 BANNED = ["sg13g2_xor2_1", "sg13g2_xnor2_1", "sg13g2_mux4_1", "sg13g2_dlygate4sd1_1", "sg13g2_sdfbbp_1"]
 LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 SCALE = 1.12
+ALL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+# Sign-off extracts the kit's slow corner at maximum RC and its fast corner at minimum RC, every capacitance
+# times 1.12 and 0.88 (the C_UNIT of its SPEFs of the frozen levels). Given rules of its own for a corner, it
+# takes them as they are, so the updated rules would be timed at nominal RC at slow and fast alike (C_UNIT 1,
+# run eco-corr-port-1). Each corner therefore gets its own copy of the updated rules, with every capacitance
+# of every layer scaled as sign-off scales the kit's.
+CORNER_SCALES = {"max": 1.12, "min": 0.88}
 
 # Capacitance tables of a wire on a layer; RESOVER tables hold only resistance
 CAP_TABLES = ["OVER", "UNDER", "DIAGUNDER", "OVERUNDER"]
@@ -16,8 +24,8 @@ class KitError(Exception):
     pass
 
 
-def scaled(value):
-    return "%g" % (float(value) * SCALE)
+def scaled(value, factor=SCALE):
+    return "%g" % (float(value) * factor)
 
 
 # LAYER RC OF THE FLOW
@@ -50,10 +58,13 @@ def update_set_rc(text):
 
 # EXTRACTION RULES
 # Rows of a DIST table are: distance, coupling capacitance, fringe capacitance, resistance.
-# Both capacitance columns of every capacitance table of Metal2 to Metal5 are scaled.
-def update_rules(text):
-    numbers = {str(LAYERS.index(name) + 2): name for name in LAYERS}
-    rows = {(layer, table): 0 for layer in LAYERS for table in CAP_TABLES}
+# Both capacitance columns of every capacitance table of the given layers (Metal2 to Metal5 for the
+# update) are scaled by the factor. Layer numbers count from Metal1. The update needs rows in every
+# capacitance table of its layers; a corner's copy needs rows on every layer, since Metal1 and TopMetal2 lack
+# some tables.
+def update_rules(text, layers=LAYERS, factor=SCALE, every_table=True):
+    numbers = {str(ALL_LAYERS.index(name) + 1): name for name in layers}
+    rows = {(layer, table): 0 for layer in layers for table in CAP_TABLES}
     lines = text.splitlines()
     section = None
     in_dist = False
@@ -73,14 +84,17 @@ def update_rules(text):
             fields = line.split()
             if len(fields) != 4:
                 raise KitError("extraction rules line %d: expected 4 fields: %s" % (index + 1, line))
-            fields[1] = scaled(fields[1])
-            fields[2] = scaled(fields[2])
+            fields[1] = scaled(fields[1], factor)
+            fields[2] = scaled(fields[2], factor)
             lines[index] = " ".join(fields)
             rows[section] += 1
-    empty = ["%s %s" % key for key, count in rows.items() if count == 0]
+    if every_table:
+        empty = ["%s %s" % key for key, count in rows.items() if count == 0]
+    else:
+        empty = [layer for layer in layers if not any(rows[(layer, table)] for table in CAP_TABLES)]
     if empty:
         raise KitError("extraction rules: no rows in " + ", ".join(empty))
-    return "\n".join(lines) + "\n", {"%s %s" % key: count for key, count in rows.items()}
+    return "\n".join(lines) + "\n", {"%s %s" % key: count for key, count in rows.items() if count}
 
 
 # DONT-USE LIST
@@ -150,6 +164,13 @@ def main():
     # Every other platform file is the installed one; both names of the rules get the new table
     rewritten = {"setRC.tcl": set_rc, "config.mk": update_config(config, dont_use),
                  "rcx_patterns.rules": rules, "IHP_rcx_patterns.rules": rules}
+
+    # One copy of the updated rules for each RC corner of sign-off
+    summary["corner_rules"] = {}
+    for rc, factor in CORNER_SCALES.items():
+        corner_rules, rows = update_rules(rules, ALL_LAYERS, factor, every_table=False)
+        write(os.path.join(args.out, "rcx_patterns_%s.rules" % rc), corner_rules)
+        summary["corner_rules"][rc] = {"capacitance_scale": factor, "rows": sum(rows.values())}
     for name in sorted(os.listdir(args.platform)):
         target = os.path.join(platform_out, name)
         if os.path.lexists(target):
@@ -172,6 +193,8 @@ def main():
     print("KIT extraction rules: %d rows scaled in %d tables"
           % (sum(summary["rules_rows"].values()), len(summary["rules_rows"])))
     print("KIT cell LEF without %s" % ", ".join(summary["lef_removed"]))
+    for rc, corner in summary["corner_rules"].items():
+        print("KIT rules for %s RC: every capacitance x%.2f, %d rows" % (rc, corner["capacitance_scale"], corner["rows"]))
 
 
 if __name__ == "__main__":

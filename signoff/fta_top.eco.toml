@@ -34,13 +34,18 @@ report = "build/eco/fta_port/signoff/report.json"
 # UPDATED KIT
 # The cell LEF without the banned cells, so that a database holding one is not this platform's; the
 # extraction rules with Metal2 to Metal5 capacitance raised by 12%. Both from eco/kit_update.py.
+# Rules named here are taken as they are, with no RC corner applied, so the slow corner reads a copy of the
+# updated rules at maximum RC and the fast corner one at minimum RC (every capacitance times 1.12 and 0.88,
+# as sign-off scales the kit's own rules for the frozen levels). With the updated rules at all three corners,
+# sign-off timed the ECO builds at nominal RC and read them 0.129 ns (partition) and 0.340 ns (top) better
+# than the ECO's own extraction (runs eco-corr-port-1 and eco-corr-top-1).
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "build/eco/kit/sg13g2_stdcell.lef"]
 
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
-rcx = "build/eco/kit/platforms/ihp-sg13g2/rcx_patterns.rules"
+rcx = "build/eco/kit/rcx_patterns_max.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
@@ -50,7 +55,7 @@ rcx = "build/eco/kit/platforms/ihp-sg13g2/rcx_patterns.rules"
 [[corner]]
 name = "fast_1p32V_m40C"
 role = "fast"
-rcx = "build/eco/kit/platforms/ihp-sg13g2/rcx_patterns.rules"
+rcx = "build/eco/kit/rcx_patterns_min.rules"
 
 # FROZEN
 # The start is the copy of the frozen final database that the ECO read. The requirements freeze the outline,
