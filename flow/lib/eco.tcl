@@ -32,7 +32,39 @@ proc eco_read_kit {} {
   }
   set_dont_use [get_lib_cells [lmap cell $::eco_dont_use {string cat */ $cell}]]
   kit_set_rc
+  eco_corner_rc
   puts "ECO kit $kit: [llength $::eco_dont_use] dont-use cells, banned [join $::eco_banned {, }]"
+}
+
+# RC CORNERS
+# Capacitance factor of each corner on the updated kit's nominal RC, as eco_extract and sign-off's corner rules
+# apply it
+set eco_rc_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# setRC.tcl gives every corner one RC, so a net that a repair makes or cuts was estimated at nominal RC at slow,
+# where the measures and sign-off read the slow corner at 1.12 times the capacitance. In round 2 of
+# make-signoff-7's top ECO the repair put an sg13g2_buf_1 (rebuffer4109) on an estimated 0.0820 pF that came to
+# 0.0997 pF once routed and extracted. Each corner gets setRC.tcl's lines with its own capacitance.
+proc eco_corner_rc {} {
+  set handle [open $::kit_platform/setRC.tcl]
+  set lines [split [read $handle] \n]
+  close $handle
+  set scaled 0
+  dict for {corner factor} $::eco_rc_scale {
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} continue
+      if {[regexp {^(.*-capacitance\s+)(\S+)(.*)$} $arguments -> head value tail]} {
+        set arguments "$head[expr {$value * $factor}]$tail"
+        incr scaled
+      }
+      $command -corner $corner {*}$arguments
+    }
+  }
+  # setRC.tcl gives five layers and two wire averages a capacitance
+  if {$scaled != 7 * [dict size $::eco_rc_scale]} {
+    error "ECO FAIL: setRC.tcl gave $scaled capacitance lines over [dict size $::eco_rc_scale] corners, not 7 each"
+  }
+  puts "ECO RC corners: capacitance times [join [lmap {corner factor} $::eco_rc_scale {string cat $factor " at " $corner}] {, }]"
 }
 
 # COUNTS
@@ -330,16 +362,17 @@ proc eco_report_timing {when} {
 }
 
 # The updated kit's rules are nominal: the slow corner takes their capacitance times 1.12 and the fast
-# corner times 0.88, as the level's route stage and sign-off do. One SPEF a corner, PREFIX.CORNER.spef, read
-# back: extract_parasitics alone gives the timer nothing. Extraction drops the router's patches, so a
-# database to keep is written first.
+# corner times 0.88, as the level's route stage does and as sign-off reads the kit's corner copies of the
+# rules. One SPEF a corner, PREFIX.CORNER.spef, read back: extract_parasitics alone gives the timer nothing.
+# Extraction drops the router's patches, so a database to keep is written first.
 proc eco_extract {prefix} {
   extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
   write_spef $prefix.typ.spef
-  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $prefix.slow.spef
-  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-  write_spef $prefix.fast.spef
+  foreach corner {slow fast} {
+    set factor [dict get $::eco_rc_scale $corner]
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef $prefix.$corner.spef
+  }
   foreach corner {slow typ fast} {
     read_spef -corner $corner $prefix.$corner.spef
   }
@@ -502,12 +535,78 @@ proc eco_report_paths {when} {
 # PARASITICS OF A ROUND
 # Nets that the swap or the repair makes or cuts have no extracted parasitics; without an estimate the repair
 # timed them as pin loads alone, and round 1 of run eco-base-1 read the bank paths at +0.012 ns or better and
-# -0.104 ns once routed. Every net is estimated from placement under the updated layer RC, and the SPEFs then
-# give the extracted ones back to every net that has them, as in the top's repair stage. The constraints are
-# read after them, so that the port budgets' reference register is picked on extracted wires.
+# -0.104 ns once routed. A SPEF read for a corner replaces every parasitic of that corner, estimated ones too:
+# a net that the SPEF lacks is then timed as its pins alone (net _06504_ of make-signoff-7's top ECO: 0.0721 pF
+# of estimated wire before the SPEF, none after it; round 1's swapped figure of run eco-fix-2 equalled
+# eco-base-1's, -0.107 ns, with the estimate and without it). So every net is estimated from placement under
+# each corner's RC and written as SPEF, and each corner reads the extracted SPEF with the estimated entries of
+# the nets that it lacks appended. The constraints are read after them, so that the port budgets' reference
+# register is picked on extracted wires.
 proc eco_read_parasitics {spef_prefix} {
-  estimate_parasitics -placement
-  eco_read_extracted $spef_prefix
+  set estimate $::build_dir/$::stage_name.estimate.spef
+  estimate_parasitics -placement -spef_file $estimate
+  set appended {}
+  foreach corner {slow typ fast} {
+    set merged $::build_dir/$::stage_name.merged.$corner.spef
+    lappend appended [eco_merge_spef $spef_prefix.$corner.spef [file rootname $estimate]_$corner.spef $merged]
+    read_spef -corner $corner $merged
+  }
+  if {[llength [lsort -unique $appended]] != 1} {
+    error "ECO FAIL: the corners' SPEFs lack different nets: $appended"
+  }
+  stage_metric nets_estimated [lindex $appended 0]
+  eco_constraints
+}
+
+# The extracted SPEF, then the estimated entry of each net that it lacks. The extracted file names its nets
+# through its name map and gives ohms; the estimate names them plainly and gives kilohms. Returns the count
+# of nets appended.
+proc eco_merge_spef {extracted estimated merged} {
+  set source [open $extracted]
+  set target [open $merged w]
+  set names [dict create]
+  set nets [dict create]
+  while {[gets $source line] >= 0} {
+    puts $target $line
+    if {[regexp {^\*([0-9]+) (\S+)$} $line -> index name]} {
+      dict set names *$index [string map {\\ {}} $name]
+    } elseif {[regexp {^\*D_NET (\S+) } $line -> key]} {
+      dict set nets [expr {[dict exists $names $key] ? [dict get $names $key] : [string map {\\ {}} $key]}] 1
+    } elseif {[regexp {^\*R_UNIT (\S+) (\S+)$} $line -> scale unit] && ($scale != 1 || $unit ne "OHM")} {
+      error "ECO FAIL: $extracted gives resistance in $scale $unit, not 1 OHM"
+    }
+  }
+  close $source
+  if {[dict size $nets] == 0} {
+    error "ECO FAIL: $extracted holds no net"
+  }
+
+  set source [open $estimated]
+  set copying 0
+  set in_res 0
+  set appended 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\*R_UNIT (\S+) (\S+)$} $line -> scale unit] && ($scale != 1 || $unit ne "KOHM")} {
+      error "ECO FAIL: $estimated gives resistance in $scale $unit, not 1 KOHM"
+    }
+    if {[regexp {^\*D_NET (\S+) } $line -> name]} {
+      set copying [expr {![dict exists $nets [string map {\\ {}} $name]]}]
+      set in_res 0
+      incr appended $copying
+    }
+    if {!$copying} continue
+    if {$line eq "*RES"} {
+      set in_res 1
+    } elseif {[string match {\**} $line]} {
+      set in_res 0
+    } elseif {$in_res && [regexp {^(\S+ \S+ \S+) (\S+)$} $line -> nodes kilohms]} {
+      set line "$nodes [expr {$kilohms * 1000.0}]"
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  return $appended
 }
 
 proc eco_read_extracted {spef_prefix} {
@@ -568,6 +667,10 @@ proc eco_apply {round source spef_prefix result_db} {
   eco_report_paths swapped
   stage_metric setup_tns_swapped_ns [format %.3f [total_negative_slack -max -corner slow]]
   stage_metric hold_wns_fast_swapped_ns [format %.3f [worst_slack -min -corner fast]]
+  # ECO_STOP=estimate ends here, with the timing that the repair starts from
+  if {$stop eq "estimate"} {
+    return
+  }
 
   # REPAIR UNDER THE NEW RC
   # Each input of a swapped XOR2 or XNOR2 now drives two pins, which can take its driver past the kit's
