@@ -175,6 +175,25 @@ The fixes, in order:
 
 The figures after the fixes come from runs eco-fix-1 and eco-fix-2 and the proof run (runs/make-signoff-7.rst).
 
+Two later readings correct this account (runs eco-corr-port-1 and eco-corr-top-1):
+
+* The estimate of da26ae3 did not reach the timer. ``read_spef`` for a corner drops every estimated parasitic of
+  that corner, so the nets that the SPEFs lack stayed bare pins; round 1's swapped figure was -0.107 ns with the
+  estimate (eco-fix-2) and without it (eco-base-1). Commit 33e3f44 appends the estimate of those nets to each
+  corner's extracted SPEF (1,190 swap nets in round 1) and estimates each corner at its own RC.
+* Sign-off's 0.127 ns over the ECO's own +0.097 ns is its extraction at nominal RC, where the ECO times the slow
+  corner at 1.12 times the capacitance (+0.129 ns), less 2 ps of reference register. With the corner rules of
+  commit a0b9f59 sign-off reads that build at +0.097984 ns.
+
+The ECO's timing against sign-off's
+-----------------------------------
+
+Sign-off times the ECO builds at the same RC corners as the frozen levels: the slow corner with every
+capacitance of the updated rules times 1.12, the fast one times 0.88 (``rcx_patterns_max.rules`` and
+``rcx_patterns_min.rules``). The ECO's measures extract once and scale the same way, and its repairs estimate
+new nets at each corner's RC. On make-signoff-7's top ECO build the two agree within 2.29 ps on every setup
+endpoint, and at the partition within 0.9 ps (runs eco-corr-top-1 and eco-corr-port-1).
+
 Function check
 --------------
 

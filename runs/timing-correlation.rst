@@ -271,80 +271,125 @@ Open
   today hides part of the clock slew's optimism. The view writer was not changed; writing those arcs
   without derates, together with the clock slew index, is open work. Whether the views' clock tree paths
   and the fast and typical views hold the same was not read.
-* The top ECO's flow against its sign-off: see the next section. Its remainder after the cell Liberty was
-  not traced.
+* The ECO builds' own figures against sign-off's: every cause found and counted on two builds (next section,
+  runs eco-corr-port-1 and eco-corr-top-1); eco-top-routes' build is gone and was not split.
 
-The top ECO
------------
+ECO builds
+----------
 
-The top ECO's own measure after its second round read setup -0.081 ns (TNS -0.081 ns) at slow in run
-eco-top-routes (commit 42a766e), and sign-off of the same build read +0.46434 ns, so the two are 0.545 ns
-apart. In make-signoff-5 they were -0.129 ns and +0.44155 ns, 0.571 ns apart. No ECO build exists on this
-machine now, so the path tables of correlation-1 could not be made for the ECO. We read the ECO's scripts
-(``flow/fta_top/eco.tcl``, ``eco_measure`` and ``eco_apply`` in ``flow/lib/eco.tcl``, ``mk/eco.mk``), the
-sign-off configuration ``signoff/fta_top.eco.toml`` and ``signoff help timing``, and compared how each times
-the top. Two suspected differences were tried on a routed partition database of 2026-12-22 (md5 d694b75a),
-copied into a scratch folder, in runs extract-vias-1 and reference-corners-1.
+Each ECO build was read twice on one database: the ECO's own ``after`` measure (``eco_measure``: three corners
+in one session, its own extraction, the SDC read again after the SPEFs) and sign-off's ``slack`` group. Their
+worst setup slacks at slow differed by 0.127 ns at the partition (+0.097 against +0.22429 ns, run eco-fix-2) and
+by 0.545 ns at the top (-0.081 against +0.46434 ns, run eco-top-routes). ``scripts/eco_correlate.tcl`` times
+every setup endpoint as the measure does and then puts sign-off's inputs in one at a time: its slow SPEF, its
+single corner, its analysis settings. ``scripts/eco_correlation_tables.py`` compares each reading with sign-off's
+own ``sta.tsv``. The last reading equals sign-off's figure within 0.005 ps on all 14,039 endpoints of the
+partition and all 12,513 of the top, so every cause is counted.
 
-.. list-table::
+Sign-off's scripts, command lines and logs in its output folder give its inputs. Its cell Liberty is the
+platform's copy, which the ECO reads too from commit 17b28ab on; its SRAM Liberty is the kit's file, the one that
+``kit_liberty`` gives; the SDC is the committed one, clocks propagated. Its parasitics differ. For the frozen
+levels it extracts the kit's rules once and writes the slow SPEF with ``*C_UNIT 1.12 PF`` and the fast one with
+``0.88 PF``. For the ECO builds the configurations named the updated rules under ``rcx`` of every ``[[corner]]``,
+and sign-off takes such rules as they are: all three SPEFs were one file with ``*C_UNIT 1 PF``. ``rc = "max"``
+beside them changes nothing. The ECO's ``eco_extract`` scales slow and fast by 1.12 and 0.88, as the frozen
+levels and their sign-off do.
+
+.. list-table:: Causes of the difference between the ECO's own measure and sign-off's, setup at slow
    :header-rows: 1
 
-   * - item
-     - the ECO's flow
-     - sign-off
-     - figure
-   * - cell Liberty
-     - the kit's own file (revision 0.1.4) at 42a766e; the platform's copy from commit 17b28ab on
-     - the platform's copy (revision 0.1.3)
-     - not measured on the ECO; on the frozen top the same cause put 0.148 ns on the worst own path (+0.129
-       ns in make-signoff-5 against +0.277 ns in correlation-2) and 0.238 ns on one counter path
-   * - partition
-     - ``build/eco/fta_port/fta_port_{slow,typ,fast}.lib`` (``PARTITION_VIEWS`` of ``mk/eco.mk``)
-     - the same files (``[[macro]] lib``)
-     - none: eco-top-routes read make-signoff-5's ECO views in both
-   * - derates and mode
-     - the committed functional SDC as it stands, ``scan_en`` held at 0
-     - the same SDC, and the shift mode as well
-     - none in the functional mode; the shift mode can only lower sign-off's figure
-   * - SDC read order
-     - again after the SPEFs in every measure and round
-     - after extraction
-     - none
-   * - corners
-     - slow, typical and fast in one session
-     - one corner a session
-     - the port budgets' reference register may differ; reference-corners-1 picked another register whose
-       slow arrival was the same within 0.1 ps (below)
-   * - extraction
-     - the updated kit's rules, typical, slow times 1.12, fast times 0.88
-     - the same rules file (``rcx`` of each ``[[corner]]``)
-     - not compared net by net for the ECO; the cut resistances in the database are no difference
-       (extract-vias-1, below)
-   * - clock latency
-     - propagated after the SDC; the frozen tree; the partition's insertion from its view
-     - propagated; the same tree and view
-     - none
+   * - cause
+     - partition, eco-fix-2 (run eco-corr-port-1)
+     - top, make-signoff-7's ECO (run eco-corr-top-1)
+   * - the two figures
+     - +0.0971 against +0.224289 ns
+     - -0.2461 against +0.093759 ns
+   * - parasitics: sign-off at nominal RC, the ECO at 1.12 times the capacitance
+     - +0.1291 ns
+     - +0.3399 ns
+   * - corner mix: the port budgets' reference register with three corners in one session
+     - -0.0020 ns
+     - 0.0000 ns
+   * - on-chip variation, recovery, removal and clock-gating checks as sign-off enables them
+     - 0.0000 ns
+     - 0.0000 ns
+   * - cell Liberty, SRAM Liberty, partition views, SDC, derates, clock propagation
+     - none (the same files)
+     - none (the same files)
+   * - cut resistances
+     - none (the SPEFs equal; run extract-vias-1)
+     - none (the SPEFs equal)
 
-So the only difference that the records show is the cell Liberty, which commit 17b28ab removed from the ECO
-as well: under ``FLOW_HOME=build/eco/kit`` the updated kit's ``lib`` folder is a link to the platform's, and
-``kit_liberty`` resolves to ``platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib`` there (checked in
-this session). The partition's ECO gives the same picture. Before the fix its flow and sign-off were 0.157 and
-0.161 ns apart (-0.087 against +0.06964 ns in make-signoff-5, -0.080 against +0.081292 ns in eco-port-routes).
-After it, in make-signoff-6, round 1's measure read -0.104 ns and round 2 moved nothing, against sign-off's
--0.077939 ns, about 0.026 ns apart. That run's own after-measure figure is not in its record.
+On both worst paths every part of the difference is the 12% of wire capacitance: the launch and capture clocks
+arrive later in the ECO's reading and its data path is slower (the partition's ``scan_en`` tree to a flop's
+``SCE`` pin by 0.112 ns, the top's counter path from ``u_evcnt.u_bank1.sweeping`` by 0.337 ns). No make-signoff-7
+top ECO sign-off had been run; the figure above is sign-off's ``slack`` group on a copy of that build. Run
+eco-top-routes' own build is gone, so its 0.545 ns could not be split. It holds the parasitics of the same kind
+and the cell Liberty as well: at commit 42a766e the ECO read the kit's own cell file, which on the frozen top put
+0.148 ns on the worst own path (correlation-2).
 
-How much of the top's 0.545 ns the Liberty makes is not known. The ECO's swap gives each XOR2 and XNOR2
-input two cell pins, so the share of pin capacitance on the counters' paths, where the Liberty's capacitance
-ranges act, rises. The rest is not traced. The flow's figure is ``worst_slack`` over every path group
-(recovery and clock-gating checks too), and whether sign-off's ``setup_slack_ns`` counts those groups is not
-stated; on make-signoff-6's frozen top the two agreed within 1 ps. Tracing needs an ECO build made after
-17b28ab, such as make-signoff-6's: its ``eco_measure_after`` figure against its sign-off, then
-``scripts/correlate_paths.tcl`` on the paths of both.
+Sign-off of the ECO builds at the RC corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The difference ran the safe way: the ECO repaired at maximum RC, which sign-off did not judge. The ECO's
+extraction is left as it is, since it times the slow corner as the frozen levels are signed off. Instead
+``eco/kit_update.py`` writes two copies of the updated rules, every capacitance of every layer times 1.12 and
+0.88, and the ECO configurations name them for the slow and fast corners (commit a0b9f59). Sign-off's ``slack``
+group on the same two builds:
+
+=====================================  =====================  =====================  =====================
+build                                  ECO's own measure      sign-off, nominal RC   sign-off, RC corners
+=====================================  =====================  =====================  =====================
+partition, eco-fix-2: setup / hold     +0.097 / +0.081 ns     +0.22429 / +0.077768   +0.097984 / +0.08086
+top, make-signoff-7: setup / hold      -0.246 / +0.047 ns     +0.093759 / +0.041314  -0.24611 / +0.046635
+=====================================  =====================  =====================  =====================
+
+With the corner rules the ECO's measure and sign-off agree within 0.9 ps at the partition (the reference
+register of three corners) and within 2.29 ps on every endpoint of the top. The top's ECO build of
+make-signoff-7 then fails setup by 0.246 ns (3 of 8,461 endpoints). Judged at nominal RC it passed, as the top
+ECO builds of make-signoff-5 and eco-top-routes passed.
+
+The repair's own figure
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more causes made the repair work from a figure that neither the measure nor sign-off judges. Both are fixed
+in ``flow/lib/eco.tcl`` (commit 33e3f44):
+
+* RC corners of the estimate. setRC.tcl gives every corner one RC, so the nets that a repair makes were estimated
+  at nominal RC at slow. ``eco_corner_rc`` gives each corner setRC.tcl's capacitance times its factor.
+* Estimates replaced by the SPEF. ``read_spef`` for a corner drops every estimated parasitic of that corner, so
+  the estimate that commit da26ae3 put before the SPEFs left each net that the SPEFs lack as bare pins (net
+  ``_06504_``: 0.0721 pF of estimated wire before the read, none after it). ``eco_read_parasitics`` now appends the
+  estimate of those nets to each corner's extracted SPEF.
+
+``scripts/eco_repair_reading.tcl`` rebuilds the reading that round 2's repair ended with from the round's routed
+result. On the top of make-signoff-7 it reads ``candidate[463]`` at +0.0190 ns without the corner RC (the repair's
+own report: +0.0465 ns) and at -0.0878 ns with it, where routing gave -0.2461 ns. So the corner RC is 0.107 ns of
+that route loss and the placement estimate against the routed wire 0.158 ns. At the partition (eco-fix-2) the
+same reading goes from +0.0999 to +0.0624 ns against +0.097 ns routed, 35 ps on the pessimistic side. The swap's
+1,190 inner nets of the partition's round 1 now carry an estimate; they are a few microns long and move the
+swapped figure by under 0.1 ps (-0.107 ns, as in eco-base-1, which had no estimate at all). The improvement of
+round 1's reading that eco-fix-1 credited to the estimate therefore came from elsewhere; which part of it the
+resizer's own estimate of its new buffers gave was not read. A whole top ECO on make-signoff-7's frozen top with
+both fixes is run eco-top-rc-1.
+
+What was read and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Read: sign-off's ``parasitics`` and ``timing`` scripts, command lines, logs and ``sta.tsv`` of eco-fix-2's
+  build and of the two ``--only slack`` runs on make-signoff-7's top ECO; every setup endpoint at slow in the
+  functional mode in each reading; the worst path of each build in full.
+* Not read: hold paths (only the figures lines), the ``shift`` mode path by path, the typical corner, and the
+  partition ECO views that the top reads (taken as given by both).
+* Not run: a partition ECO with the fixes; a whole sign-off of any ECO build with the corner rules (only
+  ``--only slack``).
+* The placement estimate's own error against the routed wire (0.158 ns on the top's worst path, -35 ps at the
+  partition) was not traced.
 
 ``mk/eco.mk`` stamped only the frozen database, the kit, the partition's views and three ECO scripts. The
 flow libraries that the ECO sessions source (``kit.tcl`` holds ``kit_liberty``) and the SDC were not among
 them, so a rebuild with those changed and the frozen database unchanged kept the old ECO result. Both
-levels' stamps now list them.
+levels' stamps now list them. The kit's ``kit.json``, which records the corner rules, is stamped as well.
 
 Run extract-vias-1: cut resistances
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
