@@ -371,7 +371,9 @@ same reading goes from +0.0999 to +0.0624 ns against +0.097 ns routed, 35 ps on 
 swapped figure by under 0.1 ps (-0.107 ns, as in eco-base-1, which had no estimate at all). The improvement of
 round 1's reading that eco-fix-1 credited to the estimate therefore came from elsewhere; which part of it the
 resizer's own estimate of its new buffers gave was not read. A whole top ECO on make-signoff-7's frozen top with
-both fixes is run eco-top-rc-1.
+both fixes (run eco-top-rc-1, commit 33e3f44) ends at -0.091 ns in its own measure and -0.090928 ns in
+sign-off's ``slack`` group at the RC corners, from -0.246 ns: the two readings agree, and the top ECO still
+misses setup, since round 2's route lost 0.118 ns on the counter path against the placement estimate.
 
 What was read and what was not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -143,7 +143,8 @@ Closed:
 - Both ECO builds sign off under the updated kit with 0 banned instances: `SIGNOFF PASS fta_port-eco: 32 passed`
   and `SIGNOFF PASS fta_top-eco: 32 passed` (run make-signoff-5). With the ECO's route read (below), again
   `SIGNOFF PASS fta_port-eco: 31 passed` (lock not applicable in that clone) and `SIGNOFF PASS fta_top-eco: 32
-  passed`, setup +0.46434 ns and hold +0.058411 ns (runs eco-port-routes and eco-top-routes).
+  passed`, setup +0.46434 ns and hold +0.058411 ns (runs eco-port-routes and eco-top-routes). Those sign-offs
+  timed the ECO builds at nominal RC at slow and fast, not at the frozen levels' RC corners (see Open).
 - The die-area goals of the RTL freeze outline are in both limits files and the ECO configurations: partition at
   most 1,857,024 um2, top at most 8,815,571 um2; make-signoff-5's 1,857,023.88 and 8,815,570.85 um2 fit;
   `signoff lock`: LOCK PASS at commit f6ba62a.
@@ -218,9 +219,17 @@ Open:
   outputs (7 of 10 over 35 ps). That is 0.129 ns between the port budgets' reference registers of the two readings
   (flat timing picks one inside a partition, sign-off one of the top), plus the clock slew's part, less 0.14 to
   0.19 ns because the views' clock-to-output arcs keep the SDC's derates and the top derates them again
-  (scripts/view_arc_probe.tcl). The trace of the top ECO's -0.081 ns against sign-off's +0.46434 ns is not
-  finished (runs/timing-correlation.rst). Sign-off reads the partition ECO build 0.127 ns better than the ECO's
-  own measure (run eco-fix-2), not traced.
+  (scripts/view_arc_probe.tcl).
+- ECO sign-off at the RC corners: the ECO configurations named the updated extraction rules for every corner,
+  and sign-off takes such rules as they are, so it timed the ECO builds at nominal RC where the frozen levels are
+  timed at 1.12 and 0.88 times the capacitance. That was all of the difference between the ECO's own measure and
+  sign-off: +0.129 ns at the partition (eco-fix-2) and +0.340 ns at the top (make-signoff-7's ECO build). With
+  corner copies of the rules (commit a0b9f59) the two agree within 2.29 ps, and make-signoff-7's top ECO build
+  fails setup at -0.24611 ns (runs eco-corr-port-1 and eco-corr-top-1, `--only slack`). The repair's estimates
+  now take each corner's RC and are no longer dropped by the SPEF read (commit 33e3f44). The top ECO redone with
+  them on make-signoff-7's frozen top ends at -0.091 ns, and sign-off's `slack` group agrees (-0.090928 ns, run
+  eco-top-rc-1): the top ECO still misses setup, since its route loses 0.118 ns on the counter path against the
+  placement estimate, and its repair keeps no setup margin. Not yet fixed.
 - `signoff run --release` has not been run, runs/signoff.csv, the excerpts, the pictures, the manifest and the ECO
   counts are make-signoff-5's, and release 1.0 is not made.
 - The directed interface runs are RTL runs only; gatesim was not run on the new top bench start.
