@@ -344,6 +344,11 @@ partition, eco-fix-2: setup / hold     +0.097 / +0.081 ns     +0.22429 / +0.0777
 top, make-signoff-7: setup / hold      -0.246 / +0.047 ns     +0.093759 / +0.041314  -0.24611 / +0.046635
 =====================================  =====================  =====================  =====================
 
+The proof run of commit 1f1a9c6 gave the same picture on its partition ECO (run eco-corr-proof9-1): its own
+measure -0.0004 ns, its sign-off's ``sta.tsv`` +0.143711 ns, of which the parasitics are +0.1384 ns and the
+reference register of three corners +0.0057 ns. With the corner rules sign-off reads that build at +0.004634 ns
+setup and +0.081393 ns hold.
+
 With the corner rules the ECO's measure and sign-off agree within 0.9 ps at the partition (the reference
 register of three corners) and within 2.29 ps on every endpoint of the top. The top's ECO build of
 make-signoff-7 then fails setup by 0.246 ns (3 of 8,461 endpoints). Judged at nominal RC it passed, as the top

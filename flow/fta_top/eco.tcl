@@ -10,7 +10,8 @@ set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "bu
 set eco_kit [expr {[info exists ::env(ECO_KIT)] ? $::env(ECO_KIT) : "build/eco/kit"}]
 set build_dir [expr {[info exists ::env(ECO_BUILD_DIR)] ? $::env(ECO_BUILD_DIR) : "build/eco/fta_top"}]
 set hold_margin_ns 0.03
-# The top's ECO repairs setup to zero: its flow's reading is not yet sign-off's (doc/eco.rst)
+# The top's ECO repairs setup to zero. Its measure now reads sign-off's figure at the RC corners (run
+# eco-corr-top-1), and its rounds lose up to 0.118 ns to the route on the counter paths (run eco-top-rc-1).
 set eco_setup_margin_ns 0.0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode sg13g2_antennanp

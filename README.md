@@ -225,7 +225,9 @@ Open:
   timed at 1.12 and 0.88 times the capacitance. That was all of the difference between the ECO's own measure and
   sign-off: +0.129 ns at the partition (eco-fix-2) and +0.340 ns at the top (make-signoff-7's ECO build). With
   corner copies of the rules (commit a0b9f59) the two agree within 2.29 ps, and make-signoff-7's top ECO build
-  fails setup at -0.24611 ns (runs eco-corr-port-1 and eco-corr-top-1, `--only slack`). The repair's estimates
+  fails setup at -0.24611 ns (runs eco-corr-port-1 and eco-corr-top-1, `--only slack`). The proof run at 1f1a9c6
+  reads its partition ECO at +0.143711 ns in sign-off and -0.0004 ns in the ECO; at the RC corners sign-off reads
+  it at +0.004634 ns (run eco-corr-proof9-1). The repair's estimates
   now take each corner's RC and are no longer dropped by the SPEF read (commit 33e3f44). The top ECO redone with
   them on make-signoff-7's frozen top ends at -0.091 ns, and sign-off's `slack` group agrees (-0.090928 ns, run
   eco-top-rc-1): the top ECO still misses setup, since its route loses 0.118 ns on the counter path against the
