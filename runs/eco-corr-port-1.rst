@@ -127,6 +127,21 @@ Round 1 of the ECO was run again up to the timing that its repair starts from (`
   +0.097 ns); with the slow corner's capacitance times 1.12 (``eco_corner_rc``) +0.0624 ns. At the partition the
   placement estimate at 1.12 is 35 ps pessimistic against the routed wires on these nets.
 
+Checks on bad inputs
+--------------------
+
+Each new check was run once on a bad input in a session of its own (02:35 UTC, commit 42596b3), on the partition
+database of this build:
+
+* ``eco_corner_rc`` on a setRC.tcl without its Metal4 line: ``ECO FAIL: setRC.tcl gave 18 capacitance lines over
+  3 corners, not 7 each``; on the updated kit's setRC.tcl it passes.
+* ``eco_merge_spef`` on an extracted SPEF whose unit line says kilohms: ``ECO FAIL: ... gives resistance in 1
+  KOHM, not 1 OHM``.
+* The corner rules of ``eco/kit_update.py`` without TopMetal2's tables: ``KIT FAIL: extraction rules: no rows in
+  TopMetal2`` (above).
+
+None of them is in ``make eco-faults``.
+
 Not done here
 -------------
 
