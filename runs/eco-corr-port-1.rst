@@ -140,7 +140,9 @@ database of this build:
 * The corner rules of ``eco/kit_update.py`` without TopMetal2's tables: ``KIT FAIL: extraction rules: no rows in
   TopMetal2`` (above).
 
-None of them is in ``make eco-faults``.
+None of them is in ``make eco-faults``. ``make eco-faults`` itself, at commit 3515da7 on the frozen partition of
+this build (02:35 to 02:37 UTC), still sees its four planted faults fail as they must (``KIT FAIL``, ``ECO BANNED
+FAIL: 271 banned instances left``, ``ECO FAIL: the global router read no routes``, ``719 are unproven``).
 
 Not done here
 -------------
