@@ -10,9 +10,10 @@ set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "bu
 set eco_kit [expr {[info exists ::env(ECO_KIT)] ? $::env(ECO_KIT) : "build/eco/kit"}]
 set build_dir [expr {[info exists ::env(ECO_BUILD_DIR)] ? $::env(ECO_BUILD_DIR) : "build/eco/fta_top"}]
 set hold_margin_ns 0.03
-# The top's ECO repairs setup to zero. Its measure now reads sign-off's figure at the RC corners (run
-# eco-corr-top-1), and its rounds lose up to 0.118 ns to the route on the counter paths (run eco-top-rc-1).
-set eco_setup_margin_ns 0.0
+# Setup is repaired to this margin. The measure reads sign-off's figure at the RC corners (run eco-corr-top-1),
+# and with a margin of 0 round 2's route took the counter path from +0.027 to -0.091 ns, a loss of 0.118 ns
+# (run eco-top-rc-1)
+set eco_setup_margin_ns 0.12
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode sg13g2_antennanp
 set ::clock_tree_built 1
