@@ -161,7 +161,9 @@ The fixes, in order:
 * Commit da26ae3 estimates every net from placement under the updated layer RC after the swap, and then reads
   the SPEFs, so that only the nets the ECO makes or cuts carry the estimate (cause 2), and repairs setup to a
   margin of 0.12 ns at the partition (``eco_setup_margin_ns``). The margin is a design decision: round 1's route
-  cost the bank paths 0.116 ns or more in run eco-base-1. The top's ECO keeps 0.
+  cost the bank paths 0.116 ns or more in run eco-base-1. The top's ECO kept 0 until commit ba15ef5, which gives
+  it 0.12 ns as well: with 0, round 2's route lost 0.118 ns on a counter path and the build missed setup at the
+  RC corners by 0.091 ns (run eco-top-rc-1); with 0.12 ns it ends at +0.092 ns (run eco-top-rc-2).
 * Commit 06a2de8 also left the setup of ``scan_en`` paths out of the partition's ECO, on the reading that
   sign-off times them in ``shift`` alone. That reading was wrong: on the ECO build of run eco-fix-1 sign-off read
   ``-1.31 ns ... scan_en to u_queue.g_place[0].u_gate.u_cell/SCE; 910 of 12830 endpoints miss``, where round 1's

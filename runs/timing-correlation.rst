@@ -378,7 +378,9 @@ round 1's reading that eco-fix-1 credited to the estimate therefore came from el
 resizer's own estimate of its new buffers gave was not read. A whole top ECO on make-signoff-7's frozen top with
 both fixes (run eco-top-rc-1, commit 33e3f44) ends at -0.091 ns in its own measure and -0.090928 ns in
 sign-off's ``slack`` group at the RC corners, from -0.246 ns: the two readings agree, and the top ECO still
-misses setup, since round 2's route lost 0.118 ns on the counter path against the placement estimate.
+misses setup, since round 2's route lost 0.118 ns on the counter path against the placement estimate. With a
+setup margin of 0.12 ns for the top's repair as well (commit ba15ef5, run eco-top-rc-2) the top ECO ends at
++0.092 ns and sign-off's ``slack`` group passes at the RC corners, +0.092052 ns setup and +0.047095 ns hold.
 
 What was read and what was not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

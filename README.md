@@ -231,7 +231,10 @@ Open:
   now take each corner's RC and are no longer dropped by the SPEF read (commit 33e3f44). The top ECO redone with
   them on make-signoff-7's frozen top ends at -0.091 ns, and sign-off's `slack` group agrees (-0.090928 ns, run
   eco-top-rc-1): the top ECO still misses setup, since its route loses 0.118 ns on the counter path against the
-  placement estimate, and its repair keeps no setup margin. Not yet fixed.
+  placement estimate, and its repair kept no setup margin. With the partition's 0.12 ns margin for the top's
+  repair too (commit ba15ef5) it ends at +0.092 ns and sign-off's `slack` group passes at the RC corners,
+  +0.092052 ns setup and +0.047095 ns hold (run eco-top-rc-2, make-signoff-7's frozen top and partition ECO
+  views; the other groups were not run).
 - `signoff run --release` has not been run, runs/signoff.csv, the excerpts, the pictures, the manifest and the ECO
   counts are make-signoff-5's, and release 1.0 is not made.
 - The directed interface runs are RTL runs only; gatesim was not run on the new top bench start.
