@@ -5,7 +5,7 @@
 #   START_DB       the round's start database; with PLACES_OUT, its cells' places are written there and nothing
 #                  else is done
 #   DB             the round's routed result
-#   PLACES         the start database's places, as PLACES_OUT wrote them
+#   PLACES         the start database's places, as PLACES_OUT wrote them with the same flow/lib/eco.tcl
 #   SPEF_PREFIX    the result's extraction, PREFIX.CORNER.spef
 #   CORNER_RC      1: each corner estimated at its own capacitance (eco_corner_rc); 0: setRC.tcl alone, as the
 #                  ECO estimated before that
@@ -79,14 +79,16 @@ if {$corner_rc eq "1"} {
 set handle [open [require_file [setting PLACES REQUIRED]]]
 set places [read $handle]
 close $handle
+# The result's cells are described by the same eco_places as the start's, so that the comparison follows
+# whatever that procedure records
+set now [eco_places]
 set changed [dict create]
 set cells 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isFiller] || [$master getType] eq "CORE_ANTENNACELL"} continue
   set name [$inst getName]
-  if {[dict exists $places $name] &&
-      [dict get $places $name] eq [list [$inst getLocation] [$inst getOrient] [$master getName]]} continue
+  if {[dict exists $places $name] && [dict get $places $name] eq [dict get $now $name]} continue
   incr cells
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
