@@ -56,4 +56,7 @@ Not done here
 -------------
 
 * The proof run's own sign-off verdict of this build was not waited for.
-* The proof run's top ECO did not exist when this was read (02:31 UTC).
+* The proof run's top ECO did not exist when this was read (02:31 UTC). That run reached its top ECO's second
+  round and was then started again in the same build at another commit (03:25 UTC), so no top ECO of 1f1a9c6 was
+  read. Its own sign-off of this partition ECO build ended ``SIGNOFF PASS fta_port-eco: 31 passed`` with
+  ``setup_slack_ns=0.14371``, the nominal-RC figure above.

@@ -386,10 +386,13 @@ What was read and what was not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Read: sign-off's ``parasitics`` and ``timing`` scripts, command lines, logs and ``sta.tsv`` of eco-fix-2's
-  build and of the two ``--only slack`` runs on make-signoff-7's top ECO; every setup endpoint at slow in the
+  build, of the proof run's partition ECO build at 1f1a9c6, and of the ``--only slack`` runs on copies of these
+  builds and of make-signoff-7's top ECO; every setup endpoint at slow in the
   functional mode in each reading; the worst path of each build in full.
 * Not read: hold paths (only the figures lines), the ``shift`` mode path by path, the typical corner, and the
   partition ECO views that the top reads (taken as given by both).
+* Not read: the proof run's top ECO at 1f1a9c6, which had not ended when that run was started again at another
+  commit (03:25 UTC).
 * Not run: a partition ECO with the fixes; a whole sign-off of any ECO build with the corner rules (only
   ``--only slack``).
 * The placement estimate's own error against the routed wire (0.158 ns on the top's worst path, -35 ps at the
