@@ -30,13 +30,22 @@ build/eco/kit. Nothing of the kit is copied into the repository.
    * - ``platforms/ihp-sg13g2/rcx_patterns.rules``
      - coupling and fringe capacitance times 1.12 in every row of the OVER, UNDER, DIAGUNDER and OVERUNDER tables
        of Metal2 to Metal5: 865 rows in 16 tables. RESOVER tables hold resistance only and stay.
-     - the ECO's extraction, the finish scripts, and sign-off through ``rcx`` of each ``[[corner]]``
+     - the ECO's extraction, the finish scripts, and sign-off through ``rcx`` of its typical ``[[corner]]``
+   * - ``rcx_patterns_max.rules``, ``rcx_patterns_min.rules``
+     - the updated rules with every coupling and fringe capacitance of every layer times 1.12 and 0.88: 1,242 rows each
+     - sign-off through ``rcx`` of its slow and fast ``[[corner]]``
    * - ``dont_use.txt``, ``platforms/ihp-sg13g2/config.mk``
      - the platform's four dont-use cells and the five banned ones
      - ``set_dont_use`` before every repair of the ECO
    * - ``sg13g2_stdcell.lef``
      - the kit's cell LEF without the five banned cells
      - sign-off's ``[platform]``, so that a database that still holds a banned cell is not the platform's
+
+Sign-off times the frozen levels with the kit's rules at maximum RC at slow and minimum RC at fast: its SPEFs
+carry every capacitance times 1.12 and 0.88 (``*C_UNIT 1.12 PF`` and ``0.88 PF``). Rules that a ``[[corner]]``
+names are taken as they are, and ``rc = "max"`` beside them changes nothing (``*C_UNIT 1 PF``, run
+eco-corr-port-1). Each RC corner therefore gets its own copy of the updated rules, so that the ECO builds are
+timed at the same RC corners as the frozen ones, and as the ECO's own extraction times them.
 
 Every other platform file is a link to the installed one. The script stops with ``KIT FAIL`` when one of the four
 ``set_layer_rc`` lines, either ``set_wire_rc`` line, any of the 16 tables, the dont-use list, or a banned cell in the
@@ -81,7 +90,8 @@ ECO steps
 1. The frozen final database is copied to build/eco/LEVEL/frozen.odb, which every later session reads, so that a
    rebuild of the frozen level meanwhile changes nothing.
 2. ``before``: the frozen database is extracted with the updated rules, with the slow corner's capacitance times
-   1.12 and the fast corner's times 0.88 as the level's route stage and sign-off scale them, and timed.
+   1.12 and the fast corner's times 0.88 as the level's route stage scales them and as sign-off reads its
+   corner copies of the rules, and timed.
 3. Round 1: the frozen database with those SPEFs, the new dont-use list and the new layer RC. The global router
    starts its incremental mode, so that it follows every change from here on, and reads the database's routes
    back from its guides, which the repair needs (below). Fill is removed, the banned
@@ -151,7 +161,9 @@ The fixes, in order:
 * Commit da26ae3 estimates every net from placement under the updated layer RC after the swap, and then reads
   the SPEFs, so that only the nets the ECO makes or cuts carry the estimate (cause 2), and repairs setup to a
   margin of 0.12 ns at the partition (``eco_setup_margin_ns``). The margin is a design decision: round 1's route
-  cost the bank paths 0.116 ns or more in run eco-base-1. The top's ECO keeps 0.
+  cost the bank paths 0.116 ns or more in run eco-base-1. The top's ECO kept 0 until commit ba15ef5, which gives
+  it 0.12 ns as well: with 0, round 2's route lost 0.118 ns on a counter path and the build missed setup at the
+  RC corners by 0.091 ns (run eco-top-rc-1); with 0.12 ns it ends at +0.092 ns (run eco-top-rc-2).
 * Commit 06a2de8 also left the setup of ``scan_en`` paths out of the partition's ECO, on the reading that
   sign-off times them in ``shift`` alone. That reading was wrong: on the ECO build of run eco-fix-1 sign-off read
   ``-1.31 ns ... scan_en to u_queue.g_place[0].u_gate.u_cell/SCE; 910 of 12830 endpoints miss``, where round 1's
@@ -164,6 +176,25 @@ The fixes, in order:
   groups were not run there).
 
 The figures after the fixes come from runs eco-fix-1 and eco-fix-2 and the proof run (runs/make-signoff-7.rst).
+
+Two later readings correct this account (runs eco-corr-port-1 and eco-corr-top-1):
+
+* The estimate of da26ae3 did not reach the timer. ``read_spef`` for a corner drops every estimated parasitic of
+  that corner, so the nets that the SPEFs lack stayed bare pins; round 1's swapped figure was -0.107 ns with the
+  estimate (eco-fix-2) and without it (eco-base-1). Commit 33e3f44 appends the estimate of those nets to each
+  corner's extracted SPEF (1,190 swap nets in round 1) and estimates each corner at its own RC.
+* Sign-off's 0.127 ns over the ECO's own +0.097 ns is its extraction at nominal RC, where the ECO times the slow
+  corner at 1.12 times the capacitance (+0.129 ns), less 2 ps of reference register. With the corner rules of
+  commit a0b9f59 sign-off reads that build at +0.097984 ns.
+
+The ECO's timing against sign-off's
+-----------------------------------
+
+Sign-off times the ECO builds at the same RC corners as the frozen levels: the slow corner with every
+capacitance of the updated rules times 1.12, the fast one times 0.88 (``rcx_patterns_max.rules`` and
+``rcx_patterns_min.rules``). The ECO's measures extract once and scale the same way, and its repairs estimate
+new nets at each corner's RC. On make-signoff-7's top ECO build the two agree within 2.29 ps on every setup
+endpoint, and at the partition within 0.9 ps (runs eco-corr-top-1 and eco-corr-port-1).
 
 Function check
 --------------

@@ -129,9 +129,16 @@ eco-top: $(ECO_TOP)/6_final.gds $(ECO_TOP)/fta_top.lef $(foreach corner,$(ECO_CO
 
 # SIGN-OFF OF THE ECO BUILDS
 # The banned count is the project's own check; the sign-off configurations add the updated kit's views
+ECO_PORT_SIGNOFF_RUN = signoff run signoff/fta_port.eco.toml $(SIGNOFF_RECORD_FLAG) --out $(ECO_PORT)/signoff -j $(ECO_THREADS) \
+  > $(ECO_PORT)/logs/signoff.log 2>&1; status=$$?; tail -40 $(ECO_PORT)/logs/signoff.log; exit $$status
+
 signoff-eco-port: eco-port ## banned count and the whole sign-off of the partition's ECO build
-	signoff run signoff/fta_port.eco.toml $(SIGNOFF_RECORD_FLAG) --out $(ECO_PORT)/signoff -j $(ECO_THREADS) > $(ECO_PORT)/logs/signoff.log 2>&1; \
-	  status=$$?; tail -40 $(ECO_PORT)/logs/signoff.log; exit $$status
+	$(ECO_PORT_SIGNOFF_RUN)
+
+# The same sign-off on the partition's ECO build as it stands, with no prerequisite: make signoff runs it after
+# eco-port and beside the top's ECO build, so that no stamp of the partition's ECO is evaluated by two makes
+signoff-eco-port-built:
+	$(ECO_PORT_SIGNOFF_RUN)
 
 signoff-eco-top: eco-top ## banned count and the whole sign-off of the top's ECO build
 	signoff run signoff/fta_top.eco.toml $(SIGNOFF_RECORD_FLAG) --out $(ECO_TOP)/signoff -j $(ECO_THREADS) > $(ECO_TOP)/logs/signoff.log 2>&1; \
