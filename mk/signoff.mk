@@ -7,20 +7,24 @@
 # The partition is built first. Then three chains run side by side, and each is one make at a time, so no
 # stage is ever built by two makes at once:
 # - the partition's sign-off, strict antenna check and clock figures;
-# - the top, from the partition's final views to its sign-off and the checks that read it;
+# - the top, from the partition's final views to its final database; then, once the partition's sign-off is
+#   listed, the top's sign-off, which reads the partition's sign-off report, and the checks that read it (in
+#   run make-signoff-8's third pass the top was already built, and its sign-off ran while the partition's had
+#   emptied its folder: `macro.report: there is no file build/flow/fta_port/signoff/report.json`);
 # - the ECO builds: the partition's ECO; then its sign-off beside the top's ECO, which starts once the top's
 #   finish step is listed and reads the frozen top and the partition's ECO views; then the top ECO's sign-off,
 #   which reads the partition ECO's sign-off report.
 # The steps that read both levels and both builds come last. Nothing is started by hand.
 SIGNOFF_FIRST := finish-port
 SIGNOFF_PORT_CHAIN := signoff-port antenna-strict-port measure-clock-port
-SIGNOFF_TOP_CHAIN := views-port finish-top signoff-top antenna-strict-top measure-channels hold-buffers dft-checks
+SIGNOFF_TOP_BUILD := views-port finish-top
+SIGNOFF_TOP_CHAIN := signoff-top antenna-strict-top measure-channels hold-buffers dft-checks
 SIGNOFF_ECO_CHAIN := eco-port
 SIGNOFF_ECO_PORT_SIGNOFF := signoff-eco-port-built
 SIGNOFF_ECO_TOP_CHAIN := eco-top
 SIGNOFF_ECO_TOP_SIGNOFF := signoff-eco-top
 SIGNOFF_LAST := flat-timing ir-sum handoff
-SIGNOFF_STEPS := $(SIGNOFF_FIRST) $(SIGNOFF_PORT_CHAIN) $(SIGNOFF_TOP_CHAIN) $(SIGNOFF_ECO_CHAIN) \
+SIGNOFF_STEPS := $(SIGNOFF_FIRST) $(SIGNOFF_PORT_CHAIN) $(SIGNOFF_TOP_BUILD) $(SIGNOFF_TOP_CHAIN) $(SIGNOFF_ECO_CHAIN) \
   $(SIGNOFF_ECO_PORT_SIGNOFF) $(SIGNOFF_ECO_TOP_CHAIN) $(SIGNOFF_ECO_TOP_SIGNOFF) $(SIGNOFF_LAST)
 SIGNOFF_LIST := build/signoff_steps.txt
 # SIGNOFF_RECORD=1 gives each sign-off run of both levels and both ECO builds --record, so that the run writes
@@ -52,7 +56,8 @@ signoff: ## rebuild both levels and their ECO builds, run signoff on each and th
 	@echo "# make signoff from $$(git rev-parse --short HEAD 2>/dev/null || echo 'no git'), started $$(date -u +%FT%TZ)" > $(SIGNOFF_LIST)
 	@$(call signoff_chain,$(SIGNOFF_FIRST))
 	@{ $(call signoff_chain,$(SIGNOFF_PORT_CHAIN)); } & \
-	  { $(call signoff_chain,$(SIGNOFF_TOP_CHAIN)); } & \
+	  { $(call signoff_chain,$(SIGNOFF_TOP_BUILD)); $(call signoff_wait_for,signoff-port); \
+	    $(call signoff_chain,$(SIGNOFF_TOP_CHAIN)); } & \
 	  { $(call signoff_chain,$(SIGNOFF_ECO_CHAIN)); \
 	    { $(call signoff_chain,$(SIGNOFF_ECO_PORT_SIGNOFF)); } & \
 	    { $(call signoff_wait_for,finish-top); $(call signoff_chain,$(SIGNOFF_ECO_TOP_CHAIN)); } & \
