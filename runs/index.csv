@@ -77,3 +77,4 @@ eco-corr-top-1,2026-12-23,fta_top,"make-signoff-7's top ECO build (da26ae3) read
 eco-top-rc-1,2026-12-23,fta_top,"top ECO at 33e3f44 on make-signoff-7's frozen top and partition ECO views: estimates at each corner's RC and kept beside the SPEFs; after round 2 -0.091 ns (make-signoff-7 -0.246 ns), sign-off --only slack at the RC corners -0.090928 ns setup, +0.046635 ns hold: still fails, round 2 route loss 0.118 ns on the counter path, repair ended at -0.027 ns (RSZ-0062)",-0.091,-0.120,0.047,not measured,0,409038,eco-top-rc-1.rst
 eco-corr-proof9-1,2026-12-23,fta_port,"the proof run's partition ECO (1f1a9c6) read at a04208c: the ECO's -0.0004 ns against sign-off's sta.tsv +0.143711 ns is sign-off's SPEF at nominal RC (+0.1384 ns) and three corners' reference register (+0.0057 ns); sign-off --only slack with the RC corner rules (a0b9f59) +0.004634 ns setup, +0.081393 ns hold",0.005,0.000,0.081,not measured,not run,481353,eco-corr-proof9-1.rst
 eco-top-rc-2,2026-12-23,fta_top,"top ECO at ba15ef5 (eco-top-rc-1 with a 0.12 ns setup margin) on make-signoff-7's frozen top and partition ECO views: after round 2 +0.092 ns, sign-off --only slack at the RC corners PASS +0.092052 ns setup, +0.047095 ns hold; other sign-off groups not run",0.092,0.000,0.047,not measured,0,409102,eco-top-rc-2.rst
+scan-tree-trial-1,2026-12-23,fta_port-eco,"scan_en tree of make-signoff-8 pass 4 partition ECO result (2fa5b12) removed and rebuilt by repair_design, placement estimates at the RC corners: 757 buffers for 4,196 sinks; scan_en worst setup -0.262 ns as built, -3.033 ns rebuilt",-0.262 (estimate),not measured,not measured,not measured,not run,not measured,scan-tree-trial-1.rst

@@ -13,16 +13,16 @@ The merged GDS of the routed top from run make-signoff-5 (commit ce3e548), drawn
 the top's TopMetal2 straps. North is up: `u_port3` and `u_port2` (mirrored) above the shared band, `u_port1` and
 `u_port0` below it, each partition's four banks at its outer edge, the two counter SRAMs at the band's east end.
 
-**State: not signed off, not released.** The proof run of this session, make-signoff-7 at commit da26ae3 from
-an empty build (runs/make-signoff-7.rst), failed sign-off of the frozen partition on 2 of 4,169 flip-flop clock
-pins over 150 ps at typical, of the partition's ECO build on setup (-0.80761 ns) through an ECO change of that
-commit, and of the top on one antenna net (its slack passed at +0.12222 ns setup, +0.053499 ns hold); every level
-also failed sign-off's `record` check, since runs/signoff.csv still holds make-signoff-5's figures. Each cause is
-read and fixed on main after da26ae3 (commits 01b063d, 0d63e20 and 72b1675), each shown on a partial run
-(eco-fix-2: sign-off's `slack` group passes on the ECO build at +0.22429 ns; clock-sinks-1: the `clocks`, `slack`
-and `electrical` groups pass on the rebuilt partition; antenna-rounds-1: 0 antenna nets in the top's repair), but
-no whole run has been made at the current commit, and the figures are still to be recorded with `--record`. The
-table below is from run make-signoff-5 (commit ce3e548) unless its row says otherwise.
+**State: not signed off, not released.** The proof run of release 1.0, make-signoff-8, is `make signoff
+SIGNOFF_RECORD=1` from an empty build, run again in the same build after each fix (runs/make-signoff-8.rst). Its
+pass 1 (commit 1f1a9c6) signed off the frozen partition (`SIGNOFF PASS fta_port: 29 passed`, setup +0.023 ns,
+hold +0.060379 ns) and failed the top on two nets left open by pin swaps in its repair (routing, LVS,
+parasitics). Fixed in bd893f3; pass 3 (d6a1c93) showed the top's `routing` and `parasitics` passing, setup
++0.13825 ns, hold +0.057151 ns, but its other groups stopped because the top's sign-off had started while the
+partition's emptied its folder (fixed in 2fa5b12). Pass 4 (2fa5b12) was running at this commit: `signoff-port`
+passed again, and the partition's ECO, now timed at the RC corners, ends at -0.036 ns in the flow on `scan_en`
+paths (+0.121 ns without them), so its sign-off is expected to fail. The table below is from run make-signoff-5
+(commit ce3e548) unless its row says otherwise; runs/signoff.csv still holds make-signoff-5's figures.
 
 ## Targets and results
 
@@ -114,6 +114,23 @@ to be run (next: from an empty build, in the first hour of a session).
 
 Closed:
 
+- Pin swaps no longer leave nets open: the top's repair and the ECO release the nets of every cell whose place,
+  master or pin nets changed, and both stop on a partially annotated driver (commit bd893f3;
+  `scripts/check_opens.tcl` fails on make-signoff-8's pass-1 top with its 2 open nets and passes on make-signoff-7's
+  top). In make-signoff-8's pass 3 the top's sign-off passed `routing` (6 of 6) and `parasitics` (3 of 3).
+- The ECO builds are signed off at the RC corners: sign-off reads corner copies of the updated extraction rules at
+  1.12 and 0.88 times the capacitance, as it scales the kit's rules for the frozen levels; before, it timed them at
+  nominal RC, which was 0.129 ns of the partition ECO's difference with its own measure and 0.340 ns of the top's.
+  The ECO's repair estimates each corner's RC (runs eco-corr-port-1, eco-corr-top-1, eco-top-rc-1 and eco-top-rc-2;
+  runs/timing-correlation.rst, section ECO builds).
+- `make signoff SIGNOFF_RECORD=1` gives its four sign-off runs `--record`; `make release` runs `signoff run
+  --release` on the four configurations side by side. `make signoff` waits for the partition's sign-off before the
+  top's, and runs the partition ECO's sign-off beside the top's ECO build.
+- The top's four diode rounds and the 0.61 pF north output budget are built: in make-signoff-8's pass 1 the top's
+  repair left 0 antenna nets and 0 partition output pins over the flow's limit, and sign-off's `antenna` and the
+  strict antenna check passed at both levels.
+- The hand-off Liberty views index every check and arc by the clock pin's slew and write the arcs once derated;
+  the top's `iq2_*` hold optimism fell from 74.9 to 79.7 ps to 6.6 to 11.9 ps against flat timing (run views-2).
 - The partition ECO's setup miss of make-signoff-6 has both causes read and fixed (doc/eco.rst, section Causes of
   the partition's setup miss): the repair's worst endpoints were the scan-enable paths to the clock gates, where
   every failed buffer tree lay, and the nets that the ECO made carried no parasitics, so round 1 read the bank
@@ -193,24 +210,18 @@ Closed:
 
 Open:
 
-- No whole `make signoff` has passed at the current commit. make-signoff-7 (da26ae3) failed `signoff-port`
-  (clock-pin slew), `signoff-eco-port` (setup -0.80761 ns, clock-pin slew, record) and `signoff-top` (antenna,
-  levels, record; its slack passed at +0.12222 ns setup, +0.053499 ns hold); its top ECO and the steps after were
-  still running when this was written. Its top's flow read setup +0.122 ns and hold +0.053 ns at `6_final`,
-  with 0 router markers.
-- The top's sign-off in make-signoff-7 failed `antenna`: net `g_edge[1].u_edge.ev_frame_drop` ends on a scan
-  flop's `SCD` pin (`ev_accepted[2]`) at a cumulative ratio of 234.5 against 200. The repair stage's diodes did
-  not clear it in its two rounds (6, 2, then 1 net), and its gate enlargement takes only buffers and inverters, so
-  it left the net (`antenna_nets_round1 1`; finish-top does not stop on it). Commit 72b1675 allows four diode rounds;
-  on make-signoff-7's routed top the third round's one diode leaves 0 antenna nets by the flow's own check, with
-  0 router markers and setup +0.123 ns (run antenna-rounds-1). Sign-off's antenna check has not run on it.
-- Sign-off's `record` check compares the main figures with runs/signoff.csv, which still holds make-signoff-5's
-  (the top's setup +0.33211 ns against +0.12222 ns now): every level's sign-off fails it until a run's figures are
-  recorded (`signoff run --record`) and committed before the proof run.
-- The north partition outputs' budget of 0.25 pF was short: with the partition driving them hard, the top no
-  longer buffers them, and 103 of 568 north pins carried more, up to 0.5388 pF (`u_port0/rma_tvalid`, run
-  output-loads-1). The budget is now 0.61 pF and the top's 1.6 ns exception on partition output pins is removed
-  (0 pins over 1.0 ns in make-signoff-7); neither has been built yet.
+- No whole `make signoff` has passed at one commit. Run make-signoff-8's pass 4 (2fa5b12) was running when
+  this was written; its record gives each pass and its state (runs/make-signoff-8.rst).
+- The partition's ECO misses setup on `scan_en` at the RC corners: -0.036 ns after its second round in the flow
+  (+0.121 ns without `scan_en`; make-signoff-8, pass 4). On the frozen database under the updated kit, `scan_en`
+  to `u_queue.entry_data[968]/SCE` reads -0.111 ns, through a tree that ends in four `sg13g2_buf_1` fanout
+  buffers in a row. After the second round's repair, the worst path runs from `scan_en` to the clock gates'
+  `SCE` through nine `sg13g2_buf_16` buffers of fanout 1 or 2 in series (1.13 ns). The ECO's sign-off in pass 1 passed only because it was timed at
+  nominal RC. Not yet fixed.
+- The partition's route stage releases only the nets of cells whose place or master changed, so a pin swap there
+  would leave an open as it did in the top's repair. make-signoff-8's partition swapped no pins in that stage
+  (its `7_route` log has no `RSZ-0043`). The fix (branch h/port-swaps, 5b05fd6) reruns every partition stage and
+  waits for after release 1.0.
 - The Liberty views lump the partition's clock net into its `clk` pin, so the top's clock reaches the pins 16 to
   19 ps late at slow against flat timing; setup at slow into the partitions, and from the top's inputs through
   them, is up to 23.9 and 25.7 ps optimistic, over the 12.5 ps tolerance (run views-2). An effective pin
@@ -226,22 +237,11 @@ Open:
   (run views-2), while the flow's views, which the top's build reads, are still timed from a step and keep the
   double derate. The port budgets' reference registers of sign-off and flat timing are 0.129 ns apart (flat
   timing picks one inside a partition, sign-off one of the top).
-- ECO sign-off at the RC corners: the ECO configurations named the updated extraction rules for every corner,
-  and sign-off takes such rules as they are, so it timed the ECO builds at nominal RC where the frozen levels are
-  timed at 1.12 and 0.88 times the capacitance. That was all of the difference between the ECO's own measure and
-  sign-off: +0.129 ns at the partition (eco-fix-2) and +0.340 ns at the top (make-signoff-7's ECO build). With
-  corner copies of the rules (commit a0b9f59) the two agree within 2.29 ps, and make-signoff-7's top ECO build
-  fails setup at -0.24611 ns (runs eco-corr-port-1 and eco-corr-top-1, `--only slack`). The proof run at 1f1a9c6
-  reads its partition ECO at +0.143711 ns in sign-off and -0.0004 ns in the ECO; at the RC corners sign-off reads
-  it at +0.004634 ns (run eco-corr-proof9-1). The repair's estimates
-  now take each corner's RC and are no longer dropped by the SPEF read (commit 33e3f44). The top ECO redone with
-  them on make-signoff-7's frozen top ends at -0.091 ns, and sign-off's `slack` group agrees (-0.090928 ns, run
-  eco-top-rc-1): the top ECO still misses setup, since its route loses 0.118 ns on the counter path against the
-  placement estimate, and its repair kept no setup margin. With the partition's 0.12 ns margin for the top's
-  repair too (commit ba15ef5) it ends at +0.092 ns and sign-off's `slack` group passes at the RC corners,
-  +0.092052 ns setup and +0.047095 ns hold (run eco-top-rc-2, make-signoff-7's frozen top and partition ECO
-  views; the other groups were not run).
-- `signoff run --release` has not been run, runs/signoff.csv, the excerpts, the pictures, the manifest and the ECO
+- The top's ECO at the RC corners: redone on make-signoff-7's frozen top with a 0 ns setup margin it ended at
+  -0.091 ns, since its route lost 0.118 ns on the counter path against the placement estimate (run eco-top-rc-1);
+  with the partition's 0.12 ns margin it ended at +0.092 ns, and sign-off's `slack` group passed at +0.092052 ns
+  setup and +0.047095 ns hold (run eco-top-rc-2; the other groups were not run). Not yet built in a proof run.
+- `signoff run --release` has not been run; runs/signoff.csv, the excerpts, the pictures, the manifest and the ECO
   counts are make-signoff-5's, and release 1.0 is not made.
 - The directed interface runs are RTL runs only; gatesim was not run on the new top bench start.
 - Placed cells are 111,222 against the estimate of about 77,000 (run make-signoff-5); the netlists alone hold
