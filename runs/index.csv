@@ -77,3 +77,4 @@ eco-corr-top-1,2026-12-23,fta_top,"make-signoff-7's top ECO build (da26ae3) read
 eco-top-rc-1,2026-12-23,fta_top,"top ECO at 33e3f44 on make-signoff-7's frozen top and partition ECO views: estimates at each corner's RC and kept beside the SPEFs; after round 2 -0.091 ns (make-signoff-7 -0.246 ns), sign-off --only slack at the RC corners -0.090928 ns setup, +0.046635 ns hold: still fails, round 2 route loss 0.118 ns on the counter path, repair ended at -0.027 ns (RSZ-0062)",-0.091,-0.120,0.047,not measured,0,409038,eco-top-rc-1.rst
 eco-corr-proof9-1,2026-12-23,fta_port,"the proof run's partition ECO (1f1a9c6) read at a04208c: the ECO's -0.0004 ns against sign-off's sta.tsv +0.143711 ns is sign-off's SPEF at nominal RC (+0.1384 ns) and three corners' reference register (+0.0057 ns); sign-off --only slack with the RC corner rules (a0b9f59) +0.004634 ns setup, +0.081393 ns hold",0.005,0.000,0.081,not measured,not run,481353,eco-corr-proof9-1.rst
 eco-top-rc-2,2026-12-23,fta_top,"top ECO at ba15ef5 (eco-top-rc-1 with a 0.12 ns setup margin) on make-signoff-7's frozen top and partition ECO views: after round 2 +0.092 ns, sign-off --only slack at the RC corners PASS +0.092052 ns setup, +0.047095 ns hold; other sign-off groups not run",0.092,0.000,0.047,not measured,0,409102,eco-top-rc-2.rst
+views-4,2026-12-23,both,"hand-off Liberty views of make-signoff-8's finals (partition of 1f1a9c6, top repaired at 26539c5, both kept at d6a1c93), written and compared at d6a1c93: every hold path within 12.5 ps (worst 0.0088 ns); setup at slow into the partitions +0.0086 to +0.0178 ns (5 of 10 over) and from scan_in up to +0.0205 ns (6 of 10 over), inside the 24 and 26 ps guard bands; clock pins 8.2 to 10.6 ps late at slow; planted 40 ps fault fails at 0.0363 ns; ECO views not compared",not measured,not measured,not measured,not measured,not run,not measured,views-4.rst
