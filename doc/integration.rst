@@ -112,6 +112,10 @@ every other check. Typical was not compared; the slow figures serve for it.
      - 11.9 ps
      - none beyond the tolerance
 
+Run views-4 compared the views of make-signoff-8's builds the same way. It measured 17.8 ps on the partition's
+inputs and 20.5 ps on the top's inputs at slow, and at most 8.8 ps on every hold path, all inside the bands
+above. The bands keep run views-2's figures, the larger of the two runs.
+
 Pins
 ----
 

@@ -123,6 +123,11 @@ setup into a partition optimistic and setup out of one pessimistic, and hold the
 the pin were tried (run views-2, section Found on the way); the paths that it takes over the tolerance carry a
 guard band in *Integration notes*, section Views.
 
+Run views-4 measured the same terms on make-signoff-8's views. Their largest sum is 12.01 ps (the top's inputs
+at slow: 4.19 + 1.89 ps of the top's check, 4.27 + 1.66 ps of the partition's), so the 12.5 ps tolerance holds
+for them. Their clock pins are 8.2 to 10.6 ps late at slow (7.4 to 9.6 ps on the early side) and 2.0 to 3.2 ps
+at fast, about half of run views-2's figures.
+
 The 35 ps tolerance before
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

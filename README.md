@@ -218,7 +218,10 @@ Open:
   fails on these paths. The ECO builds' hand-off views were written once to try the make path, not compared, and
   a whole `make handoff` on the new views has not run. On the 1f1a9c6 proof run the views were written but not
   compared: its top has two open nets (`_06512_`, `net1351`; sign-off's routing and LVS fail), which stop flat
-  timing (run views-3).
+  timing (run views-3). On the same run (make-signoff-8) after its top repair was mended (bd893f3), every hold
+  path is within the tolerance (worst 8.8 ps) and setup at slow is up to 17.8 ps optimistic into the partitions
+  and 20.5 ps from `scan_in`, inside the guard bands; the clock pins are 8.2 to 10.6 ps late at slow (run
+  views-4). Its ECO views were not compared.
 - Timing correlation: the flow and sign-off of the top agree within 5 ps on every crossing path (0.158 ns before
   the SDC was read again after the SPEFs; the 5 ps is the reference register that three corners pick) and
   within 1 ps on its own paths (run correlation-3, on make-signoff-7). The clock slew at the partitions' `clk`
