@@ -138,9 +138,24 @@ The lumped clock pin is the largest difference again, but half of run views-2's 
 
 At slow the four pins are 8.2 to 10.6 ps late (7.4 to 9.6 ps on the early side), at fast 2.0 to 3.2 ps (1.8 to
 2.9 ps), against 16.0 to 19.3 ps and 6.9 to 9.8 ps in run views-2. The pins' slews at slow are 0.1983 to
-0.3182 ns in the view and 0.1971 to 0.3267 ns flat. The early side of the capture clock and the check's terms
-give 9.5 + 5.93 = 15.4 ps on ``u_port2/rst_n``, 2.4 ps short of the 17.8 ps measured. That rest was not split
-here.
+0.3182 ns in the view and 0.1971 to 0.3267 ns flat.
+
+The worst path, into ``u_port2/rst_n``, was split with ``REPORT_PINS`` (scripts/view_boundary.tcl, added after
+the comparison; its flat and hier steps at slow gave the same slacks and the same crossing file again). The
+path starts at the top's reset synchroniser ``u_rst_sync.clk_release`` and ends on a recovery check inside the
+partition. Flat timing and the view agree on the data up to the top's last buffer on the net, within 0.8 ps::
+
+  flat:  0.0546    0.3515    0.4342    7.1639 ^ fanout2398/X (sg13g2_buf_1)
+  view:  0.0546    0.3517    0.4350    7.1647 ^ fanout2398/X (sg13g2_buf_1)
+         0.3518    0.0050    7.1697 ^ u_port2/rst_n (fta_port)
+
+The capture clock at the pin is 9.5 ps later in the view, as above. The view's check at the pin is 0.9477 ns,
+where flat timing's required time, less its 2.566 ns from the pin to the flip-flop's ``RESET_B``, implies
+0.9566 ns. So 9.5 ps of the 17.8 ps are the clock pin and about 9 ps are the check with the wire into the pin,
+which is about 3 ps over the tables' own 5.93 ps bound. The flat figure at the pin rests on a net delay that
+the report splits only at cells, so it is good to a few ps. The cause of those 3 ps was not traced. The view's
+check was measured with a ramp at the pin, while flat timing drives the partition's part of the net through
+the top's ``fanout2398``; that is a candidate, not a finding.
 
 Guard bands
 -----------
@@ -179,7 +194,9 @@ Not done
 * ``make handoff`` as a whole was not run on these views; OpenSTA read them back in the comparison only.
 * Only the ten worst paths of each class were compared, and the guard bands rest on them.
 * The clock tree paths are still from a step.
-* The 2.4 ps of ``u_port2/rst_n`` beyond the clock pin and the tables' terms was not traced.
+* The 3 ps of ``u_port2/rst_n`` beyond the clock pin and the tables' bound was not traced. Only that path and
+  ``u_port3/tg_next_tag[24]`` and ``reg_wdata[8]`` were reported (into the run's build); the others over the
+  tolerance were not split.
 * The rank and flat steps print ``Warning 101: flat_load.tcl line 88, object 'NULL' not found`` 928 times at
   each corner, beside the 1,164 to 1,165 lines of STA-1010 on the two clocks. The annotation check asks for the
   net of each of the 933 drivers without a load, and for 928 of them the lookup finds no net. They are counted

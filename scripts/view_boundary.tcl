@@ -15,6 +15,8 @@
 # ranked by flat's slack); the step fails when one is optimistic by more than TOLERANCE_NS, or when one reading
 # has a path that the other has not. A path from a port counts only where a check or an output delay bounds
 # it: the top's max delay on rst_n also ends on pins that no check holds (an antenna diode's input).
+# REPORT_PINS, a list of partition pins, also writes the worst path through each of them in the flat and hier
+# steps into OUT_DIR/paths_STEP_CORNER.txt, to split a difference that the comparison finds.
 source flow/lib/view.tcl
 
 proc setting {name {default ""}} {
@@ -365,6 +367,20 @@ proc slack_dict {lines} {
   return $slacks
 }
 
+# The worst path through each partition pin of REPORT_PINS: through its hierarchical pin flat, to the view's pin
+proc report_pins {step} {
+  if {![info exists ::env(REPORT_PINS)] || $::env(REPORT_PINS) eq ""} return
+  set file $::out_dir/paths_${step}_$::corner.txt
+  sta::redirect_file_begin $file
+  foreach name $::env(REPORT_PINS) {
+    set pin [get_pins $name]
+    set where [expr {$step eq "flat" ? "-through" : "-to"}]
+    report_checks -path_delay $::check $where $pin -format full_clock_expanded -fields {slew cap fanout} -digits 4
+  }
+  sta::redirect_file_end
+  puts "BOUNDARY $::corner $step: paths through $::env(REPORT_PINS) into $file"
+}
+
 proc finish {failures} {
   if {$failures} {
     puts "BOUNDARY FAIL"
@@ -396,6 +412,7 @@ if {$step eq "flat"} {
   set crossings [crossing_slacks 1]
   write_lines $crossing_file $crossings
   write_lines $out_dir/clock_flat_$corner.txt [clock_pins 1]
+  report_pins flat
   puts "BOUNDARY $corner flat: [llength $lines] data ports into $flat_file, [llength $crossings] partition pins into $crossing_file"
   exit 0
 }
@@ -423,6 +440,7 @@ if {$step eq "hier"} {
   set ::clock_tree_built 1
   apply_conditions [list [list $top_spef]]
   set lines [crossing_slacks 0]
+  report_pins hier
   foreach view_clock [clock_pins 0] flat_clock [read_lines $out_dir/clock_flat_$corner.txt] {
     lassign $view_clock instance - view_late view_early view_slew
     lassign $flat_clock - flat_pin flat_late flat_early flat_slew
