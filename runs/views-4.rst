@@ -1,5 +1,5 @@
 Run views-4: the hand-off Liberty views of make-signoff-8 against flat timing
-============================================================================
+=============================================================================
 
 Run views-4 repeated the comparison of run views-2 on the final databases of make-signoff-8, the proof run that
 stopped run views-3 with two open nets in its top. The top's repair was fixed by commit bd893f3, and the
@@ -195,7 +195,7 @@ Not done
 * Only the ten worst paths of each class were compared, and the guard bands rest on them.
 * The clock tree paths are still from a step.
 * The 3 ps of ``u_port2/rst_n`` beyond the clock pin and the tables' bound was not traced. Only that path and
-  ``u_port3/tg_next_tag[24]`` and ``reg_wdata[8]`` were reported (into the run's build); the others over the
+  ``u_port3/tg_next_tag[24]`` and ``reg_wdata[8]`` were reported; the others over the
   tolerance were not split.
 * The rank and flat steps print ``Warning 101: flat_load.tcl line 88, object 'NULL' not found`` 928 times at
   each corner, beside the 1,164 to 1,165 lines of STA-1010 on the two clocks. The annotation check asks for the
