@@ -181,10 +181,11 @@ view by 0.040 ns. The pin was ``rx_tdata[1]`` this time (``rx_tdata[0]`` in run 
 ECO builds
 ----------
 
-The ECO views were not compared. The comparison needs both ECO finals of one pass with their SPEFs, and at
-04:40 UTC make-signoff-8's fourth pass (2fa5b12) was in the partition ECO's first round (started 04:31 UTC).
-Its ECO folders then held no top ECO final at all, and a partition ECO final of the first pass (1f1a9c6,
-01:53 UTC), which the running ECO replaces.
+The ECO views were not compared. The comparison times the partition's ECO final inside the top's ECO final,
+and make-signoff-8 had no top ECO final of its current pass before this run stopped at 05:45 UTC. Its fourth
+pass (2fa5b12) wrote the partition ECO's final at 05:18 UTC (``eco-port`` PASS, 3,724 s) and started the top
+ECO at 05:31 UTC; at 05:40 UTC that was in its first round. The only other ECO finals in that build were the
+first pass's partition ECO (1f1a9c6, 01:53 UTC), since replaced, and no top ECO final at all.
 
 Not done
 --------
