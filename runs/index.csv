@@ -79,3 +79,4 @@ eco-corr-proof9-1,2026-12-23,fta_port,"the proof run's partition ECO (1f1a9c6) r
 eco-top-rc-2,2026-12-23,fta_top,"top ECO at ba15ef5 (eco-top-rc-1 with a 0.12 ns setup margin) on make-signoff-7's frozen top and partition ECO views: after round 2 +0.092 ns, sign-off --only slack at the RC corners PASS +0.092052 ns setup, +0.047095 ns hold; other sign-off groups not run",0.092,0.000,0.047,not measured,0,409102,eco-top-rc-2.rst
 scan-tree-trial-1,2026-12-23,fta_port-eco,"scan_en tree of make-signoff-8 pass 4 partition ECO result (2fa5b12) removed and rebuilt by repair_design, placement estimates at the RC corners: 757 buffers for 4,196 sinks; scan_en worst setup -0.262 ns as built, -3.033 ns rebuilt",-0.262 (estimate),not measured,not measured,not measured,not run,not measured,scan-tree-trial-1.rst
 views-4,2026-12-23,both,"hand-off Liberty views of make-signoff-8's finals (partition of 1f1a9c6, top repaired at 26539c5, both kept at d6a1c93), written and compared at d6a1c93: every hold path within 12.5 ps (worst 0.0088 ns); setup at slow into the partitions +0.0086 to +0.0178 ns (5 of 10 over) and from scan_in up to +0.0205 ns (6 of 10 over), inside the 24 and 26 ps guard bands; clock pins 8.2 to 10.6 ps late at slow; planted 40 ps fault fails at 0.0363 ns; ECO views not compared",not measured,not measured,not measured,not measured,not run,not measured,views-4.rst
+make-signoff-8,2026-12-23,both,"make signoff SIGNOFF_RECORD=1 from an empty build, four passes in one build (1f1a9c6, 26539c5, d6a1c93, 2fa5b12), in progress at 05:53 UTC: pass 1 top FAIL on 2 nets opened by pin swaps (fixed bd893f3); pass 3 top sign-off read a partition folder being emptied (fixed 2fa5b12); pass 4 SIGNOFF PASS fta_port 29 and fta_top 30; partition ECO at the RC corners -0.036 ns in the flow on scan_en",0.023 (port) / 0.13825 (top),not measured,0.060379 (port) / 0.057151 (top),0,0 (router),412550 (top),make-signoff-8.rst

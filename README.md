@@ -19,9 +19,11 @@ pass 1 (commit 1f1a9c6) signed off the frozen partition (`SIGNOFF PASS fta_port:
 hold +0.060379 ns) and failed the top on two nets left open by pin swaps in its repair (routing, LVS,
 parasitics). Fixed in bd893f3; pass 3 (d6a1c93) showed the top's `routing` and `parasitics` passing, setup
 +0.13825 ns, hold +0.057151 ns, but its other groups stopped because the top's sign-off had started while the
-partition's emptied its folder (fixed in 2fa5b12). Pass 4 (2fa5b12) was running at this commit: `signoff-port`
-passed again, and the partition's ECO, now timed at the RC corners, ends at -0.036 ns in the flow on `scan_en`
-paths (+0.121 ns without them), so its sign-off is expected to fail. The table below is from run make-signoff-5
+partition's emptied its folder (fixed in 2fa5b12). In pass 4 (2fa5b12) both frozen levels signed off with the
+lock compared: `SIGNOFF PASS fta_port: 29 passed` (setup +0.023 ns, hold +0.060379 ns) and `SIGNOFF PASS fta_top:
+30 passed` (setup +0.13825 ns, hold +0.057151 ns). The partition's ECO, now timed at the RC corners, ends at
+-0.036 ns in the flow on `scan_en` paths (+0.121 ns without them), so its sign-off is expected to fail; pass 4's
+ECO sign-offs and last steps were still running at this commit. The table below is from run make-signoff-5
 (commit ce3e548) unless its row says otherwise; runs/signoff.csv still holds make-signoff-5's figures.
 
 ## Targets and results
