@@ -1,5 +1,6 @@
 source flow/fta_port/setup.tcl
 source flow/lib/eco.tcl
+source eco/scan_enable_tree.tcl
 
 # The frozen final database; ECO_SOURCE may name another routed one. The ECO builds in a folder of its own.
 set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "build/flow/fta_port/8_final.odb"}]
@@ -28,6 +29,14 @@ proc eco_load {db} {
 proc eco_constraints {} {
   read_constraints $::sdc_flow
   set_propagated_clock [all_clocks]
+}
+
+# Round 1 builds scan_en's distribution again for arrival (eco/scan_enable_tree.tcl), after the swap and before the
+# estimate and repair
+proc eco_level_edits {round} {
+  if {$round == 1} {
+    scan_tree_rebuild scan_en
+  }
 }
 
 proc eco_route_layers {} {

@@ -1,5 +1,6 @@
 # ECO of the late kit update on a level's frozen database: the steps that both levels share
 source flow/lib/connectivity.tcl
+source eco/limit_repair.tcl
 
 # UPDATED KIT
 # The banned cells and the dont-use list come from the kit that eco/kit_update.py derived; the
@@ -273,24 +274,48 @@ proc eco_moved_cells {places} {
   return $moved
 }
 
-# Nets on the pins of the given cells lose their wires, so that the router takes them again
-proc eco_release_nets {cells} {
-  set nets [dict create]
+# Nets that lose their wires, so that the router takes them again: every signal net of a cell that is new, moved,
+# turned or on another master; of a cell that only changed pin nets, the nets of those pins before and after.
+# The scan-enable tree's rebuild moves one pin of each of 4,179 registers onto a new net: releasing all their nets
+# would route most of the partition again, its clock leaves among them.
+proc eco_release_nets {signatures cells} {
+  set block [ord::get_db_block]
+  set names [dict create]
   foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      dict set nets [$net getName] $net
+    set now [cell_signature $inst]
+    set name [$inst getName]
+    if {[dict exists $signatures $name] && [lrange [dict get $signatures $name] 0 2] eq [lrange $now 0 2]} {
+      set was_pins [lindex [dict get $signatures $name] 3]
+      set now_pins [lindex $now 3]
+      foreach {pin net} $now_pins {
+        if {![dict exists $was_pins $pin] || [dict get $was_pins $pin] ne $net} {
+          dict set names $net 1
+        }
+      }
+      foreach {pin net} $was_pins {
+        if {![dict exists $now_pins $pin] || [dict get $now_pins $pin] ne $net} {
+          dict set names $net 1
+        }
+      }
+      continue
+    }
+    foreach {pin net} [lindex $now 3] {
+      dict set names $net 1
     }
   }
-  dict for {name net} $nets {
+  set released 0
+  foreach name [dict keys $names] {
+    # A net that the ECO destroyed has gone with its wire
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    incr released
   }
-  stage_metric nets_rerouted [dict size $nets]
-  return [dict size $nets]
+  stage_metric nets_rerouted $released
+  return $released
 }
 
 # CHANGE COUNTS
@@ -315,6 +340,8 @@ proc eco_report_changes {before} {
     }
   }
   stage_metric instances_added $added
+  # The partition's scan-enable tree is built of cells named scan_tree_*
+  stage_metric instances_added_scan_tree [llength [lsearch -all -glob [dict keys $after] scan_tree_*]]
   stage_metric instances_removed $removed
   stage_metric instances_resized $resized
   set file [open $::build_dir/reports/$::stage_name.added_masters.txt w]
@@ -447,6 +474,12 @@ proc eco_measure {when db} {
   eco_constraints
   eco_report_timing $when
   eco_report_paths $when
+  # The result stops here on a pin over its slew or capacitance limit; the earlier measures count them
+  if {$when eq "after"} {
+    eco_require_limits $when
+  } else {
+    stage_metric limit_pins_$when [llength [lindex [eco_limit_drivers] 0]]
+  }
   eco_report_banned $when
   report_stage_area
   if {$when eq "after"} {
@@ -641,6 +674,10 @@ proc eco_apply {round source spef_prefix result_db} {
   eco_load_routes
   remove_fillers
   eco_swap_banned
+  # The level's own edits of this round, where its eco.tcl gives them (the partition's scan-enable tree)
+  if {[llength [info procs eco_level_edits]] > 0} {
+    eco_level_edits $round
+  }
   eco_legalise $before
 
   # ECO_STOP=swap ends here, with the netlist and the count, for the function check and its faults
@@ -670,6 +707,7 @@ proc eco_apply {round source spef_prefix result_db} {
   # The level's eco_setup_margin_ns covers what routing costs the repaired paths (doc/eco.rst)
   eco_repair_timing -setup -hold -setup_margin $::eco_setup_margin_ns -hold_margin $::hold_margin_ns \
     -repair_tns 100 -verbose
+  eco_repair_limits
   eco_legalise $before
   stage_metric setup_wns_repaired_ns [format %.3f [worst_slack -max -corner slow]]
   eco_report_paths repaired
@@ -677,7 +715,7 @@ proc eco_apply {round source spef_prefix result_db} {
 
   # INCREMENTAL ROUTE
   # Nets of every new, resized or moved cell lose their wires and are routed again; the rest stay
-  eco_release_nets [eco_moved_cells $places]
+  eco_release_nets $places [eco_moved_cells $places]
   global_route -end_incremental -verbose
   eco_detailed_route $::diode
   filler_placement $::fill_cells
