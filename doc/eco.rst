@@ -95,17 +95,20 @@ ECO steps
 3. Round 1: the frozen database with those SPEFs, the new dont-use list and the new layer RC. The global router
    starts its incremental mode, so that it follows every change from here on, and reads the database's routes
    back from its guides, which the repair needs (below). Fill is removed, the banned
-   instances are swapped, and only the new cells are legalised; every other cell is locked. ``repair_design``
+   instances are swapped. At the partition, ``scan_en``'s buffer tree is then built again for arrival (section
+   Scan-enable tree). Only the new cells are legalised; every other cell is locked. ``repair_design``
    mends fanout, slew and capacitance (each input of a swapped XOR2 or XNOR2 now drives two pins), then setup and
-   hold are repaired at every corner, and the changed cells are legalised again. The nets of every new, resized or
-   moved cell lose their wires and are routed again (``global_route -end_incremental``, ``detailed_route``), with
+   hold are repaired at every corner. The driver of each pin still over its slew or capacitance limit takes the
+   next stronger cell of its family (section Limits), and the changed cells are legalised again. The nets of every
+   new, resized or moved cell lose their wires, and of a cell that only changed the nets on some pins, those pins'
+   nets before and after; they are routed again (``global_route -end_incremental``, ``detailed_route``), with
    antenna diodes and up to three more routes while a rerouted net breaks the antenna rule. Fill goes back and the
    supplies are connected (``global_connect``). Every other net keeps its frozen wires.
 4. ``round1``: round 1's result is extracted and timed as in step 2.
 5. Round 2: the same repair and incremental route on round 1's own extracted wires, since the repair of round 1
    saw no wire on the new nets.
 6. ``after``: the result is extracted and timed as in step 2, and its cells are counted against the frozen
-   database.
+   database. It fails on any pin over its slew or capacitance limit, before the views and sign-off.
 7. The partition's own finish script (``flow/fta_port/finish.tcl``, unchanged) writes the final database, DEF,
    netlist, SPEF, GDS and abstract LEF from the ECO's folder, and one Liberty view a corner, each corner in its own
    session. The top's ECO writes the same files itself, and make merges the partitions' ECO GDS into the top's.
@@ -113,6 +116,45 @@ ECO steps
 
 An extraction is never made in a session that then writes a database, because extraction drops the router's
 patches. The partition's route stage does the same.
+
+Scan-enable tree
+----------------
+
+The partition's functional SDC times ``scan_en`` from the north-edge budget (5.0 ns after the reference register's
+clock) at the functional clock, and the clock gates' ``SCE`` pins capture on their own early branch of the clock
+tree, about 1.6 ns before the registers. The frozen build grew ``scan_en``'s tree by repair for slew, capacitance
+and fanout: 735 buffers behind the port's input buffer ``input8793``, ending in ``sg13g2_buf_1`` chains. Under
+the updated kit its setup misses at slow (-0.036 ns in the ECO's own measure of make-signoff-8's fourth pass,
+-0.031119 ns in sign-off), after the repair had strung nine ``sg13g2_buf_16`` in series on it. A rebuild by
+``repair_design`` reads 2.771 ns slower (run scan-tree-trial-1).
+
+``eco/scan_enable_tree.tcl`` replaces the tree in round 1, after the swap:
+
+* the tree is found from the port: the one input buffer on the port's net, every buffer behind it, the pins
+  that they drive, and the antenna diodes on their nets. The old buffers, diodes and nets go; the input buffer
+  stays where it stands;
+* the 10 clock gates' ``SCE`` pins get a branch of their own, whose tops hang straight on the input buffer's net;
+* the 4,169 register pins (``SCE`` of the scan flops) are cut by recursive bisection of their positions into
+  groups of at most eight, the kit's fanout limit, with one buffer a group at the group's centroid; the buffers
+  are grouped the same way level by level until the input buffer can drive the tops of both branches;
+* each buffer is sized by its load, its pins' capacitance plus a half-perimeter wire at the slow corner's
+  capacitance, at about 10 fF per unit of drive, from ``sg13g2_buf_1`` to ``sg13g2_buf_16``.
+
+The new cells are named ``scan_tree_*``; the legaliser, the repair, the router and the change report treat them
+as any other change. On make-signoff-8's frozen partition under the updated kit, on placement estimates at slow,
+``scan_en``'s worst setup reads -0.433 ns with the frozen tree and +0.391 ns with the new one of 601 buffers,
+four levels to the registers and one to the clock gates (run scan-tree-build-1).
+
+Limits
+------
+
+The frozen partition's limits stage left its worst net at 297.8 fF against the 300 fF limit at slow. The updated
+kit's slow corner reads wires at 1.12 times the capacitance, and sign-off of make-signoff-8's partition ECO found
+three pins over (329.9, 322.0 and 311.3 fF) that ``repair_design`` had counted and left in both rounds
+(``RSZ-0036``). After each round's repair, ``eco/limit_repair.tcl`` gives the driver of every pin over its slew or
+capacitance limit the next stronger allowed cell of its family, at most twice. The ``after`` measure fails on any
+pin still over. On make-signoff-8's fourth-pass ECO result it fails with the same three pins that sign-off named
+(run eco-limits-fault-1).
 
 Routes for the repair
 ---------------------

@@ -80,3 +80,5 @@ eco-top-rc-2,2026-12-23,fta_top,"top ECO at ba15ef5 (eco-top-rc-1 with a 0.12 ns
 scan-tree-trial-1,2026-12-23,fta_port-eco,"scan_en tree of make-signoff-8 pass 4 partition ECO result (2fa5b12) removed and rebuilt by repair_design, placement estimates at the RC corners: 757 buffers for 4,196 sinks; scan_en worst setup -0.262 ns as built, -3.033 ns rebuilt",-0.262 (estimate),not measured,not measured,not measured,not run,not measured,scan-tree-trial-1.rst
 views-4,2026-12-23,both,"hand-off Liberty views of make-signoff-8's finals (partition of 1f1a9c6, top repaired at 26539c5, both kept at d6a1c93), written and compared at d6a1c93: every hold path within 12.5 ps (worst 0.0088 ns); setup at slow into the partitions +0.0086 to +0.0178 ns (5 of 10 over) and from scan_in up to +0.0205 ns (6 of 10 over), inside the 24 and 26 ps guard bands; clock pins 8.2 to 10.6 ps late at slow; planted 40 ps fault fails at 0.0363 ns; ECO views not compared",not measured,not measured,not measured,not measured,not run,not measured,views-4.rst
 make-signoff-8,2026-12-23,both,"make signoff SIGNOFF_RECORD=1 from an empty build, four passes in one build (1f1a9c6, 26539c5, d6a1c93, 2fa5b12), in progress at 05:53 UTC: pass 1 top FAIL on 2 nets opened by pin swaps (fixed bd893f3); pass 3 top sign-off read a partition folder being emptied (fixed 2fa5b12); pass 4 SIGNOFF PASS fta_port 29 and fta_top 30; partition ECO at the RC corners -0.036 ns in the flow on scan_en",0.023 (port) / 0.13825 (top),not measured,0.060379 (port) / 0.057151 (top),0,0 (router),412550 (top),make-signoff-8.rst
+scan-tree-build-1,2026-12-23,fta_port-eco,"scan_en's tree of the frozen partition (1f1a9c6) rebuilt for arrival by eco/scan_enable_tree.tcl (39be722), placement estimates at slow under the updated kit, before swap and repair: 735 buffers replaced by 601; scan_en worst setup -0.433 ns before, +0.391 ns after",+0.391 (estimate),not measured,not measured,not measured,not run,not measured,scan-tree-build-1.rst
+eco-limits-fault-1,2026-12-23,fta_port-eco,the ECO's after-measure limit check (39be722) on make-signoff-8 pass 4's partition ECO result (2fa5b12): fails with the 3 pins over 300 fF that sign-off named,-0.036,-0.327,0.080,not measured,not run,not measured,eco-limits-fault-1.rst
