@@ -152,3 +152,32 @@ State at 05:53 UTC, when this record was committed::
   ``measure-channels``, ``hold-buffers``, ``dft-checks``, ``flat-timing``, ``ir-sum`` and ``handoff``. Their results
   are not recorded here. runs/signoff.csv in the run's clone holds the figures that its sign-offs wrote; it is
   not committed, since the run has not passed.
+
+Pass 4, read back after the session's stop
+-------------------------------------------
+
+The session stopped at about 05:53 UTC and every run with it. The cache build came back at the next session
+(2026-12-23, 06:18 UTC). Its steps file lists the same eight steps as above and nothing after ``signoff-top``: the
+steps still running were killed, so they have no verdict. What their logs show:
+
+- ``signoff-eco-port-built`` (started 05:31 UTC) had reached ``rtl`` (1286 s) when it was killed; it printed no
+  verdict. Two groups had failed by then, every other group that had run passed::
+
+    FAIL  electrical   17 of 19 items passed, 192 s
+          fail capacitance/func/slow_1p08V_125C: 3 pins over; worst place7237/X 329.9 fF (at most 300), place7246/X 322 fF (at most 300)
+          fail capacitance/shift/slow_1p08V_125C: 3 pins over; worst place7237/X 329.9 fF (at most 300), place7246/X 322 fF (at most 300)
+    FAIL  slack        35 of 36 items passed, 194 s
+          fail setup/func/slow_1p08V_125C: -0.031119 ns (at least 0), scan_en to u_release.product_exponent[0][1]$_DFF_P_/SCE; 15 of 12830 endpoints miss, by 0.2439 ns in all
+
+  The third pin over is ``g_bank[3].u_bank.sram_wdata[3]$_SDFF_PP0_/Q`` at 311.3 fF (sign-off's
+  ``max_capacitance.rpt``). The frozen partition's worst pin was 297.8 fF (its own sign-off at nominal RC); the
+  updated kit's slow corner reads 1.12 times the wire capacitance. The ECO's ``repair_design`` counted three
+  capacitance violations in each round (``RSZ-0036``) and left them.
+- ``eco-top`` was in round 1. Its ``before`` measure of the frozen top on the partition's frozen views under the
+  updated kit read setup -0.249 ns, hold +0.053 ns at fast.
+- ``antenna-strict-top`` had only started. ``signoff-eco-top``, ``measure-channels``, ``hold-buffers``,
+  ``dft-checks``, ``flat-timing``, ``ir-sum`` and ``handoff`` had not started.
+
+Both partition ECO misses are fixed at their cause at commit 39be722: ``scan_en``'s tree is built again for
+arrival in the ECO's first round (run scan-tree-build-1), and the driver of each pin over a limit is resized, with
+the ECO's last measure failing on any pin left over (run eco-limits-fault-1).
