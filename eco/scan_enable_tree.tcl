@@ -3,6 +3,7 @@
 # capacitance and fanout. Under the updated kit its setup paths at the slow corner miss (make-signoff-8), and a
 # rebuild by repair_design reads 2.771 ns slower (run scan-tree-trial-1). This step replaces the tree behind the
 # port's input buffer by one built for arrival:
+#   - the old tree's antenna diodes stay, each on the new net of its nearest load;
 #   - the clock gates' SCE pins, which capture about 1.6 ns before the registers, hang on a branch of their own
 #     taken straight off the port's buffer;
 #   - the scan flops' SE pins (SCE) on the rest;
@@ -17,7 +18,7 @@ set scan_tree_buffers {sg13g2_buf_1 10 2.12 sg13g2_buf_2 20 2.45 sg13g2_buf_4 40
 set scan_tree_fanout 8
 # Wire capacitance in fF per um at the slow corner: the updated kit's signal average times 1.12
 set scan_tree_wire_ff_per_um [expr {0.193841 * 1.12}]
-# The antenna diode that the flow puts on nets; the ECO's router repairs the new nets' antennas again
+# The antenna diode that the flow puts on nets
 set scan_tree_diode sg13g2_antennanp
 # Clock-gate masters, whose SCE pins go on the early branch
 set scan_tree_gate_masters {sg13g2_slgcp_1 sg13g2_slgcp_2 sg13g2_slgcp_4}
@@ -163,6 +164,27 @@ proc scan_tree_pin_ff {iterm} {
   return 4.39
 }
 
+# Each diode of the old tree joins the net of the load nearest to it, once the new tree drives the loads
+proc scan_tree_reconnect_diodes {diodes loads} {
+  foreach inst $diodes {
+    lassign [scan_tree_centre $inst] x y
+    set nearest ""
+    set best 0
+    foreach load $loads {
+      set distance [expr {abs([lindex $load 0] - $x) + abs([lindex $load 1] - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest [lindex $load 2]
+        set best $distance
+      }
+    }
+    set net [$nearest getNet]
+    if {$net eq "NULL"} {
+      error "SCAN_TREE FAIL: the load nearest to diode [$inst getName] is on no net"
+    }
+    [$inst findITerm A] connect $net
+  }
+}
+
 # Replaces the tree behind the port's input buffer; the input buffer stays where it is, resized to drive the
 # branches' tops
 proc scan_tree_rebuild {port} {
@@ -180,12 +202,16 @@ proc scan_tree_rebuild {port} {
     }
   }
   stage_metric scan_tree_old_buffers [llength $buffers]
-  stage_metric scan_tree_old_diodes [llength $diodes]
+  stage_metric scan_tree_diodes_kept [llength $diodes]
   stage_metric scan_tree_gate_pins [llength $gates]
   stage_metric scan_tree_flop_pins [llength $flops]
 
   # The old tree goes: its nets, then its buffers; the root's output net too, so that no old wire or
-  # extracted parasitic stays on a net whose pins changed
+  # extracted parasitic stays on a net whose pins changed. The diodes stay where they stand and join the new
+  # net of the load nearest to each: the router's antenna repair numbers its diodes ANTENNA_n from the first
+  # free name and then counts up without looking, so a destroyed ANTENNA_n leaves a gap, and its next diode
+  # takes a name that is in use. dbInst::create then returns nothing and repair_antennas stops on signal 11 in
+  # RepairAntennas::setDiodeLoc (make-signoff-8, fifth pass, which destroyed five of ANTENNA_1 to 97).
   set old_nets [list [[$root findITerm X] getNet]]
   foreach inst $buffers {
     lappend old_nets [[$inst findITerm X] getNet]
@@ -193,8 +219,10 @@ proc scan_tree_rebuild {port} {
   foreach iterm $sinks {
     $iterm disconnect
   }
-  # The diodes served the old tree's wires
-  foreach inst [concat $buffers $diodes] {
+  foreach inst $diodes {
+    [$inst findITerm A] disconnect
+  }
+  foreach inst $buffers {
     odb::dbInst_destroy $inst
   }
   foreach net $old_nets {
@@ -214,10 +242,11 @@ proc scan_tree_rebuild {port} {
   if {[[$root getMaster] getName] ne $master} {
     $root swapMaster [[ord::get_db] findMaster $master]
   }
+  scan_tree_reconnect_diodes $diodes [concat $gates $flops]
   stage_metric scan_tree_new_buffers [llength $::scan_tree_new]
   set masters [dict create]
   foreach inst $::scan_tree_new {
     dict incr masters [[$inst getMaster] getName]
   }
-  puts "SCAN_TREE $port: [llength $buffers] buffers and [llength $diodes] diodes removed, [llength $::scan_tree_new] added ([join [lmap {m n} $masters {string cat $n " " $m}] {, }]); root [$root getName] $master"
+  puts "SCAN_TREE $port: [llength $buffers] buffers removed, [llength $diodes] diodes kept, [llength $::scan_tree_new] added ([join [lmap {m n} $masters {string cat $n " " $m}] {, }]); root [$root getName] $master"
 }
