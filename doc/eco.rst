@@ -131,8 +131,11 @@ the updated kit its setup misses at slow (-0.036 ns in the ECO's own measure of 
 ``eco/scan_enable_tree.tcl`` replaces the tree in round 1, after the swap:
 
 * the tree is found from the port: the one input buffer on the port's net, every buffer behind it, the pins
-  that they drive, and the antenna diodes on their nets. The old buffers, diodes and nets go; the input buffer
-  stays where it stands;
+  that they drive, and the antenna diodes on their nets. The old buffers and nets go; the input buffer stays
+  where it stands. The five diodes stay too, each on the new net of its nearest load. The router's antenna
+  repair names its diodes ``ANTENNA_n`` from the first free name and then counts up without looking, so
+  destroying ``ANTENNA_48`` to ``ANTENNA_52`` made its sixth diode take the existing ``ANTENNA_53``;
+  ``dbInst::create`` returned nothing and ``repair_antennas`` stopped on signal 11 (make-signoff-8, fifth pass);
 * the 10 clock gates' ``SCE`` pins get a branch of their own, whose tops hang straight on the input buffer's net;
 * the 4,169 register pins (``SCE`` of the scan flops) are cut by recursive bisection of their positions into
   groups of at most eight, the kit's fanout limit, with one buffer a group at the group's centroid; the buffers

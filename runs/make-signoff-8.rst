@@ -181,3 +181,37 @@ steps still running were killed, so they have no verdict. What their logs show:
 Both partition ECO misses are fixed at their cause at commit 39be722: ``scan_en``'s tree is built again for
 arrival in the ECO's first round (run scan-tree-build-1), and the driver of each pin over a limit is resized, with
 the ECO's last measure failing on any pin left over (run eco-limits-fault-1).
+
+Pass 5: commit 39be722, same build
+----------------------------------
+
+Started 2026-12-23 at 06:33:04 UTC with the partition ECO's two fixes (``scan_en``'s tree built for arrival; limit
+misses resized). ``finish-port`` 2 s, ``views-port`` 1 s, ``finish-top`` 13 s (both levels kept). The clone moved
+to commit 8f63150 at 06:50 UTC, which added records, a trial script and the ECO document only; no step's input
+changed.
+
+The partition ECO's round 1 read, before its route::
+
+  METRIC eco_round1 scan_tree_old_buffers 735
+  METRIC eco_round1 scan_tree_new_buffers 601
+  METRIC eco_round1 setup_wns_swapped_ns -0.139
+  METRIC eco_round1 buffer_trees_failed 0
+  ECO LIMITS round 1: place8613 sg13g2_buf_2 to sg13g2_buf_4
+  ECO LIMITS round 1: g_bank\[3\].u_bank.sram_wdata\[3\]$_SDFF_PP0_ sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
+  ECO LIMITS round 1: place7237 sg13g2_buf_1 to sg13g2_buf_2
+  METRIC eco_round1 limit_pins_left 0
+  METRIC eco_round1 setup_wns_repaired_ns 0.122
+  METRIC eco_round1 hold_wns_fast_repaired_ns 0.081
+  METRIC eco_round1 nets_rerouted 4657
+
+- Round 1's repair reached the 0.12 ns margin (+0.122 ns on estimates; pass 4's round 1 logged ``RSZ-0062``, unable
+  to repair every setup violation). No buffer tree failed (pass 4: 8 drivers in 29 ``RSZ-0075`` lines, the scan
+  enable buffer among them).
+- ``eco-port`` failed after 1074 s: after the first detailed route found 16 antenna nets, ``repair_antennas``
+  stopped on signal 11 in ``RepairAntennas::setDiodeLoc`` (``dbInst::getBBox``). Cause: the rebuild had destroyed
+  the old tree's five diodes, ``ANTENNA_48`` to ``ANTENNA_52`` of the frozen ``ANTENNA_1`` to ``ANTENNA_97``. The
+  router starts its diode names at the first free ``ANTENNA_n`` and counts up without looking, so its sixth diode
+  was to be ``ANTENNA_53``, which exists; ``dbInst::create`` returned nothing. Fix 8f83fba: the diodes stay, each
+  on the new net of its nearest load.
+- The run was stopped at 07:08 UTC, since the steps after ``eco-port`` would have read pass 4's ECO build.
+  ``signoff-port`` had run 35 minutes and was stopped with it.
