@@ -215,3 +215,100 @@ The partition ECO's round 1 read, before its route::
   on the new net of its nearest load.
 - The run was stopped at 07:08 UTC, since the steps after ``eco-port`` would have read pass 4's ECO build.
   ``signoff-port`` had run 35 minutes and was stopped with it.
+
+Pass 6: commit 8f83fba, same build
+----------------------------------
+
+Started 2026-12-23 at 07:10:03 UTC with the kept diodes. The clone stayed at 8f83fba for the whole pass.
+``finish-port`` 2 s, ``views-port`` 1 s, ``finish-top`` 1 s (both levels kept from pass 2).
+
+Frozen levels (the same databases as in pass 4):
+
+- ``signoff-port`` 2253 s: ``SIGNOFF PASS fta_port: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+  record``, setup +0.023 ns, hold +0.060379 ns.
+- ``signoff-top`` 2335 s: ``SIGNOFF PASS fta_top: 30 passed; not applicable: frozen, rebuilt, faults, record``,
+  setup +0.13825 ns, hold +0.057151 ns, cell area 4.1255e+05 um2, power 130.73 mW.
+- ``antenna-strict-port`` 779 s (worst ratio 201.8, none over 220), ``antenna-strict-top`` 1464 s (worst 200.3),
+  ``measure-clock-port`` 72 s, ``measure-channels`` 1 s (37.80 um on both plain channels), ``hold-buffers`` 3 s
+  (partition 719 buffers, 2.48% of cell area; top 154, 0.62%), ``dft-checks`` 949 s (every chain flushed with 0
+  mismatches, the four-state runs pass): all PASS.
+
+The partition's ECO (``eco-port``, 3188 s), each figure the ECO's own, setup at slow, hold at fast:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup (ns)
+     - hold (ns)
+     - what else
+   * - ``before`` (frozen database, updated kit, extracted)
+     - -0.585
+     - +0.060
+     - 10 pins over a slew or capacitance limit
+   * - round 1, after swap and tree rebuild (estimate)
+     - -0.139
+     - +0.057
+     - 919 banned cells swapped; 735 tree buffers replaced by 601; 0 buffer trees failed
+   * - round 1, after repair (estimate)
+     - +0.122
+     - +0.081
+     - 3 drivers resized for limits, 0 pins left; 4,660 nets rerouted, 24 antenna nets after the first route,
+       0 after two diode rounds, 0 router violations (1503 s)
+   * - ``round1`` (routed, extracted)
+     - +0.047
+     - +0.075
+     - the worst path is not on ``scan_en`` (the same figure without it); 1 pin over a limit
+   * - round 2, after repair (estimate)
+     - +0.124
+     - +0.081
+     - 1 driver resized (``place7246`` to ``sg13g2_buf_2``); 27 nets rerouted, 0 antenna nets (550 s)
+   * - ``after`` (routed, extracted)
+     - +0.118
+     - +0.081
+     - the same figure without ``scan_en``; 0 pins over a limit; 0 partially annotated drivers
+
+- The ECO's function check proved 41,358 of 41,358 ``$equiv`` cells; the banned count is 0 of 87,915 instances.
+- Change counts of the ``after`` measure against the frozen database: 2,988 added (601 of them the
+  ``scan_tree_*`` buffers), 1,654 removed (919 banned cells and 735 tree buffers), 18 resized. The metric
+  ``instances_added_scan_tree`` counts every ``scan_tree_*`` cell in the result, so round 2's report gives 601
+  too although that round added none (a reporting fault, listed open).
+- ``signoff-eco-port-built``: ``SIGNOFF PASS fta_port-eco: 31 passed; not applicable: rebuilt, levels, record``,
+  setup +0.11784 ns, hold +0.081707 ns, cell area 4.9304e+05 um2, power 27.83 mW. ``electrical`` passes 19 of 19
+  and ``slack`` 36 of 36. Pass 4's ECO build failed both (-0.031119 ns on ``scan_en``; 3 pins over 300 fF).
+
+The top's ECO (``eco-top``, 3757 s), on the partition ECO's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup (ns)
+     - hold (ns)
+     - what else
+   * - ``before``
+     - -0.249
+     - +0.053
+     - 1 pin over a limit
+   * - round 1, after swap (estimate)
+     - -0.221
+     - +0.049
+     - 1,055 banned cells swapped
+   * - round 1, after repair (estimate)
+     - +0.143
+     - +0.049
+     - 1 driver resized for limits; 4,129 nets rerouted; 0 antenna nets and 0 router violations at the end
+   * - ``round1`` (routed, extracted)
+     - -0.310
+     - +0.048
+     - 0 pins over a limit
+   * - round 2, after repair (estimate)
+     - +0.081
+     - +0.048
+     - 38 nets rerouted
+   * - ``after`` (routed, extracted)
+     - +0.062
+     - +0.049
+     - 0 pins over a limit; 2,131 added, 1,055 removed, 13 resized
+
+- The function check was proven; the banned count is 0 of 78,885 instances.
