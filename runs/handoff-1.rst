@@ -6,7 +6,9 @@ make-signoff-5's frozen and ECO builds (build/flow/fta_port, build/flow/fta_top,
 listed no flow stage, and none ran. The target took 208 s. It collected 44 views, 493,916,961 bytes, and every
 one of them has the md5 of the same view in make-signoff-5's own build/handoff. So the manifest and the counts
 describe that run's release, and their copies are runs/handoff-manifest.make-signoff-5.csv and
-runs/eco-changes.make-signoff-5.txt.
+runs/eco-changes.make-signoff-5.txt. At release 1.0 those copies gave way to make-signoff-8's
+(runs/handoff-manifest.make-signoff-8.csv and runs/eco-changes.make-signoff-8.txt); the old ones stand in the
+repository's history up to commit a6b6043.
 
 First try
 ---------

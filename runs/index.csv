@@ -82,3 +82,6 @@ views-4,2026-12-23,both,"hand-off Liberty views of make-signoff-8's finals (part
 make-signoff-8,2026-12-23,both,"make signoff SIGNOFF_RECORD=1 from an empty build, four passes in one build (1f1a9c6, 26539c5, d6a1c93, 2fa5b12), in progress at 05:53 UTC: pass 1 top FAIL on 2 nets opened by pin swaps (fixed bd893f3); pass 3 top sign-off read a partition folder being emptied (fixed 2fa5b12); pass 4 SIGNOFF PASS fta_port 29 and fta_top 30; partition ECO at the RC corners -0.036 ns in the flow on scan_en",0.023 (port) / 0.13825 (top),not measured,0.060379 (port) / 0.057151 (top),0,0 (router),412550 (top),make-signoff-8.rst
 scan-tree-build-1,2026-12-23,fta_port-eco,"scan_en's tree of the frozen partition (1f1a9c6) rebuilt for arrival by eco/scan_enable_tree.tcl (39be722), placement estimates at slow under the updated kit, before swap and repair: 735 buffers replaced by 601; scan_en worst setup -0.433 ns before, +0.391 ns after",+0.391 (estimate),not measured,not measured,not measured,not run,not measured,scan-tree-build-1.rst
 eco-limits-fault-1,2026-12-23,fta_port-eco,the ECO's after-measure limit check (39be722) on make-signoff-8 pass 4's partition ECO result (2fa5b12): fails with the 3 pins over 300 fF that sign-off named,-0.036,-0.327,0.080,not measured,not run,not measured,eco-limits-fault-1.rst
+release-1,2026-12-23,both,"make release at 71a5845 on make-signoff-8 pass 6's build: SIGNOFF PASS fta_port 30, fta_top 31, fta_port-eco 32, fta_top-eco 32; record and lock pass on each",0.023 / 0.13825 / 0.11784 / 0.062031,not measured,0.060379 / 0.057151 / 0.081707 / 0.048949,0,0,412555 (top),release-1.rst
+views-5,2026-12-23,both-eco,"ECO builds' hand-off views of make-signoff-8 pass 6 against flat timing: hold within 12.5 ps (9.6 ps); setup at slow over it up to 22.2 ps (scan_in) and 18.5 ps (into partitions), inside the 26 and 24 ps guard bands; planted fault fails at 36.3 ps",not measured,not measured,not measured,not measured,not run,not measured,views-5.rst
+ci-10,2026-12-23,both,"make ci through .ci/run at 71a5845 in a clean clone with an empty HOME: 18 passed, 0 failed (10:18 to 10:31 UTC)",not measured,not measured,not measured,not measured,not run,not measured,make-signoff-8.rst

@@ -312,3 +312,13 @@ The top's ECO (``eco-top``, 3757 s), on the partition ECO's views:
      - 0 pins over a limit; 2,131 added, 1,055 removed, 13 resized
 
 - The function check was proven; the banned count is 0 of 78,885 instances.
+- ``signoff-eco-top`` 2264 s: ``SIGNOFF PASS fta_top-eco: 31 passed; not applicable: rebuilt, faults, record``,
+  setup +0.062031 ns, hold +0.048949 ns.
+- ``flat-timing`` 128 s: setup at slow +0.023 ns, hold +0.151 ns at slow and +0.048 ns at fast, 0 failing
+  endpoints. ``ir-sum``: VDD 0.094% + 0.177% = 0.271%, VSS 0.097% + 0.288% = 0.385%. ``handoff`` 2634 s: 68 views
+  read back, the plain SDCs within 1 ps, manifest and ECO counts written.
+- The steps file ends ``# ended 2026-12-23T10:29:36Z, 0 of 18 steps failed``: every step passed at 8f83fba, in
+  3 h 19 min from kept frozen levels. From an empty build the steps of passes 1 and 6 add up to about 4 h 05 min
+  (partition 55 min, then its ECO, the top's ECO and its sign-off on the critical path). The build holds 8.5 GB.
+- runs/signoff.csv as this pass wrote it is commit 71a5845; ``make release`` there passed all four (run
+  release-1). CI passed 18 of 18 at 71a5845 (10:18 to 10:31 UTC, clean clone, empty HOME).
