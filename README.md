@@ -20,7 +20,7 @@ wrote. Run release-1 (`make release` at 71a5845, runs/release-1.rst) gives, with
 
 Later commits add records and this file only. CI passed 18 of 18 at 71a5845 (run ci-10).
 
-![Routed top fta_top, merged GDS of the ECO build, run make-signoff-8](doc/pictures/fta_top_gds.png)
+![Routed top fta_top, merged GDS of the frozen build, run make-signoff-8](doc/pictures/fta_top_gds.png)
 
 The merged GDS of the routed frozen top from run make-signoff-8, drawn by `make docs-picture` without the top's
 TopMetal2 straps; north up, `u_port3` and `u_port2` above the shared band, `u_port1` and `u_port0` below it. The
