@@ -47,7 +47,7 @@ eco-kit: $(ECO_KIT)/kit.json ## the updated kit in build/eco/kit: dont-use list,
 ECO_PORT_OPENROAD := ECO_SOURCE=$(ECO_PORT)/frozen.odb $(ECO_OPENROAD)
 # The flow libraries and the SDC that the sessions read are stamped too, so that a change such as the cell
 # Liberty that kit_liberty gives runs the ECO again
-ECO_PORT_FLOW := $(foreach library,kit stage checks report scan eco connectivity,flow/lib/$(library).tcl) flow/fta_port/eco.tcl \
+ECO_PORT_FLOW := $(foreach library,kit stage checks report scan ties eco connectivity,flow/lib/$(library).tcl) flow/fta_port/eco.tcl \
   eco/scan_enable_tree.tcl eco/limit_repair.tcl \
   flow/fta_port/setup.tcl constraints/fta_port.func.sdc
 $(ECO_PORT)/stamps/eco.md5: $(ECO_KIT)/kit.json ECO_FORCE

@@ -107,7 +107,7 @@ place-top: $(TOP_BUILD)/3_place.odb ## place and repair the band's cells, timing
 
 $(TOP_BUILD)/stamps/place.md5: $(TOP_BUILD)/2_pdn.odb FORCE
 	$(call content_stamp,$< $(PARTITION_VIEW_FILES) flow/fta_top/place.tcl flow/fta_top/scan.tcl flow/fta_top/setup.tcl \
-	  constraints/fta_top.func.sdc $(foreach library,kit stage checks report scan,flow/lib/$(library).tcl),$(TOP_PLACE_THREADS))
+	  constraints/fta_top.func.sdc $(foreach library,kit stage checks report scan ties,flow/lib/$(library).tcl),$(TOP_PLACE_THREADS))
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/place.md5
 	@rm -f $(TOP_BUILD)/reports/3_place.metrics

@@ -67,10 +67,7 @@ proc stronger_master {master} {
 proc limits_round {round drivers} {
   set block [ord::get_db_block]
   remove_fillers
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
+  set before [cell_signatures]
   global_route -start_incremental
   set resized {}
   foreach inst $drivers {
@@ -95,10 +92,7 @@ proc limits_round {round drivers} {
 
   set touched {}
   set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach inst [cells_changed_since $before] {
     incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -11,6 +11,10 @@ if {$step eq "global"} {
   # Cells take 33% of the rows beside the banks; 0.6 keeps each unit compact without crowding
   global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
+  # TIES
+  # Each tie now serves up to 8 loads near each other (flow/lib/ties.tcl)
+  share_kit_ties
+
   # SCAN CHAINS
   scan_stitch 4 scan_en {scan_in[%d]} {scan_out[%d]}
 
@@ -100,8 +104,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # ELECTRICAL REPAIR
-# Slew, capacitance and the kit's fanout limit of 8
-repair_design
+# Slew to the flow's 1.0 ns with 20% to spare, capacitance and the kit's fanout limit of 8
+repair_design -slew_margin $repair_slew_margin_pct
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement

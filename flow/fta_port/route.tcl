@@ -168,10 +168,7 @@ stage_metric slow_clock_sinks_before $slow_sinks
 if {$hold_before < 0 || $limits_before > 0 || $slow_clock_buffers > 0 || $slow_sinks > 0} {
   set block [ord::get_db_block]
   remove_fillers
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
+  set before [cell_signatures]
   global_route -start_incremental
   size_clock_buffers $clock_slew_ns [[ord::get_db] findMaster $clock_buffer_largest]
   buffer_clock_sinks $clock_sink_slew_ns [[ord::get_db] findMaster $clock_sink_buffer]
@@ -183,13 +180,11 @@ if {$hold_before < 0 || $limits_before > 0 || $slow_clock_buffers > 0 || $slow_s
   detailed_placement
   check_placement -verbose
 
-  # Nets of every new, resized or moved cell lose their wires, so that the router takes them again
+  # Nets of every new, resized, moved or pin-swapped cell lose their wires, so that the router takes them
+  # again: repair_timing's pin swaps (RSZ-0043) keep a cell's place and master (flow/lib/connectivity.tcl)
   set touched {}
   set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach inst [cells_changed_since $before] {
     incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -232,5 +227,6 @@ stage_save 7_route
 # TIMING ON EXTRACTED WIRES
 # The kit's rules with sign-off's scaling; these figures lie near sign-off's but are not its
 route_extract $build_dir/7_route
+require_connected_parasitics "7_route, [file tail $build_dir]"
 report_stage_timing
 stage_metric slow_clock_sinks_after [llength [slow_clock_sinks $clock_sink_slew_ns]]

@@ -1,5 +1,6 @@
 # Settings and procedures of the partition's routing stages (route.tcl) and of its last limit
 # repair on the routed database (limits.tcl)
+source flow/lib/connectivity.tcl
 
 # The tree is built: port budgets count from the registers' mean arrival
 set ::clock_tree_built 1

@@ -1,4 +1,4 @@
-foreach library {kit stage checks report scan} {
+foreach library {kit stage checks report scan ties} {
   source flow/lib/$library.tcl
 }
 source flow/fta_top/setup.tcl
@@ -120,6 +120,10 @@ foreach inst [$block getInsts] {
   incr moved_to_band
 }
 stage_metric cells_moved_to_band $moved_to_band
+
+# TIES
+# Each tie now serves up to 8 loads near each other (flow/lib/ties.tcl); detailed placement legalises them
+share_kit_ties
 detailed_placement -max_displacement {1000 250}
 
 # The strips open again for repair and hold buffers, which detailed placement would otherwise push into

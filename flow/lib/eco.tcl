@@ -340,8 +340,15 @@ proc eco_report_changes {before} {
     }
   }
   stage_metric instances_added $added
-  # The partition's scan-enable tree is built of cells named scan_tree_*
-  stage_metric instances_added_scan_tree [llength [lsearch -all -glob [dict keys $after] scan_tree_*]]
+  # The partition's scan-enable tree is built of cells named scan_tree_*: those that this round added, not
+  # every scan_tree_* cell of its result (release 1.0's round 2 reported its round 1's 601)
+  set added_scan_tree 0
+  foreach name [lsearch -all -inline -glob [dict keys $after] scan_tree_*] {
+    if {![dict exists $before $name]} {
+      incr added_scan_tree
+    }
+  }
+  stage_metric instances_added_scan_tree $added_scan_tree
   stage_metric instances_removed $removed
   stage_metric instances_resized $resized
   set file [open $::build_dir/reports/$::stage_name.added_masters.txt w]

@@ -35,7 +35,7 @@ proc stage_metric {key value} {
 
 # CONSTRAINTS
 # An SDC line that matches nothing is an error here, not a warning
-proc read_constraints {sdc} {
+proc read_constraints {sdc {flow_limits 1}} {
   sta::redirect_string_begin
   set failed [catch {read_sdc $sdc} message]
   set printed [sta::redirect_string_end]
@@ -48,4 +48,10 @@ proc read_constraints {sdc} {
     error "CHECK constraints FAIL: $sdc gave [llength $warnings] warnings, such as a name that matches nothing"
   }
   puts "CHECK constraints pass: $sdc read without a warning"
+  # A level's flow may hold transitions below the kit's limit (flow_max_transition_ns in its setup): its
+  # repairs then work to that limit, on data and clock nets alike. Sign-off reads the SDC alone, and so do the
+  # hand-off views (flow_limits 0).
+  if {$flow_limits && [info exists ::flow_max_transition_ns]} {
+    set_max_transition $::flow_max_transition_ns [current_design]
+  }
 }

@@ -38,7 +38,7 @@ proc view_read_constraints {sdc} {
       }
     }
   }
-  set failed [catch {read_constraints $sdc} message]
+  set failed [catch {read_constraints $sdc 0} message]
   rename ::set_driving_cell {}
   rename ::set_driving_cell_kept ::set_driving_cell
   rename ::set_max_delay {}
