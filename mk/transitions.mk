@@ -19,12 +19,12 @@ transitions: ## every pin at most 1.0 ns at slow on both levels' final netlists 
 	  PORT_NETLIST=$$port/layout/final.v PORT_SPEF=$$port/$(TRANSITIONS_SPEF) \
 	    REPORT=$(TRANSITIONS_DIR)/fta_port.$$build.rpt \
 	    sta -no_splash -exit scripts/check_transitions.tcl > $(TRANSITIONS_DIR)/fta_port.$$build.log 2>&1 || status=1; \
-	  echo "fta_port $$build:"; grep -h '^TRANSITIONS' $(TRANSITIONS_DIR)/fta_port.$$build.log | tail -4; \
+	  echo "fta_port $$build:"; grep -h '^TRANSITIONS' $(TRANSITIONS_DIR)/fta_port.$$build.log | grep -v '^TRANSITIONS over:'; \
 	  grep -q '^TRANSITIONS pass' $(TRANSITIONS_DIR)/fta_port.$$build.log || status=1; \
 	  TOP_NETLIST=$$top/layout/final.v TOP_SPEF=$$top/$(TRANSITIONS_SPEF) \
 	    PORT_NETLIST=$$port/layout/final.v PORT_SPEF=$$port/$(TRANSITIONS_SPEF) \
 	    REPORT=$(TRANSITIONS_DIR)/fta_top.$$build.rpt \
 	    sta -no_splash -exit scripts/check_transitions.tcl > $(TRANSITIONS_DIR)/fta_top.$$build.log 2>&1 || status=1; \
-	  echo "fta_top $$build (flat):"; grep -h '^TRANSITIONS' $(TRANSITIONS_DIR)/fta_top.$$build.log | tail -4; \
+	  echo "fta_top $$build (flat):"; grep -h '^TRANSITIONS' $(TRANSITIONS_DIR)/fta_top.$$build.log | grep -v '^TRANSITIONS over:'; \
 	  grep -q '^TRANSITIONS pass' $(TRANSITIONS_DIR)/fta_top.$$build.log || status=1; \
 	done; exit $$status

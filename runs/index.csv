@@ -85,3 +85,5 @@ eco-limits-fault-1,2026-12-23,fta_port-eco,the ECO's after-measure limit check (
 release-1,2026-12-23,both,"make release at 71a5845 on make-signoff-8 pass 6's build: SIGNOFF PASS fta_port 30, fta_top 31, fta_port-eco 32, fta_top-eco 32; record and lock pass on each",0.023 / 0.13825 / 0.11784 / 0.062031,not measured,0.060379 / 0.057151 / 0.081707 / 0.048949,0,0,412555 (top),release-1.rst
 views-5,2026-12-23,both-eco,"ECO builds' hand-off views of make-signoff-8 pass 6 against flat timing: hold within 12.5 ps (9.6 ps); setup at slow over it up to 22.2 ps (scan_in) and 18.5 ps (into partitions), inside the 26 and 24 ps guard bands; planted fault fails at 36.3 ps",not measured,not measured,not measured,not measured,not run,not measured,views-5.rst
 ci-10,2026-12-23,both,"make ci through .ci/run at 71a5845 in a clean clone with an empty HOME: 18 passed, 0 failed (10:18 to 10:31 UTC)",not measured,not measured,not measured,not measured,not run,not measured,make-signoff-8.rst
+transitions-fault-1,2026-12-23,both,"make transitions on make-signoff-8 pass 6's build (release 1.0): fails on all four; partition 1,201 pins over 1.0 ns (worst 2.458 ns), flat top 4,804, partition ECO 1,586, flat top ECO 6,349",not measured,not measured,not measured,not measured,not run,not measured,transitions-fault-1.rst
+ties-slew-cts-1,2026-12-23,fta_port,"6_cts at 61a2b79 with shared ties and the 1.0 ns flow limit: 540 ties (3,967), cell area 446,350 um2 (461,030), 27 pins over 1.0 ns (782)",0.008,0.000,0.033,not measured,not run,446350,ties-slew-cts-1.rst

@@ -74,8 +74,8 @@ foreach clock [all_clocks] {
 }
 set measured 0
 set unmeasured 0
-# Pins over the limit by where they lie: top, or the partition instance
-set over_by_place [dict create top 0]
+# Pins over the limit by where they lie: the level itself, or a partition instance of a flat top
+set over_by_place [dict create level 0]
 set over {}
 set worst [dict create data {0.0 none} clock {0.0 none}]
 foreach object [concat [get_pins -quiet -hierarchical *] [get_ports -quiet *]] {
@@ -97,7 +97,7 @@ foreach object [concat [get_pins -quiet -hierarchical *] [get_ports -quiet *]] {
   }
   if {$slew > $limit} {
     lappend over [list $slew $kind $name]
-    set place [expr {[regexp {^(u_port[0-9])/} $name -> instance] ? $instance : "top"}]
+    set place [expr {[regexp {^(u_port[0-9])/} $name -> instance] ? $instance : "level"}]
     dict incr over_by_place $place
   }
 }
