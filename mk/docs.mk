@@ -44,7 +44,8 @@ docs-cells: docs-check-run
 	python3 scripts/table_cells.py --partition $(DOCS_BUILD)/fta_port_cells.tsv --top $(DOCS_BUILD)/fta_top_cells.tsv \
 	  --instances 4 --partition-estimate $(DOCS_PARTITION_ESTIMATE) --top-estimate $(DOCS_TOP_ESTIMATE) \
 	  --total-estimate $(DOCS_TOTAL_ESTIMATE) --package rtl/common/fta_pkg.sv \
-	  --sources $(DOCS_PORT_DB) $(DOCS_TOP_DB) $(DOCS_ARGS) --out $(DOCS_OUT)/cells.rst
+	  --sources $(DOCS_PORT_DB) $(DOCS_TOP_DB) $(DOCS_ARGS) --out $(DOCS_OUT)/cells.rst \
+	  --reference 1.0 runs/release-1-cells/fta_port_cells.tsv runs/release-1-cells/fta_top_cells.tsv
 
 # Clock insertion: the top's clock measure on its final database and extracted wires, one session a corner, on
 # the partition's final views that the top's sign-off read; the partition's own clock measure of make signoff;

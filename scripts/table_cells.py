@@ -51,11 +51,17 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--reference", nargs=3, metavar=("NAME", "PARTITION", "TOP"),
+                        help="a release's counts of both levels, shown in columns of their own")
     args = parser.parse_args()
     try:
         partition = read_counts(args.partition)
         top = read_counts(args.top)
         lanes = read_lanes(args.package)
+        reference = None
+        if args.reference:
+            reference = (args.reference[0], read_counts(pathlib.Path(args.reference[1])),
+                         read_counts(pathlib.Path(args.reference[2])))
     except ValueError as error:
         print(f"TABLE FAIL: {error}")
         return 1
@@ -66,20 +72,40 @@ def main():
         print(f"TABLE FAIL: the top has {top['macro']} macros, fewer than {args.instances} partitions")
         return 1
 
-    def row(label, one, own):
-        return [label, f"{one:,}", f"{args.instances * one:,}", f"{own:,}", f"{args.instances * one + own:,}"]
+    # The reference release's columns: one partition and the whole design
+    def reference_cells(key):
+        if reference is None:
+            return []
+        _, ref_partition, ref_top = reference
+        if key == "placed":
+            one = sum(ref_partition[kind] for kind, _ in KINDS)
+            own = sum(ref_top[kind] for kind, _ in KINDS)
+        elif key == "macro":
+            one, own = ref_partition["macro"], ref_top["macro"] - args.instances
+        else:
+            one, own = ref_partition[key], ref_top[key]
+        return [f"{one:,}", f"{args.instances * one + own:,}"]
 
-    rows = [row(text, partition[kind], top[kind]) for kind, text in KINDS]
+    def row(label, one, own, key):
+        return [label, f"{one:,}", f"{args.instances * one:,}", f"{own:,}", f"{args.instances * one + own:,}"] \
+            + reference_cells(key)
+
+    rows = [row(text, partition[kind], top[kind], kind) for kind, text in KINDS]
     placed_partition = sum(partition[kind] for kind, _ in KINDS)
     placed_top = sum(top[kind] for kind, _ in KINDS)
-    rows.append(row("**placed cells**", placed_partition, placed_top))
-    rows.append([f"estimate", f"{args.partition_estimate:,}", f"{args.instances * args.partition_estimate:,}",
-                 f"{args.top_estimate:,}", f"{args.total_estimate:,}"])
-    rows.append(row("SRAMs", partition["macro"], top_srams))
-    rows.append(row("fill, not counted", partition["fill"], top["fill"]))
+    rows.append(row("**placed cells**", placed_partition, placed_top, "placed"))
+    estimate = [f"estimate", f"{args.partition_estimate:,}", f"{args.instances * args.partition_estimate:,}",
+                f"{args.top_estimate:,}", f"{args.total_estimate:,}"]
+    if reference is not None:
+        estimate += [f"{args.partition_estimate:,}", f"{args.total_estimate:,}"]
+    rows.append(estimate)
+    rows.append(row("SRAMs", partition["macro"], top_srams, "macro"))
+    rows.append(row("fill, not counted", partition["fill"], top["fill"], "fill"))
 
     columns = ["cells", "``fta_port``, one", f"``fta_port``, {args.instances}", "``fta_top``, own",
                "whole design"]
+    if reference is not None:
+        columns += [f"``fta_port``, one, {reference[0]}", f"whole design, {reference[0]}"]
     lines = rst_table.header("table_cells.py", args.sources, args.run, args.commit)
     lines.append(f"``LANES`` = {lanes}, as set at the first synthesis. Placed cells are every standard cell in the "
                  "final database but fill.")
