@@ -10,13 +10,22 @@
 #   - each branch is cut by recursive bisection of its loads' positions into groups of at most eight (the kit's
 #     fanout limit), level by level, with one buffer a group at its loads' centroid, sized by its load.
 # The new cells are legalised and routed by the ECO as any other change, and counted in its change report.
+# The frozen partition's placement builds its tree the same way (flow/fta_port/place.tcl), since release 1.1: with
+# the flow's 1.0 ns transition limit, repair_design grew chains of sg13g2_buf_1 on scan_en, and its paths into the
+# banks' read-data registers ended 0.068 ns short at the slow corner (run make-signoff-9, first pass). The ECO's tree
+# is named scan_tree_eco_*, so that the ECO counts its buffers as new.
 
 # Masters of the buffers that the tree is built from, with the load in fF that each drives at most by the sizing
 # rule below (about 10 fF of load per unit of drive), and the input pin capacitance in fF at the slow corner
 # (the kit's slow Liberty)
 set scan_tree_buffers {sg13g2_buf_1 10 2.12 sg13g2_buf_2 20 2.45 sg13g2_buf_4 40 3.46 sg13g2_buf_8 80 8.00 sg13g2_buf_16 1e9 15.92}
 set scan_tree_fanout 8
-# Wire capacitance in fF per um at the slow corner: the updated kit's signal average times 1.12
+# Name prefix of the tree's cells and nets
+if {![info exists ::scan_tree_prefix]} {
+  set ::scan_tree_prefix scan_tree
+}
+# Wire capacitance in fF per um at the slow corner: the updated kit's signal average times 1.12 (the frozen build
+# sizes with it too, which leaves its tree the updated kit's wire load)
 set scan_tree_wire_ff_per_um [expr {0.193841 * 1.12}]
 # The antenna diode that the flow puts on nets
 set scan_tree_diode sg13g2_antennanp
@@ -121,6 +130,22 @@ proc scan_tree_connect {net loads} {
   }
 }
 
+# A placed buffer, to be legalised by the caller
+proc scan_tree_new_cell {block master_name name location} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "SCAN_TREE FAIL: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    error "SCAN_TREE FAIL: could not create $name"
+  }
+  $inst setOrient R0
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 # One level: a buffer for each group, at the group's centroid, driving it on a new net. Returns the buffers'
 # inputs as the next level's loads.
 proc scan_tree_level {loads branch level} {
@@ -131,8 +156,8 @@ proc scan_tree_level {loads branch level} {
     set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
     lassign [scan_tree_size_for [scan_tree_load_ff $x $y $group]] master input_ff
-    set name scan_tree_${branch}_l${level}_$index
-    set inst [eco_new_cell $block $master $name [list $x $y] R0]
+    set name ${::scan_tree_prefix}_${branch}_l${level}_$index
+    set inst [scan_tree_new_cell $block $master $name [list $x $y]]
     set net [odb::dbNet_create $block ${name}_net]
     [$inst findITerm X] connect $net
     scan_tree_connect $net $group
@@ -234,7 +259,7 @@ proc scan_tree_rebuild {port} {
   set gate_tops [scan_tree_branch $gates gates 2]
   set flop_tops [scan_tree_branch $flops flops [expr {$::scan_tree_fanout - [llength $gate_tops]}]]
   set tops [concat $gate_tops $flop_tops]
-  set root_net [odb::dbNet_create $block scan_tree_root_net]
+  set root_net [odb::dbNet_create $block ${::scan_tree_prefix}_root_net]
   [$root findITerm X] connect $root_net
   scan_tree_connect $root_net $tops
   lassign [scan_tree_centre $root] x y

@@ -85,14 +85,14 @@ utilization-port: $(PORT_DIR)/3_pdn.odb ## starting utilization against 56%
 
 # PLACEMENT
 $(PORT_STAMPS)/global_place.md5: $(PORT_DIR)/3_pdn.odb FORCE
-	$(call content_stamp,$< flow/fta_port/place.tcl $(PORT_FLOW))
+	$(call content_stamp,$< flow/fta_port/place.tcl eco/scan_enable_tree.tcl $(PORT_FLOW))
 
 $(PORT_DIR)/4_global_place.odb: $(PORT_STAMPS)/global_place.md5
 	@rm -f $(PORT_DIR)/reports/4_global_place.metrics
 	$(call port_stage,4_global_place,PLACE_STEP=global $(PORT_OPENROAD) flow/fta_port/place.tcl)
 
 $(PORT_STAMPS)/place.md5: $(PORT_DIR)/4_global_place.odb FORCE
-	$(call content_stamp,$< flow/fta_port/place.tcl $(PORT_FLOW))
+	$(call content_stamp,$< flow/fta_port/place.tcl eco/scan_enable_tree.tcl $(PORT_FLOW))
 
 $(PORT_DIR)/5_place.odb: $(PORT_STAMPS)/place.md5
 	@rm -f $(PORT_DIR)/reports/5_place.metrics

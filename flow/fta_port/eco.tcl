@@ -1,5 +1,7 @@
 source flow/fta_port/setup.tcl
 source flow/lib/eco.tcl
+# The ECO's scan-enable tree is named apart from the frozen build's, so that its change report counts it
+set ::scan_tree_prefix scan_tree_eco
 source eco/scan_enable_tree.tcl
 
 # The frozen final database; ECO_SOURCE may name another routed one. The ECO builds in a folder of its own.

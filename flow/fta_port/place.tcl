@@ -1,4 +1,5 @@
 source flow/fta_port/setup.tcl
+source eco/scan_enable_tree.tcl
 
 # PLACE_STEP=global stops after global placement, which is as far as CI goes
 set step [expr {[info exists ::env(PLACE_STEP)] ? $::env(PLACE_STEP) : "detail"}]
@@ -33,65 +34,14 @@ if {$step eq "global"} {
 stage_begin 5_place
 stage_load 4_global_place
 
-# CLOCK GATES' TEST ENABLE
-# A clock gate's SCE is checked against the ungated clock, which reaches the gate about 1 ns before the
-# flops that it clocks. At the end of the 4,200-load tree that repair_design builds for scan_en, the
-# gates missed setup by 0.132 ns in sign-off (run port-route-3). They get a branch of their own from the
-# port buffer, which repair_design then buffers as its loads need.
-set block [ord::get_db_block]
-set scan_en_port_net [[$block findBTerm scan_en] getNet]
-set scan_en_buffer ""
-foreach iterm [$scan_en_port_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    set scan_en_buffer [$iterm getInst]
-  }
-}
-if {$scan_en_buffer eq ""} {
-  error "scan_en has no port buffer"
-}
-set scan_en_trunk [[$scan_en_buffer findITerm X] getNet]
-
-# A gate's SCE is on the trunk, or behind buffers on it
-proc behind_buffers_on {net trunk} {
-  while {$net ne $trunk} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 1
-}
-set gate_pins {}
-set gate_count 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-  incr gate_count
-  set iterm [$inst findITerm SCE]
-  if {[behind_buffers_on [$iterm getNet] $scan_en_trunk]} {
-    lappend gate_pins $iterm
-  }
-}
-if {[llength $gate_pins] != $gate_count} {
-  error "[llength $gate_pins] of $gate_count clock gates take scan_en through buffers alone"
-}
-set gate_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] scan_en_gates_buffer]
-set gate_branch [odb::dbNet_create $block scan_en_gates]
-$gate_branch setSigType SIGNAL
-[$gate_buffer findITerm A] connect $scan_en_trunk
-[$gate_buffer findITerm X] connect $gate_branch
-foreach iterm $gate_pins {
-  $iterm disconnect
-  $iterm connect $gate_branch
-}
-$gate_buffer setLocation {*}[$scan_en_buffer getLocation]
-$gate_buffer setPlacementStatus PLACED
-stage_metric scan_en_gate_branch_loads [llength $gate_pins]
+# SCAN-ENABLE TREE
+# scan_en reaches some 4,200 SCE pins. A clock gate's SCE is checked against the ungated clock, which reaches the
+# gate about 1 ns before the flops that it clocks: at the end of the tree that repair_design builds the gates
+# missed setup by 0.132 ns in sign-off (run port-route-3), and with the flow's 1.0 ns transition limit its chains
+# of sg13g2_buf_1 took the banks' read-data registers 0.068 ns short (run make-signoff-9, first pass). The tree is
+# built for arrival instead (eco/scan_enable_tree.tcl): the gates on a branch of their own off the port buffer,
+# the flops in groups of at most 8 by bisection, each buffer at its loads' centroid, sized by its load.
+scan_tree_rebuild scan_en
 
 estimate_parasitics -placement
 

@@ -12,9 +12,11 @@ set setup_gate_ns -0.30
 set diode sg13g2_antennanp
 
 # Hold is repaired to these margins at every corner, on global routes and again once extracted:
-# 0.03 ns left nothing at sign-off on this kit
+# 0.03 ns left nothing at sign-off on this kit. On the extracted wires the new hold buffers' nets have no
+# parasitics until they are routed: a margin of 0.05 ns ended at +0.015 ns at fast once they were (run
+# make-signoff-9, first pass), so the routed stage repairs to 0.10 ns.
 set hold_margin_ns 0.12
-set eco_hold_margin_ns 0.05
+set eco_hold_margin_ns 0.10
 
 # Global routes read long nets short: nets into the bank fences came out of detailed routing with up
 # to 1.1 ns more slew than the limit. Slew and capacitance are repaired with this margin in percent.
