@@ -709,8 +709,9 @@ proc eco_apply {round source spef_prefix result_db} {
   # REPAIR UNDER THE NEW RC
   # Each input of a swapped XOR2 or XNOR2 now drives two pins, which can take its driver past the kit's
   # fanout limit of 8: slew, capacitance and fanout first, then setup and hold at every corner, with only
-  # allowed cells
-  repair_design
+  # allowed cells. Slew is repaired to the level's flow limit of 1.0 ns with its margin (repair_slew_margin_pct,
+  # 20%), so that the routed and extracted result stays under the limit that the ECO's last measure checks.
+  repair_design -slew_margin $::repair_slew_margin_pct
   # The level's eco_setup_margin_ns covers what routing costs the repaired paths (doc/eco.rst)
   eco_repair_timing -setup -hold -setup_margin $::eco_setup_margin_ns -hold_margin $::hold_margin_ns \
     -repair_tns 100 -verbose
