@@ -102,6 +102,12 @@ foreach {y1 y2} [list [$die_box yMin] $band_bottom $band_top [$die_box yMax]] {
 # Only the band has rows open to it; the partitions, SRAMs and port buffers are fixed
 global_placement -density $place_density -timing_driven -skip_io -pad_left 1 -pad_right 1
 
+# TIES
+# Each tie now serves up to 8 loads near each other (flow/lib/ties.tcl), at their centroid. A tie of partition
+# pins lands on the partition's edge, where no row is open: two of them failed legalisation (DPL-0036, run
+# make-signoff-9, second pass), so the ties are shared before the band's cells are brought to its rows below.
+share_kit_ties
+
 # Global placement leaves some cells over the partitions, and the legaliser took them to the nearest rows,
 # the strips': 94 registers of the band ended there (run top-groute-2, run H). Each cell outside the band's
 # rows is moved to the band's nearest edge at its own x, and legalised from there.
@@ -121,9 +127,6 @@ foreach inst [$block getInsts] {
 }
 stage_metric cells_moved_to_band $moved_to_band
 
-# TIES
-# Each tie now serves up to 8 loads near each other (flow/lib/ties.tcl); detailed placement legalises them
-share_kit_ties
 detailed_placement -max_displacement {1000 250}
 
 # The strips open again for repair and hold buffers, which detailed placement would otherwise push into
