@@ -31,7 +31,7 @@ to 0.10 ns. Commit 1bf3ae5 (before pass 2 started) gives the ECO's ``repair_desi
 Pass 2: commit 1bf3ae5
 ----------------------
 
-Started 16:01:17 UTC; stopped by hand at about 17:10 UTC, after ``finish-top`` had failed, while
+Started 16:01:17 UTC; stopped by hand at about 17:14 UTC, after ``finish-top`` had failed, while
 ``signoff-port`` and ``eco-port`` ran::
 
   # make signoff from 1bf3ae5, started 2026-12-23T16:01:17Z
