@@ -197,6 +197,15 @@ The flow reads the ``func`` constraints only. There ``scan_en`` and ``test_mode`
 flow times the shift paths (flop to scan input) at the functional period as well and repairs their hold once
 the clock tree is built. The ``shift`` constraints are read by the sign-off alone.
 
+Since release 1.1 the partition's flow holds every transition to 1.0 ns, as the top's does, in place of the kit's
+2.507 ns (``flow_max_transition_ns`` in flow/fta_port/setup.tcl; ``read_constraints`` in flow/lib/stage.tcl sets
+it on the design after each SDC read). Placement repairs slew with 20% to spare and the routing stages with 30%.
+On release 1.0's partition the worst setup path at slow carried 2.46 ns of data slew into an SRAM write-data
+register, whose setup time was 0.72 ns at that slew, and 1,201 pins were over 1.0 ns (run transitions-fault-1).
+The limit is the flow's only: sign-off reads the SDC alone, and the hand-off views are written without it.
+``make transitions`` checks every pin of both levels' final netlists, frozen and ECO build, on sign-off's
+extracted wires at slow against 1.0 ns (scripts/check_transitions.tcl).
+
 Checks in the flow
 ------------------
 
@@ -208,6 +217,10 @@ Each stage stops on these, and each was seen to fail on a bad input in ``tests/c
   (``check_setup``), after global placement and the scan stitching.
 * A macro that is not fixed, lies outside the core or off the manufacturing grid, is turned, or overlaps another.
 * A supply pin on no net, or a supply net that is not one connected grid (``check_power_grid``).
+* A shared tie cell that drives more than the kit's fanout limit of 8 loads (flow/lib/ties.tcl, after global
+  placement at both levels). CI shares the ties of the partition's ``3_pdn`` database and plants a grouping
+  fault that puts every load of a master on one tie; the check must pass on the first and fail on the second
+  (tests/cases/ties_check_fault.sh).
 
 Top
 ---

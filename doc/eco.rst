@@ -143,8 +143,13 @@ the updated kit its setup misses at slow (-0.036 ns in the ECO's own measure of 
 * each buffer is sized by its load, its pins' capacitance plus a half-perimeter wire at the slow corner's
   capacitance, at about 10 fF per unit of drive, from ``sg13g2_buf_1`` to ``sg13g2_buf_16``.
 
-The new cells are named ``scan_tree_*``; the legaliser, the repair, the router and the change report treat them
-as any other change. On make-signoff-8's frozen partition under the updated kit, on placement estimates at slow,
+The new cells are named ``scan_tree_eco_*``; the legaliser, the repair, the router and the change report treat
+them as any other change. Since release 1.1 the frozen partition's placement builds its tree with the same
+procedure (cells ``scan_tree_*``), since ``repair_design`` under the flow's new 1.0 ns transition limit grew
+chains of ``sg13g2_buf_1`` that left ``scan_en``'s paths 0.068 ns short at slow (run make-signoff-9, first
+pass). The ECO still rebuilds it, with the updated kit's positions and loads, and counts the old buffers as
+removed and its own as added: ``instances_added_scan_tree`` counts the ``scan_tree_*`` cells that a round added,
+not every such cell of its result. On make-signoff-8's frozen partition under the updated kit, on placement estimates at slow,
 ``scan_en``'s worst setup reads -0.433 ns with the frozen tree and +0.391 ns with the new one of 601 buffers,
 four levels to the registers and one to the clock gates (run scan-tree-build-1).
 
@@ -156,7 +161,8 @@ kit's slow corner reads wires at 1.12 times the capacitance, and sign-off of mak
 three pins over (329.9, 322.0 and 311.3 fF) that ``repair_design`` had counted and left in both rounds
 (``RSZ-0036``). After each round's repair, ``eco/limit_repair.tcl`` gives the driver of every pin over its slew or
 capacitance limit the next stronger allowed cell of its family, at most twice. The ``after`` measure fails on any
-pin still over. On make-signoff-8's fourth-pass ECO result it fails with the same three pins that sign-off named
+pin still over. Since release 1.1 the limits include the levels' flow limit of 1.0 ns on every transition, and
+``repair_design`` works to it with 20% to spare (``repair_slew_margin_pct``). On make-signoff-8's fourth-pass ECO result it fails with the same three pins that sign-off named
 (run eco-limits-fault-1).
 
 Routes for the repair

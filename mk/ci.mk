@@ -38,6 +38,7 @@ ci: ## CI: function checks of both levels, the partition through global placemen
 	$(call ci_step,synth-top,$(MAKE) --no-print-directory $(CI_TOP_NETLIST))
 	$(call ci_step,early-top,signoff run signoff/fta_top.toml --early $(CI_TOP_NETLIST) -j 4 --out $(CI_SIGNOFF)/fta_top.early)
 	$(call ci_step,floorplan-check-faults,tests/cases/floorplan_check_faults.sh $(CI_PORT_PLACED) $(CI_BUILD)/faults)
+	$(call ci_step,ties-check-fault,tests/cases/ties_check_fault.sh build/flow/fta_port/3_pdn.odb $(CI_BUILD)/faults/ties)
 	$(call ci_step,measure-check-faults,tests/cases/measure_faults.sh $(CI_PORT_PLACED) $(CI_BUILD)/faults)
 	$(call ci_step,antenna-check-faults,$(MAKE) --no-print-directory antenna-strict-faults)
 	$(call ci_step,handoff-read-faults,python3 -m pytest -q tests/handoff)
