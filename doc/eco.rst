@@ -106,7 +106,9 @@ ECO steps
    supplies are connected (``global_connect``). Every other net keeps its frozen wires.
 4. ``round1``: round 1's result is extracted and timed as in step 2.
 5. Round 2: the same repair and incremental route on round 1's own extracted wires, since the repair of round 1
-   saw no wire on the new nets.
+   saw no wire on the new nets. At the top, since release 1.1, round 2's result is measured (``round2``) and a
+   round 3 repairs once more on its extracted wires: round 2 lost 0.154 ns on the nets that it resized, whose
+   repair saw only estimates (run make-signoff-9, third pass; run eco-top-round3-trial-1).
 6. ``after``: the result is extracted and timed as in step 2, and its cells are counted against the frozen
    database. It fails on any pin over its slew or capacitance limit, before the views and sign-off.
 7. The partition's own finish script (``flow/fta_port/finish.tcl``, unchanged) writes the final database, DEF,

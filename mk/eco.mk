@@ -107,6 +107,8 @@ $(ECO_TOP)/6_final.odb: $(ECO_TOP)/stamps/eco.md5
 	$(call eco_step,eco_round1,$(ECO_TOP),ECO_ROUND=1 $(ECO_TOP_OPENROAD) flow/fta_top/eco.tcl)
 	$(call eco_step,eco_round1_measure,$(ECO_TOP),ECO_MEASURE=round1 $(ECO_TOP_OPENROAD) flow/fta_top/eco.tcl)
 	$(call eco_step,eco_round2,$(ECO_TOP),ECO_ROUND=2 $(ECO_TOP_OPENROAD) flow/fta_top/eco.tcl)
+	$(call eco_step,eco_round2_measure,$(ECO_TOP),ECO_MEASURE=round2 $(ECO_TOP_OPENROAD) flow/fta_top/eco.tcl)
+	$(call eco_step,eco_round3,$(ECO_TOP),ECO_ROUND=3 $(ECO_TOP_OPENROAD) flow/fta_top/eco.tcl)
 	$(call eco_step,eco_after,$(ECO_TOP),ECO_MEASURE=after $(ECO_TOP_OPENROAD) flow/fta_top/eco.tcl)
 
 # The partitions' ECO GDS is merged in, as the top's flow merges its frozen one

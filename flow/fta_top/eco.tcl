@@ -83,18 +83,26 @@ if {[info exists ::env(ECO_VIEW)]} {
 # round's; each writes the SPEFs that time the next round
 if {[info exists ::env(ECO_MEASURE)]} {
   set when $::env(ECO_MEASURE)
-  set databases [dict create before $eco_source round1 $build_dir/eco_round1.odb after $build_dir/5_route.odb]
+  set databases [dict create before $eco_source round1 $build_dir/eco_round1.odb round2 $build_dir/eco_round2.odb \
+                   after $build_dir/5_route.odb]
   eco_measure $when [dict get $databases $when]
   exit
 }
 
-# ECO_ROUND=1 swaps and repairs on the frozen database; ECO_ROUND=2 repairs again on the first
-# round's routed wires and gives the result
+# ECO_ROUND=1 swaps and repairs on the frozen database; ECO_ROUND=2 repairs again on the first round's routed
+# wires; ECO_ROUND=3 repairs once more on the second round's and gives the result. In run make-signoff-9 (third
+# pass) round 2 repaired the counter path to +0.112 ns on estimates for the nets that it resized, and its route
+# took that path to -0.042 ns (o21ai_1 _13029_ and its next three stages 0.154 ns later). A third round on those
+# routed wires changed 5 cells and 4 nets and measured +0.174 ns (run eco-top-round3-trial-1).
 if {$::env(ECO_ROUND) == 1} {
   eco_apply 1 $eco_source $build_dir/eco_before $build_dir/eco_round1.odb
   exit
 }
-eco_apply 2 $build_dir/eco_round1.odb $build_dir/eco_round1 $build_dir/5_route.odb
+if {$::env(ECO_ROUND) == 2} {
+  eco_apply 2 $build_dir/eco_round1.odb $build_dir/eco_round1 $build_dir/eco_round2.odb
+  exit
+}
+eco_apply 3 $build_dir/eco_round2.odb $build_dir/eco_round2 $build_dir/5_route.odb
 
 # FINAL VIEWS
 # As the top's finish stage writes them: database, DEF and netlist before extraction, which drops the
