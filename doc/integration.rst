@@ -25,8 +25,9 @@ Views
      - the same views of the frozen build, on the kit as installed
 
 We hand the ECO build's views to the chip. The updated kit bans five cells, and the frozen build still holds 919
-of them in each partition and 1,055 in the top's own logic. The ECO build holds none, and its SPEFs carry the 12%
-higher capacitance of Metal2 to Metal5. The frozen views stay for comparison: they are the design that the RTL
+of them in each partition and 1,055 in the top's own logic (run make-signoff-9, counted by each ECO step on the
+frozen database before it changes anything). The ECO build holds none, and its SPEFs carry the 12% higher
+capacitance of Metal2 to Metal5. The frozen views stay for comparison: they are the design that the RTL
 freeze rebuilds, and the ECO build's sign-off judges its changes against them.
 
 * ``fta_top.gds`` is complete: the partitions' GDS, the SRAMs' and the standard cells' layouts are merged into it.
@@ -158,9 +159,11 @@ The static IR-drop limit of 3% per rail is shared between the levels, since thei
 The top's analysis feeds the straps from a flip-chip bump array of 200 um pitch, ``VDD`` and ``VSS`` alternating in
 a checkerboard, each bump on the nearest TopMetal2 strap of its net at the bump's x. That gives 105 ``VDD`` and 104
 ``VSS`` feed points, held as ideal sources (the sign-off configuration's ``[power]`` table, printed by
-scripts/top_feed_points.tcl from the top's grid). The drop in the chip's own supply network up to those points is
-in neither figure, and is the chip's to budget. A chip that feeds the straps another way, for example from the die
-edges only, must run the top's IR analysis again with its own feed points.
+scripts/top_feed_points.tcl from the top's grid). On the grid of run make-signoff-9 the script gives the same
+count, but one ``VSS`` bump, at x 1914.80 um, lands on a strap piece at y 1786.00 um in place of the
+configuration's strap at 1761.48 um (run integration-figures-1). The drop in the chip's own supply network up to
+those points is in neither figure, and is the chip's to budget. A chip that feeds the straps another way, for
+example from the die edges only, must run the top's IR analysis again with its own feed points.
 
 Clocks
 ------
@@ -180,32 +183,36 @@ meets the budgets when its clock reaches the MAC's and the modulator's registers
 chip tree that clocks them *d* ns later takes *d* ns from every input budget and gives it to every output budget,
 and the reverse for earlier, with the hold margins moving the other way.
 
-Each Liberty view gives every clock port a min and max clock tree path: the earliest and latest arrival at
-the clock pins of the flip-flops that the port clocks, measured in the session that writes the view, on the
-build's extracted wires with propagated clocks. Each arrival is taken midway between early and late, which with
-the SDC's even derates is the arrival without derates. The path starts from a step at the clock pin, as the
-views' arcs do, so a chip driver with a slow edge adds its own delay. The SDC's ``sg13g2_buf_2`` driving cell
-adds about 0.47 ns at slow (run views-1). In the top of run make-signoff-7 the partition clock pins see a slew
-of 0.1855 to 0.2517 ns at slow, which makes the flip-flops' clock 0.089 to 0.121 ns later than the clock tree
-paths give (run correlation-3). The views' checks and arcs take that slew from their tables, but the clock tree
-paths do not: in the top's view the partitions' flip-flops count that much early. The SRAMs' clock pins sit on an early branch of
-their own and are left out. In the top's view the partitions' flip-flops count through the partition view's clock tree paths.
-``make handoff`` times each hand-off netlist, SPEF and ``func`` SDC again and fails when a view's clock tree
-path differs from that build's insertion by more than 10 ps. The views must be read with propagated clocks.
-With an ideal clock, OpenSTA puts the view's registers at zero and so its clock pin one clock tree path early:
-on the placed top's view of run top-view-1 that moved the checks by about 3.0 ns and the clock-to-output arcs
-by about 4.2 ns.
+Each Liberty view gives every clock port a min and max clock tree path: the earliest and latest arrival at the
+clock pins of the flip-flops that the port clocks, measured in the session that writes the view, on the build's
+extracted wires with propagated clocks. Each arrival is taken midway between early and late, which with the SDC's
+even derates is the arrival without derates. The path starts from a step at the clock pin, as the views' arcs do,
+so a chip driver with a slow edge adds its own delay. The SDC's ``sg13g2_buf_2`` driving cell adds 0.47 to 0.48 ns
+at slow in run make-signoff-9: the partition's clock measure (scripts/measure_clock.tcl), which keeps that driving
+cell, gives 2.150 to 2.723 ns, and the partition's view from the flow's finish stage 1.680 to 2.245 ns. In the
+final top of run make-signoff-9 the partition clock pins see a rising slew of 0.1961 to 0.2670 ns at slow
+(scripts/measure_partition_clock_slew.tcl), which makes the flip-flops' clock 0.090 to 0.123 ns later than the
+clock tree paths give (scripts/measure_clock_slew_delay.tcl on the partition's final database and slow SPEF). Both
+scripts ran in run integration-figures-1 on copies of that run's databases. The views' checks and arcs take that
+slew from their tables, but the clock tree paths do not: in the top's view the partitions' flip-flops count that
+much early. The SRAMs' clock pins sit on an early branch of their own and are left out. In the top's view the
+partitions' flip-flops count through the partition view's clock tree paths. ``make handoff`` times each hand-off
+netlist, SPEF and ``func`` SDC again and fails when a view's clock tree path differs from that build's insertion by
+more than 10 ps. The views must be read with propagated clocks. With an ideal clock, OpenSTA puts the view's
+registers at zero and so its clock pin one clock tree path early: on the placed top's view of run top-view-1 that
+moved the checks by about 3.0 ns and the clock-to-output arcs by about 4.2 ns.
 
-On the partition's final database of run views-1 the partition view gives ``clk`` 1.674 / 2.119 ns (rising edge)
-at slow, 1.070 / 1.385 ns at typ and 0.732 / 0.978 ns at fast. The views of run make-signoff-5, whose figures
-the table above prints, were written before the change. On the database of run views-1, write_timing_model's own
-min was 0.234 ns at slow, the arrival at the SRAMs' clock pins.
+In run make-signoff-9 the partition's view, written by the flow's finish stage from its final database, gives
+``clk`` 1.680 / 2.245 ns (rising edge) at slow, 1.078 / 1.469 ns at typ and 0.738 / 1.037 ns at fast, over its
+4,169 flip-flops. write_timing_model's own min was 0.245 ns at slow, the arrival at the SRAMs' clock pins
+(0.245 to 0.249 ns).
 On the final top of run make-signoff-7 the top's view gives ``clk`` 2.403 / 3.233 ns (rising edge) at slow
 and 1.111 / 1.563 ns at fast, over 3,818 flip-flops and the four partitions, and ``samp_clk`` 0.688 / 0.702 ns
 and 0.304 / 0.313 ns over 62 flip-flops (run top-view-1, with the writer's fixes of that run). The top's own
 clock measure (scripts/measure_clock_top.tcl) adds the partition view's max clock tree path to the arrival at
 the partition's pin. The balance that it reports is therefore taken against the partition's latest flip-flop,
-0.233 ns after their mean at slow (run views-1).
+0.270 ns after their mean at slow (run make-signoff-9, scripts/measure_clock.tcl: 2.723 ns against a mean of
+2.453 ns).
 
 .. list-table:: Port budgets in ``func``, from the mean clock arrival
    :header-rows: 1
