@@ -137,7 +137,7 @@ supply pins up to them, and the counter SRAMs through TopMetal1 straps over each
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add. Each partition has
 1.5% from its TopMetal1 pins down, and the top has the other 1.5%, from the feed points down to those pins.
 
-.. list-table:: Static IR drop, run make-signoff-5
+.. list-table:: Static IR drop, run make-signoff-9
    :header-rows: 1
 
    * - rail
@@ -146,15 +146,18 @@ The static IR-drop limit of 3% per rail is shared between the levels, since thei
      - sum
      - limit
    * - ``VDD``
-     - 0.080%
-     - 0.185%
-     - 0.265%
+     - 0.067%
+     - 0.175%
+     - 0.243%
      - 3%
    * - ``VSS``
-     - 0.115%
-     - 0.286%
-     - 0.401%
+     - 0.078%
+     - 0.287%
+     - 0.365%
      - 3%
+
+Each level's figure is its sign-off ``ir`` check, and the sum is scripts/sum_ir_drop.py (``make ir-sum``) on the
+two sign-off reports.
 
 The top's analysis feeds the straps from a flip-chip bump array of 200 um pitch, ``VDD`` and ``VSS`` alternating in
 a checkerboard, each bump on the nearest TopMetal2 strap of its net at the bump's x. That gives 105 ``VDD`` and 104
@@ -175,13 +178,14 @@ asynchronous to it. It clocks only the time grid's sample counter and epoch capt
 .. include:: generated/clocks.rst
 
 Every port budget counts from the mean clock arrival at the block's registers (``at_mean_arrival``), not from the
-clock pin. Sign-off's mean arrival of ``clk`` in ``func`` at slow is 2.864 ns after the pin. An input budget of
-3.4 ns therefore means that the data, launched by a chip register clocked at that mean arrival, reaches the block's
-pin within 3.4 ns of that edge. An output budget of 4.6 ns means that the chip's register, clocked at that mean
-arrival, needs the data 4.6 ns before its edge. Minimum delays are 0.0 ns against the same reference. The chip
-meets the budgets when its clock reaches the MAC's and the modulator's registers at the block's mean arrival. A
-chip tree that clocks them *d* ns later takes *d* ns from every input budget and gives it to every output budget,
-and the reverse for earlier, with the hold margins moving the other way.
+clock pin. Sign-off's mean arrival of ``clk`` in ``func`` at slow is 3.174 ns after the pin (run make-signoff-9,
+the top's sign-off figure ``clock_arrival_clk_func_slow_1p08V_125C_ns``). An input budget of 3.4 ns therefore means
+that the data, launched by a chip register clocked at that mean arrival, reaches the block's pin within 3.4 ns of
+that edge. An output budget of 4.6 ns means that the chip's register, clocked at that mean arrival, needs the data
+4.6 ns before its edge. Minimum delays are 0.0 ns against the same reference. The chip meets the budgets when its
+clock reaches the MAC's and the modulator's registers at the block's mean arrival. A chip tree that clocks them *d*
+ns later takes *d* ns from every input budget and gives it to every output budget, and the reverse for earlier,
+with the hold margins moving the other way.
 
 Each Liberty view gives every clock port a min and max clock tree path: the earliest and latest arrival at the
 clock pins of the flip-flops that the port clocks, measured in the session that writes the view, on the build's
@@ -275,16 +279,22 @@ below was flushed end to end by the scan shift bench, on netlists written from t
 
 .. include:: generated/scan_fta_port.rst
 
-Chain 16 holds 3,818 flops against 1,042 or 1,043 in the others, so it sets the shift time of one load.
+Chain 16 holds 3,818 flops against 1,042 or 1,043 in each partition chain and 62 in chain 17, so it sets the shift
+time of one load (run make-signoff-9, as the scan insertion of the partition's and the top's placement stages
+printed them).
 
 Size
 ----
 
 .. include:: generated/cells.rst
 
-The synthesized netlists' cells come to 65,941, under the total estimate of 77,000, though the top's own 13,249 are
-over its estimate of 9,000. The placed totals are over every estimate because of the cells that the back end adds:
-tie cells, repair and clock buffers, hold cells and antenna diodes. Nothing was added or cut to meet an estimate.
+The synthesized netlists' cells come to 66,661 (run make-signoff-9, sign-off's ``synth_cells``: 13,155 in each
+partition and 14,041 in the top's own logic, SRAMs and partitions left out). That is under the total estimate of
+77,000, though the top's own cells are over its estimate of 9,000. Sign-off counts the synthesized netlist as
+written, and the table counts the cells of that netlist that remain in the final database, after the floorplan
+stage has removed the synthesized buffers. The placed totals are over every estimate because of the cells that the
+back end adds: tie cells, repair and clock buffers, hold cells and antenna diodes. Nothing was added or cut to meet
+an estimate.
 
 ECO build
 ---------
