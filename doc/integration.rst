@@ -3,9 +3,10 @@ Integration notes
 
 Cuckfield-FTA is delivered as the hardened, routed top ``fta_top`` with its four port partitions (``u_port0`` to
 ``u_port3``, each an ``fta_port``) and two counter SRAMs inside. These notes give what chip integration needs beyond
-the ports and registers of *Interface of Cuckfield-FTA*. Every figure is from run make-signoff-5 (``make signoff``
-at commit ce3e548) unless it names another run. The tables marked as generated are written by ``make
-docs-tables`` from that run's databases and reports, and are renewed the same way from a later run.
+the ports and registers of *Interface of Cuckfield-FTA*. Every figure is from run make-signoff-9 (``make signoff``
+at commit 67b8523, release 1.1's proof run) unless it names another run. The tables marked as generated are written
+by ``make docs-tables`` from one run's databases and reports, name that run, and are renewed the same way from a
+later run.
 
 Views
 -----
@@ -45,7 +46,7 @@ freeze rebuilds, and the ECO build's sign-off judges its changes against them.
   ``clk`` with the late derate inside the arcs, and are not handed over.
 * ``fta_top.lef`` blocks Metal1 to TopMetal2 over the whole die, so the chip routes nothing across the block. Its
   signal pins are on Metal3 and its supply pins are the TopMetal2 straps below. The frozen and ECO builds' abstracts
-  are the same file (md5 f86f09ec for the top and 434123f9 for the partition).
+  are the same file (md5 f86f09ec for the top and 434123f9 for the partition, run make-signoff-5).
 * ``fta_port.func.sdc`` and ``fta_port.shift.sdc`` (and the top's) are the project's constraints. They take the
   port budgets' reference from sign-off's SDC library (``at_mean_arrival``, see Clocks), which picks the register
   nearest the mean clock arrival, and give its clock pin as ``-reference_pin``. The chip reads the plain files
