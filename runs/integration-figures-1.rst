@@ -81,3 +81,116 @@ Before this run every figure of the notes was from make-signoff-5 (commit ce3e54
 
 The clock frequencies, port budgets, loads, the 12% capacitance, the 1.5% split of the IR limit and the slew
 ranges of the views' tables are the specification's or the scripts' settings, not figures of a run.
+
+Renewed
+-------
+
+Every new value below is from make-signoff-9's third pass at commit 67b8523.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - make-signoff-9
+     - source
+   * - banned cells in the frozen partition
+     - 919 (make-signoff-5)
+     - 919
+     - ``eco-port`` step log, ``METRIC eco_measure_before banned_before 919``
+   * - banned cells in the frozen top's own logic
+     - 1,055 (make-signoff-5)
+     - 1,055
+     - ``eco-top`` step log, ``METRIC eco_measure_before banned_before 1055``
+   * - IR drop, partition, ``VDD`` / ``VSS``
+     - 0.080% / 0.115% (make-signoff-5)
+     - 0.067% / 0.078%
+     - the partition's sign-off, ``ir`` items ``drop/VDD`` and ``drop/VSS``
+   * - IR drop, top, ``VDD`` / ``VSS``
+     - 0.185% / 0.286% (make-signoff-5)
+     - 0.175% / 0.287%
+     - the top's sign-off, the same items
+   * - IR drop, sum, ``VDD`` / ``VSS``
+     - 0.265% / 0.401% (make-signoff-5)
+     - 0.243% / 0.365%
+     - scripts/sum_ir_drop.py on the two sign-off reports
+   * - feed points of the top, ``VDD`` / ``VSS``
+     - 105 / 104 (make-signoff-5)
+     - 105 / 104
+     - scripts/top_feed_points.tcl on ``2_pdn.odb`` and on ``6_final.odb``
+   * - sign-off's mean arrival of ``clk``, ``func``, slow
+     - 2.864 ns (make-signoff-5)
+     - 3.174 ns
+     - the top's sign-off figure ``clock_arrival_clk_func_slow_1p08V_125C_ns`` (3.17434 ns)
+   * - delay of the SDC's driving cell on ``clk``, slow
+     - about 0.47 ns (views-1)
+     - 0.47 to 0.48 ns
+     - scripts/measure_clock.tcl (``measure-clock-port``), 2.150 to 2.723 ns, against the partition view's
+       1.680 to 2.245 ns
+   * - rising slew at the partitions' ``clk`` pins in the top, slow
+     - 0.1855 to 0.2517 ns (correlation-3)
+     - 0.1961 to 0.2670 ns
+     - scripts/measure_partition_clock_slew.tcl
+   * - how much later the flip-flops' clock comes with that slew, late side
+     - 0.089 to 0.121 ns (correlation-3)
+     - 0.090 to 0.123 ns
+     - scripts/measure_clock_slew_delay.tcl, once for each pin's slew
+   * - partition view's clock tree paths of ``clk``, min / max, slow, typ, fast
+     - 1.674 / 2.119, 1.070 / 1.385, 0.732 / 0.978 ns (views-1)
+     - 1.680 / 2.245, 1.078 / 1.469, 0.738 / 1.037 ns
+     - the ``VIEW`` lines of the finish stage's view sessions (``8_final_view_CORNER.log``)
+   * - write_timing_model's min, slow (the SRAMs' clock pins)
+     - 0.234 ns (views-1)
+     - 0.245 ns
+     - the same lines
+   * - partition's latest flip-flop after the mean, slow
+     - 0.233 ns (views-1)
+     - 0.270 ns
+     - scripts/measure_clock.tcl on ``8_final.odb`` (``measure-clock-port``)
+   * - flops of chain 16, of each partition chain, of chain 17
+     - 3,818, 1,042 or 1,043, not given (make-signoff-5)
+     - 3,818, 1,042 or 1,043, 62
+     - the ``SCAN`` lines of the partition's ``4_global_place`` and the top's ``3_place`` logs
+   * - synthesized cells of the whole design, of the top's own logic
+     - 65,941, 13,249 (make-signoff-5)
+     - 66,661, 14,041
+     - sign-off's ``synth_cells`` of both levels (13,155 and 14,041), in place of the generated table's row
+
+The tool's lines::
+
+  CLOCK_SLEW u_port0/clk slow late: rise 0.2670 ns, fall 0.2465 ns, driven by partition_clk_lower_buffer/X (sg13g2_buf_16)
+  CLOCK_SLEW u_port1/clk slow late: rise 0.1961 ns, fall 0.1680 ns, driven by partition_clk_lower_buffer/X (sg13g2_buf_16)
+  CLOCK_SLEW u_port2/clk slow late: rise 0.1988 ns, fall 0.1720 ns, driven by partition_clk_upper_buffer/X (sg13g2_buf_16)
+  CLOCK_SLEW u_port3/clk slow late: rise 0.2613 ns, fall 0.2409 ns, driven by partition_clk_upper_buffer/X (sg13g2_buf_16)
+  SLEW_DELAY slow late arrival at 4169 flip-flops, clk slew 0.1961 ns against a step: +0.0903 to +0.0956 ns, mean +0.0936 ns
+  SLEW_DELAY slow late arrival at 4169 flip-flops, clk slew 0.2670 ns against a step: +0.1172 to +0.1228 ns, mean +0.1206 ns
+  CLOCK clk slow: 4169 registers, insertion 2.150 to 2.723 ns, mean 2.453 ns, skew 0.573 ns pass
+  VIEW insertion clk default positive_unate rise: 4169 flip-flops and 0 hardened blocks, 4169 sinks, 1.680 to 2.245 ns
+  VIEW insertion clk default positive_unate rise: 4 SRAM clock pins, left out, 0.245 to 0.249 ns
+  IR_SUM VDD pass: 0.067% in the partition + 0.175% in the top = 0.243%, against under 3.0%
+  IR_SUM VSS pass: 0.078% in the partition + 0.287% in the top = 0.365%, against under 3.0%
+  FEED VDD 105 points
+  FEED VSS 104 points
+
+The slews of ``u_port2`` and ``u_port3`` gave +0.0913 to +0.0967 ns and +0.1152 to +0.1206 ns, inside the range.
+On the early side the four pins give +0.0817 to +0.1111 ns.
+
+Findings
+--------
+
+* The driving cell's 0.47 to 0.48 ns takes the two measures' difference. That the view's procedure with the
+  driving cell kept gives the clock measure's figures was shown in run views-1 and was not run again here.
+* The partition view read here is the flow's (flow/fta_port/finish.tcl), which the top's build reads. The
+  hand-off views of make-signoff-9 were not written when this run ended, so their clock tree paths were not read.
+* One ``VSS`` feed point of the sign-off configuration is no longer what scripts/top_feed_points.tcl prints on the
+  top's grid. On both ``2_pdn.odb`` and ``6_final.odb`` the bump at x 1914.80 um goes to the ``VSS`` strap piece
+  at y 1786.00 um (x 1770.01 to 2225.51 um), and the configuration holds the full strap at y 1761.48 um. Both are
+  ``VSS`` TopMetal2, so the configured point is still on its net, 24.52 um from where the script puts it. The
+  other 208 points agree.
+* scripts/dump_cells.tcl counts the 601 buffers of the partition's ``scan_en`` tree (``scan_tree_flops_l*`` and
+  ``scan_tree_gates_l*``, built in placement since commit 12fb44a) as cells of the synthesized netlist, since
+  their names match none of the tools' prefixes and their source type is not ``TIMING``. On make-signoff-9's
+  partition it gives 13,754 such cells where sign-off counts 13,155. The generated cell table, once renewed from
+  this run, will carry that count in its first row. The notes quote sign-off's figure for this reason.
+* The sentence that the generated clock table printed views written before the views' clock tree path change
+  was removed. It spoke of make-signoff-5's views, and the table now comes from later runs.
