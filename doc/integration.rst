@@ -304,13 +304,16 @@ The ECO build applies the late kit update to each level's frozen final database 
 outline, the pins, the abstracts and the RTL are the frozen build's. What differs:
 
 * Every banned instance is replaced by allowed cells of the same function: 919 in each partition and 1,055 in the
-  top, 0 left at either level. Timing is repaired under the updated kit and the changed nets are routed again.
+  top. The partition's ECO step left 0 in run make-signoff-9, and the top's left 0 in run make-signoff-5. Timing
+  is repaired under the updated kit and the changed nets are routed again.
 * The SPEFs and Liberty views are extracted and written with the 12% higher capacitance of Metal2 to Metal5.
-* Placed cells rise from 22,725 to 24,194 in each partition and from 20,322 to 21,393 in the top (sign-off's
-  ``placed_cells``).
-* Sign-off of the ECO build: setup +0.070 ns in the partition and +0.442 ns in the top at slow, hold +0.096 ns and
-  +0.055 ns. Power in the sign-off workload: 27.44 mW for the partition and 132.37 mW for the top, against
-  26.84 mW and 129.59 mW in the frozen build.
+* Placed cells (sign-off's ``placed_cells``) rise from 19,683 to 21,104 in each partition in run make-signoff-9,
+  and from 20,322 to 21,393 in the top in run make-signoff-5.
+* Sign-off of the partition's ECO build in run make-signoff-9: setup +0.088 ns at slow and hold +0.084 ns, and
+  27.91 mW in the sign-off workload against 27.31 mW for the frozen partition. Sign-off of the top's ECO build
+  in run make-signoff-5: setup +0.442 ns at slow and hold +0.055 ns, and 132.37 mW against 129.59 mW for the
+  frozen top. In run make-signoff-9 the frozen top has 19,220 placed cells and 131.02 mW, and its ECO build had
+  not signed off when these figures were read.
 * The SDC files are the same.
 
 The instances that each ECO build added, removed and resized, per level, and the hand-off manifest are pending.
