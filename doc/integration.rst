@@ -321,7 +321,9 @@ The instances that each ECO build added, removed and resized, per level, and the
 Open
 ----
 
-* The figures above are to be renewed from ``make signoff`` from an empty build in a fresh clone.
+* The figures that still name an older run are to be renewed from make-signoff-9 once its top's ECO sign-off and
+  ``make handoff`` have run: the top's ECO figures, the abstracts' md5s, the plain SDC checks, the top view's
+  clock tree paths and the views' comparison with flat timing.
 * The hand-off manifest and the ECO builds' change counts per level are pending.
 * The Liberty views are optimistic for setup at slow on paths into the partitions, by the lumped clock pin,
   beyond their 12.5 ps tolerance; the guard bands are in Views. The ECO builds' hand-off views were written
