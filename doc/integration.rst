@@ -63,7 +63,7 @@ freeze rebuilds, and the ECO build's sign-off judges its changes against them.
   SDC, for setup at slow and hold at fast in both modes. The ten worst paths, the ten worst from inputs, the ten
   worst to outputs and the worst slack through each port must agree within 1 ps, or the target fails (tables in
   build/handoff/sdc_check). In run handoff-sdc-1 the frozen partition's four checks agreed within 0.05 ps. A
-  reference moved by 5 ps, and the ``iq_*`` output delay alone moved by 5 ps, both failed
+  reference moved by 5 ps, and the ``iq_*`` output delay alone moved by 5 ps, both failed in that run
   (``make handoff-sdc-faults``). The top's plain files come from the same scripts and targets, but no run has
   written or checked them yet.
 
@@ -71,7 +71,7 @@ The hand-off Liberty views are held to flat timing on each class's ten worst bou
 hold at fast, within 12.5 ps of optimism (``make view-boundary``; the tolerance is derived in *Timing
 correlation between the flow, sign-off and flat timing*, section Tolerance). The views lump the partition's
 clock net into its ``clk`` pin, and the top's clock then reaches the partitions 14.5 to 17.4 ps late on the
-early side at slow, against flat timing, which makes setup into the partitions optimistic. A chip that times
+early side at slow, against flat timing (run views-2), which makes setup into the partitions optimistic. A chip that times
 the block from these views adds the guard band below to the setup checks named, and the 12.5 ps tolerance to
 every other check. Typical was not compared; the slow figures serve for it.
 
