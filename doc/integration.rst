@@ -304,8 +304,8 @@ The ECO build applies the late kit update to each level's frozen final database 
 outline, the pins, the abstracts and the RTL are the frozen build's. What differs:
 
 * Every banned instance is replaced by allowed cells of the same function: 919 in each partition and 1,055 in the
-  top. The partition's ECO step left 0 in run make-signoff-9, and the top's left 0 in run make-signoff-5. Timing
-  is repaired under the updated kit and the changed nets are routed again.
+  top. Each level's ECO step finds 0 left in its final database (``BANNED pass``). Timing is repaired under the
+  updated kit and the changed nets are routed again.
 * The SPEFs and Liberty views are extracted and written with the 12% higher capacitance of Metal2 to Metal5.
 * Placed cells (sign-off's ``placed_cells``) rise from 19,683 to 21,104 in each partition in run make-signoff-9,
   and from 20,322 to 21,393 in the top in run make-signoff-5.
