@@ -150,11 +150,34 @@ Every new value below is from make-signoff-9's third pass at commit 67b8523.
    * - flops of chain 16, of each partition chain, of chain 17
      - 3,818, 1,042 or 1,043, not given (make-signoff-5)
      - 3,818, 1,042 or 1,043, 62
-     - the ``SCAN`` lines of the partition's ``4_global_place`` and the top's ``3_place`` logs
+     - the ``dft-checks`` step log, ``CHAIN n traced ... measured ... PASS`` on all 18 chains of the top and 4 of
+       the partition, and ``SCAN_FLUSH fta_top PASS: 18 chains``
    * - synthesized cells of the whole design, of the top's own logic
      - 65,941, 13,249 (make-signoff-5)
      - 66,661, 14,041
      - sign-off's ``synth_cells`` of both levels (13,155 and 14,041), in place of the generated table's row
+
+   * - banned cells left by the ECO, partition and top
+     - 0 and 0 (make-signoff-5)
+     - 0 and 0
+     - ``BANNED pass: none of 5 banned cells among 83654 instances of build/eco/fta_port/8_final.odb`` and
+       ``... among 78503 instances of build/eco/fta_top/6_final.odb`` in the ECO step logs
+   * - placed cells of the partition, frozen and ECO
+     - 22,725 and 24,194 (make-signoff-5)
+     - 19,683 and 21,104
+     - sign-off's ``placed_cells`` of ``fta_port`` and ``fta_port-eco``
+   * - sign-off of the partition's ECO build: setup at slow, hold
+     - +0.070 ns, +0.096 ns (make-signoff-5)
+     - +0.088 ns, +0.084 ns
+     - sign-off's ``setup_slack_ns`` (0.088312) and ``hold_slack_ns`` (0.08389, at fast) of ``fta_port-eco``
+   * - power of the partition in the sign-off workload, ECO and frozen
+     - 27.44 mW and 26.84 mW (make-signoff-5)
+     - 27.91 mW and 27.31 mW
+     - sign-off's ``power_mw`` of ``fta_port-eco`` and ``fta_port``
+   * - the frozen top's placed cells and power (new in the notes)
+     - not given
+     - 19,220 and 131.02 mW
+     - sign-off's ``placed_cells`` and ``power_mw`` of ``fta_top``
 
 The tool's lines::
 
@@ -194,3 +217,25 @@ Findings
   this run, will carry that count in its first row. The notes quote sign-off's figure for this reason.
 * The sentence that the generated clock table printed views written before the views' clock tree path change
   was removed. It spoke of make-signoff-5's views, and the table now comes from later runs.
+
+Left with their older run
+-------------------------
+
+* The top's ECO build: placed cells 20,322 to 21,393, setup +0.442 ns, hold +0.055 ns, 132.37 mW against
+  129.59 mW (make-signoff-5). The top's ECO sign-off (``signoff-eco-top``) had not ended when this run stopped at
+  20:15 UTC, and a frozen figure of one run beside an ECO figure of another would compare two builds.
+* The abstracts' md5s (make-signoff-5), the plain SDC checks and their faults (handoff-sdc-1): they come from
+  ``make handoff``, which runs last in make-signoff-9.
+* The views against flat timing: the 14.5 to 17.4 ps and the guard band table (views-2), the 17.8, 20.5 and
+  8.8 ps (views-4). They need the hand-off views of make-signoff-9 and a run of ``make view-boundary``, which
+  are not this run's.
+* The top's Liberty view: its clock tree paths, 3,818 and 62 flip-flops (top-view-1 on make-signoff-7), and the
+  3.0 ns and 4.2 ns of an ideal clock (top-view-1). The top's view is written only by the hand-off.
+* The ECO builds' hand-off views written once at slow (views-2), named in Open.
+
+Not run
+-------
+
+* ``make docs-tables``: the generated tables still name make-signoff-8 and are not changed here.
+* The fast-corner slew at the partitions' clock pins, which the notes do not quote, was not measured.
+* The driving cell's delay was not measured at typ or fast.
