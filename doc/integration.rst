@@ -67,13 +67,13 @@ freeze rebuilds, and the ECO build's sign-off judges its changes against them.
   (``make handoff-sdc-faults``). The top's plain files come from the same scripts and targets, but no run has
   written or checked them yet.
 
-The hand-off Liberty views are held to flat timing on each class's ten worst boundary paths, setup at slow and
-hold at fast, within 12.5 ps of optimism (``make view-boundary``; the tolerance is derived in *Timing
-correlation between the flow, sign-off and flat timing*, section Tolerance). The views lump the partition's
-clock net into its ``clk`` pin, and the top's clock then reaches the partitions 14.5 to 17.4 ps late on the
-early side at slow, against flat timing (run views-2), which makes setup into the partitions optimistic. A chip that times
-the block from these views adds the guard band below to the setup checks named, and the 12.5 ps tolerance to
-every other check. Typical was not compared; the slow figures serve for it.
+The hand-off Liberty views are held to flat timing on each class's ten worst boundary paths, setup at slow and hold
+at fast, within 12.5 ps of optimism (``make view-boundary``; the tolerance is derived in *Timing correlation
+between the flow, sign-off and flat timing*, section Tolerance). The views lump the partition's clock net into its
+``clk`` pin, and the top's clock then reaches the partitions 14.5 to 17.4 ps late on the early side at slow,
+against flat timing (run views-2), which makes setup into the partitions optimistic. A chip that times the block
+from these views adds the guard band below to the setup checks named, and the 12.5 ps tolerance to every other
+check. Typical was not compared; the slow figures serve for it.
 
 .. list-table:: Guard bands of the Liberty views, run views-2 (make-signoff-7's builds)
    :header-rows: 1
