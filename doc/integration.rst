@@ -312,8 +312,10 @@ outline, the pins, the abstracts and the RTL are the frozen build's. What differ
 * Sign-off of the partition's ECO build in run make-signoff-9: setup +0.088 ns at slow and hold +0.084 ns, and
   27.91 mW in the sign-off workload against 27.31 mW for the frozen partition. Sign-off of the top's ECO build
   in run make-signoff-5: setup +0.442 ns at slow and hold +0.055 ns, and 132.37 mW against 129.59 mW for the
-  frozen top. In run make-signoff-9 the frozen top has 19,220 placed cells and 131.02 mW, and its ECO build had
-  not signed off when these figures were read.
+  frozen top. In run make-signoff-9 the frozen top has 19,220 placed cells and 131.02 mW, and the top's ECO
+  sign-off fails on slack: setup -0.042 ns at slow on 1 of 8,461 endpoints (``u_evcnt.u_bank1.sweeping`` to
+  ``u_evcnt.u_bank1.candidate[207]``), with 20,306 placed cells and 133.75 mW. The top's ECO figures of
+  make-signoff-5 above stand until a make-signoff-9 ECO top signs off.
 * The SDC files are the same.
 
 The instances that each ECO build added, removed and resized, per level, and the hand-off manifest are pending.

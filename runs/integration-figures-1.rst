@@ -222,8 +222,11 @@ Left with their older run
 -------------------------
 
 * The top's ECO build: placed cells 20,322 to 21,393, setup +0.442 ns, hold +0.055 ns, 132.37 mW against
-  129.59 mW (make-signoff-5). The top's ECO sign-off (``signoff-eco-top``) had not ended when this run stopped at
-  20:15 UTC, and a frozen figure of one run beside an ECO figure of another would compare two builds.
+  129.59 mW (make-signoff-5). The top's ECO sign-off of make-signoff-9 (``signoff-eco-top``, listed at 20:03 UTC)
+  failed on slack, ``SIGNOFF FAIL fta_top-eco (not signed off): 30 passed; failed: slack``, with
+  ``setup/func/slow_1p08V_125C: -0.04207 ns (at least 0), u_evcnt.u_bank1.sweeping$_DFF_PN1_/Q to
+  u_evcnt.u_bank1.candidate[207]$_DFF_PN0_/D; 1 of 8461 endpoints miss``. The notes give that failure beside the
+  make-signoff-5 figures and do not put a failed build's figures in their place.
 * The abstracts' md5s (make-signoff-5), the plain SDC checks and their faults (handoff-sdc-1): they come from
   ``make handoff``, which runs last in make-signoff-9.
 * The views against flat timing: the 14.5 to 17.4 ps and the guard band table (views-2), the 17.8, 20.5 and
