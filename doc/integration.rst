@@ -323,8 +323,8 @@ The instances that each ECO build added, removed and resized, per level, and the
 Open
 ----
 
-* The figures that still name an older run are to be renewed from make-signoff-9 once its top's ECO sign-off and
-  ``make handoff`` have run: the top's ECO figures, the abstracts' md5s, the plain SDC checks, the top view's
+* The figures that still name an older run are to be renewed from make-signoff-9 once its top's ECO build signs
+  off and ``make handoff`` has run: the top's ECO figures, the abstracts' md5s, the plain SDC checks, the top view's
   clock tree paths and the views' comparison with flat timing.
 * The hand-off manifest and the ECO builds' change counts per level are pending.
 * The Liberty views are optimistic for setup at slow on paths into the partitions, by the lumped clock pin,
