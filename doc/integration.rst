@@ -3,9 +3,10 @@ Integration notes
 
 Cuckfield-FTA is delivered as the hardened, routed top ``fta_top`` with its four port partitions (``u_port0`` to
 ``u_port3``, each an ``fta_port``) and two counter SRAMs inside. These notes give what chip integration needs beyond
-the ports and registers of *Interface of Cuckfield-FTA*. Every figure is from run make-signoff-5 (``make signoff``
-at commit ce3e548) unless it names another run. The tables marked as generated are written by ``make
-docs-tables`` from that run's databases and reports, and are renewed the same way from a later run.
+the ports and registers of *Interface of Cuckfield-FTA*. Every figure is from run make-signoff-9 (``make signoff``
+at commit 67b8523, release 1.1's proof run) unless it names another run. The tables marked as generated are written
+by ``make docs-tables`` from one run's databases and reports, name that run, and are renewed the same way from a
+later run.
 
 Views
 -----
@@ -25,8 +26,9 @@ Views
      - the same views of the frozen build, on the kit as installed
 
 We hand the ECO build's views to the chip. The updated kit bans five cells, and the frozen build still holds 919
-of them in each partition and 1,055 in the top's own logic. The ECO build holds none, and its SPEFs carry the 12%
-higher capacitance of Metal2 to Metal5. The frozen views stay for comparison: they are the design that the RTL
+of them in each partition and 1,055 in the top's own logic (run make-signoff-9, counted by each ECO step on the
+frozen database before it changes anything). The ECO build holds none, and its SPEFs carry the 12% higher
+capacitance of Metal2 to Metal5. The frozen views stay for comparison: they are the design that the RTL
 freeze rebuilds, and the ECO build's sign-off judges its changes against them.
 
 * ``fta_top.gds`` is complete: the partitions' GDS, the SRAMs' and the standard cells' layouts are merged into it.
@@ -44,7 +46,7 @@ freeze rebuilds, and the ECO build's sign-off judges its changes against them.
   ``clk`` with the late derate inside the arcs, and are not handed over.
 * ``fta_top.lef`` blocks Metal1 to TopMetal2 over the whole die, so the chip routes nothing across the block. Its
   signal pins are on Metal3 and its supply pins are the TopMetal2 straps below. The frozen and ECO builds' abstracts
-  are the same file (md5 f86f09ec for the top and 434123f9 for the partition).
+  are the same file (md5 f86f09ec for the top and 434123f9 for the partition, run make-signoff-5).
 * ``fta_port.func.sdc`` and ``fta_port.shift.sdc`` (and the top's) are the project's constraints. They take the
   port budgets' reference from sign-off's SDC library (``at_mean_arrival``, see Clocks), which picks the register
   nearest the mean clock arrival, and give its clock pin as ``-reference_pin``. The chip reads the plain files
@@ -61,17 +63,17 @@ freeze rebuilds, and the ECO build's sign-off judges its changes against them.
   SDC, for setup at slow and hold at fast in both modes. The ten worst paths, the ten worst from inputs, the ten
   worst to outputs and the worst slack through each port must agree within 1 ps, or the target fails (tables in
   build/handoff/sdc_check). In run handoff-sdc-1 the frozen partition's four checks agreed within 0.05 ps. A
-  reference moved by 5 ps, and the ``iq_*`` output delay alone moved by 5 ps, both failed
+  reference moved by 5 ps, and the ``iq_*`` output delay alone moved by 5 ps, both failed in that run
   (``make handoff-sdc-faults``). The top's plain files come from the same scripts and targets, but no run has
   written or checked them yet.
 
-The hand-off Liberty views are held to flat timing on each class's ten worst boundary paths, setup at slow and
-hold at fast, within 12.5 ps of optimism (``make view-boundary``; the tolerance is derived in *Timing
-correlation between the flow, sign-off and flat timing*, section Tolerance). The views lump the partition's
-clock net into its ``clk`` pin, and the top's clock then reaches the partitions 14.5 to 17.4 ps late on the
-early side at slow, against flat timing, which makes setup into the partitions optimistic. A chip that times
-the block from these views adds the guard band below to the setup checks named, and the 12.5 ps tolerance to
-every other check. Typical was not compared; the slow figures serve for it.
+The hand-off Liberty views are held to flat timing on each class's ten worst boundary paths, setup at slow and hold
+at fast, within 12.5 ps of optimism (``make view-boundary``; the tolerance is derived in *Timing correlation
+between the flow, sign-off and flat timing*, section Tolerance). The views lump the partition's clock net into its
+``clk`` pin, and the top's clock then reaches the partitions 14.5 to 17.4 ps late on the early side at slow,
+against flat timing (run views-2), which makes setup into the partitions optimistic. A chip that times the block
+from these views adds the guard band below to the setup checks named, and the 12.5 ps tolerance to every other
+check. Typical was not compared; the slow figures serve for it.
 
 .. list-table:: Guard bands of the Liberty views, run views-2 (make-signoff-7's builds)
    :header-rows: 1
@@ -136,7 +138,7 @@ supply pins up to them, and the counter SRAMs through TopMetal1 straps over each
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add. Each partition has
 1.5% from its TopMetal1 pins down, and the top has the other 1.5%, from the feed points down to those pins.
 
-.. list-table:: Static IR drop, run make-signoff-5
+.. list-table:: Static IR drop, run make-signoff-9
    :header-rows: 1
 
    * - rail
@@ -145,22 +147,27 @@ The static IR-drop limit of 3% per rail is shared between the levels, since thei
      - sum
      - limit
    * - ``VDD``
-     - 0.080%
-     - 0.185%
-     - 0.265%
+     - 0.067%
+     - 0.175%
+     - 0.243%
      - 3%
    * - ``VSS``
-     - 0.115%
-     - 0.286%
-     - 0.401%
+     - 0.078%
+     - 0.287%
+     - 0.365%
      - 3%
+
+Each level's figure is its sign-off ``ir`` check, and the sum is scripts/sum_ir_drop.py (``make ir-sum``) on the
+two sign-off reports.
 
 The top's analysis feeds the straps from a flip-chip bump array of 200 um pitch, ``VDD`` and ``VSS`` alternating in
 a checkerboard, each bump on the nearest TopMetal2 strap of its net at the bump's x. That gives 105 ``VDD`` and 104
 ``VSS`` feed points, held as ideal sources (the sign-off configuration's ``[power]`` table, printed by
-scripts/top_feed_points.tcl from the top's grid). The drop in the chip's own supply network up to those points is
-in neither figure, and is the chip's to budget. A chip that feeds the straps another way, for example from the die
-edges only, must run the top's IR analysis again with its own feed points.
+scripts/top_feed_points.tcl from the top's grid). On the grid of run make-signoff-9 the script gives the same
+count, but one ``VSS`` bump, at x 1914.80 um, lands on a strap piece at y 1786.00 um in place of the
+configuration's strap at 1761.48 um (run integration-figures-1). The drop in the chip's own supply network up to
+those points is in neither figure, and is the chip's to budget. A chip that feeds the straps another way, for
+example from the die edges only, must run the top's IR analysis again with its own feed points.
 
 Clocks
 ------
@@ -172,40 +179,45 @@ asynchronous to it. It clocks only the time grid's sample counter and epoch capt
 .. include:: generated/clocks.rst
 
 Every port budget counts from the mean clock arrival at the block's registers (``at_mean_arrival``), not from the
-clock pin. Sign-off's mean arrival of ``clk`` in ``func`` at slow is 2.864 ns after the pin. An input budget of
-3.4 ns therefore means that the data, launched by a chip register clocked at that mean arrival, reaches the block's
-pin within 3.4 ns of that edge. An output budget of 4.6 ns means that the chip's register, clocked at that mean
-arrival, needs the data 4.6 ns before its edge. Minimum delays are 0.0 ns against the same reference. The chip
-meets the budgets when its clock reaches the MAC's and the modulator's registers at the block's mean arrival. A
-chip tree that clocks them *d* ns later takes *d* ns from every input budget and gives it to every output budget,
-and the reverse for earlier, with the hold margins moving the other way.
+clock pin. Sign-off's mean arrival of ``clk`` in ``func`` at slow is 3.174 ns after the pin (run make-signoff-9,
+the top's sign-off figure ``clock_arrival_clk_func_slow_1p08V_125C_ns``). An input budget of 3.4 ns therefore means
+that the data, launched by a chip register clocked at that mean arrival, reaches the block's pin within 3.4 ns of
+that edge. An output budget of 4.6 ns means that the chip's register, clocked at that mean arrival, needs the data
+4.6 ns before its edge. Minimum delays are 0.0 ns against the same reference. The chip meets the budgets when its
+clock reaches the MAC's and the modulator's registers at the block's mean arrival. A chip tree that clocks them *d*
+ns later takes *d* ns from every input budget and gives it to every output budget, and the reverse for earlier,
+with the hold margins moving the other way.
 
-Each Liberty view gives every clock port a min and max clock tree path: the earliest and latest arrival at
-the clock pins of the flip-flops that the port clocks, measured in the session that writes the view, on the
-build's extracted wires with propagated clocks. Each arrival is taken midway between early and late, which with
-the SDC's even derates is the arrival without derates. The path starts from a step at the clock pin, as the
-views' arcs do, so a chip driver with a slow edge adds its own delay. The SDC's ``sg13g2_buf_2`` driving cell
-adds about 0.47 ns at slow (run views-1). In the top of run make-signoff-7 the partition clock pins see a slew
-of 0.1855 to 0.2517 ns at slow, which makes the flip-flops' clock 0.089 to 0.121 ns later than the clock tree
-paths give (run correlation-3). The views' checks and arcs take that slew from their tables, but the clock tree
-paths do not: in the top's view the partitions' flip-flops count that much early. The SRAMs' clock pins sit on an early branch of
-their own and are left out. In the top's view the partitions' flip-flops count through the partition view's clock tree paths.
-``make handoff`` times each hand-off netlist, SPEF and ``func`` SDC again and fails when a view's clock tree
-path differs from that build's insertion by more than 10 ps. The views must be read with propagated clocks.
-With an ideal clock, OpenSTA puts the view's registers at zero and so its clock pin one clock tree path early:
-on the placed top's view of run top-view-1 that moved the checks by about 3.0 ns and the clock-to-output arcs
-by about 4.2 ns.
+Each Liberty view gives every clock port a min and max clock tree path: the earliest and latest arrival at the
+clock pins of the flip-flops that the port clocks, measured in the session that writes the view, on the build's
+extracted wires with propagated clocks. Each arrival is taken midway between early and late, which with the SDC's
+even derates is the arrival without derates. The path starts from a step at the clock pin, as the views' arcs do,
+so a chip driver with a slow edge adds its own delay. The SDC's ``sg13g2_buf_2`` driving cell adds 0.47 to 0.48 ns
+at slow in run make-signoff-9: the partition's clock measure (scripts/measure_clock.tcl), which keeps that driving
+cell, gives 2.150 to 2.723 ns, and the partition's view from the flow's finish stage 1.680 to 2.245 ns. In the
+final top of run make-signoff-9 the partition clock pins see a rising slew of 0.1961 to 0.2670 ns at slow
+(scripts/measure_partition_clock_slew.tcl), which makes the flip-flops' clock 0.090 to 0.123 ns later than the
+clock tree paths give (scripts/measure_clock_slew_delay.tcl on the partition's final database and slow SPEF). Both
+scripts ran in run integration-figures-1 on copies of that run's databases. The views' checks and arcs take that
+slew from their tables, but the clock tree paths do not: in the top's view the partitions' flip-flops count that
+much early. The SRAMs' clock pins sit on an early branch of their own and are left out. In the top's view the
+partitions' flip-flops count through the partition view's clock tree paths. ``make handoff`` times each hand-off
+netlist, SPEF and ``func`` SDC again and fails when a view's clock tree path differs from that build's insertion by
+more than 10 ps. The views must be read with propagated clocks. With an ideal clock, OpenSTA puts the view's
+registers at zero and so its clock pin one clock tree path early: on the placed top's view of run top-view-1 that
+moved the checks by about 3.0 ns and the clock-to-output arcs by about 4.2 ns.
 
-On the partition's final database of run views-1 the partition view gives ``clk`` 1.674 / 2.119 ns (rising edge)
-at slow, 1.070 / 1.385 ns at typ and 0.732 / 0.978 ns at fast. The views of run make-signoff-5, whose figures
-the table above prints, were written before the change. On the database of run views-1, write_timing_model's own
-min was 0.234 ns at slow, the arrival at the SRAMs' clock pins.
+In run make-signoff-9 the partition's view, written by the flow's finish stage from its final database, gives
+``clk`` 1.680 / 2.245 ns (rising edge) at slow, 1.078 / 1.469 ns at typ and 0.738 / 1.037 ns at fast, over its
+4,169 flip-flops. write_timing_model's own min was 0.245 ns at slow, the arrival at the SRAMs' clock pins
+(0.245 to 0.249 ns).
 On the final top of run make-signoff-7 the top's view gives ``clk`` 2.403 / 3.233 ns (rising edge) at slow
 and 1.111 / 1.563 ns at fast, over 3,818 flip-flops and the four partitions, and ``samp_clk`` 0.688 / 0.702 ns
 and 0.304 / 0.313 ns over 62 flip-flops (run top-view-1, with the writer's fixes of that run). The top's own
 clock measure (scripts/measure_clock_top.tcl) adds the partition view's max clock tree path to the arrival at
 the partition's pin. The balance that it reports is therefore taken against the partition's latest flip-flop,
-0.233 ns after their mean at slow (run views-1).
+0.270 ns after their mean at slow (run make-signoff-9, scripts/measure_clock.tcl: 2.723 ns against a mean of
+2.453 ns).
 
 .. list-table:: Port budgets in ``func``, from the mean clock arrival
    :header-rows: 1
@@ -268,16 +280,22 @@ below was flushed end to end by the scan shift bench, on netlists written from t
 
 .. include:: generated/scan_fta_port.rst
 
-Chain 16 holds 3,818 flops against 1,042 or 1,043 in the others, so it sets the shift time of one load.
+Chain 16 holds 3,818 flops against 1,042 or 1,043 in each partition chain and 62 in chain 17, so it sets the shift
+time of one load. In run make-signoff-9 the scan flush (``make dft-checks``) traced and measured those lengths and
+passed on all 18 chains of the top and the 4 of the partition, with 0 mismatches and 0 unknown bits.
 
 Size
 ----
 
 .. include:: generated/cells.rst
 
-The synthesized netlists' cells come to 65,941, under the total estimate of 77,000, though the top's own 13,249 are
-over its estimate of 9,000. The placed totals are over every estimate because of the cells that the back end adds:
-tie cells, repair and clock buffers, hold cells and antenna diodes. Nothing was added or cut to meet an estimate.
+The synthesized netlists' cells come to 66,661 (run make-signoff-9, sign-off's ``synth_cells``: 13,155 in each
+partition and 14,041 in the top's own logic, SRAMs and partitions left out). That is under the total estimate of
+77,000, though the top's own cells are over its estimate of 9,000. Sign-off counts the synthesized netlist as
+written, and the table counts the cells of that netlist that remain in the final database, after the floorplan
+stage has removed the synthesized buffers. The placed totals are over every estimate because of the cells that the
+back end adds: tie cells, repair and clock buffers, hold cells and antenna diodes. Nothing was added or cut to meet
+an estimate.
 
 ECO build
 ---------
@@ -286,13 +304,18 @@ The ECO build applies the late kit update to each level's frozen final database 
 outline, the pins, the abstracts and the RTL are the frozen build's. What differs:
 
 * Every banned instance is replaced by allowed cells of the same function: 919 in each partition and 1,055 in the
-  top, 0 left at either level. Timing is repaired under the updated kit and the changed nets are routed again.
+  top. Each level's ECO step finds 0 left in its final database (``BANNED pass``). Timing is repaired under the
+  updated kit and the changed nets are routed again.
 * The SPEFs and Liberty views are extracted and written with the 12% higher capacitance of Metal2 to Metal5.
-* Placed cells rise from 22,725 to 24,194 in each partition and from 20,322 to 21,393 in the top (sign-off's
-  ``placed_cells``).
-* Sign-off of the ECO build: setup +0.070 ns in the partition and +0.442 ns in the top at slow, hold +0.096 ns and
-  +0.055 ns. Power in the sign-off workload: 27.44 mW for the partition and 132.37 mW for the top, against
-  26.84 mW and 129.59 mW in the frozen build.
+* Placed cells (sign-off's ``placed_cells``) rise from 19,683 to 21,104 in each partition in run make-signoff-9,
+  and from 20,322 to 21,393 in the top in run make-signoff-5.
+* Sign-off of the partition's ECO build in run make-signoff-9: setup +0.088 ns at slow and hold +0.084 ns, and
+  27.91 mW in the sign-off workload against 27.31 mW for the frozen partition. Sign-off of the top's ECO build
+  in run make-signoff-5: setup +0.442 ns at slow and hold +0.055 ns, and 132.37 mW against 129.59 mW for the
+  frozen top. In run make-signoff-9 the frozen top has 19,220 placed cells and 131.02 mW, and the top's ECO
+  sign-off fails on slack: setup -0.042 ns at slow on 1 of 8,461 endpoints (``u_evcnt.u_bank1.sweeping`` to
+  ``u_evcnt.u_bank1.candidate[207]``), with 20,306 placed cells and 133.75 mW. The top's ECO figures of
+  make-signoff-5 above stand until a make-signoff-9 ECO top signs off.
 * The SDC files are the same.
 
 The instances that each ECO build added, removed and resized, per level, and the hand-off manifest are pending.
@@ -300,7 +323,9 @@ The instances that each ECO build added, removed and resized, per level, and the
 Open
 ----
 
-* The figures above are to be renewed from ``make signoff`` from an empty build in a fresh clone.
+* The figures that still name an older run are to be renewed from make-signoff-9 once its top's ECO build signs
+  off and ``make handoff`` has run: the top's ECO figures, the abstracts' md5s, the plain SDC checks, the top view's
+  clock tree paths and the views' comparison with flat timing.
 * The hand-off manifest and the ECO builds' change counts per level are pending.
 * The Liberty views are optimistic for setup at slow on paths into the partitions, by the lumped clock pin,
   beyond their 12.5 ps tolerance; the guard bands are in Views. The ECO builds' hand-off views were written
