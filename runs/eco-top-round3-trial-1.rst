@@ -27,5 +27,5 @@ The trial ran the ECO's round procedure once more (``flow/fta_top/eco.tcl`` with
 
 - On the routed wires the third round reads the same -0.042 ns as the measure, changes 5 cells and 4 nets, and the
   routed, extracted result reads +0.174 ns, with hold unchanged at +0.045 ns.
-- The trial's result was not signed off and is not kept; the fix (commit after 8378543) adds round 3 to the top's
+- The trial's result was not signed off and is not kept; the fix (commit 48e4b0d) adds round 3 to the top's
   ECO, so that the next pass of make-signoff-9 builds and signs it off.

@@ -36,7 +36,9 @@ proc cell_kind {inst} {
   if {[regexp {^sg13g2_tie(hi|lo)} $master_name]} {
     return tie
   }
-  if {[$inst getSourceType] eq "TIMING"} {
+  # The scan-enable tree that eco/scan_enable_tree.tcl builds (scan_tree_*, the ECO's scan_tree_eco_*) takes the
+  # place of the buffers that repair_design grew on scan_en up to release 1.0, which this counts as repair
+  if {[$inst getSourceType] eq "TIMING" || [string match scan_tree_* $name]} {
     return repair
   }
   return netlist

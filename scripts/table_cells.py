@@ -11,7 +11,7 @@ KINDS = [
     ("netlist", "cells of the synthesized netlist"),
     ("clock_tree", "clock tree buffers and inverters"),
     ("port_buffer", "port buffers"),
-    ("repair", "slew, capacitance, fanout and setup repair buffers"),
+    ("repair", "slew, capacitance, fanout and setup repair buffers, and the scan-enable tree"),
     ("hold", "hold cells"),
     ("tie", "tie cells"),
     ("antenna_diode", "antenna diodes"),
