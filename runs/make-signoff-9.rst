@@ -55,5 +55,64 @@ outside the band is moved to the band's nearest edge with the others.
 Pass 3: commit 67b8523
 ----------------------
 
-Started 17:14:54 UTC. The top's ``3_place`` passed (56 ties, cell area 372,770 um2 against make-signoff-8's
-374,465 um2, 13 congested gcells as before).
+Started 17:14:54 UTC; stopped by hand at 20:09 UTC during ``handoff``, after ``signoff-eco-top`` had failed::
+
+  # make signoff from 67b8523, started 2026-12-23T17:14:54Z
+  PASS finish-port 1 s
+  PASS views-port 1 s
+  PASS signoff-port 2072 s
+  PASS antenna-strict-port 682 s
+  PASS measure-clock-port 63 s
+  PASS finish-top 3111 s
+  PASS eco-port 3461 s
+  PASS signoff-top 2519 s
+  PASS signoff-eco-port-built 2821 s
+  PASS antenna-strict-top 1594 s
+  PASS measure-channels 2 s
+  PASS hold-buffers 6 s
+  PASS eco-top 4062 s
+  PASS dft-checks 1086 s
+  FAIL signoff-eco-top 2574 s
+  PASS flat-timing 150 s
+  PASS ir-sum 0 s
+  PASS transitions 188 s
+
+Sign-off, each with ``--record`` (release 1.0's figures of run release-1 in brackets):
+
+- ``SIGNOFF PASS fta_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``: setup
+  +0.25975 ns (+0.023), hold +0.093551 ns (+0.060379), cell area 471,964 um2 (474,625), power 27.314 mW
+  (27.2318).
+- ``SIGNOFF PASS fta_top: 30 passed; not applicable: frozen, rebuilt, faults, record``: setup +0.17254 ns
+  (+0.13825), hold +0.051524 ns (+0.057151), cell area 409,811 um2 (412,555), power 131.02 mW (130.728).
+- ``SIGNOFF PASS fta_port-eco: 31 passed; not applicable: rebuilt, levels, record``: setup +0.088312 ns
+  (+0.11784), hold +0.08389 ns (+0.081707), cell area 479,744 um2 (493,043), power 27.913 mW (27.8296).
+- ``SIGNOFF FAIL fta_top-eco (not signed off): 30 passed; failed: slack``: setup -0.04207 ns at slow on the
+  counter path ``u_evcnt.u_bank1.sweeping$_DFF_PN1_`` to ``u_evcnt.u_bank1.candidate[207]$_DFF_PN0_/D``, hold
+  +0.045185 ns, cell area 412,281 um2, power 133.75 mW. The ECO's own ``after`` measure had read -0.042 ns.
+
+The project's checks of this pass:
+
+- Flat timing: setup +0.173 ns at slow, hold +0.152 ns at slow and +0.052 ns at fast, no failing endpoint.
+- Static IR drop: VDD 0.067% in the partition and 0.175% in the top, 0.243% in all; VSS 0.078% and 0.287%, 0.365%.
+- Channels 37.80 um; hold buffers: partition 934 cells, 3.24% of cell area; top 89 cells, 0.36%.
+- Strict antenna checks: no marker over a ratio of 200 at either level.
+- ``make transitions`` (sign-off's slow SPEFs): no pin over 1.0 ns in any of the four builds; worst data pin
+  0.9740 ns (partition and flat top, frozen) and 0.9656 ns (ECO builds); worst clock pin 0.3934 ns (the
+  partition's ``clk`` port), 0.2357 ns in the flat top.
+- Placed cells (``scripts/dump_cells.tcl`` on the final databases): partition 19,683 with 540 ties, top 19,220
+  with 54 ties, 97,952 in all with 2,214 ties (release 1.0: 22,428, 19,528, 109,240 and 16,162). The tie step's
+  largest fanout is 8 at both levels.
+- ECO change counts from the ``after`` measures: partition 2,943 added (601 ``scan_tree_eco_*``), 1,522 removed,
+  66 resized; top 2,141 added, 1,055 removed, 52 resized. Round 2 of the partition added 0 tree buffers, where
+  release 1.0's metric had repeated 601.
+
+Cause of the top ECO's miss: round 2 repaired the counter path to +0.112 ns with estimated parasitics on the nets
+that it resized, and its route made ``_13029_`` and its next three stages 0.154 ns slower (run
+eco-top-round3-trial-1). Fix, commit 48e4b0d: the top's ECO repairs a third time on round 2's routed wires. The
+trial of that round measured +0.174 ns.
+
+Pass 4: commit 48e4b0d
+----------------------
+
+Started 20:10:42 UTC, in the same build, so that only the top's ECO is rebuilt (its inputs changed); every
+sign-off runs again. Its state is recorded when it ends.

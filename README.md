@@ -7,6 +7,63 @@ resource elements to the OFDM modulator at every symbol strobe of an absolute ti
 It is built for IHP SG13G2 at 117.5 MHz as one top, `fta_top`, with four hardened port partitions, `fta_port`,
 and 18 SRAMs. A late kit update (five banned cells, 12% more wire capacitance) is absorbed by an ECO of each level.
 
+## Release 1.1 (in progress)
+
+Release 1.1 is not made yet. Its job (issue 24) recovers area and holds every transition to 1.0 ns at both levels,
+with RTL, outlines, pins and benches as in 1.0. Run make-signoff-9 (runs/make-signoff-9.rst) builds it. Its third
+pass, at commit 67b8523, signed off three of the four configurations; the top's ECO missed setup. Its fourth
+pass, at commit 48e4b0d, with a third ECO round at the top, was running when this was written. Release 1.0 stays
+the signed-off release and stays buildable from its commit, 71a5845.
+
+What changed for 1.1:
+
+- Tie cells are shared: each drives up to 8 loads, the kit's fanout limit, at their centroid, in groups that enter
+  no macro and span at most 150 um (flow/lib/ties.tcl, after global placement at both levels).
+- The partition's flow holds transitions to 1.0 ns, as the top's does, and so do both ECO builds; placement repairs
+  slew with 20% to spare (doc/constraints.rst). `make transitions` checks every pin at slow on sign-off's extracted
+  wires; it fails on release 1.0's build, with 1,201 partition pins over (run transitions-fault-1).
+- The partition's placement builds `scan_en`'s tree for arrival, with the ECO's procedure (doc/eco.rst, section
+  Scan-enable tree).
+- The partition's routing stages release the nets of pin-swapped cells, as the top's repair does since 1.0.
+- The top's ECO repairs a third time on its second round's routed wires (run eco-top-round3-trial-1).
+- The ECO metric `instances_added_scan_tree` counts the buffers that a round added.
+
+Run make-signoff-9, pass 3 (commit 67b8523), against release 1.0 (run release-1; cells of make-signoff-8):
+
+| figure | 1.1, make-signoff-9 pass 3 | 1.0 |
+|---|---|---|
+| `fta_port` sign-off | `SIGNOFF PASS fta_port: 29 passed` | `30 passed` |
+| `fta_port` setup / hold | +0.25975 / +0.093551 ns | +0.023 / +0.060379 ns |
+| `fta_port` cell area / power | 471,964 um2 / 27.314 mW | 474,625 um2 / 27.232 mW |
+| `fta_top` sign-off | `SIGNOFF PASS fta_top: 30 passed` | `31 passed` |
+| `fta_top` setup / hold | +0.17254 / +0.051524 ns | +0.13825 / +0.057151 ns |
+| `fta_top` cell area / power | 409,811 um2 / 131.02 mW | 412,555 um2 / 130.73 mW |
+| `fta_port-eco` sign-off | `SIGNOFF PASS fta_port-eco: 31 passed` | `32 passed` |
+| `fta_port-eco` setup / hold | +0.088312 / +0.08389 ns | +0.11784 / +0.081707 ns |
+| `fta_top-eco` sign-off | `SIGNOFF FAIL fta_top-eco`: slack, setup -0.04207 ns | `32 passed`, +0.062031 ns |
+| placed cells, partition / top / all | 19,683 / 19,220 / 97,952 | 22,428 / 19,528 / 109,240 |
+| tie cells, partition / top / all | 540 / 54 / 2,214 | 3,967 / 294 / 16,162 |
+| worst data transition at slow, partition / flat top | 0.974 / 0.974 ns | 2.458 / 2.458 ns |
+| worst data transition at slow, ECO partition / ECO flat top | 0.966 / 0.966 ns | 2.505 / 2.505 ns |
+| pins over 1.0 ns at slow, four builds | 0 | 1,201 / 4,804 / 1,586 / 6,349 |
+| flat timing, setup at slow / hold at fast | +0.173 / +0.052 ns | +0.023 / +0.048 ns |
+| static IR drop, VDD / VSS | 0.243% / 0.365% | 0.271% / 0.385% |
+| hold buffers, partition / top | 3.24% / 0.36% of cell area | 2.48% / 0.62% |
+
+The sign-off counts differ by one item at each level because the lock now compares tb/ and the record of 1.1 is
+being written, not compared ("not applicable: record"). Release 1.0's transitions are from run transitions-fault-1.
+
+Targets of issue 24 that pass 3 does not meet:
+
+- `fta_port` power is 27.314 mW against 27.232 mW: the buffers and inverters take 2.506 mW against 2.137 mW in
+  sign-off's instance power (the 1.0 ns repair and the scan-enable tree), while flops and logic take 0.30 mW less.
+  `fta_top`'s power, 131.02 against 130.73 mW, carries the four partitions. One attempt; listed open.
+- `fta_top` hold is +0.051524 ns against +0.057151 ns, on a shift path inside the top
+  (`u_cfg_agent.offer_data[11]` to `u_cfg_agent.u_serve.pair_first[28]/SCD`, fast corner), which the top's
+  repair holds to its 0.03 ns margin.
+- `fta_port-eco` setup is +0.088312 ns against +0.11784 ns: the ECO's own measure reads `scan_en`'s paths
+  worst (+0.085 ns; +0.150 ns without them).
+
 ## Release 1.0
 
 **Release 1.0 is commit 71a5845.** Run make-signoff-8 built and signed off every step of `make signoff` at commit
@@ -104,6 +161,11 @@ with a line `N passed, N failed`. It passed 18 of 18 at 71a5845 in a clean clone
   and report excerpts of the release build (runs/excerpts).
 
 ## Open
+
+- Release 1.1 waits for make-signoff-9 to pass every step at one commit, then `make release`, the views' comparison
+  with flat timing, the hand-off, the records from the release build and CI at the release commit (issue 24).
+- The project's transition check has been seen to fail on release 1.0's build only (run transitions-fault-1); CI
+  cannot run it, since it needs a routed build.
 
 - The partition's route stage would leave a net open on a pin swap, as the top's repair did before bd893f3; make-signoff-8 swapped none there. The fix (branch h/port-swaps) reruns every partition stage and waits.
 - The views lump the partition's clock net into its `clk` pin: setup at slow is up to 22.2 ps optimistic, over the 12.5 ps tolerance, inside the guard bands (*Integration notes*, section Views). `make view-boundary` fails on these paths. Typical views were not compared.
