@@ -88,3 +88,4 @@ ci-10,2026-12-23,both,"make ci through .ci/run at 71a5845 in a clean clone with 
 transitions-fault-1,2026-12-23,both,"make transitions on make-signoff-8 pass 6's build (release 1.0): fails on all four; partition 1,201 pins over 1.0 ns (worst 2.458 ns), flat top 4,804, partition ECO 1,586, flat top ECO 6,349",not measured,not measured,not measured,not measured,not run,not measured,transitions-fault-1.rst
 ties-slew-cts-1,2026-12-23,fta_port,"6_cts at 61a2b79 with shared ties and the 1.0 ns flow limit: 540 ties (3,967), cell area 446,350 um2 (461,030), 27 pins over 1.0 ns (782)",0.008,0.000,0.033,not measured,not run,446350,ties-slew-cts-1.rst
 eco-top-round3-trial-1,2026-12-23,fta_top-eco,"a third ECO round on make-signoff-9 pass 3's top ECO result in a scratch folder: 5 cells and 4 nets changed; setup -0.042 to +0.174 ns at slow, hold +0.045 ns at fast; not signed off",0.174,0.000,0.045,not measured,not run,not measured,eco-top-round3-trial-1.rst
+power-compare-1,2026-12-23,fta_port,"sign-off instance power by class, release 1.0 against make-signoff-9 pass 3: 27.232 to 27.314 mW; buffers and inverters +0.369 mW, flops and gates -0.195 mW",not measured,not measured,not measured,not measured,not run,not measured,power-compare-1.rst

@@ -50,13 +50,15 @@ Run make-signoff-9, pass 3 (commit 67b8523), against release 1.0 (run release-1;
 | static IR drop, VDD / VSS | 0.243% / 0.365% | 0.271% / 0.385% |
 | hold buffers, partition / top | 3.24% / 0.36% of cell area | 2.48% / 0.62% |
 
-The sign-off counts differ by one item at each level because the lock now compares tb/ and the record of 1.1 is
-being written, not compared ("not applicable: record"). Release 1.0's transitions are from run transitions-fault-1.
+Release 1.0's counts are those of `make release`, where `record` is compared; a `--record` run lists `record`
+as not applicable, and make-signoff-8's first pass read 29 for the partition too. Release 1.0's transitions are
+from run transitions-fault-1.
 
 Targets of issue 24 that pass 3 does not meet:
 
-- `fta_port` power is 27.314 mW against 27.232 mW: the buffers and inverters take 2.506 mW against 2.137 mW in
-  sign-off's instance power (the 1.0 ns repair and the scan-enable tree), while flops and logic take 0.30 mW less.
+- `fta_port` power is 27.314 mW against 27.232 mW: in sign-off's instance power the buffers and inverters take
+  2.506 mW against 2.137 mW (the larger drives of the 1.0 ns repairs), while flops and logic take 0.30 mW less
+  (run power-compare-1).
   `fta_top`'s power, 131.02 against 130.73 mW, carries the four partitions. One attempt; listed open.
 - `fta_top` hold is +0.051524 ns against +0.057151 ns, on a shift path inside the top
   (`u_cfg_agent.offer_data[11]` to `u_cfg_agent.u_serve.pair_first[28]/SCD`, fast corner), which the top's
