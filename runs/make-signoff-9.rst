@@ -116,3 +116,10 @@ Pass 4: commit 48e4b0d
 
 Started 20:10:42 UTC, in the same build, so that only the top's ECO is rebuilt (its inputs changed); every
 sign-off runs again. Its state is recorded when it ends.
+
+CI
+--
+
+- Run ci-11: ``make ci`` through ``.ci/run`` at 1bf3ae5 in a clean clone with an empty HOME, 16:01 to 16:18 UTC:
+  18 passed, 0 failed.
+- Run ci-12: the same at e0c0d1c, 20:27 to 20:47 UTC, with the shared-tie check's test added: 19 passed, 0 failed.

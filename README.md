@@ -164,6 +164,8 @@ with a line `N passed, N failed`. It passed 18 of 18 at 71a5845 in a clean clone
 
 ## Open
 
+- CI passed 19 of 19 at e0c0d1c (run ci-12), with release 1.1's flow; the Test section's figures are release 1.0's.
+
 - Release 1.1 waits for make-signoff-9 to pass every step at one commit, then `make release`, the views' comparison
   with flat timing, the hand-off, the records from the release build and CI at the release commit (issue 24).
 - The project's transition check has been seen to fail on release 1.0's build only (run transitions-fault-1); CI
