@@ -115,7 +115,21 @@ Pass 4: commit 48e4b0d
 ----------------------
 
 Started 20:10:42 UTC, in the same build, so that only the top's ECO is rebuilt (its inputs changed); every
-sign-off runs again. Its state is recorded when it ends.
+sign-off runs again. State at 21:20 UTC::
+
+  # make signoff from 48e4b0d, started 2026-12-23T20:10:42Z
+  PASS finish-port 2 s
+  PASS views-port 0 s
+  PASS eco-port 2 s
+  PASS finish-top 3 s
+  PASS signoff-port 2290 s
+  PASS signoff-eco-port-built 2641 s
+  PASS antenna-strict-port 707 s
+  PASS measure-clock-port 68 s
+
+- The top's ECO rounds 1 and 2 gave pass 3's figures again (round 2's measure: setup -0.042 ns, hold +0.045 ns).
+  Round 3 changed 5 cells and rerouted 4 nets, and the ``after`` measure reads setup +0.174 ns at slow and hold
+  +0.045 ns at fast, as the trial did (run eco-top-round3-trial-1). Its sign-off had not run at 21:20 UTC.
 
 CI
 --
