@@ -129,7 +129,39 @@ sign-off runs again. State at 21:20 UTC::
 
 - The top's ECO rounds 1 and 2 gave pass 3's figures again (round 2's measure: setup -0.042 ns, hold +0.045 ns).
   Round 3 changed 5 cells and rerouted 4 nets, and the ``after`` measure reads setup +0.174 ns at slow and hold
-  +0.045 ns at fast, as the trial did (run eco-top-round3-trial-1). Its sign-off had not run at 21:20 UTC.
+  +0.045 ns at fast, as the trial did (run eco-top-round3-trial-1).
+
+State at 22:25 UTC, with ``handoff`` running::
+
+  # make signoff from 48e4b0d, started 2026-12-23T20:10:42Z
+  PASS finish-port 2 s
+  PASS views-port 0 s
+  PASS eco-port 2 s
+  PASS finish-top 3 s
+  PASS signoff-port 2290 s
+  PASS signoff-eco-port-built 2641 s
+  PASS antenna-strict-port 707 s
+  PASS measure-clock-port 68 s
+  PASS signoff-top 2216 s
+  PASS eco-top 4743 s
+  PASS antenna-strict-top 1644 s
+  PASS measure-channels 2 s
+  PASS hold-buffers 4 s
+  PASS dft-checks 1077 s
+  PASS signoff-eco-top
+  PASS flat-timing 177 s
+  PASS ir-sum 0 s
+  PASS transitions 224 s
+
+(``signoff-eco-top``'s seconds were not yet listed when this was copied.)
+
+- ``SIGNOFF PASS fta_top-eco: 31 passed; not applicable: rebuilt, faults, record``: setup +0.17396 ns (release
+  1.0: +0.062031), hold +0.045216 ns (+0.048949), cell area 412,277 um2, power 133.751 mW (133.467).
+- The other three sign-offs gave pass 3's figures again (runs/signoff.csv as this pass wrote it is commit
+  ec6277e); flat timing, IR drop, hold buffers and transitions likewise (flat +0.173 ns setup, +0.052 ns hold at
+  fast; no pin over 1.0 ns, worst 0.9740 ns frozen and 0.9656 ns ECO).
+- ``handoff`` (about 44 minutes in release 1.0's pass) could not end before the session did, so the pass has not
+  listed every step, and ``make release`` has not run.
 
 CI
 --

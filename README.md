@@ -12,8 +12,11 @@ and 18 SRAMs. A late kit update (five banned cells, 12% more wire capacitance) i
 Release 1.1 is not made yet. Its job (issue 24) recovers area and holds every transition to 1.0 ns at both levels,
 with RTL, outlines, pins and benches as in 1.0. Run make-signoff-9 (runs/make-signoff-9.rst) builds it. Its third
 pass, at commit 67b8523, signed off three of the four configurations; the top's ECO missed setup. Its fourth
-pass, at commit 48e4b0d, with a third ECO round at the top, was running when this was written. Release 1.0 stays
-the signed-off release and stays buildable from its commit, 71a5845.
+pass, at commit 48e4b0d, with a third ECO round at the top, signed off all four: `SIGNOFF PASS fta_top-eco: 31
+passed`, setup +0.17396 ns, hold +0.045216 ns, and the other three with pass 3's figures below. Its last step,
+`handoff`, had not ended when the session did, so the pass is not complete and `make release` has not run.
+runs/signoff.csv holds the fourth pass's record (commit ec6277e). Release 1.0 stays the signed-off release and
+stays buildable from its commit, 71a5845.
 
 What changed for 1.1:
 
@@ -40,7 +43,7 @@ Run make-signoff-9, pass 3 (commit 67b8523), against release 1.0 (run release-1;
 | `fta_top` cell area / power | 409,811 um2 / 131.02 mW | 412,555 um2 / 130.73 mW |
 | `fta_port-eco` sign-off | `SIGNOFF PASS fta_port-eco: 31 passed` | `32 passed` |
 | `fta_port-eco` setup / hold | +0.088312 / +0.08389 ns | +0.11784 / +0.081707 ns |
-| `fta_top-eco` sign-off | `SIGNOFF FAIL fta_top-eco`: slack, setup -0.04207 ns | `32 passed`, +0.062031 ns |
+| `fta_top-eco` sign-off | pass 3: `SIGNOFF FAIL fta_top-eco`, setup -0.04207 ns; pass 4: `SIGNOFF PASS fta_top-eco: 31 passed`, +0.17396 / +0.045216 ns | `32 passed`, +0.062031 / +0.048949 ns |
 | placed cells, partition / top / all | 19,683 / 19,220 / 97,952 | 22,428 / 19,528 / 109,240 |
 | tie cells, partition / top / all | 540 / 54 / 2,214 | 3,967 / 294 / 16,162 |
 | worst data transition at slow, partition / flat top | 0.974 / 0.974 ns | 2.458 / 2.458 ns |
@@ -65,6 +68,7 @@ Targets of issue 24 that pass 3 does not meet:
   repair holds to its 0.03 ns margin.
 - `fta_port-eco` setup is +0.088312 ns against +0.11784 ns: the ECO's own measure reads `scan_en`'s paths
   worst (+0.085 ns; +0.150 ns without them).
+- `fta_top-eco` hold is +0.045216 ns against +0.048949 ns (pass 4), and its power 133.751 mW against 133.467 mW.
 
 ## Release 1.0
 
