@@ -89,6 +89,6 @@ transitions-fault-1,2026-12-23,both,"make transitions on make-signoff-8 pass 6's
 ties-slew-cts-1,2026-12-23,fta_port,"6_cts at 61a2b79 with shared ties and the 1.0 ns flow limit: 540 ties (3,967), cell area 446,350 um2 (461,030), 27 pins over 1.0 ns (782)",0.008,0.000,0.033,not measured,not run,446350,ties-slew-cts-1.rst
 eco-top-round3-trial-1,2026-12-23,fta_top-eco,"a third ECO round on make-signoff-9 pass 3's top ECO result in a scratch folder: 5 cells and 4 nets changed; setup -0.042 to +0.174 ns at slow, hold +0.045 ns at fast; not signed off",0.174,0.000,0.045,not measured,not run,not measured,eco-top-round3-trial-1.rst
 power-compare-1,2026-12-23,fta_port,"sign-off instance power by class, release 1.0 against make-signoff-9 pass 3: 27.232 to 27.314 mW; buffers and inverters +0.369 mW, flops and gates -0.195 mW",not measured,not measured,not measured,not measured,not run,not measured,power-compare-1.rst
-make-signoff-9,2026-12-23,both,"make signoff SIGNOFF_RECORD=1 for release 1.1, passes 1 to 3 read and fixed; pass 3 at 67b8523: fta_port, fta_top and fta_port-eco SIGNOFF PASS, fta_top-eco FAIL on setup -0.04207 ns; pass 4 at 48e4b0d running",0.25975 / 0.17254 / 0.088312 / -0.04207,not measured,0.093551 / 0.051524 / 0.08389 / 0.045185,0,0,471964 (partition),make-signoff-9.rst
+make-signoff-9,2026-12-23,both,"make signoff SIGNOFF_RECORD=1 for release 1.1; pass 3 at 67b8523: fta_top-eco FAIL on setup -0.04207 ns; pass 4 at 48e4b0d: all four SIGNOFF PASS, flat timing, IR and transitions pass, handoff not ended at session end",0.25975 / 0.17254 / 0.088312 / 0.17396,not measured,0.093551 / 0.051524 / 0.08389 / 0.045216,0,0,471964 (partition),make-signoff-9.rst
 ci-11,2026-12-23,both,"make ci through .ci/run at 1bf3ae5 in a clean clone with an empty HOME: 18 passed, 0 failed (16:01 to 16:18 UTC)",not measured,not measured,not measured,not measured,not run,not measured,make-signoff-9.rst
 ci-12,2026-12-23,both,"make ci through .ci/run at e0c0d1c in a clean clone with an empty HOME: 19 passed, 0 failed (20:27 to 20:47 UTC)",not measured,not measured,not measured,not measured,not run,not measured,make-signoff-9.rst

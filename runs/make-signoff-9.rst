@@ -148,12 +148,10 @@ State at 22:25 UTC, with ``handoff`` running::
   PASS measure-channels 2 s
   PASS hold-buffers 4 s
   PASS dft-checks 1077 s
-  PASS signoff-eco-top
+  PASS signoff-eco-top 2579 s
   PASS flat-timing 177 s
   PASS ir-sum 0 s
   PASS transitions 224 s
-
-(``signoff-eco-top``'s seconds were not yet listed when this was copied.)
 
 - ``SIGNOFF PASS fta_top-eco: 31 passed; not applicable: rebuilt, faults, record``: setup +0.17396 ns (release
   1.0: +0.062031), hold +0.045216 ns (+0.048949), cell area 412,277 um2, power 133.751 mW (133.467).
