@@ -92,3 +92,4 @@ power-compare-1,2026-12-23,fta_port,"sign-off instance power by class, release 1
 make-signoff-9,2026-12-23,both,"make signoff SIGNOFF_RECORD=1 for release 1.1; pass 3 at 67b8523: fta_top-eco FAIL on setup -0.04207 ns; pass 4 at 48e4b0d: all four SIGNOFF PASS, flat timing, IR and transitions pass, handoff not ended at session end",0.25975 / 0.17254 / 0.088312 / 0.17396,not measured,0.093551 / 0.051524 / 0.08389 / 0.045216,0,0,471964 (partition),make-signoff-9.rst
 ci-11,2026-12-23,both,"make ci through .ci/run at 1bf3ae5 in a clean clone with an empty HOME: 18 passed, 0 failed (16:01 to 16:18 UTC)",not measured,not measured,not measured,not measured,not run,not measured,make-signoff-9.rst
 ci-12,2026-12-23,both,"make ci through .ci/run at e0c0d1c in a clean clone with an empty HOME: 19 passed, 0 failed (20:27 to 20:47 UTC)",not measured,not measured,not measured,not measured,not run,not measured,make-signoff-9.rst
+power-recover-1,2026-12-23,fta_port,"repair_timing -recover_power on make-signoff-10's partition (6_cts and 8_final, in memory): -0.55 and -0.59 mW at typ, but 467 and 606 pins over 1.0 ns; after the slew repair the saving is 0.006 mW; not taken into the flow",0.045,not measured,0.0288,not measured,not run,not measured,power-recover-1.rst
