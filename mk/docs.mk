@@ -74,12 +74,14 @@ docs-scan: docs-check-run
 
 # The merged GDS, so that the partitions' contents show; the top's TopMetal2 straps (134/0) and their vias
 # (133/0) cover the whole die and are left out
-docs-picture: ## PNG of the routed top's merged GDS into doc/pictures (KLayout in batch)
+# DOCS_PICTURE names the PNG, so that a later release's picture does not replace an earlier one's
+DOCS_PICTURE ?= doc/pictures/fta_top_gds.png
+docs-picture: ## PNG of the routed top's merged GDS into doc/pictures (KLayout in batch; DOCS_PICTURE)
 	@test -n "$$PYTHON_EXE" || { echo "DOCS FAIL: PYTHON_EXE, the Python with the klayout module, is not set"; exit 1; }
 	@mkdir -p doc/pictures
-	$$PYTHON_EXE scripts/gds_picture.py --gds build/flow/fta_top/6_final.gds --out doc/pictures/fta_top_gds.png \
+	$$PYTHON_EXE scripts/gds_picture.py --gds build/flow/fta_top/6_final.gds --out $(DOCS_PICTURE) \
 	  --width 520 --hide 134/0 133/0
-	@ls -la doc/pictures/fta_top_gds.png
+	@ls -la $(DOCS_PICTURE)
 
 # The area of the top where run make-signoff-5's repair left 2 TopMetal1 short markers (u_port1's first VSS and
 # VDD straps, x 85.52 to 99.52 um, y 1317.18 to 1318.82 um), from the repaired database with the router's markers

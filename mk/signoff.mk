@@ -72,15 +72,17 @@ signoff: ## rebuild both levels and their ECO builds, run signoff on each and th
 
 # EXCERPTS
 # Short excerpts of each level's reports and of the project's measures from the last make signoff, into
-# runs/excerpts to commit beside the run's record (scripts/collect_excerpts.py); a missing report fails
+# runs/excerpts to commit beside the run's record (scripts/collect_excerpts.py); a missing report fails.
+# EXCERPTS_DIR gives a later release's excerpts a folder of their own, so that an earlier release's stay.
+EXCERPTS_DIR ?= runs/excerpts
 .PHONY: excerpts
-excerpts: ## excerpts of both levels' stage metrics, worst paths and sign-off summaries into runs/excerpts
+excerpts: ## excerpts of both levels' stage metrics, worst paths and sign-off summaries into runs/excerpts (EXCERPTS_DIR)
 	python3 scripts/collect_excerpts.py --level fta_port --build build/flow/fta_port --signoff build/flow/fta_port/signoff \
 	  --summary-log $(SIGNOFF_LOGS)/signoff-port.log \
-	  --out runs/excerpts/fta_port --stages 5_place 6_cts 7_route 8_final --measure $(SIGNOFF_LOGS)/measure-clock-port.log
+	  --out $(EXCERPTS_DIR)/fta_port --stages 5_place 6_cts 7_route 8_final --measure $(SIGNOFF_LOGS)/measure-clock-port.log
 	python3 scripts/collect_excerpts.py --level fta_top --build build/flow/fta_top --signoff build/flow/fta_top/signoff \
 	  --summary-log build/flow/fta_top/logs/signoff.log \
-	  --out runs/excerpts/fta_top --stages 3_place 4_cts 5_groute 5_route 5_repair 6_final \
+	  --out $(EXCERPTS_DIR)/fta_top --stages 3_place 4_cts 5_groute 5_route 5_repair 6_final \
 	  --measure $(SIGNOFF_LOGS)/measure-channels.log $(SIGNOFF_LOGS)/hold-buffers.log $(SIGNOFF_LOGS)/flat-timing.log
 
 # RELEASE BARS
