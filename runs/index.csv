@@ -93,3 +93,4 @@ make-signoff-9,2026-12-23,both,"make signoff SIGNOFF_RECORD=1 for release 1.1; p
 ci-11,2026-12-23,both,"make ci through .ci/run at 1bf3ae5 in a clean clone with an empty HOME: 18 passed, 0 failed (16:01 to 16:18 UTC)",not measured,not measured,not measured,not measured,not run,not measured,make-signoff-9.rst
 ci-12,2026-12-23,both,"make ci through .ci/run at e0c0d1c in a clean clone with an empty HOME: 19 passed, 0 failed (20:27 to 20:47 UTC)",not measured,not measured,not measured,not measured,not run,not measured,make-signoff-9.rst
 power-recover-1,2026-12-23,fta_port,"repair_timing -recover_power on make-signoff-10's partition (6_cts and 8_final, in memory): -0.55 and -0.59 mW at typ, but 467 and 606 pins over 1.0 ns; after the slew repair the saving is 0.006 mW; not taken into the flow",0.045,not measured,0.0288,not measured,not run,not measured,power-recover-1.rst
+power-slew-margin-1,2026-12-23,fta_port,"placement repair on make-signoff-10's 4_global_place with 20% and 0% slew margin: the margin costs 0.456 mW at typ (OpenSTA's activity) and 3,396 um2; not taken into the flow, whose margin policy is the top's",-0.6163,not measured,not measured,not measured,not run,not measured,power-slew-margin-1.rst
