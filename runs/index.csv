@@ -94,3 +94,6 @@ ci-11,2026-12-23,both,"make ci through .ci/run at 1bf3ae5 in a clean clone with 
 ci-12,2026-12-23,both,"make ci through .ci/run at e0c0d1c in a clean clone with an empty HOME: 19 passed, 0 failed (20:27 to 20:47 UTC)",not measured,not measured,not measured,not measured,not run,not measured,make-signoff-9.rst
 power-recover-1,2026-12-23,fta_port,"repair_timing -recover_power on make-signoff-10's partition (6_cts and 8_final, in memory): -0.55 and -0.59 mW at typ, but 467 and 606 pins over 1.0 ns; after the slew repair the saving is 0.006 mW; not taken into the flow",0.045,not measured,0.0288,not measured,not run,not measured,power-recover-1.rst
 power-slew-margin-1,2026-12-23,fta_port,"placement repair on make-signoff-10's 4_global_place with 20% and 0% slew margin: the margin costs 0.456 mW at typ (OpenSTA's activity) and 3,396 um2; not taken into the flow, whose margin policy is the top's",-0.6163,not measured,not measured,not measured,not run,not measured,power-slew-margin-1.rst
+ci-13,2026-12-23,both,"make ci through .ci/run at 698befb in a clean clone with an empty HOME: 19 passed, 0 failed (22:57 to 23:07 UTC, 584 s)",not measured,not measured,not measured,not measured,not run,not measured,make-signoff-10.rst
+make-signoff-10,2026-12-24,both,"make signoff SIGNOFF_RECORD=1 at 698befb from an empty build, one pass: 0 of 19 steps failed in 2 h 16 min; four SIGNOFF PASS; runs/signoff.csv unchanged; databases equal to make-signoff-9's",0.25975 / 0.17254 / 0.088312 / 0.17396,0.000,0.093551 / 0.051524 / 0.08389 / 0.045216,0,0,471960 (partition),make-signoff-10.rst
+release-2,2026-12-24,both,"make release at 698befb (release 1.1): SIGNOFF PASS fta_port 30, fta_top 31, fta_port-eco 32, fta_top-eco 32 passed, record and lock compared",0.25975 / 0.17254 / 0.088312 / 0.17396,0.000,0.093551 / 0.051524 / 0.08389 / 0.045216,not measured,0,471960 (partition),release-2.rst
