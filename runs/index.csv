@@ -97,3 +97,5 @@ power-slew-margin-1,2026-12-23,fta_port,"placement repair on make-signoff-10's 4
 ci-13,2026-12-23,both,"make ci through .ci/run at 698befb in a clean clone with an empty HOME: 19 passed, 0 failed (22:57 to 23:07 UTC, 584 s)",not measured,not measured,not measured,not measured,not run,not measured,make-signoff-10.rst
 make-signoff-10,2026-12-24,both,"make signoff SIGNOFF_RECORD=1 at 698befb from an empty build, one pass: 0 of 19 steps failed in 2 h 16 min; four SIGNOFF PASS; runs/signoff.csv unchanged; databases equal to make-signoff-9's",0.25975 / 0.17254 / 0.088312 / 0.17396,0.000,0.093551 / 0.051524 / 0.08389 / 0.045216,0,0,471960 (partition),make-signoff-10.rst
 release-2,2026-12-24,both,"make release at 698befb (release 1.1): SIGNOFF PASS fta_port 30, fta_top 31, fta_port-eco 32, fta_top-eco 32 passed, record and lock compared",0.25975 / 0.17254 / 0.088312 / 0.17396,0.000,0.093551 / 0.051524 / 0.08389 / 0.045216,not measured,0,471960 (partition),release-2.rst
+views-6,2026-12-24,both,"make view-boundary on make-signoff-10's frozen views (release 1.1): hold within 12.5 ps (worst 10.3 ps); setup at slow 24.6 ps on the top's scan_in (band 26 ps) and 24.9 ps into the partitions (band 24 ps, 0.9 ps outside); clock pins 18.4 to 19.1 ps late; planted fault caught",not measured,not measured,not measured,not measured,not run,not measured,views-6.rst
+views-7,2026-12-24,both,"make view-boundary on make-signoff-10's ECO views (release 1.1): hold within 12.5 ps (worst 12.0 ps); setup at slow 27.6 ps on the top's scan_in (band 26 ps) and 26.5 ps into the partitions (band 24 ps), both outside; clock pins 21.0 to 21.9 ps late; planted fault caught",not measured,not measured,not measured,not measured,not run,not measured,views-7.rst
