@@ -3,10 +3,12 @@ Integration notes
 
 Cuckfield-FTA is delivered as the hardened, routed top ``fta_top`` with its four port partitions (``u_port0`` to
 ``u_port3``, each an ``fta_port``) and two counter SRAMs inside. These notes give what chip integration needs beyond
-the ports and registers of *Interface of Cuckfield-FTA*. Every figure is from run make-signoff-9 (``make signoff``
-at commit 67b8523, release 1.1's proof run) unless it names another run. The tables marked as generated are written
-by ``make docs-tables`` from one run's databases and reports, name that run, and are renewed the same way from a
-later run.
+the ports and registers of *Interface of Cuckfield-FTA*. Every figure is from run make-signoff-10 (``make signoff``
+at commit 698befb from an empty build, the build of release 1.1) unless it names another run. That run rebuilt the
+frozen databases of run make-signoff-9 bit for bit: the partition's ``8_final.odb`` (md5 19db4386) and the top's
+``6_final.odb`` (md5 b93141cc) are the same files as in that run's third and fourth passes. The tables marked as
+generated are written by ``make docs-tables`` from one run's databases and reports, name that run, and are renewed
+the same way from a later run.
 
 Views
 -----
@@ -26,7 +28,7 @@ Views
      - the same views of the frozen build, on the kit as installed
 
 We hand the ECO build's views to the chip. The updated kit bans five cells, and the frozen build still holds 919
-of them in each partition and 1,055 in the top's own logic (run make-signoff-9, counted by each ECO step on the
+of them in each partition and 1,055 in the top's own logic (run make-signoff-10, counted by each ECO step on the
 frozen database before it changes anything). The ECO build holds none, and its SPEFs carry the 12% higher
 capacitance of Metal2 to Metal5. The frozen views stay for comparison: they are the design that the RTL
 freeze rebuilds, and the ECO build's sign-off judges its changes against them.
@@ -138,7 +140,7 @@ supply pins up to them, and the counter SRAMs through TopMetal1 straps over each
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add. Each partition has
 1.5% from its TopMetal1 pins down, and the top has the other 1.5%, from the feed points down to those pins.
 
-.. list-table:: Static IR drop, run make-signoff-9
+.. list-table:: Static IR drop, run make-signoff-10
    :header-rows: 1
 
    * - rail
@@ -163,9 +165,9 @@ two sign-off reports.
 The top's analysis feeds the straps from a flip-chip bump array of 200 um pitch, ``VDD`` and ``VSS`` alternating in
 a checkerboard, each bump on the nearest TopMetal2 strap of its net at the bump's x. That gives 105 ``VDD`` and 104
 ``VSS`` feed points, held as ideal sources (the sign-off configuration's ``[power]`` table, printed by
-scripts/top_feed_points.tcl from the top's grid). On the grid of run make-signoff-9 the script gives the same
+scripts/top_feed_points.tcl from the top's grid). On the grid of run make-signoff-10 the script gives the same
 count, but one ``VSS`` bump, at x 1914.80 um, lands on a strap piece at y 1786.00 um in place of the
-configuration's strap at 1761.48 um (run integration-figures-1). The drop in the chip's own supply network up to
+configuration's strap at 1761.48 um (run integration-figures-2). The drop in the chip's own supply network up to
 those points is in neither figure, and is the chip's to budget. A chip that feeds the straps another way, for
 example from the die edges only, must run the top's IR analysis again with its own feed points.
 
@@ -179,7 +181,7 @@ asynchronous to it. It clocks only the time grid's sample counter and epoch capt
 .. include:: generated/clocks.rst
 
 Every port budget counts from the mean clock arrival at the block's registers (``at_mean_arrival``), not from the
-clock pin. Sign-off's mean arrival of ``clk`` in ``func`` at slow is 3.174 ns after the pin (run make-signoff-9,
+clock pin. Sign-off's mean arrival of ``clk`` in ``func`` at slow is 3.174 ns after the pin (run make-signoff-10,
 the top's sign-off figure ``clock_arrival_clk_func_slow_1p08V_125C_ns``). An input budget of 3.4 ns therefore means
 that the data, launched by a chip register clocked at that mean arrival, reaches the block's pin within 3.4 ns of
 that edge. An output budget of 4.6 ns means that the chip's register, clocked at that mean arrival, needs the data
@@ -193,12 +195,12 @@ clock pins of the flip-flops that the port clocks, measured in the session that 
 extracted wires with propagated clocks. Each arrival is taken midway between early and late, which with the SDC's
 even derates is the arrival without derates. The path starts from a step at the clock pin, as the views' arcs do,
 so a chip driver with a slow edge adds its own delay. The SDC's ``sg13g2_buf_2`` driving cell adds 0.47 to 0.48 ns
-at slow in run make-signoff-9: the partition's clock measure (scripts/measure_clock.tcl), which keeps that driving
+at slow in run make-signoff-10: the partition's clock measure (scripts/measure_clock.tcl), which keeps that driving
 cell, gives 2.150 to 2.723 ns, and the partition's view from the flow's finish stage 1.680 to 2.245 ns. In the
-final top of run make-signoff-9 the partition clock pins see a rising slew of 0.1961 to 0.2670 ns at slow
+final top of run make-signoff-10 the partition clock pins see a rising slew of 0.1961 to 0.2670 ns at slow
 (scripts/measure_partition_clock_slew.tcl), which makes the flip-flops' clock 0.090 to 0.123 ns later than the
 clock tree paths give (scripts/measure_clock_slew_delay.tcl on the partition's final database and slow SPEF). Both
-scripts ran in run integration-figures-1 on copies of that run's databases. The views' checks and arcs take that
+scripts ran in run integration-figures-2 on copies of that run's databases. The views' checks and arcs take that
 slew from their tables, but the clock tree paths do not: in the top's view the partitions' flip-flops count that
 much early. The SRAMs' clock pins sit on an early branch of their own and are left out. In the top's view the
 partitions' flip-flops count through the partition view's clock tree paths. ``make handoff`` times each hand-off
@@ -207,7 +209,7 @@ more than 10 ps. The views must be read with propagated clocks. With an ideal cl
 registers at zero and so its clock pin one clock tree path early: on the placed top's view of run top-view-1 that
 moved the checks by about 3.0 ns and the clock-to-output arcs by about 4.2 ns.
 
-In run make-signoff-9 the partition's view, written by the flow's finish stage from its final database, gives
+In run make-signoff-10 the partition's view, written by the flow's finish stage from its final database, gives
 ``clk`` 1.680 / 2.245 ns (rising edge) at slow, 1.078 / 1.469 ns at typ and 0.738 / 1.037 ns at fast, over its
 4,169 flip-flops. write_timing_model's own min was 0.245 ns at slow, the arrival at the SRAMs' clock pins
 (0.245 to 0.249 ns).
@@ -216,7 +218,7 @@ and 1.111 / 1.563 ns at fast, over 3,818 flip-flops and the four partitions, and
 and 0.304 / 0.313 ns over 62 flip-flops (run top-view-1, with the writer's fixes of that run). The top's own
 clock measure (scripts/measure_clock_top.tcl) adds the partition view's max clock tree path to the arrival at
 the partition's pin. The balance that it reports is therefore taken against the partition's latest flip-flop,
-0.270 ns after their mean at slow (run make-signoff-9, scripts/measure_clock.tcl: 2.723 ns against a mean of
+0.270 ns after their mean at slow (run make-signoff-10, scripts/measure_clock.tcl: 2.723 ns against a mean of
 2.453 ns).
 
 .. list-table:: Port budgets in ``func``, from the mean clock arrival
@@ -281,7 +283,7 @@ below was flushed end to end by the scan shift bench, on netlists written from t
 .. include:: generated/scan_fta_port.rst
 
 Chain 16 holds 3,818 flops against 1,042 or 1,043 in each partition chain and 62 in chain 17, so it sets the shift
-time of one load. In run make-signoff-9 the scan flush (``make dft-checks``) traced and measured those lengths and
+time of one load. In run make-signoff-10 the scan flush (``make dft-checks``) traced and measured those lengths and
 passed on all 18 chains of the top and the 4 of the partition, with 0 mismatches and 0 unknown bits.
 
 Size
@@ -289,7 +291,7 @@ Size
 
 .. include:: generated/cells.rst
 
-The synthesized netlists' cells come to 66,661 (run make-signoff-9, sign-off's ``synth_cells``: 13,155 in each
+The synthesized netlists' cells come to 66,661 (run make-signoff-10, sign-off's ``synth_cells``: 13,155 in each
 partition and 14,041 in the top's own logic, SRAMs and partitions left out). That is under the total estimate of
 77,000, though the top's own cells are over its estimate of 9,000. Sign-off counts the synthesized netlist as
 written, and the table counts the cells of that netlist that remain in the final database, after the floorplan
