@@ -309,26 +309,92 @@ outline, the pins, the abstracts and the RTL are the frozen build's. What differ
   top. Each level's ECO step finds 0 left in its final database (``BANNED pass``). Timing is repaired under the
   updated kit and the changed nets are routed again.
 * The SPEFs and Liberty views are extracted and written with the 12% higher capacitance of Metal2 to Metal5.
-* Placed cells (sign-off's ``placed_cells``) rise from 19,683 to 21,104 in each partition in run make-signoff-9,
-  and from 20,322 to 21,393 in the top in run make-signoff-5.
-* Sign-off of the partition's ECO build in run make-signoff-9: setup +0.088 ns at slow and hold +0.084 ns, and
-  27.91 mW in the sign-off workload against 27.31 mW for the frozen partition. Sign-off of the top's ECO build
-  in run make-signoff-5: setup +0.442 ns at slow and hold +0.055 ns, and 132.37 mW against 129.59 mW for the
-  frozen top. In run make-signoff-9 the frozen top has 19,220 placed cells and 131.02 mW, and the top's ECO
-  sign-off fails on slack: setup -0.042 ns at slow on 1 of 8,461 endpoints (``u_evcnt.u_bank1.sweeping`` to
-  ``u_evcnt.u_bank1.candidate[207]``), with 20,306 placed cells and 133.75 mW. The top's ECO figures of
-  make-signoff-5 above stand until a make-signoff-9 ECO top signs off.
 * The SDC files are the same.
 
-The instances that each ECO build added, removed and resized, per level, and the hand-off manifest are pending.
+Both ECO builds sign off under the same limits as the frozen builds. Each sign-off ran with ``--record``, which
+lists ``record`` as not applicable, so no count below includes it. The setup slack is the worst of both modes at
+slow, and the hold slack the worst at fast.
+
+.. list-table:: Sign-off of the frozen and ECO builds, run make-signoff-10
+   :header-rows: 1
+
+   * - figure
+     - ``fta_port``
+     - ``fta_port``, ECO
+     - ``fta_top``
+     - ``fta_top``, ECO
+   * - verdict
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF PASS``, 31 passed
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 31 passed
+   * - setup slack
+     - +0.25975 ns
+     - +0.088312 ns
+     - +0.17254 ns
+     - +0.17396 ns
+   * - hold slack
+     - +0.093551 ns
+     - +0.08389 ns
+     - +0.051524 ns
+     - +0.045216 ns
+   * - power in the sign-off workload, typ
+     - 27.31 mW
+     - 27.91 mW
+     - 131.02 mW
+     - 133.75 mW
+   * - cell area
+     - 471,964 um2
+     - 479,744 um2
+     - 409,811 um2
+     - 412,277 um2
+   * - placed cells (sign-off's ``placed_cells``)
+     - 19,683
+     - 21,104
+     - 19,220
+     - 20,305
+
+The top's power includes its four partitions.
+
+``make handoff`` counts the instances that each ECO build changed against its frozen final database, matched by
+name, with fill left out (scripts/count_eco_changes.py, committed as runs/eco-changes.make-signoff-10.txt). The
+instance counts include the SRAMs and, in the top, the four partitions.
+
+.. list-table:: Instances changed by the ECO, run make-signoff-10
+   :header-rows: 1
+
+   * - level
+     - frozen
+     - ECO
+     - added (antenna diodes)
+     - removed
+     - resized
+     - moved
+   * - ``fta_port``
+     - 19,687
+     - 21,108
+     - 2,943 (33)
+     - 1,522
+     - 66
+     - 11
+   * - ``fta_top``
+     - 19,226
+     - 20,311
+     - 2,141 (7)
+     - 1,056
+     - 53
+     - 12
+
+Every moved instance was also resized. Sign-off's own ``cells_added`` leaves the antenna diodes out, so it reads
+2,910 for the partition and 2,134 for the top. The partition's removed instances are the 919 banned cells, the
+601 buffers of the frozen ``scan_en`` tree, which the ECO builds again, and 2 wire buffers. The top's are the 1,055
+banned cells and one fanout buffer.
 
 Open
 ----
 
-* The figures that still name an older run are to be renewed from make-signoff-9 once its top's ECO build signs
-  off and ``make handoff`` has run: the top's ECO figures, the abstracts' md5s, the plain SDC checks, the top view's
-  clock tree paths and the views' comparison with flat timing.
-* The hand-off manifest and the ECO builds' change counts per level are pending.
+* Figures that still name an older run: the abstracts' md5s (make-signoff-5), the plain SDC checks (handoff-sdc-1),
+  the top view's clock tree paths (top-view-1) and the views' comparison with flat timing (views-2, views-4).
 * The Liberty views are optimistic for setup at slow on paths into the partitions, by the lumped clock pin,
   beyond their 12.5 ps tolerance; the guard bands are in Views. The ECO builds' hand-off views were written
   once, at slow, to try the make path (run views-2), and not compared with flat timing.
