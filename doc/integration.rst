@@ -27,6 +27,9 @@ Views
    * - ``frozen/``
      - the same views of the frozen build, on the kit as installed
 
+Its manifest lists each file with its size, its md5 and the md5 of the database that it came from. In run
+make-signoff-10 it holds 68 files of 498,392,559 bytes.
+
 We hand the ECO build's views to the chip. The updated kit bans five cells, and the frozen build still holds 919
 of them in each partition and 1,055 in the top's own logic (run make-signoff-10, counted by each ECO step on the
 frozen database before it changes anything). The ECO build holds none, and its SPEFs carry the 12% higher
@@ -48,7 +51,7 @@ freeze rebuilds, and the ECO build's sign-off judges its changes against them.
   ``clk`` with the late derate inside the arcs, and are not handed over.
 * ``fta_top.lef`` blocks Metal1 to TopMetal2 over the whole die, so the chip routes nothing across the block. Its
   signal pins are on Metal3 and its supply pins are the TopMetal2 straps below. The frozen and ECO builds' abstracts
-  are the same file (md5 f86f09ec for the top and 434123f9 for the partition, run make-signoff-5).
+  are still the same file (md5 f86f09ec for the top and 434123f9 for the partition, run make-signoff-10).
 * ``fta_port.func.sdc`` and ``fta_port.shift.sdc`` (and the top's) are the project's constraints. They take the
   port budgets' reference from sign-off's SDC library (``at_mean_arrival``, see Clocks), which picks the register
   nearest the mean clock arrival, and give its clock pin as ``-reference_pin``. The chip reads the plain files
@@ -64,10 +67,9 @@ freeze rebuilds, and the ECO build's sign-off judges its changes against them.
 * ``make handoff`` reads each plain file back on the same netlist and SPEF and compares it with the project's
   SDC, for setup at slow and hold at fast in both modes. The ten worst paths, the ten worst from inputs, the ten
   worst to outputs and the worst slack through each port must agree within 1 ps, or the target fails (tables in
-  build/handoff/sdc_check). In run handoff-sdc-1 the frozen partition's four checks agreed within 0.05 ps. A
-  reference moved by 5 ps, and the ``iq_*`` output delay alone moved by 5 ps, both failed in that run
-  (``make handoff-sdc-faults``). The top's plain files come from the same scripts and targets, but no run has
-  written or checked them yet.
+  build/handoff/sdc_check). In run make-signoff-10 all 16 checks, of both levels in both builds, agreed within
+  0.05 ps. A reference moved by 5 ps, and the ``iq_*`` output delay alone moved by 5 ps, both failed in run
+  handoff-sdc-1 (``make handoff-sdc-faults``, on the frozen partition).
 
 The hand-off Liberty views are held to flat timing on each class's ten worst boundary paths, setup at slow and hold
 at fast, within 12.5 ps of optimism (``make view-boundary``; the tolerance is derived in *Timing correlation
@@ -213,13 +215,13 @@ In run make-signoff-10 the partition's view, written by the flow's finish stage 
 ``clk`` 1.680 / 2.245 ns (rising edge) at slow, 1.078 / 1.469 ns at typ and 0.738 / 1.037 ns at fast, over its
 4,169 flip-flops. write_timing_model's own min was 0.245 ns at slow, the arrival at the SRAMs' clock pins
 (0.245 to 0.249 ns).
-On the final top of run make-signoff-7 the top's view gives ``clk`` 2.403 / 3.233 ns (rising edge) at slow
-and 1.111 / 1.563 ns at fast, over 3,818 flip-flops and the four partitions, and ``samp_clk`` 0.688 / 0.702 ns
-and 0.304 / 0.313 ns over 62 flip-flops (run top-view-1, with the writer's fixes of that run). The top's own
-clock measure (scripts/measure_clock_top.tcl) adds the partition view's max clock tree path to the arrival at
-the partition's pin. The balance that it reports is therefore taken against the partition's latest flip-flop,
-0.270 ns after their mean at slow (run make-signoff-10, scripts/measure_clock.tcl: 2.723 ns against a mean of
-2.453 ns).
+The top's hand-off view of the frozen build gives ``clk`` 2.438 / 3.288 ns (rising edge) at slow and
+1.137 / 1.541 ns at fast, over 3,818 flip-flops and the four partitions, and ``samp_clk`` 0.702 / 0.712 ns and
+0.310 / 0.320 ns over 62 flip-flops (run make-signoff-10). ``make handoff`` found the clock tree paths of every
+hand-off view within 0.00001 ns of its build's insertion. The top's own clock measure
+(scripts/measure_clock_top.tcl) adds the partition view's max clock tree path to the arrival at the partition's
+pin. The balance that it reports is therefore taken against the partition's latest flip-flop, 0.270 ns after
+their mean at slow (run make-signoff-10, scripts/measure_clock.tcl: 2.723 ns against a mean of 2.453 ns).
 
 .. list-table:: Port budgets in ``func``, from the mean clock arrival
    :header-rows: 1
@@ -393,11 +395,8 @@ banned cells and one fanout buffer.
 Open
 ----
 
-* Figures that still name an older run: the abstracts' md5s (make-signoff-5), the plain SDC checks (handoff-sdc-1),
-  the top view's clock tree paths (top-view-1) and the views' comparison with flat timing (views-2, views-4).
+* The views' comparison with flat timing still names runs views-2 and views-4, on older builds (see Views).
 * The Liberty views are optimistic for setup at slow on paths into the partitions, by the lumped clock pin,
   beyond their 12.5 ps tolerance; the guard bands are in Views. The ECO builds' hand-off views were written
   once, at slow, to try the make path (run views-2), and not compared with flat timing.
 * The top's clock measure balances against the partition's latest flip-flop, not its mean (see Clocks).
-* The plain SDC files have been checked on the frozen partition only (run handoff-sdc-1). The top's and the ECO
-  build's are written and checked by the next ``make handoff`` (see Views).
