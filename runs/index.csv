@@ -94,3 +94,4 @@ ci-11,2026-12-23,both,"make ci through .ci/run at 1bf3ae5 in a clean clone with 
 ci-12,2026-12-23,both,"make ci through .ci/run at e0c0d1c in a clean clone with an empty HOME: 19 passed, 0 failed (20:27 to 20:47 UTC)",not measured,not measured,not measured,not measured,not run,not measured,make-signoff-9.rst
 power-recover-1,2026-12-23,fta_port,"repair_timing -recover_power on make-signoff-10's partition (6_cts and 8_final, in memory): -0.55 and -0.59 mW at typ, but 467 and 606 pins over 1.0 ns; after the slew repair the saving is 0.006 mW; not taken into the flow",0.045,not measured,0.0288,not measured,not run,not measured,power-recover-1.rst
 power-slew-margin-1,2026-12-23,fta_port,"placement repair on make-signoff-10's 4_global_place with 20% and 0% slew margin: the margin costs 0.456 mW at typ (OpenSTA's activity) and 3,396 um2; not taken into the flow, whose margin policy is the top's",-0.6163,not measured,not measured,not measured,not run,not measured,power-slew-margin-1.rst
+integration-figures-2,2026-12-24,both,"integration notes' prose brought to make-signoff-10 (698befb): frozen and partition ECO figures re-read and equal to make-signoff-9's; top ECO SIGNOFF PASS (31 passed) in place of make-signoff-5's figures; abstracts, 16 plain SDC checks, top view clock tree paths and ECO change counts from its hand-off; 7 script sessions on copies gave make-signoff-9's figures",not measured,not measured,not measured,not measured,not run,not measured,integration-figures-2.rst
