@@ -3,10 +3,12 @@ Integration notes
 
 Cuckfield-FTA is delivered as the hardened, routed top ``fta_top`` with its four port partitions (``u_port0`` to
 ``u_port3``, each an ``fta_port``) and two counter SRAMs inside. These notes give what chip integration needs beyond
-the ports and registers of *Interface of Cuckfield-FTA*. Every figure is from run make-signoff-9 (``make signoff``
-at commit 67b8523, release 1.1's proof run) unless it names another run. The tables marked as generated are written
-by ``make docs-tables`` from one run's databases and reports, name that run, and are renewed the same way from a
-later run.
+the ports and registers of *Interface of Cuckfield-FTA*. Every figure is from run make-signoff-10 (``make signoff``
+at commit 698befb from an empty build, the build of release 1.1) unless it names another run. That run rebuilt the
+frozen databases of run make-signoff-9 bit for bit: the partition's ``8_final.odb`` (md5 19db4386) and the top's
+``6_final.odb`` (md5 b93141cc) are the same files as in that run's third and fourth passes. The tables marked as
+generated are written by ``make docs-tables`` from one run's databases and reports, name that run, and are renewed
+the same way from a later run.
 
 Views
 -----
@@ -25,8 +27,11 @@ Views
    * - ``frozen/``
      - the same views of the frozen build, on the kit as installed
 
+Its manifest lists each file with its size, its md5 and the md5 of the database that it came from. In run
+make-signoff-10 it holds 68 files of 498,392,559 bytes.
+
 We hand the ECO build's views to the chip. The updated kit bans five cells, and the frozen build still holds 919
-of them in each partition and 1,055 in the top's own logic (run make-signoff-9, counted by each ECO step on the
+of them in each partition and 1,055 in the top's own logic (run make-signoff-10, counted by each ECO step on the
 frozen database before it changes anything). The ECO build holds none, and its SPEFs carry the 12% higher
 capacitance of Metal2 to Metal5. The frozen views stay for comparison: they are the design that the RTL
 freeze rebuilds, and the ECO build's sign-off judges its changes against them.
@@ -46,7 +51,7 @@ freeze rebuilds, and the ECO build's sign-off judges its changes against them.
   ``clk`` with the late derate inside the arcs, and are not handed over.
 * ``fta_top.lef`` blocks Metal1 to TopMetal2 over the whole die, so the chip routes nothing across the block. Its
   signal pins are on Metal3 and its supply pins are the TopMetal2 straps below. The frozen and ECO builds' abstracts
-  are the same file (md5 f86f09ec for the top and 434123f9 for the partition, run make-signoff-5).
+  are still the same file (md5 f86f09ec for the top and 434123f9 for the partition, run make-signoff-10).
 * ``fta_port.func.sdc`` and ``fta_port.shift.sdc`` (and the top's) are the project's constraints. They take the
   port budgets' reference from sign-off's SDC library (``at_mean_arrival``, see Clocks), which picks the register
   nearest the mean clock arrival, and give its clock pin as ``-reference_pin``. The chip reads the plain files
@@ -62,10 +67,9 @@ freeze rebuilds, and the ECO build's sign-off judges its changes against them.
 * ``make handoff`` reads each plain file back on the same netlist and SPEF and compares it with the project's
   SDC, for setup at slow and hold at fast in both modes. The ten worst paths, the ten worst from inputs, the ten
   worst to outputs and the worst slack through each port must agree within 1 ps, or the target fails (tables in
-  build/handoff/sdc_check). In run handoff-sdc-1 the frozen partition's four checks agreed within 0.05 ps. A
-  reference moved by 5 ps, and the ``iq_*`` output delay alone moved by 5 ps, both failed in that run
-  (``make handoff-sdc-faults``). The top's plain files come from the same scripts and targets, but no run has
-  written or checked them yet.
+  build/handoff/sdc_check). In run make-signoff-10 all 16 checks, of both levels in both builds, agreed within
+  0.05 ps. A reference moved by 5 ps, and the ``iq_*`` output delay alone moved by 5 ps, both failed in run
+  handoff-sdc-1 (``make handoff-sdc-faults``, on the frozen partition).
 
 The hand-off Liberty views are held to flat timing on each class's ten worst boundary paths, setup at slow and hold
 at fast, within 12.5 ps of optimism (``make view-boundary``; the tolerance is derived in *Timing correlation
@@ -138,7 +142,7 @@ supply pins up to them, and the counter SRAMs through TopMetal1 straps over each
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add. Each partition has
 1.5% from its TopMetal1 pins down, and the top has the other 1.5%, from the feed points down to those pins.
 
-.. list-table:: Static IR drop, run make-signoff-9
+.. list-table:: Static IR drop, run make-signoff-10
    :header-rows: 1
 
    * - rail
@@ -163,9 +167,9 @@ two sign-off reports.
 The top's analysis feeds the straps from a flip-chip bump array of 200 um pitch, ``VDD`` and ``VSS`` alternating in
 a checkerboard, each bump on the nearest TopMetal2 strap of its net at the bump's x. That gives 105 ``VDD`` and 104
 ``VSS`` feed points, held as ideal sources (the sign-off configuration's ``[power]`` table, printed by
-scripts/top_feed_points.tcl from the top's grid). On the grid of run make-signoff-9 the script gives the same
+scripts/top_feed_points.tcl from the top's grid). On the grid of run make-signoff-10 the script gives the same
 count, but one ``VSS`` bump, at x 1914.80 um, lands on a strap piece at y 1786.00 um in place of the
-configuration's strap at 1761.48 um (run integration-figures-1). The drop in the chip's own supply network up to
+configuration's strap at 1761.48 um (run integration-figures-2). The drop in the chip's own supply network up to
 those points is in neither figure, and is the chip's to budget. A chip that feeds the straps another way, for
 example from the die edges only, must run the top's IR analysis again with its own feed points.
 
@@ -179,7 +183,7 @@ asynchronous to it. It clocks only the time grid's sample counter and epoch capt
 .. include:: generated/clocks.rst
 
 Every port budget counts from the mean clock arrival at the block's registers (``at_mean_arrival``), not from the
-clock pin. Sign-off's mean arrival of ``clk`` in ``func`` at slow is 3.174 ns after the pin (run make-signoff-9,
+clock pin. Sign-off's mean arrival of ``clk`` in ``func`` at slow is 3.174 ns after the pin (run make-signoff-10,
 the top's sign-off figure ``clock_arrival_clk_func_slow_1p08V_125C_ns``). An input budget of 3.4 ns therefore means
 that the data, launched by a chip register clocked at that mean arrival, reaches the block's pin within 3.4 ns of
 that edge. An output budget of 4.6 ns means that the chip's register, clocked at that mean arrival, needs the data
@@ -193,12 +197,12 @@ clock pins of the flip-flops that the port clocks, measured in the session that 
 extracted wires with propagated clocks. Each arrival is taken midway between early and late, which with the SDC's
 even derates is the arrival without derates. The path starts from a step at the clock pin, as the views' arcs do,
 so a chip driver with a slow edge adds its own delay. The SDC's ``sg13g2_buf_2`` driving cell adds 0.47 to 0.48 ns
-at slow in run make-signoff-9: the partition's clock measure (scripts/measure_clock.tcl), which keeps that driving
+at slow in run make-signoff-10: the partition's clock measure (scripts/measure_clock.tcl), which keeps that driving
 cell, gives 2.150 to 2.723 ns, and the partition's view from the flow's finish stage 1.680 to 2.245 ns. In the
-final top of run make-signoff-9 the partition clock pins see a rising slew of 0.1961 to 0.2670 ns at slow
+final top of run make-signoff-10 the partition clock pins see a rising slew of 0.1961 to 0.2670 ns at slow
 (scripts/measure_partition_clock_slew.tcl), which makes the flip-flops' clock 0.090 to 0.123 ns later than the
 clock tree paths give (scripts/measure_clock_slew_delay.tcl on the partition's final database and slow SPEF). Both
-scripts ran in run integration-figures-1 on copies of that run's databases. The views' checks and arcs take that
+scripts ran in run integration-figures-2 on copies of that run's databases. The views' checks and arcs take that
 slew from their tables, but the clock tree paths do not: in the top's view the partitions' flip-flops count that
 much early. The SRAMs' clock pins sit on an early branch of their own and are left out. In the top's view the
 partitions' flip-flops count through the partition view's clock tree paths. ``make handoff`` times each hand-off
@@ -207,17 +211,17 @@ more than 10 ps. The views must be read with propagated clocks. With an ideal cl
 registers at zero and so its clock pin one clock tree path early: on the placed top's view of run top-view-1 that
 moved the checks by about 3.0 ns and the clock-to-output arcs by about 4.2 ns.
 
-In run make-signoff-9 the partition's view, written by the flow's finish stage from its final database, gives
+In run make-signoff-10 the partition's view, written by the flow's finish stage from its final database, gives
 ``clk`` 1.680 / 2.245 ns (rising edge) at slow, 1.078 / 1.469 ns at typ and 0.738 / 1.037 ns at fast, over its
 4,169 flip-flops. write_timing_model's own min was 0.245 ns at slow, the arrival at the SRAMs' clock pins
 (0.245 to 0.249 ns).
-On the final top of run make-signoff-7 the top's view gives ``clk`` 2.403 / 3.233 ns (rising edge) at slow
-and 1.111 / 1.563 ns at fast, over 3,818 flip-flops and the four partitions, and ``samp_clk`` 0.688 / 0.702 ns
-and 0.304 / 0.313 ns over 62 flip-flops (run top-view-1, with the writer's fixes of that run). The top's own
-clock measure (scripts/measure_clock_top.tcl) adds the partition view's max clock tree path to the arrival at
-the partition's pin. The balance that it reports is therefore taken against the partition's latest flip-flop,
-0.270 ns after their mean at slow (run make-signoff-9, scripts/measure_clock.tcl: 2.723 ns against a mean of
-2.453 ns).
+The top's hand-off view of the frozen build gives ``clk`` 2.438 / 3.288 ns (rising edge) at slow and
+1.137 / 1.541 ns at fast, over 3,818 flip-flops and the four partitions, and ``samp_clk`` 0.702 / 0.712 ns and
+0.310 / 0.320 ns over 62 flip-flops (run make-signoff-10). ``make handoff`` found the clock tree paths of every
+hand-off view within 0.00001 ns of its build's insertion. The top's own clock measure
+(scripts/measure_clock_top.tcl) adds the partition view's max clock tree path to the arrival at the partition's
+pin. The balance that it reports is therefore taken against the partition's latest flip-flop, 0.270 ns after
+their mean at slow (run make-signoff-10, scripts/measure_clock.tcl: 2.723 ns against a mean of 2.453 ns).
 
 .. list-table:: Port budgets in ``func``, from the mean clock arrival
    :header-rows: 1
@@ -281,7 +285,7 @@ below was flushed end to end by the scan shift bench, on netlists written from t
 .. include:: generated/scan_fta_port.rst
 
 Chain 16 holds 3,818 flops against 1,042 or 1,043 in each partition chain and 62 in chain 17, so it sets the shift
-time of one load. In run make-signoff-9 the scan flush (``make dft-checks``) traced and measured those lengths and
+time of one load. In run make-signoff-10 the scan flush (``make dft-checks``) traced and measured those lengths and
 passed on all 18 chains of the top and the 4 of the partition, with 0 mismatches and 0 unknown bits.
 
 Size
@@ -289,7 +293,7 @@ Size
 
 .. include:: generated/cells.rst
 
-The synthesized netlists' cells come to 66,661 (run make-signoff-9, sign-off's ``synth_cells``: 13,155 in each
+The synthesized netlists' cells come to 66,661 (run make-signoff-10, sign-off's ``synth_cells``: 13,155 in each
 partition and 14,041 in the top's own logic, SRAMs and partitions left out). That is under the total estimate of
 77,000, though the top's own cells are over its estimate of 9,000. Sign-off counts the synthesized netlist as
 written, and the table counts the cells of that netlist that remain in the final database, after the floorplan
@@ -307,29 +311,92 @@ outline, the pins, the abstracts and the RTL are the frozen build's. What differ
   top. Each level's ECO step finds 0 left in its final database (``BANNED pass``). Timing is repaired under the
   updated kit and the changed nets are routed again.
 * The SPEFs and Liberty views are extracted and written with the 12% higher capacitance of Metal2 to Metal5.
-* Placed cells (sign-off's ``placed_cells``) rise from 19,683 to 21,104 in each partition in run make-signoff-9,
-  and from 20,322 to 21,393 in the top in run make-signoff-5.
-* Sign-off of the partition's ECO build in run make-signoff-9: setup +0.088 ns at slow and hold +0.084 ns, and
-  27.91 mW in the sign-off workload against 27.31 mW for the frozen partition. Sign-off of the top's ECO build
-  in run make-signoff-5: setup +0.442 ns at slow and hold +0.055 ns, and 132.37 mW against 129.59 mW for the
-  frozen top. In run make-signoff-9 the frozen top has 19,220 placed cells and 131.02 mW, and the top's ECO
-  sign-off fails on slack: setup -0.042 ns at slow on 1 of 8,461 endpoints (``u_evcnt.u_bank1.sweeping`` to
-  ``u_evcnt.u_bank1.candidate[207]``), with 20,306 placed cells and 133.75 mW. The top's ECO figures of
-  make-signoff-5 above stand until a make-signoff-9 ECO top signs off.
 * The SDC files are the same.
 
-The instances that each ECO build added, removed and resized, per level, and the hand-off manifest are pending.
+Both ECO builds sign off under the same limits as the frozen builds. Each sign-off ran with ``--record``, which
+lists ``record`` as not applicable, so no count below includes it. The setup slack is the worst of both modes at
+slow, and the hold slack the worst at fast.
+
+.. list-table:: Sign-off of the frozen and ECO builds, run make-signoff-10
+   :header-rows: 1
+
+   * - figure
+     - ``fta_port``
+     - ``fta_port``, ECO
+     - ``fta_top``
+     - ``fta_top``, ECO
+   * - verdict
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF PASS``, 31 passed
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 31 passed
+   * - setup slack
+     - +0.25975 ns
+     - +0.088312 ns
+     - +0.17254 ns
+     - +0.17396 ns
+   * - hold slack
+     - +0.093551 ns
+     - +0.08389 ns
+     - +0.051524 ns
+     - +0.045216 ns
+   * - power in the sign-off workload, typ
+     - 27.31 mW
+     - 27.91 mW
+     - 131.02 mW
+     - 133.75 mW
+   * - cell area
+     - 471,964 um2
+     - 479,744 um2
+     - 409,811 um2
+     - 412,277 um2
+   * - placed cells (sign-off's ``placed_cells``)
+     - 19,683
+     - 21,104
+     - 19,220
+     - 20,305
+
+The top's power includes its four partitions.
+
+``make handoff`` counts the instances that each ECO build changed against its frozen final database, matched by
+name, with fill left out (scripts/count_eco_changes.py, committed as runs/eco-changes.make-signoff-10.txt). The
+instance counts include the SRAMs and, in the top, the four partitions.
+
+.. list-table:: Instances changed by the ECO, run make-signoff-10
+   :header-rows: 1
+
+   * - level
+     - frozen
+     - ECO
+     - added (antenna diodes)
+     - removed
+     - resized
+     - moved
+   * - ``fta_port``
+     - 19,687
+     - 21,108
+     - 2,943 (33)
+     - 1,522
+     - 66
+     - 11
+   * - ``fta_top``
+     - 19,226
+     - 20,311
+     - 2,141 (7)
+     - 1,056
+     - 53
+     - 12
+
+Every moved instance was also resized. Sign-off's own ``cells_added`` leaves the antenna diodes out, so it reads
+2,910 for the partition and 2,134 for the top. The partition's removed instances are the 919 banned cells, the
+601 buffers of the frozen ``scan_en`` tree, which the ECO builds again, and 2 wire buffers. The top's are the 1,055
+banned cells and one fanout buffer.
 
 Open
 ----
 
-* The figures that still name an older run are to be renewed from make-signoff-9 once its top's ECO build signs
-  off and ``make handoff`` has run: the top's ECO figures, the abstracts' md5s, the plain SDC checks, the top view's
-  clock tree paths and the views' comparison with flat timing.
-* The hand-off manifest and the ECO builds' change counts per level are pending.
+* The views' comparison with flat timing still names runs views-2 and views-4, on older builds (see Views).
 * The Liberty views are optimistic for setup at slow on paths into the partitions, by the lumped clock pin,
   beyond their 12.5 ps tolerance; the guard bands are in Views. The ECO builds' hand-off views were written
   once, at slow, to try the make path (run views-2), and not compared with flat timing.
 * The top's clock measure balances against the partition's latest flip-flop, not its mean (see Clocks).
-* The plain SDC files have been checked on the frozen partition only (run handoff-sdc-1). The top's and the ECO
-  build's are written and checked by the next ``make handoff`` (see Views).
