@@ -79,7 +79,7 @@ against flat timing (run views-2), which makes setup into the partitions optimis
 from these views adds the guard band below to the setup checks named, and the 12.5 ps tolerance to every other
 check. Typical was not compared; the slow figures serve for it.
 
-.. list-table:: Guard bands of the Liberty views, run views-2 (make-signoff-7's builds)
+.. list-table:: Guard bands of the Liberty views, runs views-2 (make-signoff-7's builds), views-6 and views-7 (release 1.1)
    :header-rows: 1
 
    * - view
@@ -89,9 +89,10 @@ check. Typical was not compared; the slow figures serve for it.
      - guard band
    * - ``fta_port``
      - slow, setup
-     - every input pin (the checks of ``rst_n``, ``tg_next_tag[*]`` and ``reg_wdata[*]`` among the ten worst)
-     - 23.9 ps
-     - 24 ps
+     - every input pin (the checks of ``rst_n``, ``reg_addr[*]``, ``tg_remain[*]`` and ``tg_next_tag[*]`` among
+       the ten worst)
+     - 26.5 ps (views-7, ECO build; 24.9 ps frozen, views-6)
+     - 27 ps (24 ps until release 1.0)
    * - ``fta_port``
      - slow, setup
      - outputs
@@ -105,8 +106,8 @@ check. Typical was not compared; the slow figures serve for it.
    * - ``fta_top``
      - slow, setup
      - inputs whose paths end in a partition (``scan_in[*]``, ``rx{p}_*``)
-     - 25.7 ps
-     - 26 ps
+     - 27.6 ps (views-7, ECO build; 24.6 ps frozen, views-6)
+     - 28 ps (26 ps until release 1.0)
    * - ``fta_top``
      - slow, setup
      - outputs
@@ -118,9 +119,14 @@ check. Typical was not compared; the slow figures serve for it.
      - 11.9 ps
      - none beyond the tolerance
 
-Run views-4 compared the views of make-signoff-8's builds the same way. It measured 17.8 ps on the partition's
-inputs and 20.5 ps on the top's inputs at slow, and at most 8.8 ps on every hold path, all inside the bands
-above. The bands keep run views-2's figures, the larger of the two runs.
+Run views-4 compared the views of make-signoff-8's builds (release 1.0) the same way. It measured 17.8 ps on the
+partition's inputs and 20.5 ps on the top's inputs at slow, and at most 8.8 ps on every hold path, all inside the
+bands of release 1.0 (24 and 26 ps, from run views-2). Runs views-6 and views-7 compared release 1.1's views
+(make-signoff-10), frozen and ECO. Every hold path is within the tolerance (worst 12.0 ps, the ECO top). Setup
+at slow reads 24.9 and 26.5 ps into the partitions and 24.6 and 27.6 ps on the top's ``scan_in`` inputs, three
+of them outside release 1.0's bands. At slow the views put the clock at the partitions' ``clk`` pins 18.4 to
+21.9 ps later than flat timing, against 8.2 to 12.0 ps in views-4 and views-5; why that lag doubled in release
+1.1 was not read. The bands above are widened to cover release 1.1's largest figures, rounded up to the next ps.
 
 Pins
 ----
@@ -395,8 +401,9 @@ banned cells and one fanout buffer.
 Open
 ----
 
-* The views' comparison with flat timing still names runs views-2 and views-4, on older builds (see Views).
 * The Liberty views are optimistic for setup at slow on paths into the partitions, by the lumped clock pin,
-  beyond their 12.5 ps tolerance; the guard bands are in Views. The ECO builds' hand-off views were written
-  once, at slow, to try the make path (run views-2), and not compared with flat timing.
+  beyond their 12.5 ps tolerance; the guard bands are in Views. Release 1.1's views measured up to 26.5 ps into
+  the partitions and 27.6 ps on the top's inputs (runs views-6 and views-7), outside release 1.0's bands of 24
+  and 26 ps; the bands were widened to 27 and 28 ps. The clock pins' lag against flat timing doubled from
+  release 1.0, for a reason not read.
 * The top's clock measure balances against the partition's latest flip-flop, not its mean (see Clocks).

@@ -7,18 +7,25 @@ resource elements to the OFDM modulator at every symbol strobe of an absolute ti
 It is built for IHP SG13G2 at 117.5 MHz as one top, `fta_top`, with four hardened port partitions, `fta_port`,
 and 18 SRAMs. A late kit update (five banned cells, 12% more wire capacitance) is absorbed by an ECO of each level.
 
-## Release 1.1 (in progress)
+## Release 1.1
 
-Release 1.1 is not made yet. Its job (issue 24) recovers area and holds every transition to 1.0 ns at both levels,
-with RTL, outlines, pins and benches as in 1.0. Run make-signoff-9 (runs/make-signoff-9.rst) builds it. Its third
-pass, at commit 67b8523, signed off three of the four configurations; the top's ECO missed setup. Its fourth
-pass, at commit 48e4b0d, with a third ECO round at the top, signed off all four: `SIGNOFF PASS fta_top-eco: 31
-passed`, setup +0.17396 ns, hold +0.045216 ns, and the other three with pass 3's figures below. Its last step,
-`handoff`, had not ended when the session did, so the pass is not complete and `make release` has not run.
-runs/signoff.csv holds the fourth pass's record (commit ec6277e). Release 1.0 stays the signed-off release and
-stays buildable from its commit, 71a5845.
+**Release 1.1 is commit 698befb.** Run make-signoff-10 built and signed off every step of `make signoff
+SIGNOFF_RECORD=1` at that commit from an empty build, in one pass: 0 of 19 steps failed, in 2 h 16 min of wall
+time on 15 cores (runs/make-signoff-10.rst). Its four sign-offs wrote runs/signoff.csv byte for byte as 698befb
+already held it (from commit ec6277e), so nothing was committed before `make release`. Run release-2 (`make
+release` at 698befb, runs/release-2.rst) gives, with the lock and the record compared:
 
-What changed for 1.1:
+- `SIGNOFF PASS fta_port: 30 passed`: setup +0.25975 ns, hold +0.093551 ns.
+- `SIGNOFF PASS fta_top: 31 passed`: setup +0.17254 ns, hold +0.051524 ns.
+- `SIGNOFF PASS fta_port-eco: 32 passed`: setup +0.088312 ns, hold +0.08389 ns.
+- `SIGNOFF PASS fta_top-eco: 32 passed`: setup +0.17396 ns, hold +0.045216 ns.
+
+CI passed 19 of 19 at 698befb (run ci-13). Later commits add records, the integration notes' renewed figures and
+tables, two trial scripts, output names for `make excerpts` and `make docs-picture`, and this file; none is an
+input of a stage. Release 1.0 stays buildable from
+its commit, 71a5845 (section Release 1.0). Release 1.1 keeps 1.0's RTL (88fccc6), outlines, pins and benches.
+
+What changed for 1.1 (issue 24):
 
 - Tie cells are shared: each drives up to 8 loads, the kit's fanout limit, at their centroid, in groups that enter
   no macro and span at most 150 um (flow/lib/ties.tcl, after global placement at both levels).
@@ -31,44 +38,99 @@ What changed for 1.1:
 - The top's ECO repairs a third time on its second round's routed wires (run eco-top-round3-trial-1).
 - The ECO metric `instances_added_scan_tree` counts the buffers that a round added.
 
-Run make-signoff-9, pass 3 (commit 67b8523), against release 1.0 (run release-1; cells of make-signoff-8):
+Release 1.1 against release 1.0. Cells are scripts/dump_cells.tcl's counts of the final databases
+(runs/make-signoff-10-cells, runs/release-1-cells); area, power and slack are runs/signoff.csv of each release
+(release-2 and release-1 compared them); transitions are scripts/check_transitions.tcl's (runs/excerpts/
+make-signoff-10/transitions, runs/excerpts/transitions-fault-1). The table's rows up to the transitions are
+printed by scripts/table_release_compare.py; the run-time rows are from the runs' records.
 
-| figure | 1.1, make-signoff-9 pass 3 | 1.0 |
+| figure | 1.1 | 1.0 |
 |---|---|---|
-| `fta_port` sign-off | `SIGNOFF PASS fta_port: 29 passed` | `30 passed` |
-| `fta_port` setup / hold | +0.25975 / +0.093551 ns | +0.023 / +0.060379 ns |
-| `fta_port` cell area / power | 471,964 um2 / 27.314 mW | 474,625 um2 / 27.232 mW |
-| `fta_top` sign-off | `SIGNOFF PASS fta_top: 30 passed` | `31 passed` |
-| `fta_top` setup / hold | +0.17254 / +0.051524 ns | +0.13825 / +0.057151 ns |
-| `fta_top` cell area / power | 409,811 um2 / 131.02 mW | 412,555 um2 / 130.73 mW |
-| `fta_port-eco` sign-off | `SIGNOFF PASS fta_port-eco: 31 passed` | `32 passed` |
-| `fta_port-eco` setup / hold | +0.088312 / +0.08389 ns | +0.11784 / +0.081707 ns |
-| `fta_top-eco` sign-off | pass 3: `SIGNOFF FAIL fta_top-eco`, setup -0.04207 ns; pass 4: `SIGNOFF PASS fta_top-eco: 31 passed`, +0.17396 / +0.045216 ns | `32 passed`, +0.062031 / +0.048949 ns |
-| placed cells, partition / top / all | 19,683 / 19,220 / 97,952 | 22,428 / 19,528 / 109,240 |
-| tie cells, partition / top / all | 540 / 54 / 2,214 | 3,967 / 294 / 16,162 |
-| worst data transition at slow, partition / flat top | 0.974 / 0.974 ns | 2.458 / 2.458 ns |
-| worst data transition at slow, ECO partition / ECO flat top | 0.966 / 0.966 ns | 2.505 / 2.505 ns |
-| pins over 1.0 ns at slow, four builds | 0 | 1,201 / 4,804 / 1,586 / 6,349 |
-| flat timing, setup at slow / hold at fast | +0.173 / +0.052 ns | +0.023 / +0.048 ns |
-| static IR drop, VDD / VSS | 0.243% / 0.365% | 0.271% / 0.385% |
-| hold buffers, partition / top | 3.24% / 0.36% of cell area | 2.48% / 0.62% |
+| netlist cells, partition | 13,153 | 13,161 |
+| clock tree cells, partition | 1,185 | 1,193 |
+| port buffers, partition | 330 | 330 |
+| repair buffers, partition | 3,320 | 2,791 |
+| hold cells, partition | 934 | 719 |
+| tie cells, partition | 540 | 3,967 |
+| antenna diodes, partition | 221 | 267 |
+| **placed cells, partition** | 19,683 | 22,428 |
+| netlist cells, top, own | 13,252 | 13,252 |
+| clock tree cells, top, own | 1,084 | 1,084 |
+| port buffers, top, own | 577 | 577 |
+| repair buffers, top, own | 3,011 | 3,018 |
+| hold cells, top, own | 89 | 154 |
+| tie cells, top, own | 54 | 294 |
+| antenna diodes, top, own | 1,153 | 1,149 |
+| **placed cells, top, own** | 19,220 | 19,528 |
+| tie cells, whole design | 2,214 | 16,162 |
+| cell area, `fta_port` (um2) | 471964 | 474625 |
+| power, `fta_port` (mW) | 27.3141 | 27.2318 |
+| setup slack, `fta_port` (ns) | 0.259746 | 0.023 |
+| hold slack, `fta_port` (ns) | 0.093551 | 0.060379 |
+| cell area, `fta_top` (um2) | 409811 | 412555 |
+| power, `fta_top` (mW) | 131.021 | 130.728 |
+| setup slack, `fta_top` (ns) | 0.17254 | 0.138246 |
+| hold slack, `fta_top` (ns) | 0.051524 | 0.057151 |
+| cell area, `fta_port-eco` (um2) | 479744 | 493043 |
+| power, `fta_port-eco` (mW) | 27.9131 | 27.8296 |
+| setup slack, `fta_port-eco` (ns) | 0.088312 | 0.117836 |
+| hold slack, `fta_port-eco` (ns) | 0.08389 | 0.081707 |
+| cell area, `fta_top-eco` (um2) | 412277 | 414670 |
+| power, `fta_top-eco` (mW) | 133.751 | 133.467 |
+| setup slack, `fta_top-eco` (ns) | 0.173964 | 0.062031 |
+| hold slack, `fta_top-eco` (ns) | 0.045216 | 0.048949 |
+| worst data transition at slow, partition, frozen (ns) | 0.974 | 2.458 |
+| worst data transition at slow, top flat, frozen (ns) | 0.974 | 2.458 |
+| worst data transition at slow, partition, ECO (ns) | 0.966 | 2.505 |
+| worst data transition at slow, top flat, ECO (ns) | 0.966 | 2.505 |
+| `make signoff` from an empty build, wall time | 2 h 16 min (make-signoff-10) | 2 h 01 min (issue 24's run at 21dbd29, not a run of this project) |
+| `make release`, wall time | 15 min 29 s (release-2) | 24 min 21 s (release-1) |
 
-Release 1.0's counts are those of `make release`, where `record` is compared; a `--record` run lists `record`
-as not applicable, and make-signoff-8's first pass read 29 for the partition too. Release 1.0's transitions are
-from run transitions-fault-1.
+![Routed top fta_top, merged GDS of the frozen build, run make-signoff-10](doc/pictures/fta_top_gds.make-signoff-10.png)
 
-Targets of issue 24 that pass 3 does not meet:
+The merged GDS of the routed frozen top of release 1.1 (run make-signoff-10), drawn by `make docs-picture` without
+the top's TopMetal2 straps; north up, `u_port3` and `u_port2` above the shared band, `u_port1` and `u_port0` below
+it. The routed partition of the same run is runs/pictures/fta_port_routed.make-signoff-10.png.
 
-- `fta_port` power is 27.314 mW against 27.232 mW: in sign-off's instance power the buffers and inverters take
-  2.506 mW against 2.137 mW (the larger drives of the 1.0 ns repairs), while flops and logic take 0.30 mW less
-  (run power-compare-1).
-  `fta_top`'s power, 131.02 against 130.73 mW, carries the four partitions. One attempt; listed open.
-- `fta_top` hold is +0.051524 ns against +0.057151 ns, on a shift path inside the top
-  (`u_cfg_agent.offer_data[11]` to `u_cfg_agent.u_serve.pair_first[28]/SCD`, fast corner), which the top's
-  repair holds to its 0.03 ns margin.
-- `fta_port-eco` setup is +0.088312 ns against +0.11784 ns: the ECO's own measure reads `scan_en`'s paths
-  worst (+0.085 ns; +0.150 ns without them).
-- `fta_top-eco` hold is +0.045216 ns against +0.048949 ns (pass 4), and its power 133.751 mW against 133.467 mW.
+### Targets of issue 24
+
+| target | 1.1 | 1.0 | run | met |
+|---|---|---|---|---|
+| tie cells in the whole design at most 2,500, none over the fanout limit of 8 | 2,214; largest tie fanout 8 at both levels (`tie_largest_fanout`) | 16,162 | make-signoff-10 | yes |
+| no data or clock net over 1.0 ns at slow, either level, frozen or ECO, on sign-off's extraction | 0 pins over in all four builds; worst data 0.974 ns (frozen), 0.966 ns (ECO) | 1,201 / 4,804 / 1,586 / 6,349 pins over | make-signoff-10; transitions-fault-1 | yes |
+| the transition check seen to fail on 1.0's partition | fails with 1,201 pins over, worst 2.458 ns | | transitions-fault-1 | yes |
+| `cell_area_um2` below 1.0's at both levels | `fta_port` 471,964 um2, `fta_top` 409,811 um2 | 474,625, 412,555 um2 | release-2, release-1 | yes |
+| `power_mw` not above 1.0's | `fta_port` 27.314 mW, `fta_top` 131.02 mW | 27.232, 130.73 mW | release-2, release-1 | no |
+| setup and hold slack of each sign-off at least 1.0's | 5 of 8 | | release-2, release-1 | no: 3 listed below |
+| the size table counts every placed cell, nothing added or cut | 97,952 placed cells (doc/generated/cells.rst) | 109,240 | make-signoff-10 | yes |
+
+Targets that release 1.1 does not meet, each with its path and cause:
+
+- **Power.** `fta_port` takes 27.314 mW against 27.232 mW. In sign-off's instance power the buffers and inverters
+  take 2.506 mW against 2.137 mW, the larger drives of the 1.0 ns repairs, while flops and logic take 0.30 mW less
+  (run power-compare-1). `fta_top` (131.02 against 130.73 mW) and the ECO builds (27.913 against 27.83 mW, 133.75
+  against 133.47 mW) carry the same partitions. Three attempts:
+  1. Release 1.1's flow itself, with shared ties and the 1.0 ns limit (run make-signoff-10): 27.314 mW.
+  2. `repair_timing -recover_power` on the placed and the routed partition (run power-recover-1): it saves 0.6% of
+     OpenSTA's power, but puts 467 and 606 pins over 1.0 ns; the slew repair then takes the saving back (0.006 mW
+     left of 0.55 mW). Downsizing cannot recover power while the limit stands.
+  3. The placement repair without its 20% slew margin (run power-slew-margin-1): 0.456 mW less at typ in
+     OpenSTA's activity, which would be about 0.14 mW of sign-off power if it held through routing. Not taken:
+     issue 24 asks for the top's margin policy, and the top repairs with 20% to spare.
+  The best signed-off figure is 27.314 mW. What limits it is the 1.0 ns limit itself: the power is in the drives
+  that the limit requires.
+- **`fta_top` hold** +0.051524 ns against +0.057151 ns: a scan shift path inside the top,
+  `u_cfg_agent.offer_data[11]` to `u_cfg_agent.u_serve.pair_first[28]/SCD` at fast, which the top's repair holds
+  to its 0.03 ns margin. The top's RTL, constraints and hold margin are as in 1.0; its cells moved with the
+  shared ties and the partitions' new views, and which change shortened this path was not read.
+- **`fta_port-eco` setup** +0.088312 ns against +0.11784 ns: `scan_en` to the clock gate
+  `u_queue.g_place[1].u_gate.u_cell` at slow in `func`, through the ECO's own `scan_en` tree; the ECO's measure
+  reads +0.150 ns without the `scan_en` paths (`setup_wns_without_scan_enable_after_ns`, make-signoff-10). The ECO keeps its 0.12 ns setup margin on the updated kit's wire load.
+- **`fta_top-eco` hold** +0.045216 ns against +0.048949 ns, on the same shift path as the frozen top's, to
+  `pair_first[28]/SCD` at fast; its setup rose from +0.062031 to +0.17396 ns.
+
+All eight slacks are positive and every configuration signs off. The slack targets were given one attempt each:
+release 1.1's flow.
 
 ## Release 1.0
 
@@ -81,7 +143,8 @@ wrote. Run release-1 (`make release` at 71a5845, runs/release-1.rst) gives, with
 - `SIGNOFF PASS fta_port-eco: 32 passed`: setup +0.11784 ns, hold +0.081707 ns.
 - `SIGNOFF PASS fta_top-eco: 32 passed`: setup +0.062031 ns, hold +0.048949 ns.
 
-Later commits add records and this file only. CI passed 18 of 18 at 71a5845 (run ci-10).
+CI passed 18 of 18 at 71a5845 (run ci-10). A clone at 71a5845 rebuilds it with `make signoff`; its records stay
+as they were, and release 1.1's are new files.
 
 ![Routed top fta_top, merged GDS of the frozen build, run make-signoff-8](doc/pictures/fta_top_gds.png)
 
@@ -91,32 +154,33 @@ routed partition of the same run is runs/pictures/fta_port_routed.make-signoff-8
 
 ## Targets and results
 
-Every figure is from run make-signoff-8, pass 6 (commit 8f83fba), or release-1 at 71a5845, unless the row says
-otherwise.
+The requirements' targets for release 1.1. Every figure is from run release-2 (`make release` at 698befb) or
+make-signoff-10 (the same commit, its build), unless the row says otherwise. Release 1.0's figures are in
+runs/release-1.rst and runs/make-signoff-8.rst.
 
 | requirement | target | measured | run |
 |---|---|---|---|
-| sign-off, frozen design | SIGNOFF PASS at both levels | `fta_port: 30 passed`, `fta_top: 31 passed` | release-1 |
-| sign-off, ECO builds | SIGNOFF PASS under the same limits | `fta_port-eco: 32 passed`, `fta_top-eco: 32 passed` | release-1 |
-| latency | first element at most 11 cycles after the strobe, same every symbol | 10 cycles, spread 0 | release-1 |
-| throughput | last of 1,272 elements within 1,300 cycles | 1,281 cycles | release-1 |
-| ingress | one beat per cycle | 0 stall cycles | release-1 |
-| setup at slow, 8.51 ns | slack at least 0 | partition +0.023 ns, top +0.13825 ns, flat +0.023 ns; ECO +0.11784 and +0.062031 ns | release-1, make-signoff-8 (flat) |
-| hold at every corner | slack at least 0 | partition +0.060379 ns, top +0.057151 ns, flat +0.048 ns (fast); ECO +0.081707 and +0.048949 ns | release-1, make-signoff-8 (flat) |
-| port budgets | slack at least 0 with the budgets in the SDC | `slack` 36 of 36 items in all four | release-1 |
-| partition starting utilization | 56% | 55.97% | make-signoff-8 (pass 1 floorplan) |
-| channels between partitions | at most 40 um | 37.80 um | make-signoff-8 |
-| hold buffers | under 8% of cell area per level | partition 2.48%, top 0.62% | make-signoff-8 |
-| static IR drop | under 3% per rail | VDD 0.271%, VSS 0.385% (partition + top) | make-signoff-8 |
-| DRC, LVS, antennas | clean, no waiver | pass in all four; strict antenna check worst 201.8 (partition) and 200.3 (top), none over 220 | release-1, make-signoff-8 |
-| size | about 17,000 cells a partition, 9,000 in the top, 77,000 in all | placed 22,428, 19,528 and 109,240 (`LANES` = 1; doc/generated/cells.rst) | make-signoff-8 |
-| SRAMs | 18 | 16 in the partitions, 2 in the top | make-signoff-8 |
-| ECO banned instances | 0 at each level | partition 919 to 0, top 1,055 to 0 | make-signoff-8 |
-| ECO instances changed | reported for each level | partition 2,988 added (601 `scan_en` tree buffers, 45 diodes), 1,654 removed, 18 resized, 5 moved; top 2,131 added, 1,055 removed, 13 resized, 1 moved (runs/eco-changes.make-signoff-8.txt) | make-signoff-8 |
-| SRAM clock lead (the project's own) | at least 0.9 ns at slow | 1.520 ns or more | make-signoff-8 |
-| views against flat timing | within 12.5 ps, or inside the guard band | hold within; setup at slow up to 20.5 ps (frozen) and 22.2 ps (ECO), inside the 24 and 26 ps guard bands | views-4, views-5 |
+| sign-off, frozen design | SIGNOFF PASS at both levels | `fta_port: 30 passed`, `fta_top: 31 passed` | release-2 |
+| sign-off, ECO builds | SIGNOFF PASS under the same limits | `fta_port-eco: 32 passed`, `fta_top-eco: 32 passed` | release-2 |
+| latency | first element at most 11 cycles after the strobe, same every symbol | 10 cycles, spread 0 | release-2 |
+| throughput | last of 1,272 elements within 1,300 cycles | 1,281 cycles | release-2 |
+| ingress | one beat per cycle | 0 stall cycles | release-2 |
+| setup at slow, 8.51 ns | slack at least 0 | partition +0.25975 ns, top +0.17254 ns, flat +0.173 ns; ECO +0.088312 and +0.17396 ns | release-2, make-signoff-10 (flat) |
+| hold at every corner | slack at least 0 | partition +0.093551 ns, top +0.051524 ns, flat +0.052 ns (fast); ECO +0.08389 and +0.045216 ns | release-2, make-signoff-10 (flat) |
+| port budgets | slack at least 0 with the budgets in the SDC | `slack` 36 of 36 items in all four | release-2 |
+| partition starting utilization | 56% | 55.97% | make-signoff-10 (floorplan) |
+| channels between partitions | at most 40 um | 37.80 um | make-signoff-10 |
+| hold buffers | under 8% of cell area per level | partition 3.24%, top 0.36% | make-signoff-10 |
+| static IR drop | under 3% per rail | VDD 0.243%, VSS 0.365% (partition + top) | make-signoff-10 |
+| DRC, LVS, antennas | clean, no waiver | pass in all four; strict antenna check: no marker at either level | release-2, make-signoff-10 |
+| size | about 17,000 cells a partition, 9,000 in the top, 77,000 in all | placed 19,683, 19,220 and 97,952 (`LANES` = 1; doc/generated/cells.rst) | make-signoff-10 |
+| SRAMs | 18 | 16 in the partitions, 2 in the top | make-signoff-10 |
+| ECO banned instances | 0 at each level | partition 919 to 0, top 1,055 to 0 | make-signoff-10 |
+| ECO instances changed | reported for each level | partition 2,943 added (601 `scan_en` tree buffers, 33 diodes), 1,522 removed, 66 resized, 11 moved; top 2,141 added (7 diodes), 1,056 removed, 53 resized, 12 moved (runs/eco-changes.make-signoff-10.txt) | make-signoff-10 |
+| SRAM clock lead (the project's own) | at least 0.9 ns at slow | 1.486 ns or more | make-signoff-10 |
+| views against flat timing | within 12.5 ps, or inside the guard band | hold within in both builds (worst 12.0 ps); setup at slow 24.9 ps (frozen) and 26.5 ps (ECO) into the partitions against a 24 ps band, 24.6 and 27.6 ps on the top's `scan_in` against 26 ps: three outside (Open) | views-6, views-7 |
 
-Placed cells count every standard cell of the final databases but fill; the netlists alone hold 65,896. Nothing
+Placed cells count every standard cell of the final databases but fill; the netlists alone hold 65,864. Nothing
 was added or cut to meet an estimate.
 
 ## Rebuild
@@ -127,16 +191,21 @@ Verilog 13, KLayout, Python 3.11 with pytest, the IHP SG13G2 kit under `$PDK_ROO
 
 1. Clone the repository into the folder where `signoff lock` looks for the signed-off limits (`signoff help
    project`, section lock). In a clone elsewhere every sign-off reports `lock` as not applicable.
-2. Let build/ be a folder or a link to one with 9 GB (8.5 GB in run make-signoff-8) free.
+2. Let build/ be a folder or a link to one with 10 GB free (8.7 GB in run make-signoff-10, with release-2's
+   folders).
 3. Set `PDK_ROOT` (the kit's parent folder), `FLOW_HOME` (OpenROAD-flow-scripts' flow folder) and `PYTHON_EXE` (a
    Python with the klayout module), as `.ci/run` sets them, and `TMPDIR`.
 4. `make signoff SIGNOFF_RECORD=1` builds both levels from the RTL to GDS, both ECO builds, runs `signoff` on each
    with `--record`, and the project's own checks, and collects the hand-off views (`make handoff`). Each step's
-   verdict and seconds go to build/signoff_steps.txt and its output to build/signoff_logs. In run make-signoff-8 pass 6 took 3 h 19 min with both frozen levels kept; from an empty build its steps add up to about 4 h 05 min at the pinned thread counts (partition 8, top 4 to 8, ECO 4) on 15 cores.
-5. Commit runs/signoff.csv, which the four sign-off runs wrote, alone. `make release` then runs `signoff run
+   verdict and seconds go to build/signoff_steps.txt and its output to build/signoff_logs. Run make-signoff-10
+   took 2 h 16 min of wall time from an empty build, and its steps add up to 3 h 33 min, at the pinned thread
+   counts (partition 8, top 4 to 8, ECO 4) on 15 cores.
+5. Commit runs/signoff.csv, which the four sign-off runs wrote, alone if it changed. `make release` then runs `signoff run
    --release` on the four configurations side by side at that commit (build/release/verdicts.txt).
-6. `make excerpts`, `make docs-tables DOCS_RUN=name`, `make docs-picture` and `make pictures-route-port` write the
-   report excerpts, the integration notes' tables and the pictures from that build.
+6. `make excerpts EXCERPTS_DIR=runs/excerpts/name`, `make docs-tables DOCS_RUN=name`, `make docs-picture
+   DOCS_PICTURE=doc/pictures/fta_top_gds.name.png` and `make pictures-route-port` write the report excerpts, the
+   integration notes' tables and the pictures from that build; `make view-boundary` compares the hand-off views
+   with flat timing.
 
 A stage reruns when the content of its inputs changes, not their dates. `make help` lists every target.
 
@@ -147,9 +216,11 @@ missing and names the Python that has the klayout module. It runs the model's un
 both levels (`signoff run ... --only lock,design,bench,coverage,mutants`), the partition's flow through global
 placement, `signoff run --early` on both levels, the floorplan checks and their planted faults, the strict antenna
 check's drawn faults, the unit tests of the top repair stage's antenna-gate procs, the planted faults of the
-hand-off read-back, ECO count and manifest, the partition's three directed interface runs, the `hold_room`
+hand-off read-back, ECO count and manifest, the tie check's planted fault, the partition's three directed
+interface runs, the `hold_room`
 assertion's bench, the top bench from 24 random starts and two partition assertions forced after reset, and ends
-with a line `N passed, N failed`. It passed 18 of 18 at 71a5845 in a clean clone with an empty HOME, in 13 minutes (run ci-10).
+with a line `N passed, N failed`. It passed 19 of 19 at 698befb, release 1.1's commit, in a clean clone with an
+empty HOME, in 584 s (run ci-13); 18 of 18 at 71a5845, release 1.0's (run ci-10).
 
 ## Documents
 
@@ -164,22 +235,32 @@ with a line `N passed, N failed`. It passed 18 of 18 at 71a5845 in a clean clone
   with tables in doc/generated that `make docs-tables` writes.
 - runs/: the table of runs (runs/index.csv), sign-off's recorded figures (runs/signoff.csv), a record of each run
   that decided something, the history of the sign-off runs and of this file's earlier states (runs/history.rst),
-  and report excerpts of the release build (runs/excerpts).
+  and report excerpts of each release's build (runs/excerpts/make-signoff-10 for 1.1, runs/excerpts/fta_port and
+  fta_top for 1.0).
 
 ## Open
 
-- CI passed 19 of 19 at e0c0d1c (run ci-12), with release 1.1's flow; the Test section's figures are release 1.0's.
-
-- Release 1.1 waits for make-signoff-9 to pass every step at one commit, then `make release`, the views' comparison
-  with flat timing, the hand-off, the records from the release build and CI at the release commit (issue 24).
+- Release 1.1 misses its power target at every configuration and three of its eight slack targets (section
+  Release 1.1, Targets of issue 24). Power had three attempts; the slack targets had one each.
 - The project's transition check has been seen to fail on release 1.0's build only (run transitions-fault-1); CI
   cannot run it, since it needs a routed build.
-
-- The partition's route stage would leave a net open on a pin swap, as the top's repair did before bd893f3; make-signoff-8 swapped none there. The fix (branch h/port-swaps) reruns every partition stage and waits.
-- The views lump the partition's clock net into its `clk` pin: setup at slow is up to 22.2 ps optimistic, over the 12.5 ps tolerance, inside the guard bands (*Integration notes*, section Views). `make view-boundary` fails on these paths. Typical views were not compared.
-- The integration notes' prose gives make-signoff-5's figures; only their generated tables are make-signoff-8's.
-- The ECO metric `instances_added_scan_tree` counts every `scan_tree_*` cell of a round's result, so round 2 reports 601 although it added none.
-- Every `make signoff` pass reruns all four sign-offs, about 40 minutes each, even with unchanged inputs.
+- The hand-off views lump the partition's clock net into its `clk` pin, which now lags flat timing by 18.4 to
+  21.9 ps at slow (8.2 to 12.0 ps in release 1.0; why it doubled was not read). Setup at slow is optimistic by up
+  to 24.9 ps (frozen) and 26.5 ps (ECO) into the partitions, outside the 24 ps guard band that release 1.0's
+  integration notes gave, and by 27.6 ps on the ECO top's `scan_in` inputs, outside its 26 ps band (runs views-6
+  and views-7). The notes now give bands of 27 and 28 ps (*Integration notes*, section Views). `make
+  view-boundary` exits 2 on these paths. Hold is within the 12.5 ps tolerance. Typical views were not compared.
+- `make view-boundary-faults` does not check that the netlists it reads belong to the views it is given: named
+  with the ECO views alone, it read the frozen netlists and reported 20 false hold misses (run views-7).
+- The frozen scan-enable tree is sized with the updated kit's wire load and holds 512 `sg13g2_buf_8`: the repair
+  class takes 44,638 um2 of the partition's cells against 27,138 um2 in 1.0 (runs/make-signoff-10-cells). Smaller
+  sizing was not tried.
+- The partition's hold repair on global routes stops short of its 0.12 ns margin (RSZ-0064 on `sram_wdata` SCD
+  pins); the routed stage's 0.10 ns margin recovers it (+0.093551 ns at sign-off).
+- One VSS feed point of the top's [power] table no longer lands where scripts/top_feed_points.tcl puts it (run
+  integration-figures-1); it is still on VSS metal.
+- Every `make signoff` pass reruns all four sign-offs, 15 to 25 minutes each in run make-signoff-10, even with
+  unchanged inputs.
 - OpenROAD's antenna repair names diodes from the first free `ANTENNA_n` and counts on without looking; the ECO keeps every diode so that no gap appears (doc/eco.rst).
 - The directed interface runs are RTL runs only.
 
