@@ -245,7 +245,10 @@ empty HOME, in 584 s (run ci-13); 18 of 18 at 71a5845, release 1.0's (run ci-10)
 - The project's transition check has been seen to fail on release 1.0's build only (run transitions-fault-1); CI
   cannot run it, since it needs a routed build.
 - The hand-off views lump the partition's clock net into its `clk` pin, which now lags flat timing by 18.4 to
-  21.9 ps at slow (8.2 to 12.0 ps in release 1.0; why it doubled was not read). Setup at slow is optimistic by up
+  21.9 ps at slow (8.2 to 12.0 ps in release 1.0). In release 1.1's frozen partition the `clk` port net runs from
+  the pin to three `sg13g2_buf_16`, the farthest (`sram_clock_buffer`) 765 um away by Manhattan distance, and
+  the view gives the pin 0.1506 pF (0.1657 pF in the ECO build), all of it lumped there. Release 1.0's build is
+  gone, so its net was not compared and why the lag doubled is not known. Setup at slow is optimistic by up
   to 24.9 ps (frozen) and 26.5 ps (ECO) into the partitions, outside the 24 ps guard band that release 1.0's
   integration notes gave, and by 27.6 ps on the ECO top's `scan_in` inputs, outside its 26 ps band (runs views-6
   and views-7). The notes now give bands of 27 and 28 ps (*Integration notes*, section Views). `make
