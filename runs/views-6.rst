@@ -35,8 +35,8 @@ compared.
 - The cause is the lumped clock pin, as in runs views-2, views-4 and views-5: at slow the views put the top's
   clock at the partitions' ``clk`` pins 18.4 to 19.1 ps later than flat timing (late side; 16.6 to 17.2 ps on the
   early side), against 8.2 to 10.6 ps in run views-4 on release 1.0's build.
-- ``scripts/report_port_net.tcl`` on the frozen partition's ``8_final.odb`` (commit b8c6282 with the script
-  added, 2026-12-24 about 01:30 UTC) reads the ``clk`` port net: pin at 1255.58, 861.12 um; loads
+- ``scripts/report_port_net.tcl`` on the frozen partition's ``8_final.odb`` (committed in 92ffd3c; run on
+  2026-12-24 at about 01:30 UTC) reads the ``clk`` port net: pin at 1255.58, 861.12 um; loads
   ``antenna_port_in_0/A`` at 1255.68, 846.72 um, ``delaybuf_11_clk/A`` (``sg13g2_buf_16``) at 1213.92, 771.12 um,
   ``clkbuf_0_clk/A`` at 1161.12, 567.00 um and ``sram_clock_buffer/A`` at 1071.84, 279.72 um, 765 um from the pin
   by Manhattan distance. The view gives ``clk`` 0.1506 pF at slow (0.1657 pF in the ECO build's view), which the
