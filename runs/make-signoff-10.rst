@@ -70,3 +70,6 @@ figures instead of comparing them)::
 CI at the same commit: run ci-13, ``.ci/run`` in a clean clone of 698befb with an empty HOME, 2026-12-23 from
 22:57 to 23:07:02 UTC (584 s), beside this run's synthesis and partition flow: ``19 passed, 0 failed``. It
 installed ``python3-pytest`` from Debian's packages, since this machine's ``python3`` had no pytest.
+
+CI after the records: run ci-14, ``.ci/run`` in a clean clone of b8c6282 (the README as release 1.1's record)
+with an empty HOME, 2026-12-24 from 01:26 to 01:35:29 UTC (564 s): ``19 passed, 0 failed``.

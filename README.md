@@ -220,7 +220,8 @@ hand-off read-back, ECO count and manifest, the tie check's planted fault, the p
 interface runs, the `hold_room`
 assertion's bench, the top bench from 24 random starts and two partition assertions forced after reset, and ends
 with a line `N passed, N failed`. It passed 19 of 19 at 698befb, release 1.1's commit, in a clean clone with an
-empty HOME, in 584 s (run ci-13); 18 of 18 at 71a5845, release 1.0's (run ci-10).
+empty HOME, in 584 s (run ci-13), and 19 of 19 at b8c6282, with this file as 1.1's record (run ci-14); 18 of
+18 at 71a5845, release 1.0's (run ci-10).
 
 ## Documents
 
