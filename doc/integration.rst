@@ -127,8 +127,9 @@ at slow reads 24.9 and 26.5 ps into the partitions and 24.6 and 27.6 ps on the t
 of them outside release 1.0's bands. At slow the views put the clock at the partitions' ``clk`` pins 18.4 to
 21.9 ps later than flat timing, against 8.2 to 12.0 ps in views-4 and views-5. The partition's ``clk`` port net
 runs to three ``sg13g2_buf_16``, the farthest (``sram_clock_buffer``) 765 um from the pin by Manhattan distance,
-and the views give the pin 0.1506 pF (frozen) and 0.1657 pF (ECO), lumped there. Release 1.0's net was not
-compared, so why the lag doubled is not known. The bands above are widened to cover release 1.1's largest figures, rounded up to the next ps.
+and the views give the pin 0.1506 pF (frozen) and 0.1657 pF (ECO), lumped there. Release 1.0 rebuilt at its
+commit has the same net (0.1515 pF) and the same top partition clock nets, and lags by 7.9 to 8.9 ps (run
+views-8), so the change is in release 1.1's top build; which of its routed clock wires makes it was not read. The bands above are widened to cover release 1.1's largest figures, rounded up to the next ps.
 
 Pins
 ----
@@ -407,5 +408,6 @@ Open
   beyond their 12.5 ps tolerance; the guard bands are in Views. Release 1.1's views measured up to 26.5 ps into
   the partitions and 27.6 ps on the top's inputs (runs views-6 and views-7), outside release 1.0's bands of 24
   and 26 ps; the bands were widened to 27 and 28 ps. The clock pins' lag against flat timing doubled from
-  release 1.0; the lumped ``clk`` port net (0.15 pF, to buffers up to 765 um away) is read, its 1.0 state not.
+  release 1.0; the partition's ``clk`` net is the same in both, and the change lies in release 1.1's top build
+  (run views-8), not yet traced to a wire.
 * The top's clock measure balances against the partition's latest flip-flop, not its mean (see Clocks).

@@ -101,3 +101,4 @@ views-6,2026-12-24,both,"make view-boundary on make-signoff-10's frozen views (r
 views-7,2026-12-24,both,"make view-boundary on make-signoff-10's ECO views (release 1.1): hold within 12.5 ps (worst 12.0 ps); setup at slow 27.6 ps on the top's scan_in (band 26 ps) and 26.5 ps into the partitions (band 24 ps), both outside; clock pins 21.0 to 21.9 ps late; planted fault caught",not measured,not measured,not measured,not measured,not run,not measured,views-7.rst
 integration-figures-2,2026-12-24,both,"integration notes' prose brought to make-signoff-10 (698befb): frozen and partition ECO figures re-read and equal to make-signoff-9's; top ECO SIGNOFF PASS (31 passed) in place of make-signoff-5's figures; abstracts, 16 plain SDC checks, top view clock tree paths and ECO change counts from its hand-off; 7 script sessions on copies gave make-signoff-9's figures",not measured,not measured,not measured,not measured,not run,not measured,integration-figures-2.rst
 ci-14,2026-12-24,both,"make ci through .ci/run at b8c6282 (README as release 1.1's record) in a clean clone with an empty HOME: 19 passed, 0 failed (01:26 to 01:35 UTC, 564 s)",not measured,not measured,not measured,not measured,not run,not measured,make-signoff-10.rst
+views-8,2026-12-24,both,"release 1.0 rebuilt at 71a5845 (partition md5 equal to 1.0's, top not), make view-boundary: clock pins 7.9 to 8.9 ps late at slow against 18.4 to 19.1 ps in 1.1; partition clk net and top partition clock nets the same in both; the change is in 1.1's top build",not measured,not measured,not measured,not measured,not run,not measured,views-8.rst

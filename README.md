@@ -248,8 +248,10 @@ empty HOME, in 584 s (run ci-13), and 19 of 19 at b8c6282, with this file as 1.1
 - The hand-off views lump the partition's clock net into its `clk` pin, which now lags flat timing by 18.4 to
   21.9 ps at slow (8.2 to 12.0 ps in release 1.0). In release 1.1's frozen partition the `clk` port net runs from
   the pin to three `sg13g2_buf_16`, the farthest (`sram_clock_buffer`) 765 um away by Manhattan distance, and
-  the view gives the pin 0.1506 pF (0.1657 pF in the ECO build), all of it lumped there. Release 1.0's build is
-  gone, so its net was not compared and why the lag doubled is not known. Setup at slow is optimistic by up
+  the view gives the pin 0.1506 pF (0.1657 pF in the ECO build), all of it lumped there. Release 1.0 rebuilt at
+  71a5845 has the same partition clock net (0.1515 pF) and the same top partition clock nets, and lags by 7.9 to
+  8.9 ps (run views-8): the change is in release 1.1's top build, where flat timing reaches the partitions' first
+  clock pin 0.048 ns earlier. Which of the top's routed clock wires makes that was not read. Setup at slow is optimistic by up
   to 24.9 ps (frozen) and 26.5 ps (ECO) into the partitions, outside the 24 ps guard band that release 1.0's
   integration notes gave, and by 27.6 ps on the ECO top's `scan_in` inputs, outside its 26 ps band (runs views-6
   and views-7). The notes now give bands of 27 and 28 ps (*Integration notes*, section Views). `make
