@@ -2,12 +2,13 @@ Run make-signoff-10: the proof run of release 1.1
 =================================================
 
 Run make-signoff-10 is ``make signoff SIGNOFF_RECORD=1`` at commit 698befb in a fresh clone placed beside the
-signed-off limits, with its build folder a link to an empty folder in the machine's cache area, and
-``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE`` and ``TMPDIR`` set as ``.ci/run`` sets them (issue 24, item 3). It
-replaces the build of run make-signoff-9, whose fourth pass (commit 48e4b0d) signed off all four configurations
-but whose last step, ``handoff``, had not ended when that session did, and whose build did not survive to this
-one. The commits between 48e4b0d and 698befb change records, the integration notes and two table scripts only
-(scripts/dump_cells.tcl counts the scan-enable tree as repair; scripts/table_cells.py), no input of a stage.
+signed-off limits, with its build folder a link to an empty folder in the machine's cache area, and ``PDK_ROOT``,
+``FLOW_HOME``, ``PYTHON_EXE`` and ``TMPDIR`` set as ``.ci/run`` sets them, as release 1.1's work asks of its proof
+run. It replaces the build of run make-signoff-9, whose fourth pass (commit 48e4b0d) signed off all four
+configurations but whose last step, ``handoff``, had not ended when that session did, and whose build did not
+survive to this one. The commits between 48e4b0d and 698befb change records, the integration notes and two table
+scripts only (scripts/dump_cells.tcl counts the scan-enable tree as repair; scripts/table_cells.py), no input of a
+stage.
 
 One pass from the empty build, 2026-12-23 22:54:59 UTC to 2026-12-24 01:11:16 UTC, 2 h 16 min 17 s of wall time
 on 15 cores at the pinned thread counts (partition 8, top 4 to 8, ECO 4); the steps' own times add up to 3 h 32

@@ -52,7 +52,8 @@ The top's sign-off, with the lock compared::
 
 Its figures line gives setup slack +0.16706 ns at slow and hold slack +0.052334 ns, 21,204 timed endpoints,
 cell area 427,550 um2, power 129.33 mW. The top's finish stage read +0.167 ns and +0.052 ns: the flow and
-sign-off agree within 1 ps on the top (issue 10, item 3, on the worst paths only).
+sign-off agree within 1 ps on the top, as the top's flow was asked to read sign-off's slack (on the worst
+paths only).
 
 The partition's ECO build failed its sign-off on setup::
 

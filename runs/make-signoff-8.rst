@@ -6,7 +6,8 @@ with its build folder a link to an empty folder in the machine's cache area, and
 ``PYTHON_EXE`` and ``TMPDIR`` set as ``.ci/run`` sets them. Every sign-off in it runs with ``--record``. A step
 that failed was read, fixed at its cause on main, and the clone was moved to the fix's commit and ``make
 signoff`` run again in the same build, so that only stages whose inputs' content changed were redone
-(issue 18, item 2). Each pass's step list is kept below.
+(the proof run was asked to go on in its build after each fix rather than start again). Each pass's
+step list is kept below.
 
 Pass 1: commit 1f1a9c6, from the empty build
 --------------------------------------------

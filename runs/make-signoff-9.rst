@@ -1,11 +1,12 @@
 Run make-signoff-9: the proof run of release 1.1 (in progress)
 ==============================================================
 
-Run make-signoff-9 is ``make signoff SIGNOFF_RECORD=1`` in a fresh clone placed beside the signed-off limits,
-with its build folder a link to an empty folder in the machine's cache area, and ``PDK_ROOT``, ``FLOW_HOME``,
-``PYTHON_EXE`` and ``TMPDIR`` set as ``.ci/run`` sets them (issue 24, item 3). A step that failed was read, fixed
-at its cause on main, and the clone was moved to the fix's commit and ``make signoff`` run again in the same
-build, so that only stages whose inputs' content changed were redone. Each pass's step list is kept below.
+Run make-signoff-9 is ``make signoff SIGNOFF_RECORD=1`` in a fresh clone placed beside the signed-off limits, with
+its build folder a link to an empty folder in the machine's cache area, and ``PDK_ROOT``, ``FLOW_HOME``,
+``PYTHON_EXE`` and ``TMPDIR`` set as ``.ci/run`` sets them, as release 1.1's work asks of its proof run. A step
+that failed was read, fixed at its cause on main, and the clone was moved to the fix's commit and ``make signoff``
+run again in the same build, so that only stages whose inputs' content changed were redone. Each pass's step list
+is kept below.
 
 Pass 1: commit 61a2b79, from the empty build
 --------------------------------------------

@@ -1,7 +1,7 @@
 Run power-recover-1: power recovery in the partition against the 1.0 ns transition limit
 =========================================================================================
 
-Run power-recover-1 is the second attempt at a power target of release 1.1 (issue 24): the partition's
+Run power-recover-1 is the second attempt at a power target of release 1.1: the partition's
 ``power_mw`` not above release 1.0's 27.232 mW. The first attempt is release 1.1's flow itself, which ends at
 27.314 mW (run power-compare-1 reads the rise as the larger drives of the 1.0 ns repairs). This attempt asks
 whether ``repair_timing -recover_power`` can take that back without breaking the 1.0 ns limit.

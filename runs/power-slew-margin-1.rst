@@ -1,7 +1,7 @@
 Run power-slew-margin-1: the partition's placement repair with no slew margin
 ==============================================================================
 
-Run power-slew-margin-1 is the third attempt at a power target of release 1.1 (issue 24): the partition's
+Run power-slew-margin-1 is the third attempt at a power target of release 1.1: the partition's
 ``power_mw`` not above release 1.0's 27.232 mW (release 1.1's flow: 27.314 mW, run make-signoff-9). Run
 power-recover-1 showed that downsizing cannot take back the power of the 1.0 ns repairs while the limit stands.
 This attempt asks how much of it the placement stage's 20% slew margin costs, that is, the repairs to 0.8 ns
@@ -28,7 +28,7 @@ Output (``TRIAL`` lines)::
   91.2034 mW, run power-recover-1), 0.456 mW would be about 0.14 mW of sign-off power, more than the 0.082 mW by
   which the partition misses the target. That scaling is an estimate, not a measure; the routing stages, which
   keep their own 30% margin, were not run.
-- The attempt is not taken into release 1.1. Issue 24, item 1, asks for the partition's repair under the same
+- The attempt is not taken into release 1.1. Release 1.1's targets ask for the partition's repair under the same
   slew margin policy as the top, which repairs with 20% to spare; a margin of 0% at the partition alone
   departs from that, and it leaves estimate-to-extraction drift no room under the 1.0 ns limit. The partition's
   power target stays open with 27.314 mW as its best signed-off figure.

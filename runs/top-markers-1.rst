@@ -1,9 +1,9 @@
 Run top-markers-1: the top repair's TopMetal1 markers over u_port1
 ==================================================================
 
-Run top-markers-1 is the top's repair stage (``5_repair``) at commit 4f86728 (branch of issue 10, item 2),
-run on run make-signoff-5's routed top (``5_route.odb``, commit ce3e548) with 8 threads. It landed on main
-in merge 99256f6.
+Run top-markers-1 is the top's repair stage (``5_repair``) at commit 4f86728 (the branch that made the top's
+repair stage route touched nets again), run on run make-signoff-5's routed top (``5_route.odb``, commit ce3e548)
+with 8 threads. It landed on main in merge 99256f6.
 
 Before
 ------

@@ -1,5 +1,5 @@
 # Trial (run power-recover-1): repair_timing -recover_power on the frozen partition, in memory, without
-# rerouting. It is a second attempt at a power target of release 1.1 (issue 24: the partition's power not
+# rerouting. It is a second attempt at a power target of release 1.1 (the partition's power not
 # above 1.0's); the flow does not use it. Before, after the recovery and, on a placed database, after a slew
 # repair to the flow's 1.0 ns limit, it prints the total power at typ (OpenSTA's default activity, not
 # sign-off's), the worst setup slack at slow, the worst hold slack at fast, the pins over the 1.0 ns limit at

@@ -1,5 +1,5 @@
 # Trial (run power-slew-margin-1): the partition placement stage's electrical repair with another slew margin.
-# It is a third attempt at a power target of release 1.1 (issue 24: the partition's power not above 1.0's); the
+# It is a third attempt at a power target of release 1.1 (the partition's power not above 1.0's); the
 # flow does not use it. From the global placement's database it builds the scan-enable tree and repairs
 # slew, capacitance and fanout as flow/fta_port/place.tcl does, with TRIAL_SLEW_MARGIN_PCT in place of the
 # flow's 20%, then prints the total power at typ (OpenSTA's default activity, not sign-off's), the worst setup

@@ -25,7 +25,7 @@ tables, two trial scripts, output names for `make excerpts` and `make docs-pictu
 input of a stage. Release 1.0 stays buildable from
 its commit, 71a5845 (section Release 1.0). Release 1.1 keeps 1.0's RTL (88fccc6), outlines, pins and benches.
 
-What changed for 1.1 (issue 24):
+What changed for 1.1:
 
 - Tie cells are shared: each drives up to 8 loads, the kit's fanout limit, at their centroid, in groups that enter
   no macro and span at most 150 um (flow/lib/ties.tcl, after global placement at both levels).
@@ -83,7 +83,7 @@ printed by scripts/table_release_compare.py; the run-time rows are from the runs
 | worst data transition at slow, top flat, frozen (ns) | 0.974 | 2.458 |
 | worst data transition at slow, partition, ECO (ns) | 0.966 | 2.505 |
 | worst data transition at slow, top flat, ECO (ns) | 0.966 | 2.505 |
-| `make signoff` from an empty build, wall time | 2 h 16 min (make-signoff-10) | 2 h 01 min (issue 24's run at 21dbd29, not a run of this project) |
+| `make signoff` from an empty build, wall time | 2 h 16 min (make-signoff-10) | 2 h 01 min (a run at 21dbd29, not a run of this project) |
 | `make release`, wall time | 15 min 29 s (release-2) | 24 min 21 s (release-1) |
 
 ![Routed top fta_top, merged GDS of the frozen build, run make-signoff-10](doc/pictures/fta_top_gds.make-signoff-10.png)
@@ -92,7 +92,7 @@ The merged GDS of the routed frozen top of release 1.1 (run make-signoff-10), dr
 the top's TopMetal2 straps; north up, `u_port3` and `u_port2` above the shared band, `u_port1` and `u_port0` below
 it. The routed partition of the same run is runs/pictures/fta_port_routed.make-signoff-10.png.
 
-### Targets of issue 24
+### Targets of release 1.1
 
 | target | 1.1 | 1.0 | run | met |
 |---|---|---|---|---|
@@ -116,7 +116,7 @@ Targets that release 1.1 does not meet, each with its path and cause:
      left of 0.55 mW). Downsizing cannot recover power while the limit stands.
   3. The placement repair without its 20% slew margin (run power-slew-margin-1): 0.456 mW less at typ in
      OpenSTA's activity, which would be about 0.14 mW of sign-off power if it held through routing. Not taken:
-     issue 24 asks for the top's margin policy, and the top repairs with 20% to spare.
+     release 1.1's targets ask for the top's margin policy, and the top repairs with 20% to spare.
   The best signed-off figure is 27.314 mW. What limits it is the 1.0 ns limit itself: the power is in the drives
   that the limit requires.
 - **`fta_top` hold** +0.051524 ns against +0.057151 ns: a scan shift path inside the top,
@@ -242,7 +242,7 @@ empty HOME, in 584 s (run ci-13), and 19 of 19 at b8c6282, with this file as 1.1
 ## Open
 
 - Release 1.1 misses its power target at every configuration and three of its eight slack targets (section
-  Release 1.1, Targets of issue 24). Power had three attempts; the slack targets had one each.
+  Release 1.1, Targets of release 1.1). Power had three attempts; the slack targets had one each.
 - The project's transition check has been seen to fail on release 1.0's build only (run transitions-fault-1); CI
   cannot run it, since it needs a routed build.
 - The hand-off views lump the partition's clock net into its `clk` pin, which now lags flat timing by 18.4 to
