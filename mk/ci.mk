@@ -42,5 +42,6 @@ ci: ## CI: function checks of both levels, the partition through global placemen
 	$(call ci_step,measure-check-faults,tests/cases/measure_faults.sh $(CI_PORT_PLACED) $(CI_BUILD)/faults)
 	$(call ci_step,antenna-check-faults,$(MAKE) --no-print-directory antenna-strict-faults)
 	$(call ci_step,handoff-read-faults,python3 -m pytest -q tests/handoff)
+	$(call ci_step,power-script-faults,python3 -m pytest -q tests/power)
 	@passed=$$(grep -c '^pass' $(CI_RESULTS)); failed=$$(grep -c '^FAIL' $(CI_RESULTS)); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
