@@ -7,7 +7,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 ENERGY = ROOT / "scripts" / "sram_access_energy.py"
 CLASSES = ROOT / "scripts" / "compare_instance_power.py"
-LIBERTY_DIR = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
+LIBERTY_DIR = pathlib.Path(os.environ.get("PDK_ROOT", "PDK_ROOT-unset")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 CELL = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 MACRO = "g_bank[0].u_bank.u_sram.u_macro"
 HEADER = "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n"
@@ -43,6 +43,7 @@ def test_uncounted_signoff_macro_fails(tmp_path):
     result = energy(tmp_path, [probe_line("g_bank[1].u_bank.u_sram.u_macro", [70, 0, 0, 0, 0, 10, 20, 0]),
                                "BENCH PASS"])
     assert result.returncode != 0, "a macro that sign-off lists and the run did not count passed"
+    assert "has no row in sign-off's instance power" in result.stderr, result.stderr
 
 
 def test_counts_priced_at_liberty_energies(tmp_path):
