@@ -401,6 +401,53 @@ Every moved instance was also resized. Sign-off's own ``cells_added`` leaves the
 601 buffers of the frozen ``scan_en`` tree, which the ECO builds again, and 2 wire buffers. The top's are the 1,055
 banned cells and one fanout buffer.
 
+SRAM power
+----------
+
+Sign-off's power reads the typical Liberty and weighs each state-dependent energy of an SRAM's ``A_CLK`` pin by the
+duties of ``A_MEN``, ``A_WEN`` and ``A_REN`` taken one by one. A bank's enables rise together for one access, so
+that weighting gives far fewer read and write edges than the workload makes. We counted each macro's clock edges
+by enable state in the locked benches' workload runs of release 1.1's RTL, and priced them at the same Liberty's
+``A_CLK`` energies (typ_1p20V_25C: 68.90 pJ a read and 80.02 pJ a write in the 512x64 banks, 26.01 and 33.45 pJ in
+the 256x32 counter SRAMs) at 117.5 MHz (``make sram-access-energy``, run sram-access-energy-1). These are estimates
+at the typical corner. Address, data and leakage energy are left out of the access figure and are in sign-off's.
+
+.. list-table:: SRAM power on the workload, access-based and sign-off's, run sram-access-energy-1
+   :header-rows: 1
+
+   * - macros
+     - reads per 1,400 cycles
+     - writes per 1,400 cycles
+     - access-based
+     - sign-off (make-signoff-10)
+   * - ``fta_port``, one bank
+     - 97.7 to 98.2
+     - 115.4 to 115.5
+     - 1.340 to 1.344 mW
+     - 0.256 to 0.257 mW
+   * - ``fta_port``, four banks
+     - 391.9
+     - 461.8
+     - 5.368 mW
+     - 1.025 mW
+   * - ``fta_top``, two counter SRAMs
+     - 12.5
+     - 37.5
+     - 0.226 mW
+     - 0.222 mW
+
+In a bank, sign-off's weighting puts 1.2% of the edges in the write state and 1.0% in the read state, where the
+workload has 8.3% and 7.0%. Its ``A_CLK`` term is then 0.207 mW against the accesses' 1.344 mW, and the address,
+data and enable pins and leakage bring it to 0.257 mW. A partition's SRAM accesses alone take 5.368 mW, 4.343 mW
+above the whole SRAM figure inside sign-off's 27.31 mW. The counter SRAMs agree only because two errors offset:
+their ``A_WEN`` and ``A_REN`` alternate every cycle while ``A_MEN`` is low, and the weighting's missing writes are
+made up by read-and-write states that do not occur.
+
+Sign-off's SRAM figure follows the enables' duties, not the energy. A change to the logic around the banks must
+therefore keep the enables' waveforms, or sign-off's SRAM power moves while the real energy does not. In the top's
+workload each partition's banks make 142.0 reads and 792.7 writes per 1,400 cycles (6.144 mW a partition), which
+no sign-off figure covers, since the top's power adds the partitions' own sign-off figures.
+
 Open
 ----
 

@@ -103,3 +103,4 @@ integration-figures-2,2026-12-24,both,"integration notes' prose brought to make-
 ci-14,2026-12-24,both,"make ci through .ci/run at b8c6282 (README as release 1.1's record) in a clean clone with an empty HOME: 19 passed, 0 failed (01:26 to 01:35 UTC, 564 s)",not measured,not measured,not measured,not measured,not run,not measured,make-signoff-10.rst
 views-8,2026-12-24,both,"release 1.0 rebuilt at 71a5845 (partition md5 equal to 1.0's, top not), make view-boundary: clock pins 7.9 to 8.9 ps late at slow against 18.4 to 19.1 ps in 1.1; partition clk net and top partition clock nets the same in both; the change is in 1.1's top build",not measured,not measured,not measured,not measured,not run,not measured,views-8.rst
 power-by-class-1,2026-12-24,both,"sign-off instance power by class of make-signoff-10 (698befb), four builds: partition 27.314 mW (flops and gates 13.210, clock tree 8.951), top 131.021 mW (own 21.765), ECO partition 27.913 mW, ECO top 133.751 mW; each sum equal to sign-off power_mw",not measured,not measured,not measured,not measured,not run,not measured,power-by-class-1.rst
+sram-access-energy-1,2026-12-24,both,"workload SRAM edges by enable state (probe bound into every macro, locked benches, release 1.1 RTL) at the kit typ_1p20V_25C A_CLK energies, 117.5 MHz: partition 391.9 reads and 461.8 writes per 1,400 cycles, 5.368 mW against sign-off 1.025 mW (make-signoff-10); top counter SRAMs 0.226 against 0.222 mW; sign-off weighs the enable states by independent pin duties",not measured,not measured,not measured,not measured,not run,not measured,sram-access-energy-1.rst
