@@ -23,7 +23,7 @@ SIGNOFF_ECO_CHAIN := eco-port
 SIGNOFF_ECO_PORT_SIGNOFF := signoff-eco-port-built
 SIGNOFF_ECO_TOP_CHAIN := eco-top
 SIGNOFF_ECO_TOP_SIGNOFF := signoff-eco-top
-SIGNOFF_LAST := flat-timing ir-sum transitions handoff
+SIGNOFF_LAST := flat-timing ir-sum transitions release-targets handoff
 SIGNOFF_STEPS := $(SIGNOFF_FIRST) $(SIGNOFF_PORT_CHAIN) $(SIGNOFF_TOP_BUILD) $(SIGNOFF_TOP_CHAIN) $(SIGNOFF_ECO_CHAIN) \
   $(SIGNOFF_ECO_PORT_SIGNOFF) $(SIGNOFF_ECO_TOP_CHAIN) $(SIGNOFF_ECO_TOP_SIGNOFF) $(SIGNOFF_LAST)
 SIGNOFF_LIST := build/signoff_steps.txt
@@ -69,6 +69,13 @@ signoff: ## rebuild both levels and their ECO builds, run signoff on each and th
 	cat $(SIGNOFF_LIST); \
 	test $$ran -eq $(words $(SIGNOFF_STEPS)) || { echo "make signoff: $$ran of $(words $(SIGNOFF_STEPS)) steps listed"; exit 1; }; \
 	test $$failed -eq 0
+
+# RELEASE TARGETS
+# The release's own power and area targets (scripts/release_targets.tsv) on the four sign-off reports of this
+# build; a missing report or figure fails
+.PHONY: release-targets
+release-targets: ## sign-off power and cell area of the four builds against the release's own targets
+	python3 scripts/check_release_targets.py --build build
 
 # EXCERPTS
 # Short excerpts of each level's reports and of the project's measures from the last make signoff, into
