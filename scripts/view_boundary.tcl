@@ -9,6 +9,8 @@
 #              against flat's
 #   STEP=hier  the top's netlist and SPEF with the partition's view (PARTITION_LIB) in each instance, under the
 #              same conditions; the slack through each partition pin against flat's
+# Every step first requires OUT_DIR's pairing records of its corner (scripts/view_pairing.tcl): each view, netlist
+# and SPEF that the settings name must be the file that a passing record names, or nothing is timed.
 # The flat steps link the design as scripts/flat_load.tcl does; the view and hier steps take TOP_NETLIST, and
 # hier TOP_SPEF. With identical conditions a view is optimistic by its slack less flat's slack. The COUNT worst
 # inputs and COUNT worst outputs are compared (for the partition: paths into and out of its four instances,
@@ -54,6 +56,47 @@ proc write_lines {file lines} {
   puts $handle [join $lines \n]
   close $handle
 }
+
+# PAIRING
+# Every step reads the views, netlists and SPEFs only as scripts/view_pairing.tcl paired them at this corner:
+# each file must be, by md5, the one that a passing record in OUT_DIR names. A view of another build (the ECO's
+# views with the frozen netlists) fails its record, and so the comparison.
+proc md5 {file} {
+  return [lindex [exec md5sum $file] 0]
+}
+
+proc require_pairing {} {
+  set levels [dict create \
+    fta_port {view PARTITION_LIB netlist PORT_NETLIST spef PORT_SPEF} \
+    fta_top {view VIEW_LIB partition_view PARTITION_LIB netlist TOP_NETLIST spef TOP_SPEF}]
+  dict for {level roles} $levels {
+    set record $::out_dir/pairing_${level}_$::corner.txt
+    if {![file readable $record]} {
+      puts "BOUNDARY FAIL: no pairing record $record: scripts/view_pairing.tcl pairs each view with its netlist first"
+      exit 1
+    }
+    set entries [dict create]
+    foreach line [read_lines $record] {
+      dict set entries [lindex $line 0] [lrange $line 1 end]
+    }
+    if {![dict exists $entries result] || [dict get $entries result] ne "pass"} {
+      puts "BOUNDARY FAIL: $level's view and netlist at $::corner are not a pair ($record), so nothing is compared"
+      exit 1
+    }
+    dict for {role name} $roles {
+      set file [setting $name]
+      if {![file readable $file]} {
+        puts "BOUNDARY FAIL: $name $file can't be read"
+        exit 1
+      }
+      if {![dict exists $entries $role] || [md5 $file] ne [lindex [dict get $entries $role] 0]} {
+        puts "BOUNDARY FAIL: $name $file is not the $role that $record paired"
+        exit 1
+      }
+    }
+  }
+}
+require_pairing
 
 # Worst slack of the paths from (input) or to (output) a port at one edge, or "none". A path held only by a max
 # delay, ending on a pin with no check and no output delay, is left out.
