@@ -18,7 +18,8 @@
 # has a path that the other has not. A path from a port counts only where a check or an output delay bounds
 # it: the top's max delay on rst_n also ends on pins that no check holds (an antenna diode's input).
 # REPORT_PINS, a list of partition pins, also writes the worst path through each of them in the flat and hier
-# steps into OUT_DIR/paths_STEP_CORNER.txt, to split a difference that the comparison finds.
+# steps into OUT_DIR/paths_STEP_CORNER.txt, to split a difference that the comparison finds; REPORT_CLOCK_PINS
+# the clock's arrival and slew at named pins (report_clock_pins).
 source flow/lib/view.tcl
 
 proc setting {name {default ""}} {
@@ -424,6 +425,41 @@ proc report_pins {step} {
   puts "BOUNDARY $::corner $step: paths through $::env(REPORT_PINS) into $file"
 }
 
+# REPORT_CLOCK_PINS, a list of pins on the clock's way to the partitions, writes in the flat and hier steps each
+# pin's rising arrival, late and early, and late slew, and at a cell's output pin its net's load and the delay
+# calculation of its arc, into OUT_DIR/clock_pins_STEP_CORNER.txt. Flat, a partition's clk pin is read at its
+# first load, as the comparison reads it.
+proc report_clock_pins {step flat} {
+  if {![info exists ::env(REPORT_CLOCK_PINS)] || $::env(REPORT_CLOCK_PINS) eq ""} return
+  set file $::out_dir/clock_pins_${step}_$::corner.txt
+  sta::redirect_file_begin $file
+  foreach name $::env(REPORT_CLOCK_PINS) {
+    set pin [get_pins $name]
+    if {$flat && [get_property $pin is_hierarchical]} {
+      set first ""
+      foreach load [crossing_loads $pin into 1] {
+        if {$first eq "" || [get_property $load arrival_min_rise] < [get_property $first arrival_min_rise]} {
+          set first $load
+        }
+      }
+      set pin $first
+    }
+    sta::report_line [format "CLOCK_PIN %s %s at %s: arrival late %.4f early %.4f ns, slew late %.4f ns" $::corner $step \
+                        [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
+                        [get_property $pin slew_max_rise]]
+    if {[get_property $pin direction] eq "output"} {
+      set net [get_nets -of_objects $pin]
+      report_net -digits 5 [get_full_name $net]
+      set cell [get_cells -of_objects $pin]
+      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        report_dcalc -from $input -to $pin -max -digits 5
+      }
+    }
+  }
+  sta::redirect_file_end
+  puts "BOUNDARY $::corner $step: clock pins into $file"
+}
+
 proc finish {failures} {
   if {$failures} {
     puts "BOUNDARY FAIL"
@@ -456,6 +492,7 @@ if {$step eq "flat"} {
   write_lines $crossing_file $crossings
   write_lines $out_dir/clock_flat_$corner.txt [clock_pins 1]
   report_pins flat
+  report_clock_pins flat 1
   puts "BOUNDARY $corner flat: [llength $lines] data ports into $flat_file, [llength $crossings] partition pins into $crossing_file"
   exit 0
 }
@@ -484,6 +521,7 @@ if {$step eq "hier"} {
   apply_conditions [list [list $top_spef]]
   set lines [crossing_slacks 0]
   report_pins hier
+  report_clock_pins hier 0
   foreach view_clock [clock_pins 0] flat_clock [read_lines $out_dir/clock_flat_$corner.txt] {
     lassign $view_clock instance - view_late view_early view_slew
     lassign $flat_clock - flat_pin flat_late flat_early flat_slew
