@@ -128,8 +128,16 @@ of them outside release 1.0's bands. At slow the views put the clock at the part
 21.9 ps later than flat timing, against 8.2 to 12.0 ps in views-4 and views-5. The partition's ``clk`` port net
 runs to three ``sg13g2_buf_16``, the farthest (``sram_clock_buffer``) 765 um from the pin by Manhattan distance,
 and the views give the pin 0.1506 pF (frozen) and 0.1657 pF (ECO), lumped there. Release 1.0 rebuilt at its
-commit has the same net (0.1515 pF) and the same top partition clock nets, and lags by 7.9 to 8.9 ps (run
-views-8), so the change is in release 1.1's top build; which of its routed clock wires makes it was not read. The bands above are widened to cover release 1.1's largest figures, rounded up to the next ps.
+commit has the same loads on that net (0.1515 pF) and the same top partition clock buffers, and lags by 7.9 to
+8.9 ps (run views-8). The lag is made at the top's two partition clock buffers (``sg13g2_buf_16``), which see
+each partition's net as one capacitance at the pin with the views, and through the partition's wire
+resistance in flat timing. At slow their effective capacitance is 0.335 against 0.281 pF and their delay 19.1 ps
+longer in release 1.1, against 13.3 ps longer in 1.0 (run views-9). It grew because release 1.1's top routes
+those nets over a TopMetal1 track 174 to 187 um nearer the buffers, so less resistance (408 against 561 ohm to
+the far pin) shields the far partition's lumped pin. About 4 ps more is where flat timing reads the pin, an
+antenna diode that sat further down the partition's wire in 1.0. A clock input buffer at the partition's ``clk``
+pin would leave the pin only that buffer's input to lump. The bands above are widened to cover release 1.1's
+largest figures, rounded up to the next ps.
 
 Pins
 ----
@@ -408,6 +416,7 @@ Open
   beyond their 12.5 ps tolerance; the guard bands are in Views. Release 1.1's views measured up to 26.5 ps into
   the partitions and 27.6 ps on the top's inputs (runs views-6 and views-7), outside release 1.0's bands of 24
   and 26 ps; the bands were widened to 27 and 28 ps. The clock pins' lag against flat timing doubled from
-  release 1.0; the partition's ``clk`` net is the same in both, and the change lies in release 1.1's top build
-  (run views-8), not yet traced to a wire.
+  release 1.0. It is made at the top's partition clock buffers by the lumped pin, and grew with release 1.1's
+  shorter, less resistive top route to the far partitions (run views-9). The partition's clock stage does not
+  yet buffer the ``clk`` pin.
 * The top's clock measure balances against the partition's latest flip-flop, not its mean (see Clocks).

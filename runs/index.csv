@@ -102,3 +102,5 @@ views-7,2026-12-24,both,"make view-boundary on make-signoff-10's ECO views (rele
 integration-figures-2,2026-12-24,both,"integration notes' prose brought to make-signoff-10 (698befb): frozen and partition ECO figures re-read and equal to make-signoff-9's; top ECO SIGNOFF PASS (31 passed) in place of make-signoff-5's figures; abstracts, 16 plain SDC checks, top view clock tree paths and ECO change counts from its hand-off; 7 script sessions on copies gave make-signoff-9's figures",not measured,not measured,not measured,not measured,not run,not measured,integration-figures-2.rst
 ci-14,2026-12-24,both,"make ci through .ci/run at b8c6282 (README as release 1.1's record) in a clean clone with an empty HOME: 19 passed, 0 failed (01:26 to 01:35 UTC, 564 s)",not measured,not measured,not measured,not measured,not run,not measured,make-signoff-10.rst
 views-8,2026-12-24,both,"release 1.0 rebuilt at 71a5845 (partition md5 equal to 1.0's, top not), make view-boundary: clock pins 7.9 to 8.9 ps late at slow against 18.4 to 19.1 ps in 1.1; partition clk net and top partition clock nets the same in both; the change is in 1.1's top build",not measured,not measured,not measured,not measured,not run,not measured,views-8.rst
+view-pairing-1,2026-12-24,both,"make view-boundary and view-boundary-faults with the pairing check (scripts/view_pairing.tcl, fc95454) on make-signoff-10's frozen and ECO views and release 1.0 rebuilt: every own pairing within 0.06 fF on 187 partition and 348 top input pins at slow and fast, views-6 and views-7 figures again; run views-7's pairing (ECO views, frozen netlists) fails on 168 of 187 and 340 of 348 pins and nothing is timed; planted other-build fault and 40 ps hold fault caught in both builds",not measured,not measured,not measured,not measured,not run,not measured,view-pairing-1.rst
+views-9,2026-12-24,both,"clock path from clk to the partitions' clk pins in 1.0 (rebuilt) and 1.1: the lag is made at the partition clock buffers (sg13g2_buf_16) by the lumped pin, Ceff 0.335 against 0.281 pF flat, delay +19.1 ps at slow (1.0: +13.3 ps); grew with 1.1's shorter top route to the far pins (408 against 561 ohm) and the antenna diode nearer the pin in 1.1's partition (about 4 ps of reading point); fix proposed: a clock input buffer at the partition's clk pin",not measured,not measured,not measured,not measured,not run,not measured,views-9.rst
