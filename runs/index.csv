@@ -104,3 +104,5 @@ ci-14,2026-12-24,both,"make ci through .ci/run at b8c6282 (README as release 1.1
 views-8,2026-12-24,both,"release 1.0 rebuilt at 71a5845 (partition md5 equal to 1.0's, top not), make view-boundary: clock pins 7.9 to 8.9 ps late at slow against 18.4 to 19.1 ps in 1.1; partition clk net and top partition clock nets the same in both; the change is in 1.1's top build",not measured,not measured,not measured,not measured,not run,not measured,views-8.rst
 power-by-class-1,2026-12-24,both,"sign-off instance power by class of make-signoff-10 (698befb), four builds: partition 27.314 mW (flops and gates 13.210, clock tree 8.951), top 131.021 mW (own 21.765), ECO partition 27.913 mW, ECO top 133.751 mW; each sum equal to sign-off power_mw",not measured,not measured,not measured,not measured,not run,not measured,power-by-class-1.rst
 sram-access-energy-1,2026-12-24,both,"workload SRAM edges by enable state (probe bound into every macro, locked benches, release 1.1 RTL) at the kit typ_1p20V_25C A_CLK energies, 117.5 MHz: partition 391.9 reads and 461.8 writes per 1,400 cycles, 5.368 mW against sign-off 1.025 mW (make-signoff-10); top counter SRAMs 0.226 against 0.222 mW; sign-off weighs the enable states by independent pin duties",not measured,not measured,not measured,not measured,not run,not measured,sram-access-energy-1.rst
+view-pairing-1,2026-12-24,both,"make view-boundary and view-boundary-faults with the pairing check (scripts/view_pairing.tcl, fc95454) on make-signoff-10's frozen and ECO views and release 1.0 rebuilt: every own pairing within 0.06 fF on 187 partition and 348 top input pins at slow and fast, views-6 and views-7 figures again; run views-7's pairing (ECO views, frozen netlists) fails on 168 of 187 and 340 of 348 pins and nothing is timed; planted other-build fault and 40 ps hold fault caught in both builds",not measured,not measured,not measured,not measured,not run,not measured,view-pairing-1.rst
+views-9,2026-12-24,both,"clock path from clk to the partitions' clk pins in 1.0 (rebuilt) and 1.1: the lag is made at the partition clock buffers (sg13g2_buf_16) by the lumped pin, Ceff 0.335 against 0.281 pF flat, delay +19.1 ps at slow (1.0: +13.3 ps); grew with 1.1's shorter top route to the far pins (408 against 561 ohm) and the antenna diode nearer the pin in 1.1's partition (about 4 ps of reading point); fix proposed: a clock input buffer at the partition's clk pin",not measured,not measured,not measured,not measured,not run,not measured,views-9.rst

@@ -9,6 +9,8 @@
 #              against flat's
 #   STEP=hier  the top's netlist and SPEF with the partition's view (PARTITION_LIB) in each instance, under the
 #              same conditions; the slack through each partition pin against flat's
+# Every step first requires OUT_DIR's pairing records of its corner (scripts/view_pairing.tcl): each view, netlist
+# and SPEF that the settings name must be the file that a passing record names, or nothing is timed.
 # The flat steps link the design as scripts/flat_load.tcl does; the view and hier steps take TOP_NETLIST, and
 # hier TOP_SPEF. With identical conditions a view is optimistic by its slack less flat's slack. The COUNT worst
 # inputs and COUNT worst outputs are compared (for the partition: paths into and out of its four instances,
@@ -16,7 +18,8 @@
 # has a path that the other has not. A path from a port counts only where a check or an output delay bounds
 # it: the top's max delay on rst_n also ends on pins that no check holds (an antenna diode's input).
 # REPORT_PINS, a list of partition pins, also writes the worst path through each of them in the flat and hier
-# steps into OUT_DIR/paths_STEP_CORNER.txt, to split a difference that the comparison finds.
+# steps into OUT_DIR/paths_STEP_CORNER.txt, to split a difference that the comparison finds; REPORT_CLOCK_PINS
+# the clock's arrival and slew at named pins (report_clock_pins).
 source flow/lib/view.tcl
 
 proc setting {name {default ""}} {
@@ -54,6 +57,47 @@ proc write_lines {file lines} {
   puts $handle [join $lines \n]
   close $handle
 }
+
+# PAIRING
+# Every step reads the views, netlists and SPEFs only as scripts/view_pairing.tcl paired them at this corner:
+# each file must be, by md5, the one that a passing record in OUT_DIR names. A view of another build (the ECO's
+# views with the frozen netlists) fails its record, and so the comparison.
+proc md5 {file} {
+  return [lindex [exec md5sum $file] 0]
+}
+
+proc require_pairing {} {
+  set levels [dict create \
+    fta_port {view PARTITION_LIB netlist PORT_NETLIST spef PORT_SPEF} \
+    fta_top {view VIEW_LIB partition_view PARTITION_LIB netlist TOP_NETLIST spef TOP_SPEF}]
+  dict for {level roles} $levels {
+    set record $::out_dir/pairing_${level}_$::corner.txt
+    if {![file readable $record]} {
+      puts "BOUNDARY FAIL: no pairing record $record: scripts/view_pairing.tcl pairs each view with its netlist first"
+      exit 1
+    }
+    set entries [dict create]
+    foreach line [read_lines $record] {
+      dict set entries [lindex $line 0] [lrange $line 1 end]
+    }
+    if {![dict exists $entries result] || [dict get $entries result] ne "pass"} {
+      puts "BOUNDARY FAIL: $level's view and netlist at $::corner are not a pair ($record), so nothing is compared"
+      exit 1
+    }
+    dict for {role name} $roles {
+      set file [setting $name]
+      if {![file readable $file]} {
+        puts "BOUNDARY FAIL: $name $file can't be read"
+        exit 1
+      }
+      if {![dict exists $entries $role] || [md5 $file] ne [lindex [dict get $entries $role] 0]} {
+        puts "BOUNDARY FAIL: $name $file is not the $role that $record paired"
+        exit 1
+      }
+    }
+  }
+}
+require_pairing
 
 # Worst slack of the paths from (input) or to (output) a port at one edge, or "none". A path held only by a max
 # delay, ending on a pin with no check and no output delay, is left out.
@@ -381,6 +425,41 @@ proc report_pins {step} {
   puts "BOUNDARY $::corner $step: paths through $::env(REPORT_PINS) into $file"
 }
 
+# REPORT_CLOCK_PINS, a list of pins on the clock's way to the partitions, writes in the flat and hier steps each
+# pin's rising arrival, late and early, and late slew, and at a cell's output pin its net's load and the delay
+# calculation of its arc, into OUT_DIR/clock_pins_STEP_CORNER.txt. Flat, a partition's clk pin is read at its
+# first load, as the comparison reads it.
+proc report_clock_pins {step flat} {
+  if {![info exists ::env(REPORT_CLOCK_PINS)] || $::env(REPORT_CLOCK_PINS) eq ""} return
+  set file $::out_dir/clock_pins_${step}_$::corner.txt
+  sta::redirect_file_begin $file
+  foreach name $::env(REPORT_CLOCK_PINS) {
+    set pin [get_pins $name]
+    if {$flat && [get_property $pin is_hierarchical]} {
+      set first ""
+      foreach load [crossing_loads $pin into 1] {
+        if {$first eq "" || [get_property $load arrival_min_rise] < [get_property $first arrival_min_rise]} {
+          set first $load
+        }
+      }
+      set pin $first
+    }
+    sta::report_line [format "CLOCK_PIN %s %s at %s: arrival late %.4f early %.4f ns, slew late %.4f ns" $::corner $step \
+                        [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
+                        [get_property $pin slew_max_rise]]
+    if {[get_property $pin direction] eq "output"} {
+      set net [get_nets -of_objects $pin]
+      report_net -digits 5 [get_full_name $net]
+      set cell [get_cells -of_objects $pin]
+      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        report_dcalc -from $input -to $pin -max -digits 5
+      }
+    }
+  }
+  sta::redirect_file_end
+  puts "BOUNDARY $::corner $step: clock pins into $file"
+}
+
 proc finish {failures} {
   if {$failures} {
     puts "BOUNDARY FAIL"
@@ -413,6 +492,7 @@ if {$step eq "flat"} {
   write_lines $crossing_file $crossings
   write_lines $out_dir/clock_flat_$corner.txt [clock_pins 1]
   report_pins flat
+  report_clock_pins flat 1
   puts "BOUNDARY $corner flat: [llength $lines] data ports into $flat_file, [llength $crossings] partition pins into $crossing_file"
   exit 0
 }
@@ -441,6 +521,7 @@ if {$step eq "hier"} {
   apply_conditions [list [list $top_spef]]
   set lines [crossing_slacks 0]
   report_pins hier
+  report_clock_pins hier 0
   foreach view_clock [clock_pins 0] flat_clock [read_lines $out_dir/clock_flat_$corner.txt] {
     lassign $view_clock instance - view_late view_early view_slew
     lassign $flat_clock - flat_pin flat_late flat_early flat_slew
