@@ -150,6 +150,7 @@ module cfg_agent
   cfg_tx u_tx (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .send          (send),
     .shift         (shift),
     .sent          (sent),

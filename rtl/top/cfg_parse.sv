@@ -51,27 +51,41 @@ module cfg_parse
   assign s_last = emit & held_last;
   assign s_data = (strip && s_index >= 4'd2) ? {rma_tdata[31:0], held_data[63:32]} : held_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The beat registers load only with a beat; the valid stays on the free clock
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (rma_tvalid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_data <= '0;
       held_bytes <= '0;
-      held_valid <= 1'b0;
       held_last <= 1'b0;
     end else begin
-      if (rma_tvalid) begin
-        held_data <= rma_tdata;
-        held_last <= rma_tlast;
-        // Bytes of the beat: all 8 but on the last, up to its highest kept lane
-        held_bytes <= 4'd8;
-        if (rma_tlast) begin
-          held_bytes <= '0;
-          for (int k = 0; k < 8; k++) begin
-            if (rma_tkeep[k]) begin
-              held_bytes <= 4'(k + 1);
-            end
+      held_data <= rma_tdata;
+      held_last <= rma_tlast;
+      // Bytes of the beat: all 8 but on the last, up to its highest kept lane
+      held_bytes <= 4'd8;
+      if (rma_tlast) begin
+        held_bytes <= '0;
+        for (int k = 0; k < 8; k++) begin
+          if (rma_tkeep[k]) begin
+            held_bytes <= 4'(k + 1);
           end
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
       held_valid <= rma_tvalid | (held_valid & ~emit);
     end
   end
@@ -80,16 +94,24 @@ module cfg_parse
   logic [7:0]  frame_bytes;
   logic [8:0]  bytes_next;
   logic [15:0] last_halfword;
+  logic        emit_clk;
 
   assign bytes_next = {1'b0, s_first ? 8'd0 : frame_bytes} + 9'(held_bytes);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_emit_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_en),
+    .gated_clk   (emit_clk)
+  );
+
+  always_ff @(posedge emit_clk or negedge rst_n) begin
     if (!rst_n) begin
       s_index <= '0;
       strip <= 1'b0;
       frame_bytes <= '0;
       last_halfword <= '0;
-    end else if (emit) begin
+    end else begin
       s_index <= held_last ? 4'd0 : ((s_index == 4'hf) ? s_index : s_index + 4'd1);
       if (s_index == 4'd1) begin
         strip <= (halfword(held_data, 2) == VLAN_TPID);

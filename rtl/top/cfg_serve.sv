@@ -139,8 +139,6 @@ module cfg_serve
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      step <= '0;
-      word_addr <= '0;
       ev_served <= 1'b0;
     end else begin
       ev_served <= 1'b0;
@@ -152,8 +150,6 @@ module cfg_serve
         end
         // Requests wait until the counters are clear
         READY: begin
-          step <= '0;
-          word_addr <= {1'b0, address[15:2]};
           if (fail) begin
             state <= SEND;
           end else if (counters_ready) begin
@@ -169,8 +165,6 @@ module cfg_serve
         end
       endcase
       if (complete) begin
-        step <= step + 5'd1;
-        word_addr <= word_addr + 15'd1;
         state <= STEP;
         if (last_step) begin
           ev_served <= 1'b1;
@@ -183,15 +177,39 @@ module cfg_serve
     end
   end
 
+  // STEP AND WORD ADDRESS
+  // Loaded in READY and at the end of each step; complete never comes in READY
+  logic position_load;
+  logic position_clk;
+
+  assign position_load = (state == READY) | complete;
+
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (position_load),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+      word_addr <= '0;
+    end else if (complete) begin
+      step <= step + 5'd1;
+      word_addr <= word_addr + 15'd1;
+    end else begin
+      step <= '0;
+      word_addr <= {1'b0, address[15:2]};
+    end
+  end
+
   assign send = (state == SEND);
 
   // BUS REQUESTS, FROM REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_req <= '0;
-      reg_we <= 1'b0;
-      reg_addr <= '0;
-      reg_wdata <= '0;
       count_req <= 1'b0;
       count_index <= '0;
     end else begin
@@ -199,14 +217,33 @@ module cfg_serve
       count_req <= 1'b0;
       if (issue_partition) begin
         reg_req[partition] <= 1'b1;
-        reg_we <= ~is_read;
-        reg_addr <= word_addr[5:0];
-        reg_wdata <= is_read ? '0 : write_word;
       end
       if (issue_counter) begin
         count_req <= 1'b1;
         count_index <= word_addr[7:0];
       end
+    end
+  end
+
+  // Request payload, loaded with each partition request; the request lines stay on the free clock
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (issue_partition),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_we <= 1'b0;
+      reg_addr <= '0;
+      reg_wdata <= '0;
+    end else begin
+      reg_we <= ~is_read;
+      reg_addr <= word_addr[5:0];
+      reg_wdata <= is_read ? '0 : write_word;
     end
   end
 
@@ -284,10 +321,23 @@ module cfg_serve
     .gated_clk   (data_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The first word of each pair waits here for the second
+  logic pair_load;
+  logic pair_clk;
+
+  assign pair_load = complete & ~step[0];
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_load),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_first <= '0;
-    end else if (complete && !step[0]) begin
+    end else begin
       pair_first <= result;
     end
   end

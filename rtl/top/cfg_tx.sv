@@ -4,6 +4,7 @@ module cfg_tx
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // REQUEST IN SERVICE
   input  logic        send,
@@ -90,21 +91,37 @@ module cfg_tx
   assign shift = load & (index >= 4'd4);
   assign sent = load & (index == last_beat);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The beat and its position load only with a new beat; the valid stays on the free clock
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       index <= '0;
       carry <= '0;
-      cfg_tx_tvalid <= 1'b0;
       cfg_tx_tdata <= '0;
       cfg_tx_tkeep <= '0;
       cfg_tx_tlast <= 1'b0;
-    end else if (load) begin
+    end else begin
       index <= (index == last_beat) ? 4'd0 : index + 4'd1;
       carry <= {untagged[2], untagged[3]};
-      cfg_tx_tvalid <= 1'b1;
       cfg_tx_tdata <= next_beat;
       cfg_tx_tkeep <= (index == last_beat) ? last_keep : 8'hff;
       cfg_tx_tlast <= (index == last_beat);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_tx_tvalid <= 1'b0;
+    end else if (load) begin
+      cfg_tx_tvalid <= 1'b1;
     end else if (cfg_tx_tready) begin
       cfg_tx_tvalid <= 1'b0;
     end

@@ -4,6 +4,7 @@ module evcnt
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // CARRIER EVENTS, BIT 2p+c
   input  logic [7:0]  ev_accepted,
@@ -121,6 +122,7 @@ module evcnt
   ) u_bank0 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .events    (events0),
     .read_req  (read_req & ~read_index[4]),
     .read_addr (read_index),
@@ -136,6 +138,7 @@ module evcnt
   ) u_bank1 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .events    (events1),
     .read_req  (read_req & read_index[4]),
     .read_addr (read_index),

@@ -265,6 +265,7 @@ module fta_top
   evcnt u_evcnt (
     .clk               (clk),
     .rst_n             (rst_clk_n),
+    .scan_en           (scan_en),
     .ev_accepted       (ev_accepted),
     .ev_lost           (ev_lost),
     .ev_duplicate      (ev_duplicate),

@@ -164,6 +164,7 @@ module tgrid
   tgrid_convert u_convert (
     .clk           (clk),
     .rst_n         (rst_clk_n),
+    .scan_en       (scan_en),
     .start         (start),
     .abort         (load_seen),
     .busy          (convert_busy),
@@ -184,6 +185,7 @@ module tgrid
     tgrid_carrier u_carrier (
       .clk           (clk),
       .rst_n         (rst_clk_n),
+      .scan_en       (scan_en),
       .advance       (advance),
       .strobe_enable (strobe_enable),
       .load          (carrier_write[c]),
@@ -198,12 +200,21 @@ module tgrid
   end
 
   // ABSOLUTE TIME
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  logic time_clk;
+
+  clock_gate u_time_gate (
+    .clk         (clk),
+    .enable      (target_write | advance),
+    .test_enable (scan_en),
+    .gated_clk   (time_clk)
+  );
+
+  always_ff @(posedge time_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       grid_time <= '0;
     end else if (target_write) begin
       grid_time <= target;
-    end else if (advance) begin
+    end else begin
       grid_time <= (grid_time == LAST_SAMPLE) ? '0 : grid_time + TIME_BITS'(1);
     end
   end

@@ -42,21 +42,37 @@ module tgrid_capture
   );
 
   // COUNT AND TICK
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gray_seen <= '0;
-      count <= '0;
-      flag_seen <= 1'b0;
-    end else begin
-      gray_seen <= gray_sync;
-      count <= gray_to_binary(gray_sync);
-      flag_seen <= flag_sync;
-    end
-  end
-
   // A Gray count that is sampled at least three times per sample moves by at most one step per cycle
   assign tick = |(gray_sync ^ gray_seen);
   assign load_seen = flag_sync ^ flag_seen;
+
+  // The seen count changes only with a tick, so its flops are clocked only then
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (tick),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gray_seen <= '0;
+      count <= '0;
+    end else begin
+      gray_seen <= gray_sync;
+      count <= gray_to_binary(gray_sync);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flag_seen <= 1'b0;
+    end else begin
+      flag_seen <= flag_sync;
+    end
+  end
 
   // QUALIFIED CAPTURE
   // The held pair reaches these flops with no logic on the way; the gate opens only once the flag toggle has

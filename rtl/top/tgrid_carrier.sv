@@ -5,6 +5,7 @@ module tgrid_carrier
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // GRID
   input  logic                   advance,         // one sample passes after this cycle
@@ -29,33 +30,55 @@ module tgrid_carrier
 
   // NEXT STROBE
   // remain is 0 for the whole sample of the strobe; the tag moves on in the sample after it
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic step_clk;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (load | advance),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       next <= '0;
       remain <= '0;
     end else if (load) begin
       next <= load_tag;
       remain <= load_remain;
-    end else if (advance) begin
-      if (remain == '0) begin
-        next <= next_tag(next);
-        remain <= symbol_samples(next[3:0]) - REMAIN_BITS'(1);
-      end else begin
-        remain <= remain - REMAIN_BITS'(1);
-      end
+    end else if (remain == '0) begin
+      next <= next_tag(next);
+      remain <= symbol_samples(next[3:0]) - REMAIN_BITS'(1);
+    end else begin
+      remain <= remain - REMAIN_BITS'(1);
     end
   end
 
   // STROBE AND LAST STROBE
+  logic last_clk;
+
+  clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (fire),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last <= '0;
+    end else begin
+      last <= next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       strobe <= 1'b0;
-      last <= '0;
       last_valid <= 1'b0;
     end else begin
       strobe <= fire;
       if (fire) begin
-        last <= next;
         last_valid <= 1'b1;
       end
     end

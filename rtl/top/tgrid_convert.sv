@@ -5,6 +5,7 @@ module tgrid_convert
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // CONTROL
   input  logic                   start,         // take the count of this cycle as the time base
@@ -173,11 +174,28 @@ module tgrid_convert
   end
 
   // DATAPATH
+  // Clocked only while a conversion runs and in the cycle that starts one
+  logic datapath_clk;
+
+  clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (busy | start),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_write <= 1'b0;
+    end else begin
+      target_write <= (state == WRAP) & ~abort;
+    end
+  end
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       value <= '0;
       target <= '0;
-      target_write <= 1'b0;
       frame <= '0;
       subframe <= '0;
       symbol <= '0;
@@ -186,7 +204,6 @@ module tgrid_convert
       result_tag <= '0;
       result_remain <= '0;
     end else begin
-      target_write <= 1'b0;
       case (state)
         IDLE: begin
           if (start) begin
@@ -194,10 +211,7 @@ module tgrid_convert
           end
         end
         EPOCH: value <= sum;
-        WRAP: begin
-          target <= reduced[TIME_BITS-1:0];
-          target_write <= ~abort;
-        end
+        WRAP: target <= reduced[TIME_BITS-1:0];
         SHIFT: value <= sum;
         SHIFT_WRAP: value <= reduced;
         FRAME_BITS: begin

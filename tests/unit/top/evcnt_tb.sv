@@ -26,6 +26,7 @@ module evcnt_tb;
   logic        read_ack;
   logic [31:0] read_data;
   logic        sweep_done;
+  logic        scan_en = 1'b0;
 
   evcnt dut (.*);
 

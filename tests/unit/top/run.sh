@@ -55,10 +55,10 @@ if [[ $what == cfg_agent || $what == all ]]; then
   build_and_run cfg_agent cfg_agent_tb "$packages $gate $agent $bench/cfg_agent_tb.sv" || status=1
 fi
 if [[ $what == evcnt || $what == all ]]; then
-  build_and_run evcnt evcnt_tb "$packages $sram_model $counters $bench/evcnt_tb.sv" || status=1
+  build_and_run evcnt evcnt_tb "$packages $gate $sram_model $counters $bench/evcnt_tb.sv" || status=1
   # Icarus is four-state, so a counter word that the sweep missed reads X
   mkdir -p "$out/evcnt_icarus"
-  iverilog -g2012 -o "$out/evcnt_icarus/sim" -s evcnt_tb $packages $sram_model $counters "$bench/evcnt_tb.sv" \
+  iverilog -g2012 -o "$out/evcnt_icarus/sim" -s evcnt_tb $packages $gate $sram_model $counters "$bench/evcnt_tb.sv" \
     > "$out/evcnt_icarus/build.log" 2>&1
   (cd "$root" && vvp -n "$out/evcnt_icarus/sim") > "$out/evcnt_icarus/run.log" 2>&1 || true
   grep -E "FIGURE|BENCH|ERROR" "$out/evcnt_icarus/run.log" | head -30 | sed "s/^/evcnt_icarus: /"
