@@ -172,4 +172,29 @@ module cfg_agent
     .cfg_tx_tready (cfg_tx_tready)
   );
 
+`ifndef SYNTHESIS
+  // From a random start rst_n can read 1 before the top's synchroniser has been reset, with every register
+  // still arbitrary, so the checks start only once this unit has been in reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // each event pulse lasts one cycle: a request is served, failed or dropped at most once per frame
+  served_single: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    ev_served |=> !ev_served)
+    else $error("cfg_agent: ev_served longer than one cycle");
+
+  failed_single: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    ev_failed |=> !ev_failed)
+    else $error("cfg_agent: ev_failed longer than one cycle");
+
+  dropped_single: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    ev_dropped |=> !ev_dropped)
+    else $error("cfg_agent: ev_dropped longer than one cycle");
+`endif
+
 endmodule

@@ -127,4 +127,21 @@ module cfg_tx
     end
   end
 
+`ifndef SYNTHESIS
+  // From a random start rst_n can read 1 before the top's synchroniser has been reset, with every register
+  // still arbitrary, so the checks start only once this unit has been in reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // a beat that waits for the MAC stays valid and unchanged
+  tx_hold: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    cfg_tx_tvalid & ~cfg_tx_tready |=> cfg_tx_tvalid & $stable({cfg_tx_tdata, cfg_tx_tkeep, cfg_tx_tlast}))
+    else $error("cfg_tx: a waiting beat changed or lost its valid");
+`endif
+
 endmodule

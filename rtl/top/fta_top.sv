@@ -471,4 +471,21 @@ module fta_top
   // The top's own chains are stitched in the flow
   assign scan_out[TOP_CHAINS-1:4*PORT_CHAINS] = '0;
 
+`ifndef SYNTHESIS
+  // From a random start rst_n can read 1 before the top's synchroniser has been reset, with every register
+  // still arbitrary, so the checks start only once this unit has been in reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // port 0's RMA valid reaches the agent one cycle later, every cycle
+  rma_valid_follows: assert property (@(posedge clk) disable iff (!rst_clk_n || !reset_seen)
+    $past(rst_clk_n) |-> (rma_tvalid == $past(port_rma_tvalid[0])))
+    else $error("fta_top: rma_tvalid does not follow port 0's");
+`endif
+
 endmodule

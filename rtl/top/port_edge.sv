@@ -112,4 +112,31 @@ module port_edge
     end
   end
 
+`ifndef SYNTHESIS
+  // From a random start rst_n can read 1 before the top's synchroniser has been reset, with every register
+  // still arbitrary, so the checks start only once this unit has been in reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // the partition's answer and event pulses reach the top one cycle later, each for exactly the cycles the
+  // partition drives it
+  logic [31:0] inward;
+  logic [31:0] port_inward;
+
+  assign inward = {reg_ack, ev_accepted, ev_lost, ev_duplicate, ev_early, ev_late, ev_overflow, ev_late_record,
+                   ev_released, ev_frame_drop, ev_section_drop, ev_rma_drop};
+  assign port_inward = {port_reg_ack, port_ev_accepted, port_ev_lost, port_ev_duplicate, port_ev_early,
+                        port_ev_late, port_ev_overflow, port_ev_late_record, port_ev_released, port_ev_frame_drop,
+                        port_ev_section_drop, port_ev_rma_drop};
+
+  events_follow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    $past(rst_n) |-> (inward == $past(port_inward)))
+    else $error("port_edge: an event or answer pulse does not follow the partition's");
+`endif
+
 endmodule

@@ -219,4 +219,23 @@ module tgrid
     end
   end
 
+`ifndef SYNTHESIS
+  // From a random start rst_n can read 1 before the top's synchroniser has been reset, with every register
+  // still arbitrary, so the checks start only once this unit has been in reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // each carrier's strobe lasts one cycle
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_check
+    strobe_single: assert property (@(posedge clk) disable iff (!rst_clk_n || !reset_seen)
+      tg_strobe[c] |=> !tg_strobe[c])
+      else $error("tgrid: carrier %0d strobe longer than one cycle", c);
+  end
+`endif
+
 endmodule

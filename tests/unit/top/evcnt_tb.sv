@@ -155,6 +155,49 @@ module evcnt_tb;
     $display("%s: 256 counters read back, %0d differ from the reference", name, mismatches);
   endtask
 
+  // READ IN THE FIRST CYCLE AFTER THE SWEEP
+  // Word 255 has no source and is the last word bank 1's sweep writes, so it must read exactly 0. Called
+  // just after the edge that ends the sweep.
+  int first_reads_checked = 0;
+
+  task automatic read_first_cycle(input int index);
+    int latency;
+    read_req = 1'b1;
+    read_index = 8'(index);
+    @(posedge clk);
+    #1;
+    read_req = 1'b0;
+    latency = 0;
+    while (!read_ack && latency < 50) begin
+      @(posedge clk);
+      #1;
+      latency++;
+    end
+    if (!read_ack) begin
+      fail($sformatf("first read after the sweep: counter %0d not answered", index));
+    end else if (read_data !== 32'd0) begin
+      fail($sformatf("first read after the sweep: counter %0d read %h, expected the cleared value 0", index,
+                     read_data));
+    end else begin
+      first_reads_checked++;
+    end
+  endtask
+
+  // Planted fault for the run script: bank 1's write-data gate held closed through reset and the sweep
+  string fault;
+
+  initial begin
+    if (!$value$plusargs("fault=%s", fault)) begin
+      fault = "none";
+    end
+    if (fault == "din_gate_closed") begin
+      $display("fault din_gate_closed: bank 1 write-data gate closed until the sweep ends");
+      force dut.u_bank1.din_load = 1'b0;
+      wait (sweep_done === 1'b1);
+      release dut.u_bank1.din_load;
+    end
+  end
+
   int sweep_cycles;
 
   initial begin
@@ -163,14 +206,25 @@ module evcnt_tb;
     rst_n = 1'b1;
     // Worst case from the first cycle after reset: through the sweep and beyond
     traffic_mode = 1;
-    sweep_cycles = 0;
-    while (!sweep_done) begin
-      if (read_ack) begin
-        fail("read answered during the sweep");
+    fork
+      begin
+        sweep_cycles = 0;
+        while (!sweep_done) begin
+          if (read_ack) begin
+            fail("read answered during the sweep");
+          end
+          @(posedge clk);
+          sweep_cycles++;
+        end
       end
-      @(posedge clk);
-      sweep_cycles++;
-    end
+      begin
+        while (sweep_done !== 1'b1) begin
+          @(posedge clk);
+          #1;
+        end
+        read_first_cycle(255);
+      end
+    join
     $display("FIGURE sweep_cycles %0d", sweep_cycles);
     if (sweep_cycles > 260) begin
       fail("sweep longer than 260 cycles");
@@ -207,8 +261,8 @@ module evcnt_tb;
     repeat (1000) @(posedge clk);
     read_all_exact("after_reset");
 
-    $display("reads checked %0d", reads_checked);
-    if (errors == 0 && reads_checked > 1400) begin
+    $display("reads checked %0d, first reads after the sweep %0d", reads_checked, first_reads_checked);
+    if (errors == 0 && reads_checked > 1400 && first_reads_checked == 1) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL errors %0d", errors);

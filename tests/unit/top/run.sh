@@ -63,6 +63,16 @@ if [[ $what == evcnt || $what == all ]]; then
   (cd "$root" && vvp -n "$out/evcnt_icarus/sim") > "$out/evcnt_icarus/run.log" 2>&1 || true
   grep -E "FIGURE|BENCH|ERROR" "$out/evcnt_icarus/run.log" | head -30 | sed "s/^/evcnt_icarus: /"
   tail -n 2 "$out/evcnt_icarus/run.log" | grep -q "^BENCH PASS" || status=1
+  # Bank 1's write-data gate held closed through reset and the sweep leaves its write data unknown, so the
+  # first read after the sweep must fail
+  (cd "$root" && vvp -n "$out/evcnt_icarus/sim" +fault=din_gate_closed) > "$out/evcnt_icarus/fault.log" 2>&1 || true
+  if grep -q "ERROR .*first read after the sweep: counter 255 read" "$out/evcnt_icarus/fault.log" &&
+     ! grep -q "^BENCH PASS" "$out/evcnt_icarus/fault.log"; then
+    echo "evcnt_fault: din_gate_closed fails the first read after the sweep, as it must"
+  else
+    echo "evcnt_fault: FAIL, din_gate_closed was not caught: $(grep -m1 -E 'ERROR|^BENCH' "$out/evcnt_icarus/fault.log")"
+    status=1
+  fi
   python3 "$bench/evcnt_bounds.py" > "$out/evcnt_bounds.log" 2>&1 || status=1
   sed "s/^/evcnt_bounds: /" "$out/evcnt_bounds.log" | tail -n 1
 fi
