@@ -154,6 +154,7 @@ module fta_top
     port_edge u_edge (
       .clk                  (clk),
       .rst_n                (rst_clk_n),
+      .scan_en              (scan_en),
       .tg_valid             (tg_valid),
       .tg_strobe            (tg_strobe),
       .tg_next_tag          (tg_next_tag),

@@ -4,6 +4,7 @@ module port_edge
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // FROM THE TOP LOGIC
   input  logic                     tg_valid,
@@ -83,7 +84,6 @@ module port_edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
       ev_accepted <= '0;
       ev_lost <= '0;
       ev_duplicate <= '0;
@@ -97,7 +97,6 @@ module port_edge
       ev_rma_drop <= 1'b0;
     end else begin
       reg_ack <= port_reg_ack;
-      reg_rdata <= port_reg_rdata;
       ev_accepted <= port_ev_accepted;
       ev_lost <= port_ev_lost;
       ev_duplicate <= port_ev_duplicate;
@@ -109,6 +108,24 @@ module port_edge
       ev_frame_drop <= port_ev_frame_drop;
       ev_section_drop <= port_ev_section_drop;
       ev_rma_drop <= port_ev_rma_drop;
+    end
+  end
+
+  // The read data is taken only with the partition's answer, which the agent reads it with
+  logic answer_clk;
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (port_reg_ack),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else begin
+      reg_rdata <= port_reg_rdata;
     end
   end
 
