@@ -516,8 +516,9 @@ def accepted_through(grid, carrier, index, first, last):
 def case_reload():
     """Loads while the grid runs, each during a drain: a step back of 2 samples, a forward step followed by a second
     load while the grid waits, an epoch jump of 256 frames less five symbols, which starts again from the new time,
-    and a step back of three symbols, which goes on after the last strobed symbol. Carrier 1's first symbol carries
-    data and is released again after the jumps, as zeros, since every record is emptied once read."""
+    a step back of three symbols, which goes on after the last strobed symbol, and a step back of two symbols across
+    a subframe boundary. Carrier 1's first symbol carries data and is released again after the jumps, as zeros,
+    since every record is emptied once read."""
     case = Case("reload", 15_553, 0, 51)
     case.reset(-1, 3)
     configure(case, 40)
@@ -551,9 +552,16 @@ def case_reload():
     # back by three symbols during carrier 1's drain: both carriers go on after their last strobed symbol
     later = [s for s in case.strobes() if s.carrier == 1 and s.edge > third + 600]
     fourth = later[0].edge + 4
-    case.load(fourth, value4 + (fourth - third) - 3 * 2192)
+    value5 = value4 + (fourth - third) - 3 * 2192
+    case.load(fourth, value5)
+    # back by two short symbols in carrier 0's drain of the first symbol of a subframe: carrier 0 converts to
+    # the last symbol of the subframe before, so the grid steps across the subframe boundary to find its last
+    # strobed symbol and goes on after it
+    later = [s for s in case.strobes() if s.carrier == 0 and s.edge > fourth + 600 and s.index % 14 == 0]
+    fifth = later[0].edge + 4
+    case.load(fifth, value5 + (fifth - fourth) - 2 * 2192)
     # run on past carrier 1's next strobe, the one after its last strobed symbol, to its second release of k0
-    after = [s for s in case.strobes() if s.carrier == 1 and s.edge > fourth + 600]
+    after = [s for s in case.strobes() if s.carrier == 1 and s.edge > fifth + 600]
     assert after[1].index == k0
     case.finish(after[1].edge + 350)
     return case
