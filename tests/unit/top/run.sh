@@ -44,7 +44,8 @@ build_and_run() {
     $files > "$dir/build.log" 2>&1
   (cd "$root" && "$dir/obj/V$top" "$@") > "$dir/run.log" 2>&1 || true
   grep -E "FIGURE|BENCH|ERROR" "$dir/run.log" | head -30 | sed "s/^/$name: /"
-  tail -n 1 "$dir/run.log" | grep -q "^BENCH PASS"
+  # Verilator ends the log with its own report, whose lines start with "- "
+  grep -v -e '^- ' -e '^$' "$dir/run.log" | tail -n 1 | grep -q "^BENCH PASS"
 }
 
 status=0
