@@ -164,6 +164,7 @@ module tgrid
   tgrid_convert u_convert (
     .clk           (clk),
     .rst_n         (rst_clk_n),
+    .scan_en       (scan_en),
     .start         (start),
     .abort         (load_seen),
     .busy          (convert_busy),
@@ -184,6 +185,7 @@ module tgrid
     tgrid_carrier u_carrier (
       .clk           (clk),
       .rst_n         (rst_clk_n),
+      .scan_en       (scan_en),
       .advance       (advance),
       .strobe_enable (strobe_enable),
       .load          (carrier_write[c]),
@@ -198,14 +200,42 @@ module tgrid
   end
 
   // ABSOLUTE TIME
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  logic time_clk;
+
+  clock_gate u_time_gate (
+    .clk         (clk),
+    .enable      (target_write | advance),
+    .test_enable (scan_en),
+    .gated_clk   (time_clk)
+  );
+
+  always_ff @(posedge time_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       grid_time <= '0;
     end else if (target_write) begin
       grid_time <= target;
-    end else if (advance) begin
+    end else begin
       grid_time <= (grid_time == LAST_SAMPLE) ? '0 : grid_time + TIME_BITS'(1);
     end
   end
+
+`ifndef SYNTHESIS
+  // From a random start rst_n can read 1 before the top's synchroniser has been reset, with every register
+  // still arbitrary, so the checks start only once this unit has been in reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // each carrier's strobe lasts one cycle
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_check
+    strobe_single: assert property (@(posedge clk) disable iff (!rst_clk_n || !reset_seen)
+      tg_strobe[c] |=> !tg_strobe[c])
+      else $error("tgrid: carrier %0d strobe longer than one cycle", c);
+  end
+`endif
 
 endmodule
