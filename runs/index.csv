@@ -102,3 +102,4 @@ views-7,2026-12-24,both,"make view-boundary on make-signoff-10's ECO views (rele
 integration-figures-2,2026-12-24,both,"integration notes' prose brought to make-signoff-10 (698befb): frozen and partition ECO figures re-read and equal to make-signoff-9's; top ECO SIGNOFF PASS (31 passed) in place of make-signoff-5's figures; abstracts, 16 plain SDC checks, top view clock tree paths and ECO change counts from its hand-off; 7 script sessions on copies gave make-signoff-9's figures",not measured,not measured,not measured,not measured,not run,not measured,integration-figures-2.rst
 ci-14,2026-12-24,both,"make ci through .ci/run at b8c6282 (README as release 1.1's record) in a clean clone with an empty HOME: 19 passed, 0 failed (01:26 to 01:35 UTC, 564 s)",not measured,not measured,not measured,not measured,not run,not measured,make-signoff-10.rst
 views-8,2026-12-24,both,"release 1.0 rebuilt at 71a5845 (partition md5 equal to 1.0's, top not), make view-boundary: clock pins 7.9 to 8.9 ps late at slow against 18.4 to 19.1 ps in 1.1; partition clk net and top partition clock nets the same in both; the change is in 1.1's top build",not measured,not measured,not measured,not measured,not run,not measured,views-8.rst
+gating-report-1,2026-12-24,both,"make gating-report at 698befb (release 1.1): fta_port 4,169 flops, 1,619 behind 10 gates, 2,550 on clk; fta_top 3,880 flops, 1,515 behind 16 gates, 2,303 on clk, 62 on samp_clk; runs/gating-1.1.txt; fault run: 4 faulty inputs fail, untouched inputs pass",not measured,not measured,not measured,not measured,not run,not measured,gating-report-1.rst

@@ -1,0 +1,34 @@
+# CLOCK GATING REPORT AND POWER BUDGET
+# The kit's cell and SRAM models as a sign-off bench run gathers them (make bench-port, make bench-top)
+GATING_MODELS_PORT ?= build/signoff/fta_port/bench/models.sv
+GATING_MODELS_TOP ?= build/signoff/fta_top/bench/models.sv
+
+# REPORT
+# make gating-report GATING_RELEASE=1.1 GATING_COMMIT=698befb reports that commit's RTL, exported into the build
+# folder; without GATING_COMMIT it reports this checkout's committed RTL
+GATING_RELEASE ?= 1.2
+GATING_COMMIT ?=
+GATING_RUN ?= gating-$(GATING_RELEASE)
+GATING_BUILD := build/gating/$(GATING_RELEASE)
+GATING_SOURCE := $(if $(GATING_COMMIT),$(GATING_BUILD)/source,.)
+
+gating-report: ## flops behind clock gates and on the root clock per unit, each gate's enable duty: runs/gating-RELEASE.txt
+	rm -rf $(GATING_BUILD)
+	mkdir -p $(GATING_BUILD)
+	@if [ -n "$(GATING_COMMIT)" ]; then \
+	  mkdir -p $(GATING_SOURCE) && git archive $(GATING_COMMIT) | tar -x -C $(GATING_SOURCE); \
+	elif [ -n "$$(git status --porcelain -- rtl designs tb)" ]; then \
+	  echo "GATING FAIL: rtl, designs or tb differ from the commit; commit them or name GATING_COMMIT"; exit 1; \
+	fi
+	commit=$$(git rev-parse --short=7 $(or $(GATING_COMMIT),HEAD)) && \
+	MODELS_PORT=$(GATING_MODELS_PORT) MODELS_TOP=$(GATING_MODELS_TOP) scripts/gating_report.sh $(GATING_SOURCE) \
+	  $(GATING_BUILD)/report "Clock gating report of release $(GATING_RELEASE), run $(GATING_RUN), RTL of commit $$commit"
+	cp $(GATING_BUILD)/report/report.txt runs/gating-$(GATING_RELEASE).txt
+
+# FAULTS
+# The report must fail on a gate without a measured enable, on a workload run that failed and on a missing one;
+# it reads the inputs of the last make gating-report of GATING_RELEASE
+gating-report-faults: ## the gating report fails on a gate without its enable's probe and on a failed or missing workload run
+	scripts/gating_report_faults.sh $(GATING_BUILD)/report build/gating/faults
+
+.PHONY: gating-report gating-report-faults
