@@ -31,4 +31,30 @@ gating-report: ## flops behind clock gates and on the root clock per unit, each 
 gating-report-faults: ## the gating report fails on a gate without its enable's probe and on a failed or missing workload run
 	scripts/gating_report_faults.sh $(GATING_BUILD)/report build/gating/faults
 
-.PHONY: gating-report gating-report-faults
+# BUDGET
+# The candidate groups' enables measured on release 1.1's RTL, priced with 1.1's sign-off instance power.
+# BUDGET_BUILD is the build folder of release 1.1's make signoff (run make-signoff-10).
+BUDGET_COMMIT ?= 698befb
+BUDGET_RUN ?= budget-1
+BUDGET_SOURCE_RUN ?= make-signoff-10
+BUDGET_BUILD ?= build
+BUDGET_DIR := build/gating/budget
+# the workload's strobe spacing (model/gen_port_cases.py), and half the symbol period of about 8,390 cycles
+BUDGET_STROBE_CYCLES := 1400
+BUDGET_REAL_STROBE_CYCLES := 4195
+
+budget: ## power budget of the clock-gating candidates from 1.1's sign-off instance power: doc/generated/power_budget.rst
+	rm -rf $(BUDGET_DIR)
+	mkdir -p $(BUDGET_DIR)/source
+	git archive $(BUDGET_COMMIT) | tar -x -C $(BUDGET_DIR)/source
+	MODELS_PORT=$(GATING_MODELS_PORT) MODELS_TOP=$(GATING_MODELS_TOP) scripts/gating_report.sh $(BUDGET_DIR)/source \
+	  $(BUDGET_DIR)/report "Enables of the gating candidates, run $(BUDGET_RUN), RTL of commit $(BUDGET_COMMIT)" \
+	  scripts/gating_groups.tsv
+	python3 scripts/power_budget.py --groups scripts/gating_groups.tsv --signoff-csv $(BUDGET_DIR)/source/runs/signoff.csv \
+	  --run $(BUDGET_RUN) --source-run $(BUDGET_SOURCE_RUN) --commit $(BUDGET_COMMIT) \
+	  --strobe-cycles $(BUDGET_STROBE_CYCLES) --real-strobe-cycles $(BUDGET_REAL_STROBE_CYCLES) \
+	  $(foreach level,fta_port fta_top,--$(level)-netlist $(BUDGET_DIR)/report/$(level)/netlist \
+	    --$(level)-workload $(BUDGET_DIR)/report/$(level)/workload.log --$(level)-signoff $(BUDGET_BUILD)/flow/$(level)/signoff) \
+	  --out doc/generated/power_budget.rst
+
+.PHONY: gating-report gating-report-faults budget
