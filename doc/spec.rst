@@ -220,6 +220,345 @@ Each SRAM clock pin is taken from the tree near its root so that it leads its ba
 slow corner. That wins the read path and most of the input hold: hold slack is about 0.95 x lead - 0.76 ns at slow.
 The rest is about 300 hold cells per partition.
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.2 stops the clock of multi-bit payload registers while they hold their value. In release 1.1 most of the
+partition's power is clock: of its 27.31 mW, the flops and clock gates take 13.21 mW and the clock tree 8.95 mW
+(run power-compare-1), and 2,550 of its 4,169 flops take every edge of ``clk`` (run gating-report-1). A flop
+clocked at every edge spends about 4.4 uW on its clock pin alone at sign-off's power corner, whether its data moves
+or not (run budget-1).
+
+Every gate is the ``clock_gate`` wrapper around sg13g2_slgcp_1. The cell's latch holds the enable while ``clk`` is
+high, so a register behind a gate loads at the rising edge that ends a cycle with its enable high, which is the
+edge at which 1.1's enable multiplexer loaded it. A gated register has no enable multiplexer. Each gate drives at
+least 16 flops.
+
+The gated registers and their enables are below. Flop counts and enable duties are those of run gating-report-2, on
+the RTL of commits 85bd8cd (partition) and 4ddd2a2 (top). Gates marked 1.1 were already in release 1.1. The duty is
+the share of ``clk`` edges with the enable high in the workload run.
+
+.. list-table:: Clock gates of ``fta_port``
+   :header-rows: 1
+   :widths: 14 16 30 26 7 7
+
+   * - instance
+     - gate
+     - registers
+     - enable
+     - flops
+     - duty
+   * - ``u_parse``
+     - ``u_beat_gate``
+     - beat index, VLAN flag, frame state, ``remain``, ``sec_on``, ``sec_data``
+     - ``beat_valid | !rst_n``
+     - 90
+     - 21.65%
+   * - ``u_parse``
+     - ``u_fields_gate``
+     - beat-2 fields (sequence, frameId, direction, size and carrier flags)
+     - ``(beat_valid & (beat_index == 2)) | !rst_n``
+     - 23
+     - 0.18%
+   * - ``u_parse``
+     - ``u_header_gate``
+     - ``hdr_carrier``, ``hdr_seq``, ``hdr_tag``
+     - ``hdr_check | !rst_n``
+     - 25
+     - 0.18%
+   * - ``u_parse``
+     - ``g_hold[e].u_gate``, e = 0 to 2
+     - RMA hold entry e (data, keep, last)
+     - ``beat_valid & (write_index == e)``
+     - 3 x 73
+     - 7.20%
+   * - ``u_parse``
+     - ``u_forward_gate``
+     - ``rma_tdata``, ``rma_tkeep``, ``rma_tlast``
+     - ``pop | !rst_n``
+     - 73
+     - 21.65%
+   * - ``u_align``
+     - ``u_frame_gate``
+     - frame tag and carrier
+     - ``(sec_valid & sec_first) | !rst_n``
+     - 17
+     - 0.18%
+   * - ``u_align``
+     - ``u_section_gate``
+     - data stage (``data_q``, rotations, byte bounds), unit and PRB counters, finish fields
+     - ``sec_valid | decode_valid | !rst_n``
+     - 131
+     - 21.27%
+   * - ``u_align``
+     - ``g_buffer[b].u_gate``, b = 0, 1
+     - PRB buffer b
+     - ``write_q[b]``
+     - 2 x 224
+     - 12.18%
+   * - ``u_align``
+     - ``u_header_gate``
+     - section header bytes 1 to 4
+     - ``header_write_q``
+     - 28
+     - 0.33%
+   * - ``u_align``
+     - ``g_strobe[c].u_gate``, c = 0, 1
+     - strobe tag of carrier c
+     - ``tg_strobe_q[c] | !rst_n``
+     - 2 x 16
+     - 0.08%
+   * - ``u_queue``
+     - ``g_place[p].u_gate``, p = 0 to 4 (1.1)
+     - queue place p (record, row, bank)
+     - ``push & take[p]``
+     - 5 x 249
+     - 0.00% to 2.86%
+   * - ``g_bank[b].u_bank``
+     - ``u_request_gate``
+     - SRAM address and write data
+     - ``rel_en | !sweep_done | queue_write | !rst_n``
+     - 4 x 73
+     - 15.27% to 15.32%
+   * - ``g_bank[b].u_bank``
+     - ``u_capture_gate`` (1.1)
+     - read-data capture
+     - ``dout_valid``
+     - 4 x 64
+     - 6.98% to 7.02%
+   * - ``u_release``
+     - ``u_strobe_gate``
+     - ``tag_q``, ``gain_q``
+     - ``accept``
+     - 32
+     - 0.07%
+   * - ``u_release``
+     - ``g_word[w].u_gate``, w = 0 to 3
+     - record word w (word 0 with the tag and exponent)
+     - ``read_valid & (step_phase[2][1:0] == w)``
+     - 60, 64, 64, 48
+     - 7.00%
+   * - ``u_release``
+     - ``u_drain_gate``
+     - field select, both multiplier stages, exponent pipe, egress ``iq_i`` and ``iq_q``, bank address
+     - ``accept | busy | !rst_n``
+     - 251
+     - 84.62%
+   * - ``u_regs``
+     - ``u_config_gate`` (1.1)
+     - configuration bank
+     - ``config_write | !rst_n``
+     - 118
+     - 0.13%
+   * - ``u_regs``
+     - ``u_answer_gate``
+     - read data
+     - ``req | ack | !rst_n``
+     - 16
+     - 0.22%
+   * - ``fta_port``
+     - ``u_tag_gate``
+     - ``tg_next_tag_q``
+     - ``(tg_next_tag != tg_next_tag_q) | !rst_n``
+     - 32
+     - 0.12%
+   * - ``fta_port``
+     - ``u_request_gate``
+     - ``reg_we_q``, ``reg_addr_q``, ``reg_wdata_q``
+     - ``reg_req | !rst_n``
+     - 23
+     - 0.14%
+   * - ``fta_port``
+     - ``u_answer_gate``
+     - ``reg_rdata``
+     - ``regs_ack | reg_ack | !rst_n``
+     - 16
+     - 0.22%
+
+.. list-table:: Clock gates of ``fta_top``'s own logic
+   :header-rows: 1
+   :widths: 14 16 30 26 7 7
+
+   * - instance
+     - gate
+     - registers
+     - enable
+     - flops
+     - duty
+   * - ``u_cfg_agent.u_parse``
+     - ``u_beat_gate``
+     - held beat (data, byte count, last)
+     - ``rma_tvalid``
+     - 69
+     - 0.27%
+   * - ``u_cfg_agent.u_parse``
+     - ``u_emit_gate``
+     - beat position, VLAN strip, frame length, last halfword
+     - ``emit``
+     - 29
+     - 0.27%
+   * - ``u_cfg_agent.u_parse``
+     - ``g_group[g].u_gate``, g = 0 to 11 (1.1)
+     - request fields and data pairs of beat g
+     - ``group_write[g]``
+     - 48 to 64 each, 721
+     - 0.00% to 0.05%
+   * - ``u_cfg_agent.u_serve``
+     - ``u_fields_gate``, ``u_data_gate``, ``u_scratch_gate`` (1.1)
+     - request fields, data words, scratch register
+     - ``take``, ``data_move``, ``scratch_write``
+     - 207, 512, 32
+     - 0.05%, 0.56%, 0.00%
+   * - ``u_cfg_agent.u_serve``
+     - ``u_position_gate``, ``u_request_gate``, ``u_pair_gate``
+     - word address and step; register request fields; first word of a pair
+     - ``position_load``, ``issue_partition``, ``pair_load``
+     - 20, 39, 32
+     - 1.22%, 0.14%, 0.38%
+   * - ``u_cfg_agent.u_tx``
+     - ``u_beat_gate``
+     - response beat (data, keep, last), carry, beat index
+     - ``load``
+     - 109
+     - 0.32%
+   * - ``u_evcnt.u_bank0``, ``u_bank1``
+     - ``g_group[g].u_gate``, g = 0 to 4
+     - pre-counters of 8 sources (one port and carrier) each, the rest in the last group
+     - ``group_event[g] | group_turn[g]``
+     - 54 to 81 each, 767
+     - 7.77% to 10.85%
+   * - ``u_evcnt.u_bank0``, ``u_bank1``
+     - ``u_stage1_gate``, ``u_stage2_gate``
+     - pipeline address and flush count; stage 2 also the SRAM read data
+     - ``stage_valid[0]``, ``stage_valid[1]``
+     - 2 x 24, 2 x 56
+     - 0.37% to 0.53%
+   * - ``u_evcnt.u_bank0``, ``u_bank1``
+     - ``u_din_gate``, ``u_answer_gate``
+     - SRAM write data; read answer
+     - ``sweeping | write_back | !rst_n``, ``answer``
+     - 2 x 32, 2 x 32
+     - 1.34% to 1.49%, 0.13%
+   * - ``g_edge[p].u_edge``, p = 0 to 3
+     - ``u_answer_gate``
+     - partition p's register read data
+     - ``port_reg_ack``
+     - 4 x 32
+     - 0.04%
+   * - ``u_tgrid``
+     - ``u_time_gate``
+     - ``grid_time``
+     - ``target_write | advance``
+     - 27
+     - 24.70%
+   * - ``u_tgrid.g_carrier[c].u_carrier``
+     - ``u_step_gate``, ``u_last_gate``
+     - next tag and remain; last strobe's tag
+     - ``load | advance``, ``fire``
+     - 2 x 30, 2 x 16
+     - 24.70%, 0.01%
+   * - ``u_tgrid.u_convert``
+     - ``u_datapath_gate``
+     - conversion datapath
+     - ``busy | start``
+     - 131
+     - 0.23%
+   * - ``u_tgrid.u_capture``
+     - ``u_count_gate``, ``u_capture_gate`` (1.1)
+     - seen Gray count and count; epoch pair
+     - ``tick``, ``load_seen``
+     - 31, 43
+     - 26.12%, 0.00%
+
+In this RTL the partition has 3,603 of its 4,169 flops behind 38 gates, and the top 3,277 of its own 3,880 behind 51
+gates (run gating-report-2). ``make gating-report`` writes the same tables for release 1.2 into runs/gating-1.2.txt.
+
+What stays on the root clock:
+
+* Every one-bit pulse, strobe and valid (finding DR-P5): the ``ev_*`` and ``tg_*`` edge registers, ``iq_valid``,
+  ``iq_cc``, ``iq_first``, the stage valids of ``rx_parse``, ``realign`` and the release, ``rma_tvalid`` and
+  ``rx_tready``. Each must fall in the cycle after its event, and a closed gate would hold it high.
+* The SRAM control flops (findings DR-P1 and DR-P2): ``sram_men``, ``sram_wen`` and ``sram_ren`` of each bank and
+  ``pin_men``, ``pin_wen`` and ``pin_addr`` of each counter bank. They return to their idle values in every idle
+  cycle, so A_MEN, A_WEN and A_REN keep 1.1's waveforms cycle for cycle. Only address and write data are gated.
+* The synchronisers of ``tgrid`` and ``rst_sync``, and the ``samp_clk`` counter and capture (62 flops).
+* ``seq_win`` (262 flops), whose grid pipeline takes a new sample each tick, the ingress edge registers, and the
+  control counters of each unit. In all, 566 flops of the partition and 541 of the top stay on ``clk`` (run
+  gating-report-2).
+
+Gates in the clock tree. Each gate is a node of the clock tree. The trunk ends at the gate's ``CLK`` pin, and the
+tree builds a subtree of its own below ``GCLK`` for the gate's flops, with leaf buffers sized to their load. The gate
+is placed near its flops, so that the subtree's wires stay short and the trunk carries one pin in place of the
+flops'. The SRAM clock pins stay near the root and keep their lead of at least 0.9 ns at slow over the bank's flops
+(finding DR-13). A gate's ``CLK`` pin is therefore ahead of its flops' clock pins by its subtree's insertion delay.
+
+Scan. The test enable of every gate is ``scan_en``. In ``shift``, ``scan_en`` = 1 opens every gate at every edge, so
+the gated flops shift like the others, on the same chains. In ``func`` and in the power run ``scan_en`` and
+``test_mode`` are constant 0, so each gate follows its enable alone.
+
+Reset (finding DR-P4). Every gated register keeps its asynchronous reset, which acts on RESET_B whatever the gate
+does. A gate whose registers a reset sweep uses is open during reset and until the sweep ends: the banks' request
+gates take ``!sweep_done`` and the counter banks' write-data gates take ``sweeping``, so the word-0 sweep and the
+counter clear write exactly as in 1.1. Most gates also take ``!rst_n``, so that their registers take the reset value
+from clock edges too when ``rst_n`` is low from time zero, which gives no reset edge in simulation.
+
+Enable timing. The latch of sg13g2_slgcp_1 must hold a settled enable before ``clk`` rises at the gate, and that
+edge comes earlier than at the flops. An enable therefore has less time than the same logic into a D pin, by the
+subtree's insertion delay and the cell's setup. Every enable is a flop's output or a few gates after flops. In
+release 1.1 (run make-signoff-10, func mode, slow corner, 8.51 ns) the gate enables had these setup slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - enable
+     - gates
+     - setup slack at slow
+   * - a flop's output (``dout_valid``)
+     - four read-data capture gates of the partition
+     - 5.74 to 6.08 ns
+   * - a few gates after flops (``push & take[p]``, from ``realign``'s record flop)
+     - five record queue gates
+     - 3.28 to 3.96 ns
+   * - ``rma_tvalid`` through the beat hold, the beat position and its decode
+     - twelve field gates of ``cfg_parse``
+     - 0.33 to 1.14 ns
+   * - ``config_write | !rst_n``, through the partition's ``rst_n`` input
+     - the configuration gate
+     - 0.26 ns, the partition's worst setup path
+
+So an enable one or two gates after flops keeps about 3 ns at 8.51 ns. The enables that take ``!rst_n`` reach the
+gate through the partition's reset input and its fanout, as the configuration gate's did with 0.26 ns in 1.1, and the
+north-edge tag gate compares an input bus after its 5.0 ns input budget. These are the enables to watch in 1.2's
+timing. Hold on ``GATE`` has room: in 1.1 its worst slack was 0.49 ns at the fast corner (1.35 ns at slow).
+
+Power budget
+~~~~~~~~~~~~
+
+The budget below prices each planned group of gated registers with release 1.1's own sign-off power (findings DR-P3,
+DR-P6 and DR-P8). For each flop of a group, sign-off's instance power gives its clock pin: its internal power less the
+part that its data transitions take, at the energies fitted over all the level's flops. The group also carries the
+share of its leaf clock buffers' power that its flops load. The enable duty is the load condition of the group's
+registers, measured on 1.1's RTL in the workload run by the probe of the gating report. A group saves
+(1 - duty) x (clock pins + leaf share), less sg13g2_slgcp_1's cost per gate, which is the mean of the gates already
+in the same report. The top's figure adds four partitions' saving to its own. The clock tree's change has lines of
+its own. The groups' registers are the plan's, so they differ from the RTL's gates in a few places: the RTL leaves the
+ingress edge registers (72 flops, 0.40 mW in the budget) on ``clk``, and adds gates on ``evcnt``'s pipeline and
+write data, on ``tgrid``'s seen count and on the top's register read data from each partition.
+
+.. include:: generated/power_budget.rst
+
+On this budget the planned gates reach both targets with room: 10.1 mW (37%) below 1.1 in the partition against the
+12% asked, and 49.3 mW (38%) at the top against 10%. The targets would still be met if only a third of the saving
+came true. No further group and no clock tree change is needed for them. The planned saving is larger than the
+plan's first estimate of about 11% because that estimate took a clock pin at 2 uW, from the slow Liberty, while
+sign-off's power runs at the typical corner on the workload's activity, where a flop clocked at every edge takes
+4.4 to 5.1 uW. The figures are estimates from 1.1's netlist and clock tree. Release 1.2's sign-off power is the
+measure, and its power by class is to be compared with this table.
+
+The workload is faster than the real grid: its strobes come every 1,400 cycles, where the time grid gives one every
+4,195. Enables that follow the symbols (ingress, realign, release, banks, the strobe tags) scale by 1,400 / 4,195 at
+the real period. Those that follow the samples or the register bus do not.
+
 Scan
 ----
 

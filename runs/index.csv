@@ -104,3 +104,4 @@ ci-14,2026-12-24,both,"make ci through .ci/run at b8c6282 (README as release 1.1
 views-8,2026-12-24,both,"release 1.0 rebuilt at 71a5845 (partition md5 equal to 1.0's, top not), make view-boundary: clock pins 7.9 to 8.9 ps late at slow against 18.4 to 19.1 ps in 1.1; partition clk net and top partition clock nets the same in both; the change is in 1.1's top build",not measured,not measured,not measured,not measured,not run,not measured,views-8.rst
 gating-report-1,2026-12-24,both,"make gating-report at 698befb (release 1.1): fta_port 4,169 flops, 1,619 behind 10 gates, 2,550 on clk; fta_top 3,880 flops, 1,515 behind 16 gates, 2,303 on clk, 62 on samp_clk; runs/gating-1.1.txt; fault run: 4 faulty inputs fail, untouched inputs pass",not measured,not measured,not measured,not measured,not run,not measured,gating-report-1.rst
 budget-1,2026-12-24,both,"make budget: the plan's gating groups priced with make-signoff-10's instance power and enables measured on 698befb's RTL; planned gates save 10.12 mW in fta_port (17.20 mW against 24.03) and 49.26 mW at fta_top (81.76 mW against 117.91); doc/generated/power_budget.rst",not measured,not measured,not measured,not measured,not run,not measured,budget-1.rst
+gating-report-2,2026-12-24,both,"gating report of the release 1.2 RTL before its merge (partition 85bd8cd, top rtl/top of 4ddd2a2): fta_port 3,603 of 4,169 flops behind 38 gates, 566 on clk; fta_top 3,277 of 3,880 behind 51 gates, 541 on clk, 62 on samp_clk; figures of the specification's gate tables",not measured,not measured,not measured,not measured,not run,not measured,gating-report-2.rst
