@@ -150,3 +150,106 @@ changed this table.
        of 5.
      - queue cycle model in *Record queue sizing*; partition bench, stride run
      - passes (queue model; stride run)
+
+Release 1.2: power
+------------------
+
+Release 1.2 gates the clocks of idle payload registers and rebuilds the clock tree to lower power with the same
+function at every cycle. Its plan was reviewed against the requirements by reading, before any design work, and
+each finding below was checked against the plan and the kit's Liberty figures that it quotes. The plan was then
+changed as the fix column says. The state column says where each stands at the commit that last changed this
+table; "to run in release 1.2's build" means that the test or run exists but has not yet been run on 1.2's merged
+RTL and databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - DR-P1
+     - With the bank request register gated, a bank that goes idle right after a word-0 write keeps A_MEN and
+       A_WEN high, so the SRAM rewrites the same word in every idle cycle (83% of the workload's cycles), about
+       26 mW that no bench sees.
+     - high
+     - The SRAM control flops (``sram_men``, ``sram_wen``, ``sram_ren``) stay on ``clk`` and return to their idle
+       values in every idle cycle. Only the address and write data are gated.
+     - assertion ``men_granted`` in ``bank`` (A_MEN low after every cycle without a granted access), made to fire
+       by tests/unit/port/assert_live.sh; the gating report; sign-off's SRAM power by class against 1.1's
+     - control flops on ``clk`` (run gating-report-2); the assertion and the SRAM power: to run in release 1.2's
+       build
+   * - DR-P2
+     - Sign-off's SRAM power follows the duty of the enable pins, not the accesses: 424 reads and 530 writes per
+       1,400 cycles take about 4.9 mW at the Liberty energies, sign-off reports 1.0 mW, and holding A_WEN at its
+       last value would add about 4.4 mW to the figure while the energy barely moves.
+     - medium
+     - A_MEN, A_WEN and A_REN keep 1.1's waveforms cycle for cycle. The integration notes give the access-based
+       estimate beside sign-off's figure.
+     - per-bank read and write counts on the workload for both releases; SRAM power by class
+       (scripts/compare_instance_power.py)
+     - to run in release 1.2's build
+   * - DR-P3
+     - The gates named in the plan did not reach a 15% target: at about 2 uW of clock pin a flop, 1,085 idle
+       flop-equivalents save about 3.4 mW less 0.24 mW for the gates, 11% of 27.31 mW.
+     - medium
+     - A per-unit budget in the specification before the RTL, with the clock tree's change on lines of its own;
+       targets of 12% (partition) and 10% (top).
+     - the budget table of *Clock gating*; 1.2's sign-off power by class against it
+     - budget done (run budget-1): from 1.1's own instance power a clock pin takes 4.4 to 5.1 uW, and the planned
+       gates save 10.12 mW in the partition (17.20 mW against 24.03) and 49.26 mW at the top (81.76 mW against
+       117.91); 1.2's power: to run in release 1.2's build
+   * - DR-P4
+     - Opening the gates only during reset misses the reset sweeps. After reset every functional enable is low, so
+       the word-0 sweep and ``evcnt``'s clear never write; the counters read X and stale tags decide the first
+       symbol.
+     - high
+     - Gates used by a sweep stay open during reset and until the sweep ends (the bank request gate takes
+       ``!sweep_done``, ``evcnt``'s write-data gate ``sweeping``).
+     - assertion ``sweep_complete`` in ``bank``; ``evcnt``'s unit bench reads a counter in the first cycle after
+       the sweep and must fail with the write-data gate held closed (tests/unit/top/run.sh); the first symbol after
+       reset at gate level from random starts (signoff gatesim, ``make bench-top-random``)
+     - to run in release 1.2's build
+   * - DR-P5
+     - A one-bit pulse behind a closed gate holds. A late packet sets ``ev_late``, the gate closes, the bit stays
+       high and the counter gains one in every cycle. The same holds for the ``tg_*`` strobes, ``iq_valid`` and
+       ``rma_tvalid``.
+     - high
+     - Pulses, strobes and valids stay on ``clk``; only multi-bit payloads are gated, with the valid as enable.
+     - assertions that each pulse and strobe lasts one cycle and that ``ev_frame_drop`` follows its cause
+       (``fta_port``), that ``iq_valid`` falls after a release's last element and the egress is 0 outside a
+       release (``release``), and the top's pulse, event and RMA valid assertions, each made to fire by
+       tests/unit/port/assert_live.sh and tests/unit/top/assert_live.sh; the locked benches' counters and element
+       checks
+     - pulses, strobes and valids on ``clk`` (run gating-report-2); the assertions and benches: to run in release
+       1.2's build
+   * - DR-P6
+     - The plan's power split left out the hold cells: 13.2 + 9.0 + 2.5 + 1.4 + 1.0 = 27.1 of 27.31 mW.
+     - low
+     - The hold cells' 0.17 mW added.
+     - power by class (scripts/compare_instance_power.py)
+     - passes for 1.1: hold cells 0.173 mW, the classes sum to 27.314 mW (run power-compare-1); 1.2: to run in
+       release 1.2's build
+   * - DR-P7
+     - Sizing the scan-enable tree cannot change functional power, since ``scan_en`` is constant in the workload.
+     - low
+     - Listed as an area change; ``scan_en`` and ``test_mode`` are constant in the power run.
+     - sign-off's activity of the power run; the cells table's repair-class area
+     - ``scan_en`` and ``test_mode`` are constant 0 in make-signoff-10's power run at both levels; the area: to run in release
+       1.2's build
+   * - DR-P8
+     - The release gates save little on the workload: the release is busy 1,281 of 1,400 cycles, about 0.13 mW.
+     - low
+     - Kept. The specification gives the saving at the real period from the budget.
+     - the budget table
+     - passes (run budget-1): the release data saves 1.71 mW on the workload, where its drain runs 84% of the
+       cycles, and 2.54 mW at the real period
+
+Review of the changed specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The findings of a review of the requirements and the changed specification by a reviewer with no part in the
+change go here, each with its failing case, fix and test. At this commit that review has not been held.
