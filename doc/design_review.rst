@@ -238,8 +238,8 @@ RTL and databases.
      - low
      - Listed as an area change; ``scan_en`` and ``test_mode`` are constant in the power run.
      - sign-off's activity of the power run; the cells table's repair-class area
-     - ``scan_en`` and ``test_mode`` are constant 0 in make-signoff-10's power run at both levels; the area: to run in release
-       1.2's build
+     - ``scan_en`` and ``test_mode`` are constant 0 in make-signoff-10's power run at both levels; the area: to
+       run in release 1.2's build
    * - DR-P8
      - The release gates save little on the workload: the release is busy 1,281 of 1,400 cycles, about 0.13 mW.
      - low
