@@ -180,6 +180,7 @@ RTL and databases.
        values in every idle cycle. Only the address and write data are gated.
      - assertion ``men_granted`` in ``bank`` (A_MEN low after every cycle without a granted access), made to fire
        by tests/unit/port/assert_live.sh; the gating report; sign-off's SRAM power by class against 1.1's
+       (``make power-by-class``)
      - control flops on ``clk`` (run gating-report-2); the assertion and the SRAM power: to run in release 1.2's
        build
    * - DR-P2
@@ -189,9 +190,10 @@ RTL and databases.
      - medium
      - A_MEN, A_WEN and A_REN keep 1.1's waveforms cycle for cycle. The integration notes give the access-based
        estimate beside sign-off's figure.
-     - per-bank read and write counts on the workload for both releases; SRAM power by class
-       (scripts/compare_instance_power.py)
-     - to run in release 1.2's build
+     - per-bank reads and writes of the workload at the Liberty energies beside sign-off's SRAM power (``make
+       sram-access-energy``); SRAM power by class (``make power-by-class``), for both releases
+     - 1.1: 391.9 reads and 461.8 writes per 1,400 cycles, 5.368 mW against sign-off's 1.025 mW (run
+       sram-access-energy-1); 1.2: to run in release 1.2's build
    * - DR-P3
      - The gates named in the plan did not reach a 15% target: at about 2 uW of clock pin a flop, 1,085 idle
        flop-equivalents save about 3.4 mW less 0.24 mW for the gates, 11% of 27.31 mW.
@@ -230,8 +232,8 @@ RTL and databases.
      - The plan's power split left out the hold cells: 13.2 + 9.0 + 2.5 + 1.4 + 1.0 = 27.1 of 27.31 mW.
      - low
      - The hold cells' 0.17 mW added.
-     - power by class (scripts/compare_instance_power.py)
-     - passes for 1.1: hold cells 0.173 mW, the classes sum to 27.314 mW (run power-compare-1); 1.2: to run in
+     - power by class, each table's sum held to sign-off's ``power_mw`` (``make power-by-class``)
+     - passes for 1.1: hold cells 0.173 mW, the classes sum to 27.314 mW (run power-by-class-1); 1.2: to run in
        release 1.2's build
    * - DR-P7
      - Sizing the scan-enable tree cannot change functional power, since ``scan_en`` is constant in the workload.

@@ -225,7 +225,7 @@ Clock gating
 
 Release 1.2 stops the clock of multi-bit payload registers while they hold their value. In release 1.1 most of the
 partition's power is clock: of its 27.31 mW, the flops and clock gates take 13.21 mW and the clock tree 8.95 mW
-(run power-compare-1), and 2,550 of its 4,169 flops take every edge of ``clk`` (run gating-report-1). A flop
+(run power-by-class-1), and 2,550 of its 4,169 flops take every edge of ``clk`` (run gating-report-1). A flop
 clocked at every edge spends about 4.4 uW on its clock pin alone at sign-off's power corner, whether its data moves
 or not (run budget-1).
 
