@@ -547,7 +547,7 @@ write data, on ``tgrid``'s seen count and on the top's register read data from e
 
 .. include:: generated/power_budget.rst
 
-On this budget the planned gates reach both targets with room: 10.1 mW (37%) below 1.1 in the partition against the
+On this budget (run budget-1) the planned gates reach both targets with room: 10.1 mW (37%) below 1.1 in the partition against the
 12% asked, and 49.3 mW (38%) at the top against 10%. The targets would still be met if only a third of the saving
 came true. No further group and no clock tree change is needed for them. The planned saving is larger than the
 plan's first estimate of about 11% because that estimate took a clock pin at 2 uW, from the slow Liberty, while
