@@ -549,7 +549,9 @@ write data, on ``tgrid``'s seen count and on the top's register read data from e
 
 On this budget (run budget-1) the planned gates reach both targets with room: 10.1 mW (37%) below 1.1 in the partition against the
 12% asked, and 49.3 mW (38%) at the top against 10%. The targets would still be met if only a third of the saving
-came true. No further group and no clock tree change is needed for them. The planned saving is larger than the
+came true. No further group and no clock tree change is needed for them. Priced the same way, the gates that the
+RTL has (the tables above) save 9.95 mW in the partition and 50.90 mW at the top, for 17.36 mW and 80.12 mW
+expected (run budget-2, which leaves out 96 renamed flops of ``evcnt``). The planned saving is larger than the
 plan's first estimate of about 11% because that estimate took a clock pin at 2 uW, from the slow Liberty, while
 sign-off's power runs at the typical corner on the workload's activity, where a flop clocked at every edge takes
 4.4 to 5.1 uW. The figures are estimates from 1.1's netlist and clock tree. Release 1.2's sign-off power is the

@@ -57,4 +57,11 @@ budget: ## power budget of the clock-gating candidates from 1.1's sign-off insta
 	    --$(level)-workload $(BUDGET_DIR)/report/$(level)/workload.log --$(level)-signoff $(BUDGET_BUILD)/flow/$(level)/signoff) \
 	  --out doc/generated/power_budget.rst
 
-.PHONY: gating-report gating-report-faults budget
+# The gates of a later RTL priced with the same model: the reports of make gating-report for 1.1 and for
+# GATING_RELEASE must both be in the build folder
+budget-rtl: ## a later RTL's clock gates priced with the budget's model on 1.1's sign-off power
+	python3 scripts/power_budget_rtl.py --signoff-csv $(BUDGET_DIR)/source/runs/signoff.csv \
+	  --old build/gating/1.1/report --new $(GATING_BUILD)/report \
+	  $(foreach level,fta_port fta_top,--$(level)-signoff $(BUDGET_BUILD)/flow/$(level)/signoff)
+
+.PHONY: gating-report gating-report-faults budget budget-rtl

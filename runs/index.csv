@@ -107,3 +107,4 @@ budget-1,2026-12-24,both,"make budget: the plan's gating groups priced with make
 gating-report-2,2026-12-24,both,"gating report of the release 1.2 RTL before its merge (partition 85bd8cd, top rtl/top of 4ddd2a2): fta_port 3,603 of 4,169 flops behind 38 gates, 566 on clk; fta_top 3,277 of 3,880 behind 51 gates, 541 on clk, 62 on samp_clk; figures of the specification's gate tables",not measured,not measured,not measured,not measured,not run,not measured,gating-report-2.rst
 power-by-class-1,2026-12-24,both,"sign-off instance power by class of make-signoff-10 (698befb), four builds: partition 27.314 mW (flops and gates 13.210, clock tree 8.951), top 131.021 mW (own 21.765), ECO partition 27.913 mW, ECO top 133.751 mW; each sum equal to sign-off power_mw",not measured,not measured,not measured,not measured,not run,not measured,power-by-class-1.rst
 sram-access-energy-1,2026-12-24,both,"workload SRAM edges by enable state (probe bound into every macro, locked benches, release 1.1 RTL) at the kit typ_1p20V_25C A_CLK energies, 117.5 MHz: partition 391.9 reads and 461.8 writes per 1,400 cycles, 5.368 mW against sign-off 1.025 mW (make-signoff-10); top counter SRAMs 0.226 against 0.222 mW; sign-off weighs the enable states by independent pin duties",not measured,not measured,not measured,not measured,not run,not measured,sram-access-energy-1.rst
+budget-2,2026-12-24,both,"make budget-rtl: the release 1.2 RTL's gates (gating-report-2) priced with budget-1's model on make-signoff-10's power: fta_port saves 9.95 mW (17.36 mW against 24.03), fta_top 50.90 mW (80.12 mW against 117.91); 96 renamed evcnt flops not priced",not measured,not measured,not measured,not measured,not run,not measured,budget-2.rst
