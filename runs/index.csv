@@ -102,7 +102,11 @@ views-7,2026-12-24,both,"make view-boundary on make-signoff-10's ECO views (rele
 integration-figures-2,2026-12-24,both,"integration notes' prose brought to make-signoff-10 (698befb): frozen and partition ECO figures re-read and equal to make-signoff-9's; top ECO SIGNOFF PASS (31 passed) in place of make-signoff-5's figures; abstracts, 16 plain SDC checks, top view clock tree paths and ECO change counts from its hand-off; 7 script sessions on copies gave make-signoff-9's figures",not measured,not measured,not measured,not measured,not run,not measured,integration-figures-2.rst
 ci-14,2026-12-24,both,"make ci through .ci/run at b8c6282 (README as release 1.1's record) in a clean clone with an empty HOME: 19 passed, 0 failed (01:26 to 01:35 UTC, 564 s)",not measured,not measured,not measured,not measured,not run,not measured,make-signoff-10.rst
 views-8,2026-12-24,both,"release 1.0 rebuilt at 71a5845 (partition md5 equal to 1.0's, top not), make view-boundary: clock pins 7.9 to 8.9 ps late at slow against 18.4 to 19.1 ps in 1.1; partition clk net and top partition clock nets the same in both; the change is in 1.1's top build",not measured,not measured,not measured,not measured,not run,not measured,views-8.rst
+gating-report-1,2026-12-24,both,"make gating-report at 698befb (release 1.1): fta_port 4,169 flops, 1,619 behind 10 gates, 2,550 on clk; fta_top 3,880 flops, 1,515 behind 16 gates, 2,303 on clk, 62 on samp_clk; runs/gating-1.1.txt; fault run: 4 faulty inputs fail, untouched inputs pass",not measured,not measured,not measured,not measured,not run,not measured,gating-report-1.rst
+budget-1,2026-12-24,both,"make budget: the plan's gating groups priced with make-signoff-10's instance power and enables measured on 698befb's RTL; planned gates save 10.12 mW in fta_port (17.20 mW against 24.03) and 49.26 mW at fta_top (81.76 mW against 117.91); doc/generated/power_budget.rst",not measured,not measured,not measured,not measured,not run,not measured,budget-1.rst
+gating-report-2,2026-12-24,both,"gating report of the release 1.2 RTL before its merge (partition 85bd8cd, top rtl/top of 4ddd2a2): fta_port 3,603 of 4,169 flops behind 38 gates, 566 on clk; fta_top 3,277 of 3,880 behind 51 gates, 541 on clk, 62 on samp_clk; figures of the specification's gate tables",not measured,not measured,not measured,not measured,not run,not measured,gating-report-2.rst
 power-by-class-1,2026-12-24,both,"sign-off instance power by class of make-signoff-10 (698befb), four builds: partition 27.314 mW (flops and gates 13.210, clock tree 8.951), top 131.021 mW (own 21.765), ECO partition 27.913 mW, ECO top 133.751 mW; each sum equal to sign-off power_mw",not measured,not measured,not measured,not measured,not run,not measured,power-by-class-1.rst
 sram-access-energy-1,2026-12-24,both,"workload SRAM edges by enable state (probe bound into every macro, locked benches, release 1.1 RTL) at the kit typ_1p20V_25C A_CLK energies, 117.5 MHz: partition 391.9 reads and 461.8 writes per 1,400 cycles, 5.368 mW against sign-off 1.025 mW (make-signoff-10); top counter SRAMs 0.226 against 0.222 mW; sign-off weighs the enable states by independent pin duties",not measured,not measured,not measured,not measured,not run,not measured,sram-access-energy-1.rst
 view-pairing-1,2026-12-24,both,"make view-boundary and view-boundary-faults with the pairing check (scripts/view_pairing.tcl, fc95454) on make-signoff-10's frozen and ECO views and release 1.0 rebuilt: every own pairing within 0.06 fF on 187 partition and 348 top input pins at slow and fast, views-6 and views-7 figures again; run views-7's pairing (ECO views, frozen netlists) fails on 168 of 187 and 340 of 348 pins and nothing is timed; planted other-build fault and 40 ps hold fault caught in both builds",not measured,not measured,not measured,not measured,not run,not measured,view-pairing-1.rst
 views-9,2026-12-24,both,"clock path from clk to the partitions' clk pins in 1.0 (rebuilt) and 1.1: the lag is made at the partition clock buffers (sg13g2_buf_16) by the lumped pin, Ceff 0.335 against 0.281 pF flat, delay +19.1 ps at slow (1.0: +13.3 ps); grew with 1.1's shorter top route to the far pins (408 against 561 ohm) and the antenna diode nearer the pin in 1.1's partition (about 4 ps of reading point); fix proposed: a clock input buffer at the partition's clk pin",not measured,not measured,not measured,not measured,not run,not measured,views-9.rst
+budget-2,2026-12-24,both,"make budget-rtl: the release 1.2 RTL's gates (gating-report-2) priced with budget-1's model on make-signoff-10's power: fta_port saves 9.95 mW (17.36 mW against 24.03), fta_top 50.90 mW (80.12 mW against 117.91); 96 renamed evcnt flops not priced",not measured,not measured,not measured,not measured,not run,not measured,budget-2.rst
