@@ -98,9 +98,11 @@ module cfg_parse
 
   assign bytes_next = {1'b0, s_first ? 8'd0 : frame_bytes} + 9'(held_bytes);
 
+  // Open during reset too, since the first emit reads s_index and strip; a reset held from time zero gives the
+  // flops no reset edge in simulation, so they then take their reset values from clock edges while rst_n is 0
   clock_gate u_emit_gate (
     .clk         (clk),
-    .enable      (emit),
+    .enable      (emit | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (emit_clk)
   );

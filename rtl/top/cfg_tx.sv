@@ -94,9 +94,11 @@ module cfg_tx
   // The beat and its position load only with a new beat; the valid stays on the free clock
   logic beat_clk;
 
+  // Open during reset too, since the first load reads index; a reset held from time zero gives the flops no
+  // reset edge in simulation, so they then take their reset values from clock edges while rst_n is 0
   clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (load | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );

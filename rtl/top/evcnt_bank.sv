@@ -59,9 +59,12 @@ module evcnt_bank #(
       assign group_turn[g] = pick & ~take_read & (32'(pointer) >= FIRST) & (32'(pointer) <= LAST);
     end
 
+    // Open during reset too: the pre-counters' zeros are read at the group's first turn, and a reset held from
+    // time zero gives the flops no reset edge in simulation, so they then take their reset values from clock
+    // edges while rst_n is 0
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (group_event[g] | group_turn[g]),
+      .enable      (group_event[g] | group_turn[g] | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (group_clk[g])
     );

@@ -196,6 +196,14 @@ module evcnt_tb;
       wait (sweep_done === 1'b1);
       release dut.u_bank1.din_load;
     end
+    // A pre-counter gate that stays closed while rst_n is 0: from a random start with reset held from time
+    // zero, its pre-counters keep their start values and the counters read them back
+    if (fault == "pre_gate_closed_in_reset") begin
+      $display("fault pre_gate_closed_in_reset: bank 0's first pre-counter gate closed until reset ends");
+      force dut.u_bank0.g_group[0].u_gate.enable = 1'b0;
+      wait (rst_n === 1'b1);
+      release dut.u_bank0.g_group[0].u_gate.enable;
+    end
   end
 
   int sweep_cycles;

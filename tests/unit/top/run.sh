@@ -57,6 +57,31 @@ if [[ $what == cfg_agent || $what == all ]]; then
 fi
 if [[ $what == evcnt || $what == all ]]; then
   build_and_run evcnt evcnt_tb "$packages $gate $sram_model $counters $bench/evcnt_tb.sv" || status=1
+  # Two-state random starts with rst_n 0 from time zero, so that no flop sees a reset edge: every pre-counter
+  # gate is open while rst_n is 0, so the counters still read back exactly; with one gate held closed through
+  # reset, its pre-counters keep their start values and the run must fail
+  dir=$out/evcnt_random
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --top-module evcnt_tb \
+    -Mdir "$dir/obj" $packages $gate $sram_model $counters "$bench/evcnt_tb.sv" > "$dir/build.log" 2>&1
+  for seed in 2 42 7; do
+    (cd "$root" && "$dir/obj/Vevcnt_tb" +verilator+rand+reset+2 +verilator+seed+$seed) > "$dir/seed$seed.log" 2>&1 || true
+    if grep -v -e '^- ' -e '^$' "$dir/seed$seed.log" | tail -n 1 | grep -q "^BENCH PASS"; then
+      echo "evcnt_random: seed $seed passes from a random start with reset held from time zero"
+    else
+      echo "evcnt_random: FAIL seed $seed: $(grep -m1 -E 'ERROR|BENCH' "$dir/seed$seed.log")"
+      status=1
+    fi
+  done
+  (cd "$root" && "$dir/obj/Vevcnt_tb" +verilator+rand+reset+2 +verilator+seed+2 +fault=pre_gate_closed_in_reset) \
+    > "$dir/fault.log" 2>&1 || true
+  if grep -q "ERROR" "$dir/fault.log" && ! grep -q "^BENCH PASS" "$dir/fault.log"; then
+    echo "evcnt_random_fault: pre_gate_closed_in_reset fails, as it must: $(grep -m1 ERROR "$dir/fault.log")"
+  else
+    echo "evcnt_random_fault: FAIL, pre_gate_closed_in_reset was not caught"
+    status=1
+  fi
   # Icarus is four-state, so a counter word that the sweep missed reads X
   mkdir -p "$out/evcnt_icarus"
   iverilog -g2012 -o "$out/evcnt_icarus/sim" -s evcnt_tb $packages $gate $sram_model $counters "$bench/evcnt_tb.sv" \
