@@ -71,7 +71,18 @@ module bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Address and write data load only for a granted access, so they hold between accesses while the control
+  // flops above return to idle. The sweep's writes keep the gate open from reset until the sweep ends.
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (rel_en | !sweep_done | queue_write | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (rel_en) begin
       sram_addr <= rel_addr;
       sram_wdata <= rel_wdata;

@@ -71,13 +71,30 @@ module fta_port
     if (!rst_n) begin
       tg_valid_q <= 1'b0;
       tg_strobe_q <= 2'b00;
-      tg_next_tag_q <= '0;
       tg_remain_q <= '0;
     end else begin
       tg_valid_q <= tg_valid;
       tg_strobe_q <= tg_strobe;
-      tg_next_tag_q <= tg_next_tag;
       tg_remain_q <= tg_remain;
+    end
+  end
+
+  // The next tags move once a symbol and at an epoch load, with no strobe of their own at this edge, so their
+  // clock runs when the bus differs from the register
+  logic tag_clk;
+
+  clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      ((tg_next_tag != tg_next_tag_q) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tg_next_tag_q <= '0;
+    end else begin
+      tg_next_tag_q <= tg_next_tag;
     end
   end
 
@@ -93,17 +110,50 @@ module fta_port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_req_q <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      reg_req_q <= reg_req;
+      reg_ack <= regs_ack;
+    end
+  end
+
+  // The request's fields are read only with reg_req_q, so they load only with a request
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (reg_req | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       reg_we_q <= 1'b0;
       reg_addr_q <= '0;
       reg_wdata_q <= '0;
-      reg_ack <= 1'b0;
-      reg_rdata <= '0;
     end else begin
-      reg_req_q <= reg_req;
       reg_we_q <= reg_we;
       reg_addr_q <= reg_addr;
       reg_wdata_q <= reg_wdata[15:0];
-      reg_ack <= regs_ack;
+    end
+  end
+
+  // The answer is 0 except in the cycle after a read's answer, so it moves only when one of the two acknowledge
+  // stages is high
+  logic answer_clk;
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (regs_ack | reg_ack | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else begin
       reg_rdata <= regs_rdata;
     end
   end
@@ -171,6 +221,7 @@ module fta_port
   rx_parse u_parse (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .port_id        (port_id),
     .rx_tdata       (rx_tdata),
     .rx_tkeep       (rx_tkeep),
@@ -250,6 +301,7 @@ module fta_port
   realign u_align (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .sec_valid       (sec_valid),
     .sec_first       (sec_first),
     .sec_lane        (sec_lane),
@@ -336,6 +388,7 @@ module fta_port
   symbol_release u_release (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .strobe_q      (tg_strobe_q),
     .tg_next_tag_q (tg_next_tag_q),
     .gain0         (gain0),

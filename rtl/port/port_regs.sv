@@ -129,17 +129,31 @@ module port_regs
   end
 
   // ANSWER
+  // The read data is 0 except in the cycle after a read, so it moves only in a request's cycle and the one after
+  logic answer_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack <= 1'b0;
-      rdata <= 32'd0;
     end else begin
       ack <= req;
-      if (req & !we) begin
-        rdata <= read_value;
-      end else begin
-        rdata <= 32'd0;
-      end
+    end
+  end
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (req | ack | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= 32'd0;
+    end else if (req & !we) begin
+      rdata <= read_value;
+    end else begin
+      rdata <= 32'd0;
     end
   end
 

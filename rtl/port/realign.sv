@@ -4,6 +4,7 @@ module realign
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // SECTION BYTES FROM RX_PARSE
   input  logic                        sec_valid,
@@ -41,14 +42,24 @@ module realign
   // that ends in a beat and the one that starts in it are written in the same cycle.
 
   // FRAME
+  // Gated registers with a reset also clock while rst_n is 0, since a reset that is low from time zero has no
+  // falling edge in simulation.
   logic                carrier;
   logic [TAG_BITS-1:0] tag;
+  logic                frame_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      ((sec_valid & sec_first) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       carrier <= 1'b0;
       tag <= '0;
-    end else if (sec_valid & sec_first) begin
+    end else begin
       carrier <= sec_carrier;
       tag <= sec_tag;
     end
@@ -157,7 +168,20 @@ module realign
   assign dropped_now = dropped & ~frame_start;
   assign end_drop = sec_valid & sec_last & ~clean_end & ~sec_abort & ~dead_now;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // SECTION CLOCK
+  // The unit state and the data stage change only with section bytes or a section decode. The data stage's
+  // registers are read only behind write_q, header_write_q and finish_q, which are 0 after a cycle without
+  // section bytes, so they load nothing else.
+  logic section_clk;
+
+  clock_gate u_section_gate (
+    .clk         (clk),
+    .enable      (sec_valid | decode_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (section_clk)
+  );
+
+  always_ff @(posedge section_clk or negedge rst_n) begin
     if (!rst_n) begin
       unit_left <= '0;
       unit_header <= 1'b0;
@@ -166,8 +190,6 @@ module realign
       stride_two <= 1'b0;
       buffer_open <= 1'b0;
       lane_open <= '0;
-      dead <= 1'b0;
-      dropped <= 1'b0;
     end else begin
       if (sec_valid) begin
         unit_left <= left_next;
@@ -191,6 +213,14 @@ module realign
         prb_number <= decode_start;
         stride_two <= decode_stride;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dead <= 1'b0;
+      dropped <= 1'b0;
+    end else begin
       dead <= dead_now | (decode_valid & decode_bad);
       dropped <= dropped_now | ev_section_drop_next;
     end
@@ -217,6 +247,19 @@ module realign
       header_write_q <= 1'b0;
       header_done_q <= 1'b0;
       finish_q <= 1'b0;
+    end else begin
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        write_q[buffer] <= sec_valid & ((~unit1_header & (buffer_open == buffer[0]))
+                                      | (prb_start & (buffer_new == buffer[0])));
+      end
+      header_write_q <= sec_valid & header_write;
+      header_done_q <= sec_valid & header_done;
+      finish_q <= sec_valid & prb_complete & ~dead_now & ~sec_abort;
+    end
+  end
+
+  always_ff @(posedge section_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rotate_q <= '0;
       low_q <= '0;
       high_q <= '0;
@@ -228,8 +271,6 @@ module realign
       data_q <= '0;
     end else begin
       for (int buffer = 0; buffer < 2; buffer++) begin
-        write_q[buffer] <= sec_valid & ((~unit1_header & (buffer_open == buffer[0]))
-                                      | (prb_start & (buffer_new == buffer[0])));
         if ((buffer_new == buffer[0]) & (prb_start | header_write)) begin
           rotate_q[buffer] <= start_lane;
           low_q[buffer] <= 5'd0;
@@ -241,16 +282,11 @@ module realign
         end
       end
       header_buffer_q <= buffer_new;
-      header_write_q <= sec_valid & header_write;
       header_low_q <= header_low;
       header_high_q <= header_high;
-      header_done_q <= sec_valid & header_done;
-      finish_q <= sec_valid & prb_complete & ~dead_now & ~sec_abort;
       finish_buffer_q <= buffer_open;
       finish_prb_q <= prb_number;
-      if (sec_valid) begin
-        data_q <= sec_data;
-      end
+      data_q <= sec_data;
     end
   end
 
@@ -265,16 +301,38 @@ module realign
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int buffer = 0; buffer < 2; buffer++) begin
+  // Each buffer's clock runs only in its write cycles; the byte range still selects within a write
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+    logic buffer_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_q[buffer]),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
       for (int index = 0; index < PRB_BYTES; index++) begin
-        if (write_q[buffer] & (5'(index) >= low_q[buffer]) & (6'(index) < high_q[buffer])) begin
+        if ((5'(index) >= low_q[buffer]) & (6'(index) < high_q[buffer])) begin
           prb_buffer[buffer][index] <= rotated[buffer][8*(index%8) +: 8];
         end
       end
     end
+  end
+
+  logic header_clk;
+
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_write_q),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
     for (int index = 1; index < HEADER_BYTES - 1; index++) begin
-      if (header_write_q & (3'(index) >= header_low_q) & (3'(index) < header_high_q)) begin
+      if ((3'(index) >= header_low_q) & (3'(index) < header_high_q)) begin
         header[index] <= rotated[header_buffer_q][8*(index+2) +: 8];
       end
     end
@@ -329,14 +387,32 @@ module realign
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      strobe_tag <= '0;
       strobe_seen <= '0;
     end else begin
       for (int index = 0; index < 2; index++) begin
         if (tg_strobe_q[index]) begin
-          strobe_tag[index] <= tg_next_tag_q[TAG_BITS*index +: TAG_BITS];
           strobe_seen[index] <= 1'b1;
         end
+      end
+    end
+  end
+
+  // A carrier's strobe tag loads once a symbol
+  for (genvar index = 0; index < 2; index++) begin : g_strobe
+    logic strobe_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tg_strobe_q[index] | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (strobe_clk)
+    );
+
+    always_ff @(posedge strobe_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        strobe_tag[index] <= '0;
+      end else begin
+        strobe_tag[index] <= tg_next_tag_q[TAG_BITS*index +: TAG_BITS];
       end
     end
   end

@@ -4,6 +4,7 @@ module symbol_release
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // STROBE AND CONFIGURATION
   input  logic [1:0]            strobe_q,       // edge register of tg_strobe
@@ -62,12 +63,33 @@ module symbol_release
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      tag_q <= tag_new;
-      gain_q <= carrier_new ? gain1 : gain0;
-    end
+  logic strobe_clk;
+
+  clock_gate u_strobe_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (strobe_clk)
+  );
+
+  always_ff @(posedge strobe_clk) begin
+    tag_q <= tag_new;
+    gain_q <= carrier_new ? gain1 : gain0;
   end
+
+  // DRAIN CLOCK
+  // The pipeline's payload registers hold while the release is idle: the slot stage does not move without a
+  // strobe, and every later stage and the egress are 0 or unread once busy is 0. So their clock runs from the
+  // strobe to the end of the drain, and during reset, since a reset that is low from time zero has no falling
+  // edge in simulation.
+  logic drain_clk;
+
+  clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (accept | busy | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
 
   // SLOT ADDRESS STAGE
   // Each PRB takes GROUPS cycles: reads of words 0 to 3, the write that empties word 0, then idle.
@@ -125,26 +147,32 @@ module symbol_release
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
-      phase <= 4'd0;
-      slot <= 8'd0;
       access_en <= '0;
       access_we <= 1'b0;
-      bank <= 2'd0;
       first <= 1'b0;
     end else begin
       run <= run_next;
-      phase <= phase_next;
-      slot <= slot_next;
       for (int b = 0; b < BANKS; b++) begin
         access_en[b] <= access_next & (bank_next == 2'(b));
       end
       access_we <= write_next;
-      bank <= bank_next;
       first <= accept;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge drain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= 4'd0;
+      slot <= 8'd0;
+      bank <= 2'd0;
+    end else begin
+      phase <= phase_next;
+      slot <= slot_next;
+      bank <= bank_next;
+    end
+  end
+
+  always_ff @(posedge drain_clk) begin
     access_addr <= addr_next;
   end
 
@@ -164,13 +192,19 @@ module symbol_release
     if (!rst_n) begin
       step_valid <= '0;
       step_first <= '0;
+    end else begin
+      step_valid <= {step_valid[2:0], run};
+      step_first <= {step_first[2:0], first};
+    end
+  end
+
+  always_ff @(posedge drain_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
         step_bank[k] <= 2'd0;
         step_phase[k] <= 4'd0;
       end
     end else begin
-      step_valid <= {step_valid[2:0], run};
-      step_first <= {step_first[2:0], first};
       step_bank[0] <= bank;
       step_phase[0] <= phase;
       for (int k = 1; k < 4; k++) begin
@@ -191,19 +225,34 @@ module symbol_release
   assign read_word = rd_data[64*step_bank[2] +: 64];
   assign read_valid = step_valid[2] & (step_phase[2] < 4'(WRITE_PHASE));
 
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      case (step_phase[2][1:0])
-        2'd0: begin
-          record_tag <= read_word[63:48];
-          record_exponent <= read_word[43:40];
-          record_stream[215:176] <= read_word[39:0];
-        end
-        2'd1: record_stream[175:112] <= read_word;
-        2'd2: record_stream[111:48] <= read_word;
-        default: record_stream[47:0] <= read_word[63:16];
-      endcase
-    end
+  // Each word's fields load once a PRB, from their own gated clock
+  logic [3:0] word_clk;
+
+  for (genvar word = 0; word < WORDS_PER_RECORD; word++) begin : g_word
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_valid & (step_phase[2][1:0] == 2'(word))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk[word])
+    );
+  end
+
+  always_ff @(posedge word_clk[0]) begin
+    record_tag <= read_word[63:48];
+    record_exponent <= read_word[43:40];
+    record_stream[215:176] <= read_word[39:0];
+  end
+
+  always_ff @(posedge word_clk[1]) begin
+    record_stream[175:112] <= read_word;
+  end
+
+  always_ff @(posedge word_clk[2]) begin
+    record_stream[111:48] <= read_word;
+  end
+
+  always_ff @(posedge word_clk[3]) begin
+    record_stream[47:0] <= read_word[63:16];
   end
 
   // TAG CHECK AND FIELD SELECT
@@ -235,7 +284,7 @@ module symbol_release
   end
 
   // A record of another symbol, or an empty one, gives zero mantissas and so zero elements
-  always_ff @(posedge clk) begin
+  always_ff @(posedge drain_clk) begin
     field_mantissas <= tag_match ? groups[step_phase[3]] : '0;
     field_exponent <= record_exponent;
   end
@@ -259,7 +308,7 @@ module symbol_release
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge drain_clk) begin
     product_exponent[0] <= field_exponent;
     product_exponent[1] <= product_exponent[0];
   end
@@ -273,14 +322,14 @@ module symbol_release
     logic [24:0] product_q;
 
     gain_multiply u_multiply_i (
-      .clk      (clk),
+      .clk      (drain_clk),
       .mantissa (field_mantissas[GROUP_BITS - 18*lane - 1 -: 9]),
       .gain     (gain_q),
       .product  (product_i)
     );
 
     gain_multiply u_multiply_q (
-      .clk      (clk),
+      .clk      (drain_clk),
       .mantissa (field_mantissas[GROUP_BITS - 18*lane - 10 -: 9]),
       .gain     (gain_q),
       .product  (product_q)
@@ -300,18 +349,25 @@ module symbol_release
   end
 
   // OUTPUT REGISTER
-  // Every egress bit is 0 while iq_valid is 0
+  // Every egress bit is 0 while iq_valid is 0; the elements are 0 already when the drain clock stops, since
+  // busy covers the cycle that clears them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       iq_valid <= 1'b0;
       iq_cc <= 1'b0;
       iq_first <= 1'b0;
-      iq_i <= '0;
-      iq_q <= '0;
     end else begin
       iq_valid <= product_valid[1];
       iq_cc <= product_valid[1] & carrier_q;
       iq_first <= product_valid[1] & product_first[1];
+    end
+  end
+
+  always_ff @(posedge drain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      iq_i <= '0;
+      iq_q <= '0;
+    end else begin
       iq_i <= product_valid[1] ? result_i : '0;
       iq_q <= product_valid[1] ? result_q : '0;
     end

@@ -4,6 +4,7 @@ module rx_parse
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [1:0]                  port_id,
 
   // INGRESS FROM THE MAC
@@ -80,20 +81,31 @@ module rx_parse
     return data[8*index +: 8];
   endfunction
 
+  // BEAT CLOCK
+  // The frame state, the section count and the section bytes change only with a beat, so their clock runs only
+  // then, and during reset. A reset that is low from time zero has no falling edge in simulation, so these
+  // registers take their reset values from clock edges while rst_n is 0.
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
   // BEAT INDEX AND KEEP RULE
   logic [2:0] beat_index;     // 0 to 3, then 4 for every later beat
   logic       keep_bad;
   logic [3:0] keep_end;       // lanes of the frame in this beat
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_index <= '0;
-    end else if (beat_valid) begin
-      if (beat_last) begin
-        beat_index <= '0;
-      end else if (beat_index != 3'd4) begin
-        beat_index <= beat_index + 3'd1;
-      end
+    end else if (beat_last) begin
+      beat_index <= '0;
+    end else if (beat_index != 3'd4) begin
+      beat_index <= beat_index + 3'd1;
     end
   end
 
@@ -132,12 +144,12 @@ module rx_parse
   assign first_beat = beat_valid & (beat_index == 3'd0);
   assign vlan_now = {lane(beat_data, 4), lane(beat_data, 5)} == 16'h8100;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       vlan <= 1'b0;
-    end else if (beat_valid & beat_last) begin
+    end else if (beat_last) begin
       vlan <= 1'b0;
-    end else if (beat_valid & (beat_index == 3'd1)) begin
+    end else if (beat_index == 3'd1) begin
       vlan <= vlan_now;
     end
   end
@@ -191,7 +203,16 @@ module rx_parse
   assign carrier_pick = ~pcid_match0;
 
   // beat 2 holds size and eAxC ID in both layouts, and sequence, direction and frameId without VLAN
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic fields_clk;
+
+  clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      ((beat_valid & (beat_index == 3'd2)) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk or negedge rst_n) begin
     if (!rst_n) begin
       payload_size_ok_q <= 1'b0;
       carrier_match_q <= 1'b0;
@@ -199,7 +220,7 @@ module rx_parse
       seq_q <= '0;
       frame_q <= '0;
       direction_q <= '0;
-    end else if (beat_valid & (beat_index == 3'd2)) begin
+    end else begin
       payload_size_ok_q <= payload_size >= 16'd9;
       carrier_match_q <= carrier_match;
       carrier_pick_q <= carrier_pick;
@@ -239,61 +260,81 @@ module rx_parse
   assign forward_now = decide_now & type_rma & (port_id == 2'd0);
   assign rma_drop_now = ~frame_decided & decide_now & type_rma & (port_id != 2'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_iq <= 1'b0;
       frame_rma <= 1'b0;
       frame_decided <= 1'b0;
       frame_forward <= 1'b0;
       frame_dropped <= 1'b0;
+    end else if (beat_last) begin
+      frame_iq <= 1'b0;
+      frame_rma <= 1'b0;
+      frame_decided <= 1'b0;
+      frame_forward <= 1'b0;
+      frame_dropped <= 1'b0;
+    end else begin
+      if (decide_event) begin
+        frame_decided <= 1'b1;
+        frame_iq <= decide_now & type_iq;
+        frame_rma <= decide_now & type_rma;
+        frame_forward <= forward_now;
+      end else if (drop_now) begin
+        frame_iq <= 1'b0;
+      end
+      frame_dropped <= (frame_dropped & ~first_beat) | drop_now;
+    end
+  end
+
+  // DROP PULSES
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       ev_frame_drop <= 1'b0;
       ev_rma_drop <= 1'b0;
     end else begin
       ev_frame_drop <= drop_now;
       ev_rma_drop <= rma_drop_now;
-      if (beat_valid & beat_last) begin
-        frame_iq <= 1'b0;
-        frame_rma <= 1'b0;
-        frame_decided <= 1'b0;
-        frame_forward <= 1'b0;
-        frame_dropped <= 1'b0;
-      end else if (beat_valid) begin
-        if (decide_event) begin
-          frame_decided <= 1'b1;
-          frame_iq <= decide_now & type_iq;
-          frame_rma <= decide_now & type_rma;
-          frame_forward <= forward_now;
-        end else if (drop_now) begin
-          frame_iq <= 1'b0;
-        end
-        frame_dropped <= (frame_dropped & ~first_beat) | drop_now;
-      end
     end
   end
 
   // HEADER TO SEQ_WIN
   // hdr_valid is the second register after the beat holding byte h+11: HDR_DELAY = 3 at the ports.
   logic hdr_pass;
+  logic header_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hdr_pass <= 1'b0;
       hdr_valid <= 1'b0;
-      hdr_carrier <= 1'b0;
-      hdr_seq <= '0;
-      hdr_tag <= '0;
       pkt_accept <= 1'b0;
     end else begin
       hdr_pass <= hdr_ok;
       hdr_valid <= hdr_pass;
-      if (hdr_ok) begin
-        hdr_carrier <= carrier_pick_q;
-        hdr_seq <= seq_field;
-        hdr_tag <= {frame_field, symbol_time[15:12], symbol_time[3:0]};
-      end
       if (verdict_valid) begin
         pkt_accept <= verdict_accept;
       end
+    end
+  end
+
+  // The header fields load on every header beat of an IQ frame, a rejected one too, so that the enable is two
+  // gates after flops. Both readers take them only after an accepted header (sec_first one cycle later,
+  // hdr_valid two), and the next header beat comes at least four beats later.
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (hdr_check | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hdr_carrier <= 1'b0;
+      hdr_seq <= '0;
+      hdr_tag <= '0;
+    end else begin
+      hdr_carrier <= carrier_pick_q;
+      hdr_seq <= seq_field;
+      hdr_tag <= {frame_field, symbol_time[15:12], symbol_time[3:0]};
     end
   end
 
@@ -316,11 +357,11 @@ module rx_parse
   assign sec_beat = hdr_ok | (sec_on & beat_valid);
   assign sec_end = payload_ends | beat_last | keep_bad;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       remain <= '0;
       sec_on <= 1'b0;
-    end else if (beat_valid) begin
+    end else begin
       if (beat_index == 3'd2) begin
         remain <= payload_size - (vlan ? 16'd2 : 16'd6);
       end else begin
@@ -341,7 +382,6 @@ module rx_parse
       sec_stop <= '0;
       sec_cut <= 1'b0;
       sec_abort <= 1'b0;
-      sec_data <= '0;
     end else begin
       sec_valid <= sec_beat;
       sec_first <= hdr_ok;
@@ -350,9 +390,14 @@ module rx_parse
       sec_stop <= stop_lane;
       sec_cut <= beat_last & ~(payload_ends & (remain[3:0] <= end_lane));
       sec_abort <= keep_bad;
-      if (beat_valid) begin
-        sec_data <= beat_data;
-      end
+    end
+  end
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sec_data <= '0;
+    end else begin
+      sec_data <= beat_data;
     end
   end
 
@@ -411,27 +456,51 @@ module rx_parse
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      hold_data[write_index] <= beat_data;
-      hold_keep[write_index] <= beat_keep;
-      hold_last[write_index] <= beat_last;
+  // Each entry is loaded only by its own beat, so its clock is gated and its flops need no enable mux
+  for (genvar entry = 0; entry < HOLD_BEATS; entry++) begin : g_hold
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_valid & (write_index == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      hold_data[entry] <= beat_data;
+      hold_keep[entry] <= beat_keep;
+      hold_last[entry] <= beat_last;
     end
   end
+
+  // RMA OUTPUT
+  logic forward_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rma_tvalid <= 1'b0;
+    end else begin
+      rma_tvalid <= pop & hold_forward[read_index];
+    end
+  end
+
+  clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      (pop | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rma_tdata <= '0;
       rma_tkeep <= '0;
       rma_tlast <= 1'b0;
     end else begin
-      rma_tvalid <= pop & hold_forward[read_index];
-      if (pop) begin
-        rma_tdata <= hold_data[read_index];
-        rma_tkeep <= hold_keep[read_index];
-        rma_tlast <= hold_last[read_index];
-      end
+      rma_tdata <= hold_data[read_index];
+      rma_tkeep <= hold_keep[read_index];
+      rma_tlast <= hold_last[read_index];
     end
   end
 

@@ -7,7 +7,8 @@ rtl=${RTL:-rtl}
 mkdir -p "$out"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module hold_room_tb \
   -Mdir "$out/obj" -o hold_room_tb \
-  "$rtl/common/fta_pkg.sv" "$rtl/port/rx_parse.sv" tests/unit/ingress/hold_room_tb.sv \
+  "$rtl/common/fta_pkg.sv" "$rtl/common/clock_gate.sv" tests/unit/release/icg_cell_model.sv "$rtl/port/rx_parse.sv" \
+  tests/unit/ingress/hold_room_tb.sv \
   > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "HOLD_ROOM FAIL: build"; exit 1; }
 
 status=0

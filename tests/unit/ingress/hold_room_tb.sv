@@ -49,7 +49,7 @@ module hold_room_tb;
   logic        ev_rma_drop;
 
   rx_parse dut (
-    .clk, .rst_n, .port_id(2'd0),
+    .clk, .rst_n, .scan_en(1'b0), .port_id(2'd0),
     .rx_tdata, .rx_tkeep, .rx_tvalid, .rx_tlast, .rx_tready,
     .sweep_done(1'b1), .carrier_en(2'b11), .eaxc0(16'h0a10), .eaxc1(16'h0a11),
     .hdr_valid, .hdr_carrier, .hdr_seq, .hdr_tag, .verdict_valid(1'b0), .verdict_accept(1'b0),

@@ -69,7 +69,7 @@ module ingress_tb;
   logic [3:0]  q_grant;
 
   rx_parse u_parse (
-    .clk, .rst_n, .port_id,
+    .clk, .rst_n, .scan_en, .port_id,
     .rx_tdata, .rx_tkeep, .rx_tvalid, .rx_tlast, .rx_tready,
     .sweep_done, .carrier_en, .eaxc0, .eaxc1,
     .hdr_valid, .hdr_carrier, .hdr_seq, .hdr_tag, .verdict_valid, .verdict_accept,
@@ -80,7 +80,7 @@ module ingress_tb;
   );
 
   realign u_realign (
-    .clk, .rst_n,
+    .clk, .rst_n, .scan_en,
     .sec_valid, .sec_first, .sec_lane, .sec_last, .sec_stop, .sec_cut, .sec_abort, .sec_data,
     .sec_carrier, .sec_tag, .pkt_accept,
     .tg_strobe_q, .tg_next_tag_q,

@@ -31,3 +31,12 @@ lint_off -rule SYNCASYNCNET -file "*fta_port.sv" -match "*rst_n*"
 
 // The configuration bank's clock gate also opens while rst_n is 0
 lint_off -rule SYNCASYNCNET -file "*port_regs.sv" -match "*rst_n*"
+
+// Each entry, buffer, word or tag of these arrays is written on its own gated clock
+lint_off -rule MULTIDRIVEN -file "*rx_parse.sv" -match "*hold_*"
+lint_off -rule MULTIDRIVEN -file "*realign.sv" -match "*prb_buffer*"
+lint_off -rule MULTIDRIVEN -file "*realign.sv" -match "*strobe_tag*"
+lint_off -rule MULTIDRIVEN -file "*release.sv" -match "*record_stream*"
+
+// The assertions' reset flag starts at 0 in simulation, so that a random start is not checked before a reset
+lint_off -rule PROCASSINIT -file "*.sv" -match "*reset_seen*"

@@ -35,6 +35,7 @@ module release_tb;
   symbol_release dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .strobe_q      (strobe_q),
     .tg_next_tag_q (tg_next_tag_q),
     .gain0         (gain0),

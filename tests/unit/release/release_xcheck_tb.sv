@@ -28,6 +28,7 @@ module release_xcheck_tb;
   symbol_release dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .strobe_q      (strobe_q),
     .tg_next_tag_q (tg_next_tag_q),
     .gain0         (16'h7fff),
