@@ -130,4 +130,43 @@ module bank
     rd_data <= sram_rdata;
   end
 
+`ifndef SYNTHESIS
+  // From a random start rst_n can read 1 before the top's synchroniser has been reset, with every register
+  // still arbitrary, so the checks start only once this unit has been in reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A_MEN is low in every cycle after one without a granted access, so the macro never repeats an access
+  men_granted: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(rel_en | sweep_write | queue_write) |=> !sram_men)
+    else $error("bank: A_MEN high without a granted access");
+
+  // Rows whose word 0 the SRAM took as empty since the last reset, until the sweep ended
+  logic [SWEEP_RECORDS-1:0] swept_rows;
+  logic                     sweep_ended;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swept_rows <= '0;
+      sweep_ended <= 1'b0;
+    end else begin
+      sweep_ended <= sweep_done;
+      if (sram_men & sram_wen & (sram_addr[1:0] == 2'b00) & (sram_wdata == EMPTY_WORD) & !sweep_ended
+          & (sram_addr[8:2] < 7'(SWEEP_RECORDS))) begin
+        swept_rows[sram_addr[8:2]] <= 1'b1;
+      end
+    end
+  end
+
+  // the sweep has written word 0 of every record as empty by the cycle after its last write reached the pins
+  sweep_complete: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    $rose(sweep_ended) |-> (&swept_rows))
+    else $error("bank: the reset sweep left word 0 of a record unwritten");
+`endif
+
 endmodule

@@ -440,4 +440,35 @@ module fta_port
   // Chains are stitched in the flow; until then the outputs stand tied low
   assign scan_out = '0;
 
+`ifndef SYNTHESIS
+  // From a random start rst_n can read 1 before the top's synchroniser has been reset, with every register
+  // still arbitrary, so the checks start only once this partition has been in reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Pulses whose causes are at least two cycles apart: a packet's verdict, a record, a release, a frame's section
+  // or RMA drop, and each carrier's strobe. Each lasts one cycle. ev_frame_drop is left out, since one-beat
+  // frames back to back drop in consecutive cycles; it is held to its cause below.
+  localparam int PULSES = 20;
+  logic [PULSES-1:0] pulses;
+
+  assign pulses = {ev_accepted, |ev_lost[13:7], |ev_lost[6:0], ev_duplicate, ev_early, ev_late, ev_overflow,
+                   ev_late_record, ev_released, ev_section_drop, ev_rma_drop, tg_strobe_q};
+
+  for (genvar index = 0; index < PULSES; index++) begin : g_pulse
+    pulse_once: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      pulses[index] |=> !pulses[index])
+      else $error("fta_port: pulse %0d held for a second cycle", index);
+  end
+
+  frame_drop_follows: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    ev_frame_drop == $past(parse_frame_drop))
+    else $error("fta_port: ev_frame_drop does not follow its cause");
+`endif
+
 endmodule

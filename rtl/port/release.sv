@@ -375,4 +375,41 @@ module symbol_release
 
   assign busy = run | (|step_valid) | field_valid | product_valid[0] | product_valid[1] | iq_valid;
 
+`ifndef SYNTHESIS
+  // From a random start rst_n can read 1 before the top's synchroniser has been reset, with every register
+  // still arbitrary, so the checks start only once this unit has been in reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Egress cycles of the current release, this one included
+  localparam int ELEMENT_CYCLES = RE_PER_SYMBOL / LANES;
+  logic [11:0] shown_before;
+  logic [11:0] shown;
+
+  assign shown = iq_first ? 12'd1 : shown_before + 12'd1;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shown_before <= '0;
+    end else if (iq_valid) begin
+      shown_before <= shown;
+    end
+  end
+
+  // iq_valid falls in the cycle after a release's last element
+  valid_falls: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (iq_valid & (shown == 12'(ELEMENT_CYCLES))) |=> !iq_valid)
+    else $error("release: iq_valid held after the last element");
+
+  // the gated egress elements are 0 whenever iq_valid is 0
+  egress_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !iq_valid |-> ((iq_i == '0) & (iq_q == '0)))
+    else $error("release: egress elements not 0 outside a release");
+`endif
+
 endmodule
