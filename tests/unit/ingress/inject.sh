@@ -16,6 +16,9 @@ faults=(
 "grant_ignored|wq.sv|s/written\[bank\] = q_req\[bank\] \& q_grant\[bank\];/written[bank] = q_req[bank];/"
 "payload_short_accepted|rx_parse.sv|s/payload_size >= 16'd9/payload_size >= 16'd8/"
 "rma_hold_short|rx_parse.sv|s/localparam int HOLD_BEATS = 3;/localparam int HOLD_BEATS = 2;/"
+"ahead_bit1_stuck|wq.sv|s/ahead\[place\] <= ahead\[place\] - 3'd1;/ahead[place] <= (ahead[place] - 3'd1) \& 3'b101;/"
+"every_place_first|wq.sv|s/first\[place\] = valid\[place\] \& (ahead\[place\] == 3'd0);/first[place] = valid[place];/"
+"strobe_seen_early|realign.sv|s/if (tg_strobe_q\[index\]) begin/if (!tg_strobe_q[index]) begin/"
 )
 
 status=0

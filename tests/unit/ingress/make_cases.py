@@ -440,6 +440,17 @@ def make_cases(seed):
     add_frame(case, frame)
     finish(case, lines)
 
+    # 13: records of tag 0 on both carriers after a reset and before any strobe. The reset leaves the strobe
+    # tags at 0, but no strobe has been seen since, so no record is late.
+    case = begin("tag 0 after reset")
+    case.lines.append(line(9, 8))
+    case.lines.append(config_line(case, 1))
+    for carrier in (0, 1):
+        frame_id = 255
+        frame, _ = iq(case, carrier, 0, sections_of([(60, 4, 0)]), subframe=0)
+        add_frame(case, frame)
+    finish(case, lines)
+
     lines.append(line(0xFF, 0))
     return lines
 
