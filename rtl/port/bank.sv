@@ -141,21 +141,22 @@ module bank
     end
   end
 
-  // A_MEN is low in every cycle after one without a granted access, so the macro never repeats an access
-  men_granted: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !(rel_en | sweep_write | queue_write) |=> !sram_men)
-    else $error("bank: A_MEN high without a granted access");
-
-  // Rows whose word 0 the SRAM took as empty since the last reset, until the sweep ended
-  logic [SWEEP_RECORDS-1:0] swept_rows;
+  // Checks are clocked immediate assertions, since the four-state benches run this unit in Icarus
+  logic                     granted_before;      // a granted access in the cycle before
+  logic [SWEEP_RECORDS-1:0] swept_rows;          // rows whose word 0 the SRAM took as empty since the reset
   logic                     sweep_ended;
+  logic                     sweep_checked;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      granted_before <= 1'b0;
       swept_rows <= '0;
       sweep_ended <= 1'b0;
+      sweep_checked <= 1'b0;
     end else begin
+      granted_before <= rel_en | sweep_write | queue_write;
       sweep_ended <= sweep_done;
+      sweep_checked <= sweep_ended;
       if (sram_men & sram_wen & (sram_addr[1:0] == 2'b00) & (sram_wdata == EMPTY_WORD) & !sweep_ended
           & (sram_addr[8:2] < 7'(SWEEP_RECORDS))) begin
         swept_rows[sram_addr[8:2]] <= 1'b1;
@@ -163,10 +164,21 @@ module bank
     end
   end
 
-  // the sweep has written word 0 of every record as empty by the cycle after its last write reached the pins
-  sweep_complete: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    $rose(sweep_ended) |-> (&swept_rows))
-    else $error("bank: the reset sweep left word 0 of a record unwritten");
+  always @(posedge clk) begin
+    if (rst_n & reset_seen) begin
+      // A_MEN is low in every cycle after one without a granted access, so the macro never repeats an access
+      if (!granted_before) begin
+        men_granted: assert (!sram_men)
+          else $error("bank: A_MEN high without a granted access");
+      end
+
+      // the sweep has written word 0 of every record as empty by the cycle after its last write left the pins
+      if (sweep_ended & !sweep_checked) begin
+        sweep_complete: assert (&swept_rows)
+          else $error("bank: the reset sweep left word 0 of a record unwritten");
+      end
+    end
+  end
 `endif
 
 endmodule

@@ -401,15 +401,32 @@ module symbol_release
     end
   end
 
-  // iq_valid falls in the cycle after a release's last element
-  valid_falls: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    (iq_valid & (shown == 12'(ELEMENT_CYCLES))) |=> !iq_valid)
-    else $error("release: iq_valid held after the last element");
+  // Checks are clocked immediate assertions, since the four-state benches run this unit in Icarus
+  logic last_shown;      // the cycle before showed a release's last element
 
-  // the gated egress elements are 0 whenever iq_valid is 0
-  egress_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !iq_valid |-> ((iq_i == '0) & (iq_q == '0)))
-    else $error("release: egress elements not 0 outside a release");
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_shown <= 1'b0;
+    end else begin
+      last_shown <= iq_valid & (shown == 12'(ELEMENT_CYCLES));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n & reset_seen) begin
+      // iq_valid falls in the cycle after a release's last element
+      if (last_shown) begin
+        valid_falls: assert (!iq_valid)
+          else $error("release: iq_valid held after the last element");
+      end
+
+      // the gated egress elements are 0 whenever iq_valid is 0
+      if (!iq_valid) begin
+        egress_idle: assert ((iq_i == '0) & (iq_q == '0))
+          else $error("release: egress elements not 0 outside a release");
+      end
+    end
+  end
 `endif
 
 endmodule

@@ -45,8 +45,11 @@ for entry in "${faults[@]}"; do
     echo "INJECT $name: bench $bench passed, the fault was missed"
     status=1
   else
-    echo "INJECT $name: bench $bench failed, as it must ($(grep -m1 -E 'BENCH FAIL' "$copy/run.log" | sed 's/.*BENCH FAIL/BENCH FAIL/'))"
-    grep -q "BENCH FAIL" "$copy/run.log" || { echo "INJECT $name: the bench stopped without a verdict"; status=1; }
+    # the bench's own verdict, or one of the units' assertions, which stops the run before the verdict
+    echo "INJECT $name: bench $bench failed, as it must ($(grep -h -m1 -E 'BENCH FAIL|Assertion failed' "$copy/run.log" \
+      $copy/build/*/run.log | sed -e 's/.*BENCH FAIL/BENCH FAIL/' -e 's/.*Assertion failed in /assertion /' | head -1))"
+    grep -qE "BENCH FAIL|Assertion failed" "$copy/run.log" $copy/build/*/run.log \
+      || { echo "INJECT $name: the bench stopped without a verdict"; status=1; }
   fi
 done
 exit $status
