@@ -453,22 +453,38 @@ module fta_port
 
   // Pulses whose causes are at least two cycles apart: a packet's verdict, a record, a release, a frame's section
   // or RMA drop, and each carrier's strobe. Each lasts one cycle. ev_frame_drop is left out, since one-beat
-  // frames back to back drop in consecutive cycles; it is held to its cause below.
+  // frames back to back drop in consecutive cycles; it is held to its cause instead.
   localparam int PULSES = 20;
   logic [PULSES-1:0] pulses;
+  logic [PULSES-1:0] pulses_before;      // the pulses of the cycle before
+  logic              frame_drop_before;  // the parser's frame drop of the cycle before
 
   assign pulses = {ev_accepted, |ev_lost[13:7], |ev_lost[6:0], ev_duplicate, ev_early, ev_late, ev_overflow,
                    ev_late_record, ev_released, ev_section_drop, ev_rma_drop, tg_strobe_q};
 
-  for (genvar index = 0; index < PULSES; index++) begin : g_pulse
-    pulse_once: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      pulses[index] |=> !pulses[index])
-      else $error("fta_port: pulse %0d held for a second cycle", index);
+  // Checks are clocked immediate assertions on registered copies, which hold from a random start too
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulses_before <= '0;
+      frame_drop_before <= 1'b0;
+    end else begin
+      pulses_before <= pulses;
+      frame_drop_before <= parse_frame_drop;
+    end
   end
 
-  frame_drop_follows: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    ev_frame_drop == $past(parse_frame_drop))
-    else $error("fta_port: ev_frame_drop does not follow its cause");
+  always @(posedge clk) begin
+    if (rst_n & reset_seen) begin
+      for (int index = 0; index < PULSES; index++) begin : pulse_check
+        if (pulses_before[index]) begin
+          pulse_once: assert (!pulses[index])
+            else $error("fta_port: pulse %0d held for a second cycle", index);
+        end
+      end
+      frame_drop_follows: assert (ev_frame_drop == frame_drop_before)
+        else $error("fta_port: ev_frame_drop does not follow its cause");
+    end
+  end
 `endif
 
 endmodule
