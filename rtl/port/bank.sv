@@ -71,7 +71,18 @@ module bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Address and write data load only for a granted access, so they hold between accesses while the control
+  // flops above return to idle. The sweep's writes keep the gate open from reset until the sweep ends.
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (rel_en | !sweep_done | queue_write | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (rel_en) begin
       sram_addr <= rel_addr;
       sram_wdata <= rel_wdata;
@@ -118,5 +129,56 @@ module bank
   always_ff @(posedge capture_clk) begin
     rd_data <= sram_rdata;
   end
+
+`ifndef SYNTHESIS
+  // From a random start rst_n can read 1 before the top's synchroniser has been reset, with every register
+  // still arbitrary, so the checks start only once this unit has been in reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Checks are clocked immediate assertions, since the four-state benches run this unit in Icarus
+  logic                     granted_before;      // a granted access in the cycle before
+  logic [SWEEP_RECORDS-1:0] swept_rows;          // rows whose word 0 the SRAM took as empty since the reset
+  logic                     sweep_ended;
+  logic                     sweep_checked;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      granted_before <= 1'b0;
+      swept_rows <= '0;
+      sweep_ended <= 1'b0;
+      sweep_checked <= 1'b0;
+    end else begin
+      granted_before <= rel_en | sweep_write | queue_write;
+      sweep_ended <= sweep_done;
+      sweep_checked <= sweep_ended;
+      if (sram_men & sram_wen & (sram_addr[1:0] == 2'b00) & (sram_wdata == EMPTY_WORD) & !sweep_ended
+          & (sram_addr[8:2] < 7'(SWEEP_RECORDS))) begin
+        swept_rows[sram_addr[8:2]] <= 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n & reset_seen) begin
+      // A_MEN is low in every cycle after one without a granted access, so the macro never repeats an access
+      if (!granted_before) begin
+        men_granted: assert (!sram_men)
+          else $error("bank: A_MEN high without a granted access");
+      end
+
+      // the sweep has written word 0 of every record as empty by the cycle after its last write left the pins
+      if (sweep_ended & !sweep_checked) begin
+        sweep_complete: assert (&swept_rows)
+          else $error("bank: the reset sweep left word 0 of a record unwritten");
+      end
+    end
+  end
+`endif
 
 endmodule

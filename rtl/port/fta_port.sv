@@ -71,13 +71,30 @@ module fta_port
     if (!rst_n) begin
       tg_valid_q <= 1'b0;
       tg_strobe_q <= 2'b00;
-      tg_next_tag_q <= '0;
       tg_remain_q <= '0;
     end else begin
       tg_valid_q <= tg_valid;
       tg_strobe_q <= tg_strobe;
-      tg_next_tag_q <= tg_next_tag;
       tg_remain_q <= tg_remain;
+    end
+  end
+
+  // The next tags move once a symbol and at an epoch load, with no strobe of their own at this edge, so their
+  // clock runs when the bus differs from the register
+  logic tag_clk;
+
+  clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      ((tg_next_tag != tg_next_tag_q) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tg_next_tag_q <= '0;
+    end else begin
+      tg_next_tag_q <= tg_next_tag;
     end
   end
 
@@ -93,17 +110,50 @@ module fta_port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_req_q <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      reg_req_q <= reg_req;
+      reg_ack <= regs_ack;
+    end
+  end
+
+  // The request's fields are read only with reg_req_q, so they load only with a request
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (reg_req | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       reg_we_q <= 1'b0;
       reg_addr_q <= '0;
       reg_wdata_q <= '0;
-      reg_ack <= 1'b0;
-      reg_rdata <= '0;
     end else begin
-      reg_req_q <= reg_req;
       reg_we_q <= reg_we;
       reg_addr_q <= reg_addr;
       reg_wdata_q <= reg_wdata[15:0];
-      reg_ack <= regs_ack;
+    end
+  end
+
+  // The answer is 0 except in the cycle after a read's answer, so it moves only when one of the two acknowledge
+  // stages is high
+  logic answer_clk;
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (regs_ack | reg_ack | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else begin
       reg_rdata <= regs_rdata;
     end
   end
@@ -171,6 +221,7 @@ module fta_port
   rx_parse u_parse (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .port_id        (port_id),
     .rx_tdata       (rx_tdata),
     .rx_tkeep       (rx_tkeep),
@@ -250,6 +301,7 @@ module fta_port
   realign u_align (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .sec_valid       (sec_valid),
     .sec_first       (sec_first),
     .sec_lane        (sec_lane),
@@ -336,6 +388,7 @@ module fta_port
   symbol_release u_release (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .strobe_q      (tg_strobe_q),
     .tg_next_tag_q (tg_next_tag_q),
     .gain0         (gain0),
@@ -386,5 +439,52 @@ module fta_port
   // SCAN
   // Chains are stitched in the flow; until then the outputs stand tied low
   assign scan_out = '0;
+
+`ifndef SYNTHESIS
+  // From a random start rst_n can read 1 before the top's synchroniser has been reset, with every register
+  // still arbitrary, so the checks start only once this partition has been in reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Pulses whose causes are at least two cycles apart: a packet's verdict, a record, a release, a frame's section
+  // or RMA drop, and each carrier's strobe. Each lasts one cycle. ev_frame_drop is left out, since one-beat
+  // frames back to back drop in consecutive cycles; it is held to its cause instead.
+  localparam int PULSES = 20;
+  logic [PULSES-1:0] pulses;
+  logic [PULSES-1:0] pulses_before;      // the pulses of the cycle before
+  logic              frame_drop_before;  // the parser's frame drop of the cycle before
+
+  assign pulses = {ev_accepted, |ev_lost[13:7], |ev_lost[6:0], ev_duplicate, ev_early, ev_late, ev_overflow,
+                   ev_late_record, ev_released, ev_section_drop, ev_rma_drop, tg_strobe_q};
+
+  // Checks are clocked immediate assertions on registered copies, which hold from a random start too
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulses_before <= '0;
+      frame_drop_before <= 1'b0;
+    end else begin
+      pulses_before <= pulses;
+      frame_drop_before <= parse_frame_drop;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n & reset_seen) begin
+      for (int index = 0; index < PULSES; index++) begin : pulse_check
+        if (pulses_before[index]) begin
+          pulse_once: assert (!pulses[index])
+            else $error("fta_port: pulse %0d held for a second cycle", index);
+        end
+      end
+      frame_drop_follows: assert (ev_frame_drop == frame_drop_before)
+        else $error("fta_port: ev_frame_drop does not follow its cause");
+    end
+  end
+`endif
 
 endmodule
