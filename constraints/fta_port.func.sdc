@@ -45,8 +45,10 @@ set_output_delay {*}$outside -min 0.0 $north_outputs
 
 # RESET
 # The top's synchroniser drives rst_n without a register between: a synchronous input, so
-# recovery and removal are timed against the north-edge budget
-set_input_delay {*}$outside -max 5.0 [get_ports rst_n]
+# recovery and removal are timed against its budget. One flop at the top drives it, and the partition's clock
+# gates take it into their enables, whose clock pins lie ahead of their registers: the top keeps 4.0 ns of the
+# north edge's 8.25 ns for it and the partition 4.25 ns (doc/constraints.rst, Port budgets in func)
+set_input_delay {*}$outside -max 4.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # STRAP

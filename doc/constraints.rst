@@ -133,9 +133,13 @@ below hold before and after the clock tree. Minimum delays are 0.0 ns throughout
      - registered on both sides: 8.25 ns split into 5.0 ns for the top and 3.25 ns for the partition
    * - ``rst_n``
      - north
-     - 5.0 ns
+     - 4.0 ns
      - \-
-     - a synchronous input, timed by recovery and removal, with the north-edge split
+     - a synchronous input, timed by recovery and removal. One flop at the top, its reset synchroniser, drives
+       it, and from release 1.2 the partition's clock gates take it into their enables, whose clock pins lie
+       about 1.1 ns ahead of their registers (run clock-tree-trial-2). The split is 4.0 ns for the top and 4.25
+       ns for the partition. On release 1.1's build (make-signoff-10) flat timing at slow brings it to the four
+       partitions' first reset buffers 1.75 to 3.71 ns after their registers' mean clock arrival (run rst-budget-1)
    * - ``port_id``
      - north
      - 5.0 ns

@@ -34,6 +34,13 @@ driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
+name = "rst_n"                 # the top's reset synchroniser, one flop: 4.0 ns to the top, 4.25 ns for the clock gates' enables
+modes = ["func"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
 name = "*"                     # north edge: the period less uncertainty, 5.0 ns to the top's side of the channel
 modes = ["func"]
 input_ns = [0.0, 5.0]
