@@ -17,7 +17,8 @@
 
 # Masters of the buffers that the tree is built from, with the load in fF that each drives at most by the sizing
 # rule below (about 10 fF of load per unit of drive), and the input pin capacitance in fF at the slow corner
-# (the kit's slow Liberty)
+# (the kit's slow Liberty). The frozen partition's placement sets its own, sized to the load
+# (flow/fta_port/place.tcl); the ECO keeps this one.
 set scan_tree_buffers {sg13g2_buf_1 10 2.12 sg13g2_buf_2 20 2.45 sg13g2_buf_4 40 3.46 sg13g2_buf_8 80 8.00 sg13g2_buf_16 1e9 15.92}
 set scan_tree_fanout 8
 # Name prefix of the tree's cells and nets
