@@ -81,3 +81,26 @@ measure-clock-faults-port: $(PORT_DIR)/5_place.odb $(PORT_DIR)/6_cts.odb ## meas
 	tests/cases/clock_faults.sh $(PORT_DIR)/5_place.odb $(PORT_DIR)/6_cts.odb $(PORT_DIR)/faults
 
 .PHONY: measure-clock-faults-port
+
+# CLOCK AND SCAN-ENABLE TREES OF A BUILD
+# The partition's final database of a build folder (TREE_BUILD, build unless set), with sign-off's instance power of
+# that build; the reports go to TREE_OUT (the build's report folder unless set)
+TREE_BUILD ?= build
+TREE_OUT ?= $(TREE_BUILD)/flow/fta_port/reports
+TREE_PORT := $(TREE_BUILD)/flow/fta_port
+
+report-clock-tree-port: ## clock tree cells by role and master, their area and sign-off power, and each gate's subtree (TREE_BUILD, TREE_OUT)
+	@mkdir -p $(TREE_OUT)
+	ODB=$(TREE_PORT)/8_final.odb INSTANCE_POWER=$(TREE_PORT)/signoff/power/instances.tsv OUT=$(TREE_OUT)/clock_tree.txt \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/report_clock_tree.tcl > $(TREE_OUT)/clock_tree.log 2>&1 \
+	  || { tail -5 $(TREE_OUT)/clock_tree.log; exit 1; }
+	@cat $(TREE_OUT)/clock_tree.txt
+
+report-scan-tree-port: ## scan-enable tree buffers by master, area, depth, worst transition and scan_en setup at slow, sign-off power (TREE_BUILD, TREE_OUT)
+	@mkdir -p $(TREE_OUT)
+	ODB=$(TREE_PORT)/8_final.odb SPEF_PREFIX=$(TREE_PORT)/8_final INSTANCE_POWER=$(TREE_PORT)/signoff/power/instances.tsv \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/report_scan_tree.tcl > $(TREE_OUT)/scan_tree.log 2>&1 \
+	  || { tail -5 $(TREE_OUT)/scan_tree.log; exit 1; }
+	@grep -h '^SCAN_TREE' $(TREE_OUT)/scan_tree.log | tee $(TREE_OUT)/scan_tree.txt
+
+.PHONY: report-clock-tree-port report-scan-tree-port
