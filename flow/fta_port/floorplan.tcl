@@ -22,13 +22,16 @@ set_dft_config -max_chains 4 -clock_mixing no_mix
 scan_replace
 
 # OUTLINE
-# 2.5:1, sized so that cells and SRAMs fill 56% of the core
-set utilization 0.56
-set aspect 2.5
+# 2.5:1. Release 1.1's first synthesis sized it so that cells and SRAMs filled 56% of the core; the outline stays
+# as it was then, since the top's floorplan and pins are built around it, and later netlists only fill it
+set die_width 2154.72
+set die_height 861.84
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,17 +46,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
-# Die height h from (2.5 h - 2 mx)(h - 2 my) = core area
-set a $aspect
-set b [expr {-2.0 * ($margin_x + $aspect * $margin_y)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
-set core_width [expr {$die_width - 2 * $margin_x}]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
