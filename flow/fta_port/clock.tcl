@@ -105,6 +105,86 @@ read_constraints $sdc_flow
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
+
+# GATE BRANCHES
+# The tree builder balances the gates' subtrees against the rest only coarsely: on the gated RTL their registers'
+# mean arrivals at slow lay from 0.39 ns before to 0.26 ns after the mean of the registers on no gate (run
+# clock-tree-trial-2). A gate whose registers are early on that mean by more than 0.1 ns gets a buffer in front of
+# its clock pin, one a round, about 0.1 ns each at slow; its enable gains the same time. Registers on no gate
+# spread by about 0.5 ns themselves, so late gates are left as they are.
+proc slow_clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set arrival ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner] && $corner eq "slow"} {
+      set arrival [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  if {$arrival eq ""} {
+    error "no clock arrival at slow on [get_full_name $pin]"
+  }
+  return $arrival
+}
+
+proc mean_slow_clock_arrival {pins} {
+  return [expr {[tcl::mathop::+ {*}[lmap pin $pins {slow_clock_arrival $pin}]] / [llength $pins]}]
+}
+
+# The gate above a register's clock pin, through the tree's buffers; none on the port's own tree
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set gate_registers [dict create]
+set free_registers {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[[[$pin instance] cell] name] in $macros} continue
+  set gate [gate_above [sta::sta_to_db_pin $pin]]
+  if {$gate eq ""} {
+    lappend free_registers $pin
+  } else {
+    dict lappend gate_registers [$gate getName] $pin
+  }
+}
+set balance_buffers 0
+if {[llength $free_registers] && [dict size $gate_registers]} {
+  for {set round 0} {$round < 6} {incr round} {
+    sta::worst_slack_cmd max
+    set target [mean_slow_clock_arrival $free_registers]
+    set added 0
+    dict for {name pins} $gate_registers {
+      set mean [mean_slow_clock_arrival $pins]
+      if {$target - $mean < 0.1} continue
+      set clock_pin [[sta::find_instance $name] find_pin CLK]
+      lassign [[[$block findInst $name] findITerm CLK] getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkbuf_gate_$balance_buffers -net_name clknet_gate_$balance_buffers
+      puts [format "BALANCE %s: registers' mean %.3f ns at slow, %.3f ns on no gate" $name $mean $target]
+      incr added
+      incr balance_buffers
+    }
+    if {$added == 0} break
+    estimate_parasitics -placement
+  }
+}
+stage_metric clock_gate_buffers $balance_buffers
+detailed_placement
+estimate_parasitics -placement
 report_stage_clock $sram_clock_pins
 
 repair_timing -setup -hold -hold_margin 0.05 -repair_tns 100 -verbose
