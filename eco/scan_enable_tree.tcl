@@ -17,9 +17,13 @@
 
 # Masters of the buffers that the tree is built from, with the load in fF that each drives at most by the sizing
 # rule below (about 10 fF of load per unit of drive), and the input pin capacitance in fF at the slow corner
-# (the kit's slow Liberty). The frozen partition's placement sets its own, sized to the load
-# (flow/fta_port/place.tcl); the ECO keeps this one.
+# (the kit's slow Liberty). The ECO builds with this one.
 set scan_tree_buffers {sg13g2_buf_1 10 2.12 sg13g2_buf_2 20 2.45 sg13g2_buf_4 40 3.46 sg13g2_buf_8 80 8.00 sg13g2_buf_16 1e9 15.92}
+# The frozen partition's tree is sized to its load (flow/fta_port/place.tcl and clock.tcl): each buffer the
+# smallest whose rising output transition at slow stays within 0.2 ns from a 0.33 ns input (the kit's slow
+# Liberty). The ECO's rule gave 514 sg13g2_buf_8 and 86 sg13g2_buf_16 of 604 cells, 16,063 um2 (run
+# scan-tree-size-1).
+set scan_tree_buffers_by_load {sg13g2_buf_1 29 2.12 sg13g2_buf_2 58 2.45 sg13g2_buf_4 114 3.46 sg13g2_buf_8 233 8.00 sg13g2_buf_16 1e9 15.92}
 set scan_tree_fanout 8
 # Name prefix of the tree's cells and nets
 if {![info exists ::scan_tree_prefix]} {
@@ -275,4 +279,37 @@ proc scan_tree_rebuild {port} {
     dict incr masters [[$inst getMaster] getName]
   }
   puts "SCAN_TREE $port: [llength $buffers] buffers removed, [llength $diodes] diodes kept, [llength $::scan_tree_new] added ([join [lmap {m n} $masters {string cat $n " " $m}] {, }]); root [$root getName] $master"
+}
+
+# Sizes each buffer of a branch again for the load that its net drives now, from the leaves up, by the table in
+# use; the gates' branch needs it once the clock tree has moved the gates. Returns the number of buffers resized.
+proc scan_tree_resize_branch {branch} {
+  set block [ord::get_db_block]
+  set levels {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^${::scan_tree_prefix}_${branch}_l(\\d+)_\\d+\$" [$inst getName] -> level]} {
+      dict lappend levels $level $inst
+    }
+  }
+  set resized 0
+  foreach level [lsort -integer [dict keys $levels]] {
+    foreach inst [dict get $levels $level] {
+      set loads {}
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $::scan_tree_diode} continue
+        set load_inst [$iterm getInst]
+        set master [[$load_inst getMaster] getName]
+        set index [lsearch -exact $::scan_tree_buffers $master]
+        set input_ff [expr {$index >= 0 ? [lindex $::scan_tree_buffers [expr {$index + 2}]] : [scan_tree_pin_ff $iterm]}]
+        lappend loads [list {*}[scan_tree_centre $load_inst] $iterm $input_ff]
+      }
+      lassign [scan_tree_centre $inst] x y
+      set master [lindex [scan_tree_size_for [scan_tree_load_ff $x $y $loads]] 0]
+      if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr resized
+      }
+    }
+  }
+  return $resized
 }

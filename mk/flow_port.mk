@@ -121,7 +121,7 @@ pictures-port: $(PORT_DIR)/3_pdn.odb $(PORT_DIR)/5_place.odb ## PNGs of the grid
 
 # CLOCK TREE
 $(PORT_STAMPS)/cts.md5: $(PORT_DIR)/5_place.odb FORCE
-	$(call content_stamp,$< flow/fta_port/clock.tcl $(PORT_FLOW))
+	$(call content_stamp,$< flow/fta_port/clock.tcl eco/scan_enable_tree.tcl $(PORT_FLOW))
 
 $(PORT_DIR)/6_cts.odb: $(PORT_STAMPS)/cts.md5
 	@rm -f $(PORT_DIR)/reports/6_cts.metrics

@@ -183,6 +183,15 @@ if {[llength $free_registers] && [dict size $gate_registers]} {
   }
 }
 stage_metric clock_gate_buffers $balance_buffers
+
+# SCAN ENABLE TO THE GATES
+# The tree builder has moved each gate to its registers, away from where placement built scan_en's branch to the
+# gates (eco/scan_enable_tree.tcl): that branch's buffers are sized again for the loads they drive now. On the
+# gated RTL one sg13g2_buf_4 of it then drove 0.270 pF, and scan_en reached a gate with 0.068 ns to spare at slow
+# (run flow-trial-2).
+source eco/scan_enable_tree.tcl
+set scan_tree_buffers $scan_tree_buffers_by_load
+stage_metric scan_tree_gate_buffers_resized [scan_tree_resize_branch gates]
 detailed_placement
 estimate_parasitics -placement
 report_stage_clock $sram_clock_pins

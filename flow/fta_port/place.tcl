@@ -41,10 +41,7 @@ stage_load 4_global_place
 # of sg13g2_buf_1 took the banks' read-data registers 0.068 ns short (run make-signoff-9, first pass). The tree is
 # built for arrival instead (eco/scan_enable_tree.tcl): the gates on a branch of their own off the port buffer,
 # the flops in groups of at most 8 by bisection, each buffer at its loads' centroid, sized by its load.
-# Each buffer is the smallest whose rising output transition at slow stays within 0.2 ns from a 0.33 ns input
-# (the kit's slow Liberty): in fF, the most that each drives, and its input capacitance. The ECO's rule of 10 fF
-# a unit of drive gave 514 sg13g2_buf_8 and 86 sg13g2_buf_16 of 604 cells, 16,063 um2 (run scan-tree-size-1).
-set scan_tree_buffers {sg13g2_buf_1 29 2.12 sg13g2_buf_2 58 2.45 sg13g2_buf_4 114 3.46 sg13g2_buf_8 233 8.00 sg13g2_buf_16 1e9 15.92}
+set scan_tree_buffers $scan_tree_buffers_by_load
 scan_tree_rebuild scan_en
 
 estimate_parasitics -placement
