@@ -102,3 +102,7 @@ views-7,2026-12-24,both,"make view-boundary on make-signoff-10's ECO views (rele
 integration-figures-2,2026-12-24,both,"integration notes' prose brought to make-signoff-10 (698befb): frozen and partition ECO figures re-read and equal to make-signoff-9's; top ECO SIGNOFF PASS (31 passed) in place of make-signoff-5's figures; abstracts, 16 plain SDC checks, top view clock tree paths and ECO change counts from its hand-off; 7 script sessions on copies gave make-signoff-9's figures",not measured,not measured,not measured,not measured,not run,not measured,integration-figures-2.rst
 ci-14,2026-12-24,both,"make ci through .ci/run at b8c6282 (README as release 1.1's record) in a clean clone with an empty HOME: 19 passed, 0 failed (01:26 to 01:35 UTC, 564 s)",not measured,not measured,not measured,not measured,not run,not measured,make-signoff-10.rst
 views-8,2026-12-24,both,"release 1.0 rebuilt at 71a5845 (partition md5 equal to 1.0's, top not), make view-boundary: clock pins 7.9 to 8.9 ps late at slow against 18.4 to 19.1 ps in 1.1; partition clk net and top partition clock nets the same in both; the change is in 1.1's top build",not measured,not measured,not measured,not measured,not run,not measured,views-8.rst
+clock-tree-1.1,2026-12-24,fta_port,"clock tree of make-signoff-10's final partition (release 1.1) by scripts/report_clock_tree.tcl: 1,210 cells, 29,333.4 um2 (869 sg13g2_buf_8, 135 buf_16, 195 dummy loads, 10 gates), 9.392 mW, equal to sign-off's clock power",not measured,not measured,not measured,not measured,not run,not measured,clock-tree-1.1/README.rst
+scan-tree-size-1,2026-12-24,fta_port,"5_place with scan_en's tree sized to its load (e7e2554) on release 1.1's RTL: 602 buffers, 6,156 um2 (512 sg13g2_buf_2) against 603 and 16,038 um2 (513 buf_8, 86 buf_16); scan_en setup at slow after the tree +0.453 ns to flops, +0.518 ns to gates; scan_en and test_mode at activity 0 in sign-off's power run",0.029,0.000,-0.286,0 (estimate),not run,414244,scan-tree-size-1.rst
+clock-tree-trial-1,2026-12-24,fta_port,"6_cts, five clock tree options on release 1.1's placement; taken: sg13g2_buf_2 leaves and no dummy loads, tree 18,897 um2 against 29,079, 7.55 mW against 10.49 mW (typical, estimate), skew 0.476 ns against 0.426",0.042,0.000,0.033,not measured,not run,446052,clock-tree-trial-1.rst
+clock-tree-trial-2,2026-12-24,fta_port,"6_cts on the gated RTL (76d15e1) in 1.1's outline: sg13g2_buf_8 root and gates' branches balanced, tree 26,136 um2 against 35,673, skew 0.561 ns against 0.744, 343 hold buffers against 560; setup misses on gate enables driven from rst_n",-0.106,-0.115,0.048,not measured,not run,431326,clock-tree-trial-2.rst
