@@ -18,18 +18,20 @@ foreach inst [$block getInsts] {
 
 # REGISTER TREE
 # The kit's fanout limit of 8 binds the tree's leaves too. Each clock gate gets a tree of its own below it, and the
-# tree builder moves the gate to that tree's root, near its registers' centroid; the gates then hang on the tree above
-# as its sinks, and the tree builder balances their latency against the ungated registers with delay buffers.
+# tree builder moves the gate to that tree's root, near its registers' centroid; the gates then hang on the tree
+# above as its sinks, and the tree builder balances their latency against the ungated registers with delay buffers.
 # Leaf buffers are sized to their load: left to choose, the tree builder takes the buffer that drives a wire across
-# the whole core (sg13g2_buf_8) for a leaf that drives at most 8 clock pins within 60 um. Dummy loads are left
-# out: in release 1.1's tree they were 195 cells and 2,390 um2, and without them the skew at slow moved by 2 ps
-# (run clock-tree-trial-1). The tree builder also takes the root buffer for its latency-balancing delay buffers and
-# for the upper levels of each gate's tree where it clusters no sinks (131 sinks or fewer in the gated RTL): with
-# sg13g2_buf_16 the gated RTL's tree held 447 of them, 20,276 um2; sg13g2_buf_8 serves there, and at the root, and
-# lowers the insertion (run clock-tree-trial-2).
+# the whole core (sg13g2_buf_8) for a leaf that drives at most 8 clock pins within 60 um. sg13g2_buf_2 leaves met
+# sign-off's 150 ps at typical on estimates, but after routing 199 of the 540 passed the route stage's 0.15 ns at
+# slow, and that stage sized them up to sg13g2_buf_16 (run flow-trial-1): the leaves are sg13g2_buf_4.
+# Dummy loads are left out: in release 1.1's tree they were 195 cells and 2,390 um2, and without them the skew at
+# slow moved by 2 ps (run clock-tree-trial-1). The tree builder also takes the root buffer for its latency-balancing
+# delay buffers and for the upper levels of each gate's tree where it clusters no sinks (131 sinks or fewer in the
+# gated RTL): with sg13g2_buf_16 the gated RTL's tree held 447 of them, 20,276 um2; sg13g2_buf_8 serves there, and
+# at the root, and lowers the insertion (run clock-tree-trial-2).
 clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load \
+  -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \
   -distance_between_buffers 100 -repair_clock_nets
 
 # CLOCK FANOUT
