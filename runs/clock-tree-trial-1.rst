@@ -47,7 +47,9 @@ the whole core, 2,135 um, where a leaf drives at most 8 clock pins within 60 um.
 - Without ``sg13g2_buf_8`` in the buffer list (leaf2nd_b24) the trunks take 0.57 ns more insertion, the skew rises to
   0.613 ns and hold repair adds 70 buffers, for 0.8 mW less. Not taken: sign-off's port skew allows 0.5 ns from the
   mean at slow.
-- leaf2nd is what ``flow/fta_port/clock.tcl`` now builds (commit e7e2554).
+- Commit e7e2554 took leaf2nd. After routing, the route stage's own clock limit (0.15 ns at slow on the extracted
+  wires) caught 199 of its 540 ``sg13g2_buf_2`` leaves and swapped them for ``sg13g2_buf_16`` (run flow-trial-1,
+  pass 2), so commit f8b1a82 builds the leaves of leaf4 without dummy loads.
 
 The worst clock slews above are on trunk nets of the register tree that drive a few registers over 775 to 840 um
 (``clknet_6_14_0_clk_regs`` in 1.1). Placement estimates overstate them: the same pin read 155 ps here and 92 ps in

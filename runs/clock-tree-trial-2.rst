@@ -13,8 +13,8 @@ Gated RTL
 ---------
 
 =====================================  =============  =============  =============  =============
-figure                                 rtl12, 1.1     rtl12, e7e2554  1.1 outline,   1.1 outline,
-                                       options [1]                   e7e2554 [2]    buf_8 root
+figure                                 rtl12, 1.1     rtl12,         1.1 outline,   1.1 outline,
+                                       options [1]    e7e2554        e7e2554 [2]    buf_8 root
 =====================================  =============  =============  =============  =============
 root buffer                            buf_16         buf_16         buf_16         buf_8
 leaf buffer, dummy loads               buf_8, yes     buf_2, no      buf_2, no      buf_2, no

@@ -106,3 +106,5 @@ clock-tree-1.1,2026-12-24,fta_port,"clock tree of make-signoff-10's final partit
 scan-tree-size-1,2026-12-24,fta_port,"5_place with scan_en's tree sized to its load (e7e2554) on release 1.1's RTL: 602 buffers, 6,156 um2 (512 sg13g2_buf_2) against 603 and 16,038 um2 (513 buf_8, 86 buf_16); scan_en setup at slow after the tree +0.453 ns to flops, +0.518 ns to gates; scan_en and test_mode at activity 0 in sign-off's power run",0.029,0.000,-0.286,0 (estimate),not run,414244,scan-tree-size-1.rst
 clock-tree-trial-1,2026-12-24,fta_port,"6_cts, five clock tree options on release 1.1's placement; taken: sg13g2_buf_2 leaves and no dummy loads, tree 18,897 um2 against 29,079, 7.55 mW against 10.49 mW (typical, estimate), skew 0.476 ns against 0.426",0.042,0.000,0.033,not measured,not run,446052,clock-tree-trial-1.rst
 clock-tree-trial-2,2026-12-24,fta_port,"6_cts on the gated RTL (76d15e1) in 1.1's outline: sg13g2_buf_8 root and gates' branches balanced, tree 26,136 um2 against 35,673, skew 0.561 ns against 0.744, 343 hold buffers against 560; setup misses on gate enables driven from rst_n",-0.106,-0.115,0.048,not measured,not run,431326,clock-tree-trial-2.rst
+flow-trial-1,2026-12-24,fta_port,"7_route, release 1.1's RTL, 4 threads, flow of f8b1a82 (sized scan-enable tree, sg13g2_buf_4 leaves, sg13g2_buf_8 root, no dummy loads, gates balanced): clock tree 19,131 um2 at 6_cts against 29,079; cell area 449,577 um2 at 7_route against 470,759; setup +0.099 ns against +0.233; an earlier pass with sg13g2_buf_2 leaves had 199 leaves swapped for sg13g2_buf_16 by the route stage",0.099,0.000,0.075,0,0,449577,flow-trial-1.rst
+flow-trial-2,2026-12-24,fta_port,"7_route, the gated RTL (76d15e1) in 1.1's outline, 4 threads, flow of f8b1a82: clock tree 28,586 um2 (1,340 cells, 38 gates); cell area 446,484 um2; gate enables driven from rst_n and tg_next_tag miss setup at 6_cts, 7_1 and 7_2 (down to -0.296 ns) and meet +0.042 ns at 7_route",0.042,0.000,0.081,0,0,446484,flow-trial-2.rst
