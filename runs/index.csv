@@ -110,3 +110,9 @@ sram-access-energy-1,2026-12-24,both,"workload SRAM edges by enable state (probe
 view-pairing-1,2026-12-24,both,"make view-boundary and view-boundary-faults with the pairing check (scripts/view_pairing.tcl, fc95454) on make-signoff-10's frozen and ECO views and release 1.0 rebuilt: every own pairing within 0.06 fF on 187 partition and 348 top input pins at slow and fast, views-6 and views-7 figures again; run views-7's pairing (ECO views, frozen netlists) fails on 168 of 187 and 340 of 348 pins and nothing is timed; planted other-build fault and 40 ps hold fault caught in both builds",not measured,not measured,not measured,not measured,not run,not measured,view-pairing-1.rst
 views-9,2026-12-24,both,"clock path from clk to the partitions' clk pins in 1.0 (rebuilt) and 1.1: the lag is made at the partition clock buffers (sg13g2_buf_16) by the lumped pin, Ceff 0.335 against 0.281 pF flat, delay +19.1 ps at slow (1.0: +13.3 ps); grew with 1.1's shorter top route to the far pins (408 against 561 ohm) and the antenna diode nearer the pin in 1.1's partition (about 4 ps of reading point); fix proposed: a clock input buffer at the partition's clk pin",not measured,not measured,not measured,not measured,not run,not measured,views-9.rst
 budget-2,2026-12-24,both,"make budget-rtl: the release 1.2 RTL's gates (gating-report-2) priced with budget-1's model on make-signoff-10's power: fta_port saves 9.95 mW (17.36 mW against 24.03), fta_top 50.90 mW (80.12 mW against 117.91); 96 renamed evcnt flops not priced",not measured,not measured,not measured,not measured,not run,not measured,budget-2.rst
+clock-tree-1.1,2026-12-24,fta_port,"clock tree of make-signoff-10's final partition (release 1.1) by scripts/report_clock_tree.tcl: 1,210 cells, 29,333.4 um2 (869 sg13g2_buf_8, 135 buf_16, 195 dummy loads, 10 gates), 9.392 mW, equal to sign-off's clock power",not measured,not measured,not measured,not measured,not run,not measured,clock-tree-1.1/README.rst
+scan-tree-size-1,2026-12-24,fta_port,"5_place with scan_en's tree sized to its load (e7e2554) on release 1.1's RTL: 602 buffers, 6,156 um2 (512 sg13g2_buf_2) against 603 and 16,038 um2 (513 buf_8, 86 buf_16); scan_en setup at slow after the tree +0.453 ns to flops, +0.518 ns to gates; scan_en and test_mode at activity 0 in sign-off's power run",0.029,0.000,-0.286,0 (estimate),not run,414244,scan-tree-size-1.rst
+clock-tree-trial-1,2026-12-24,fta_port,"6_cts, five clock tree options on release 1.1's placement; taken: sg13g2_buf_2 leaves and no dummy loads, tree 18,897 um2 against 29,079, 7.55 mW against 10.49 mW (typical, estimate), skew 0.476 ns against 0.426",0.042,0.000,0.033,not measured,not run,446052,clock-tree-trial-1.rst
+clock-tree-trial-2,2026-12-24,fta_port,"6_cts on the gated RTL (76d15e1) in 1.1's outline: sg13g2_buf_8 root and gates' branches balanced, tree 26,136 um2 against 35,673, skew 0.561 ns against 0.744, 343 hold buffers against 560; setup misses on gate enables driven from rst_n",-0.106,-0.115,0.048,not measured,not run,431326,clock-tree-trial-2.rst
+flow-trial-1,2026-12-24,fta_port,"7_route, release 1.1's RTL, 4 threads, flow of f8b1a82 (sized scan-enable tree, sg13g2_buf_4 leaves, sg13g2_buf_8 root, no dummy loads, gates balanced): clock tree 19,131 um2 at 6_cts against 29,079; cell area 449,577 um2 at 7_route against 470,759; setup +0.099 ns against +0.233; an earlier pass with sg13g2_buf_2 leaves had 199 leaves swapped for sg13g2_buf_16 by the route stage",0.099,0.000,0.075,0,0,449577,flow-trial-1.rst
+flow-trial-2,2026-12-24,fta_port,"7_route, the gated RTL (76d15e1) in 1.1's outline, 4 threads, flow of f8b1a82: clock tree 28,586 um2 (1,340 cells, 38 gates); cell area 446,484 um2; gate enables driven from rst_n and tg_next_tag miss setup at 6_cts, 7_1 and 7_2 (down to -0.296 ns) and meet +0.042 ns at 7_route",0.042,0.000,0.081,0,0,446484,flow-trial-2.rst

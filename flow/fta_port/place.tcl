@@ -41,6 +41,7 @@ stage_load 4_global_place
 # of sg13g2_buf_1 took the banks' read-data registers 0.068 ns short (run make-signoff-9, first pass). The tree is
 # built for arrival instead (eco/scan_enable_tree.tcl): the gates on a branch of their own off the port buffer,
 # the flops in groups of at most 8 by bisection, each buffer at its loads' centroid, sized by its load.
+set scan_tree_buffers $scan_tree_buffers_by_load
 scan_tree_rebuild scan_en
 
 estimate_parasitics -placement
