@@ -77,7 +77,14 @@ set band_width [expr {$partition_width + 2 * $side_strip}]
 set sram_stack [expr {2 * $sram_height + $sram_channel + 2 * $partition_halo}]
 set sram_keepout [expr {($sram_width + 2 * $partition_halo) * $sram_stack}]
 set band_for_cells [expr {($cell_area / $band_utilization + $sram_keepout) / $band_width + 2 * $partition_halo}]
-set band_height [on_rows [expr {max($sram_stack + 2 * $partition_halo, $band_for_cells)}]]
+# Release 1.1's first synthesis sized the band at 415.80 um (110 rows); the band stays as it was then, since the
+# die, the partitions' places and the top's pins are built around it, and a later netlist only has to fit it
+set band_height 415.80
+if {max($sram_stack + 2 * $partition_halo, $band_for_cells) > $band_height + 1e-6} {
+  error [format "the band needs %.2f um for its SRAMs and cells, more than release 1.1's %.2f um" \
+    [expr {max($sram_stack + 2 * $partition_halo, $band_for_cells)}] $band_height]
+}
+stage_metric band_needed_um [format "%.2f" [on_rows [expr {max($sram_stack + 2 * $partition_halo, $band_for_cells)}]]]
 
 # OUTLINE
 # One column, from the top: u_port3, u_port2, the band, u_port1, u_port0. The rows cover the whole die;
