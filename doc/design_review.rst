@@ -253,5 +253,78 @@ RTL and databases.
 Review of the changed specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The findings of a review of the requirements and the changed specification by a reviewer with no part in the
-change go here, each with its failing case, fix and test. At this commit that review has not been held.
+One review read the requirements and the changed specification (the clock-gating plan and its budget, at the
+specification of commit 4b58e3f and the RTL of commits 85bd8cd and 4ddd2a2), with no part in the change, and
+hunted for gated values needed while their gate is closed, pulses behind gates, changed SRAM control waveforms,
+resets without a clock, scan through a closed gate, late enables, budgets that do not add up and statements
+that the requirements contradict. It found no functional fault in the gating logic where it traced it, and the
+four faults below. The failing cases of DR-P9 are estimates from make-signoff-10's timing paths; DR-P10's was
+shown by a two-state simulation of ``evcnt_bank`` from a random start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - DR-P9
+     - Enables that start at partition inputs do not have the time the plan gave them. 18 partition gates take
+       ``!rst_n``, ``u_tag_gate`` compares the ``tg_next_tag`` inputs and all 38 test enables take ``scan_en``;
+       each input arrives 5.0 ns into the 8.51 ns cycle, and a gate's clock pin lies about 1.1 ns ahead of its
+       registers' mean. In make-signoff-10 ``rst_n`` reached the configuration gate's enable at 9.314 ns; with
+       the drain gate's lead of 0.897 ns it would need 8.894 ns: -0.42 ns. A late enable opens ``u_beat_gate``
+       at the first edge after reset and parses the first frame a beat out of step. The clock-tree trials showed
+       it: every setup miss of the gated RTL was such an enable (-0.106 ns after the tree, -0.296 ns at global
+       route, run flow-trial-2).
+     - high
+     - The partition's ``rst_n`` budget is split 4.0 ns to the top and 4.25 ns to the partition (release 1.1's
+       top brings it 1.75 to 3.71 ns after the registers' mean, run rst-budget-1; doc/constraints.rst, Port
+       budgets in func). The specification lists every enable that starts at a partition input with the time it
+       has. ``scan_en`` stays free in func, so that its paths are timed at this period; its branch to the gates
+       is sized again after the tree (scan_en setup +0.641 ns to the gates after the tree, run
+       scan-tree-size-1).
+     - every clock gate's enable and test-enable slack, start point and clock-pin lead at sign-off
+       (scripts/report_gate_enables.tcl), frozen and ECO; sign-off's slack
+     - to run in release 1.2's build
+   * - DR-P10
+     - At the top a reset held low from time zero left gated registers at their start values: ``evcnt``'s
+       pre-counter gates never opened during reset, so from a two-state random start every counter read a
+       random value (457, 220, 209 on seed 2), where release 1.1's free-running pre-counters read 0.
+       ``cfg_parse``'s ``s_index`` and ``strip`` and ``cfg_tx``'s beat index have the same fault by reading.
+     - medium
+     - Every gate in front of a register whose reset value is read before that gate first opens takes
+       ``!rst_n``, at both levels: at the top ``evcnt``'s ten pre-counter gates, ``cfg_parse``'s emit gate and
+       ``cfg_tx``'s beat gate (commit 7ad5128). The top's random-start fault run with ``+reset_at_zero`` still
+       fails, on release 1.1's ``SCRATCH`` register, as in 1.1.
+     - tests/unit/top/run.sh: ``evcnt``'s bench from two-state random starts with ``rst_n`` 0 from time zero
+       (seeds 2, 42 and 7) reads every counter exactly, and fails with one pre-counter gate held closed through
+       reset
+     - passes at commit 7ad5128: seeds 2, 42 and 7 pass; the held gate fails (counter 1 read 93,120); without
+       the fix all three seeds fail (counter 54 read 421 where at most 358 was possible)
+   * - DR-P11
+     - The power target could not be tested as written: the requirements set no power figure, the Budgets table
+       had no power row and no check failed on a miss. A partition signed off at 24.3 mW would miss 24.03 mW
+       with nothing failing.
+     - medium
+     - A Budgets row gives the release's own targets (``fta_port`` at most 24.03 mW frozen and 24.56 mW ECO,
+       ``fta_top`` at most 117.91 and 120.37 mW, cell area not above release 1.1's), on sign-off's ``power_mw``
+       at the typical corner on the workload, held by scripts/check_release_targets.py, a step of ``make
+       signoff``.
+     - ``make release-targets``; tests/power/test_release_targets.py
+     - the check misses 4 of 6 rows on make-signoff-10's build, as it must (commit 8d9ed1e); its unit tests
+       fail it on a missed figure, a missing report, a missing figure and a bad row; 1.2: to run in release
+       1.2's build
+   * - DR-P12
+     - Three statements of the budget did not add up: "the targets hold with a third of the saving" fails for
+       the ECO partition (a third of 9.95 mW is 3.32 mW, the build needs 27.91 - 24.56 = 3.35 mW); the text gave
+       the ingress edge registers 0.40 mW where the budget row gives 0.371 mW; and the enable-timing table gave
+       ``cfg_parse``'s field gates 0.33 to 1.14 ns where ``g_group[0]`` has 2.15 ns.
+     - low
+     - The figures corrected from the budget's own rows, and the share of the estimated saving that each build
+       needs stated for frozen and ECO builds.
+     - ``make budget-rtl`` on the final RTL
+     - to correct with run budget-3
