@@ -117,3 +117,4 @@ clock-tree-trial-2,2026-12-24,fta_port,"6_cts on the gated RTL (76d15e1) in 1.1'
 flow-trial-1,2026-12-24,fta_port,"7_route, release 1.1's RTL, 4 threads, flow of f8b1a82 (sized scan-enable tree, sg13g2_buf_4 leaves, sg13g2_buf_8 root, no dummy loads, gates balanced): clock tree 19,131 um2 at 6_cts against 29,079; cell area 449,577 um2 at 7_route against 470,759; setup +0.099 ns against +0.233; an earlier pass with sg13g2_buf_2 leaves had 199 leaves swapped for sg13g2_buf_16 by the route stage",0.099,0.000,0.075,0,0,449577,flow-trial-1.rst
 flow-trial-2,2026-12-24,fta_port,"7_route, the gated RTL (76d15e1) in 1.1's outline, 4 threads, flow of f8b1a82: clock tree 28,586 um2 (1,340 cells, 38 gates); cell area 446,484 um2; gate enables driven from rst_n and tg_next_tag miss setup at 6_cts, 7_1 and 7_2 (down to -0.296 ns) and meet +0.042 ns at 7_route",0.042,0.000,0.081,0,0,446484,flow-trial-2.rst
 gating-report-3,2026-12-24,both,"make gating-report on main's merged release 1.2 RTL (6af9e86): fta_port 3,603 of 4,169 flops behind 38 gates, 566 on clk, the same as gating-report-2; fta_top 3,277 of 3,880 behind 51 gates, 541 on clk, 62 on samp_clk, weighted duty 3.45% (evcnt's pre-counter, cfg_parse emit and cfg_tx beat gates open in reset); runs/gating-1.2.txt",not measured,not measured,not measured,not measured,not run,not measured,gating-report-3.rst
+budget-3,2026-12-24,both,"make budget-rtl on main's merged release 1.2 RTL (gating-report-3) with budget-1's model on make-signoff-10's power: fta_port saves 9.950 mW (17.36 mW against 24.03; 33.0% of the saving needed frozen, 33.7% ECO), fta_top 50.893 mW (80.13 mW against 117.91; 25.8% and 26.3%); 96 renamed evcnt flops not priced",not measured,not measured,not measured,not measured,not run,not measured,budget-3.rst
