@@ -118,3 +118,5 @@ flow-trial-1,2026-12-24,fta_port,"7_route, release 1.1's RTL, 4 threads, flow of
 flow-trial-2,2026-12-24,fta_port,"7_route, the gated RTL (76d15e1) in 1.1's outline, 4 threads, flow of f8b1a82: clock tree 28,586 um2 (1,340 cells, 38 gates); cell area 446,484 um2; gate enables driven from rst_n and tg_next_tag miss setup at 6_cts, 7_1 and 7_2 (down to -0.296 ns) and meet +0.042 ns at 7_route",0.042,0.000,0.081,0,0,446484,flow-trial-2.rst
 gating-report-3,2026-12-24,both,"make gating-report on main's merged release 1.2 RTL (6af9e86): fta_port 3,603 of 4,169 flops behind 38 gates, 566 on clk, the same as gating-report-2; fta_top 3,277 of 3,880 behind 51 gates, 541 on clk, 62 on samp_clk, weighted duty 3.45% (evcnt's pre-counter, cfg_parse emit and cfg_tx beat gates open in reset); runs/gating-1.2.txt",not measured,not measured,not measured,not measured,not run,not measured,gating-report-3.rst
 budget-3,2026-12-24,both,"make budget-rtl on main's merged release 1.2 RTL (gating-report-3) with budget-1's model on make-signoff-10's power: fta_port saves 9.950 mW (17.36 mW against 24.03; 33.0% of the saving needed frozen, 33.7% ECO), fta_top 50.893 mW (80.13 mW against 117.91; 25.8% and 26.3%); 96 renamed evcnt flops not priced",not measured,not measured,not measured,not measured,not run,not measured,budget-3.rst
+reset-rule-1,2026-12-24,fta_top,"tests of the gates' reset rule on main's RTL (6af9e86): evcnt from two-state random starts with rst_n 0 from time zero, seeds 2, 42, 7 pass, the planted closed pre-counter gate fails; top bench rma from 24 random starts passes, +reset_at_zero on seed 42 fails only on SCRATCH (response 0 bytes 38 to 41), release 1.1's gate, as in 1.1",not measured,not measured,not measured,not measured,not run,not measured,reset-rule-1.rst
+release-targets-1,2026-12-24,both,"scripts/check_release_targets.py on make-signoff-10's build (release 1.1): 2 of 6 met, the four power_mw rows missed as they must (27.31, 27.91, 131.02, 133.75 mW against 24.03, 24.56, 117.91, 120.37); unit tests 5 of 5",not measured,not measured,not measured,not measured,not run,not measured,release-targets-1.rst
