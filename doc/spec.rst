@@ -234,13 +234,14 @@ high, so a register behind a gate loads at the rising edge that ends a cycle wit
 edge at which 1.1's enable multiplexer loaded it. A gated register has no enable multiplexer. Each gate drives at
 least 16 flops.
 
-The gated registers and their enables are below. Flop counts and enable duties are those of run gating-report-2, on
-the RTL of commits 85bd8cd (partition) and 4ddd2a2 (top). Gates marked 1.1 were already in release 1.1. The duty is
-the share of ``clk`` edges with the enable high in the workload run.
+The gated registers and their enables are below. Flop counts and enable duties are those of run gating-report-3, on
+the RTL of commit 6af9e86, whose report is runs/gating-1.2.txt. Gates marked 1.1 were already in release 1.1. The
+duty is the share of ``clk`` edges with the enable high in the workload run. A gate that is open in reset has its
+enable high while ``rst_n`` is low (see Reset below), and two kinds stay open until their reset sweep ends.
 
 .. list-table:: Clock gates of ``fta_port``
    :header-rows: 1
-   :widths: 14 16 30 26 7 7
+   :widths: 13 15 26 24 8 7 7
 
    * - instance
      - gate
@@ -248,136 +249,158 @@ the share of ``clk`` edges with the enable high in the workload run.
      - enable
      - flops
      - duty
+     - open in reset
    * - ``u_parse``
      - ``u_beat_gate``
      - beat index, VLAN flag, frame state, ``remain``, ``sec_on``, ``sec_data``
      - ``beat_valid | !rst_n``
      - 90
      - 21.65%
+     - yes
    * - ``u_parse``
      - ``u_fields_gate``
      - beat-2 fields (sequence, frameId, direction, size and carrier flags)
      - ``(beat_valid & (beat_index == 2)) | !rst_n``
      - 23
      - 0.18%
+     - yes
    * - ``u_parse``
      - ``u_header_gate``
      - ``hdr_carrier``, ``hdr_seq``, ``hdr_tag``
      - ``hdr_check | !rst_n``
      - 25
      - 0.18%
+     - yes
    * - ``u_parse``
      - ``g_hold[e].u_gate``, e = 0 to 2
      - RMA hold entry e (data, keep, last)
      - ``beat_valid & (write_index == e)``
      - 3 x 73
      - 7.20%
+     - no
    * - ``u_parse``
      - ``u_forward_gate``
      - ``rma_tdata``, ``rma_tkeep``, ``rma_tlast``
      - ``pop | !rst_n``
      - 73
      - 21.65%
+     - yes
    * - ``u_align``
      - ``u_frame_gate``
      - frame tag and carrier
      - ``(sec_valid & sec_first) | !rst_n``
      - 17
      - 0.18%
+     - yes
    * - ``u_align``
      - ``u_section_gate``
      - data stage (``data_q``, rotations, byte bounds), unit and PRB counters, finish fields
      - ``sec_valid | decode_valid | !rst_n``
      - 131
      - 21.27%
+     - yes
    * - ``u_align``
      - ``g_buffer[b].u_gate``, b = 0, 1
      - PRB buffer b
      - ``write_q[b]``
      - 2 x 224
      - 12.18%
+     - no
    * - ``u_align``
      - ``u_header_gate``
      - section header bytes 1 to 4
      - ``header_write_q``
      - 28
      - 0.33%
+     - no
    * - ``u_align``
      - ``g_strobe[c].u_gate``, c = 0, 1
      - strobe tag of carrier c
      - ``tg_strobe_q[c] | !rst_n``
      - 2 x 16
      - 0.08%
+     - yes
    * - ``u_queue``
      - ``g_place[p].u_gate``, p = 0 to 4 (1.1)
      - queue place p (record, row, bank)
      - ``push & take[p]``
      - 5 x 249
      - 0.00% to 2.86%
+     - no
    * - ``g_bank[b].u_bank``
      - ``u_request_gate``
      - SRAM address and write data
      - ``rel_en | !sweep_done | queue_write | !rst_n``
      - 4 x 73
      - 15.27% to 15.32%
+     - yes, to the sweep's end
    * - ``g_bank[b].u_bank``
      - ``u_capture_gate`` (1.1)
      - read-data capture
      - ``dout_valid``
      - 4 x 64
      - 6.98% to 7.02%
+     - no
    * - ``u_release``
      - ``u_strobe_gate``
      - ``tag_q``, ``gain_q``
      - ``accept``
      - 32
      - 0.07%
+     - no
    * - ``u_release``
      - ``g_word[w].u_gate``, w = 0 to 3
      - record word w (word 0 with the tag and exponent)
      - ``read_valid & (step_phase[2][1:0] == w)``
      - 60, 64, 64, 48
      - 7.00%
+     - no
    * - ``u_release``
      - ``u_drain_gate``
      - field select, both multiplier stages, exponent pipe, egress ``iq_i`` and ``iq_q``, bank address
      - ``accept | busy | !rst_n``
      - 251
      - 84.62%
+     - yes
    * - ``u_regs``
      - ``u_config_gate`` (1.1)
      - configuration bank
      - ``config_write | !rst_n``
      - 118
      - 0.13%
+     - yes
    * - ``u_regs``
      - ``u_answer_gate``
      - read data
      - ``req | ack | !rst_n``
      - 16
      - 0.22%
+     - yes
    * - ``fta_port``
      - ``u_tag_gate``
      - ``tg_next_tag_q``
      - ``(tg_next_tag != tg_next_tag_q) | !rst_n``
      - 32
      - 0.12%
+     - yes
    * - ``fta_port``
      - ``u_request_gate``
      - ``reg_we_q``, ``reg_addr_q``, ``reg_wdata_q``
      - ``reg_req | !rst_n``
      - 23
      - 0.14%
+     - yes
    * - ``fta_port``
      - ``u_answer_gate``
      - ``reg_rdata``
      - ``regs_ack | reg_ack | !rst_n``
      - 16
      - 0.22%
+     - yes
 
 .. list-table:: Clock gates of ``fta_top``'s own logic
    :header-rows: 1
-   :widths: 14 16 30 26 7 7
+   :widths: 13 15 26 24 8 7 7
 
    * - instance
      - gate
@@ -385,93 +408,117 @@ the share of ``clk`` edges with the enable high in the workload run.
      - enable
      - flops
      - duty
+     - open in reset
    * - ``u_cfg_agent.u_parse``
      - ``u_beat_gate``
      - held beat (data, byte count, last)
      - ``rma_tvalid``
      - 69
      - 0.27%
+     - no
    * - ``u_cfg_agent.u_parse``
      - ``u_emit_gate``
      - beat position, VLAN strip, frame length, last halfword
-     - ``emit``
+     - ``emit | !rst_n``
      - 29
-     - 0.27%
+     - 0.35%
+     - yes
    * - ``u_cfg_agent.u_parse``
      - ``g_group[g].u_gate``, g = 0 to 11 (1.1)
      - request fields and data pairs of beat g
      - ``group_write[g]``
      - 48 to 64 each, 721
      - 0.00% to 0.05%
+     - no
    * - ``u_cfg_agent.u_serve``
      - ``u_fields_gate``, ``u_data_gate``, ``u_scratch_gate`` (1.1)
-     - request fields, data words, scratch register
+     - request fields, data words, SCRATCH
      - ``take``, ``data_move``, ``scratch_write``
      - 207, 512, 32
      - 0.05%, 0.56%, 0.00%
+     - no
    * - ``u_cfg_agent.u_serve``
      - ``u_position_gate``, ``u_request_gate``, ``u_pair_gate``
      - word address and step; register request fields; first word of a pair
      - ``position_load``, ``issue_partition``, ``pair_load``
      - 20, 39, 32
      - 1.22%, 0.14%, 0.38%
+     - no
    * - ``u_cfg_agent.u_tx``
      - ``u_beat_gate``
      - response beat (data, keep, last), carry, beat index
-     - ``load``
+     - ``load | !rst_n``
      - 109
-     - 0.32%
+     - 0.39%
+     - yes
    * - ``u_evcnt.u_bank0``, ``u_bank1``
      - ``g_group[g].u_gate``, g = 0 to 4
      - pre-counters of 8 sources (one port and carrier) each, the rest in the last group
-     - ``group_event[g] | group_turn[g]``
+     - ``group_event[g] | group_turn[g] | !rst_n``
      - 54 to 81 each, 767
-     - 7.77% to 10.85%
+     - 7.85% to 10.93%
+     - yes
    * - ``u_evcnt.u_bank0``, ``u_bank1``
      - ``u_stage1_gate``, ``u_stage2_gate``
      - pipeline address and flush count; stage 2 also the SRAM read data
      - ``stage_valid[0]``, ``stage_valid[1]``
      - 2 x 24, 2 x 56
      - 0.37% to 0.53%
+     - no
    * - ``u_evcnt.u_bank0``, ``u_bank1``
-     - ``u_din_gate``, ``u_answer_gate``
-     - SRAM write data; read answer
-     - ``sweeping | write_back | !rst_n``, ``answer``
-     - 2 x 32, 2 x 32
-     - 1.34% to 1.49%, 0.13%
+     - ``u_din_gate``
+     - SRAM write data
+     - ``sweeping | write_back | !rst_n``
+     - 2 x 32
+     - 1.34% to 1.49%
+     - yes, to the sweep's end
+   * - ``u_evcnt.u_bank0``, ``u_bank1``
+     - ``u_answer_gate``
+     - read answer
+     - ``answer``
+     - 2 x 32
+     - 0.13%
+     - no
    * - ``g_edge[p].u_edge``, p = 0 to 3
      - ``u_answer_gate``
      - partition p's register read data
      - ``port_reg_ack``
      - 4 x 32
      - 0.04%
+     - no
    * - ``u_tgrid``
      - ``u_time_gate``
      - ``grid_time``
      - ``target_write | advance``
      - 27
      - 24.70%
+     - no
    * - ``u_tgrid.g_carrier[c].u_carrier``
      - ``u_step_gate``, ``u_last_gate``
      - next tag and remain; last strobe's tag
      - ``load | advance``, ``fire``
      - 2 x 30, 2 x 16
      - 24.70%, 0.01%
+     - no
    * - ``u_tgrid.u_convert``
      - ``u_datapath_gate``
      - conversion datapath
      - ``busy | start``
      - 131
      - 0.23%
+     - no
    * - ``u_tgrid.u_capture``
      - ``u_count_gate``, ``u_capture_gate`` (1.1)
      - seen Gray count and count; epoch pair
      - ``tick``, ``load_seen``
      - 31, 43
      - 26.12%, 0.00%
+     - no
 
-In this RTL the partition has 3,603 of its 4,169 flops behind 38 gates, and the top 3,277 of its own 3,880 behind 51
-gates (run gating-report-2). ``make gating-report`` writes the same tables for release 1.2 into runs/gating-1.2.txt.
+The partition has 3,603 of its 4,169 flops behind 38 gates, 18 of them open in reset, and the top 3,277 of its own
+3,880 behind 51 gates, 14 of them open in reset (run gating-report-3). Against the RTL before its merge (run
+gating-report-2) only the top's enables changed: ``evcnt``'s ten pre-counter gates, ``cfg_parse``'s emit gate and
+``cfg_tx``'s beat gate now open in reset, which adds the bench's reset cycles to their duty.
 
 What stays on the root clock:
 
@@ -484,17 +531,31 @@ What stays on the root clock:
 * The synchronisers of ``tgrid`` and ``rst_sync``, and the ``samp_clk`` counter and capture (62 flops).
 * ``seq_win`` (262 flops), whose grid pipeline takes a new sample each tick, the ingress edge registers, and the
   control counters of each unit. In all, 566 flops of the partition and 541 of the top stay on ``clk`` (run
-  gating-report-2).
+  gating-report-3).
 
-Gates in the clock tree. Each gate is a node of the clock tree. The trunk ends at the gate's ``CLK`` pin, and the
-tree builds a subtree of its own below ``GCLK`` for the gate's flops, with leaf buffers sized to their load. The gate
-is placed near its flops, so that the subtree's wires stay short and the trunk carries one pin in place of the
-flops'. The SRAM clock pins stay near the root and keep their lead of at least 0.9 ns at slow over the bank's flops
-(finding DR-13). A gate's ``CLK`` pin is therefore ahead of its flops' clock pins by its subtree's insertion delay.
+Gates in the clock tree. Each gate is a node of the clock tree. The tree builder gives each gate a subtree of its
+own below ``GCLK`` and moves the gate to that subtree's root, near its flops, so that the subtree's wires stay short
+and the trunk carries one pin in place of the flops'. On release 1.1's placement it moved the record queue's gates
+from 763 to 842 um away from their flops' centroid to within 50 to 98 um of it (run flow-trial-2). In the partition
+the root and the upper levels are sg13g2_buf_8, the leaves sg13g2_buf_4 with at most 8 clock pins within 60 um, and
+the tree has no dummy loads (runs clock-tree-trial-1, clock-tree-trial-2 and flow-trial-1). A gate whose flops'
+mean arrival at slow is more than 0.1 ns early on that of the flops on no gate gets a sg13g2_buf_2 (``clkbuf_gate_*``)
+in front of its ``CLK`` pin, one a round. On the gated RTL that took 22 buffers at 13 gates and brought the skew at
+slow from 0.749 to 0.561 ns (run clock-tree-trial-2). The SRAM clock pins hang on a buffer of the port's net ahead
+of the tree and keep their lead of at least 0.9 ns at slow over the bank's flops (finding DR-13): 2.084 ns at least
+at ``6_cts`` on the gated RTL (run flow-trial-2). Built in release 1.1's outline on the gated RTL of commit 76d15e1
+(the same 38 gates), the routed tree had 1,340 cells, the gates included, and 28,585.9 um2 (run flow-trial-2). A
+gate's ``CLK`` pin is ahead of its flops' clock pins by its subtree's insertion delay: about 1.1 ns ahead of its
+flops' mean arrival at slow (run clock-tree-trial-2), 1.1 to 1.2 ns in run flow-trial-2.
 
 Scan. The test enable of every gate is ``scan_en``. In ``shift``, ``scan_en`` = 1 opens every gate at every edge, so
-the gated flops shift like the others, on the same chains. In ``func`` and in the power run ``scan_en`` and
-``test_mode`` are constant 0, so each gate follows its enable alone.
+the gated flops shift like the others, on the same chains. In the power run ``scan_en`` and ``test_mode`` are
+constant 0, so each gate follows its enable alone (run scan-tree-size-1). The partition's ``func`` constraints leave
+``scan_en`` free at the north edge's 5.0 ns input delay, so that its paths to the flops and to the gates' test
+enables are timed at 8.51 ns (see Enable timing). The top's ``func`` constraints hold it at 0. The partition's
+scan-enable tree is sized to its load: on release 1.1's RTL it has 602 buffers and 6,156 um2 at placement, 512 of
+them sg13g2_buf_2, where release 1.1's flow placed 603 buffers and 16,038 um2, 513 of them sg13g2_buf_8 (run
+scan-tree-size-1).
 
 Reset (finding DR-P4). Every gated register keeps its asynchronous reset, which acts on RESET_B whatever the gate
 does. A gate whose registers a reset sweep uses is open during reset and until the sweep ends: the banks' request
