@@ -557,11 +557,31 @@ scan-enable tree is sized to its load: on release 1.1's RTL it has 602 buffers a
 them sg13g2_buf_2, where release 1.1's flow placed 603 buffers and 16,038 um2, 513 of them sg13g2_buf_8 (run
 scan-tree-size-1).
 
-Reset (finding DR-P4). Every gated register keeps its asynchronous reset, which acts on RESET_B whatever the gate
-does. A gate whose registers a reset sweep uses is open during reset and until the sweep ends: the banks' request
-gates take ``!sweep_done`` and the counter banks' write-data gates take ``sweeping``, so the word-0 sweep and the
-counter clear write exactly as in 1.1. Most gates also take ``!rst_n``, so that their registers take the reset value
-from clock edges too when ``rst_n`` is low from time zero, which gives no reset edge in simulation.
+Reset (findings DR-P4 and DR-P10). Every gated register keeps its asynchronous reset, which acts on RESET_B whatever
+the gate does. A gate whose registers a reset sweep uses is open during reset and until the sweep ends: the banks'
+request gates take ``!sweep_done`` and the counter banks' write-data gates take ``sweeping``, so the word-0 sweep
+and the counter clear write exactly as in 1.1.
+
+The rule at both levels is that every gate in front of a register whose reset value is read before that gate first
+opens takes ``!rst_n`` in its enable. In simulation a reset held low from time zero gives the flops no reset edge,
+and such a register would keep its start value. With its gate open while ``rst_n`` is low, it takes the reset value
+from the clock edges instead. In silicon the flop's reset acts on its level, so the rule serves simulation, and its
+cost is the enables' timing (see Enable timing). 18 of the partition's 38 gates and 14 of the top's 51 take
+``!rst_n``, as the tables above show. At the top these include ``evcnt``'s ten pre-counter gates, whose counts are
+read at their group's first turn, ``cfg_parse``'s emit gate and ``cfg_tx``'s beat gate. The other gates but one hold
+payloads that are loaded, together with their valid, before anything reads them.
+
+SCRATCH is that one, and it breaks the rule. Its gate comes from release 1.1 and opens on a SCRATCH write alone, and
+the first RMA response reads SCRATCH before any write. So the top bench's random-start fault run
+(``+reset_at_zero``, seed 42, ``rst_n`` 0 from time zero) still fails on SCRATCH, as it did in release 1.1. Its only
+mismatches are response 0's bytes 38 to 41 (run reset-rule-1). The bench's own power-on reset comes after time zero,
+so every asynchronous reset sees its edge, and the ``rma`` case passes from all 24 random starts (run reset-rule-1).
+
+The rule's test is in tests/unit/top/run.sh. It runs ``evcnt``'s bench from two-state random starts with ``rst_n``
+0 from time zero on seeds 2, 42 and 7, and each seed must read every counter exactly. It runs seed 2 once more with
+one pre-counter gate held closed through reset, and that run must fail. At commit 6af9e86 the three seeds pass and
+the held gate fails with counter 1 reading 93,120 (run reset-rule-1). Before the rule, all three seeds failed
+(finding DR-P10).
 
 Enable timing. The latch of sg13g2_slgcp_1 must hold a settled enable before ``clk`` rises at the gate, and that
 edge comes earlier than at the flops. An enable therefore has less time than the same logic into a D pin, by the
