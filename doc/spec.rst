@@ -585,8 +585,8 @@ the held gate fails with counter 1 reading 93,120 (run reset-rule-1). Before the
 
 Enable timing. The latch of sg13g2_slgcp_1 must hold a settled enable before ``clk`` rises at the gate, and that
 edge comes earlier than at the flops. An enable therefore has less time than the same logic into a D pin, by the
-subtree's insertion delay and the cell's setup. Every enable is a flop's output or a few gates after flops. In
-release 1.1 (run make-signoff-10, func mode, slow corner, 8.51 ns) the gate enables had these setup slacks:
+gate's clock-pin lead and the cell's setup. In release 1.1 (run make-signoff-10, func mode, slow corner, 8.51 ns)
+the gate enables had these setup slacks:
 
 .. list-table::
    :header-rows: 1
@@ -602,15 +602,64 @@ release 1.1 (run make-signoff-10, func mode, slow corner, 8.51 ns) the gate enab
      - 3.28 to 3.96 ns
    * - ``rma_tvalid`` through the beat hold, the beat position and its decode
      - twelve field gates of ``cfg_parse``
-     - 0.33 to 1.14 ns
+     - 0.33 to 2.15 ns
+   * - ``cfg_tx_tready``, an input of the top, through ``data_move``
+     - ``cfg_serve``'s data gate
+     - 0.51 ns
+   * - ``scan_en``, the partition's input, through the scan-enable tree to the test enables
+     - the partition's ten gates
+     - 0.60 to 1.57 ns
    * - ``config_write | !rst_n``, through the partition's ``rst_n`` input
      - the configuration gate
      - 0.26 ns, the partition's worst setup path
 
-So an enable one or two gates after flops keeps about 3 ns at 8.51 ns. The enables that take ``!rst_n`` reach the
-gate through the partition's reset input and its fanout, as the configuration gate's did with 0.26 ns in 1.1, and the
-north-edge tag gate compares an input bus after its 5.0 ns input budget. These are the enables to watch in 1.2's
-timing. Hold on ``GATE`` has room: in 1.1 its worst slack was 0.49 ns at the fast corner (1.35 ns at slow).
+An enable one or two gates after flops therefore keeps about 3 ns at 8.51 ns. The enables that start at a partition
+input have far less time (finding DR-P9). From the pin, each has the period less the setup uncertainty, the input
+delay (the top's share of the budget, *Constraints of fta_port*, section Port budgets in func), the gate's setup and
+the gate's clock-pin lead: 8.51 - 0.26 - input delay - setup - lead. The setup of sg13g2_slgcp_1 was 0.30 to
+0.46 ns in run flow-trial-2, and the lead about 1.1 ns over the flops' mean arrival at slow (run
+clock-tree-trial-2). Every enable that starts at a partition input is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 10 10 12 30
+
+   * - input
+     - gates and path
+     - input delay
+     - partition's share
+     - time from the pin
+     - seen so far
+   * - ``rst_n``
+     - the enables of the 18 gates that take ``!rst_n``, through the reset fanout and the enable's last gate
+     - 4.0 ns
+     - 4.25 ns
+     - 2.69 to 2.85 ns
+     - at the former 5.0 ns input delay, every setup miss of the gated RTL: -0.106 ns after the tree (run
+       clock-tree-trial-2), -0.296 ns at global route and +0.042 ns after routing (run flow-trial-2)
+   * - ``tg_next_tag[31:0]``
+     - ``u_tag_gate``, through the 32-bit compare with ``tg_next_tag_q``
+     - 5.0 ns
+     - 3.25 ns
+     - 1.69 to 1.85 ns
+     - -0.003 ns at global route with commit 23124ca's flow, met after routing with commit f8b1a82's (run
+       flow-trial-2)
+   * - ``scan_en``
+     - the test enable (SCE) of all 38 gates, through the scan-enable tree's branch to the gates
+     - 5.0 ns
+     - 3.25 ns
+     - 1.69 to 1.85 ns
+     - +0.436 ns after the tree on the gated RTL (run flow-trial-2), +0.641 ns on release 1.1's RTL (run
+       flow-trial-1); 0.60 to 1.57 ns at sign-off in release 1.1 (run make-signoff-10)
+
+``scan_en`` stays free in ``func``, as Scan above says, so that these paths are timed at this period. In ``shift``
+it is held at 1 and not timed. At the top, ``cfg_tx_tready`` (3.4 ns input delay) reaches ``cfg_serve``'s data gate
+and, from release 1.2, ``cfg_tx``'s beat gate through ``load``.
+
+The test is a report of every clock gate's enable and test-enable setup slack, its start point and its clock-pin
+lead over its flops' mean at sign-off, for both levels and both ECO builds (scripts/report_gate_enables.tcl).
+Sign-off's setup check times the same paths and fails any miss. Hold on ``GATE`` has room: in 1.1 its worst slack
+was 0.49 ns at the fast corner (1.35 ns at slow).
 
 Power budget
 ~~~~~~~~~~~~
