@@ -672,20 +672,54 @@ registers, measured on 1.1's RTL in the workload run by the probe of the gating 
 (1 - duty) x (clock pins + leaf share), less sg13g2_slgcp_1's cost per gate, which is the mean of the gates already
 in the same report. The top's figure adds four partitions' saving to its own. The clock tree's change has lines of
 its own. The groups' registers are the plan's, so they differ from the RTL's gates in a few places: the RTL leaves the
-ingress edge registers (72 flops, 0.40 mW in the budget) on ``clk``, and adds gates on ``evcnt``'s pipeline and
-write data, on ``tgrid``'s seen count and on the top's register read data from each partition.
+ingress edge registers on ``clk``: 72 flops, 0.371 mW in the budget's row for ``beat_data`` and ``beat_keep`` (run
+budget-1), and 0.44 mW at the real period, where their duty of 21.6% scales to 7.2%. The RTL also adds gates on
+``evcnt``'s pipeline and write data, on ``tgrid``'s seen count and on the top's register read data from each
+partition.
 
 .. include:: generated/power_budget.rst
 
-On this budget (run budget-1) the planned gates reach both targets with room: 10.1 mW (37%) below 1.1 in the partition against the
-12% asked, and 49.3 mW (38%) at the top against 10%. The targets would still be met if only a third of the saving
-came true. No further group and no clock tree change is needed for them. Priced the same way, the gates that the
-RTL has (the tables above) save 9.95 mW in the partition and 50.90 mW at the top, for 17.36 mW and 80.12 mW
-expected (run budget-2, which leaves out 96 renamed flops of ``evcnt``). The planned saving is larger than the
-plan's first estimate of about 11% because that estimate took a clock pin at 2 uW, from the slow Liberty, while
-sign-off's power runs at the typical corner on the workload's activity, where a flop clocked at every edge takes
-4.4 to 5.1 uW. The figures are estimates from 1.1's netlist and clock tree. Release 1.2's sign-off power is the
-measure, and its power by class is to be compared with this table.
+On this budget (run budget-1) the planned gates reach both targets with room: 10.1 mW (37.0%) below 1.1 in the
+partition against the 12% asked, and 49.3 mW (37.6%) at the top against 10%. Priced the same way, the gates that the
+RTL has (the tables above) save 9.950 mW in the partition and 50.893 mW at the top, of which 11.093 mW are its own
+(run budget-3). That run leaves out 96 renamed flops of ``evcnt``, so the top's figure is low by their share. Each
+build needs only part of that saving to meet its target (finding DR-P12). The ECO builds are given the same saving
+in mW.
+
+.. list-table:: Budget of the RTL's gates against the release's targets (run budget-3)
+   :header-rows: 1
+
+   * - build
+     - 1.1 ``power_mw`` (run make-signoff-10)
+     - target
+     - expected
+     - share of the saving needed
+   * - ``fta_port``
+     - 27.31 mW
+     - 24.03 mW
+     - 17.36 mW
+     - 33.0% of 9.950 mW
+   * - ``fta_port-eco``
+     - 27.91 mW
+     - 24.56 mW
+     - 17.96 mW
+     - 33.7% of 9.950 mW
+   * - ``fta_top``
+     - 131.02 mW
+     - 117.91 mW
+     - 80.13 mW
+     - 25.8% of 50.893 mW
+   * - ``fta_top-eco``
+     - 133.75 mW
+     - 120.37 mW
+     - 82.86 mW
+     - 26.3% of 50.893 mW
+
+On these estimates no further group and no clock tree change is needed for the targets. The planned saving is
+larger than the plan's first estimate of about 11% because that estimate took a clock pin at 2 uW, from the slow
+Liberty, while sign-off's power runs at the typical corner on the workload's activity, where a flop clocked at every
+edge takes 4.4 to 5.1 uW. The figures are estimates from 1.1's netlist and clock tree. Release 1.2's sign-off power
+is the measure, and its power by class is to be compared with this table.
 
 The workload is faster than the real grid: its strobes come every 1,400 cycles, where the time grid gives one every
 4,195. Enables that follow the symbols (ingress, realign, release, banks, the strobe tags) scale by 1,400 / 4,195 at
