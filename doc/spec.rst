@@ -761,10 +761,15 @@ logic.
 The top is one column, from the top of the die: ``u_port3`` (MX), ``u_port2`` (MX), the middle band, ``u_port1`` and
 ``u_port0``, so that every north edge faces the band. Channels between partitions are plain and at most 40 um wide.
 
+Release 1.2 keeps release 1.1's outlines, around which the top's floorplan and pins are built. The partition stays at
+2,154.72 x 861.84 um, as release 1.1's first synthesis sized it, and the gated netlist fills its core to 55.32% at
+the start (run flow-trial-2). The top's middle band stays 415.80 um (110 rows) high, and a netlist that needs more
+stops the floorplan.
+
 Partitions route signals on Metal2 to Metal5, with followpin rails on Metal1, straps on Metal5 over the SRAMs (joining
 their Metal4 supply pins) and on TopMetal1, and supply pins on TopMetal1. The top routes signals up to TopMetal1, which
 carries the outer partitions' north-edge signals over the inner partitions between their straps, and its supplies on
-TopMetal2. The figures of the floorplan as built are in *Constraints and budgets* and in the run records.
+TopMetal2. The figures of the floorplan as built are in *Constraints of fta_port* and in the run records.
 
 Budgets
 -------
@@ -796,6 +801,13 @@ Budgets
    * - hold buffers
      - under 8% of cell area, per level
      - project script
+   * - power and area, release 1.2
+     - the release's own targets, on sign-off's ``power_mw`` at the typical corner on the workload: ``fta_port`` at
+       most 24.03 mW frozen and 24.56 mW ECO, ``fta_top`` at most 117.91 mW and 120.37 mW (12% and 10% below
+       release 1.1's, run make-signoff-10); ``cell_area_um2`` not above release 1.1's 471,963.5 um2 and
+       409,811.3 um2
+     - scripts/check_release_targets.py (``make release-targets``, a step of ``make signoff``); on release 1.1's
+       build it misses the four power rows, as it must (run release-targets-1)
    * - IR drop
      - under 3% per rail, static: 1.5% inside the partition plus 1.5% in the top up to the partition's pins
      - signoff at each level; the sum by project script
@@ -839,7 +851,19 @@ enough for gate-level simulation and mutants. Each finding of the design review 
      - each stops the run when its failing condition is forced for one cycle after reset
    * - top bench from random starts
      - tests/unit/top/random_start.sh; ``make bench-top-random``, in CI
-     - the ``rma`` run passes from 24 random starts; with ``rst_n`` 0 from time zero it must fail on seed 42
+     - the ``rma`` run passes from 24 random starts; with ``rst_n`` 0 from time zero it must fail on seed 42, where
+       SCRATCH keeps its start value
+   * - ``evcnt`` from random starts with ``rst_n`` 0 from time zero
+     - tests/unit/top/run.sh ``evcnt``, outside CI
+     - every counter read exactly on seeds 2, 42 and 7; the run must fail with one pre-counter gate held closed
+       through reset
+   * - clock gate enables
+     - scripts/report_gate_enables.tcl on each sign-off database, frozen and ECO
+     - every gate's enable and test-enable setup slack, start point and clock-pin lead over its flops' mean
+   * - release targets
+     - scripts/check_release_targets.py; ``make release-targets``, a step of ``make signoff``
+     - the four builds' ``power_mw`` and both levels' ``cell_area_um2`` against release 1.2's targets; its unit
+       tests (tests/power) in CI
    * - top bench
      - tb/fta_top_tb.sv, cases from model/gen_top_cases.py
      - IQ data of four ports, symbol timing against the grid, RMA responses byte for byte, counters
