@@ -568,11 +568,13 @@ and such a register would keep its start value. With its gate open while ``rst_n
 from the clock edges instead. In silicon the flop's reset acts on its level, so the rule serves simulation, and its
 cost is the enables' timing (see Enable timing). 18 of the partition's 38 gates and 14 of the top's 51 take
 ``!rst_n``, as the tables above show. At the top these include ``evcnt``'s ten pre-counter gates, whose counts are
-read at their group's first turn, ``cfg_parse``'s emit gate and ``cfg_tx``'s beat gate. The other gates but one hold
-payloads that are loaded, together with their valid, before anything reads them.
+read at their group's first turn, ``cfg_parse``'s emit gate and ``cfg_tx``'s beat gate. The other gates hold
+payloads that their unit loads, with their valid, before it reads them, with one exception. No test shows another
+gated register read at its start value: the top bench with ``rst_n`` 0 from time zero fails on SCRATCH alone (run
+reset-rule-1).
 
-SCRATCH is that one, and it breaks the rule. Its gate comes from release 1.1 and opens on a SCRATCH write alone, and
-the first RMA response reads SCRATCH before any write. So the top bench's random-start fault run
+SCRATCH is the exception, and it breaks the rule. Its gate comes from release 1.1 and opens on a SCRATCH write
+alone, and the first RMA response reads SCRATCH before any write. So the top bench's random-start fault run
 (``+reset_at_zero``, seed 42, ``rst_n`` 0 from time zero) still fails on SCRATCH, as it did in release 1.1. Its only
 mismatches are response 0's bytes 38 to 41 (run reset-rule-1). The bench's own power-on reset comes after time zero,
 so every asynchronous reset sees its edge, and the ``rma`` case passes from all 24 random starts (run reset-rule-1).
