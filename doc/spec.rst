@@ -234,13 +234,14 @@ high, so a register behind a gate loads at the rising edge that ends a cycle wit
 edge at which 1.1's enable multiplexer loaded it. A gated register has no enable multiplexer. Each gate drives at
 least 16 flops.
 
-The gated registers and their enables are below. Flop counts and enable duties are those of run gating-report-2, on
-the RTL of commits 85bd8cd (partition) and 4ddd2a2 (top). Gates marked 1.1 were already in release 1.1. The duty is
-the share of ``clk`` edges with the enable high in the workload run.
+The gated registers and their enables are below. Flop counts and enable duties are those of run gating-report-3, on
+the RTL of commit 6af9e86, whose report is runs/gating-1.2.txt. Gates marked 1.1 were already in release 1.1. The
+duty is the share of ``clk`` edges with the enable high in the workload run. A gate that is open in reset has its
+enable high while ``rst_n`` is low (see Reset below), and two kinds stay open until their reset sweep ends.
 
 .. list-table:: Clock gates of ``fta_port``
    :header-rows: 1
-   :widths: 14 16 30 26 7 7
+   :widths: 13 15 26 24 8 7 7
 
    * - instance
      - gate
@@ -248,136 +249,158 @@ the share of ``clk`` edges with the enable high in the workload run.
      - enable
      - flops
      - duty
+     - open in reset
    * - ``u_parse``
      - ``u_beat_gate``
      - beat index, VLAN flag, frame state, ``remain``, ``sec_on``, ``sec_data``
      - ``beat_valid | !rst_n``
      - 90
      - 21.65%
+     - yes
    * - ``u_parse``
      - ``u_fields_gate``
      - beat-2 fields (sequence, frameId, direction, size and carrier flags)
      - ``(beat_valid & (beat_index == 2)) | !rst_n``
      - 23
      - 0.18%
+     - yes
    * - ``u_parse``
      - ``u_header_gate``
      - ``hdr_carrier``, ``hdr_seq``, ``hdr_tag``
      - ``hdr_check | !rst_n``
      - 25
      - 0.18%
+     - yes
    * - ``u_parse``
      - ``g_hold[e].u_gate``, e = 0 to 2
      - RMA hold entry e (data, keep, last)
      - ``beat_valid & (write_index == e)``
      - 3 x 73
      - 7.20%
+     - no
    * - ``u_parse``
      - ``u_forward_gate``
      - ``rma_tdata``, ``rma_tkeep``, ``rma_tlast``
      - ``pop | !rst_n``
      - 73
      - 21.65%
+     - yes
    * - ``u_align``
      - ``u_frame_gate``
      - frame tag and carrier
      - ``(sec_valid & sec_first) | !rst_n``
      - 17
      - 0.18%
+     - yes
    * - ``u_align``
      - ``u_section_gate``
      - data stage (``data_q``, rotations, byte bounds), unit and PRB counters, finish fields
      - ``sec_valid | decode_valid | !rst_n``
      - 131
      - 21.27%
+     - yes
    * - ``u_align``
      - ``g_buffer[b].u_gate``, b = 0, 1
      - PRB buffer b
      - ``write_q[b]``
      - 2 x 224
      - 12.18%
+     - no
    * - ``u_align``
      - ``u_header_gate``
      - section header bytes 1 to 4
      - ``header_write_q``
      - 28
      - 0.33%
+     - no
    * - ``u_align``
      - ``g_strobe[c].u_gate``, c = 0, 1
      - strobe tag of carrier c
      - ``tg_strobe_q[c] | !rst_n``
      - 2 x 16
      - 0.08%
+     - yes
    * - ``u_queue``
      - ``g_place[p].u_gate``, p = 0 to 4 (1.1)
      - queue place p (record, row, bank)
      - ``push & take[p]``
      - 5 x 249
      - 0.00% to 2.86%
+     - no
    * - ``g_bank[b].u_bank``
      - ``u_request_gate``
      - SRAM address and write data
      - ``rel_en | !sweep_done | queue_write | !rst_n``
      - 4 x 73
      - 15.27% to 15.32%
+     - yes, to the sweep's end
    * - ``g_bank[b].u_bank``
      - ``u_capture_gate`` (1.1)
      - read-data capture
      - ``dout_valid``
      - 4 x 64
      - 6.98% to 7.02%
+     - no
    * - ``u_release``
      - ``u_strobe_gate``
      - ``tag_q``, ``gain_q``
      - ``accept``
      - 32
      - 0.07%
+     - no
    * - ``u_release``
      - ``g_word[w].u_gate``, w = 0 to 3
      - record word w (word 0 with the tag and exponent)
      - ``read_valid & (step_phase[2][1:0] == w)``
      - 60, 64, 64, 48
      - 7.00%
+     - no
    * - ``u_release``
      - ``u_drain_gate``
      - field select, both multiplier stages, exponent pipe, egress ``iq_i`` and ``iq_q``, bank address
      - ``accept | busy | !rst_n``
      - 251
      - 84.62%
+     - yes
    * - ``u_regs``
      - ``u_config_gate`` (1.1)
      - configuration bank
      - ``config_write | !rst_n``
      - 118
      - 0.13%
+     - yes
    * - ``u_regs``
      - ``u_answer_gate``
      - read data
      - ``req | ack | !rst_n``
      - 16
      - 0.22%
+     - yes
    * - ``fta_port``
      - ``u_tag_gate``
      - ``tg_next_tag_q``
      - ``(tg_next_tag != tg_next_tag_q) | !rst_n``
      - 32
      - 0.12%
+     - yes
    * - ``fta_port``
      - ``u_request_gate``
      - ``reg_we_q``, ``reg_addr_q``, ``reg_wdata_q``
      - ``reg_req | !rst_n``
      - 23
      - 0.14%
+     - yes
    * - ``fta_port``
      - ``u_answer_gate``
      - ``reg_rdata``
      - ``regs_ack | reg_ack | !rst_n``
      - 16
      - 0.22%
+     - yes
 
 .. list-table:: Clock gates of ``fta_top``'s own logic
    :header-rows: 1
-   :widths: 14 16 30 26 7 7
+   :widths: 13 15 26 24 8 7 7
 
    * - instance
      - gate
@@ -385,93 +408,117 @@ the share of ``clk`` edges with the enable high in the workload run.
      - enable
      - flops
      - duty
+     - open in reset
    * - ``u_cfg_agent.u_parse``
      - ``u_beat_gate``
      - held beat (data, byte count, last)
      - ``rma_tvalid``
      - 69
      - 0.27%
+     - no
    * - ``u_cfg_agent.u_parse``
      - ``u_emit_gate``
      - beat position, VLAN strip, frame length, last halfword
-     - ``emit``
+     - ``emit | !rst_n``
      - 29
-     - 0.27%
+     - 0.35%
+     - yes
    * - ``u_cfg_agent.u_parse``
      - ``g_group[g].u_gate``, g = 0 to 11 (1.1)
      - request fields and data pairs of beat g
      - ``group_write[g]``
      - 48 to 64 each, 721
      - 0.00% to 0.05%
+     - no
    * - ``u_cfg_agent.u_serve``
      - ``u_fields_gate``, ``u_data_gate``, ``u_scratch_gate`` (1.1)
-     - request fields, data words, scratch register
+     - request fields, data words, SCRATCH
      - ``take``, ``data_move``, ``scratch_write``
      - 207, 512, 32
      - 0.05%, 0.56%, 0.00%
+     - no
    * - ``u_cfg_agent.u_serve``
      - ``u_position_gate``, ``u_request_gate``, ``u_pair_gate``
      - word address and step; register request fields; first word of a pair
      - ``position_load``, ``issue_partition``, ``pair_load``
      - 20, 39, 32
      - 1.22%, 0.14%, 0.38%
+     - no
    * - ``u_cfg_agent.u_tx``
      - ``u_beat_gate``
      - response beat (data, keep, last), carry, beat index
-     - ``load``
+     - ``load | !rst_n``
      - 109
-     - 0.32%
+     - 0.39%
+     - yes
    * - ``u_evcnt.u_bank0``, ``u_bank1``
      - ``g_group[g].u_gate``, g = 0 to 4
      - pre-counters of 8 sources (one port and carrier) each, the rest in the last group
-     - ``group_event[g] | group_turn[g]``
+     - ``group_event[g] | group_turn[g] | !rst_n``
      - 54 to 81 each, 767
-     - 7.77% to 10.85%
+     - 7.85% to 10.93%
+     - yes
    * - ``u_evcnt.u_bank0``, ``u_bank1``
      - ``u_stage1_gate``, ``u_stage2_gate``
      - pipeline address and flush count; stage 2 also the SRAM read data
      - ``stage_valid[0]``, ``stage_valid[1]``
      - 2 x 24, 2 x 56
      - 0.37% to 0.53%
+     - no
    * - ``u_evcnt.u_bank0``, ``u_bank1``
-     - ``u_din_gate``, ``u_answer_gate``
-     - SRAM write data; read answer
-     - ``sweeping | write_back | !rst_n``, ``answer``
-     - 2 x 32, 2 x 32
-     - 1.34% to 1.49%, 0.13%
+     - ``u_din_gate``
+     - SRAM write data
+     - ``sweeping | write_back | !rst_n``
+     - 2 x 32
+     - 1.34% to 1.49%
+     - yes, to the sweep's end
+   * - ``u_evcnt.u_bank0``, ``u_bank1``
+     - ``u_answer_gate``
+     - read answer
+     - ``answer``
+     - 2 x 32
+     - 0.13%
+     - no
    * - ``g_edge[p].u_edge``, p = 0 to 3
      - ``u_answer_gate``
      - partition p's register read data
      - ``port_reg_ack``
      - 4 x 32
      - 0.04%
+     - no
    * - ``u_tgrid``
      - ``u_time_gate``
      - ``grid_time``
      - ``target_write | advance``
      - 27
      - 24.70%
+     - no
    * - ``u_tgrid.g_carrier[c].u_carrier``
      - ``u_step_gate``, ``u_last_gate``
      - next tag and remain; last strobe's tag
      - ``load | advance``, ``fire``
      - 2 x 30, 2 x 16
      - 24.70%, 0.01%
+     - no
    * - ``u_tgrid.u_convert``
      - ``u_datapath_gate``
      - conversion datapath
      - ``busy | start``
      - 131
      - 0.23%
+     - no
    * - ``u_tgrid.u_capture``
      - ``u_count_gate``, ``u_capture_gate`` (1.1)
      - seen Gray count and count; epoch pair
      - ``tick``, ``load_seen``
      - 31, 43
      - 26.12%, 0.00%
+     - no
 
-In this RTL the partition has 3,603 of its 4,169 flops behind 38 gates, and the top 3,277 of its own 3,880 behind 51
-gates (run gating-report-2). ``make gating-report`` writes the same tables for release 1.2 into runs/gating-1.2.txt.
+The partition has 3,603 of its 4,169 flops behind 38 gates, 18 of them open in reset, and the top 3,277 of its own
+3,880 behind 51 gates, 14 of them open in reset (run gating-report-3). Against the RTL before its merge (run
+gating-report-2) only the top's enables changed: ``evcnt``'s ten pre-counter gates, ``cfg_parse``'s emit gate and
+``cfg_tx``'s beat gate now open in reset, which adds the bench's reset cycles to their duty.
 
 What stays on the root clock:
 
@@ -484,28 +531,64 @@ What stays on the root clock:
 * The synchronisers of ``tgrid`` and ``rst_sync``, and the ``samp_clk`` counter and capture (62 flops).
 * ``seq_win`` (262 flops), whose grid pipeline takes a new sample each tick, the ingress edge registers, and the
   control counters of each unit. In all, 566 flops of the partition and 541 of the top stay on ``clk`` (run
-  gating-report-2).
+  gating-report-3).
 
-Gates in the clock tree. Each gate is a node of the clock tree. The trunk ends at the gate's ``CLK`` pin, and the
-tree builds a subtree of its own below ``GCLK`` for the gate's flops, with leaf buffers sized to their load. The gate
-is placed near its flops, so that the subtree's wires stay short and the trunk carries one pin in place of the
-flops'. The SRAM clock pins stay near the root and keep their lead of at least 0.9 ns at slow over the bank's flops
-(finding DR-13). A gate's ``CLK`` pin is therefore ahead of its flops' clock pins by its subtree's insertion delay.
+Gates in the clock tree. Each gate is a node of the clock tree. The tree builder gives each gate a subtree of its
+own below ``GCLK`` and moves the gate to that subtree's root, near its flops, so that the subtree's wires stay short
+and the trunk carries one pin in place of the flops'. On release 1.1's placement it moved the record queue's gates
+from 763 to 842 um away from their flops' centroid to within 50 to 98 um of it (run flow-trial-2). In the partition
+the root and the upper levels are sg13g2_buf_8, the leaves sg13g2_buf_4 with at most 8 clock pins within 60 um, and
+the tree has no dummy loads (runs clock-tree-trial-1, clock-tree-trial-2 and flow-trial-1). A gate whose flops'
+mean arrival at slow is more than 0.1 ns early on that of the flops on no gate gets a sg13g2_buf_2 (``clkbuf_gate_*``)
+in front of its ``CLK`` pin, one a round. On the gated RTL that took 22 buffers at 13 gates and brought the skew at
+slow from 0.749 to 0.561 ns (run clock-tree-trial-2). The SRAM clock pins hang on a buffer of the port's net ahead
+of the tree and keep their lead of at least 0.9 ns at slow over the bank's flops (finding DR-13): 2.084 ns at least
+at ``6_cts`` on the gated RTL (run flow-trial-2). Built in release 1.1's outline on the gated RTL of commit 76d15e1
+(the same 38 gates), the routed tree had 1,340 cells, the gates included, and 28,585.9 um2 (run flow-trial-2). A
+gate's ``CLK`` pin is ahead of its flops' clock pins by its subtree's insertion delay: about 1.1 ns ahead of its
+flops' mean arrival at slow (run clock-tree-trial-2), 1.1 to 1.2 ns in run flow-trial-2.
 
 Scan. The test enable of every gate is ``scan_en``. In ``shift``, ``scan_en`` = 1 opens every gate at every edge, so
-the gated flops shift like the others, on the same chains. In ``func`` and in the power run ``scan_en`` and
-``test_mode`` are constant 0, so each gate follows its enable alone.
+the gated flops shift like the others, on the same chains. In the power run ``scan_en`` and ``test_mode`` are
+constant 0, so each gate follows its enable alone (run scan-tree-size-1). The partition's ``func`` constraints leave
+``scan_en`` free at the north edge's 5.0 ns input delay, so that its paths to the flops and to the gates' test
+enables are timed at 8.51 ns (see Enable timing). The top's ``func`` constraints hold it at 0. The partition's
+scan-enable tree is sized to its load: on release 1.1's RTL it has 602 buffers and 6,156 um2 at placement, 512 of
+them sg13g2_buf_2, where release 1.1's flow placed 603 buffers and 16,038 um2, 513 of them sg13g2_buf_8 (run
+scan-tree-size-1).
 
-Reset (finding DR-P4). Every gated register keeps its asynchronous reset, which acts on RESET_B whatever the gate
-does. A gate whose registers a reset sweep uses is open during reset and until the sweep ends: the banks' request
-gates take ``!sweep_done`` and the counter banks' write-data gates take ``sweeping``, so the word-0 sweep and the
-counter clear write exactly as in 1.1. Most gates also take ``!rst_n``, so that their registers take the reset value
-from clock edges too when ``rst_n`` is low from time zero, which gives no reset edge in simulation.
+Reset (findings DR-P4 and DR-P10). Every gated register keeps its asynchronous reset, which acts on RESET_B whatever
+the gate does. A gate whose registers a reset sweep uses is open during reset and until the sweep ends: the banks'
+request gates take ``!sweep_done`` and the counter banks' write-data gates take ``sweeping``, so the word-0 sweep
+and the counter clear write exactly as in 1.1.
+
+The rule at both levels is that every gate in front of a register whose reset value is read before that gate first
+opens takes ``!rst_n`` in its enable. In simulation a reset held low from time zero gives the flops no reset edge,
+and such a register would keep its start value. With its gate open while ``rst_n`` is low, it takes the reset value
+from the clock edges instead. In silicon the flop's reset acts on its level, so the rule serves simulation, and its
+cost is the enables' timing (see Enable timing). 18 of the partition's 38 gates and 14 of the top's 51 take
+``!rst_n``, as the tables above show. At the top these include ``evcnt``'s ten pre-counter gates, whose counts are
+read at their group's first turn, ``cfg_parse``'s emit gate and ``cfg_tx``'s beat gate. The other gates hold
+payloads that their unit loads, with their valid, before it reads them, with one exception. No test shows another
+gated register read at its start value: the top bench with ``rst_n`` 0 from time zero fails on SCRATCH alone (run
+reset-rule-1).
+
+SCRATCH is the exception, and it breaks the rule. Its gate comes from release 1.1 and opens on a SCRATCH write
+alone, and the first RMA response reads SCRATCH before any write. So the top bench's random-start fault run
+(``+reset_at_zero``, seed 42, ``rst_n`` 0 from time zero) still fails on SCRATCH, as it did in release 1.1. Its only
+mismatches are response 0's bytes 38 to 41 (run reset-rule-1). The bench's own power-on reset comes after time zero,
+so every asynchronous reset sees its edge, and the ``rma`` case passes from all 24 random starts (run reset-rule-1).
+
+The rule's test is in tests/unit/top/run.sh. It runs ``evcnt``'s bench from two-state random starts with ``rst_n``
+0 from time zero on seeds 2, 42 and 7, and each seed must read every counter exactly. It runs seed 2 once more with
+one pre-counter gate held closed through reset, and that run must fail. At commit 6af9e86 the three seeds pass and
+the held gate fails with counter 1 reading 93,120 (run reset-rule-1). Before the rule, all three seeds failed
+(finding DR-P10).
 
 Enable timing. The latch of sg13g2_slgcp_1 must hold a settled enable before ``clk`` rises at the gate, and that
 edge comes earlier than at the flops. An enable therefore has less time than the same logic into a D pin, by the
-subtree's insertion delay and the cell's setup. Every enable is a flop's output or a few gates after flops. In
-release 1.1 (run make-signoff-10, func mode, slow corner, 8.51 ns) the gate enables had these setup slacks:
+gate's clock-pin lead and the cell's setup. In release 1.1 (run make-signoff-10, func mode, slow corner, 8.51 ns)
+the gate enables had these setup slacks:
 
 .. list-table::
    :header-rows: 1
@@ -521,15 +604,64 @@ release 1.1 (run make-signoff-10, func mode, slow corner, 8.51 ns) the gate enab
      - 3.28 to 3.96 ns
    * - ``rma_tvalid`` through the beat hold, the beat position and its decode
      - twelve field gates of ``cfg_parse``
-     - 0.33 to 1.14 ns
+     - 0.33 to 2.15 ns
+   * - ``cfg_tx_tready``, an input of the top, through ``data_move``
+     - ``cfg_serve``'s data gate
+     - 0.51 ns
+   * - ``scan_en``, the partition's input, through the scan-enable tree to the test enables
+     - the partition's ten gates
+     - 0.60 to 1.57 ns
    * - ``config_write | !rst_n``, through the partition's ``rst_n`` input
      - the configuration gate
      - 0.26 ns, the partition's worst setup path
 
-So an enable one or two gates after flops keeps about 3 ns at 8.51 ns. The enables that take ``!rst_n`` reach the
-gate through the partition's reset input and its fanout, as the configuration gate's did with 0.26 ns in 1.1, and the
-north-edge tag gate compares an input bus after its 5.0 ns input budget. These are the enables to watch in 1.2's
-timing. Hold on ``GATE`` has room: in 1.1 its worst slack was 0.49 ns at the fast corner (1.35 ns at slow).
+An enable one or two gates after flops therefore keeps about 3 ns at 8.51 ns. The enables that start at a partition
+input have far less time (finding DR-P9). From the pin, each has the period less the setup uncertainty, the input
+delay (the top's share of the budget, *Constraints of fta_port*, section Port budgets in func), the gate's setup and
+the gate's clock-pin lead: 8.51 - 0.26 - input delay - setup - lead. The setup of sg13g2_slgcp_1 was 0.30 to
+0.46 ns in run flow-trial-2, and the lead about 1.1 ns over the flops' mean arrival at slow (run
+clock-tree-trial-2). Every enable that starts at a partition input is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 10 10 12 30
+
+   * - input
+     - gates and path
+     - input delay
+     - partition's share
+     - time from the pin
+     - seen so far
+   * - ``rst_n``
+     - the enables of the 18 gates that take ``!rst_n``, through the reset fanout and the enable's last gate
+     - 4.0 ns
+     - 4.25 ns
+     - 2.69 to 2.85 ns
+     - at the former 5.0 ns input delay, every setup miss of the gated RTL: -0.106 ns after the tree (run
+       clock-tree-trial-2), -0.296 ns at global route and +0.042 ns after routing (run flow-trial-2)
+   * - ``tg_next_tag[31:0]``
+     - ``u_tag_gate``, through the 32-bit compare with ``tg_next_tag_q``
+     - 5.0 ns
+     - 3.25 ns
+     - 1.69 to 1.85 ns
+     - -0.003 ns at global route with commit 23124ca's flow, met after routing with commit f8b1a82's (run
+       flow-trial-2)
+   * - ``scan_en``
+     - the test enable (SCE) of all 38 gates, through the scan-enable tree's branch to the gates
+     - 5.0 ns
+     - 3.25 ns
+     - 1.69 to 1.85 ns
+     - +0.436 ns after the tree on the gated RTL (run flow-trial-2), +0.641 ns on release 1.1's RTL (run
+       flow-trial-1); 0.60 to 1.57 ns at sign-off in release 1.1 (run make-signoff-10)
+
+``scan_en`` stays free in ``func``, as Scan above says, so that these paths are timed at this period. In ``shift``
+it is held at 1 and not timed. At the top, ``cfg_tx_tready`` (3.4 ns input delay) reaches ``cfg_serve``'s data gate
+and, from release 1.2, ``cfg_tx``'s beat gate through ``load``.
+
+The test is a report of every clock gate's enable and test-enable setup slack, its start point and its clock-pin
+lead over its flops' mean at sign-off, for both levels and both ECO builds (scripts/report_gate_enables.tcl).
+Sign-off's setup check times the same paths and fails any miss. Hold on ``GATE`` has room: in 1.1 its worst slack
+was 0.49 ns at the fast corner (1.35 ns at slow).
 
 Power budget
 ~~~~~~~~~~~~
@@ -542,20 +674,54 @@ registers, measured on 1.1's RTL in the workload run by the probe of the gating 
 (1 - duty) x (clock pins + leaf share), less sg13g2_slgcp_1's cost per gate, which is the mean of the gates already
 in the same report. The top's figure adds four partitions' saving to its own. The clock tree's change has lines of
 its own. The groups' registers are the plan's, so they differ from the RTL's gates in a few places: the RTL leaves the
-ingress edge registers (72 flops, 0.40 mW in the budget) on ``clk``, and adds gates on ``evcnt``'s pipeline and
-write data, on ``tgrid``'s seen count and on the top's register read data from each partition.
+ingress edge registers on ``clk``: 72 flops, 0.371 mW in the budget's row for ``beat_data`` and ``beat_keep`` (run
+budget-1), and 0.44 mW at the real period, where their duty of 21.6% scales to 7.2%. The RTL also adds gates on
+``evcnt``'s pipeline and write data, on ``tgrid``'s seen count and on the top's register read data from each
+partition.
 
 .. include:: generated/power_budget.rst
 
-On this budget (run budget-1) the planned gates reach both targets with room: 10.1 mW (37%) below 1.1 in the partition against the
-12% asked, and 49.3 mW (38%) at the top against 10%. The targets would still be met if only a third of the saving
-came true. No further group and no clock tree change is needed for them. Priced the same way, the gates that the
-RTL has (the tables above) save 9.95 mW in the partition and 50.90 mW at the top, for 17.36 mW and 80.12 mW
-expected (run budget-2, which leaves out 96 renamed flops of ``evcnt``). The planned saving is larger than the
-plan's first estimate of about 11% because that estimate took a clock pin at 2 uW, from the slow Liberty, while
-sign-off's power runs at the typical corner on the workload's activity, where a flop clocked at every edge takes
-4.4 to 5.1 uW. The figures are estimates from 1.1's netlist and clock tree. Release 1.2's sign-off power is the
-measure, and its power by class is to be compared with this table.
+On this budget (run budget-1) the planned gates reach both targets with room: 10.1 mW (37.0%) below 1.1 in the
+partition against the 12% asked, and 49.3 mW (37.6%) at the top against 10%. Priced the same way, the gates that the
+RTL has (the tables above) save 9.950 mW in the partition and 50.893 mW at the top, of which 11.093 mW are its own
+(run budget-3). That run leaves out 96 renamed flops of ``evcnt``, so the top's figure is low by their share. Each
+build needs only part of that saving to meet its target (finding DR-P12). The ECO builds are given the same saving
+in mW.
+
+.. list-table:: Budget of the RTL's gates against the release's targets (run budget-3)
+   :header-rows: 1
+
+   * - build
+     - 1.1 ``power_mw`` (run make-signoff-10)
+     - target
+     - expected
+     - share of the saving needed
+   * - ``fta_port``
+     - 27.31 mW
+     - 24.03 mW
+     - 17.36 mW
+     - 33.0% of 9.950 mW
+   * - ``fta_port-eco``
+     - 27.91 mW
+     - 24.56 mW
+     - 17.96 mW
+     - 33.7% of 9.950 mW
+   * - ``fta_top``
+     - 131.02 mW
+     - 117.91 mW
+     - 80.13 mW
+     - 25.8% of 50.893 mW
+   * - ``fta_top-eco``
+     - 133.75 mW
+     - 120.37 mW
+     - 82.86 mW
+     - 26.3% of 50.893 mW
+
+On these estimates no further group and no clock tree change is needed for the targets. The planned saving is
+larger than the plan's first estimate of about 11% because that estimate took a clock pin at 2 uW, from the slow
+Liberty, while sign-off's power runs at the typical corner on the workload's activity, where a flop clocked at every
+edge takes 4.4 to 5.1 uW. The figures are estimates from 1.1's netlist and clock tree. Release 1.2's sign-off power
+is the measure, and its power by class is to be compared with this table.
 
 The workload is faster than the real grid: its strobes come every 1,400 cycles, where the time grid gives one every
 4,195. Enables that follow the symbols (ingress, realign, release, banks, the strobe tags) scale by 1,400 / 4,195 at
@@ -597,10 +763,15 @@ logic.
 The top is one column, from the top of the die: ``u_port3`` (MX), ``u_port2`` (MX), the middle band, ``u_port1`` and
 ``u_port0``, so that every north edge faces the band. Channels between partitions are plain and at most 40 um wide.
 
+Release 1.2 keeps release 1.1's outlines, around which the top's floorplan and pins are built. The partition stays at
+2,154.72 x 861.84 um, as release 1.1's first synthesis sized it, and the gated netlist fills its core to 55.32% at
+the start (run flow-trial-2). The top's middle band stays 415.80 um (110 rows) high, and a netlist that needs more
+stops the floorplan.
+
 Partitions route signals on Metal2 to Metal5, with followpin rails on Metal1, straps on Metal5 over the SRAMs (joining
 their Metal4 supply pins) and on TopMetal1, and supply pins on TopMetal1. The top routes signals up to TopMetal1, which
 carries the outer partitions' north-edge signals over the inner partitions between their straps, and its supplies on
-TopMetal2. The figures of the floorplan as built are in *Constraints and budgets* and in the run records.
+TopMetal2. The figures of the floorplan as built are in *Constraints of fta_port* and in the run records.
 
 Budgets
 -------
@@ -632,6 +803,13 @@ Budgets
    * - hold buffers
      - under 8% of cell area, per level
      - project script
+   * - power and area, release 1.2
+     - the release's own targets, on sign-off's ``power_mw`` at the typical corner on the workload: ``fta_port`` at
+       most 24.03 mW frozen and 24.56 mW ECO, ``fta_top`` at most 117.91 mW and 120.37 mW (12% and 10% below
+       release 1.1's, run make-signoff-10); ``cell_area_um2`` not above release 1.1's 471,963.5 um2 and
+       409,811.3 um2
+     - scripts/check_release_targets.py (``make release-targets``, a step of ``make signoff``); on release 1.1's
+       build it misses the four power rows, as it must (run release-targets-1)
    * - IR drop
      - under 3% per rail, static: 1.5% inside the partition plus 1.5% in the top up to the partition's pins
      - signoff at each level; the sum by project script
@@ -675,7 +853,19 @@ enough for gate-level simulation and mutants. Each finding of the design review 
      - each stops the run when its failing condition is forced for one cycle after reset
    * - top bench from random starts
      - tests/unit/top/random_start.sh; ``make bench-top-random``, in CI
-     - the ``rma`` run passes from 24 random starts; with ``rst_n`` 0 from time zero it must fail on seed 42
+     - the ``rma`` run passes from 24 random starts; with ``rst_n`` 0 from time zero it must fail on seed 42, where
+       SCRATCH keeps its start value
+   * - ``evcnt`` from random starts with ``rst_n`` 0 from time zero
+     - tests/unit/top/run.sh ``evcnt``, outside CI
+     - every counter read exactly on seeds 2, 42 and 7; the run must fail with one pre-counter gate held closed
+       through reset
+   * - clock gate enables
+     - scripts/report_gate_enables.tcl on each sign-off database, frozen and ECO
+     - every gate's enable and test-enable setup slack, start point and clock-pin lead over its flops' mean
+   * - release targets
+     - scripts/check_release_targets.py; ``make release-targets``, a step of ``make signoff``
+     - the four builds' ``power_mw`` and both levels' ``cell_area_um2`` against release 1.2's targets; its unit
+       tests (tests/power) in CI
    * - top bench
      - tb/fta_top_tb.sv, cases from model/gen_top_cases.py
      - IQ data of four ports, symbol timing against the grid, RMA responses byte for byte, counters
