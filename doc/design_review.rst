@@ -285,8 +285,8 @@ shown by a two-state simulation of ``evcnt_bank`` from a random start.
        top brings it 1.75 to 3.71 ns after the registers' mean, run rst-budget-1; doc/constraints.rst, Port
        budgets in func). The specification lists every enable that starts at a partition input with the time it
        has. ``scan_en`` stays free in func, so that its paths are timed at this period; its branch to the gates
-       is sized again after the tree (scan_en setup +0.641 ns to the gates after the tree, run
-       scan-tree-size-1).
+       is sized again after the tree (scan_en setup +0.436 ns to the gates after the tree on the gated RTL, run
+       flow-trial-2).
      - every clock gate's enable and test-enable slack, start point and clock-pin lead at sign-off
        (scripts/report_gate_enables.tcl), frozen and ECO; sign-off's slack
      - to run in release 1.2's build
@@ -304,7 +304,9 @@ shown by a two-state simulation of ``evcnt_bank`` from a random start.
        (seeds 2, 42 and 7) reads every counter exactly, and fails with one pre-counter gate held closed through
        reset
      - passes at commit 7ad5128: seeds 2, 42 and 7 pass; the held gate fails (counter 1 read 93,120); without
-       the fix all three seeds fail (counter 54 read 421 where at most 358 was possible)
+       the fix all three seeds fail (counter 54 read 421 where at most 358 was possible); the top bench from 24
+       random starts passes, and its ``+reset_at_zero`` run fails on ``SCRATCH`` alone (run reset-rule-1). CI
+       runs the ``evcnt`` part (step unit-top-evcnt)
    * - DR-P11
      - The power target could not be tested as written: the requirements set no power figure, the Budgets table
        had no power row and no check failed on a miss. A partition signed off at 24.3 mW would miss 24.03 mW
@@ -327,4 +329,6 @@ shown by a two-state simulation of ``evcnt_bank`` from a random start.
      - The figures corrected from the budget's own rows, and the share of the estimated saving that each build
        needs stated for frozen and ECO builds.
      - ``make budget-rtl`` on the final RTL
-     - to correct with run budget-3
+     - corrected from run budget-3: the partition needs 33.0% (frozen) and 33.7% (ECO) of its estimated 9.950 mW,
+       the top 25.8% and 26.3% of 50.893 mW; the ingress edge registers 0.371 mW; ``cfg_parse``'s field gates
+       0.33 to 2.15 ns
