@@ -1,25 +1,31 @@
 # CLOCK GATE ENABLES (scripts/report_gate_enables.tcl)
 # A level's clock gates timed on its sign-off netlist and SPEF with its func SDC: setup at GATE and SCE at slow,
-# hold at GATE at fast, and each gate's clock lead over its registers. GATES_BUILD is the build folder to read;
-# GATES_COMMIT takes the SDC from that commit in place of this checkout's; GATES_EXPECTED is the gate count due.
+# hold at GATE at fast, and each gate's clock lead over its registers. GATES_BUILD is the build folder to read,
+# GATES_VARIANT its frozen or ECO build; GATES_COMMIT takes the SDC from that commit in place of this checkout's;
+# GATES_EXPECTED is the gate count due.
 # make gate-enables GATES_LEVEL=fta_top GATES_BUILD=build GATES_EXPECTED=51
 GATES_LEVEL ?= fta_port
 GATES_BUILD ?= build
+GATES_VARIANT ?= frozen
+GATES_FOLDER_frozen := flow
+GATES_FOLDER_eco := eco
+GATES_SIGNOFF = $(GATES_BUILD)/$(GATES_FOLDER_$(GATES_VARIANT))
 GATES_COMMIT ?=
 GATES_EXTRA_SDC ?=
 GATES_EXPECTED ?=
-GATES_OUT ?= build/gates/$(GATES_LEVEL)
+GATES_OUT ?= build/gates/$(GATES_VARIANT)/$(GATES_LEVEL)
 GATES_STA := sta -no_splash -threads 4 -exit
 
 # folder, level, corner: one session, its log in the folder
 define gates_session
 LEVEL=$(2) CORNER=$(3) SDC=$(1)/func.sdc EXTRA_SDC=$(GATES_EXTRA_SDC) EXPECTED=$(GATES_EXPECTED) \
-  SIGNOFF=$(GATES_BUILD)/flow/$(2)/signoff PORT_SIGNOFF=$(GATES_BUILD)/flow/fta_port/signoff \
+  SIGNOFF=$(GATES_SIGNOFF)/$(2)/signoff PORT_SIGNOFF=$(GATES_SIGNOFF)/fta_port/signoff \
   TABLE=$(1)/fast.tsv HOLD=$(1)/fast.tsv $(GATES_STA) scripts/report_gate_enables.tcl > $(1)/$(3).log 2>&1
 endef
 
 .PHONY: gate-enables gate-enables-faults
 gate-enables: ## every clock gate's enable slacks and clock lead on a level's sign-off netlist: GATES_LEVEL, GATES_BUILD
+	@test -n "$(GATES_FOLDER_$(GATES_VARIANT))" || { echo "GATE ENABLES FAIL: GATES_VARIANT is $(GATES_VARIANT): frozen or eco"; exit 1; }
 	@rm -rf $(GATES_OUT)
 	@mkdir -p $(GATES_OUT)
 	@if [ -n "$(GATES_COMMIT)" ]; then \
@@ -44,7 +50,7 @@ gate-enables: ## every clock gate's enable slacks and clock lead on a level's si
 # 6.0 ns, a build folder without the level's files, the netlist with its clock gates deleted (gates expected,
 # none found), and the fast session's table cut short
 GATES_FAULTS := build/gates/faults
-GATES_FAULT_SIGNOFF := $(GATES_BUILD)/flow/fta_port/signoff
+GATES_FAULT_SIGNOFF = $(GATES_SIGNOFF)/fta_port/signoff
 gate-enables-faults: ## gate-enables fails on a 6.0 ns clock, missing files, a netlist without gates and a cut table
 	@rm -rf $(GATES_FAULTS)
 	@mkdir -p $(GATES_FAULTS)/empty $(GATES_FAULTS)/ungated/flow/fta_port/signoff/layout
@@ -63,10 +69,10 @@ gate-enables-faults: ## gate-enables fails on a 6.0 ns clock, missing files, a n
 	  GATES_EXTRA_SDC=tests/cases/gate_enables_period_6ns.sdc > $(GATES_FAULTS)/period.out 2>&1; \
 	check $$? period "slacks below 0 ns"; \
 	$(MAKE) --no-print-directory gate-enables GATES_LEVEL=fta_port GATES_OUT=$(GATES_FAULTS)/missing \
-	  GATES_BUILD=$(GATES_FAULTS)/empty > $(GATES_FAULTS)/missing.out 2>&1; \
+	  GATES_BUILD=$(GATES_FAULTS)/empty GATES_VARIANT=frozen > $(GATES_FAULTS)/missing.out 2>&1; \
 	check $$? missing "can't be read"; \
 	$(MAKE) --no-print-directory gate-enables GATES_LEVEL=fta_port GATES_OUT=$(GATES_FAULTS)/ungated_run \
-	  GATES_BUILD=$(GATES_FAULTS)/ungated GATES_EXPECTED=$$gates > $(GATES_FAULTS)/ungated.out 2>&1; \
+	  GATES_BUILD=$(GATES_FAULTS)/ungated GATES_VARIANT=frozen GATES_EXPECTED=$$gates > $(GATES_FAULTS)/ungated.out 2>&1; \
 	check $$? ungated "no sg13g2_slgcp_1 in the level; 0 gates where $$gates are expected"; \
 	mkdir -p $(GATES_FAULTS)/cut; \
 	cp $(GATES_FAULTS)/period/func.sdc $(GATES_FAULTS)/cut/func.sdc; \
