@@ -116,3 +116,5 @@ clock-tree-trial-1,2026-12-24,fta_port,"6_cts, five clock tree options on releas
 clock-tree-trial-2,2026-12-24,fta_port,"6_cts on the gated RTL (76d15e1) in 1.1's outline: sg13g2_buf_8 root and gates' branches balanced, tree 26,136 um2 against 35,673, skew 0.561 ns against 0.744, 343 hold buffers against 560; setup misses on gate enables driven from rst_n",-0.106,-0.115,0.048,not measured,not run,431326,clock-tree-trial-2.rst
 flow-trial-1,2026-12-24,fta_port,"7_route, release 1.1's RTL, 4 threads, flow of f8b1a82 (sized scan-enable tree, sg13g2_buf_4 leaves, sg13g2_buf_8 root, no dummy loads, gates balanced): clock tree 19,131 um2 at 6_cts against 29,079; cell area 449,577 um2 at 7_route against 470,759; setup +0.099 ns against +0.233; an earlier pass with sg13g2_buf_2 leaves had 199 leaves swapped for sg13g2_buf_16 by the route stage",0.099,0.000,0.075,0,0,449577,flow-trial-1.rst
 flow-trial-2,2026-12-24,fta_port,"7_route, the gated RTL (76d15e1) in 1.1's outline, 4 threads, flow of f8b1a82: clock tree 28,586 um2 (1,340 cells, 38 gates); cell area 446,484 um2; gate enables driven from rst_n and tg_next_tag miss setup at 6_cts, 7_1 and 7_2 (down to -0.296 ns) and meet +0.042 ns at 7_route",0.042,0.000,0.081,0,0,446484,flow-trial-2.rst
+gate-enables-1.1,2026-12-24,both,"make gate-enables on make-signoff-10's build (release 1.1), frozen and ECO, both levels: 4 of 4 GATE ENABLES PASS; worst setup at a gate at slow: partition 0.261 ns from rst_n and 0.604 ns from scan_en at SCE (ECO 0.172 and 0.090), top 0.334 ns from a register (ECO 0.378); hold at GATE at fast at least 0.478 ns; gate clock lead at slow 0.769 to 1.380 ns in the partition, 0.545 to 1.054 ns at the top",not measured,not measured,not measured,not measured,not run,not measured,gate-enables-1.1.rst
+gate-enables-faults-1,2026-12-24,fta_port,"make gate-enables-faults on make-signoff-10's partition: 4 of 4 bad inputs end in GATE ENABLES FAIL for their own reason (6.0 ns clock: 11 slacks below 0 ns, worst -1.906 ns; missing files; netlist without gates; cut table)",not measured,not measured,not measured,not measured,not run,not measured,gate-enables-faults-1.rst
