@@ -120,3 +120,5 @@ gating-report-3,2026-12-24,both,"make gating-report on main's merged release 1.2
 budget-3,2026-12-24,both,"make budget-rtl on main's merged release 1.2 RTL (gating-report-3) with budget-1's model on make-signoff-10's power: fta_port saves 9.950 mW (17.36 mW against 24.03; 33.0% of the saving needed frozen, 33.7% ECO), fta_top 50.893 mW (80.13 mW against 117.91; 25.8% and 26.3%); 96 renamed evcnt flops not priced",not measured,not measured,not measured,not measured,not run,not measured,budget-3.rst
 reset-rule-1,2026-12-24,fta_top,"tests of the gates' reset rule on main's RTL (6af9e86): evcnt from two-state random starts with rst_n 0 from time zero, seeds 2, 42, 7 pass, the planted closed pre-counter gate fails; top bench rma from 24 random starts passes, +reset_at_zero on seed 42 fails only on SCRATCH (response 0 bytes 38 to 41), release 1.1's gate, as in 1.1",not measured,not measured,not measured,not measured,not run,not measured,reset-rule-1.rst
 release-targets-1,2026-12-24,both,"scripts/check_release_targets.py on make-signoff-10's build (release 1.1): 2 of 6 met, the four power_mw rows missed as they must (27.31, 27.91, 131.02, 133.75 mW against 24.03, 24.56, 117.91, 120.37); unit tests 5 of 5",not measured,not measured,not measured,not measured,not run,not measured,release-targets-1.rst
+gate-enables-1.1,2026-12-24,both,"make gate-enables on make-signoff-10's build (release 1.1), frozen and ECO, both levels: 4 of 4 GATE ENABLES PASS; worst setup at a gate at slow: partition 0.261 ns from rst_n and 0.604 ns from scan_en at SCE (ECO 0.172 and 0.090), top 0.334 ns from a register (ECO 0.378); hold at GATE at fast at least 0.478 ns; gate clock lead at slow 0.769 to 1.380 ns in the partition, 0.545 to 1.054 ns at the top",not measured,not measured,not measured,not measured,not run,not measured,gate-enables-1.1.rst
+gate-enables-faults-1,2026-12-24,fta_port,"make gate-enables-faults on make-signoff-10's partition: 4 of 4 bad inputs end in GATE ENABLES FAIL for their own reason (6.0 ns clock: 11 slacks below 0 ns, worst -1.906 ns; missing files; netlist without gates; cut table)",not measured,not measured,not measured,not measured,not run,not measured,gate-enables-faults-1.rst
