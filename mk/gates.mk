@@ -81,3 +81,15 @@ gate-enables-faults: ## gate-enables fails on a 6.0 ns clock, missing files, a n
 	result=$$?; cp $(GATES_FAULTS)/cut/slow.log $(GATES_FAULTS)/cut.out; \
 	check $$result cut "ends before its end line"; \
 	exit $$status
+
+# All four builds of this build folder, each against the gate count of the RTL (38 in the partition, 51 in the
+# top, frozen and ECO alike: the kit update bans no clock gate); a step of make signoff
+GATES_EXPECTED_fta_port := 38
+GATES_EXPECTED_fta_top := 51
+.PHONY: gate-enables-all
+gate-enables-all: ## gate-enables on both levels of the frozen and the ECO build
+	@status=0; for variant in frozen eco; do for level in fta_port fta_top; do \
+	  expected=$$(case $$level in fta_port) echo $(GATES_EXPECTED_fta_port);; fta_top) echo $(GATES_EXPECTED_fta_top);; esac); \
+	  $(MAKE) --no-print-directory gate-enables GATES_LEVEL=$$level GATES_VARIANT=$$variant GATES_EXPECTED=$$expected \
+	    || status=1; \
+	done; done; exit $$status
