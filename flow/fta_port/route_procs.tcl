@@ -24,10 +24,13 @@ set slew_margin_pct 30
 set long_net_buffer sg13g2_buf_4
 
 # Clock buffers slower than this at their output after routing are sized up
-set clock_slew_ns 0.15
+set clock_slew_ns 0.125
 # Flip-flop clock pins slower than this at slow get a clock buffer beside them: sign-off's 150 ps is at typical,
-# where such a pin reads about 0.84 times its slow slew (257 against 306 ps, run make-signoff-7)
-set clock_sink_slew_ns 0.15
+# where such a pin reads about 0.84 times its slow slew (257 against 306 ps, run make-signoff-7). The frozen
+# design keeps margin for the kit update: on the gated RTL's first ECO build a leaf net of a bank's request gate
+# gained 31% of capacitance (0.156 to 0.203 pF, rerouted on the new RC) and its pins' slew at typical 24% (129.6
+# to 160.4 ps, over the 150 ps), so the frozen limit at slow is 0.125 ns, about 105 ps at typical
+set clock_sink_slew_ns 0.125
 set clock_sink_buffer sg13g2_buf_4
 set clock_buffer_largest sg13g2_buf_16
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -2,11 +2,26 @@
 # One chain for each clock, on the chain numbers that the interface gives them; the partitions' chains pass
 # through the RTL. Flops are taken in rows of the band, snaking, and a synchroniser's first stage never ends a chain.
 
+# A scan input that the RTL leaves unread has no net, so buffer_ports gave it no buffer: the chain then gets a
+# port buffer of its own beside the pin, as every other switching port has, and starts at the buffer's output.
+# Without it the chain's first flop met the port directly, which sign-off's port-buffer check fails (scan_in[17]
+# on the gated RTL, whose first flop stood near the pin; in release 1.1 a repair buffer on the long wire had
+# served in its place by chance).
+set ::top_scan_port_buffer sg13g2_buf_4
 proc top_scan_port_net {block port} {
   set bterm [$block findBTerm $port]
   if {[$bterm getNet] eq "NULL"} {
+    set port_net [odb::dbNet_create $block "${port}_port"]
+    $bterm connect $port_net
     set net [odb::dbNet_create $block "${port}_scan"]
-    $bterm connect $net
+    set name "[string map {[ _ ] {}} $port]_port_buffer"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::top_scan_port_buffer] $name]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "SCAN $port: port buffer $name added"
     return $net
   }
   return [scan_port_load_net $block $port]
