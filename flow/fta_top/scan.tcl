@@ -34,26 +34,42 @@ proc top_scan_stitch {enable_port chains} {
   set enable [scan_port_load_net $block $enable_port]
   set total 0
   foreach {clock chain} $chains {
+    # Flops behind one clock gate follow each other in the chain. Before the tree each flop's clock pin is on its
+    # gate's output net or on the clock's own, so that net names the group. Taken in rows alone, release 1.2's
+    # chain 16 crossed between the 51 gates' branches at most links, and shift hold took 717 hold cells (2.79%
+    # of the top's cell area, 368 of them on cfg_agent's SCD pins) against 89 in release 1.1.
     set flops {}
+    set group_rows [dict create]
     foreach cell [all_registers -clock $clock -edge_triggered] {
       set inst [sta::sta_to_db_inst $cell]
       if {[$inst findITerm SCD] eq "NULL"} continue
       lassign [$inst getLocation] x y
       set row [expr {$y / $row_band}]
       set first [string match *stage1* [$inst getName]]
-      lappend flops [list [expr {!$first}] $row [expr {$row % 2 ? -$x : $x}] $inst]
+      set group [[[$inst findITerm CLK] getNet] getName]
+      dict lappend group_rows $group $row
+      lappend flops [list [expr {!$first}] $group $row [expr {$row % 2 ? -$x : $x}] $inst]
     }
     if {![llength $flops]} {
       error "no scan flops on $clock for chain $chain"
     }
-    # Stable sorts: synchroniser first stages lead, then rows, then position along the row
-    set flops [lsort -integer -index 2 $flops]
+    # Groups come in the order of their mean row, so that the chain still climbs the band
+    set group_order [dict create]
+    dict for {group rows} $group_rows {
+      dict set group_order $group [expr {int([tcl::mathop::+ {*}$rows] / [llength $rows])}]
+    }
+    set flops [lmap flop $flops {linsert $flop 1 [dict get $group_order [lindex $flop 1]]}]
+    # Stable sorts: synchroniser first stages lead, then groups by mean row and name, then rows, then position
+    # along the row
+    set flops [lsort -integer -index 4 $flops]
+    set flops [lsort -integer -index 3 $flops]
+    set flops [lsort -index 2 $flops]
     set flops [lsort -integer -index 1 $flops]
     set flops [lsort -integer -index 0 $flops]
 
     set previous [top_scan_port_net $block "scan_in\[$chain\]"]
     foreach flop $flops {
-      set inst [lindex $flop 3]
+      set inst [lindex $flop 5]
       [$inst findITerm SCE] connect $enable
       [$inst findITerm SCD] connect $previous
       set q [$inst findITerm Q]
