@@ -1,0 +1,61 @@
+Run gated-build-1: release 1.2's gated RTL built and signed off with make signoff
+===================================================================================
+
+Run gated-build-1 is ``make signoff SIGNOFF_RECORD=1`` in a fresh clone placed beside the signed-off limits, its
+build folder a link to an empty folder in the machine's cache area, with ``PDK_ROOT``, ``FLOW_HOME``,
+``PYTHON_EXE`` and ``TMPDIR`` set as ``.ci/run`` sets them. It is the first build of release 1.2's clock-gated RTL
+(both levels) with the leaner partition clock tree, the scan-enable tree sized to its load, the partition's
+``rst_n`` budget split 4.0 / 4.25 ns and the top's band held at release 1.1's 415.80 um. Each pass restarts
+``make signoff`` in the same build: a stage reruns only where its inputs' content changed.
+
+Pass 1: commit 6af9e86, from the empty build
+--------------------------------------------
+
+2026-12-24, 04:41 to 06:02 UTC, stopped by hand once two faults were known. ``build/signoff_steps.txt``::
+
+  # make signoff from 6af9e86, started 2026-12-24T04:41:04Z
+  PASS finish-port 1634 s
+  PASS views-port 1 s
+  PASS signoff-port 1140 s
+  PASS antenna-strict-port 344 s
+  PASS measure-clock-port 36 s
+  PASS eco-port 1802 s
+  PASS finish-top 2088 s
+  FAIL signoff-eco-port-built 1257 s
+  FAIL signoff-top 1155 s
+  FAIL eco-top 1143 s
+
+The last two lines are the steps that the stop cut short; ``signoff-top`` had already failed one item.
+
+- ``SIGNOFF PASS fta_port: 29 passed``: power 16.326 mW (release 1.1: 27.314 mW), cell area 447,640 um2
+  (471,964), setup +0.21696 ns, hold +0.035603 ns, 12,318 synthesised cells.
+- ``SIGNOFF FAIL fta_port-eco: 30 passed; failed: clocks``: ``slew/func/typ_1p20V_25C: 160.44 ps (at most 150),
+  g_bank[3].u_bank.sram_wdata[47]$_SDFF_PP0_/CLK; 5 of 4169 pins over``. The frozen build read 129.57 ps on the
+  same pin. Its leaf net, ``clknet_4_14_0_g_bank[3].u_bank.request_clk`` (a ``sg13g2_buf_16`` to five flops),
+  carries 0.156 pF at typical in the frozen SPEF and 0.203 pF in the ECO's (+31%, against the kit update's 12%).
+  Power 16.799 mW, cell area 465,633 um2, setup +0.142096 ns, hold +0.082662 ns.
+- ``fta_top``: ``electrical`` failed ``port_buffers: 1 ports meet logic with no buffer or pad between:
+  scan_in[17]``. The RTL leaves the top's own chain inputs unread, so the placement's port buffering gave them no
+  buffer, and the scan stitch joined chain 17's first flop, ``u_rst_sync.u_samp_sync.stage1``, straight to its
+  port; in release 1.1 a repair buffer on the long wire had stood there by chance. Every other check that ran
+  before the stop passed (26 of them, power among them).
+- The top's own cells: 718 hold cells, 2.79% of its cell area (release 1.1: 89, 0.36%), cell area at the finish
+  stage 418,920 um2, over release 1.1's 409,811 um2 and the release's area target. Of the 717 hold cells in the
+  final netlist, 368 drive ``cfg_agent``'s SCD pins, and 486 in all drive scan inputs (SCD): the top's chain 16
+  was stitched in rows alone, across the branches of the 51 clock gates.
+- The top's own power at sign-off (instance power by class, the partitions excluded): 8.699 mW against 21.765 mW
+  in release 1.1; flops and gates 3.715 mW (11.722), clock tree 3.514 mW (8.261).
+
+Fixes, each in the commit that the next pass starts from:
+
+1. Commit 1407fcd: the top's scan stitch gives an unread scan input a port buffer beside its pin; the partition's
+   route stage buffers clock pins and sizes clock buffers from 0.125 ns at slow (was 0.15 ns), so that the frozen
+   design keeps margin for the kit update's wire, as the specification asks.
+2. Commit cbaf941: the top's chain 16 takes the flops behind each clock gate one after another, groups by their
+   mean row; on the gated top's placement the chain changes group 53 times over 3,818 flops.
+
+``make gate-enables GATES_LEVEL=fta_port GATES_EXPECTED=38`` on pass 1's frozen partition (scripts/
+report_gate_enables.tcl): ``GATE ENABLES PASS``, 38 gates; worst setup at a gate at slow 0.220 ns from ``rst_n``
+(``u_parse.u_fields_gate``), 0.320 ns from ``tg_next_tag[4]`` (``u_tag_gate``), 0.696 ns from ``scan_en`` at SCE,
+3.379 ns from registers; worst hold at a gate at fast 0.130 ns; gate clock lead at slow 0.434 to 1.338 ns, mean
+0.771 ns.
