@@ -59,3 +59,10 @@ report_gate_enables.tcl): ``GATE ENABLES PASS``, 38 gates; worst setup at a gate
 (``u_parse.u_fields_gate``), 0.320 ns from ``tg_next_tag[4]`` (``u_tag_gate``), 0.696 ns from ``scan_en`` at SCE,
 3.379 ns from registers; worst hold at a gate at fast 0.130 ns; gate clock lead at slow 0.434 to 1.338 ns, mean
 0.771 ns.
+
+CI at commit 063a9c1 (this record's pass 1 and the fixes): run ci-15, ``.ci/run`` in a clean clone with an empty
+HOME, 2026-12-24 from 06:14 to 06:26 UTC (751 s): ``23 passed, 0 failed``. It adds four steps to release 1.1's
+19: the ``evcnt`` unit bench with its random starts from reset at time zero (unit-top-evcnt), the partition's
+clock-gating assertions on their forced faults (assert-live-port), the cycle-for-cycle comparison of every
+partition output and SRAM control pin with release 1.1's RTL and its planted held A_WEN (compare-outputs-port),
+and the power scripts' planted faults (power-script-faults).

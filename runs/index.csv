@@ -122,3 +122,6 @@ reset-rule-1,2026-12-24,fta_top,"tests of the gates' reset rule on main's RTL (6
 release-targets-1,2026-12-24,both,"scripts/check_release_targets.py on make-signoff-10's build (release 1.1): 2 of 6 met, the four power_mw rows missed as they must (27.31, 27.91, 131.02, 133.75 mW against 24.03, 24.56, 117.91, 120.37); unit tests 5 of 5",not measured,not measured,not measured,not measured,not run,not measured,release-targets-1.rst
 gate-enables-1.1,2026-12-24,both,"make gate-enables on make-signoff-10's build (release 1.1), frozen and ECO, both levels: 4 of 4 GATE ENABLES PASS; worst setup at a gate at slow: partition 0.261 ns from rst_n and 0.604 ns from scan_en at SCE (ECO 0.172 and 0.090), top 0.334 ns from a register (ECO 0.378); hold at GATE at fast at least 0.478 ns; gate clock lead at slow 0.769 to 1.380 ns in the partition, 0.545 to 1.054 ns at the top",not measured,not measured,not measured,not measured,not run,not measured,gate-enables-1.1.rst
 gate-enables-faults-1,2026-12-24,fta_port,"make gate-enables-faults on make-signoff-10's partition: 4 of 4 bad inputs end in GATE ENABLES FAIL for their own reason (6.0 ns clock: 11 slacks below 0 ns, worst -1.906 ns; missing files; netlist without gates; cut table)",not measured,not measured,not measured,not measured,not run,not measured,gate-enables-faults-1.rst
+rst-budget-1,2026-12-24,both,"scripts/report_rst_arrival.tcl on make-signoff-10's build, flat at slow: the top brings rst_n to the partitions' first reset buffers 1.75 to 3.71 ns after their registers' mean clock arrival; basis of the 4.0 / 4.25 ns split",not measured,not measured,not measured,not measured,not run,not measured,rst-budget-1.rst
+gated-build-1,2026-12-24,both,"make signoff SIGNOFF_RECORD=1, pass 1 at 6af9e86 from an empty build: fta_port SIGNOFF PASS (16.326 mW, 447,640 um2); fta_port-eco FAIL on clock slew at typical (160.44 ps, 5 pins); fta_top FAIL on scan_in[17]'s port buffer; stopped for fixes 1407fcd and cbaf941",0.21696,0.000,0.035603,not measured,0,447640,gated-build-1.rst
+ci-15,2026-12-24,both,"make ci through .ci/run at 063a9c1 in a clean clone with an empty HOME: 23 passed, 0 failed (751 s)",not measured,not measured,not measured,not measured,not run,not measured,gated-build-1.rst
