@@ -16,3 +16,10 @@ release 1.1's tree by the same script.
   clock buffer up (release 1.1: 135).
 - The 38 gates clock 3,603 of the 4,169 registers; 566 hang on no gate (release 1.1: 1,619 behind 10 gates, 2,550
   on none).
+
+Generated: ``fta_port_scan_tree.txt`` was written by ``scripts/report_scan_tree.tcl`` through ``make
+report-scan-tree-port`` on the same database, its SPEFs and instance power. The frozen partition's scan-enable
+tree holds 606 buffers and 6,334.1 um2 (514 ``sg13g2_buf_2``, 64 ``sg13g2_buf_4``, 19 ``sg13g2_buf_8``), against
+release 1.1's 604 buffers and 16,063 um2 with 514 ``sg13g2_buf_8`` (run scan-tree-size-1); its worst transition at
+slow is 0.554 ns, and ``scan_en`` reaches the scan flops with 0.492 ns of setup slack at slow and the clock gates
+with 0.687 ns. It draws 0.0002 mW, all leakage: ``scan_en`` is constant in the workload.
