@@ -2,29 +2,38 @@
 # One chain for each clock, on the chain numbers that the interface gives them; the partitions' chains pass
 # through the RTL. Flops are taken in rows of the band, snaking, and a synchroniser's first stage never ends a chain.
 
-# A scan input that the RTL leaves unread has no net, so buffer_ports gave it no buffer: the chain then gets a
-# port buffer of its own beside the pin, as every other switching port has, and starts at the buffer's output.
-# Without it the chain's first flop met the port directly, which sign-off's port-buffer check fails (scan_in[17]
-# on the gated RTL, whose first flop stood near the pin; in release 1.1 a repair buffer on the long wire had
-# served in its place by chance).
+# A scan input that the RTL leaves unread drives nothing at placement, so buffer_ports gave it no buffer: the
+# chain then gets a port buffer of its own beside the pin, as every other switching port has, and starts at the
+# buffer's output. Without it the chain's first flop met the port directly, which sign-off's port-buffer check
+# fails (scan_in[17] on the gated RTL, whose first flop stood near the pin; in release 1.1 a repair buffer on the
+# long wire had served in its place by chance). Synthesis may leave the unread port on a net of its own with no
+# load, so the test is for a buffer on the port's net, not for the net.
 set ::top_scan_port_buffer sg13g2_buf_4
 proc top_scan_port_net {block port} {
   set bterm [$block findBTerm $port]
-  if {[$bterm getNet] eq "NULL"} {
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} {
     set port_net [odb::dbNet_create $block "${port}_port"]
     $bterm connect $port_net
-    set net [odb::dbNet_create $block "${port}_scan"]
-    set name "[string map {[ _ ] {}} $port]_port_buffer"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::top_scan_port_buffer] $name]
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm X] connect $net
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    puts "SCAN $port: port buffer $name added"
+  }
+  set net [scan_port_load_net $block $port]
+  if {$net ne $port_net} {
     return $net
   }
-  return [scan_port_load_net $block $port]
+  set loads [$port_net getITerms]
+  if {[llength $loads]} {
+    error "$port drives [llength $loads] pins and no port buffer"
+  }
+  set net [odb::dbNet_create $block "${port}_scan"]
+  set name "[string map {[ _ ] {}} $port]_port_buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::top_scan_port_buffer] $name]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "SCAN $port: port buffer $name added"
+  return $net
 }
 
 proc top_scan_stitch {enable_port chains} {
