@@ -66,3 +66,39 @@ HOME, 2026-12-24 from 06:14 to 06:26 UTC (751 s): ``23 passed, 0 failed``. It ad
 clock-gating assertions on their forced faults (assert-live-port), the cycle-for-cycle comparison of every
 partition output and SRAM control pin with release 1.1's RTL and its planted held A_WEN (compare-outputs-port),
 and the power scripts' planted faults (power-script-faults).
+
+Pass 2: commit cbaf941, in the same build
+-----------------------------------------
+
+2026-12-24, 06:06 to 07:28 UTC, stopped by hand once the top's fault was known again. The partition reran from
+global route (its route stage's clock limits changed); the top from placement (its scan stitch changed).
+``build/signoff_steps.txt``::
+
+  # make signoff from cbaf941, started 2026-12-24T06:06:05Z
+  PASS finish-port 1356 s
+  PASS views-port 0 s
+  PASS signoff-port 1249 s
+  PASS antenna-strict-port 309 s
+  PASS measure-clock-port 31 s
+  PASS finish-top 2073 s
+  PASS eco-port 2270 s
+  FAIL signoff-top 1412 s
+
+- ``SIGNOFF PASS fta_port: 29 passed``: power 16.408 mW, cell area 448,230 um2, setup +0.13202 ns, hold +0.019966
+  ns. The route stage buffered 10 clock pins' nets and sized 27 clock buffers up from 0.125 ns at slow, and left
+  2 clock pins over that figure (``slow_clock_sinks_after``). Worst clock slew at typical 129.57 ps in pass 1.
+- ``fta_port-eco``: the 28 checks that ended before the stop all passed, ``clocks`` among them (10 of 10): the
+  clock slew at typical that failed in pass 1 is mended. Its instance power sums to 16.879 mW.
+- ``SIGNOFF FAIL fta_top: 29 passed; failed: electrical``, again ``port_buffers: scan_in[17]``. Synthesis had
+  left the unread port on a net of its own with no load, and the fix of 1407fcd tested for no net. Commit dd3387e
+  tests for a buffer on the port's net instead; the placement stage run alone on pass 2's ``2_pdn.odb`` then adds
+  ``scan_in_16_port_buffer`` and ``scan_in_17_port_buffer``. Every other check passed. Figures: power 74.350 mW
+  (release 1.1: 131.021 mW), cell area 418,034 um2 (409,811 um2), setup +0.103312 ns, hold +0.050328 ns, 18,820
+  placed cells; the top's own hold cells 228, 0.90% of its cell area at the finish stage (pass 1: 718, 2.79%).
+- The ECO top was building on the frozen top with that fault when the pass stopped.
+
+Pass 3: commit dd3387e, in the same build
+-----------------------------------------
+
+Started 2026-12-24 at 07:28:39 UTC. The partition and its ECO build are unchanged (their stages are skipped);
+the top reruns from placement.

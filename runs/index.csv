@@ -125,3 +125,4 @@ gate-enables-faults-1,2026-12-24,fta_port,"make gate-enables-faults on make-sign
 rst-budget-1,2026-12-24,both,"scripts/report_rst_arrival.tcl on make-signoff-10's build, flat at slow: the top brings rst_n to the partitions' first reset buffers 1.75 to 3.71 ns after their registers' mean clock arrival; basis of the 4.0 / 4.25 ns split",not measured,not measured,not measured,not measured,not run,not measured,rst-budget-1.rst
 gated-build-1,2026-12-24,both,"make signoff SIGNOFF_RECORD=1, pass 1 at 6af9e86 from an empty build: fta_port SIGNOFF PASS (16.326 mW, 447,640 um2); fta_port-eco FAIL on clock slew at typical (160.44 ps, 5 pins); fta_top FAIL on scan_in[17]'s port buffer; stopped for fixes 1407fcd and cbaf941",0.21696,0.000,0.035603,not measured,0,447640,gated-build-1.rst
 ci-15,2026-12-24,both,"make ci through .ci/run at 063a9c1 in a clean clone with an empty HOME: 23 passed, 0 failed (751 s)",not measured,not measured,not measured,not measured,not run,not measured,gated-build-1.rst
+top-clock-tree-trial-1,2026-12-24,fta_top,"the top's tree with an sg13g2_buf_8 root, sg13g2_buf_4 leaves and no dummy loads, from gated-build-1 pass 2's placement through the repair stage: cell area 398,404 um2 against 411,606, but setup -0.019 ns and 9 slew or capacitance misses left; not taken",-0.019,-0.019,0.052,0,0,398404,top-clock-tree-trial-1.rst
