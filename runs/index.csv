@@ -126,3 +126,4 @@ rst-budget-1,2026-12-24,both,"scripts/report_rst_arrival.tcl on make-signoff-10'
 gated-build-1,2026-12-24,both,"make signoff SIGNOFF_RECORD=1, pass 1 at 6af9e86 from an empty build: fta_port SIGNOFF PASS (16.326 mW, 447,640 um2); fta_port-eco FAIL on clock slew at typical (160.44 ps, 5 pins); fta_top FAIL on scan_in[17]'s port buffer; stopped for fixes 1407fcd and cbaf941",0.21696,0.000,0.035603,not measured,0,447640,gated-build-1.rst
 ci-15,2026-12-24,both,"make ci through .ci/run at 063a9c1 in a clean clone with an empty HOME: 23 passed, 0 failed (751 s)",not measured,not measured,not measured,not measured,not run,not measured,gated-build-1.rst
 top-clock-tree-trial-1,2026-12-24,fta_top,"the top's tree with an sg13g2_buf_8 root, sg13g2_buf_4 leaves and no dummy loads, from gated-build-1 pass 2's placement through the repair stage: cell area 398,404 um2 against 411,606, but setup -0.019 ns and 9 slew or capacitance misses left; not taken",-0.019,-0.019,0.052,0,0,398404,top-clock-tree-trial-1.rst
+power-by-class-2,2026-12-24,both,"scripts/compare_instance_power.py, release 1.1 (make-signoff-10) against gated-build-1 pass 2: partition 27.314 to 16.408 mW, ECO partition 27.913 to 16.879 mW, top 131.021 to 74.350 mW; ECO top not yet signed off",not measured,not measured,not measured,not measured,not run,not measured,power-by-class-2.rst
