@@ -181,8 +181,10 @@ RTL and databases.
      - assertion ``men_granted`` in ``bank`` (A_MEN low after every cycle without a granted access), made to fire
        by tests/unit/port/assert_live.sh; the gating report; sign-off's SRAM power by class against 1.1's
        (``make power-by-class``)
-     - control flops on ``clk`` (run gating-report-2); the assertion and the SRAM power: to run in release 1.2's
-       build
+     - control flops on ``clk`` (run gating-report-3); ``men_granted`` silent on the locked bench and firing on
+       its forced fault (CI step assert-live-port, run ci-15); every partition output and A_MEN, A_WEN and A_REN
+       equal to release 1.1's in every cycle of the twelve bench runs (CI step compare-outputs-port); sign-off's
+       SRAM power 0.995 mW against 1.025 mW (run power-by-class-2)
    * - DR-P2
      - Sign-off's SRAM power follows the duty of the enable pins, not the accesses: 424 reads and 530 writes per
        1,400 cycles take about 4.9 mW at the Liberty energies, sign-off reports 1.0 mW, and holding A_WEN at its
@@ -193,7 +195,8 @@ RTL and databases.
      - per-bank reads and writes of the workload at the Liberty energies beside sign-off's SRAM power (``make
        sram-access-energy``); SRAM power by class (``make power-by-class``), for both releases
      - 1.1: 391.9 reads and 461.8 writes per 1,400 cycles, 5.368 mW against sign-off's 1.025 mW (run
-       sram-access-energy-1); 1.2: to run in release 1.2's build
+       sram-access-energy-1); 1.2: SRAM power by class 0.995 mW (run power-by-class-2), the access-based
+       figure not yet run on 1.2's build
    * - DR-P3
      - The gates named in the plan did not reach a 15% target: at about 2 uW of clock pin a flop, 1,085 idle
        flop-equivalents save about 3.4 mW less 0.24 mW for the gates, 11% of 27.31 mW.
@@ -203,7 +206,8 @@ RTL and databases.
      - the budget table of *Clock gating*; 1.2's sign-off power by class against it
      - budget done (run budget-1): from 1.1's own instance power a clock pin takes 4.4 to 5.1 uW, and the planned
        gates save 10.12 mW in the partition (17.20 mW against 24.03) and 49.26 mW at the top (81.76 mW against
-       117.91); 1.2's power: to run in release 1.2's build
+       117.91); release 1.2's build (run power-by-class-2, gated-build-1 pass 2): 16.408 mW in the partition
+       against the budget's 17.36 mW (run budget-3), 74.350 mW at the top against 80.13 mW
    * - DR-P4
      - Opening the gates only during reset misses the reset sweeps. After reset every functional enable is low, so
        the word-0 sweep and ``evcnt``'s clear never write; the counters read X and stale tags decide the first
@@ -214,7 +218,10 @@ RTL and databases.
      - assertion ``sweep_complete`` in ``bank``; ``evcnt``'s unit bench reads a counter in the first cycle after
        the sweep and must fail with the write-data gate held closed (tests/unit/top/run.sh); the first symbol after
        reset at gate level from random starts (signoff gatesim, ``make bench-top-random``)
-     - to run in release 1.2's build
+     - ``sweep_complete`` fires on its forced fault (assert-live-port, run ci-15); the ``evcnt`` first-read test
+       passes and its closed-gate fault fails (tests/unit/top/run.sh, run reset-rule-1); sign-off's gatesim
+       passed on both levels' synthesized and final netlists from random starts in run gated-build-1 (partition
+       pass 2; top pass 1, 16 of 16)
    * - DR-P5
      - A one-bit pulse behind a closed gate holds. A late packet sets ``ev_late``, the gate closes, the bit stays
        high and the counter gains one in every cycle. The same holds for the ``tg_*`` strobes, ``iq_valid`` and
@@ -226,22 +233,25 @@ RTL and databases.
        release (``release``), and the top's pulse, event and RMA valid assertions, each made to fire by
        tests/unit/port/assert_live.sh and tests/unit/top/assert_live.sh; the locked benches' counters and element
        checks
-     - pulses, strobes and valids on ``clk`` (run gating-report-2); the assertions and benches: to run in release
-       1.2's build
+     - pulses, strobes and valids on ``clk`` (run gating-report-3); the partition's assertions fire on their
+       forced faults (assert-live-port) and the top's (assert-live), run ci-15; the locked benches pass in the
+       function checks of both levels (ci-15) and in gated-build-1's sign-offs
    * - DR-P6
      - The plan's power split left out the hold cells: 13.2 + 9.0 + 2.5 + 1.4 + 1.0 = 27.1 of 27.31 mW.
      - low
      - The hold cells' 0.17 mW added.
      - power by class, each table's sum held to sign-off's ``power_mw`` (``make power-by-class``)
-     - passes for 1.1: hold cells 0.173 mW, the classes sum to 27.314 mW (run power-by-class-1); 1.2: to run in
-       release 1.2's build
+     - passes for 1.1: hold cells 0.173 mW, the classes sum to 27.314 mW (run power-by-class-1); for 1.2's
+       build: hold cells 0.235 mW in the partition and 0.030 mW in the top's own cells, each table summing to
+       sign-off's power (run power-by-class-2)
    * - DR-P7
      - Sizing the scan-enable tree cannot change functional power, since ``scan_en`` is constant in the workload.
      - low
      - Listed as an area change; ``scan_en`` and ``test_mode`` are constant in the power run.
      - sign-off's activity of the power run; the cells table's repair-class area
-     - ``scan_en`` and ``test_mode`` are constant 0 in make-signoff-10's power run at both levels; the area: to
-       run in release 1.2's build
+     - ``scan_en`` and ``test_mode`` are constant 0 in make-signoff-10's power run at both levels; the frozen
+       partition's scan-enable tree is 606 buffers and 6,334 um2 against 16,063 um2 in 1.1, drawing 0.0002 mW
+       (run clock-tree-1.2)
    * - DR-P8
      - The release gates save little on the workload: the release is busy 1,281 of 1,400 cycles, about 0.13 mW.
      - low
@@ -289,7 +299,9 @@ shown by a two-state simulation of ``evcnt_bank`` from a random start.
        flow-trial-2).
      - every clock gate's enable and test-enable slack, start point and clock-pin lead at sign-off
        (scripts/report_gate_enables.tcl), frozen and ECO; sign-off's slack
-     - to run in release 1.2's build
+     - frozen partition of gated-build-1 pass 1: GATE ENABLES PASS, 38 gates, worst setup +0.220 ns from
+       ``rst_n``, +0.320 ns from ``tg_next_tag[4]``, +0.696 ns from ``scan_en``; the ECO partition and the top:
+       to run
    * - DR-P10
      - At the top a reset held low from time zero left gated registers at their start values: ``evcnt``'s
        pre-counter gates never opened during reset, so from a two-state random start every counter read a
