@@ -456,6 +456,12 @@ therefore keep the enables' waveforms, or sign-off's SRAM power moves while the 
 workload each partition's banks make 142.0 reads and 792.7 writes per 1,400 cycles (6.144 mW a partition), which
 no sign-off figure covers, since the top's power adds the partitions' own sign-off figures.
 
+Release 1.2's clock-gated RTL keeps every bank's ``A_MEN``, ``A_WEN`` and ``A_REN`` waveform cycle for cycle
+(tests/unit/port/compare_outputs.sh), and its workload accesses are release 1.1's to the digit: 391.9 reads and
+461.8 writes per 1,400 cycles, 5.368 mW from the accesses (run sram-access-energy-2). Sign-off's SRAM figure of its
+partition is 0.995 mW (run gated-build-1), 0.030 mW below release 1.1's, since the banks' address and write data
+now hold between accesses behind their request gates.
+
 Open
 ----
 
