@@ -299,9 +299,9 @@ shown by a two-state simulation of ``evcnt_bank`` from a random start.
        flow-trial-2).
      - every clock gate's enable and test-enable slack, start point and clock-pin lead at sign-off
        (scripts/report_gate_enables.tcl), frozen and ECO; sign-off's slack
-     - frozen partition of gated-build-1 pass 1: GATE ENABLES PASS, 38 gates, worst setup +0.220 ns from
-       ``rst_n``, +0.320 ns from ``tg_next_tag[4]``, +0.696 ns from ``scan_en``; the ECO partition and the top:
-       to run
+     - partition of gated-build-1 (run gate-enables-1.2-port): frozen GATE ENABLES PASS, 38 gates, worst setup
+       +0.134 ns from ``rst_n``, +0.398 ns from ``tg_next_tag[4]``, +0.693 ns from ``scan_en``; ECO GATE ENABLES
+       PASS, +0.236, +0.283 and +0.264 ns; the top: to run on its passing build
    * - DR-P10
      - At the top a reset held low from time zero left gated registers at their start values: ``evcnt``'s
        pre-counter gates never opened during reset, so from a two-state random start every counter read a

@@ -102,3 +102,17 @@ Pass 3: commit dd3387e, in the same build
 
 Started 2026-12-24 at 07:28:39 UTC. The partition and its ECO build are unchanged (their stages are skipped);
 the top reruns from placement.
+
+Partition sign-offs of pass 3 (the databases of pass 2, unchanged):
+
+- ``SIGNOFF PASS fta_port: 29 passed`` (949 s), the same figures as pass 2: power 16.408 mW, setup +0.13202 ns,
+  hold +0.019966 ns. The worst hold path at fast runs from ``u_queue.entry_row[1]`` to
+  ``g_bank[3].u_bank.sram_addr[3]`` (+0.0200 ns), into the address register that release 1.2 put behind the
+  bank's request gate; release 1.1's worst was +0.093551 ns.
+- ``SIGNOFF PASS fta_port-eco: 31 passed`` (1,071 s): power 16.879 mW, cell area 466,320 um2, setup +0.18837 ns,
+  hold +0.082105 ns. The clock slew at typical that failed in pass 1 passes.
+- Run gate-enables-1.2-port, ``make gate-enables GATES_LEVEL=fta_port GATES_EXPECTED=38`` on both builds, 07:55
+  UTC: frozen ``GATE ENABLES PASS``, worst setup +0.134 ns from ``rst_n`` (``u_parse.u_fields_gate``), +0.398 ns
+  from ``tg_next_tag[4]``, +0.693 ns from ``scan_en``, worst hold +0.128 ns, gate lead 0.434 to 1.339 ns at slow;
+  ECO ``GATE ENABLES PASS``, worst setup +0.236 ns from ``rst_n``, +0.264 ns from ``scan_en``, +0.283 ns from
+  ``tg_next_tag[4]``, worst hold +0.117 ns.

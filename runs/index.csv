@@ -128,3 +128,4 @@ ci-15,2026-12-24,both,"make ci through .ci/run at 063a9c1 in a clean clone with 
 top-clock-tree-trial-1,2026-12-24,fta_top,"the top's tree with an sg13g2_buf_8 root, sg13g2_buf_4 leaves and no dummy loads, from gated-build-1 pass 2's placement through the repair stage: cell area 398,404 um2 against 411,606, but setup -0.019 ns and 9 slew or capacitance misses left; not taken",-0.019,-0.019,0.052,0,0,398404,top-clock-tree-trial-1.rst
 power-by-class-2,2026-12-24,both,"scripts/compare_instance_power.py, release 1.1 (make-signoff-10) against gated-build-1 pass 2: partition 27.314 to 16.408 mW, ECO partition 27.913 to 16.879 mW, top 131.021 to 74.350 mW; ECO top not yet signed off",not measured,not measured,not measured,not measured,not run,not measured,power-by-class-2.rst
 sram-access-energy-2,2026-12-24,both,"make sram-access-energy on release 1.2's gated RTL and build (gated-build-1): accesses equal to release 1.1's (391.9 reads, 461.8 writes per 1,400 cycles in the partition); 5.368 mW from accesses against sign-off's 0.995 mW (1.1: 1.025)",not measured,not measured,not measured,not measured,not run,not measured,sram-access-energy-2.rst
+gate-enables-1.2-port,2026-12-24,fta_port,"make gate-enables on gated-build-1's partition, frozen and ECO: 2 of 2 GATE ENABLES PASS, 38 gates; worst setup at a gate +0.134 ns from rst_n (ECO +0.236), +0.398 ns from tg_next_tag (ECO +0.283), +0.693 ns from scan_en (ECO +0.264)",not measured,not measured,not measured,not measured,not run,not measured,gated-build-1.rst

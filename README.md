@@ -18,7 +18,7 @@ doc/pictures/fta_top_gds.make-signoff-10.png; release 1.2's comes with its proof
 
 - **Release 1.2** (power: clock gating where registers idle, a leaner clock tree) is not yet released. Its RTL,
   flow and checks are on main. Its build, run gated-build-1 (runs/gated-build-1.rst), signs off the partition
-  (`SIGNOFF PASS fta_port: 29 passed` in passes 1 and 2) and its ECO build's checks as far as they ran; the top
+  (`SIGNOFF PASS fta_port: 29 passed`) and its ECO build (`SIGNOFF PASS fta_port-eco: 31 passed`, pass 3); the top
   failed one check twice, a scan input without its port buffer, fixed in commit dd3387e, and pass 3 of that run
   rebuilds the top from dd3387e. Release 1.2 is named when `make signoff SIGNOFF_RECORD=1` from an empty build at
   one commit (run make-signoff-11) and `make release` there (run release-3) give four SIGNOFF PASS.
@@ -40,7 +40,7 @@ figures are run release-2's.
 | requirement | target | release 1.2 (gated-build-1) | release 1.1 (release-2) |
 |---|---|---|---|
 | sign-off, frozen design | SIGNOFF PASS at both levels | `fta_port`: PASS, 29 passed (pass 2); `fta_top`: FAIL on `scan_in[17]`'s port buffer, 29 passed (pass 2) | PASS, PASS |
-| sign-off, ECO builds | SIGNOFF PASS under the same limits | `fta_port-eco`: 28 checks passed before pass 2 stopped, none failed; `fta_top-eco`: not yet run | PASS, PASS |
+| sign-off, ECO builds | SIGNOFF PASS under the same limits | `fta_port-eco`: PASS, 31 passed (pass 3); `fta_top-eco`: not yet run | PASS, PASS |
 | latency | first element at most 11 cycles after the strobe, same every symbol | 10 cycles, spread 0 | 10, 0 |
 | throughput | last of 1,272 elements within 1,300 cycles | 1,281 cycles | 1,281 |
 | ingress | one beat per cycle | 0 stall cycles | 0 |
@@ -56,7 +56,7 @@ Release 1.2's own targets (doc/spec.rst, Budgets; `make release-targets`, script
 | target | release 1.2 (gated-build-1, pass 2) | release 1.1 | met |
 |---|---|---|---|
 | `fta_port` power at most 24.03 mW | 16.408 mW | 27.314 mW | yes |
-| `fta_port-eco` power at most 24.56 mW | 16.879 mW (instance power; its sign-off had not ended) | 27.913 mW | yes, by instance power |
+| `fta_port-eco` power at most 24.56 mW | 16.879 mW | 27.913 mW | yes |
 | `fta_top` power at most 117.91 mW | 74.350 mW | 131.021 mW | yes |
 | `fta_top-eco` power at most 120.37 mW | not yet run | 133.751 mW | open |
 | `fta_port` cell area at most 1.1's | 448,230 um2 | 471,964 um2 | yes |
@@ -134,15 +134,15 @@ empty HOME, in 751 s (run ci-15); release 1.1 passed 19 of 19 at 698befb (run ci
   sign-off); the lean clock tree of the partition (run top-clock-tree-trial-1: 398,404 um2 after repair, but setup
   -0.019 ns and 9 slew or capacitance misses left, not taken). What limits it: the 51 gates' branches add 296
   clock tree cells to release 1.1's 1,084, and the tree builder uses the root `sg13g2_buf_16` inside them.
-- **Hold slack below release 1.1's**: the partition's +0.019966 ns (1.1: +0.093551 ns); the worst path in pass 1
-  ran from the record queue's `u_queue.entry_row[1]` to a bank's `sram_addr[3]`, which is behind the bank's
+- **Hold slack below release 1.1's**: the partition's +0.019966 ns (1.1: +0.093551 ns); the worst path
+  runs from the record queue's `u_queue.entry_row[1]` to a bank's `sram_addr[3]`, which is behind the bank's
   request gate since 1.2. The partition repairs hold to its flow margins; sign-off's 0.05 ns uncertainty is met.
 - The views' clock-pin lag (up to 21.9 ps at slow in release 1.1) comes from the views lumping the partition's
   `clk` net at its pin, which slows the top's partition clock buffers (run views-9); the proposed fix, a clock
   input buffer at the partition's `clk` pin, is not built. Release 1.2's views are not yet compared.
 - The top's clock gates' test enables are held by case analysis in both sign-off modes and so are not timed.
   Every gate's enable timing (scripts/report_gate_enables.tcl, a step of `make signoff`) has run on release 1.2's
-  frozen partition only (pass 1: worst +0.220 ns from `rst_n`, +0.320 ns from `tg_next_tag`).
+  partition only: frozen and ECO pass, worst setup +0.134 ns from `rst_n` (run gate-enables-1.2-port).
 - The partition's ECO build still sizes its own scan-enable tree with release 1.1's rule.
 - The partition's hold repair on global routes stops short of its margin (RSZ-0064); every `make signoff` pass
   reruns all four sign-offs; the transition check cannot run in CI; OpenROAD's antenna repair names diodes from
