@@ -116,3 +116,39 @@ Partition sign-offs of pass 3 (the databases of pass 2, unchanged):
   from ``tg_next_tag[4]``, +0.693 ns from ``scan_en``, worst hold +0.128 ns, gate lead 0.434 to 1.339 ns at slow;
   ECO ``GATE ENABLES PASS``, worst setup +0.236 ns from ``rst_n``, +0.264 ns from ``scan_en``, +0.283 ns from
   ``tg_next_tag[4]``, worst hold +0.117 ns.
+
+The rest of pass 3, ended 2026-12-24 at about 08:35 UTC. ``build/signoff_steps.txt`` after the partition's
+steps above::
+
+  PASS finish-top 1647 s
+  FAIL eco-top 86 s
+  FAIL signoff-eco-top 88 s
+  FAIL signoff-top 980 s
+  PASS antenna-strict-top 571 s
+  PASS measure-channels 0 s
+  PASS hold-buffers 2 s
+  PASS dft-checks 306 s
+  PASS flat-timing 79 s
+  PASS ir-sum 0 s
+  FAIL transitions 54 s
+  FAIL gate-enables-all 91 s
+  FAIL release-targets 1 s
+
+``handoff`` had not run when the session's records were written.
+
+- ``SIGNOFF FAIL fta_top: 29 passed; failed: slack``: ``setup/func/slow_1p08V_125C: -0.11908 ns``, one endpoint,
+  ``u_evcnt.u_bank1.read_ack`` to ``u_cfg_agent.u_serve.data[27]/D``. The port buffers now pass (``electrical``).
+  The new port buffers moved the placement; pass 2's top met setup by +0.103312 ns. Power 74.382 mW, cell area
+  417,980 um2, hold +0.050868 ns. Flat timing reads the same path: setup -0.119 ns at slow, hold +0.081 ns.
+- ``eco-top`` stopped in its first round: ``ECO LIMITS FAIL: no allowed cell stronger than sg13g2_buf_16 in its
+  family``, on the long-wire buffers ``wire2649`` and ``wire2603``, already ``sg13g2_buf_16`` after one sizing;
+  so the ECO top, its sign-off and its gate and transition checks have no result.
+- ``transitions``: the frozen top has 2 pins over 1.0 ns at slow (listing build/transitions/fta_top.frozen.rpt);
+  both partition builds pass (worst 0.9868 ns).
+- ``gate-enables-all``: frozen partition, frozen top and ECO partition pass; the top's worst enable is +0.088 ns
+  at ``u_cfg_agent.u_serve.u_data_gate`` from ``step[0]``; the ECO top has no netlist.
+- Channels: the plain ones 37.80 um; hold buffers 3.91% (partition) and 0.93% (top, 234 cells); IR drop VDD
+  0.213%, VSS 0.167% (partition and top added); scan flush of every chain passes (``dft-checks``).
+
+Next: the top's setup path and its two slow pins, and the ECO's limit repair on the long nets that a
+``sg13g2_buf_16`` cannot drive (split them with a second buffer), then run make-signoff-11 from an empty build.

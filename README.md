@@ -17,11 +17,12 @@ doc/pictures/fta_top_gds.make-signoff-10.png; release 1.2's comes with its proof
 ## Releases
 
 - **Release 1.2** (power: clock gating where registers idle, a leaner clock tree) is not yet released. Its RTL,
-  flow and checks are on main. Its build, run gated-build-1 (runs/gated-build-1.rst), signs off the partition
-  (`SIGNOFF PASS fta_port: 29 passed`) and its ECO build (`SIGNOFF PASS fta_port-eco: 31 passed`, pass 3); the top
-  failed one check twice, a scan input without its port buffer, fixed in commit dd3387e, and pass 3 of that run
-  rebuilds the top from dd3387e. Release 1.2 is named when `make signoff SIGNOFF_RECORD=1` from an empty build at
-  one commit (run make-signoff-11) and `make release` there (run release-3) give four SIGNOFF PASS.
+  flow and checks are on main. Its build, run gated-build-1 (runs/gated-build-1.rst, three passes), signs off the
+  partition (`SIGNOFF PASS fta_port: 29 passed`) and its ECO build (`SIGNOFF PASS fta_port-eco: 31 passed`). The
+  top does not sign off yet: pass 2 failed on a scan input without its port buffer, and pass 3 (commit dd3387e),
+  with that fixed, misses setup by 0.119 ns on one path, and its ECO stops on two long nets that no allowed cell
+  can drive. Release 1.2 is named when `make signoff SIGNOFF_RECORD=1` from an empty build at one commit (run
+  make-signoff-11) and `make release` there (run release-3) give four SIGNOFF PASS.
 - **Release 1.1 is commit 698befb**: four SIGNOFF PASS in run release-2 (runs/release-2.rst, which also compares
   it with release 1.0), built by run make-signoff-10.
 - **Release 1.0 is commit 71a5845**: four SIGNOFF PASS in run release-1 (runs/release-1.rst), built by run
@@ -33,21 +34,23 @@ transition limit, and changes the RTL only for the clock gates (doc/spec.rst, se
 
 ## Targets and results
 
-Release 1.2's build is run gated-build-1: the partition's figures are pass 2's sign-off at commit cbaf941 (pass 3
-left the partition as it was); the top's are pass 2's, whose sign-off failed on one item (Open). Release 1.1's
-figures are run release-2's.
+Release 1.2's build is run gated-build-1: the partition's figures are its sign-off of passes 2 and 3 (the same
+database, commit cbaf941); the top's are pass 2's (cbaf941) unless a row names pass 3 (dd3387e); neither top pass
+signs off (Open). Release 1.1's figures are run release-2's.
 
 | requirement | target | release 1.2 (gated-build-1) | release 1.1 (release-2) |
 |---|---|---|---|
-| sign-off, frozen design | SIGNOFF PASS at both levels | `fta_port`: PASS, 29 passed (pass 2); `fta_top`: FAIL on `scan_in[17]`'s port buffer, 29 passed (pass 2) | PASS, PASS |
-| sign-off, ECO builds | SIGNOFF PASS under the same limits | `fta_port-eco`: PASS, 31 passed (pass 3); `fta_top-eco`: not yet run | PASS, PASS |
+| sign-off, frozen design | SIGNOFF PASS at both levels | `fta_port`: PASS, 29 passed (pass 2); `fta_top`: FAIL, 29 passed: pass 2 on `scan_in[17]`'s port buffer, pass 3 on setup (-0.11908 ns) | PASS, PASS |
+| sign-off, ECO builds | SIGNOFF PASS under the same limits | `fta_port-eco`: PASS, 31 passed (pass 3); `fta_top-eco`: not built (pass 3's ECO stopped on two long nets) | PASS, PASS |
 | latency | first element at most 11 cycles after the strobe, same every symbol | 10 cycles, spread 0 | 10, 0 |
 | throughput | last of 1,272 elements within 1,300 cycles | 1,281 cycles | 1,281 |
 | ingress | one beat per cycle | 0 stall cycles | 0 |
-| setup at slow, 8.51 ns | slack at least 0 | partition +0.13202 ns, top +0.103312 ns | +0.25975, +0.17254 ns |
+| setup at slow, 8.51 ns | slack at least 0 | partition +0.13202 ns, ECO +0.18837 ns; top +0.103312 ns (pass 2), -0.11908 ns (pass 3) | +0.25975, +0.17254 ns |
 | hold at every corner | slack at least 0 | partition +0.019966 ns, top +0.050328 ns | +0.093551, +0.051524 ns |
 | partition starting utilization | 56% | 55.32% (the outline held at 1.1's) | 55.97% |
-| hold buffers | under 8% of cell area per level | partition 3.91% (1,071 cells; ECO 3.78%), top 0.90% at its finish stage | 3.24%, 0.36% |
+| hold buffers | under 8% of cell area per level | partition 3.91% (1,071 cells; ECO 3.78%), top 0.93% (pass 3) | 3.24%, 0.36% |
+| channels between partitions | at most 40 um | 37.80 um (pass 3) | 37.80 um |
+| static IR drop | under 3% per rail | VDD 0.213%, VSS 0.167% (pass 3) | 0.243%, 0.365% |
 | size | about 17,000 cells a partition, 9,000 in the top | placed 18,841 a partition, 18,820 in the top | 19,683, 19,220 |
 | SRAMs | 18 | 16 in the partitions, 2 in the top | 18 |
 
@@ -62,7 +65,7 @@ Release 1.2's own targets (doc/spec.rst, Budgets; `make release-targets`, script
 | `fta_port` cell area at most 1.1's | 448,230 um2 | 471,964 um2 | yes |
 | `fta_top` cell area at most 1.1's | 418,034 um2 (best of three attempts) | 409,811 um2 | no |
 | tie cells in the whole design at most 2,500 | 538 a partition, 56 in the top: 2,208 | 2,214 | yes |
-| no pin over 1.0 ns at slow, all four builds | `make transitions` not yet run on 1.2 | 0 | open |
+| no pin over 1.0 ns at slow, all four builds | partition 0 over (frozen and ECO, worst 0.9868 ns); frozen top 2 over (pass 3); ECO top not built | 0 | no |
 | hold buffers under 8% per level | partition 3.91%, top 0.90% | 3.24%, 0.36% | yes |
 | clock tree power | 4.514 mW in the partition (run clock-tree-1.2) | 9.392 mW (clock-tree-1.1) | |
 | scan-enable tree area | 6,334 um2 in the partition (clock-tree-1.2) | 16,063 um2 | |
@@ -125,9 +128,12 @@ empty HOME, in 751 s (run ci-15); release 1.1 passed 19 of 19 at 698befb (run ci
 
 ## Open
 
-- **Release 1.2 is not yet released.** Run gated-build-1's pass 3 (commit dd3387e) rebuilds the top; then run
-  make-signoff-11 (from an empty build at one commit), `make release` (run release-3), `make handoff` and `make
-  view-boundary` on 1.2's views, `make transitions`, the ECO top's power and the SRAMs' access energy of 1.2 remain.
+- **Release 1.2 is not yet released.** The top of run gated-build-1's pass 3 misses setup by 0.119 ns at slow on
+  `u_evcnt.u_bank1.read_ack` to `u_cfg_agent.u_serve.data[27]` (sign-off and flat timing agree), and has 2 pins
+  over 1.0 ns at slow; its ECO stops in its first round because two long-wire buffers are already
+  `sg13g2_buf_16` (`ECO LIMITS FAIL: no allowed cell stronger than sg13g2_buf_16`). Then run make-signoff-11
+  from an empty build at one commit, `make release` (run release-3), `make handoff` and `make view-boundary` on
+  1.2's views, and the ECO top's power remain.
 - **`fta_top` cell area** misses release 1.2's target: sign-off reads 418,034 um2 against release 1.1's 409,811 um2
   (+2.0%). Three attempts: pass 1, chains stitched in rows (718 hold cells, 418,920 um2 at the finish stage); pass
   2, each gate's flops together in the chain (228 hold cells, 411,606 um2 at the finish stage, 418,034 um2 at
