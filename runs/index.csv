@@ -129,3 +129,4 @@ top-clock-tree-trial-1,2026-12-24,fta_top,"the top's tree with an sg13g2_buf_8 r
 power-by-class-2,2026-12-24,both,"scripts/compare_instance_power.py, release 1.1 (make-signoff-10) against gated-build-1 pass 2: partition 27.314 to 16.408 mW, ECO partition 27.913 to 16.879 mW, top 131.021 to 74.350 mW; ECO top not yet signed off",not measured,not measured,not measured,not measured,not run,not measured,power-by-class-2.rst
 sram-access-energy-2,2026-12-24,both,"make sram-access-energy on release 1.2's gated RTL and build (gated-build-1): accesses equal to release 1.1's (391.9 reads, 461.8 writes per 1,400 cycles in the partition); 5.368 mW from accesses against sign-off's 0.995 mW (1.1: 1.025)",not measured,not measured,not measured,not measured,not run,not measured,sram-access-energy-2.rst
 gate-enables-1.2-port,2026-12-24,fta_port,"make gate-enables on gated-build-1's partition, frozen and ECO: 2 of 2 GATE ENABLES PASS, 38 gates; worst setup at a gate +0.134 ns from rst_n (ECO +0.236), +0.398 ns from tg_next_tag (ECO +0.283), +0.693 ns from scan_en (ECO +0.264)",not measured,not measured,not measured,not measured,not run,not measured,gated-build-1.rst
+gated-build-1-pass3,2026-12-24,both,"make signoff SIGNOFF_RECORD=1 pass 3 at dd3387e in gated-build-1's build: fta_port and fta_port-eco SIGNOFF PASS; fta_top FAIL on setup -0.11908 ns (one path), 2 pins over 1.0 ns; ECO top stopped (ECO LIMITS FAIL on two long nets); channels, hold buffers, IR, scan flush pass",-0.119,-0.119,0.050868,0,0,417980,gated-build-1.rst
