@@ -12,9 +12,12 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-# Scan shift: every scan flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-# Scan shift: both synchronised resets are held inactive after their last stage
+# Scan: scan_en is left free, so that its own paths are timed at the shift period against its 12.0 ns budget
+# below: from the port through its buffer tree to every scan flop's SE pin, the clock gates' test enables and
+# the partitions' scan_en pins. These are the paths that settle between the last shift edge and the capture
+# edge, and between the capture edge and the first shift edge. With scan_en free, each scan flop is timed on
+# both its inputs: the scan input (shift) and the functional input (capture).
+# Both synchronised resets are held inactive after their last stage
 set_case_analysis 1 [get_ports test_mode]
 
 # PARTITION OUTPUTS
@@ -78,7 +81,7 @@ set_false_path -hold -from [get_clocks samp_clk] -to [get_cells {u_tgrid.loaded_
 
 # rst_n is held high by the tester through scan shift: the reset synchronisers' own flops stand in the chains
 # with rst_n at their reset pins, so a reset in shift would clear the data being shifted. The mode holds it
-# inactive, as it holds scan_en and test_mode, and no path starts at rst_n in shift. A bound of its own in
+# inactive, as it holds test_mode, and no path starts at rst_n in shift. A bound of its own in
 # shift could not meet the 8.5 ns limit on an asynchronous input: the tester drives every input 12.0 ns after
 # the core clock (recovery -7.490 ns at slow with 8.5 ns, run top-route-4).
 set_case_analysis 1 [get_ports rst_n]

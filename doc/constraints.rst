@@ -253,7 +253,7 @@ and the flow reads the ``func`` file. The port budgets are the top's locked limi
      - 40.0 ns
      - 40.0 ns
      - 0.26 ns, 0.05 ns
-     - ``scan_en`` = 1, ``test_mode`` = 1
+     - ``test_mode`` = 1, ``rst_n`` = 1; ``scan_en`` free
 
 Derates, drivers and loads are those of the partition: 5% early and late on every cell and net delay, an
 ``sg13g2_buf_2`` on every input, 10 fF on every output and 20 fF on ``iq*``.
@@ -266,9 +266,15 @@ The flow reads the ``func`` constraints and then frees ``scan_en`` (flow/fta_top
 ``top_read_constraints``). With the case analysis in place the scan-enable net was a constant: ``buffer_ports``
 skipped the port, ``repair_design`` left its 3,901 pins on one unbuffered net, and sign-off found 3,950 pins over
 the slew limit (run top-route-4). Freed, the net gets a port buffer and a buffer tree, and the shift paths of the
-top's two chains get hold repair. The flow leaves out the setup of ``scan_en`` into ``samp_clk`` flops, which at
-the functional periods read -5.986 ns at placement (run top-route-5, first try); sign-off times them in
-``shift``, where both clocks run at one period. The flow also repairs slew to 1.0 ns and capacitance with 40% to
+top's two chains get hold repair. The flow leaves out the setup of every path from ``scan_en``: at the functional
+periods those into ``samp_clk`` flops read -5.986 ns at placement (run top-route-5, first try), and no mode runs
+them at those periods.
+
+In ``shift`` the top leaves ``scan_en`` free, so that sign-off times its transitions at the shift period against
+its 12.0 ns budget: from the port through its buffer tree to every scan flop's SE pin, the clock gates' test
+enables and the partitions' ``scan_en`` pins. These are the paths that settle between the last shift edge and
+the capture edge. With ``scan_en`` free, each scan flop is timed in ``shift`` on its scan input and on its
+functional input, both at 40.0 ns. The flow also repairs slew to 1.0 ns and capacitance with 40% to
 spare, tighter than the kit's limits, since extracted wires read heavier than the global route's estimate; these
 limits are the flow's only and sign-off never reads them.
 
