@@ -41,7 +41,7 @@ proc eco_limit_drivers {} {
   return [list [lsort -unique $pins] [dict values $drivers]]
 }
 
-# The next stronger allowed cell of a master's family (sg13g2_buf_1 to sg13g2_buf_2), or an error
+# The next stronger allowed cell of a master's family (sg13g2_buf_1 to sg13g2_buf_2), or "" where there is none
 proc eco_stronger_master {master} {
   set name [$master getName]
   if {![regexp {^(.*)_([0-9]+)$} $name -> family drive]} {
@@ -54,11 +54,78 @@ proc eco_stronger_master {master} {
       return $candidate
     }
   }
-  error "ECO LIMITS FAIL: no allowed cell stronger than $name in its family"
+  return ""
 }
 
-# Resizes the drivers of the pins over a limit, twice at most, on the parasitics that the session holds. The
-# caller legalises. Returns the pins still over.
+# SPLITTING A NET THAT THE STRONGEST CELL CANNOT DRIVE
+# Run gated-build-1's third pass stopped here on two long-wire buffers of the top (wire2649 and wire2603),
+# already sg13g2_buf_16 after one sizing and still over their limit under the updated kit's wire. Such a net
+# is split: the loads farther from the driver than the median move to a new buffer of the driver's master,
+# placed on the way from the driver to their centroid, so that each of the two drives about half the wire.
+
+# True if a point (database units) lies inside a macro or hardened block, with a halo around it
+proc eco_point_in_macro {x y halo} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo && $y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The new buffer's place: the first point outside every macro on the segment from the driver (dx dy) to the
+# centroid (cx cy), trying the middle first, then points nearer either end
+proc eco_split_location {dx dy cx cy} {
+  set halo [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach fraction {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1 0.9} {
+    set x [expr {round($dx + $fraction * ($cx - $dx))}]
+    set y [expr {round($dy + $fraction * ($cy - $dy))}]
+    if {![eco_point_in_macro $x $y $halo]} {
+      return [list $x $y]
+    }
+  }
+  error "ECO LIMITS FAIL: no place outside the macros between ($dx, $dy) and ($cx, $cy) for a split buffer"
+}
+
+proc eco_split_net {inst} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  set net [$output getNet]
+  lassign [$output getAvgXY] ok dx dy
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    lappend loads [list $distance "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+  }
+  if {[llength $loads] == 0} {
+    error "ECO LIMITS FAIL: [$net getName] over its limit has no load pin to move"
+  }
+  set loads [lsort -real -index 0 $loads]
+  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  set cx [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / double([llength $far])}]
+  lassign [eco_split_location $dx $dy $cx $cy] x y
+  set name eco_split_[incr ::eco_split_count]
+  insert_buffer -buffer_cell [[$inst getMaster] getName] -net [$net getName] \
+    -load_pins [lmap load $far {lindex $load 1}] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+  puts "ECO LIMITS split: [$net getName] of [$inst getName], [llength $far] of [llength $loads] loads to $name at\
+        ([format %.1f [expr {double($x) / $dbu}]], [format %.1f [expr {double($y) / $dbu}]]) um"
+}
+set ::eco_split_count 0
+
+# Resizes the drivers of the pins over a limit, or splits the nets of those already at their strongest, twice
+# at most, on the parasitics that the session holds. The caller legalises. Returns the pins still over.
 proc eco_repair_limits {} {
   set round 0
   lassign [eco_limit_drivers] pins drivers
@@ -67,6 +134,10 @@ proc eco_repair_limits {} {
     incr round
     foreach inst $drivers {
       set master [eco_stronger_master [$inst getMaster]]
+      if {$master eq ""} {
+        eco_split_net $inst
+        continue
+      }
       puts "ECO LIMITS round $round: [$inst getName] [[$inst getMaster] getName] to [$master getName]"
       $inst swapMaster $master
     }

@@ -5,6 +5,7 @@ source flow/fta_top/setup.tcl
 source flow/fta_top/timing.tcl
 source flow/fta_top/extracted.tcl
 source flow/fta_top/repair_limits.tcl
+source flow/fta_top/useful_skew.tcl
 set ::clock_tree_built 1
 
 # REPAIR ON EXTRACTED WIRES
@@ -275,6 +276,9 @@ proc repair_round {round} {
   # router's incremental mode stopped on GRT-0703 (a trial on the routed top of run top-route-4, and the
   # unbuffering move in run top-route-5's first pass of this stage, when the repair ran in that mode)
   repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -setup_margin $::eco_setup_margin_ns -repair_tns 100 -verbose
+  # Registers that sizing leaves short of the margin are clocked later, up to four buffers each, where their own
+  # outgoing paths and incoming hold allow (flow/fta_top/useful_skew.tcl)
+  stage_metric skew_buffers_round$round [skew_capture_registers $::eco_setup_margin_ns $::eco_hold_margin_ns 4]
   repair_timing -hold -hold_margin $::eco_hold_margin_ns -verbose
   detailed_placement -max_displacement {1000 250}
   check_placement -verbose
