@@ -6,8 +6,10 @@
 # (RSZ-0036) and left them. Here each driver of a pin over its Liberty limit takes the next stronger cell of its
 # family, as the frozen build's limits stage does; the ECO then legalises, routes and extracts it as any change.
 
-# Pins over their slew or capacitance limit at any corner, and the cells that drive their nets
+# Pins over their slew or capacitance limit at any corner, and the cells that drive their nets; the nets over
+# their limit by driver are left in ::eco_limit_nets
 proc eco_limit_drivers {} {
+  set ::eco_limit_nets [dict create]
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set printed [sta::redirect_string_end]
@@ -15,11 +17,16 @@ proc eco_limit_drivers {} {
   set pins {}
   foreach line [split $printed \n] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set bterm [[ord::get_db_block] findBTerm $name]
     set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      error "ECO LIMITS FAIL: report_check_types names $name, which is no pin"
+    if {$bterm ne "NULL"} {
+      # A port over its limit: its net's driver is repaired
+      set net [$bterm getNet]
+    } elseif {$pin ne "NULL" && $pin ne "" && [sta::sta_to_db_pin $pin] ne "NULL"} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    } else {
+      error "ECO LIMITS FAIL: report_check_types names $name, which is no pin or port"
     }
-    set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net eq "NULL"} {
       error "ECO LIMITS FAIL: the pin $name over its limit is on no net"
     }
@@ -30,10 +37,17 @@ proc eco_limit_drivers {} {
       }
     }
     if {$driver eq ""} {
-      error "ECO LIMITS FAIL: the net [$net getName] over its limit has no driving cell"
+      if {[llength [$net getBTerms]] == 0} {
+        error "ECO LIMITS FAIL: the net [$net getName] over its limit has no driving cell or port"
+      }
+      # An input port's net: no cell to size or split here; the pin stays counted
+      puts "LIMITS left: $name on [$net getName], which an input port drives"
+      lappend pins $name
+      continue
     }
     lappend pins $name
     dict set drivers [$driver getName] $driver
+    dict set ::eco_limit_nets [$driver getName] [$net getName] $net
   }
   if {[llength $pins] == 0 && [regexp {VIOLATED} $printed]} {
     error "ECO LIMITS FAIL: report_check_types printed a violation that was not parsed"
@@ -60,8 +74,10 @@ proc eco_stronger_master {master} {
 # SPLITTING A NET THAT THE STRONGEST CELL CANNOT DRIVE
 # Run gated-build-1's third pass stopped here on two long-wire buffers of the top (wire2649 and wire2603),
 # already sg13g2_buf_16 after one sizing and still over their limit under the updated kit's wire. Such a net
-# is split: the loads farther from the driver than the median move to a new buffer of the driver's master,
-# placed on the way from the driver to their centroid, so that each of the two drives about half the wire.
+# is split: the loads farther from the driver than half the farthest load move to a new buffer, placed on the
+# way from the driver to their centroid, so that each of the two drives part of the wire. Where all loads lie
+# far, the new buffer is a repeater for all of them. The top's own repair splits the nets that a partition's
+# output pin drives over its limit the same way (flow/fta_top/repair.tcl): a partition pin cannot be resized.
 
 # True if a point (database units) lies inside a macro or hardened block, with a halo around it
 proc eco_point_in_macro {x y halo} {
@@ -75,11 +91,19 @@ proc eco_point_in_macro {x y halo} {
   return 0
 }
 
-# The new buffer's place: the first point outside every macro on the segment from the driver (dx dy) to the
-# centroid (cx cy), trying the middle first, then points nearer either end
+# The new buffer's place: the point outside every macro on the segment from the driver (dx dy) to the centroid
+# (cx cy) nearest its middle, searched from the middle toward the driver first, so that a weak driver whose
+# wire crosses a partition gets its buffer in the channel at its own end, then toward the loads
 proc eco_split_location {dx dy cx cy} {
   set halo [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  foreach fraction {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1 0.9} {
+  set fractions {}
+  for {set step 0} {$step <= 24} {incr step} {
+    lappend fractions [expr {0.5 - 0.02 * $step}]
+  }
+  for {set step 1} {$step <= 24} {incr step} {
+    lappend fractions [expr {0.5 + 0.02 * $step}]
+  }
+  foreach fraction $fractions {
     set x [expr {round($dx + $fraction * ($cx - $dx))}]
     set y [expr {round($dy + $fraction * ($cy - $dy))}]
     if {![eco_point_in_macro $x $y $halo]} {
@@ -89,16 +113,25 @@ proc eco_split_location {dx dy cx cy} {
   error "ECO LIMITS FAIL: no place outside the macros between ($dx, $dy) and ($cx, $cy) for a split buffer"
 }
 
-proc eco_split_net {inst} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+# The split buffer's cell: the driver's own where it is a buffer, else sg13g2_buf_8 (a partition's pin, or a
+# logic cell at its strongest)
+proc eco_split_master {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[regexp {^sg13g2_buf_[0-9]+$} $name] ? $name : "sg13g2_buf_8"}]
+}
+
+# Splits one net with a new buffer of the given master; returns the buffer's name
+proc eco_split_net {net master_name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set output ""
-  foreach iterm [$inst getITerms] {
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set output $iterm
     }
   }
-  set net [$output getNet]
+  if {$output eq ""} {
+    error "ECO LIMITS FAIL: [$net getName] over its limit has no driving pin"
+  }
   lassign [$output getAvgXY] ok dx dy
   set loads {}
   foreach iterm [$net getITerms] {
@@ -110,17 +143,21 @@ proc eco_split_net {inst} {
   if {[llength $loads] == 0} {
     error "ECO LIMITS FAIL: [$net getName] over its limit has no load pin to move"
   }
-  set loads [lsort -real -index 0 $loads]
-  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  set farthest [lindex [lsort -real -index 0 $loads] end 0]
+  set far [lmap load $loads {expr {[lindex $load 0] > $farthest / 2.0 ? $load : [continue]}}]
   set cx [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])}]
   set cy [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / double([llength $far])}]
   lassign [eco_split_location $dx $dy $cx $cy] x y
-  set name eco_split_[incr ::eco_split_count]
-  insert_buffer -buffer_cell [[$inst getMaster] getName] -net [$net getName] \
-    -load_pins [lmap load $far {lindex $load 1}] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name $name -net_name ${name}_net
-  puts "ECO LIMITS split: [$net getName] of [$inst getName], [llength $far] of [llength $loads] loads to $name at\
-        ([format %.1f [expr {double($x) / $dbu}]], [format %.1f [expr {double($y) / $dbu}]]) um"
+  set name split_buffer_[incr ::eco_split_count]
+  insert_buffer -buffer_cell $master_name -net [$net getName] -load_pins [lmap load $far {lindex $load 1}] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+  # insert_buffer appends a number to the names it is given: the buffer is the new driver of a moved load
+  lassign [split [lindex $far 0 1] /] load_inst load_pin
+  set moved [[[ord::get_db_block] findInst $load_inst] findITerm $load_pin]
+  set name [[[[$moved getNet] getFirstOutput] getInst] getName]
+  puts "LIMITS split: [$net getName] of [[$output getInst] getName], [llength $far] of [llength $loads] loads to\
+        $name ($master_name) at ([format %.1f [expr {double($x) / $dbu}]], [format %.1f [expr {double($y) / $dbu}]]) um"
+  return $name
 }
 set ::eco_split_count 0
 
@@ -133,9 +170,11 @@ proc eco_repair_limits {} {
   while {[llength $drivers] > 0 && $round < 2} {
     incr round
     foreach inst $drivers {
-      set master [eco_stronger_master [$inst getMaster]]
+      set master [expr {[[$inst getMaster] isBlock] ? "" : [eco_stronger_master [$inst getMaster]]}]
       if {$master eq ""} {
-        eco_split_net $inst
+        foreach net [dict values [dict get $::eco_limit_nets [$inst getName]]] {
+          eco_split_net $net [eco_split_master $inst]
+        }
         continue
       }
       puts "ECO LIMITS round $round: [$inst getName] [[$inst getMaster] getName] to [$master getName]"

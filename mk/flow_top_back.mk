@@ -84,7 +84,7 @@ route-top: $(TOP_BUILD)/5_route.odb ## global and detailed routing of the top
 
 # REPAIR ON EXTRACTED WIRES
 $(TOP_STAMPS)/repair.md5: $(TOP_BUILD)/5_route.odb TOP_FORCE
-	$(call top_stamp,$< flow/fta_top/repair.tcl flow/fta_top/useful_skew.tcl flow/lib/connectivity.tcl flow/fta_top/repair_limits.tcl flow/fta_top/extracted.tcl flow/fta_top/extract.tcl $(TOP_BACK_FLOW),$(TOP_ROUTE_THREADS))
+	$(call top_stamp,$< flow/fta_top/repair.tcl flow/fta_top/useful_skew.tcl eco/limit_repair.tcl flow/lib/connectivity.tcl flow/fta_top/repair_limits.tcl flow/fta_top/extracted.tcl flow/fta_top/extract.tcl $(TOP_BACK_FLOW),$(TOP_ROUTE_THREADS))
 
 $(TOP_BUILD)/5_repair.odb: $(TOP_STAMPS)/repair.md5
 	@rm -f $(TOP_BUILD)/reports/5_repair.metrics

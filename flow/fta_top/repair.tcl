@@ -6,6 +6,7 @@ source flow/fta_top/timing.tcl
 source flow/fta_top/extracted.tcl
 source flow/fta_top/repair_limits.tcl
 source flow/fta_top/useful_skew.tcl
+source eco/limit_repair.tcl
 set ::clock_tree_built 1
 
 # REPAIR ON EXTRACTED WIRES
@@ -272,13 +273,21 @@ proc repair_round {round} {
   estimate_parasitics -placement
   top_read_extracted $::build_dir/5_repair_in
   repair_design_static_inputs
+  # Pins that repair_design leaves over the flow's limits: their drivers take the next stronger cell, and a net
+  # is split by a buffer where its driver is a partition's pin or already its family's strongest. In run
+  # top-skew-1 the repair left 2 pins at 1.11 ns, both on ev_duplicate[6], which u_port0's pin drives across
+  # u_port1 on TopMetal1 (eco/limit_repair.tcl).
+  set ::eco_dont_use $::kit_dont_use
+  stage_metric limit_pins_left_round$round [llength [eco_repair_limits]]
   # Setup by sizing and pin swaps only: buffering leaves rebuffer chains, and removing a buffer inside the
   # router's incremental mode stopped on GRT-0703 (a trial on the routed top of run top-route-4, and the
   # unbuffering move in run top-route-5's first pass of this stage, when the repair ran in that mode)
-  repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -setup_margin $::eco_setup_margin_ns -repair_tns 100 -verbose
-  # Registers that sizing leaves short of the margin are clocked later, up to four buffers each, where their own
-  # outgoing paths and incoming hold allow (flow/fta_top/useful_skew.tcl)
+  # Registers that capture a path short of the margin are clocked later, up to four buffers each, where their own
+  # outgoing paths and incoming hold allow (flow/fta_top/useful_skew.tcl). This comes before sizing, while every
+  # net still has its extracted wire: after sizing, the resized nets' estimates read the cross-band path of run
+  # top-skew-1 as met, and its route missed again by the same 0.119 ns.
   stage_metric skew_buffers_round$round [skew_capture_registers $::eco_setup_margin_ns $::eco_hold_margin_ns 4]
+  repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -setup_margin $::eco_setup_margin_ns -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::eco_hold_margin_ns -verbose
   detailed_placement -max_displacement {1000 250}
   check_placement -verbose

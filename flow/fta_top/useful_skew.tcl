@@ -1,4 +1,4 @@
-# USEFUL SKEW WHERE SIZING FALLS SHORT
+# USEFUL SKEW ON THE ROUTED TOP
 # The band is 2,229.60 um wide, and some paths cross it twice. In run gated-build-1's third pass the routed top
 # missed setup by 0.119 ns at sign-off on u_evcnt.u_bank1.read_ack to u_cfg_agent.u_serve.data[27]: the counters
 # stand at the band's east end beside their SRAMs, the request's data registers at its west end, and the path
@@ -6,7 +6,8 @@
 # register at slow (run top-skew-1, on the same build's routed database). This stage repairs setup by sizing
 # alone (repair_round), which took that path from -0.511 ns to -0.119 ns.
 #
-# Here a register that still captures a path short of the margin is clocked later: one sg13g2_buf_2 at a time
+# Here, on the extracted wires and ahead of the sizing, a register that captures a path short of the margin is
+# clocked later: one sg13g2_buf_2 at a time
 # goes in front of its clock pin, beside it, while the register's own outgoing setup slack at slow and its
 # incoming hold slack at every corner keep the margins after the buffer's delay. A register that cannot take
 # a buffer is left, and its path stays in the stage's figures.
@@ -98,8 +99,8 @@ proc skew_capture_registers {setup_margin hold_margin max_buffers} {
       set slow_step [expr {[skew_clock_arrival $clock_pin slow max] - $slow_before}]
       if {$out_after < $setup_margin || ![skew_hold_room $hold_after [dict map {corner step} $::skew_step_ns {expr 0.0}] $hold_margin]} {
         # The buffer cost more than the estimate: the register goes back onto its tree net
-        set buffer [[ord::get_db_block] findInst $buffer_name]
         set skew_net [$db_pin getNet]
+        set buffer [[$skew_net getFirstOutput] getInst]
         $db_pin disconnect
         $db_pin connect $tree_net
         odb::dbInst_destroy $buffer
@@ -108,6 +109,8 @@ proc skew_capture_registers {setup_margin hold_margin max_buffers} {
                 $name $slack $slow_step $out_after $hold_after]
         break
       }
+      # insert_buffer appends a number to the name it is given
+      set buffer_name [[[[$db_pin getNet] getFirstOutput] getInst] getName]
       incr ::skew_buffer_count
       incr added
       puts [format "SKEW %s: %s in front of its clock pin, %.3f ns later at slow; setup in %.3f ns before, out %.3f to %.3f ns, hold in %s" \
