@@ -426,8 +426,8 @@ Port 0 forwards every RMA frame to the agent. A request is served when bytes h+4
      - Remote Memory Access ID
      - copied to the response
    * - h+5
-     - Req/Resp (bits 7:4), Read/Write (bits 3:0)
-     - Req/Resp must be 0 (request), else the frame is ignored and counted as failed; Read/Write 0 read, 1 write, 2 write without response, other values get a Failure
+     - Read/Write (bits 7:4), Req/Resp (bits 3:0)
+     - Read/Write 0 read, 1 write, 2 write without response, other values get a Failure; Req/Resp must be 0 (request), else the frame is ignored and counted as failed
    * - h+6 to h+7
      - Element ID
      - copied
@@ -444,7 +444,7 @@ Port 0 forwards every RMA frame to the agent. A request is served when bytes h+4
 A write writes *L*/4 words at rising addresses. A read returns them, big-endian, the register's bit 31 first.
 The response frame has the request's source address as destination and its destination as source, the same VLAN tag if
 the request had one, EtherType 0xAEFE, the common header (revision 1, C = 0, type 4, payload size 12, plus *L* for a
-read), then the ID, Req/Resp 1 (2 for a Failure) with the request's Read/Write, the Element ID, the address and *L*,
+read), then the ID, the request's Read/Write with Req/Resp 1 (2 for a Failure), the Element ID, the address and *L*,
 and for a read the data. A Failure carries no data. A write without response sends nothing unless it fails.
 The response is held beat by beat while ``cfg_tx_tready`` is 0. It is not padded to the Ethernet minimum, which
 the MAC adds. A write whose data ends before *L* bytes gets a Failure. Frames too short for their header are counted

@@ -291,7 +291,8 @@ class RmaRequest:
         return 18 if self.vlan is not None else 14
 
     def encode(self):
-        body = bytes([self.rma_id, (self.req_resp << 4) | self.rw]) + self.element_id.to_bytes(2, "big")
+        # byte h+5: Read/Write in bits 7:4, Req/Resp in bits 3:0
+        body = bytes([self.rma_id, (self.rw << 4) | self.req_resp]) + self.element_id.to_bytes(2, "big")
         body += self.address.to_bytes(6, "big") + self.length.to_bytes(2, "big") + self.data
         head = DESTINATION + SOURCE
         if self.vlan is not None:
@@ -324,7 +325,7 @@ def rma_response(request, words):
     if request.vlan is not None:
         head += ETHERTYPE_VLAN.to_bytes(2, "big") + request.vlan.to_bytes(2, "big")
     head += ETHERTYPE_ECPRI.to_bytes(2, "big")
-    body = bytes([request.rma_id, ((2 if failure else 1) << 4) | request.rw]) + request.element_id.to_bytes(2, "big")
+    body = bytes([request.rma_id, (request.rw << 4) | (2 if failure else 1)]) + request.element_id.to_bytes(2, "big")
     body += request.address.to_bytes(6, "big") + request.length.to_bytes(2, "big")
     frame = bytearray(head + common_header(MESSAGE_RMA, payload) + body)
     specials = []

@@ -183,7 +183,7 @@ module cfg_parse
     );
   end
 
-  logic [15:0] id_rw;          // RMA ID, Req/Resp and Read/Write
+  logic [15:0] id_rw;          // RMA ID, Read/Write and Req/Resp
   logic [15:0] src_high;
   logic [31:0] src_low;
   logic [15:0] address_high;
@@ -263,10 +263,10 @@ module cfg_parse
 
   assign judged = (place == JUDGE);
   assign rma_id = id_rw[15:8];
-  assign read_write = id_rw[3:0];
+  assign read_write = id_rw[7:4];
   assign header_bytes = vlan ? 8'(HEADER_BYTES + 4) : 8'(HEADER_BYTES);
   assign too_short = (frame_bytes < header_bytes);
-  assign ignored = (id_rw[7:4] != 4'd0);
+  assign ignored = (id_rw[3:0] != 4'd0);
   assign bad_length = (length < 16'd4) || (length > 16'd64) || (length[1:0] != 2'd0);
   assign bad_request = (read_write > 4'd2) || (address[1:0] != 2'd0) || bad_length;
   // A write whose data ends before its length fails too

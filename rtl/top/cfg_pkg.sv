@@ -10,7 +10,7 @@ package cfg_pkg;
   localparam int MAX_WORDS = 16;                      // 64 bytes
   localparam logic [31:0] DESIGN_ID = 32'h46544101;
 
-  // RMA STATUS NIBBLE
+  // REQ/RESP NIBBLE OF A RESPONSE
   localparam logic [3:0] STATUS_RESPONSE = 4'd1;
   localparam logic [3:0] STATUS_FAILURE = 4'd2;
 

@@ -42,7 +42,7 @@ module cfg_tx
   assign frame_bytes = 8'(HEADER_BYTES) + (vlan ? 8'd4 : 8'd0) + data_bytes;
   assign last_beat = 4'((frame_bytes - 8'd1) >> 3);
   assign payload = 16'(RMA_HEADER_BYTES) + 16'(data_bytes);
-  assign status = {fail ? STATUS_FAILURE : STATUS_RESPONSE, read_write};
+  assign status = {read_write, fail ? STATUS_FAILURE : STATUS_RESPONSE};
   assign last_keep = (frame_bytes[2:0] == 3'd0) ? 8'hff : ~(8'hff << frame_bytes[2:0]);
 
   // UNTAGGED BEATS

@@ -14,11 +14,26 @@ def test_read_response_swaps_addresses_and_carries_the_data():
     assert data[0:6] == frame[6:12] and data[6:12] == frame[0:6]
     assert data[12:14] == b"\xae\xfe"
     assert data[14:18] == bytes([0x10, 0x04, 0x00, 12 + 8])
-    assert data[18:20] == bytes([0x33, 0x10])
+    assert data[18:20] == bytes([0x33, 0x01])
     assert data[20:22] == b"\xbe\xef"
     assert data[22:28] == (0x1000).to_bytes(6, "big") and data[28:30] == b"\x00\x08"
     assert data[30:] == bytes.fromhex("01020304a0b0c0d0")
     assert specials == []
+
+
+def test_read_write_is_the_high_nibble_and_req_resp_the_low():
+    # eCPRI Specification V2.0, section 3.2.4.5: byte h+5 is Read/Write (bits 7:4), then Req/Resp (bits 3:0)
+    write = RmaRequest(1, 0x8, 4, bytes.fromhex("c0ffee0e"), rma_id=0x5C, element_id=0x0077)
+    assert write.encode()[14 + 4:14 + 6] == bytes([0x5C, 0x10])
+    assert rma_outcome(write) == "serve"
+    assert rma_response(write, [])[0][18:20] == bytes([0x5C, 0x11])
+    read = RmaRequest(0, 0x8, 4, rma_id=0x5C)
+    assert read.encode()[19] == 0x00
+    assert rma_response(read, [(0xC0FFEE0E, [])])[0][19] == 0x01
+    quiet = RmaRequest(2, 0x8, 4, bytes(4), vlan=0x0123)
+    assert quiet.encode()[18 + 5] == 0x20
+    assert rma_outcome(RmaRequest(0, 0x8, 4, req_resp=1)) == "ignored"
+    assert RmaRequest(0, 0x8, 4, req_resp=1).encode()[19] == 0x01
 
 
 def test_lengths_and_alignment_that_fail():
@@ -36,7 +51,7 @@ def test_failure_carries_no_data_and_keeps_the_vlan_tag():
     request = RmaRequest(1, 0x8, 68, bytes(68), vlan=0x0ABC)
     data, _ = rma_response(request, [])
     assert data[12:16] == bytes.fromhex("81000abc")
-    assert data[23] == 0x21
+    assert data[23] == 0x12
     assert len(data) == 34
 
 

@@ -148,14 +148,14 @@ module xcheck_top_tb;
   endtask
 
   // RMA request: 30 bytes, and 4 more of data for a write
-  task automatic make_request(int index, logic [7:0] read_write, logic [47:0] address, logic [15:0] length);
+  task automatic make_request(int index, logic [3:0] read_write, logic [47:0] address, logic [15:0] length);
     int write;
-    write = read_write == 8'h01;
+    write = read_write == 4'd1;
     ethernet_header(0, index);
     frame_byte[0][index][15] = 8'h04;                        // Remote Memory Access
     frame_byte[0][index][17] = write ? 8'd16 : 8'd12;        // payload size
     frame_byte[0][index][18] = 8'(8'h40 + index);            // RMA ID
-    frame_byte[0][index][19] = read_write;                   // request, read or write
+    frame_byte[0][index][19] = {read_write, 4'd0};          // read or write, request
     frame_byte[0][index][21] = 8'h01;                        // element ID
     for (int k = 0; k < 6; k++) frame_byte[0][index][22 + k] = address[8*(5-k) +: 8];
     frame_byte[0][index][28] = length[15:8];
@@ -261,10 +261,10 @@ module xcheck_top_tb;
       frame_index[p] = 0;
       frame_count[p] = p == 0 ? FRAMES : 1;
     end
-    make_request(0, 8'h00, 48'h0000, 16'd16);
-    make_request(1, 8'h01, 48'h0008, 16'd4);
-    make_request(2, 8'h00, 48'h1000, 16'd16);
-    make_request(3, 8'h00, 48'h2000, 16'd16);
+    make_request(0, 4'd0, 48'h0000, 16'd16);
+    make_request(1, 4'd1, 48'h0008, 16'd4);
+    make_request(2, 4'd0, 48'h1000, 16'd16);
+    make_request(3, 4'd0, 48'h2000, 16'd16);
     for (int k = 0; k < FRAMES; k++) frame_cycle[0][k] = 300 + 150 * k;
     for (int p = 1; p < 4; p++) begin
       make_iq_frame(p);

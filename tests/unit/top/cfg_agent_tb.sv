@@ -165,7 +165,7 @@ module cfg_agent_tb;
     frame.push_back(8'((12 + 4 * data_words) >> 8));
     frame.push_back(8'(12 + 4 * data_words));
     frame.push_back(8'(rma_id));
-    frame.push_back(8'((req_resp << 4) | read_write));
+    frame.push_back(8'((read_write << 4) | req_resp));
     frame.push_back(8'h12);
     frame.push_back(8'(seed));
     for (int i = 5; i >= 0; i--) frame.push_back(8'(address >> (8 * i)));
@@ -192,7 +192,7 @@ module cfg_agent_tb;
     longint address;
     bit read_ok;
     h = (frame[12] == 8'h81 && frame[13] == 8'h00) ? 18 : 14;
-    read_write = frame[h+5] & 15;
+    read_write = frame[h+5] >> 4;
     length = {frame[h+14], frame[h+15]};
     address = 0;
     for (int i = 0; i < 6; i++) address = (address << 8) | frame[h+8+i];
@@ -212,7 +212,7 @@ module cfg_agent_tb;
     answer.push_back(8'((12 + (read_ok ? length : 0)) >> 8));
     answer.push_back(8'(12 + (read_ok ? length : 0)));
     answer.push_back(frame[h+4]);
-    answer.push_back(8'(((failure ? 2 : 1) << 4) | read_write));
+    answer.push_back(8'((read_write << 4) | (failure ? 2 : 1)));
     for (int i = h + 6; i < h + 16; i++) answer.push_back(frame[i]);
     if (read_ok) begin
       for (int w = 0; w < length / 4; w++) begin
@@ -241,8 +241,8 @@ module cfg_agent_tb;
       expected_failed++;
       return;
     end
-    req_resp = frame[h+5] >> 4;
-    read_write = frame[h+5] & 15;
+    req_resp = frame[h+5] & 15;
+    read_write = frame[h+5] >> 4;
     length = {frame[h+14], frame[h+15]};
     address = 0;
     for (int i = 0; i < 6; i++) address = (address << 8) | frame[h+8+i];
@@ -306,6 +306,7 @@ module cfg_agent_tb;
 
   // RESPONSE COLLECTION
   bytes_t  received;
+  bytes_t  last_response;
   int      responses = 0;
   int      served = 0;
   int      failed = 0;
@@ -358,6 +359,7 @@ module cfg_agent_tb;
             end
           end
         end
+        last_response = received;
         received.delete();
       end
     end
@@ -370,11 +372,19 @@ module cfg_agent_tb;
     cfg_tx_tready = ($urandom_range(0, 99) >= stall_percent);
   end
 
+  // A response that never comes is reported and forgotten, so that the checks after it still run
   task automatic wait_idle();
     int quiet;
+    int waited;
     quiet = 0;
+    waited = 0;
     while (quiet < 40) begin
       @(posedge clk);
+      waited++;
+      if (waited == 5000 && expected.size() != 0) begin
+        fail($sformatf("%0d expected responses never came", expected.size()));
+        expected.delete();
+      end
       quiet = (expected.size() == 0 && !cfg_tx_tvalid && dut.u_serve.state == 0 && !rma_tvalid) ? quiet + 1 : 0;
     end
   endtask
@@ -405,6 +415,46 @@ module cfg_agent_tb;
     request_and_wait(request(0, 4, 0, 0, 'h8, 4, 0, 4));
     request_and_wait(request(1, 5, 0, 2, 'h8, 4, 1, 5));
     request_and_wait(request(1, 6, 0, 0, 'h4, 16, 0, 6));
+
+    // BYTE H+5: READ/WRITE IN BITS 7:4, REQ/RESP IN BITS 3:0
+    // Checked against literal bytes as well as the model, so that the model cannot share a swapped layout with the
+    // agent. Byte h+5 is byte 19 and the data starts at byte 30 in an untagged frame.
+    begin
+      bytes_t frame;
+      frame = request(0, 'h5c, 0, 1, 'h8, 4, 1, 35);
+      {frame[30], frame[31], frame[32], frame[33]} = 32'hc0ffee0e;
+      if (frame[19] != 8'h10) begin
+        fail($sformatf("bench: a write request has byte h+5 %h, expected 10", frame[19]));
+      end
+      last_response.delete();
+      request_and_wait(frame);
+      if (last_response.size() != 30 || last_response[19] != 8'h11) begin
+        fail($sformatf("write request 0x10: %0d response bytes, byte h+5 %h, expected 30 bytes and 11",
+                       last_response.size(), last_response[19]));
+      end
+      frame = request(0, 'h5d, 0, 0, 'h8, 4, 0, 36);
+      last_response.delete();
+      request_and_wait(frame);
+      if (last_response.size() != 34 || last_response[19] != 8'h01 ||
+          {last_response[30], last_response[31], last_response[32], last_response[33]} != 32'hc0ffee0e) begin
+        fail($sformatf("read request 0x00 after the write: %0d response bytes, byte h+5 %h, expected 34 bytes, 01 and data c0ffee0e",
+                       last_response.size(), last_response[19]));
+      end
+      // 0x01 is a read response: ignored, no answer, SCRATCH unchanged
+      frame = request(0, 'h5e, 0, 1, 'h8, 4, 1, 37);
+      frame[19] = 8'h01;
+      last_response.delete();
+      request_and_wait(frame);
+      if (last_response.size() != 0) begin
+        fail("byte h+5 0x01 (a read response) was answered");
+      end
+      frame = request(0, 'h5f, 0, 0, 'h8, 4, 0, 38);
+      last_response.delete();
+      request_and_wait(frame);
+      if ({last_response[30], last_response[31], last_response[32], last_response[33]} != 32'hc0ffee0e) begin
+        fail("byte h+5 0x01 (a read response) changed SCRATCH");
+      end
+    end
 
     // PARTITION REGISTERS, TAGGED AND UNTAGGED, 4 TO 64 BYTES
     request_and_wait(request(1, 7, 0, 1, 'h1200, 64, 16, 7));
