@@ -447,8 +447,10 @@ the request had one, EtherType 0xAEFE, the common header (revision 1, C = 0, typ
 read), then the ID, the request's Read/Write with Req/Resp 1 (2 for a Failure), the Element ID, the address and *L*,
 and for a read the data. A Failure carries no data. A write without response sends nothing unless it fails.
 The response is held beat by beat while ``cfg_tx_tready`` is 0. It is not padded to the Ethernet minimum, which
-the MAC adds. A write whose data ends before *L* bytes gets a Failure. Frames too short for their header are counted
-as failed and get no response. The length of a frame's last beat is taken from its highest kept lane.
+the MAC adds. A request's message ends with its payload size or with the frame, whichever comes first, and bytes past
+the payload size are padding. A write whose data ends before *L* bytes gets a Failure and writes nothing. A request
+whose message ends before byte h+16, as with a payload size under 12, is counted as failed and gets no response. The
+length of a frame's last beat is taken from its highest kept lane.
 
 One request is served at a time and one more may wait. A request that arrives while both places are taken is dropped
 and counted.

@@ -293,6 +293,23 @@ def case_rma():
         lambda e: case.rma(e, RmaRequest(0, 0x0008, 4, req_resp=1, note="a response, ignored")),
         lambda e: case.rma(e, RmaRequest(0, 0x0008, 4, cut=28, note="cut to 28 bytes, ignored")),
         lambda e: read(case, e, 0x0008, 4),
+        # the payload size ends the message: what follows is padding, never data
+        lambda e: case.rma(e, RmaRequest(1, 0x1010, 8, bytes.fromhex("00003000"), pad=8,
+                                         note="write data short of its length, 8 bytes of padding")),
+        lambda e: case.rma(e, RmaRequest(1, 0x1010, 8, bytes.fromhex("00003000"), pad=31, vlan=0x0042,
+                                         note="write data short of its length, 31 bytes of padding")),
+        lambda e: case.rma(e, RmaRequest(1, 0x1010, 8, bytes.fromhex("0000300000002000"), payload=19, pad=5,
+                                         note="write whose payload size ends 1 byte short of its data")),
+        lambda e: read(case, e, 0x1010, 8),
+        lambda e: case.rma(e, RmaRequest(1, 0x1010, 8, bytes.fromhex("0000300000002000"), payload=21,
+                                         note="write whose payload size runs 1 byte past the frame's end")),
+        lambda e: case.rma(e, RmaRequest(1, 0x1010, 8, bytes.fromhex("0000100000001100"), payload=20, cut=34,
+                                         note="write whose frame ends inside its data")),
+        lambda e: read(case, e, 0x1010, 8),
+        lambda e: write(case, e, 0x0008, [0x600DF00D], pad=20),
+        lambda e: read(case, e, 0x0000, 12, payload=12, pad=20),
+        lambda e: case.rma(e, RmaRequest(0, 0x0000, 12, payload=11, pad=20, note="payload size 11, ignored")),
+        lambda e: case.rma(e, RmaRequest(0, 0x0000, 12, payload=0, pad=20, note="payload size 0, ignored")),
     ]
     edge = 40
     for request in requests:
@@ -310,8 +327,9 @@ def case_rma():
     case.set_ready(edge, 2)
     read(case, edge, 0x0008, 4)
 
-    # counters once their events are 1,000 cycles old
-    edge += REQUEST_GAP + 280
+    # counters once their events are 1,000 cycles old, and late enough that carrier 0's release after its strobe at
+    # edge 2712 is counted before the reads, not during them
+    edge += REQUEST_GAP + 280 + 400
     read(case, edge, 0x2000 + 4 * 192, 12)
     read(case, edge + REQUEST_GAP, 0x2000, 64, bubble=1)
     read(case, edge + 2 * REQUEST_GAP, 0x2000 + 4 * 128, 64)

@@ -282,7 +282,8 @@ class RmaRequest:
     element_id: int = 0x0102
     req_resp: int = 0
     vlan: int = None
-    pad: int = 0                  # bytes past the payload, ignored
+    pad: int = 0                  # bytes after the message, ignored when the payload size ends before them
+    payload: int = None           # payload size field, when not the message's own length
     cut: int = None               # keep only this many bytes of the frame
     note: str = ""
     equal_to: dict = None         # word -> (earlier read request, its word) whose value this word must equal
@@ -298,13 +299,24 @@ class RmaRequest:
         if self.vlan is not None:
             head += ETHERTYPE_VLAN.to_bytes(2, "big") + self.vlan.to_bytes(2, "big")
         head += ETHERTYPE_ECPRI.to_bytes(2, "big")
-        frame = head + common_header(MESSAGE_RMA, len(body)) + body + bytes(self.pad)
+        size = len(body) if self.payload is None else self.payload
+        padding = bytes((0xA0 + k) % 256 for k in range(self.pad))
+        frame = head + common_header(MESSAGE_RMA, size) + body + padding
         return frame if self.cut is None else frame[:self.cut]
+
+    def message(self):
+        """The RMA message as the agent takes it: from byte h+4 to the end of the payload size or of the frame."""
+        frame = self.encode()
+        start = self.header_bytes() + 4
+        if len(frame) < start:
+            return b""
+        return frame[start:start + int.from_bytes(frame[start - 2:start], "big")]
 
 
 def rma_outcome(request):
     """'ignored' (no response, failed), 'failure' (Failure response) or 'serve'."""
-    if request.cut is not None and request.cut < request.header_bytes() + 16:
+    message = request.message()
+    if len(message) < 12:
         return "ignored"
     if request.req_resp != 0:
         return "ignored"
@@ -312,7 +324,7 @@ def rma_outcome(request):
         return "failure"
     if request.address % 4 or request.length % 4 or not 4 <= request.length <= 64:
         return "failure"
-    if request.rw != 0 and len(request.data) < request.length:
+    if request.rw != 0 and len(message) < 12 + request.length:
         return "failure"
     return "serve"
 
@@ -607,12 +619,13 @@ class TopModel:
             return
         self.counters.add(TOP_EVENTS["served"], 1, first, last)
         words = []
+        data = request.message()[12:]
         for k in range(request.length // 4):
             address = request.address + 4 * k
             if request.rw == 0:
                 words.append(self.read_word(address, first, last))
             else:
-                self.write_word(address, int.from_bytes(request.data[4 * k:4 * k + 4], "big"))
+                self.write_word(address, int.from_bytes(data[4 * k:4 * k + 4], "big"))
         for word, (other, other_word) in (request.equal_to or {}).items():
             number, start = self.read_places[id(other)]
             words[word][1].append((2, number, start + 4 * other_word))

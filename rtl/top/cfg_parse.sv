@@ -183,6 +183,7 @@ module cfg_parse
     );
   end
 
+  logic [15:0] payload_size;
   logic [15:0] id_rw;          // RMA ID, Read/Write and Req/Resp
   logic [15:0] src_high;
   logic [31:0] src_low;
@@ -213,10 +214,12 @@ module cfg_parse
 
   always_ff @(posedge group_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
+      payload_size <= '0;
       id_rw <= '0;
       element <= '0;
       address_high <= '0;
     end else begin
+      payload_size <= halfword(s_data, 0);
       id_rw <= halfword(s_data, 1);
       element <= halfword(s_data, 2);
       address_high <= halfword(s_data, 3);
@@ -254,6 +257,7 @@ module cfg_parse
   // VERDICT, IN THE CYCLE AFTER THE LAST BEAT
   logic [7:0] header_bytes;
   logic       too_short;
+  logic       data_short;
   logic       ignored;
   logic       bad_length;
   logic       bad_request;
@@ -265,12 +269,16 @@ module cfg_parse
   assign rma_id = id_rw[15:8];
   assign read_write = id_rw[7:4];
   assign header_bytes = vlan ? 8'(HEADER_BYTES + 4) : 8'(HEADER_BYTES);
-  assign too_short = (frame_bytes < header_bytes);
+  // The message ends with the frame or with its payload size, whichever comes first; bytes past the payload size
+  // are padding. A frame too short for beat 2 leaves payload_size stale, but is too short by its bytes alone.
+  assign too_short = (frame_bytes < header_bytes) || (payload_size < 16'(RMA_HEADER_BYTES));
+  assign data_short = (16'(frame_bytes) < 16'(header_bytes) + length) ||
+                      ({1'b0, payload_size} < 17'(RMA_HEADER_BYTES) + {1'b0, length});
   assign ignored = (id_rw[3:0] != 4'd0);
   assign bad_length = (length < 16'd4) || (length > 16'd64) || (length[1:0] != 2'd0);
   assign bad_request = (read_write > 4'd2) || (address[1:0] != 2'd0) || bad_length;
   // A write whose data ends before its length fails too
-  assign fail_now = bad_request || ((read_write != 4'd0) && (16'(frame_bytes) < 16'(header_bytes) + length));
+  assign fail_now = bad_request || ((read_write != 4'd0) && data_short);
   assign needs_place = ~too_short & ~ignored;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -115,3 +115,38 @@ def test_counter_read_that_meets_a_strobe_is_refused():
         model.run()
     model.frames[0].notbefore = 600
     model.run()
+
+
+def test_padding_past_the_payload_size_is_never_data():
+    # 4 data bytes within the payload size and 8 to 31 bytes of padding: a Failure, and GAIN0 and GAIN1 keep their values
+    for pad in (8, 12, 20, 31):
+        short = RmaRequest(1, 0x1010, 8, bytes.fromhex("00003000"), pad=pad)
+        assert len(short.encode()) == 14 + 4 + 16 + pad
+        assert rma_outcome(short) == "failure"
+        model = TopModel(11_113, 1200, random.Random(1))
+        model.grid.reset(-1, 3)
+        read = RmaRequest(0, 0x1010, 8)
+        model.add_frame(Frame(0, short.encode(), 100, 0, request=short))
+        model.add_frame(Frame(0, read.encode(), 180, 1, request=read))
+        expected = model.run()
+        assert expected.responses[0][1][19] == 0x12
+        assert expected.responses[1][1][30:] == bytes.fromhex("00004000" "00004000")
+
+
+def test_payload_size_bounds_every_field():
+    data = bytes.fromhex("0000300000002000")
+    assert rma_outcome(RmaRequest(1, 0x1010, 8, data, payload=20, pad=4)) == "serve"
+    assert rma_outcome(RmaRequest(1, 0x1010, 8, data, payload=19, pad=5)) == "failure"
+    assert rma_outcome(RmaRequest(1, 0x1010, 8, data, payload=21)) == "serve"
+    assert rma_outcome(RmaRequest(1, 0x1010, 8, data, payload=20, cut=34)) == "failure"
+    assert rma_outcome(RmaRequest(0, 0x0, 12, payload=12, pad=20)) == "serve"
+    assert rma_outcome(RmaRequest(0, 0x0, 12, payload=11, pad=20)) == "ignored"
+    assert rma_outcome(RmaRequest(0, 0x0, 12, payload=0, pad=20)) == "ignored"
+    # a write takes its words from the message, never from the padding after it
+    model = TopModel(11_113, 1200, random.Random(1))
+    model.grid.reset(-1, 3)
+    write = RmaRequest(1, 0x8, 4, bytes.fromhex("600df00d"), pad=20)
+    read = RmaRequest(0, 0x8, 4)
+    model.add_frame(Frame(0, write.encode(), 100, 0, request=write))
+    model.add_frame(Frame(0, read.encode(), 180, 1, request=read))
+    assert model.run().responses[1][1][30:] == bytes.fromhex("600df00d")

@@ -146,10 +146,13 @@ module cfg_agent_tb;
   int     expected_failed = 0;
   int     expected_dropped = 0;
 
+  // The payload size is the message's own length unless payload is given; pad bytes follow the message
   function automatic bytes_t request(input bit vlan, input int rma_id, input int req_resp, input int read_write,
                                      input longint address, input int length, input int data_words,
-                                     input int seed);
+                                     input int seed, input int payload = -1, input int pad = 0);
     bytes_t frame;
+    int     size;
+    size = (payload < 0) ? 12 + 4 * data_words : payload;
     for (int i = 0; i < 6; i++) frame.push_back(8'h02 + 8'(i));            // destination: the agent
     for (int i = 0; i < 6; i++) frame.push_back(8'ha0 + 8'(i + seed));     // source: the controller
     if (vlan) begin
@@ -162,8 +165,8 @@ module cfg_agent_tb;
     frame.push_back(8'hfe);
     frame.push_back(8'h10);
     frame.push_back(8'h04);
-    frame.push_back(8'((12 + 4 * data_words) >> 8));
-    frame.push_back(8'(12 + 4 * data_words));
+    frame.push_back(8'(size >> 8));
+    frame.push_back(8'(size));
     frame.push_back(8'(rma_id));
     frame.push_back(8'((read_write << 4) | req_resp));
     frame.push_back(8'h12);
@@ -176,6 +179,7 @@ module cfg_agent_tb;
       value = 32'h11000000 * 32'(w + 1) ^ 32'(seed * 4099 + w);
       for (int i = 3; i >= 0; i--) frame.push_back(value[8*i +: 8]);
     end
+    for (int i = 0; i < pad; i++) frame.push_back(8'(8'ha0 + i));
     return frame;
   endfunction
 
@@ -230,6 +234,7 @@ module cfg_agent_tb;
     int req_resp;
     int read_write;
     int length;
+    int message_end;
     longint address;
     bit failure;
     if (dropped) begin
@@ -238,6 +243,15 @@ module cfg_agent_tb;
     end
     h = (frame.size() >= 14 && frame[12] == 8'h81 && frame[13] == 8'h00) ? 18 : 14;
     if (frame.size() < h + 16) begin
+      expected_failed++;
+      return;
+    end
+    // The message ends with its payload size or with the frame, whichever is first
+    message_end = h + 4 + {frame[h+2], frame[h+3]};
+    if (message_end > frame.size()) begin
+      message_end = frame.size();
+    end
+    if (message_end < h + 16) begin
       expected_failed++;
       return;
     end
@@ -251,7 +265,7 @@ module cfg_agent_tb;
       return;
     end
     failure = read_write > 2 || address % 4 != 0 || length < 4 || length > 64 || length % 4 != 0 ||
-              (read_write != 0 && frame.size() < h + 16 + length);
+              (read_write != 0 && message_end < h + 16 + length);
     if (failure) begin
       expected_failed++;
     end else begin
@@ -303,6 +317,8 @@ module cfg_agent_tb;
     send(frame);
     wait_idle();
   endtask
+
+  int pad_counts[4] = '{8, 12, 20, 31};
 
   // RESPONSE COLLECTION
   bytes_t  received;
@@ -453,6 +469,53 @@ module cfg_agent_tb;
       request_and_wait(frame);
       if ({last_response[30], last_response[31], last_response[32], last_response[33]} != 32'hc0ffee0e) begin
         fail("byte h+5 0x01 (a read response) changed SCRATCH");
+      end
+    end
+
+    // PAYLOAD SIZE: BYTES PAST IT ARE PADDING, NEVER DATA
+    // Partition 0's GAIN0 and GAIN1 (words 4 and 5) must keep their values through every write that fails
+    begin
+      bytes_t frame;
+      logic [31:0] gain0;
+      logic [31:0] gain1;
+      gain0 = partition_regs[0][4];
+      gain1 = partition_regs[0][5];
+      foreach (pad_counts[n]) begin
+        frame = request(n % 2, 'h60 + n, 0, 1, 'h1010, 8, 1, 60 + n, -1, pad_counts[n]);
+        last_response.delete();
+        request_and_wait(frame);
+        if (partition_regs[0][4] != gain0 || partition_regs[0][5] != gain1) begin
+          fail($sformatf("write of 4 data bytes and %0d of padding, length 8: GAIN0 %h GAIN1 %h, expected %h %h",
+                         pad_counts[n], partition_regs[0][4], partition_regs[0][5], gain0, gain1));
+        end
+        if (last_response.size() < 20 || last_response[last_response.size() - 11] != 8'h12) begin
+          fail($sformatf("write of 4 data bytes and %0d of padding, length 8: no Failure response", pad_counts[n]));
+        end
+      end
+      // payload size 19 ends one byte inside the 8 data bytes
+      frame = request(0, 'h66, 0, 1, 'h1010, 8, 2, 66, 19, 5);
+      request_and_wait(frame);
+      if (partition_regs[0][4] != gain0 || partition_regs[0][5] != gain1) begin
+        fail("write whose payload size ends inside its data changed GAIN0 or GAIN1");
+      end
+      // payload size 20 holds the 8 data bytes exactly, and the padding after them is not written
+      frame = request(0, 'h67, 0, 1, 'h1010, 8, 2, 67, 20, 12);
+      request_and_wait(frame);
+      if (partition_regs[0][4] != frame_word(frame, 30) || partition_regs[0][5] != frame_word(frame, 34)) begin
+        fail("write whose payload size holds its data: GAIN0 or GAIN1 not written from the data");
+      end
+      // reads: a payload size under 12 leaves the request without its length, so it is too short
+      for (int size = 0; size <= 12; size += 1) begin
+        frame = request(size % 2, 'h70 + size, 0, 0, 'h0, 12, 0, 70 + size, size, 20);
+        last_response.delete();
+        request_and_wait(frame);
+        if (size < 12 && last_response.size() != 0) begin
+          fail($sformatf("read with payload size %0d: %0d response bytes, expected none", size, last_response.size()));
+        end
+        if (size == 12 && last_response.size() != 42 + 4 * (size % 2)) begin
+          fail($sformatf("read with payload size 12: %0d response bytes, expected %0d", last_response.size(),
+                         42 + 4 * (size % 2)));
+        end
       end
     end
 
