@@ -217,7 +217,9 @@ What stands of a frame whose keep rule breaks depends on the beat in which it br
 2. After that beat, the packet's verdict stands. The records completed before the faulty beat stay written, the
    rest of the frame is dropped, and one frame drop is counted with no section drop.
 3. An RMA frame whose keep breaks after its message type is known is still forwarded whole, and a frame drop is
-   counted.
+   counted. On ports 1 to 3 such a frame counts one RMA drop and one frame drop. A keep break in or before the beat
+   of the message type makes any frame a frame drop. What the agent answers to a forwarded frame with a keep break
+   is free.
 
 Sections follow from byte h+12 until the end of the payload. Each has a 6-byte header:
 sectionId (12 bits), rb (1), symInc (1), startPrbu (10), numPrbu (8), udIqWidth (4), udCompMeth (4) and a reserved byte.
@@ -452,8 +454,8 @@ the payload size are padding. A write whose data ends before *L* bytes gets a Fa
 whose message ends before byte h+16, as with a payload size under 12, is counted as failed and gets no response. The
 length of a frame's last beat is taken from its highest kept lane.
 
-One request is served at a time and one more may wait. A request that arrives while both places are taken is dropped
-and counted.
+One request is served at a time and one more may wait. A request whose first beat comes while both places are taken
+is dropped and counted.
 
 .. list-table:: RMA address map
    :header-rows: 1
