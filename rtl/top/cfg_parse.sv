@@ -183,7 +183,8 @@ module cfg_parse
     );
   end
 
-  logic [15:0] payload_size;
+  logic [15:0] payload_field;
+  logic [6:0]  payload_room;   // payload size, saturated at 127: a message longer than 76 bytes is never short
   logic [15:0] id_rw;          // RMA ID, Read/Write and Req/Resp
   logic [15:0] src_high;
   logic [31:0] src_low;
@@ -212,14 +213,16 @@ module cfg_parse
     end
   end
 
+  assign payload_field = halfword(s_data, 0);
+
   always_ff @(posedge group_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
-      payload_size <= '0;
+      payload_room <= '0;
       id_rw <= '0;
       element <= '0;
       address_high <= '0;
     end else begin
-      payload_size <= halfword(s_data, 0);
+      payload_room <= (payload_field > 16'd127) ? 7'd127 : payload_field[6:0];
       id_rw <= halfword(s_data, 1);
       element <= halfword(s_data, 2);
       address_high <= halfword(s_data, 3);
@@ -270,10 +273,11 @@ module cfg_parse
   assign read_write = id_rw[7:4];
   assign header_bytes = vlan ? 8'(HEADER_BYTES + 4) : 8'(HEADER_BYTES);
   // The message ends with the frame or with its payload size, whichever comes first; bytes past the payload size
-  // are padding. A frame too short for beat 2 leaves payload_size stale, but is too short by its bytes alone.
-  assign too_short = (frame_bytes < header_bytes) || (payload_size < 16'(RMA_HEADER_BYTES));
+  // are padding. A frame too short for beat 2 leaves payload_room stale, but is too short by its bytes alone.
+  // Lengths over 64 fail anyway, so the payload's bound on the data needs only 7 bits.
+  assign too_short = (frame_bytes < header_bytes) || (payload_room < 7'(RMA_HEADER_BYTES));
   assign data_short = (16'(frame_bytes) < 16'(header_bytes) + length) ||
-                      ({1'b0, payload_size} < 17'(RMA_HEADER_BYTES) + {1'b0, length});
+                      (payload_room < 7'(RMA_HEADER_BYTES) + length[6:0]);
   assign ignored = (id_rw[3:0] != 4'd0);
   assign bad_length = (length < 16'd4) || (length > 16'd64) || (length[1:0] != 2'd0);
   assign bad_request = (read_write > 4'd2) || (address[1:0] != 2'd0) || bad_length;

@@ -118,7 +118,7 @@ def test_counter_read_that_meets_a_strobe_is_refused():
 
 
 def test_padding_past_the_payload_size_is_never_data():
-    # 4 data bytes within the payload size and 8 to 31 bytes of padding: a Failure, and GAIN0 and GAIN1 keep their values
+    # 4 data bytes within the payload size, then 8 to 31 bytes of padding: a Failure, and GAIN0 and GAIN1 unchanged
     for pad in (8, 12, 20, 31):
         short = RmaRequest(1, 0x1010, 8, bytes.fromhex("00003000"), pad=pad)
         assert len(short.encode()) == 14 + 4 + 16 + pad

@@ -453,8 +453,8 @@ module cfg_agent_tb;
       request_and_wait(frame);
       if (last_response.size() != 34 || last_response[19] != 8'h01 ||
           {last_response[30], last_response[31], last_response[32], last_response[33]} != 32'hc0ffee0e) begin
-        fail($sformatf("read request 0x00 after the write: %0d response bytes, byte h+5 %h, expected 34 bytes, 01 and data c0ffee0e",
-                       last_response.size(), last_response[19]));
+        fail($sformatf("read request 0x00 after the write: %0d response bytes, byte h+5 %h, %s",
+                       last_response.size(), last_response[19], "expected 34 bytes, 01 and data c0ffee0e"));
       end
       // 0x01 is a read response: ignored, no answer, SCRATCH unchanged
       frame = request(0, 'h5e, 0, 1, 'h8, 4, 1, 37);
@@ -512,10 +512,16 @@ module cfg_agent_tb;
         if (size < 12 && last_response.size() != 0) begin
           fail($sformatf("read with payload size %0d: %0d response bytes, expected none", size, last_response.size()));
         end
-        if (size == 12 && last_response.size() != 42 + 4 * (size % 2)) begin
-          fail($sformatf("read with payload size 12: %0d response bytes, expected %0d", last_response.size(),
-                         42 + 4 * (size % 2)));
+        if (size == 12 && last_response.size() != 42) begin
+          fail($sformatf("read with payload size 12: %0d response bytes, expected 42", last_response.size()));
         end
+      end
+      // a payload size of 136 runs past the frame's end; its low 7 bits alone would make it 8 and too short
+      frame = request(0, 'h7d, 0, 0, 'h0, 12, 0, 83, 136, 4);
+      last_response.delete();
+      request_and_wait(frame);
+      if (last_response.size() != 42) begin
+        fail($sformatf("read with payload size 136: %0d response bytes, expected 42", last_response.size()));
       end
     end
 
