@@ -114,7 +114,7 @@ def uplane_frame(eaxc, seq, tag, sections, vlan=None, ethertype=ETHERTYPE_ECPRI,
 
 def rma_frame(rng, length, vlan=None, note=""):
     """Remote Memory Access request frame with a write of length bytes."""
-    body = bytes([rng.randrange(256), 0x01, 0x00, 0x00]) + (0x1000).to_bytes(6, "big")
+    body = bytes([rng.randrange(256), 0x10, 0x00, 0x00]) + (0x1000).to_bytes(6, "big")
     body += length.to_bytes(2, "big") + bytes(rng.randrange(256) for _ in range(length))
     data = ethernet_header(vlan=vlan) + common_header(MESSAGE_RMA, len(body)) + body
     return Frame(data=data, note=note)
