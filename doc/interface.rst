@@ -217,7 +217,9 @@ What stands of a frame whose keep rule breaks depends on the beat in which it br
 2. After that beat, the packet's verdict stands. The records completed before the faulty beat stay written, the
    rest of the frame is dropped, and one frame drop is counted with no section drop.
 3. An RMA frame whose keep breaks after its message type is known is still forwarded whole, and a frame drop is
-   counted.
+   counted. On ports 1 to 3 such a frame counts one RMA drop and one frame drop. A keep break in or before the beat
+   of the message type makes any frame a frame drop. What the agent answers to a forwarded frame with a keep break
+   is free.
 
 Sections follow from byte h+12 until the end of the payload. Each has a 6-byte header:
 sectionId (12 bits), rb (1), symInc (1), startPrbu (10), numPrbu (8), udIqWidth (4), udCompMeth (4) and a reserved byte.
@@ -426,8 +428,8 @@ Port 0 forwards every RMA frame to the agent. A request is served when bytes h+4
      - Remote Memory Access ID
      - copied to the response
    * - h+5
-     - Req/Resp (bits 7:4), Read/Write (bits 3:0)
-     - Req/Resp must be 0 (request), else the frame is ignored and counted as failed; Read/Write 0 read, 1 write, 2 write without response, other values get a Failure
+     - Read/Write (bits 7:4), Req/Resp (bits 3:0)
+     - Read/Write 0 read, 1 write, 2 write without response, other values get a Failure; Req/Resp must be 0 (request), else the frame is ignored and counted as failed
    * - h+6 to h+7
      - Element ID
      - copied
@@ -444,14 +446,16 @@ Port 0 forwards every RMA frame to the agent. A request is served when bytes h+4
 A write writes *L*/4 words at rising addresses. A read returns them, big-endian, the register's bit 31 first.
 The response frame has the request's source address as destination and its destination as source, the same VLAN tag if
 the request had one, EtherType 0xAEFE, the common header (revision 1, C = 0, type 4, payload size 12, plus *L* for a
-read), then the ID, Req/Resp 1 (2 for a Failure) with the request's Read/Write, the Element ID, the address and *L*,
+read), then the ID, the request's Read/Write with Req/Resp 1 (2 for a Failure), the Element ID, the address and *L*,
 and for a read the data. A Failure carries no data. A write without response sends nothing unless it fails.
 The response is held beat by beat while ``cfg_tx_tready`` is 0. It is not padded to the Ethernet minimum, which
-the MAC adds. A write whose data ends before *L* bytes gets a Failure. Frames too short for their header are counted
-as failed and get no response. The length of a frame's last beat is taken from its highest kept lane.
+the MAC adds. A request's message ends with its payload size or with the frame, whichever comes first, and bytes past
+the payload size are padding. A write whose data ends before *L* bytes gets a Failure and writes nothing. A request
+whose message ends before byte h+16, as with a payload size under 12, is counted as failed and gets no response. The
+length of a frame's last beat is taken from its highest kept lane.
 
-One request is served at a time and one more may wait. A request that arrives while both places are taken is dropped
-and counted.
+One request is served at a time and one more may wait. A request whose first beat comes while both places are taken
+is dropped and counted.
 
 .. list-table:: RMA address map
    :header-rows: 1
