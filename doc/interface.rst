@@ -454,8 +454,11 @@ the payload size are padding. A write whose data ends before *L* bytes gets a Fa
 whose message ends before byte h+16, as with a payload size under 12, is counted as failed and gets no response. The
 length of a frame's last beat is taken from its highest kept lane.
 
-One request is served at a time and one more may wait. A request whose first beat comes while both places are taken
-is dropped and counted.
+The agent has two places: one request is served at a time and one more may wait. A request is served until its
+response's last beat is first offered on ``cfg_tx_*`` (that beat then waits in the output register while
+``cfg_tx_tready`` is 0), or, for a write without response that succeeds, until its words are written. So the next
+request may be served while the last beat of a response still waits. A request whose first beat comes while both
+places are taken is dropped and counted.
 
 .. list-table:: RMA address map
    :header-rows: 1
