@@ -295,8 +295,8 @@ module fta_port
   logic [1:0]   rec_bank;
   logic [6:0]   rec_row;
   logic [255:0] rec_data;
+  logic         rec_late;
   logic         align_section_drop;
-  logic [1:0]   align_late_record;
 
   realign u_align (
     .clk             (clk),
@@ -320,8 +320,8 @@ module fta_port
     .rec_bank        (rec_bank),
     .rec_row         (rec_row),
     .rec_data        (rec_data),
-    .ev_section_drop (align_section_drop),
-    .ev_late_record  (align_late_record)
+    .rec_late        (rec_late),
+    .ev_section_drop (align_section_drop)
   );
 
   // RECORD QUEUE
@@ -329,22 +329,31 @@ module fta_port
   logic [BANKS-1:0][8:0]  q_addr;
   logic [BANKS-1:0][63:0] q_wdata;
   logic [BANKS-1:0]       q_grant;
+  logic [BANKS-1:0]       torn_valid;
+  logic [BANKS-1:0][6:0]  torn_row;
   logic [1:0]             queue_overflow;
+  logic [1:0]             queue_late_record;
 
   wq u_queue (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .rec_valid   (rec_valid),
-    .rec_carrier (rec_carrier),
-    .rec_bank    (rec_bank),
-    .rec_row     (rec_row),
-    .rec_data    (rec_data),
-    .q_req       (q_req),
-    .q_addr      (q_addr),
-    .q_wdata     (q_wdata),
-    .q_grant     (q_grant),
-    .ev_overflow (queue_overflow)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .rec_valid      (rec_valid),
+    .rec_carrier    (rec_carrier),
+    .rec_bank       (rec_bank),
+    .rec_row        (rec_row),
+    .rec_data       (rec_data),
+    .rec_late       (rec_late),
+    .tg_strobe_q    (tg_strobe_q),
+    .strobe_half    ({tg_next_tag_q[TAG_BITS], tg_next_tag_q[0]}),
+    .q_req          (q_req),
+    .q_addr         (q_addr),
+    .q_wdata        (q_wdata),
+    .q_grant        (q_grant),
+    .torn_valid     (torn_valid),
+    .torn_row       (torn_row),
+    .ev_overflow    (queue_overflow),
+    .ev_late_record (queue_late_record)
   );
 
   // BANKS
@@ -394,6 +403,8 @@ module fta_port
     .gain0         (gain0),
     .gain1         (gain1),
     .sweep_done    (sweep_done),
+    .torn_valid    (torn_valid),
+    .torn_row      (torn_row),
     .rel_en        (rel_en),
     .rel_we        (rel_we),
     .rel_addr      (rel_addr),
@@ -428,7 +439,7 @@ module fta_port
       ev_early <= check_early;
       ev_late <= check_late;
       ev_overflow <= queue_overflow;
-      ev_late_record <= align_late_record;
+      ev_late_record <= queue_late_record;
       ev_released <= release_released;
       ev_frame_drop <= parse_frame_drop;
       ev_section_drop <= align_section_drop;

@@ -30,9 +30,10 @@ module realign
   output logic [6:0]                  rec_row,        // 53 x carrier + slot div 4
   output logic [255:0]                rec_data,       // word 0 in bits 255:192
 
+  output logic                        rec_late,       // a record of an accepted packet dropped as late
+
   // EVENTS
-  output logic                        ev_section_drop,
-  output logic [1:0]                  ev_late_record
+  output logic                        ev_section_drop
 );
 
   localparam int HEADER_BYTES = 6;
@@ -383,6 +384,8 @@ module realign
   logic [1:0][TAG_BITS-1:0] strobe_tag;
   logic [1:0]               strobe_seen;
   logic [7:0]               slot;
+  logic                     half_strobe;    // a strobe of the frame's carrier for the frame's ring half
+  logic                     frame_dead;     // such a strobe came after the frame's first section beat
   logic                     late;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -417,8 +420,20 @@ module realign
     end
   end
 
+  // A strobe releases one ring half, so every later record of a frame that was open at the strobe of its own
+  // half is late, even after the carrier's next strobe has moved the strobe tag on
+  assign half_strobe = tg_strobe_q[carrier] & (tg_next_tag_q[TAG_BITS*carrier] == tag[0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_dead <= 1'b0;
+    end else begin
+      frame_dead <= ~frame_start & (frame_dead | half_strobe);
+    end
+  end
+
   assign slot = (tag[0] ? 8'(PRBS) : 8'd0) + {1'b0, finish_prb_q};
-  assign late = strobe_seen[carrier] & (strobe_tag[carrier] == tag);
+  assign late = (strobe_seen[carrier] & (strobe_tag[carrier] == tag)) | frame_dead | half_strobe;
 
   logic       record_q;
   logic       record_buffer_q;
@@ -450,18 +465,11 @@ module realign
     end
   end
 
+  // A strobe in this cycle is wq's to judge, since the record enters wq with it
   assign rec_valid = record_q & pkt_accept & ~record_late_q;
+  assign rec_late = record_q & pkt_accept & record_late_q;
   assign rec_carrier = carrier;
   assign rec_data = {tag, record_bytes, 16'h0000};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ev_late_record <= '0;
-    end else begin
-      ev_late_record[0] <= record_q & pkt_accept & record_late_q & ~carrier;
-      ev_late_record[1] <= record_q & pkt_accept & record_late_q & carrier;
-    end
-  end
 
 `ifndef SYNTHESIS
   // From a random start rst_n can read 1 before the top's synchroniser has been reset, with every register

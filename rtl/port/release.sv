@@ -12,6 +12,8 @@ module symbol_release
   input  logic [15:0]           gain0,
   input  logic [15:0]           gain1,
   input  logic                  sweep_done,     // every bank swept
+  input  logic [BANKS-1:0]      torn_valid,     // bank b's record at row torn_row[b] was cut by the strobe
+  input  logic [BANKS-1:0][6:0] torn_row,
 
   // BANK PORTS, BANK b IN BITS b
   output logic [BANKS-1:0]      rel_en,
@@ -219,6 +221,7 @@ module symbol_release
   logic [63:0]         read_word;
   logic                read_valid;
   logic [TAG_BITS-1:0] record_tag;
+  logic                record_torn;
   logic [3:0]          record_exponent;
   logic [215:0]        record_stream;
 
@@ -237,7 +240,10 @@ module symbol_release
     );
   end
 
+  // Word 0 comes back while the slot stage is in phase 3 of the same PRB, so bank and access_addr still name its
+  // slot. A record that its strobe cut holds words of two writes and gives zeros.
   always_ff @(posedge word_clk[0]) begin
+    record_torn <= torn_valid[bank] & (torn_row[bank] == access_addr[8:2]);
     record_tag <= read_word[63:48];
     record_exponent <= read_word[43:40];
     record_stream[215:176] <= read_word[39:0];
@@ -271,7 +277,7 @@ module symbol_release
     end
   end
 
-  assign tag_match = (record_tag == tag_q);
+  assign tag_match = (record_tag == tag_q) & ~record_torn;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -283,7 +289,7 @@ module symbol_release
     end
   end
 
-  // A record of another symbol, or an empty one, gives zero mantissas and so zero elements
+  // A record of another symbol, an empty one or a cut one gives zero mantissas and so zero elements
   always_ff @(posedge drain_clk) begin
     field_mantissas <= tag_match ? groups[step_phase[3]] : '0;
     field_exponent <= record_exponent;

@@ -63,6 +63,9 @@ module ingress_tb;
   logic [1:0]  rec_bank;
   logic [6:0]  rec_row;
   logic [255:0] rec_data;
+  logic        rec_late;
+  logic [3:0]  torn_valid;
+  logic [3:0][6:0] torn_row;
   logic [3:0]  q_req;
   logic [3:0][8:0] q_addr;
   logic [3:0][63:0] q_wdata;
@@ -84,15 +87,17 @@ module ingress_tb;
     .sec_valid, .sec_first, .sec_lane, .sec_last, .sec_stop, .sec_cut, .sec_abort, .sec_data,
     .sec_carrier, .sec_tag, .pkt_accept,
     .tg_strobe_q, .tg_next_tag_q,
-    .rec_valid, .rec_carrier, .rec_bank, .rec_row, .rec_data,
-    .ev_section_drop, .ev_late_record
+    .rec_valid, .rec_carrier, .rec_bank, .rec_row, .rec_data, .rec_late,
+    .ev_section_drop
   );
 
   wq u_queue (
     .clk, .rst_n, .scan_en,
-    .rec_valid, .rec_carrier, .rec_bank, .rec_row, .rec_data,
+    .rec_valid, .rec_carrier, .rec_bank, .rec_row, .rec_data, .rec_late,
+    .tg_strobe_q, .strobe_half ({tg_next_tag_q[16], tg_next_tag_q[0]}),
     .q_req, .q_addr, .q_wdata, .q_grant,
-    .ev_overflow
+    .torn_valid, .torn_row,
+    .ev_overflow, .ev_late_record
   );
 
   // RESET SWEEP

@@ -11,7 +11,7 @@ faults=(
 "word_zero_first|wq.sv|s/word <= {BANKS{2'd1}};/word <= {BANKS{2'd0}};/"
 "pool_not_reset|wq.sv|s/      valid <= '0;//"
 "overflow_silent|wq.sv|s/assign full = \&valid;/assign full = 1'b0;/"
-"overflow_carrier1_lost|wq.sv|s/ev_overflow\[1\] <= rec_valid \& full \& rec_carrier;/ev_overflow[1] <= 1'b0;/"
+"overflow_carrier1_lost|wq.sv|s/ev_overflow\[1\] <= rec_valid \& full \& ~arrival_dead \& rec_carrier;/ev_overflow[1] <= 1'b0;/"
 "ahead_ignores_finish|wq.sv|s/push_ahead = same_bank - 3'(finishing\[rec_bank\]);/push_ahead = same_bank;/"
 "grant_ignored|wq.sv|s/written\[bank\] = q_req\[bank\] \& q_grant\[bank\];/written[bank] = q_req[bank];/"
 "payload_short_accepted|rx_parse.sv|s/payload_size >= 16'd9/payload_size >= 16'd8/"

@@ -22,13 +22,19 @@ module wq_trace_tb;
   logic [3:0][8:0]   q_addr;
   logic [3:0][63:0]  q_wdata;
   logic [3:0]        q_grant = '0;
+  logic [3:0]        torn_valid;
+  logic [3:0][6:0]   torn_row;
   logic [1:0]        ev_overflow;
+  logic [1:0]        ev_late_record;
 
+  // The model's traces carry no strobe, so no record is late
   wq u_queue (
     .clk, .rst_n, .scan_en,
-    .rec_valid, .rec_carrier, .rec_bank, .rec_row, .rec_data,
+    .rec_valid, .rec_carrier, .rec_bank, .rec_row, .rec_data, .rec_late (1'b0),
+    .tg_strobe_q (2'b00), .strobe_half (2'b00),
     .q_req, .q_addr, .q_wdata, .q_grant,
-    .ev_overflow
+    .torn_valid, .torn_row,
+    .ev_overflow, .ev_late_record
   );
 
   // RECORDS HELD, FROM THE PORTS

@@ -14,6 +14,8 @@ module release_tb;
   logic [15:0]           gain0 = GAIN_UNITY;
   logic [15:0]           gain1 = GAIN_UNITY;
   logic [BANKS-1:0]      bank_sweep_done;
+  logic [BANKS-1:0]      torn_valid = '0;
+  logic [BANKS-1:0][6:0] torn_row = '0;
   logic [BANKS-1:0]      rel_en;
   logic [BANKS-1:0]      rel_we;
   logic [9*BANKS-1:0]    rel_addr;
@@ -41,6 +43,8 @@ module release_tb;
     .gain0         (gain0),
     .gain1         (gain1),
     .sweep_done    (&bank_sweep_done),
+    .torn_valid    (torn_valid),
+    .torn_row      (torn_row),
     .rel_en        (rel_en),
     .rel_we        (rel_we),
     .rel_addr      (rel_addr),
@@ -189,6 +193,13 @@ module release_tb;
     end
   endtask
 
+  // A slot whose record the strobe cut, as wq marks it: one row of each bank
+  function automatic bit record_cut(int carrier, int slot);
+    int bank;
+    bank = bank_of(slot);
+    return torn_valid[bank] && torn_row[bank] == 7'(ROWS * carrier + slot / 4);
+  endfunction
+
   // The strobe is at the partition's port one cycle before strobe_q
   task automatic plan_release(input int carrier, input logic [15:0] tag, input logic [15:0] gain);
     int      half;
@@ -208,7 +219,7 @@ module release_tb;
         sample.valid = 1'b1;
         sample.cc = 1'(carrier);
         sample.first = (element < LANES);
-        if (record_tag[carrier][slot] == tag) begin
+        if (record_tag[carrier][slot] == tag && !record_cut(carrier, slot)) begin
           sample.i[16 * (element % LANES) +: 16] =
             scaled(record_mantissa[carrier][slot][2*e], $signed(gain), record_exponent[carrier][slot]);
           sample.q[16 * (element % LANES) +: 16] =
@@ -460,6 +471,31 @@ module release_tb;
     end
     request_strobe(2'b01, tag_a, tag_b);
     wait_idle();
+
+    // Slots marked as cut by the strobe give zeros; a mark on a row of another half or carrier changes nothing
+    for (int n = 0; n < 4; n++) begin
+      logic [15:0] tag;
+      int carrier;
+      carrier = n % 2;
+      tag = make_tag(40 + n, 2, 4 + n);
+      fill_half(carrier, tag[0], tag, 0, 0);
+      wait_idle();
+      for (int b = 0; b < BANKS; b++) begin
+        int slot;
+        do begin
+          slot = $urandom_range(0, SLOTS - 1);
+        end while (bank_of(slot) != b);
+        torn_valid[b] = (n < 2) || ($urandom_range(0, 1) == 1);
+        torn_row[b] = 7'(ROWS * (n < 2 ? carrier : $urandom_range(0, 1)) + slot / 4);
+      end
+      if (carrier == 0) begin
+        request_strobe(2'b01, tag, 16'd0);
+      end else begin
+        request_strobe(2'b10, 16'd0, tag);
+      end
+      wait_idle();
+      torn_valid = '0;
+    end
 
     // Random symbols, both carriers and any gain
     for (int n = 0; n < 6; n++) begin

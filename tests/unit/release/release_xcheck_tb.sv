@@ -34,6 +34,8 @@ module release_xcheck_tb;
     .gain0         (16'h7fff),
     .gain1         (16'h8000),
     .sweep_done    (&bank_sweep_done),
+    .torn_valid    ('0),
+    .torn_row      ('0),
     .rel_en        (rel_en),
     .rel_we        (rel_we),
     .rel_addr      (rel_addr),
