@@ -1,6 +1,6 @@
 PYTHON ?= python3
 
-.PHONY: cases-port bench-port bench-port-directed model-port-test hold-room
+.PHONY: cases-port bench-port bench-port-directed bench-port-late model-port-test hold-room
 
 # case files of the partition bench, from the reference model
 cases-port:
@@ -13,8 +13,12 @@ bench-port:
 
 # directed runs of the partition bench outside sign-off's twelve, at LANES 1 and 2, and the wrong model rules
 # that the bench must fail
-bench-port-directed: ## partition bench on a keep fault in the header beat, one eAxC ID on both carriers, strobes in the sweep
+bench-port-directed: ## partition bench on a keep fault in the header beat, one eAxC ID on both carriers, strobes in the sweep, records after their strobe
 	tests/unit/port/directed.sh
+
+# records that reach the ring around their own strobe, at LANES 1 and 2: each released whole or counted late
+bench-port-late: ## partition on held last beats, rewritten slots and frames spread past the next strobe
+	tests/unit/port/late_records.sh
 
 # unit tests of the reference model
 model-port-test:
