@@ -173,7 +173,6 @@ class PortModel:
         self.sequence = [SequenceState(), SequenceState()]
         self.ring = Ring()
         self.reset_at = resets[0]
-        self.strobes_since_reset = [[], []]
         self.release_busy_until = -1
         while queue:
             cycle, _, _, kind, payload = heapq.heappop(queue)
@@ -220,7 +219,6 @@ class PortModel:
         self.registers = Registers()
         self.sequence = [SequenceState(), SequenceState()]
         self.ring.clear()
-        self.strobes_since_reset = [[], []]
         self.release_busy_until = -1
         expected.log.append("cycle %d: reset until cycle %d" % payload)
 
@@ -254,7 +252,7 @@ class PortModel:
             # no release and no released symbol; from the first cycle out of reset it still restarts the
             # carrier's drain time (the grid view) and names the symbol of its late records
             if cycle >= release:
-                self.strobes_since_reset[carrier].append((cycle, tag))
+                self.ring.strobe(carrier, cycle, tag)
             expected.log.append("cycle %d: strobe carrier %d tag %s ignored, %s"
                                 % (cycle, carrier, tag, "in reset" if cycle < release else "in the sweep"))
             return
@@ -265,7 +263,7 @@ class PortModel:
                 raise AmbiguousCase("gain write %d next to strobe %d" % (other[0], cycle))
         gain = signed16(self.registers.gain[carrier])
         records = self.ring.release(carrier, tag)
-        self.strobes_since_reset[carrier].append((cycle, tag))
+        self.ring.strobe(carrier, cycle, tag)
         first = cycle + RELEASE_LATENCY
         last = first + ELEMENTS // self.lanes - 1
         self.release_busy_until = last
@@ -385,10 +383,10 @@ class PortModel:
             beat = record.last_byte // 8
             if beat >= len(cycles):
                 continue
-            push(cycles[beat], 4, "record", (carrier, result.tag, record, self.reset_at))
+            push(cycles[beat], 4, "record", (carrier, result.tag, record, self.reset_at, cycle))
 
     def apply_record(self, cycle, payload, stimulus, expected):
-        carrier, tag, record, reset_at = payload
+        carrier, tag, record, reset_at, verdict = payload
         if reset_at != self.reset_at:
             return
         half = slot_of(record.prb, tag[2]) >= 106
@@ -398,8 +396,5 @@ class PortModel:
             after = RECORD_MARGIN_AFTER if strobe_tag == tag else RELEASED_WINDOW
             if strobe - RECORD_MARGIN_BEFORE < cycle < strobe + after:
                 raise AmbiguousCase("record of PRB %d at cycle %d next to strobe %d" % (record.prb, cycle, strobe))
-        latest = self.strobes_since_reset[carrier][-1] if self.strobes_since_reset[carrier] else None
-        if latest is not None and latest[1] == tag:
+        if not self.ring.store(carrier, tag, record.prb, record.data, verdict, cycle):
             self.add_event(expected, "late_record", carrier, 1, cycle, cycle + RECORD_WINDOW, stimulus)
-            return
-        self.ring.write(carrier, tag, record.prb, record.data)

@@ -1,7 +1,8 @@
 """Writes the partition bench's directed runs of the interface's edge cases under tests/cases/port/lanesN/RUN/.
 
 The runs are keep_header (a keep fault in the beat that holds byte h+11), shared_eaxc (both carriers on one
-eAxC ID) and sweep_strobe (strobes during reset and the reset sweep). `make bench-port-directed` runs them.
+eAxC ID), sweep_strobe (strobes during reset and the reset sweep) and late_spread (packets whose records complete
+after their own strobe and after the next one). `make bench-port-directed` runs them.
 
 Usage: python3 model/gen_port_directed.py [output folder]
 """
@@ -199,7 +200,45 @@ def run_sweep_strobe(lanes):
     return builder.stimulus(placed[-1] + 1400)
 
 
-RUNS = [run_keep_header, run_shared_eaxc, run_sweep_strobe]
+# RECORDS AFTER THEIR STROBE
+
+def place_ends(builder, frame, verdict, ends):
+    """Beat 3 at the port in cycle verdict; each beat of ends (beat index: cycle) waits until its cycle, and the
+    other beats follow back to back."""
+    frame.gaps = {}
+    cycle = verdict
+    for beat in range(4, (len(frame.data) + 7) // 8):
+        cycle += 1
+        if beat in ends:
+            frame.gaps[beat] = ends[beat] - cycle
+            cycle = ends[beat]
+    builder.send_judged_at(frame, verdict)
+
+
+def run_late_spread(lanes):
+    """Packets whose beats are spread over their own strobe and the carrier's next one: the records completed
+    before the strobe are released, every later one is a late record, also after the next strobe has moved the
+    carrier's latest tag on."""
+    builder = RunBuilder("late_spread", 1, 1616)
+    builder.request(False, 0)
+    builder.configure(gains=(0x4000, 0x3000))
+    builder.grid.set_valid(0, 1)
+    strobes, cycle, tag = builder.alternating_grid(1600, (33, 1, 3), 12)
+    for carrier, strobe, target in strobes[2:17:5]:
+        following = next(s for c, s, t in strobes if c == carrier and s > strobe)
+        frame = small_packet(builder, carrier, target, list(range(10, 40)), note="spread over two strobes")
+        # the last byte of the PRB k of this frame is byte 26 + 34 (k + 1) - 1
+        beat = [(26 + 34 * (k + 1) - 1) // 8 for k in range(30)]
+        ends = {}
+        for k in range(10):
+            ends[beat[k]] = strobe - 1400 + 120 * k
+            ends[beat[k + 10]] = strobe + 100 + 250 * k
+            ends[beat[k + 20]] = following + 100 + 180 * k
+        place_ends(builder, frame, strobe - 1500, ends)
+    return builder.stimulus(end_after(strobes))
+
+
+RUNS = [run_keep_header, run_shared_eaxc, run_sweep_strobe, run_late_spread]
 
 
 def main():

@@ -17,6 +17,45 @@ def test_release_zero_fills_and_empties():
     assert ring.release(0, (1, 0, 2))[7] is None
 
 
+def test_later_record_of_a_slot_replaces_the_earlier():
+    ring = Ring()
+    ring.store(0, (1, 0, 2), 7, b"a" * 28, verdict=100, cycle=200)
+    ring.store(0, (1, 0, 2), 7, b"b" * 28, verdict=100, cycle=230)
+    assert ring.release(0, (1, 0, 2))[7] == b"b" * 28
+
+
+def test_record_after_its_own_strobe_is_late():
+    ring = Ring()
+    ring.strobe(1, 1000, (1, 0, 2))
+    assert not ring.store(1, (1, 0, 2), 3, b"x" * 28, verdict=100, cycle=1100)
+    assert ring.release(1, (1, 0, 2))[3] is None
+
+
+def test_record_after_the_next_strobe_is_still_late():
+    # the frame was open at its own strobe; the next strobe moves the latest tag on to (1, 0, 3)
+    ring = Ring()
+    ring.strobe(0, 1000, (1, 0, 2))
+    ring.strobe(0, 9000, (1, 0, 3))
+    assert not ring.store(0, (1, 0, 2), 4, b"x" * 28, verdict=100, cycle=9500)
+    assert all(record is None for record in ring.release(0, (1, 0, 4)))
+
+
+def test_strobe_of_the_other_half_cuts_nothing():
+    # a packet for the symbol after the next one is open across the next strobe, of the other half
+    ring = Ring()
+    ring.strobe(0, 1000, (1, 0, 2))
+    assert ring.store(0, (1, 0, 3), 5, b"y" * 28, verdict=900, cycle=1500)
+    assert ring.release(0, (1, 0, 3))[5] == b"y" * 28
+
+
+def test_strobe_before_the_verdict_cuts_nothing():
+    # a strobe of the same half before the packet was judged: the symbol two on, accepted after the drain
+    ring = Ring()
+    ring.strobe(0, 1000, (1, 0, 2))
+    assert ring.store(0, (1, 0, 4), 6, b"z" * 28, verdict=2500, cycle=3000)
+    assert ring.release(0, (1, 0, 4))[6] == b"z" * 28
+
+
 def test_remain_counts_samples_to_the_strobe():
     grid = Grid()
     strobe = first_tick_at_or_after(5000)

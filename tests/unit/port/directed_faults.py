@@ -12,6 +12,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
 
 import fta_model
+import fta_ring
 import gen_port_directed
 from fta_case_files import write_run
 from fta_frame import first_broken_beat
@@ -44,17 +45,24 @@ def strobe_taken_one_late():
     fta_model.STROBE_TAKEN_AFTER = fta_model.SWEEP_CYCLES
 
 
+def late_by_latest_strobe():
+    """Only the carrier's latest strobe decides: records completed after the next strobe are written."""
+    fta_ring.record_is_late = lambda strobes, tag, half, verdict, cycle: bool(strobes) and strobes[-1][1] == tag
+
+
 FAULTS = [
     ("header_keep_unchecked", header_keep_unchecked, gen_port_directed.run_keep_header),
     ("shared_id_to_carrier1", shared_id_to_carrier1, gen_port_directed.run_shared_eaxc),
     ("strobe_taken_one_early", strobe_taken_one_early, gen_port_directed.run_sweep_strobe),
     ("strobe_taken_one_late", strobe_taken_one_late, gen_port_directed.run_sweep_strobe),
+    ("late_by_latest_strobe", late_by_latest_strobe, gen_port_directed.run_late_spread),
 ]
 
 
 def main():
     output = sys.argv[1]
-    saved = (fta_model.first_broken_beat, fta_model.parse_frame, fta_model.STROBE_TAKEN_AFTER)
+    saved = (fta_model.first_broken_beat, fta_model.parse_frame, fta_model.STROBE_TAKEN_AFTER,
+             fta_ring.record_is_late)
     for name, apply, make in FAULTS:
         apply()
         stimulus = make(1)
@@ -62,7 +70,8 @@ def main():
         folder = os.path.join(output, name, "tests", "cases", "port", "lanes1", stimulus.name)
         write_run(folder, stimulus, expected, "tests/unit/port/directed_faults.py")
         print("%s %s" % (name, stimulus.name))
-        fta_model.first_broken_beat, fta_model.parse_frame, fta_model.STROBE_TAKEN_AFTER = saved
+        (fta_model.first_broken_beat, fta_model.parse_frame, fta_model.STROBE_TAKEN_AFTER,
+         fta_ring.record_is_late) = saved
 
 
 if __name__ == "__main__":
