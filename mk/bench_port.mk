@@ -1,6 +1,6 @@
 PYTHON ?= python3
 
-.PHONY: cases-port bench-port bench-port-directed bench-port-late model-port-test hold-room
+.PHONY: cases-port bench-port bench-port-directed bench-port-late wq-late model-port-test hold-room
 
 # case files of the partition bench, from the reference model
 cases-port:
@@ -19,6 +19,10 @@ bench-port-directed: ## partition bench on a keep fault in the header beat, one 
 # records that reach the ring around their own strobe, at LANES 1 and 2: each released whole or counted late
 bench-port-late: ## partition on held last beats, rewritten slots and frames spread past the next strobe
 	tests/unit/port/late_records.sh
+
+# the record queue against a cycle model of its pool, with strobes that kill held records, and six faults
+wq-late: ## record queue: dead records, cut marks, late and overflow counts, write order; six faults must fail
+	tests/unit/port/wq_late.sh
 
 # unit tests of the reference model
 model-port-test:

@@ -27,6 +27,7 @@ ci: ## CI: function checks of both levels, the partition through global placemen
 	$(call ci_step,flow-proc-tests,python3 -m pytest -q tests/flow)
 	$(call ci_step,directed-port,tests/unit/port/directed.sh)
 	$(call ci_step,late-records-port,OUT_DIR=$(CI_BUILD)/late_records tests/unit/port/late_records.sh)
+	$(call ci_step,wq-late,OUT_DIR=$(CI_BUILD)/wq_late tests/unit/port/wq_late.sh)
 	$(call ci_step,hold-room,tests/unit/ingress/hold_room.sh)
 	$(call ci_step,unit-top-evcnt,tests/unit/top/run.sh evcnt)
 	$(call ci_step,assert-live-port,OUT_DIR=$(CI_BUILD)/assert_live_port tests/unit/port/assert_live.sh)

@@ -19,6 +19,7 @@ faults=(
 "ahead_bit1_stuck|wq.sv|s/ahead\[place\] <= ahead\[place\] - 3'd1;/ahead[place] <= (ahead[place] - 3'd1) \& 3'b101;/"
 "every_place_first|wq.sv|s/first\[place\] = valid\[place\] \& (ahead\[place\] == 3'd0);/first[place] = valid[place];/"
 "strobe_seen_early|realign.sv|s/if (tg_strobe_q\[index\]) begin/if (!tg_strobe_q[index]) begin/"
+"strobe_tag_bit6_lost|realign.sv|s/strobe_tag\[index\] <= tg_next_tag_q\[TAG_BITS\*index +: TAG_BITS\];/strobe_tag[index] <= tg_next_tag_q[TAG_BITS*index +: TAG_BITS] \& 16'hFFBF;/"
 )
 
 status=0

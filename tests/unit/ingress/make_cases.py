@@ -393,11 +393,11 @@ def make_cases(seed):
         add_frame(case, frame)
     finish(case, lines)
 
-    # 9: late records against the carrier's latest strobe
+    # 9: late records against the carrier's latest strobe; subframe 5 sets tag bits 4 and 6
     case = begin("late records")
-    case.strobe_tag[1] = ((frame_id + 1) % 256 << 8) | (1 << 4) | 8
+    case.strobe_tag[1] = ((frame_id + 1) % 256 << 8) | (5 << 4) | 8
     case.lines.append(line(3, (1 << 16) | case.strobe_tag[1]))
-    frame, _ = iq(case, 1, 8, sections_of([(0, 5, 0)]))
+    frame, _ = iq(case, 1, 8, sections_of([(0, 5, 0)]), subframe=5)
     add_frame(case, frame)
     frame, _ = iq(case, 0, 8, sections_of([(0, 5, 0)]))
     add_frame(case, frame)
