@@ -1,8 +1,9 @@
 """Writes the partition bench's directed runs of the interface's edge cases under tests/cases/port/lanesN/RUN/.
 
 The runs are keep_header (a keep fault in the beat that holds byte h+11), shared_eaxc (both carriers on one
-eAxC ID), sweep_strobe (strobes during reset and the reset sweep) and late_spread (packets whose records complete
-after their own strobe and after the next one). `make bench-port-directed` runs them.
+eAxC ID), sweep_strobe (strobes during reset and the reset sweep), late_spread (packets whose records complete
+after their own strobe and after the next one) and disabled_carrier (records written before their carrier is
+disabled). `make bench-port-directed` runs them.
 
 Usage: python3 model/gen_port_directed.py [output folder]
 """
@@ -238,7 +239,35 @@ def run_late_spread(lanes):
     return builder.stimulus(end_after(strobes))
 
 
-RUNS = [run_keep_header, run_shared_eaxc, run_sweep_strobe, run_late_spread]
+# DISABLED CARRIER
+
+def run_disabled_carrier(lanes):
+    """Records written before their carrier is disabled are still released; once read, its releases are zeros, and
+    its packets are frame drops until it is enabled again."""
+    builder = RunBuilder("disabled_carrier", 1, 1717)
+    builder.request(False, 0)
+    builder.configure(gains=(0x4000, 0x5000))
+    builder.grid.set_valid(0, 1)
+    strobes, cycle, tag = builder.alternating_grid(1600, (70, 2, 2), 6)
+    for index, (carrier, strobe, target) in enumerate(strobes[:-2]):
+        if carrier != 0:
+            continue
+        if index == 2:
+            # both halves of carrier 0 hold records, then carrier 0 is disabled before their strobes
+            builder.send(small_packet(builder, 0, target, [0, 1, 2, 50, 105], note="written while enabled"),
+                         max(builder.cursor, strobe - 1400))
+            builder.send(small_packet(builder, 0, next_symbol(target), [3, 60], note="the half after, while enabled"))
+            builder.request(True, 1, 2, at=max(builder.request_cursor, builder.cursor + 200))
+            builder.send(small_packet(builder, 0, target, [4], fresh=True, note="carrier 0 disabled: frame drop"),
+                         builder.request_cursor + 40)
+        if index == 8:
+            builder.request(True, 1, 3, at=max(builder.request_cursor, strobe + 40))
+            builder.send(small_packet(builder, 0, next_symbol(target), [7, 8], note="enabled again"),
+                         builder.request_cursor + 40)
+    return builder.stimulus(end_after(strobes))
+
+
+RUNS = [run_keep_header, run_shared_eaxc, run_sweep_strobe, run_late_spread, run_disabled_carrier]
 
 
 def main():

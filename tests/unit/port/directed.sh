@@ -6,7 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT_DIR:-$root/build/port/directed}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-runs="keep_header shared_eaxc sweep_strobe late_spread"
+runs="keep_header shared_eaxc sweep_strobe late_spread disabled_carrier"
 cd "$root"
 rm -rf "$out"
 mkdir -p "$out"

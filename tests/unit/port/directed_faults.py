@@ -50,19 +50,32 @@ def late_by_latest_strobe():
     fta_ring.record_is_late = lambda strobes, tag, half, verdict, cycle: bool(strobes) and strobes[-1][1] == tag
 
 
+def disabled_releases_zeros():
+    """A disabled carrier's strobes release zeros at once, dropping the records written before it was disabled."""
+    original = fta_model.PortModel.apply_strobe
+
+    def apply_strobe(self, cycle, payload, stimulus, expected):
+        carrier, tag = payload
+        if not self.registers.enabled()[carrier]:
+            self.ring.release(carrier, tag)
+        return original(self, cycle, payload, stimulus, expected)
+    fta_model.PortModel.apply_strobe = apply_strobe
+
+
 FAULTS = [
     ("header_keep_unchecked", header_keep_unchecked, gen_port_directed.run_keep_header),
     ("shared_id_to_carrier1", shared_id_to_carrier1, gen_port_directed.run_shared_eaxc),
     ("strobe_taken_one_early", strobe_taken_one_early, gen_port_directed.run_sweep_strobe),
     ("strobe_taken_one_late", strobe_taken_one_late, gen_port_directed.run_sweep_strobe),
     ("late_by_latest_strobe", late_by_latest_strobe, gen_port_directed.run_late_spread),
+    ("disabled_releases_zeros", disabled_releases_zeros, gen_port_directed.run_disabled_carrier),
 ]
 
 
 def main():
     output = sys.argv[1]
     saved = (fta_model.first_broken_beat, fta_model.parse_frame, fta_model.STROBE_TAKEN_AFTER,
-             fta_ring.record_is_late)
+             fta_ring.record_is_late, fta_model.PortModel.apply_strobe)
     for name, apply, make in FAULTS:
         apply()
         stimulus = make(1)
@@ -71,7 +84,7 @@ def main():
         write_run(folder, stimulus, expected, "tests/unit/port/directed_faults.py")
         print("%s %s" % (name, stimulus.name))
         (fta_model.first_broken_beat, fta_model.parse_frame, fta_model.STROBE_TAKEN_AFTER,
-         fta_ring.record_is_late) = saved
+         fta_ring.record_is_late, fta_model.PortModel.apply_strobe) = saved
 
 
 if __name__ == "__main__":

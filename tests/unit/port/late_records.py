@@ -7,15 +7,17 @@
 Runs:
   held       one PRB (0 to 3) per symbol, its last beat held back until k = -4 to 14 cycles before the strobe
   rewritten  240 one-PRB sections, in random order, that rewrite the PRBs below 12 of two banks, the last 400 beats
-             back to back
-             ending 24 cycles before to 8 cycles after the strobe
+             back to back and ending 24 cycles before to 8 cycles after the strobe
   spread     a 60-PRB packet spread from 1,500 cycles before its strobe to 3,000 cycles after the next one
   next_half  a 60-PRB packet for the symbol after the next one, spread across the next strobe
 
 Which of two outcomes a record near its strobe gets is free, so the judge takes either: a record is released whole
 or is counted as a late record, a slot gives one whole record or zeros, and the late records of a carrier are as
 many as the copies that were not released. A record whose last beat is at the port 64 or more cycles before the
-strobe is released or replaced; one whose last beat is at or after the strobe is never released.
+strobe is released or replaced; one whose last beat is at or after the strobe is never released. In the held run,
+where no other record waits for the bank, the outcome is exact: released from 7 cycles before the strobe, late
+from 6. Each late-record pulse comes at most 64 cycles after a strobe or a record's last beat of its carrier, and
+the pulses of a carrier are at least two cycles apart.
 """
 
 import os
@@ -263,6 +265,23 @@ def judge(name, lanes, path):
             else:
                 failures.append("%s: elements that are no whole copy of the %d sent (a torn record): %s"
                                 % (where, len(copies), prbs[prb][:3]))
+    # each late-record pulse follows its record's last beat or the strobe that dropped it by at most 64 cycles,
+    # and the pulses of one carrier are at least two cycles apart
+    causes = [[], []]
+    for cycle, carrier, _ in stimulus.grid.all_strobes():
+        causes[carrier].append(cycle)
+    for carrier, _, _, _, x in records:
+        causes[carrier].append(x)
+    previous = [None, None]
+    for cycle, kind, carrier in events:
+        if kind != "late_record":
+            continue
+        if not any(cause <= cycle <= cause + MARGIN for cause in causes[carrier]):
+            failures.append("carrier %d: a late-record pulse in cycle %d, more than %d cycles after any strobe or "
+                            "record of the carrier" % (carrier, cycle, MARGIN))
+        if previous[carrier] is not None and cycle - previous[carrier] < 2:
+            failures.append("carrier %d: late-record pulses in cycles %d and %d" % (carrier, previous[carrier], cycle))
+        previous[carrier] = cycle
     for carrier in (0, 1):
         seen_late = counts.get(("late_record", carrier), 0)
         if not late_low[carrier] <= seen_late <= late_high[carrier]:
