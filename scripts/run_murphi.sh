@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Usage: run_murphi.sh MODEL.m OUT_DIR [expect-error] [sed expressions...]
-# Builds a Murphi model with rumur, runs it, and fails unless the outcome is the expected one.
+# Builds a Murphi model with rumur, runs it, and fails unless the outcome is the expected one. The checker runs on
+# MURPHI_THREADS threads (4 unless set).
 set -euo pipefail
 model=$1
 out=$2
@@ -13,7 +14,7 @@ cp "$model" "$variant"
 for expression in "$@"; do
   sed -i -e "$expression" "$variant"
 done
-rumur "$variant" --output "$out/$name.c"
+rumur --threads "${MURPHI_THREADS:-4}" "$variant" --output "$out/$name.c"
 gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
 status=0
 timeout 300 "$out/$name" > "$out/$name.log" 2>&1 || status=$?

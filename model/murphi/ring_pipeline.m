@@ -1,24 +1,30 @@
--- Cycle-by-cycle model of one carrier's ring in one bank: the record queue's writes, the release's read burst and
--- invalidate, and the time grid's strobes, at the smallest size where a write and a read meet on one record.
+-- Cycle-by-cycle model of one carrier's ring in one bank: the realigner's open frame and output stage, the record
+-- queue's writes and dead records, the release's read burst, invalidate and cut marks, and the time grid's strobes,
+-- at the smallest size where a write and a read meet on one record.
 --
 -- Sizes: one PRB per half (two slots, the half is the symbol's parity), records of two words (word 0 holds the tag,
--- word 1 the data), symbol numbers modulo 4, a queue of two records, record ids modulo 6.
--- Left out: the other banks and carrier, the byte realigner, sequence numbers, and the time between strobes, which is
--- reduced to the two facts the window rule relies on (see the strobe rule).
+-- word 1 the data), symbol numbers modulo 4, a queue of two records, frames of up to two copies of the PRB that
+-- complete in any later cycle, record ids modulo 6.
+-- Left out: the other banks and carrier, the byte realigner's data path, sequence numbers, the overflow count, and
+-- the time between strobes, which is reduced to the two facts the window rule relies on (see the strobe rule).
 
 const
   SYMBOLS: 4;                 -- symbol numbers modulo 4
   EMPTY: 4;                   -- tag of an empty record
   QUEUE_DEPTH: 2;
+  COPIES: 2;
   IDS: 6;
   WORD0_LAST: true;           -- false shows the torn read that writing word 0 last prevents
-  CLAMP: true;                -- false lets a strobe come while a record of its symbol is still queued
+  KILL: true;                 -- false: a strobe leaves the queued records of its half to write, as before the mend
+  CUT: true;                  -- false: the release is not told of a record cut between its words
+  HALF_DEAD: true;            -- false: a frame's records are late only while the latest strobe carries its tag
 
 type
   symbol_t: 0..SYMBOLS-1;
   tag_t: 0..SYMBOLS;
   id_t: 0..IDS-1;
   half_t: 0..1;
+  copies_t: 1..COPIES;
   step_t: 0..3;               -- release burst: 0 read word 0, 1 read word 1, 2 invalidate word 0, 3 done
 
   word_t: record
@@ -31,18 +37,29 @@ type
     tag: symbol_t;
     id: id_t;
     written: 0..2;            -- words of this record already in the bank
+    dead: boolean;            -- its half's strobe came while it waited: it writes no more
   end;
 
 var
   memory: array [half_t] of array [0..1] of word_t;
   queue: array [0..QUEUE_DEPTH-1] of entry_t;
+  frame_open: boolean;        -- an accepted frame whose records are still to complete
+  frame_tag: symbol_t;
+  frame_left: copies_t;
+  frame_dead: boolean;        -- a strobe of the frame's half came while it was open
+  stage: entry_t;             -- realigner's output stage: a completed record, pushed in the next cycle
+  stage_late: boolean;
   next_symbol: symbol_t;      -- the grid's next strobe
   closed: boolean;            -- the close bound of next_symbol has passed
+  strobe_seen: boolean;
+  last_strobe: symbol_t;
+  strobe_after: boolean;      -- the cycle after a strobe: cut records are marked
   draining: boolean;
   drain_symbol: symbol_t;
   step: step_t;
   captured0: word_t;
   captured1: word_t;
+  cut: array [half_t] of boolean;         -- the release gives zeros for this half's slot
   next_id: id_t;
   committed: array [half_t] of boolean;   -- word 0 written since the half was last read
 
@@ -51,16 +68,10 @@ begin
   return s % 2;
 end;
 
-function queued(s: symbol_t): boolean;
+-- A record's symbol is live until its strobe: the next strobe's symbol or the one after it
+function live(s: symbol_t): boolean;
 begin
-  for i: 0..QUEUE_DEPTH-1 do
-    if queue[i].valid then
-      if queue[i].tag = s then
-        return true;
-      endif;
-    endif;
-  endfor;
-  return false;
+  return s = next_symbol | s = (next_symbol + 1) % SYMBOLS;
 end;
 
 -- Window rule of the interface: the next strobe's symbol before its close bound, or the symbol after it once the
@@ -70,7 +81,7 @@ begin
   return (s = next_symbol & !closed) | (s = (next_symbol + 1) % SYMBOLS & !draining);
 end;
 
-procedure push(s: symbol_t);
+procedure push(s: symbol_t; id: id_t; dead: boolean);
 var placed: boolean;
 begin
   placed := false;
@@ -78,9 +89,9 @@ begin
     if !placed & !queue[i].valid then
       queue[i].valid := true;
       queue[i].tag := s;
-      queue[i].id := next_id;
+      queue[i].id := id;
       queue[i].written := 0;
-      next_id := (next_id + 1) % IDS;
+      queue[i].dead := dead;
       placed := true;
     endif;
   endfor;
@@ -93,6 +104,7 @@ begin
     queue[i] := queue[i + 1];
   endfor;
   queue[QUEUE_DEPTH-1].valid := false;
+  queue[QUEUE_DEPTH-1].dead := false;
   undefine queue[QUEUE_DEPTH-1].tag;
   undefine queue[QUEUE_DEPTH-1].id;
   undefine queue[QUEUE_DEPTH-1].written;
@@ -102,6 +114,7 @@ end;
 procedure write_head();
 var h: half_t; w: 0..1;
 begin
+  assert live(queue[0].tag) "ownership: a record changes its slot after its symbol's strobe";
   h := half_of(queue[0].tag);
   if WORD0_LAST then
     w := (queue[0].written = 0) ? 1 : 0;
@@ -132,11 +145,12 @@ begin
   case 2:
     memory[h][0].tag := EMPTY;
     undefine memory[h][0].id;
-    if captured0.tag = drain_symbol then
+    if captured0.tag = drain_symbol & !cut[h] then
       assert captured1.tag = drain_symbol & captured1.id = captured0.id "data: a valid record left with words of two writes";
       assert committed[h] "ownership: a record left twice";
     endif;
     committed[h] := false;
+    cut[h] := false;
     undefine captured0;
     undefine captured1;
   endswitch;
@@ -147,40 +161,115 @@ begin
   endif;
 end;
 
-ruleset arrival: 0..SYMBOLS do        -- SYMBOLS stands for no packet this cycle
-  ruleset strobe: boolean do
-    ruleset close: boolean do
-      rule "cycle"
-        -- The strobe needs the close bound passed and no record of its symbol still queued: the least close bound
-        -- of 352 samples covers the longest frame and the queue, and a record completed after its strobe is dropped
-        -- as late. Drains never overlap, because the grid spaces strobes by more than a drain.
-        !(strobe & (!closed | draining | (CLAMP & queued(next_symbol))))
-      ==>
-        -- bank port
-        if draining then
-          release_access();
-        elsif queue[0].valid then
-          write_head();
-        endif;
+ruleset arrival: 0..SYMBOLS do        -- a verdict on a packet for this symbol, SYMBOLS for none this cycle
+  ruleset copies: copies_t do
+    ruleset complete: boolean do      -- the open frame completes a record this cycle
+      ruleset strobe: boolean do
+        ruleset close: boolean do
+          rule "cycle"
+            -- A strobe needs its close bound passed and the last drain ended. Drains never overlap, because the
+            -- grid spaces strobes by more than a drain. Only one frame is open at a time, and only an open frame
+            -- completes records.
+            !(strobe & (!closed | draining))
+            & !(arrival != SYMBOLS & frame_open)
+            & !(complete & !frame_open)
+            & !(arrival = SYMBOLS & copies = 2)
+          ==>
+          var h: half_t; pushing: boolean; arrival_dead: boolean; late: boolean;
+          begin
+            h := half_of(next_symbol);
 
-        -- grid
-        if strobe then
-          draining := true;
-          drain_symbol := next_symbol;
-          step := 0;
-          next_symbol := (next_symbol + 1) % SYMBOLS;
-          closed := false;
-        elsif close then
-          closed := true;
-        endif;
+            -- bank port
+            if draining then
+              release_access();
+            elsif queue[0].valid & !queue[0].dead then
+              write_head();
+            endif;
 
-        -- ingress verdict
-        if arrival != SYMBOLS then
-          if accepted(arrival) then
-            push(arrival);
-          endif;
-        endif;
-      endrule;
+            -- cut marks, the cycle after a strobe: a dead head with word 1 written
+            if strobe_after & CUT then
+              if queue[0].valid & queue[0].dead & queue[0].written = 1 then
+                cut[half_of(queue[0].tag)] := true;
+              endif;
+            endif;
+            strobe_after := strobe;
+
+            -- the output stage pushes its record; a strobe of its half in this cycle makes it dead on arrival
+            pushing := stage.valid & !stage_late;
+            if pushing then
+              arrival_dead := strobe & half_of(stage.tag) = h & KILL;
+              push(stage.tag, stage.id, arrival_dead);
+            endif;
+            -- a dead head leaves in a cycle without a push
+            if !pushing & queue[0].valid & queue[0].dead then
+              pop();
+            endif;
+            stage.valid := false;
+            stage.dead := false;
+            undefine stage.tag;
+            undefine stage.id;
+            undefine stage.written;
+            undefine stage_late;
+
+            -- the open frame completes a record into the output stage, late if its half's strobe came
+            if complete then
+              late := frame_dead | (strobe_seen & last_strobe = frame_tag)
+                      | (HALF_DEAD & strobe & half_of(frame_tag) = h);
+              stage.valid := true;
+              stage.tag := frame_tag;
+              stage.id := next_id;
+              stage.written := 0;
+              stage_late := late;
+              next_id := (next_id + 1) % IDS;
+              if frame_left = 1 then
+                frame_open := false;
+                frame_dead := false;
+                undefine frame_tag;
+                undefine frame_left;
+              else
+                frame_left := frame_left - 1;
+              endif;
+            endif;
+
+            -- grid: a strobe kills the records of its half that wait in the queue, and dooms the open frame
+            if strobe then
+              if KILL then
+                for i: 0..QUEUE_DEPTH-1 do
+                  if queue[i].valid then
+                    if half_of(queue[i].tag) = h then
+                      queue[i].dead := true;
+                    endif;
+                  endif;
+                endfor;
+              endif;
+              if frame_open & HALF_DEAD then
+                if half_of(frame_tag) = h then
+                  frame_dead := true;
+                endif;
+              endif;
+              draining := true;
+              drain_symbol := next_symbol;
+              step := 0;
+              strobe_seen := true;
+              last_strobe := next_symbol;
+              next_symbol := (next_symbol + 1) % SYMBOLS;
+              closed := false;
+            elsif close then
+              closed := true;
+            endif;
+
+            -- ingress verdict
+            if arrival != SYMBOLS then
+              if accepted(arrival) then
+                frame_open := true;
+                frame_tag := arrival;
+                frame_left := copies;
+                frame_dead := false;
+              endif;
+            endif;
+          endrule;
+        endruleset;
+      endruleset;
     endruleset;
   endruleset;
 endruleset;
@@ -191,36 +280,59 @@ startstate
       memory[h][w].tag := EMPTY;
       undefine memory[h][w].id;
     endfor;
+    cut[h] := false;
+    committed[h] := false;
   endfor;
   for i: 0..QUEUE_DEPTH-1 do
     queue[i].valid := false;
+    queue[i].dead := false;
     undefine queue[i].tag;
     undefine queue[i].id;
     undefine queue[i].written;
   endfor;
+  frame_open := false;
+  frame_dead := false;
+  undefine frame_tag;
+  undefine frame_left;
+  stage.valid := false;
+  stage.dead := false;
+  undefine stage.tag;
+  undefine stage.id;
+  undefine stage.written;
+  undefine stage_late;
   next_symbol := 0;
   closed := false;
+  strobe_seen := false;
+  undefine last_strobe;
+  strobe_after := false;
   draining := false;
   undefine drain_symbol;
   step := 0;
   undefine captured0;
   undefine captured1;
   next_id := 0;
-  for h: half_t do
-    committed[h] := false;
-  endfor;
 endstartstate;
 
--- A committed record that no queued write of its symbol can still change holds the words of one write. A second
--- write of the same PRB passes through a mixed state, which the strobe's guard keeps the release from reading.
+-- A committed record that no queued live write can still change holds the words of one write. A second write of the
+-- same PRB passes through a mixed state, which the strobe's kill and cut mark keep the release from taking as whole.
 function consistent(h: half_t): boolean;
 begin
-  if memory[h][0].tag = EMPTY then
+  if memory[h][0].tag = EMPTY | cut[h] then
     return true;
   endif;
-  if queued(memory[h][0].tag) then
-    return true;
+  -- a dead head cut after its word 1 is marked in the next cycle, before the burst takes word 0
+  if queue[0].valid & queue[0].dead & queue[0].written = 1 & strobe_after then
+    if half_of(queue[0].tag) = h then
+      return true;
+    endif;
   endif;
+  for i: 0..QUEUE_DEPTH-1 do
+    if queue[i].valid & !queue[i].dead then
+      if queue[i].tag = memory[h][0].tag then
+        return true;
+      endif;
+    endif;
+  endfor;
   return memory[h][1].tag = memory[h][0].tag & memory[h][1].id = memory[h][0].id;
 end;
 
