@@ -1,6 +1,6 @@
 PYTHON ?= python3
 
-.PHONY: cases-port bench-port bench-port-directed bench-port-late wq-late model-port-test hold-room
+.PHONY: cases-port bench-port bench-port-directed bench-port-late wq-late scan-assert-port model-port-test hold-room
 
 # case files of the partition bench, from the reference model
 cases-port:
@@ -23,6 +23,10 @@ bench-port-late: ## partition on held last beats, rewritten slots and frames spr
 # the record queue against a cycle model of its pool, with strobes that kill held records, and six faults
 wq-late: ## record queue: dead records, cut marks, late and overflow counts, write order; six faults must fail
 	tests/unit/port/wq_late.sh
+
+# a scan shift in mid-traffic and the reset after it: no assertion fires, and three fire when forced after the reset
+scan-assert-port: ## partition assertions stay silent from a scan shift to the reset that follows it
+	tests/unit/port/scan_assert.sh
 
 # unit tests of the reference model
 model-port-test:
