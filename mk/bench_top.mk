@@ -1,7 +1,7 @@
 PYTHON ?= python3
 TOP_BENCH_OUT := build/bench_top
 
-.PHONY: cases-top bench-top bench-top-local bench-top-random reset-probe assert-live
+.PHONY: cases-top bench-top bench-top-local bench-top-random reset-probe assert-live scan-assert-top
 
 # case files of the top bench, from the reference model
 cases-top:
@@ -36,3 +36,7 @@ reset-probe:
 # wq's one_head and realign's decode_apart forced for one cycle after reset: each must stop the run
 assert-live: ## partition assertions fire on a fault forced after reset
 	MODELS=$(TOP_BENCH_MODELS) tests/unit/top/assert_live.sh
+
+# a scan shift of 300 and 1,000 cycles in mid-traffic and the reset after it: no assertion of the design fires
+scan-assert-top: ## top bench with a scan shift and the reset after it: no assertion fires
+	MODELS=$(TOP_BENCH_MODELS) tests/unit/top/scan_assert.sh

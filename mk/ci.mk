@@ -37,6 +37,7 @@ ci: ## CI: function checks of both levels, the partition through global placemen
 	$(call ci_step,function-top,signoff run signoff/fta_top.toml --only $(CI_FUNCTION_CHECKS) -j 8 --out $(CI_SIGNOFF)/fta_top.function)
 	$(call ci_step,random-start-top,MODELS=$(CI_SIGNOFF)/fta_top.function/bench/models.sv OUT=$(CI_BUILD)/random tests/unit/top/random_start.sh)
 	$(call ci_step,assert-live,MODELS=$(CI_SIGNOFF)/fta_top.function/bench/models.sv OUT=$(CI_BUILD)/random tests/unit/top/assert_live.sh)
+	$(call ci_step,scan-assert-top,MODELS=$(CI_SIGNOFF)/fta_top.function/bench/models.sv OUT=$(CI_BUILD)/random tests/unit/top/scan_assert.sh)
 	$(call ci_step,flow-port,$(MAKE) --no-print-directory $(CI_PORT_PLACED))
 	$(call ci_step,early-port,signoff run signoff/fta_port.toml --early $(CI_PORT_PLACED) -j 4 --out $(CI_SIGNOFF)/fta_port.early)
 	$(call ci_step,floorplan-port,LEVEL=fta_port ODB=$(CI_PORT_PLACED) openroad -no_splash -exit scripts/check_floorplan.tcl)
