@@ -255,12 +255,27 @@ h+11 is at the ports. The sequence rule comes first.
      128 to 255 behind, and by (subframeId, symbolId) when the frameIds are equal. Ahead is early, behind is late.
 
 An early or late packet is dropped and counted. An accepted packet is counted, and each PRB of its sections is
-written to the ring. A dropped packet writes nothing.
+written to the ring as a record, unless the record is late or finds the record queue full. A dropped packet writes
+nothing.
 
-The least close bound of 352 samples (1,346 cycles) covers the longest supported frame, 9,000 bytes or 1,125 beats,
-and the record queue, so every record of an accepted packet is in its bank before the release reads its slot.
-A record that is complete when its carrier's most recent strobe carried the record's own tag is dropped and counted as
-a late record. A record that finds the record queue full is dropped and counted as an overflow.
+A record is in flight from the beat that holds its last byte until its four words are in its bank. A strobe of
+carrier *c* releases the ring half of its tag (symbolId mod 2), and from the cycle after the strobe is at the port no
+record of carrier *c* for that half changes its slot. These records are dropped and counted as late records:
+
+* every record of carrier *c* for the strobe's half that is still on its way to its bank when the strobe reaches the
+  partition;
+* every later record of a packet of carrier *c* for that half that was accepted before the strobe;
+* a record of a packet whose tag its carrier's most recent strobe carried.
+
+With the window rule these are records of the strobe's own symbol or an older one. A record whose last byte is at the
+port in cycle *s* - 7 or earlier, where *s* is the cycle of its own symbol's strobe, and that waits behind no other
+record of its bank, is in its bank by then and is released. From cycle *s* - 6 on it is late. Each record that waits
+ahead of it in its bank holds it back by at least 4 cycles, so between these bounds either outcome can occur, but a
+record is always released whole or counted as late. The least close bound of 352 samples (1,346 cycles) covers the
+longest supported frame without idle cycles between its beats, 9,000 bytes or 1,125 beats, and the record queue, so
+no record of such a frame is late. Each late record gives one ``ev_late_record`` pulse, at most 64 cycles after its
+last byte is at the port or after the strobe that drops it, and the pulses of one carrier are at least 2 cycles apart.
+A record that finds the record queue full is dropped and counted as an overflow.
 
 Supported traffic
 -----------------
@@ -295,7 +310,12 @@ Slot *n* is held in bank n[1:0] xor n[3:2] xor n[5:4] xor n[7:6], row n div 4, a
 
 In every word the first byte is the highest: mantissa byte 0 is in bits 39:32 of word 0, byte 5 in bits 63:56 of
 word 1. Bytes 27 and 28 of the mantissa range (the last 16 bits of word 3) are 0. An empty record has symbolId 15.
-Reads beat writes at each bank. Writes that wait are held in the record queue.
+
+Records for one slot are written in arrival order, and the later replaces the earlier. Reads beat writes at each bank,
+and writes that wait are held in the record queue. A release reads each record of its half in one burst of its bank
+and then empties it. A late record (see Sequence and window) that already has words 1 to 3 in its slot when its strobe
+drops it is cut: that strobe's release gives zeros for the slot and empties it. So a release gives every record whole
+or as zeros.
 
 Release
 -------
@@ -304,8 +324,8 @@ On a strobe of carrier *c*, the partition takes *T* = ``tg_next_tag`` of *c* in 
 It reads the 106 records of the half s mod 2 of *T* in PRB order and sends their 1,272 elements, *LANES* per cycle,
 in PRB order and I, Q pairs in subcarrier order. The first element leaves exactly 10 cycles after the strobe is at the
 port, with ``iq_first`` = 1, and the rest on every following cycle; ``iq_valid`` is 1 with each. A record whose tag is
-not *T* gives zeros. Every record of the half is emptied once read, whatever its tag. ``iq_cc``, ``iq_first``,
-``iq_i`` and ``iq_q`` are 0 in every cycle where ``iq_valid`` is 0.
+not *T*, or that is cut (see Ring and banks), gives zeros. Every record of the half is emptied once read, whatever its
+tag. ``iq_cc``, ``iq_first``, ``iq_i`` and ``iq_q`` are 0 in every cycle where ``iq_valid`` is 0.
 
 A release runs from the cycle its strobe is taken until the cycle its last element is at ``iq_*``. A strobe that
 comes while a release runs is ignored and counts no released symbol; the time grid never sends one. If both strobe
@@ -375,7 +395,8 @@ before the acknowledge. Addresses not listed read 0 and ignore writes.
      - 352
      - close bound of carrier 0, 1, samples before the strobe; values under 352 act as 352
 
-A disabled carrier matches no packet. Its strobes still release its half, as zeros.
+A disabled carrier matches no packet. Its strobes still release its half. Records written before the carrier was
+disabled are still released. Once read, its releases are zeros.
 
 Both carriers may hold the same eAxC ID:
 

@@ -134,27 +134,56 @@ rules are:
 3. The release empties every record of its half after reading it, whatever its tag.
 4. A packet for the next strobe's symbol is accepted only before the close bound, and a packet for the symbol after
    it only once the drain of its ring half has ended.
-5. The close bound, at least 352 samples (1,346 cycles), exceeds the longest supported frame (1,125 beats) plus the
-   queue's wait, so no record of a symbol is still queued at its strobe.
+5. A strobe ends the writes to its carrier's ring half. Every record of that half still in the realigner's output
+   stage or the record queue is dead, and so is every later record of a frame that was open at the strobe. A dead
+   record writes no further word, leaves the queue and is counted as a late record.
+6. A dead record that has words 1 to 3 in its slot is cut. The record queue marks its bank and row in the cycle after
+   the strobe, and the release reads that slot as zeros.
 
-We checked these rules with two Murphi models before the RTL was written (``make model``, with Rumur): a message
-model, in which a slot or the release that gets a message it does not expect in its state is an error, and a
-cycle-by-cycle model of the queue, bank port, release burst and grid. Both run at the smallest size where a write and
-a read meet on one record: one carrier, one PRB per half, records of two words, symbol numbers modulo 4 and a queue
-of two. They leave out the other banks and carrier, the realigner, sequence numbers and the time between strobes,
-which is reduced to rules 4 and 5. On the design's rules the message model explores 704 states and the cycle model
-76,931, with no error (``make model``, this revision).
+Rules 5 and 6 take effect in the strobe register's cycle, one cycle after the strobe is at the port. A queue write
+granted in that cycle still reaches the SRAM before the release's first read, so a record whose word 0 is granted then
+is released. The interface note gives the resulting bounds at the ports: with no other record waiting for its bank, a
+record whose last byte comes 7 or more cycles before its strobe is released, and one that comes later is late.
+
+Rule 5 judges a record by its ring half, not by its tag. Under rule 4 the records of a half that are still on their
+way at its strobe belong to the strobe's own symbol or an older one, so the two agree, and the half needs one bit per
+queue place where the tag needs sixteen. A dead head leaves the queue only in a cycle without a push, so that the
+push's count of the older records of its bank, the queue's deepest path, sees only written records leave. The late
+records of the realigner and of the queue meet in a count per carrier that leaves as ``ev_late_record`` pulses at
+least two cycles apart. The cut mark is taken with word 0's read data, when the slot stage is in phase 3 of the same
+PRB, so it adds no stage to the release.
+
+The close bound of at least 352 samples (1,346 cycles) exceeds the longest supported frame (1,125 beats) plus the
+queue's wait, so a frame without idle cycles has every record in its bank before its strobe and none is late.
+AXI4-Stream allows idle cycles between the beats of a frame, and rules 5 and 6 keep the ring whole when a record is
+still on its way at its strobe.
+
+We checked these rules with two Murphi models (``make model``, with Rumur): a message model, in which a slot or the
+release that gets a message it does not expect in its state is an error, and a cycle-by-cycle model of the
+realigner's open frame and output stage, the queue, the bank port, the release burst with its cut marks, and the grid.
+Both run at the smallest size where a write and a read meet on one record: one carrier, one PRB per half, records of
+two words, symbol numbers modulo 4, a queue of two, and frames of up to two copies of the PRB whose records complete
+at any time after the verdict. They leave out the other banks and carrier, the realigner's data path, sequence
+numbers, the count of late records and the time between strobes, which is reduced to rule 4. Every write checks
+ownership (no record writes a word of its slot once its symbol's strobe has come), besides the checks of data, word
+order and single bursts. On the design's rules the message model explores 29,408 states and the cycle model 4,834,021,
+with no error (run ring-late-1).
 
 What the models showed:
 
-* Without rule 5, a second copy of the same PRB, sent in another packet of the same symbol and still queued at the
-  strobe, tears a record: the release takes word 0 of the first copy and word 1 of the second, and sends the mix as
-  valid. Writing word 0 last does not prevent this. The late-record check at the queue's entry does not either,
-  because the copy entered the queue before the strobe. Rule 5 is therefore load-bearing, and the close bound's
-  floor is set from the longest frame and the queue, not from the pipeline. The partition bench repeats this case.
-* Without rules 1 and 5, a record written word 0 first is read with a new tag over old data.
-* Rules 2 and 4 each keep queue writes away from a half under a read burst; either alone is enough in the models.
-  Rule 2 is kept because it also fixes the release latency.
+* Without rule 5, a record still queued at its strobe writes its slot after the release has read it, so its PRB is
+  released as zeros and never counted, or it writes words 1 to 3 before the burst and word 0 after it. Rule 2 does
+  not prevent either, since the queue writes the slot before and after the burst.
+* Without rule 6, a record killed between word 1 and word 0 leaves words of two writes in its slot, which the release
+  takes as whole.
+* With a frame's later records judged against the carrier's latest strobe tag alone, a frame that stays open across
+  two strobes writes its records after its own symbol's strobe, into the half of the symbol two on.
+* With rules 5 and 6 the order of a record's words no longer matters to the release: the cycle model with word 0
+  written first finds no error (8,341,789 states). Word 0 is still written last, which keeps release 1.1's SRAM
+  accesses.
+
+The partition's own benches repeat these cases on the RTL at both ``LANES`` values (``make bench-port-late``, the
+directed run late_spread of ``make bench-port-directed``, and ``make wq-late`` for the record queue alone).
 
 
 Top

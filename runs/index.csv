@@ -130,3 +130,5 @@ power-by-class-2,2026-12-24,both,"scripts/compare_instance_power.py, release 1.1
 sram-access-energy-2,2026-12-24,both,"make sram-access-energy on release 1.2's gated RTL and build (gated-build-1): accesses equal to release 1.1's (391.9 reads, 461.8 writes per 1,400 cycles in the partition); 5.368 mW from accesses against sign-off's 0.995 mW (1.1: 1.025)",not measured,not measured,not measured,not measured,not run,not measured,sram-access-energy-2.rst
 gate-enables-1.2-port,2026-12-24,fta_port,"make gate-enables on gated-build-1's partition, frozen and ECO: 2 of 2 GATE ENABLES PASS, 38 gates; worst setup at a gate +0.134 ns from rst_n (ECO +0.236), +0.398 ns from tg_next_tag (ECO +0.283), +0.693 ns from scan_en (ECO +0.264)",not measured,not measured,not measured,not measured,not run,not measured,gated-build-1.rst
 gated-build-1-pass3,2026-12-24,both,"make signoff SIGNOFF_RECORD=1 pass 3 at dd3387e in gated-build-1's build: fta_port and fta_port-eco SIGNOFF PASS; fta_top FAIL on setup -0.11908 ns (one path), 2 pins over 1.0 ns; ECO top stopped (ECO LIMITS FAIL on two long nets); channels, hold buffers, IR, scan flush pass",-0.119,-0.119,0.050868,0,0,417980,gated-build-1.rst
+ring-late-1,2026-12-24,fta_port,"RTL benches of records around their strobe: on main's RTL held loses 5 PRBs, rewritten tears 2, spread leaves 400 records uncounted (LANES 1 and 2); after the kill at the strobe all 8 runs, the directed run late_spread and the queue bench pass; outputs and SRAM pins equal to release 1.1 on the 12 bench runs; Murphi 29,408 and 4,834,021 states with no error; placed estimate WNS +0.136 ns (main +0.410 ns, both in the release's output stage)",0.136,0.000,-0.277,0,not run,406315,ring-late-1.rst
+scan-assert-1,2026-12-24,both,"RTL benches: a scan shift in mid-traffic fires wq's one_head on main's RTL, in the partition and at the top; after the assertions stop from the shift to the next reset, no assertion fires and three forced ones fire after the reset; netlists of the partition and the flat top byte-identical",not run,not run,not run,not run,not run,not run,scan-assert-1.rst
