@@ -1,7 +1,9 @@
 """Writes the partition bench's directed runs of the interface's edge cases under tests/cases/port/lanesN/RUN/.
 
 The runs are keep_header (a keep fault in the beat that holds byte h+11), shared_eaxc (both carriers on one
-eAxC ID) and sweep_strobe (strobes during reset and the reset sweep). `make bench-port-directed` runs them.
+eAxC ID), sweep_strobe (strobes during reset and the reset sweep), late_spread (packets whose records complete
+after their own strobe and after the next one) and disabled_carrier (records written before their carrier is
+disabled). `make bench-port-directed` runs them.
 
 Usage: python3 model/gen_port_directed.py [output folder]
 """
@@ -199,7 +201,73 @@ def run_sweep_strobe(lanes):
     return builder.stimulus(placed[-1] + 1400)
 
 
-RUNS = [run_keep_header, run_shared_eaxc, run_sweep_strobe]
+# RECORDS AFTER THEIR STROBE
+
+def place_ends(builder, frame, verdict, ends):
+    """Beat 3 at the port in cycle verdict; each beat of ends (beat index: cycle) waits until its cycle, and the
+    other beats follow back to back."""
+    frame.gaps = {}
+    cycle = verdict
+    for beat in range(4, (len(frame.data) + 7) // 8):
+        cycle += 1
+        if beat in ends:
+            frame.gaps[beat] = ends[beat] - cycle
+            cycle = ends[beat]
+    builder.send_judged_at(frame, verdict)
+
+
+def run_late_spread(lanes):
+    """Packets whose beats are spread over their own strobe and the carrier's next one: the records completed
+    before the strobe are released, every later one is a late record, also after the next strobe has moved the
+    carrier's latest tag on."""
+    builder = RunBuilder("late_spread", 1, 1616)
+    builder.request(False, 0)
+    builder.configure(gains=(0x4000, 0x3000))
+    builder.grid.set_valid(0, 1)
+    strobes, cycle, tag = builder.alternating_grid(1600, (33, 1, 3), 12)
+    for carrier, strobe, target in strobes[2:17:5]:
+        following = next(s for c, s, t in strobes if c == carrier and s > strobe)
+        frame = small_packet(builder, carrier, target, list(range(10, 40)), note="spread over two strobes")
+        # the last byte of the PRB k of this frame is byte 26 + 34 (k + 1) - 1
+        beat = [(26 + 34 * (k + 1) - 1) // 8 for k in range(30)]
+        ends = {}
+        for k in range(10):
+            ends[beat[k]] = strobe - 1400 + 120 * k
+            ends[beat[k + 10]] = strobe + 100 + 250 * k
+            ends[beat[k + 20]] = following + 100 + 180 * k
+        place_ends(builder, frame, strobe - 1500, ends)
+    return builder.stimulus(end_after(strobes))
+
+
+# DISABLED CARRIER
+
+def run_disabled_carrier(lanes):
+    """Records written before their carrier is disabled are still released; once read, its releases are zeros, and
+    its packets are frame drops until it is enabled again."""
+    builder = RunBuilder("disabled_carrier", 1, 1717)
+    builder.request(False, 0)
+    builder.configure(gains=(0x4000, 0x5000))
+    builder.grid.set_valid(0, 1)
+    strobes, cycle, tag = builder.alternating_grid(1600, (70, 2, 2), 6)
+    for index, (carrier, strobe, target) in enumerate(strobes[:-2]):
+        if carrier != 0:
+            continue
+        if index == 2:
+            # both halves of carrier 0 hold records, then carrier 0 is disabled before their strobes
+            builder.send(small_packet(builder, 0, target, [0, 1, 2, 50, 105], note="written while enabled"),
+                         max(builder.cursor, strobe - 1400))
+            builder.send(small_packet(builder, 0, next_symbol(target), [3, 60], note="the half after, while enabled"))
+            builder.request(True, 1, 2, at=max(builder.request_cursor, builder.cursor + 200))
+            builder.send(small_packet(builder, 0, target, [4], fresh=True, note="carrier 0 disabled: frame drop"),
+                         builder.request_cursor + 40)
+        if index == 8:
+            builder.request(True, 1, 3, at=max(builder.request_cursor, strobe + 40))
+            builder.send(small_packet(builder, 0, next_symbol(target), [7, 8], note="enabled again"),
+                         builder.request_cursor + 40)
+    return builder.stimulus(end_after(strobes))
+
+
+RUNS = [run_keep_header, run_shared_eaxc, run_sweep_strobe, run_late_spread, run_disabled_carrier]
 
 
 def main():
