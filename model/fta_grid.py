@@ -1,7 +1,8 @@
 """The time grid as the partition sees it on the tg_* bus, in compressed time.
 
 Samples tick at the true ratio of 30.72 MHz to 117.5 MHz. Strobes are placed by the caller; tg_remain counts the
-samples to the carrier's next strobe, so it is consistent with the strobes whatever their spacing.
+samples to the carrier's next strobe, so it is consistent with the strobes whatever their spacing. In a strobe's own
+cycle the bus names that strobe with tg_remain 0, and from the next cycle the carrier's following one.
 """
 
 from fta_window import GridView
@@ -66,10 +67,11 @@ class Grid:
         raise ValueError("no strobe after cycle %d: add one beyond the run's end" % cycle)
 
     def last_strobe(self, carrier, cycle, since):
-        """Latest strobe of the carrier strictly before cycle and at or after since, else None."""
+        """Latest strobe of the carrier at or before cycle and at or after since, else None; a strobe in cycle itself
+        is 0 cycles ago, so its drain has begun."""
         found = None
         for strobe, tag in self.strobes[carrier]:
-            if since <= strobe < cycle:
+            if since <= strobe <= cycle:
                 found = strobe
         return found
 

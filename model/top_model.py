@@ -230,7 +230,7 @@ class TimeGrid:
             index = start
         strobe = Strobe(segment.edge_of(boundary(index, carrier) - STROBE_LEAD), carrier, index)
         after = reset_edge if reset_edge is not None else -10 ** 9
-        past = [s for s in self.strobes if s.carrier == carrier and after <= s.edge < position]
+        past = [s for s in self.strobes if s.carrier == carrier and after <= s.edge <= position]
         since = None if not past else (position - past[-1].edge) * SAMPLE_PS / CLOCK_PS
         return GridView(valid=True, next_tag=strobe.tag, remain=strobe.edge - position, cycles_since_strobe=since)
 

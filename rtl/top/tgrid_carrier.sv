@@ -29,12 +29,14 @@ module tgrid_carrier
   assign fire = advance & strobe_enable & (remain == REMAIN_BITS'(1));
 
   // NEXT STROBE
-  // remain is 0 for the whole sample of the strobe; the tag moves on in the sample after it
+  // The strobe's own cycle still names its tag, with remain 0, for the release to take. From the next cycle
+  // the carrier names the following strobe, a whole symbol from the strobe's sample. No sample ends in the
+  // strobe's cycle, since the count moves at most once in three cycles.
   logic step_clk;
 
   clock_gate u_step_gate (
     .clk         (clk),
-    .enable      (load | advance),
+    .enable      (load | advance | strobe),
     .test_enable (scan_en),
     .gated_clk   (step_clk)
   );
@@ -46,9 +48,9 @@ module tgrid_carrier
     end else if (load) begin
       next <= load_tag;
       remain <= load_remain;
-    end else if (remain == '0) begin
+    end else if (strobe) begin
       next <= next_tag(next);
-      remain <= symbol_samples(next[3:0]) - REMAIN_BITS'(1);
+      remain <= symbol_samples(next[3:0]);
     end else begin
       remain <= remain - REMAIN_BITS'(1);
     end

@@ -26,3 +26,28 @@ def test_remain_counts_samples_to_the_strobe():
     assert grid.remain(0, first) == 352 and grid.remain(0, last) == 352
     assert grid.remain(0, first - 1) == 353 and grid.remain(0, last + 1) == 351
     assert ticks(strobe) - ticks(strobe - 1) == 1
+
+
+def test_the_symbol_after_a_strobe_is_next_from_the_following_cycle():
+    from fta_window import judge_window, next_symbol
+    grid = Grid()
+    grid.set_valid(0, 1)
+    tag = (3, 4, 5)
+    before = first_tick_at_or_after(1000)
+    strobe = first_tick_at_or_after(before + 8300)
+    after = first_tick_at_or_after(strobe + 8300)
+    grid.add_strobe(0, before, (3, 4, 4))
+    grid.add_strobe(0, strobe, tag)
+    grid.add_strobe(0, after, next_symbol(tag))
+    following = next_symbol(tag)
+    # the strobe's own cycle names the strobe, and its drain has begun
+    own = grid.view(0, strobe, 0)
+    assert (own.next_tag, own.remain, own.cycles_since_strobe) == (tag, 0, 0)
+    assert judge_window(following, own, 4416, 352) == "early"
+    # every other cycle around it accepts a packet for the following symbol
+    for cycle in list(range(strobe - 10, strobe)) + list(range(strobe + 1, strobe + 13)):
+        view = grid.view(0, cycle, 0)
+        assert judge_window(following, view, 4416, 352) == "accepted", cycle
+    view = grid.view(0, strobe + 1, 0)
+    assert view.next_tag == following and view.remain == ticks(after) - ticks(strobe + 1)
+    assert judge_window(next_symbol(following), view, 4416, 352) == "early"

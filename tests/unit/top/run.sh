@@ -1,11 +1,13 @@
 #!/bin/bash
 # Builds and runs the unit benches of the top's own units, lints the top and synthesises it alone with the
 # partition as a black box; output in build/top_rtl/.
-# Usage: tests/unit/top/run.sh [tgrid|cfg_agent|evcnt|lint|synth|all]
+# Usage: tests/unit/top/run.sh [tgrid|tgrid_reload|strobe_sweep|cfg_agent|evcnt|lint|synth|all]; RTL from this
+# tree (or $RTL_ROOT), output in build/top_rtl/ (or $OUT_DIR).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/top_rtl
+rtl=${RTL_ROOT:-$root}
+out=${OUT_DIR:-$root/build/top_rtl}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 bench=$root/tests/unit/top
 what=${1:-all}
@@ -13,17 +15,20 @@ mkdir -p "$out"
 
 # The kit's SRAM model runs without its timing checks (FUNCTIONAL), in the benches only
 sram_model="-DFUNCTIONAL $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-gate="$root/rtl/common/clock_gate.sv $root/tests/unit/release/icg_cell_model.sv"
-packages="$root/rtl/common/fta_pkg.sv $root/rtl/top/tgrid_pkg.sv $root/rtl/top/cfg_pkg.sv"
-tgrid="$root/rtl/common/sync_2ff.sv $root/rtl/top/tgrid_sample.sv $root/rtl/top/tgrid_capture.sv
-  $root/rtl/top/tgrid_convert.sv $root/rtl/top/tgrid_carrier.sv $root/rtl/top/tgrid.sv"
-agent="$root/rtl/top/cfg_parse.sv $root/rtl/top/cfg_serve.sv $root/rtl/top/cfg_tx.sv $root/rtl/top/cfg_agent.sv"
-counters="$root/rtl/top/sram_256x32.sv $root/rtl/top/evcnt_bank.sv $root/rtl/top/evcnt.sv"
-top="$root/rtl/common/clock_gate.sv $root/rtl/top/rst_sync.sv $root/rtl/top/port_edge.sv $root/rtl/top/fta_top.sv"
+port_sram_model="-DFUNCTIONAL $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+gate="$rtl/rtl/common/clock_gate.sv $root/tests/unit/release/icg_cell_model.sv"
+packages="$rtl/rtl/common/fta_pkg.sv $rtl/rtl/top/tgrid_pkg.sv $rtl/rtl/top/cfg_pkg.sv"
+tgrid="$rtl/rtl/common/sync_2ff.sv $rtl/rtl/top/tgrid_sample.sv $rtl/rtl/top/tgrid_capture.sv
+  $rtl/rtl/top/tgrid_convert.sv $rtl/rtl/top/tgrid_carrier.sv $rtl/rtl/top/tgrid.sv"
+agent="$rtl/rtl/top/cfg_parse.sv $rtl/rtl/top/cfg_serve.sv $rtl/rtl/top/cfg_tx.sv $rtl/rtl/top/cfg_agent.sv"
+counters="$rtl/rtl/top/sram_256x32.sv $rtl/rtl/top/evcnt_bank.sv $rtl/rtl/top/evcnt.sv"
+top="$rtl/rtl/common/clock_gate.sv $rtl/rtl/top/rst_sync.sv $rtl/rtl/top/port_edge.sv $rtl/rtl/top/fta_top.sv"
+# The partition's units, without the package and the gate wrapper, which the lists above hold
+partition=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/designs/fta_port.json"))["files"] if not f.endswith(("fta_pkg.sv", "clock_gate.sv"))))' "$rtl")
 
 # The partition's port list alone, so that the top is linted and synthesised with it as a black box
 port_ports() {
-  python3 - "$root/rtl/port/fta_port.sv" "$out/fta_port_ports.sv" <<'PY'
+  python3 - "$rtl/rtl/port/fta_port.sv" "$out/fta_port_ports.sv" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 ports = re.search(r"module fta_port.*?\n\);", text, re.S).group(0)
@@ -51,6 +56,13 @@ build_and_run() {
 status=0
 if [[ $what == tgrid || $what == all ]]; then
   build_and_run tgrid tgrid_tb "$packages $gate $tgrid $bench/tgrid_tb.sv" || status=1
+fi
+if [[ $what == tgrid_reload || $what == all ]]; then
+  build_and_run tgrid_reload tgrid_reload_tb "$packages $gate $tgrid $bench/tgrid_reload_tb.sv" || status=1
+fi
+if [[ $what == strobe_sweep || $what == all ]]; then
+  build_and_run strobe_sweep strobe_sweep_tb "$packages $gate $port_sram_model $tgrid $partition $bench/strobe_sweep_tb.sv" \
+    || status=1
 fi
 if [[ $what == cfg_agent || $what == all ]]; then
   build_and_run cfg_agent cfg_agent_tb "$packages $gate $agent $bench/cfg_agent_tb.sv" || status=1
