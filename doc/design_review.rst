@@ -137,10 +137,11 @@ changed this table.
      - An epoch reload could repeat a strobe during its own drain, skip a symbol, or bring carrier 1's strobe into
        carrier 0's drain.
      - high
-     - On a reload the grid stops strobes, waits for the drains to end, applies the new time and restarts at the
-       next symbol not yet released.
-     - top bench, reload run with steps back and forward during a drain
-     - passes (top bench, reload run)
+     - On a reload the grid runs on with its old time until every drain has ended and no strobe is due within the
+       load delay, applies the new time at one sample and goes on at the next symbol not yet released.
+     - top bench, reload run with steps back and forward during a drain and loads a few samples before a strobe;
+       grid unit benches, loads of the grid's own time 0 to 40 samples before a strobe
+     - passes (top bench, reload run; tgrid and tgrid_reload benches)
    * - R3-1
      - The folded bank map does not spread every constant stride. Single-PRB sections at a stride of 5 put 16 of a
        half's 22 records into bank 0, and strides 3 and 6 lean on one or two banks.

@@ -178,8 +178,11 @@ Epoch reloads
 
 A reload while the grid runs can move time back or forward across a strobe. Without a rule, a step back of two
 samples just after a strobe would repeat the strobe during its own drain, and a forward step could bring carrier 1's
-strobe into carrier 0's drain. The grid therefore stops new strobes, lets the last drain end, applies the new time and
-restarts at the next symbol not yet released, as the interface note's 'Time grid' section states.
+strobe into carrier 0's drain. Stopping the strobes while the load waits would lose the symbols due in the wait. The
+grid therefore runs on with its old time while the load waits and converts, and applies the new time at one sample,
+chosen where every drain has ended and no strobe is due within the 32-sample load delay. It then goes on at the next
+symbol not yet released, as the interface note's 'Time grid' section states. A load of the grid's own time changes
+no strobe, and a step loses only the symbols whose strobe points it passes over.
 
 Reset
 -----
@@ -489,14 +492,14 @@ enable high while ``rst_n`` is low (see Reset below), and two kinds stay open un
    * - ``u_tgrid``
      - ``u_time_gate``
      - ``grid_time``
-     - ``target_write | advance``
+     - ``apply_load | advance``
      - 27
      - 24.70%
      - no
    * - ``u_tgrid.g_carrier[c].u_carrier``
      - ``u_step_gate``, ``u_last_gate``
      - next tag and remain; last strobe's tag
-     - ``load | advance``, ``fire``
+     - ``load | advance | strobe``, ``fire``
      - 2 x 30, 2 x 16
      - 24.70%, 0.01%
      - no

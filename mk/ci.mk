@@ -29,6 +29,8 @@ ci: ## CI: function checks of both levels, the partition through global placemen
 	$(call ci_step,hold-room,tests/unit/ingress/hold_room.sh)
 	$(call ci_step,unit-top-evcnt,tests/unit/top/run.sh evcnt)
 	$(call ci_step,unit-top-strobe-sweep,tests/unit/top/run.sh strobe_sweep)
+	$(call ci_step,unit-top-tgrid,tests/unit/top/run.sh tgrid)
+	$(call ci_step,unit-top-tgrid-reload,tests/unit/top/run.sh tgrid_reload)
 	$(call ci_step,assert-live-port,OUT_DIR=$(CI_BUILD)/assert_live_port tests/unit/port/assert_live.sh)
 	$(call ci_step,compare-outputs-port,OUT_DIR=$(CI_BUILD)/compare tests/unit/port/compare_outputs.sh 698befb && OUT_DIR=$(CI_BUILD)/compare_fault tests/unit/port/compare_outputs.sh 698befb +fault)
 	$(call ci_step,function-port,signoff run signoff/fta_port.toml --only $(CI_FUNCTION_CHECKS) -j 8 --out $(CI_SIGNOFF)/fta_port.function)

@@ -518,7 +518,9 @@ def case_reload():
     load while the grid waits, an epoch jump of 256 frames less five symbols, which starts again from the new time,
     a step back of three symbols, which goes on after the last strobed symbol, and a step back of two symbols across
     a subframe boundary. Carrier 1's first symbol carries data and is released again after the jumps, as zeros,
-    since every record is emptied once read."""
+    since every record is emptied once read. Then loads taken 5 to 20 samples before a strobe point: two of the
+    grid's own time, which change no strobe and whose symbols carry data, a step forward of 600 samples and a step
+    back of 400."""
     case = Case("reload", 15_553, 0, 51)
     case.reset(-1, 3)
     configure(case, 40)
@@ -563,7 +565,24 @@ def case_reload():
     # run on past carrier 1's next strobe, the one after its last strobed symbol, to its second release of k0
     after = [s for s in case.strobes() if s.carrier == 1 and s.edge > fifth + 600]
     assert after[1].index == k0
-    case.finish(after[1].edge + 350)
+    # loads taken a few samples before a strobe point, each of which waits for that strobe and its drain: the grid's
+    # own time before carrier 0's and carrier 1's strobes, whose symbols carry data, a step forward of 600 samples,
+    # which passes over no strobe point, and a step back of 400 samples, after which carrier 0 goes on after the
+    # symbol it strobed while the load waited rather than strobe it again 400 samples later
+    edge = after[1].edge + 400
+    for carrier, ahead, step in ((0, 5, 0), (1, 20, 0), (0, 12, 600), (0, 20, -400)):
+        case.model.grid.end_edge = edge + 10_000
+        target = [s for s in case.strobes() if s.carrier == carrier and s.edge > edge + 1500][0]
+        if step == 0:
+            for port in range(4):
+                case.packet(port, target.edge - 1400 + port, carrier, target.index, full_symbol(rng), "contiguous")
+        load_edge = target.edge - ahead
+        case.load(load_edge, case.model.grid.segments[-1].time(load_edge) - 1 + step)
+        edge = target.edge
+    # run on past carrier 0's next strobe after the step back
+    case.model.grid.end_edge = edge + 10_000
+    last = [s for s in case.strobes() if s.edge > edge + 400 and s.carrier == 0]
+    case.finish(last[0].edge + 350)
     return case
 
 

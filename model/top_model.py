@@ -14,7 +14,7 @@ CLOCK_PS = 8510
 CLOCK_FIRST_EDGE_PS = 4255        # the bench starts clk low and toggles it every half period
 SAMPLE_PS = 32550
 DRAIN_CYCLES = 1300
-CONVERT_CYCLES = 600
+LOAD_DELAY = 32                   # samples from the start of a load's conversion to the sample it takes effect at
 COUNTER_DELAY_CYCLES = 1000
 SWEEP_CYCLES = 106
 LANES = 1
@@ -35,7 +35,6 @@ ELEMENTS = 1272
 LAG = 3                           # the grid at a partition trails the samp_clk edge by under 3 samples
 READ_SLACK = 40                   # an RMA request is served within this many samples of its arrival
 RESPONSE_SLACK = 50               # and its response has left by then, with tready toggling
-CONVERT_SAMPLES = CONVERT_CYCLES * CLOCK_PS // SAMPLE_PS + 2
 DRAIN_SAMPLES = DRAIN_CYCLES * CLOCK_PS // SAMPLE_PS + 1
 COUNTER_DELAY_SAMPLES = COUNTER_DELAY_CYCLES * CLOCK_PS // SAMPLE_PS + 1
 
@@ -117,11 +116,13 @@ class Strobe:
 
 @dataclass
 class Segment:
+    """One timeline of the grid, from the sample at which its load takes effect."""
     load_edge: int
     value: int
-    valid_from: int               # edge from which tg_valid is surely 1
-    dark_from: int                # edge from which strobes are uncertain or stopped (load or reset)
-    first: list = None            # first symbol index strobed after the load, per carrier
+    switch_lo: int                # the load takes effect at an edge from switch_lo to switch_hi
+    switch_hi: int
+    end: int = None               # edge from which a later load or a reset replaces it
+    first: list = None            # first symbol index strobed after the load took effect, per carrier
 
     def time(self, edge):
         return (self.value + 1 + edge - self.load_edge) % SAMPLES_PER_CYCLE
@@ -131,6 +132,10 @@ class Segment:
 
 
 class TimeGrid:
+    """The grid runs on through a load. The load waits until every drain has ended and no strobe is due within the
+    load delay, is converted, and takes effect LOAD_DELAY samples after the conversion starts; a later load before
+    then replaces it. The first load after reset raises tg_valid where it takes effect."""
+
     def __init__(self, end_edge):
         self.end_edge = end_edge
         self.loads = []
@@ -138,6 +143,7 @@ class TimeGrid:
         self.strobes = []
         self.segments = []
         self.dark = []            # (first, last) edges in which the grid's state is not settled
+        self.pending = []         # (first, last) edges from a load until it takes effect or is replaced
 
     def load(self, edge, value):
         self.loads.append((edge, value % SAMPLES_PER_CYCLE))
@@ -149,67 +155,123 @@ class TimeGrid:
         self.strobes = []
         self.segments = []
         self.dark = []
+        self.pending = []
         events = sorted([(edge, 1, value) for edge, value in self.loads] +
                         [(edge, 0, release) for edge, release in self.resets])
-        segment = None
-        next_index = [None, None]
-        last = [None, None]
-        last_edge = None
-        for edge, kind, value in events + [(self.end_edge + 4000, 2, None)]:
-            if segment is not None:
-                for strobe in self._strobes_until(segment, next_index, edge):
-                    if strobe.edge >= edge - 2:
-                        raise AmbiguousCase("strobe at edge %d next to a load or reset at %d" % (strobe.edge, edge))
-                    self.strobes.append(strobe)
-                    last[strobe.carrier] = strobe.index
-                    last_edge = strobe.edge
-                    next_index[strobe.carrier] = strobe.index + 1
-                segment.dark_from = edge
+        events.append((self.end_edge + 4000, 2, None))
+        self._segment = None
+        self._next = [None, None]
+        self._last = [None, None]
+        self._last_edge = None
+        waiting = None
+        position = 0
+        while position < len(events):
+            edge, kind, value = events[position]
+            if waiting is not None:
+                switch_lo, switch_hi = self._quiet_span(waiting[0], edge)
+                if switch_hi + 2 < edge:
+                    self._run_until(switch_lo)
+                    self._take_effect(waiting, switch_lo, switch_hi)
+                    waiting = None
+                    continue
+                if switch_lo - 2 <= edge:
+                    raise AmbiguousCase("load at edge %d takes effect next to the event at edge %d" % (waiting[0], edge))
+                self.pending.append((waiting[0] - 2, edge + 2))
+                waiting = None
+            self._run_until(edge, exact=kind == 0)
+            position += 1
             if kind == 2:
                 break
             if kind == 0:
                 self.dark.append((edge - 2, value + 4))
-                segment = None
-                last = [None, None]
-                last_edge = None
+                if self._segment is not None:
+                    self._segment.end = edge
+                self._segment = None
+                self._next = [None, None]
+                self._last = [None, None]
+                self._last_edge = None
                 continue
             for assert_edge, release in self.resets:
                 if assert_edge - 2 <= edge < release + 3:
                     raise AmbiguousCase("load at edge %d inside reset" % edge)
-            convert_from = edge
-            if segment is not None and last_edge is not None:
-                convert_from = max(edge, last_edge + DRAIN_SAMPLES)
-            convert_to = convert_from + CONVERT_SAMPLES
-            segment = Segment(edge, value, convert_to + 1, None, [None, None])
-            self.segments.append(segment)
-            self.dark.append((edge - 2, convert_to + 1))
-            for carrier in (0, 1):
-                index = first_strobe_from(segment.time(convert_from) - 2, carrier)
-                if segment.edge_of((boundary(index, carrier) - STROBE_LEAD)) <= convert_to + 2:
-                    raise AmbiguousCase("carrier %d strobe while the load at edge %d converts" % (carrier, edge))
-                # the last strobed symbol or up to 3 before it: go on after the last strobed one
-                if last[carrier] is not None and (last[carrier] - index) % SYMBOLS_PER_CYCLE <= 3:
-                    index = (last[carrier] + 1) % SYMBOLS_PER_CYCLE
-                next_index[carrier] = index
-                segment.first[carrier] = index
+            waiting = (edge, value)
         self.strobes.sort(key=lambda strobe: (strobe.edge, strobe.carrier))
         return self.strobes
 
-    def _strobes_until(self, segment, next_index, limit):
-        found = []
+    def _upcoming(self, carrier):
+        """The running timeline's next strobe of the carrier."""
+        index = self._next[carrier]
+        return Strobe(self._segment.edge_of(boundary(index, carrier) - STROBE_LEAD), carrier,
+                      index % SYMBOLS_PER_CYCLE)
+
+    def _run_until(self, limit, exact=False):
+        """Strobes of the running timeline before limit; with exact, none may lie within 2 edges of it."""
+        if self._segment is None:
+            return
+        while True:
+            strobe = min((self._upcoming(carrier) for carrier in (0, 1)), key=lambda s: (s.edge, s.carrier))
+            if exact and limit - 2 <= strobe.edge < limit + 2:
+                raise AmbiguousCase("strobe at edge %d next to a reset at %d" % (strobe.edge, limit))
+            if strobe.edge >= limit:
+                return
+            self.strobes.append(strobe)
+            self._last[strobe.carrier] = strobe.index
+            self._last_edge = strobe.edge
+            self._next[strobe.carrier] = strobe.index + 1
+
+    def _quiet_span(self, load_edge, limit):
+        """Edges between which a load taken at load_edge takes effect. While the grid runs, the conversion starts
+        once the last drain has ended and no strobe is due within the load delay; strobes up to then are sent, those
+        before limit here."""
+        drain = DRAIN_CYCLES * CLOCK_PS / SAMPLE_PS
+        while True:
+            # the count that the conversion starts from: the load's own edge or the one before, or the end of the
+            # last drain
+            low, high = load_edge - 1, load_edge
+            if self._segment is None:
+                return low + LOAD_DELAY, high + LOAD_DELAY
+            if self._last_edge is not None and self._last_edge + drain + 2 > low:
+                low = max(low, int(self._last_edge + drain) - 1)
+                high = max(high, int(self._last_edge + drain) + 2)
+            # the conversion starts only with more than LOAD_DELAY samples to every carrier's next strobe
+            strobe = min((self._upcoming(carrier) for carrier in (0, 1)), key=lambda s: (s.edge, s.carrier))
+            if strobe.edge > high + LOAD_DELAY:
+                return low + LOAD_DELAY, high + LOAD_DELAY
+            if strobe.edge > low + LOAD_DELAY:
+                raise AmbiguousCase("strobe at edge %d at the end of load %d's quiet span" % (strobe.edge, load_edge))
+            if strobe.edge >= limit - 2:
+                return limit + 10 ** 6, limit + 10 ** 6
+            self._run_until(strobe.edge + 1)
+
+    def _take_effect(self, load, switch_lo, switch_hi):
+        load_edge, value = load
+        segment = Segment(load_edge, value, switch_lo, switch_hi, None, [None, None])
+        if self._segment is None:
+            self.dark.append((load_edge - 2, switch_hi + 2))
+        else:
+            self._segment.end = switch_lo
+            self.dark.append((switch_lo - 2, switch_hi + 2))
+        self.pending.append((load_edge - 2, switch_hi + 2))
         for carrier in (0, 1):
-            index = next_index[carrier]
-            while index is not None:
-                edge = segment.edge_of(boundary(index, carrier) - STROBE_LEAD)
-                if edge >= limit + 2:
-                    break
-                found.append(Strobe(edge, carrier, index % SYMBOLS_PER_CYCLE))
-                index += 1
-        return found
+            # the first strobe after the sample at which the load takes effect
+            index = first_strobe_from(segment.time(switch_lo), carrier)
+            if segment.edge_of(boundary(index, carrier) - STROBE_LEAD) <= switch_hi:
+                raise AmbiguousCase("carrier %d strobe where the load at edge %d takes effect" % (carrier, load_edge))
+            # the last strobed symbol or up to 3 before it: go on after the last strobed one
+            last = self._last[carrier]
+            if last is not None and (last - index) % SYMBOLS_PER_CYCLE <= 3:
+                index = (last + 1) % SYMBOLS_PER_CYCLE
+            segment.first[carrier] = index
+        self.segments.append(segment)
+        self._segment = segment
+        self._next = list(segment.first)
 
     # VIEW OF ONE CARRIER AT A PARTITION
     def in_dark(self, first, last):
         return any(first <= high and low <= last for low, high in self.dark)
+
+    def in_pending(self, first, last):
+        return any(first <= high and low <= last for low, high in self.pending)
 
     def view(self, carrier, position):
         """GridView at a fractional edge position, or None where the state is not settled."""
@@ -217,12 +279,12 @@ class TimeGrid:
             return None
         segment = None
         for candidate in self.segments:
-            if candidate.load_edge <= position and (candidate.dark_from is None or position < candidate.dark_from):
+            if candidate.switch_hi <= position and (candidate.end is None or position < candidate.end):
                 segment = candidate
         reset_edge = max([release for _, release in self.resets if release <= position], default=None)
         if segment is None or (reset_edge is not None and segment.load_edge < reset_edge):
             return GridView(valid=False, next_tag=(0, 0, 0), remain=0, cycles_since_strobe=None)
-        # the next strobe as the grid plans it, even where a later load cancels it
+        # the next strobe as the grid plans it, even where a later load replaces it
         edge = -(-position // 1)
         index = first_strobe_from(segment.time(int(edge)), carrier)
         start = segment.first[carrier]
@@ -631,6 +693,9 @@ class TopModel:
             valid = [self.grid.valid_at(position) for position in (first - 1, last + 1)]
             if None in valid or valid[0] != valid[1]:
                 raise AmbiguousCase("TIME read while tg_valid may change")
+            # the bench's time follows a load at once, the grid's only where the load takes effect
+            if self.grid.in_pending(first - 1, last + 1):
+                raise AmbiguousCase("TIME read while a load waits to take effect")
             return 0, [(1, int(valid[0]), 0)]
         if PORT_BASE <= address < PORT_BASE + 0x400:
             port, word = divmod(address - PORT_BASE, 0x100)

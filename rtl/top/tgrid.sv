@@ -25,13 +25,13 @@ module tgrid
 
   localparam logic [10:0] DRAIN_DONE = 11'(DRAIN_CYCLES);
   localparam logic [TIME_BITS-1:0] LAST_SAMPLE = TIME_BITS'(SAMPLES_PER_CYCLE - 1);
+  localparam logic [REMAIN_BITS-1:0] REMAIN_QUIET = REMAIN_BITS'(LOAD_DELAY);
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
-    DRAIN,
+    WAIT,
     CONVERT,
-    ARM,
-    RUN
+    ARM
   } state_t;
 
   // CROSSING
@@ -50,18 +50,16 @@ module tgrid
   state_t                 state_next;
   logic [10:0]            since_strobe;
   logic [WAIT_BITS-1:0]   wait_samples;
+  logic                   quiet;
   logic                   start;
-  logic                   live;
+  logic                   apply_load;
   logic                   advance;
-  logic                   strobe_enable;
 
   // CONVERSION
   logic                   convert_busy;
-  logic                   target_write;
   logic [TIME_BITS-1:0]   target;
-  logic [1:0]             carrier_write;
-  logic [TAG_BITS-1:0]    result_tag;
-  logic [REMAIN_BITS-1:0] result_remain;
+  logic [2*TAG_BITS-1:0]  result_tag;
+  logic [2*REMAIN_BITS-1:0] result_remain;
   logic [2*TAG_BITS-1:0]  last_tag;
   logic [1:0]             last_valid;
 
@@ -94,12 +92,16 @@ module tgrid
   );
 
   // STATE
-  // A load stops the strobes at once; conversion waits until every drain has ended
+  // The grid runs on through a load. The conversion starts only where the load delay holds no strobe and every
+  // drain has ended, so the new time takes effect at one sample, between strobes at least a drain apart.
+  assign quiet = !tg_valid | ((since_strobe == DRAIN_DONE) & (tg_remain[REMAIN_BITS-1:0] > REMAIN_QUIET) &
+                              (tg_remain[2*REMAIN_BITS-1:REMAIN_BITS] > REMAIN_QUIET));
+
   always_comb begin
     state_next = state;
     case (state)
-      DRAIN: begin
-        if (since_strobe == DRAIN_DONE) begin
+      WAIT: begin
+        if (quiet) begin
           state_next = CONVERT;
         end
       end
@@ -110,14 +112,14 @@ module tgrid
       end
       ARM: begin
         if (wait_samples == '0) begin
-          state_next = RUN;
+          state_next = IDLE;
         end
       end
       default: begin
       end
     endcase
     if (load_seen) begin
-      state_next = DRAIN;
+      state_next = WAIT;
     end
   end
 
@@ -127,16 +129,15 @@ module tgrid
       tg_valid <= 1'b0;
     end else begin
       state <= state_next;
-      tg_valid <= (state_next == RUN);
+      if (apply_load) begin
+        tg_valid <= 1'b1;
+      end
     end
   end
 
-  assign start = (state == DRAIN) && (since_strobe == DRAIN_DONE) && !load_seen;
-
-  // The grid stands at the converted time until the count reaches it
-  assign live = (state == RUN) || ((state == ARM) && (wait_samples == '0));
-  assign advance = tick & live;
-  assign strobe_enable = ~load_seen;
+  assign start = (state == WAIT) && quiet && !load_seen;
+  assign apply_load = (state == ARM) && (wait_samples == '0) && !load_seen;
+  assign advance = tick & tg_valid;
 
   // LOAD DELAY
   always_ff @(posedge clk or negedge rst_clk_n) begin
@@ -173,9 +174,7 @@ module tgrid
     .epoch_count   (loaded_count),
     .last_tag      (last_tag),
     .last_valid    (last_valid),
-    .target_write  (target_write),
     .target        (target),
-    .carrier_write (carrier_write),
     .result_tag    (result_tag),
     .result_remain (result_remain)
   );
@@ -187,10 +186,9 @@ module tgrid
       .rst_n         (rst_clk_n),
       .scan_en       (scan_en),
       .advance       (advance),
-      .strobe_enable (strobe_enable),
-      .load          (carrier_write[c]),
-      .load_tag      (result_tag),
-      .load_remain   (result_remain),
+      .load          (apply_load),
+      .load_tag      (result_tag[TAG_BITS*c +: TAG_BITS]),
+      .load_remain   (result_remain[REMAIN_BITS*c +: REMAIN_BITS]),
       .strobe        (tg_strobe[c]),
       .next          (tg_next_tag[TAG_BITS*c +: TAG_BITS]),
       .remain        (tg_remain[REMAIN_BITS*c +: REMAIN_BITS]),
@@ -204,7 +202,7 @@ module tgrid
 
   clock_gate u_time_gate (
     .clk         (clk),
-    .enable      (target_write | advance),
+    .enable      (apply_load | advance),
     .test_enable (scan_en),
     .gated_clk   (time_clk)
   );
@@ -212,7 +210,7 @@ module tgrid
   always_ff @(posedge time_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       grid_time <= '0;
-    end else if (target_write) begin
+    end else if (apply_load) begin
       grid_time <= target;
     end else begin
       grid_time <= (grid_time == LAST_SAMPLE) ? '0 : grid_time + TIME_BITS'(1);
@@ -236,6 +234,16 @@ module tgrid
       tg_strobe[c] |=> !tg_strobe[c])
       else $error("tgrid: carrier %0d strobe longer than one cycle", c);
   end
+
+  // The conversion ends inside the load delay, and the new time takes effect in a cycle with no sample step and
+  // no strobe, so the values it loads are those of the sample that the count shows
+  convert_in_delay: assert property (@(posedge clk) disable iff (!rst_clk_n || !reset_seen)
+    (state == CONVERT) |-> (wait_samples != '0))
+    else $error("tgrid: the load delay ran out during the conversion");
+
+  apply_alone: assert property (@(posedge clk) disable iff (!rst_clk_n || !reset_seen)
+    apply_load |-> !tick && (tg_strobe == 2'b00))
+    else $error("tgrid: the new time takes effect with a sample step or a strobe");
 `endif
 
 endmodule

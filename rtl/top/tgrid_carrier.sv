@@ -9,8 +9,7 @@ module tgrid_carrier
 
   // GRID
   input  logic                   advance,         // one sample passes after this cycle
-  input  logic                   strobe_enable,
-  input  logic                   load,
+  input  logic                   load,            // the new time takes effect
   input  logic [TAG_BITS-1:0]    load_tag,
   input  logic [REMAIN_BITS-1:0] load_remain,
 
@@ -26,7 +25,7 @@ module tgrid_carrier
 
   logic fire;
 
-  assign fire = advance & strobe_enable & (remain == REMAIN_BITS'(1));
+  assign fire = advance & (remain == REMAIN_BITS'(1));
 
   // NEXT STROBE
   // The strobe's own cycle still names its tag, with remain 0, for the release to take. From the next cycle

@@ -21,12 +21,10 @@ module tgrid_convert
   input  logic [2*TAG_BITS-1:0]  last_tag,
   input  logic [1:0]             last_valid,
 
-  // RESULTS
-  output logic                   target_write,  // pulse: target is the time LOAD_DELAY samples after start
-  output logic [TIME_BITS-1:0]   target,
-  output logic [1:0]             carrier_write,
-  output logic [TAG_BITS-1:0]    result_tag,
-  output logic [REMAIN_BITS-1:0] result_remain
+  // RESULTS, HELD UNTIL THE NEXT START: THE TIME LOAD_DELAY SAMPLES AFTER START AND EACH CARRIER'S NEXT STROBE THEN
+  output logic [TIME_BITS-1:0]     target,
+  output logic [2*TAG_BITS-1:0]    result_tag,
+  output logic [2*REMAIN_BITS-1:0] result_remain
 );
 
   // CONSTANTS
@@ -51,7 +49,7 @@ module tgrid_convert
     SYMBOL_STEPS,
     PLACE,
     PROBE,
-    WRITE
+    CARRIER_DONE
   } state_t;
 
   state_t                 state;
@@ -73,6 +71,10 @@ module tgrid_convert
   logic [VALUE_BITS-1:0]  sum;
   logic [COUNT_BITS-1:0]  elapsed;
   logic [TAG_BITS-1:0]    place_tag;
+  logic [REMAIN_BITS-1:0] place_remain;
+  logic                   result_write;
+  logic [TAG_BITS-1:0]    result_tag_new;
+  logic [REMAIN_BITS-1:0] result_remain_new;
   logic [TAG_BITS-1:0]    last_of_carrier;
   logic                   last_valid_of_carrier;
   logic                   released;
@@ -102,9 +104,23 @@ module tgrid_convert
 
   // PROBE OF THE SYMBOLS ALREADY RELEASED
   assign place_tag = next_tag({frame, subframe, symbol});
+  assign place_remain = symbol_samples(symbol) - value[REMAIN_BITS-1:0];
   assign last_of_carrier = carrier ? last_tag[2*TAG_BITS-1:TAG_BITS] : last_tag[TAG_BITS-1:0];
   assign last_valid_of_carrier = carrier ? last_valid[1] : last_valid[0];
   assign released = last_valid_of_carrier & (probe_tag == last_of_carrier);
+
+  // RESULT OF THE CARRIER IN CONVERSION
+  // Symbols up to the last one released are skipped, if it lies at most 3 symbols ahead
+  always_comb begin
+    result_write = (state == PLACE);
+    result_tag_new = place_tag;
+    result_remain_new = place_remain;
+    if ((state == PROBE) && released) begin
+      result_write = 1'b1;
+      result_tag_new = next_tag(probe_tag);
+      result_remain_new = probe_remain + symbol_samples(probe_tag[3:0]);
+    end
+  end
 
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -161,10 +177,10 @@ module tgrid_convert
         PROBE: begin
           step <= step - 3'd1;
           if (released || step == 3'd0) begin
-            state <= WRITE;
+            state <= CARRIER_DONE;
           end
         end
-        WRITE: begin
+        CARRIER_DONE: begin
           carrier <= 1'b1;
           state <= carrier ? IDLE : SHIFT;
         end
@@ -183,14 +199,6 @@ module tgrid_convert
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
   );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      target_write <= 1'b0;
-    end else begin
-      target_write <= (state == WRAP) & ~abort;
-    end
-  end
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -231,27 +239,27 @@ module tgrid_convert
           symbol <= symbol + 4'(take);
         end
         PLACE: begin
-          result_tag <= place_tag;
-          result_remain <= symbol_samples(symbol) - value[REMAIN_BITS-1:0];
           probe_tag <= place_tag;
-          probe_remain <= symbol_samples(symbol) - value[REMAIN_BITS-1:0];
+          probe_remain <= place_remain;
         end
         PROBE: begin
-          // Symbols up to the last one released are skipped, if it lies at most 3 symbols ahead
           probe_tag <= next_tag(probe_tag);
           probe_remain <= probe_remain + symbol_samples(probe_tag[3:0]);
-          if (released) begin
-            result_tag <= next_tag(probe_tag);
-            result_remain <= probe_remain + symbol_samples(probe_tag[3:0]);
-          end
         end
         default: begin
         end
       endcase
+      if (result_write && !carrier) begin
+        result_tag[TAG_BITS-1:0] <= result_tag_new;
+        result_remain[REMAIN_BITS-1:0] <= result_remain_new;
+      end
+      if (result_write && carrier) begin
+        result_tag[2*TAG_BITS-1:TAG_BITS] <= result_tag_new;
+        result_remain[2*REMAIN_BITS-1:REMAIN_BITS] <= result_remain_new;
+      end
     end
   end
 
   assign busy = (state != IDLE);
-  assign carrier_write = (state == WRITE) ? {carrier, ~carrier} : 2'b00;
 
 endmodule

@@ -97,10 +97,10 @@ def test_step_back_of_five_symbols_starts_again():
     assert carrier0[:2] == [300, 300 - 4]
 
 
-def test_a_strobe_inside_the_conversion_is_refused():
+def test_a_strobe_where_the_first_load_takes_effect_is_refused():
     grid = TimeGrid(12_000)
     grid.reset(-1, 3)
-    grid.load(300, boundary(300) - STROBE_LEAD - 60)
+    grid.load(300, boundary(300) - STROBE_LEAD - 33)
     with pytest.raises(AmbiguousCase):
         grid.build()
 
@@ -111,4 +111,95 @@ def test_view_gives_next_tag_and_remain():
     view = grid.view(0, 650)
     assert view.valid and view.next_tag == tag_of(300) and view.remain == 50
     assert grid.view(0, 100).valid is False
-    assert grid.view(0, 400) is None                     # the load is converting
+    assert grid.view(0, 320) is None                     # the first load takes effect about 32 samples after it
+    assert grid.view(0, 400).valid
+
+
+def test_the_bus_names_the_following_strobe_right_after_a_strobe():
+    grid, _ = grid_with_load()
+    grid.build()
+    at = grid.view(0, 700)
+    assert (at.next_tag, at.remain, at.cycles_since_strobe) == (tag_of(300), 0, 0)
+    after = grid.view(0, 700.25)
+    assert after.next_tag == tag_of(301) and after.remain == symbol_length(300) - 0.25
+
+
+# LOADS OF A RUNNING GRID
+
+def strobe_keys(grid):
+    return [(s.edge, s.carrier, s.index) for s in grid.build()]
+
+
+def test_a_load_of_the_grids_own_time_changes_no_strobe():
+    plain, value = grid_with_load()
+    expected = strobe_keys(plain)
+    strobe = [s for s in plain.strobes if s.carrier == 0][2]
+    refused = 0
+    for k in range(41):
+        for carrier_strobe in (strobe, [s for s in plain.strobes if s.carrier == 1][2]):
+            grid, _ = grid_with_load()
+            edge = carrier_strobe.edge - k
+            grid.load(edge, value + (edge - 300))
+            try:
+                assert strobe_keys(grid) == expected, (k, carrier_strobe.carrier)
+            except AmbiguousCase:
+                # a strobe due exactly at the end of the load delay may or may not let the conversion start
+                assert 30 <= k <= 34, k
+                refused += 1
+    assert refused <= 6
+
+
+def test_a_load_waits_for_a_strobe_due_within_the_load_delay_and_its_drain():
+    plain, value = grid_with_load()
+    plain.build()
+    strobe = [s for s in plain.strobes if s.carrier == 0][2]
+    grid, _ = grid_with_load()
+    edge = strobe.edge - 10
+    grid.load(edge, value + (edge - 300) + 500)
+    grid.build()
+    segment = grid.segments[-1]
+    assert segment.switch_lo >= strobe.edge + DRAIN_SAMPLES + 30
+    sent = [(s.carrier, s.index) for s in grid.strobes]
+    assert (0, strobe.index) in sent and len(sent) == len(set(sent))
+    # nothing is passed over: every symbol of both carriers is strobed once, those after the step 500 edges early
+    for carrier in (0, 1):
+        indexes = [s.index for s in grid.strobes if s.carrier == carrier]
+        assert indexes == list(range(indexes[0], indexes[0] + len(indexes)))
+    later = [s for s in grid.strobes if s.edge > segment.switch_hi]
+    planned = {(s.carrier, s.index): s.edge for s in plain.strobes}
+    assert all(planned[(s.carrier, s.index)] - s.edge == 500 for s in later if (s.carrier, s.index) in planned)
+
+
+def test_a_forward_step_loses_only_the_symbols_it_passes_over():
+    plain, value = grid_with_load()
+    plain.build()
+    grid, _ = grid_with_load()
+    edge = 1500
+    step = 3000
+    grid.load(edge, value + (edge - 300) + step)
+    grid.build()
+    segment = grid.segments[-1]
+    sent = {(s.carrier, s.index) for s in grid.strobes}
+    old = grid.segments[0]
+    for s in plain.strobes:
+        if (s.carrier, s.index) in sent or s.edge < edge:
+            continue
+        point = old.time(s.edge)
+        # a lost symbol's strobe point lies in the samples that the step passes over where it takes effect
+        passed_from = old.time(segment.switch_lo - 1)
+        assert 0 < (point - passed_from) % SAMPLES_PER_CYCLE <= step + 2, (s.carrier, s.index)
+
+
+def test_a_load_is_pending_until_it_takes_effect():
+    plain, value = grid_with_load()
+    plain.build()
+    strobe = [s for s in plain.strobes if s.carrier == 0][2]
+    grid, _ = grid_with_load()
+    edge = strobe.edge - 10
+    grid.load(edge, value + (edge - 300) + 500)
+    grid.build()
+    segment = grid.segments[-1]
+    # the bus keeps the old time until the load takes effect, so a TIME read between is refused
+    assert grid.in_pending(edge, edge) and grid.in_pending(segment.switch_lo, segment.switch_lo)
+    assert not grid.in_pending(segment.switch_hi + 5, segment.switch_hi + 5)
+    assert grid.view(0, edge + 100).valid and grid.view(0, segment.switch_lo) is None

@@ -1,8 +1,8 @@
 #!/bin/sh
 # Forces the failing condition of each assertion, 1 us into a run of the top bench from a random start: wq's one_head
 # and realign's decode_apart in the partition; at the top, a strobe and an agent event held for two cycles, a
-# partition event the partition did not send, an RMA valid that port 0 did not send, and a waiting response beat
-# that changes. Each assertion must stop the run after the reset has been released.
+# partition event the partition did not send, an RMA valid that port 0 did not send, a waiting response beat
+# that changes, a grid conversion whose load delay has run out and a load taking effect with a sample step. Each assertion must stop the run after the reset has been released.
 # Output in build/bench_reset/assert_live (or $OUT/assert_live); SEED and MODELS may be set.
 set -u
 out=${OUT:-build/bench_reset}/assert_live
@@ -18,7 +18,8 @@ verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
   > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "ASSERT_LIVE FAIL: build"; exit 1; }
 
 status=0
-for fault in one_head decode_apart strobe_single served_single events_follow rma_valid_follows tx_hold; do
+for fault in one_head decode_apart strobe_single served_single events_follow rma_valid_follows tx_hold \
+             convert_in_delay apply_alone; do
   log=$out/$fault.log
   "$out/obj/assert_live_tb" +verilator+rand+reset+2 +verilator+seed+$seed +test=rma +period_ns=8.51 +fault=$fault \
     > "$log" 2>&1

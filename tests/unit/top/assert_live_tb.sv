@@ -11,6 +11,10 @@ module assert_live_tb;
     release bench.dut.u_port2.u_align.sec_valid;
     release bench.dut.u_port2.u_align.prb_end;
     release bench.dut.u_tgrid.g_carrier[0].u_carrier.strobe;
+    release bench.dut.u_tgrid.state;
+    release bench.dut.u_tgrid.wait_samples;
+    release bench.dut.u_tgrid.apply_load;
+    release bench.dut.u_tgrid.tick;
     release bench.dut.u_cfg_agent.u_serve.ev_served;
     release bench.dut.g_edge[1].u_edge.ev_released;
     release bench.dut.rma_tvalid;
@@ -36,6 +40,15 @@ module assert_live_tb;
       // TOP: a pulse held for two cycles, an event with no partition event, an RMA valid with none at
       // port 0, and a waiting response beat that changes
       "strobe_single": force bench.dut.u_tgrid.g_carrier[0].u_carrier.strobe = 1'b1;
+      // a conversion whose load delay has run out, and a load taking effect with a sample step
+      "convert_in_delay": begin
+        force bench.dut.u_tgrid.state = bench.dut.u_tgrid.CONVERT;
+        force bench.dut.u_tgrid.wait_samples = '0;
+      end
+      "apply_alone": begin
+        force bench.dut.u_tgrid.apply_load = 1'b1;
+        force bench.dut.u_tgrid.tick = 1'b1;
+      end
       "served_single": force bench.dut.u_cfg_agent.u_serve.ev_served = 1'b1;
       "events_follow": force bench.dut.g_edge[1].u_edge.ev_released = 2'b01;
       "rma_valid_follows": force bench.dut.rma_tvalid = 1'b1;

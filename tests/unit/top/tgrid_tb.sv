@@ -113,13 +113,13 @@ module tgrid_tb;
   // REFERENCE TIME ON THE SAMPLE CLOCK
   int  reference_time = 0;
   bit  reference_valid = 1'b0;
-  int  reference_load_cycle = 0;
+  bit  load_crossing = 1'b0;          // a load taken on samp_clk that the grid has not seen yet
   int  cycle = 0;
   always @(posedge samp_clk) begin
     if (epoch_load) begin
-      reference_load_cycle <= cycle;
       reference_time <= wrap(longint'(epoch_sample) + 1);
       reference_valid <= 1'b1;
+      load_crossing = 1'b1;
     end else begin
       reference_time <= wrap(longint'(reference_time) + 1);
     end
@@ -132,15 +132,15 @@ module tgrid_tb;
   int  last_strobed [2];
   bit  last_strobed_valid [2];
   int  last_strobe_cycle = -100000;
-  bit  valid_seen = 1'b0;
-  int  valid_rise_cycle = 0;
   int  load_cycle = 0;
   int  expected_first [2];
   bit  expect_first [2];
   bit  no_repeat = 1'b1;
   int  released [int];
-  int  first_strobe_gap = -1;
   int  skips = 0;
+  int  apply_cycle = 0;
+  int  applies = 0;
+  int  lost_passed_over = 0;
 
   task automatic fail(input string what);
     errors++;
@@ -155,8 +155,8 @@ module tgrid_tb;
       int lag;
       lag = wrap(longint'(reference_time) - grid_time);
       checks++;
-      // The grid follows a load only once it has crossed: skip the first cycles after one
-      if (lag > 1 && cycle - reference_load_cycle > 5) begin
+      // The grid follows a load only once the load has taken effect
+      if (lag > 1 && dut.state == dut.IDLE && !load_crossing && cycle - apply_cycle > 5) begin
         fail($sformatf("grid time %0d lags the reference %0d by %0d samples", grid_time, reference_time, lag));
       end
       for (int c = 0; c < 2; c++) begin
@@ -179,9 +179,6 @@ module tgrid_tb;
           if (expect_first[c] && next != expected_first[c]) begin
             fail($sformatf("carrier %0d first strobe after the load is %h, expected %h", c, next, expected_first[c]));
           end
-          if (expect_first[c] && first_strobe_gap < 0) begin
-            first_strobe_gap = cycle - last_strobe_cycle;
-          end
           expect_first[c] = 1'b0;
           if (no_repeat && released.exists(next * 2 + c)) begin
             fail($sformatf("carrier %0d tag %h released twice", c, next));
@@ -189,22 +186,39 @@ module tgrid_tb;
           released[next * 2 + c] = 1;
           last_strobed[c] = next;
           last_strobed_valid[c] = 1'b1;
+          // every strobe, of either carrier, comes after the drain of the one before
+          if (cycle - last_strobe_cycle < DRAIN_CYCLES) begin
+            fail($sformatf("carrier %0d strobe %0d cycles after the last one", c, cycle - last_strobe_cycle));
+          end
           last_strobe_cycle = cycle;
         end
       end
     end else if (|tg_strobe) begin
       fail("strobe while the grid is not valid");
     end
+    if (dut.load_seen) begin
+      load_crossing = 1'b0;
+    end
   end
 
-  // Expected first strobe tags, judged when tg_valid rises
+  // Expected first strobe tags, judged where a load takes effect. The symbols between the old next strobe and the
+  // new one are lost only when the step passes over their strobe points.
   always @(posedge clk) begin
-    if (tg_valid && !valid_seen) begin
-      valid_rise_cycle = cycle;
+    if (dut.apply_load) begin
+      int new_time;
+      int old_time;
+      new_time = int'(dut.target);
+      old_time = int'(grid_time);
+      apply_cycle = cycle;
+      applies++;
+      if (cycle - last_strobe_cycle < DRAIN_CYCLES) begin
+        fail($sformatf("a load takes effect %0d cycles after the last strobe", cycle - last_strobe_cycle));
+      end
       for (int c = 0; c < 2; c++) begin
         int offset;
         int natural;
-        natural = tag_after(tag_at(wrap(longint'(grid_time) + STROBE_LEAD - c * CARRIER1_OFFSET), offset), 1);
+        int old_next;
+        natural = tag_after(tag_at(wrap(longint'(new_time) + STROBE_LEAD - c * CARRIER1_OFFSET), offset), 1);
         expected_first[c] = natural;
         if (last_strobed_valid[c]) begin
           int ahead;
@@ -216,10 +230,25 @@ module tgrid_tb;
           $display("carrier %0d: last released %h, first boundary ahead %h, expected first strobe %h", c,
                    last_strobed[c], natural, expected_first[c]);
         end
+        // a forward step: every symbol from the old next strobe to the new one lies in the samples it passes over
+        if (tg_valid) begin
+          old_next = int'(tg_next_tag[16*c +: 16]);
+          for (int k = 0; k < 35840 && tag_after(old_next, k) != expected_first[c]; k++) begin
+            int point;
+            point = strobe_time(tag_after(old_next, k), c);
+            if (wrap(longint'(new_time) - old_time) >= 35840 * 2192 / 2) begin
+              break;
+            end
+            if (wrap(longint'(point) - old_time) == 0 || wrap(longint'(point) - old_time) > wrap(longint'(new_time) - old_time)) begin
+              fail($sformatf("carrier %0d symbol %h lost, its point %0d not passed over by the step from %0d to %0d",
+                             c, tag_after(old_next, k), point, old_time, new_time));
+            end
+            lost_passed_over++;
+          end
+        end
         expect_first[c] = 1'b1;
       end
     end
-    valid_seen <= tg_valid;
   end
 
   // STIMULUS
@@ -264,6 +293,7 @@ module tgrid_tb;
     released.delete();
     last_strobed_valid[0] = 1'b0;
     last_strobed_valid[1] = 1'b0;
+    last_strobe_cycle = -100000;
     strobes_before[0] = strobes[0];
     strobes_before[1] = strobes[1];
     load(sample);
@@ -278,45 +308,70 @@ module tgrid_tb;
     end
   endtask
 
-  // Reload a running grid, a number of samples after the last strobe of carrier 0
+  // Reload a running grid, a number of samples after the last strobe of carrier 0; the grid stays valid and
+  // strobes on until the load takes effect
   task automatic reload(input string name, input int after_strobe, input int step_samples, input bit repeats,
                         input int run_samples);
     int strobe_count;
-    int gap_cycles;
+    int applies_before;
     strobe_count = strobes[0];
     while (strobes[0] == strobe_count) begin
       @(posedge clk);
     end
     samples(after_strobe);
-    first_strobe_gap = -1;
     no_repeat = !repeats;
     if (repeats) begin
       released.delete();
     end
+    applies_before = applies;
     load(wrap(longint'(reference_time) + step_samples));
-    repeat (2) @(posedge clk);
-    while (dut.state != dut.DRAIN && dut.state != dut.CONVERT) begin
-      @(posedge clk);
-    end
-    // No strobe and no valid grid while the last drain runs
-    while (!tg_valid) begin
-      if (|tg_strobe) begin
-        fail($sformatf("%s: strobe during the drain", name));
+    while (applies == applies_before && cycle - load_cycle < 3000) begin
+      if (!tg_valid) begin
+        fail($sformatf("%s: tg_valid fell during the load", name));
       end
       @(posedge clk);
     end
-    gap_cycles = cycle - last_strobe_cycle;
-    $display("%s: tg_valid rose %0d cycles after the last strobe, %0d after the load", name, gap_cycles,
-             cycle - load_cycle);
-    if (gap_cycles < DRAIN_CYCLES) begin
-      fail($sformatf("%s: grid valid again %0d cycles after the last strobe, under %0d", name, gap_cycles,
-                     DRAIN_CYCLES));
+    if (applies == applies_before) begin
+      fail($sformatf("%s: the load never took effect", name));
     end
+    $display("%s: the load took effect %0d cycles after it was taken, %0d after the last strobe", name,
+             cycle - load_cycle, cycle - last_strobe_cycle);
     samples(run_samples);
-    if (first_strobe_gap >= 0 && first_strobe_gap < DRAIN_CYCLES) begin
-      fail($sformatf("%s: first strobe %0d cycles after the last one", name, first_strobe_gap));
-    end
     no_repeat = 1'b1;
+  endtask
+
+  // The longest wait: a load of the grid's own time taken when carrier 0's strobe is 32 samples away waits for that
+  // strobe and its drain, and must take effect within 1,560 cycles of the edge that takes it
+  task automatic longest_wait(input string name);
+    int point;
+    int applies_before;
+    realtime taken_at;
+    point = strobe_time(int'(tg_next_tag[15:0]), 0);
+    if (wrap(longint'(point) - reference_time) < 40) begin
+      samples(3000);
+      point = strobe_time(int'(tg_next_tag[15:0]), 0);
+    end
+    do begin
+      @(posedge samp_clk);
+      #1;
+    end while (reference_time != wrap(longint'(point) - 33));
+    applies_before = applies;
+    epoch_load = 1'b1;
+    epoch_sample = TIME_BITS'(reference_time);
+    @(posedge samp_clk);
+    taken_at = $realtime;
+    #1;
+    epoch_load = 1'b0;
+    load_cycle = cycle;
+    while (applies == applies_before && cycle - load_cycle < 3000) begin
+      @(posedge clk);
+    end
+    $display("%s: the load took effect %0.1f cycles after the edge that took it", name,
+             ($realtime - taken_at) / 8.51);
+    if (applies == applies_before || $realtime - taken_at > 1560 * 8.51) begin
+      fail($sformatf("%s: the load did not take effect within 1,560 cycles", name));
+    end
+    samples(3000);
   endtask
 
   // Conversion must end before the load delay runs out, or the grid would start behind the count
@@ -327,6 +382,9 @@ module tgrid_tb;
     end
     if (dut.state == dut.ARM && dut.u_convert.busy) begin
       fail("conversion still busy in ARM");
+    end
+    if (dut.apply_load && (dut.tick || tg_strobe != 2'b00)) begin
+      fail("the load takes effect with a sample step or a strobe");
     end
     if (dut.state == dut.CONVERT && dut.wait_samples == 0 && dut.u_convert.busy) begin
       fail("load delay ran out during the conversion");
@@ -357,7 +415,7 @@ module tgrid_tb;
     // Through the end of the 256-frame cycle
     fresh("epoch_cycle_wrap", SAMPLES_PER_CYCLE - 2500, 8000);
 
-    // RELOADS DURING A DRAIN
+    // RELOADS DURING A DRAIN, WHICH TAKE EFFECT ONCE IT HAS ENDED
     reload("reload_forward", 20, 3000, 1'b0, 9000);
     reload("reload_back_1", 20, -2300, 1'b0, 9000);
     reload("reload_back_3", 30, -6700, 1'b0, 12000);
@@ -368,12 +426,14 @@ module tgrid_tb;
     for (int i = 0; i < 12; i++) begin
       reload($sformatf("reload_phase_%0d", i), 7 * i, 1500 * i - 4000, 1'b0, 3000);
     end
+    longest_wait("reload_longest_wait");
 
-    // A load in the very sample of a strobe: the load wins and the strobe is not sent
+    // A load in the very sample of a strobe: the strobe is sent, and the load takes effect after its drain
     begin
       int coincide;
       int strobe_count;
       int strobe_sample;
+      int applies_before;
       coincide = 0;
       strobe_sample = strobe_time(int'(tg_next_tag[15:0]), 0);
       // Set the load in the sample before carrier 0's strobe sample, so both cross on one edge
@@ -382,49 +442,59 @@ module tgrid_tb;
         #1;
       end while (reference_time != wrap(longint'(strobe_sample) - 1));
       strobe_count = strobes[0] + strobes[1];
+      applies_before = applies;
       epoch_load = 1'b1;
       epoch_sample = TIME_BITS'(symbol_start_1);
       @(posedge samp_clk);
       #1;
       epoch_load = 1'b0;
       load_cycle = cycle;
-      while (!tg_valid || cycle - load_cycle < 10) begin
+      while (applies == applies_before && cycle - load_cycle < 3000) begin
         if (dut.load_seen && dut.tick && tg_remain[13:0] == 14'd1) begin
           coincide = 1;
         end
         @(posedge clk);
       end
-      $display("load_at_strobe: load and tick met in one cycle: %0d, strobes sent after the load: %0d", coincide,
-               strobes[0] + strobes[1] - strobe_count);
-      if (coincide == 0 || strobes[0] + strobes[1] != strobe_count) begin
-        fail("load_at_strobe: the load did not meet the strobe's tick, or a strobe was sent");
+      $display("load_at_strobe: load and tick met in one cycle: %0d, strobes sent before the load took effect: %0d",
+               coincide, strobes[0] + strobes[1] - strobe_count);
+      if (coincide == 0 || strobes[0] + strobes[1] != strobe_count + 1 || applies == applies_before) begin
+        fail("load_at_strobe: the load did not meet the strobe's tick, the strobe was not sent, or the load was lost");
       end
       samples(3000);
     end
 
     // Two loads in consecutive samples: the second one holds
     released.delete();
-    last_strobed_valid[0] = 1'b0;
-    last_strobed_valid[1] = 1'b0;
-    @(posedge samp_clk);
-    #1;
-    epoch_load = 1'b1;
-    epoch_sample = TIME_BITS'(symbol_start_1 - 1000);
-    @(posedge samp_clk);
-    #1;
-    load_cycle = cycle;
-    epoch_sample = TIME_BITS'(symbol_start_1 + 5000);
-    @(posedge samp_clk);
-    #1;
-    epoch_load = 1'b0;
-    load_cycle = cycle;
-    wait_valid("double_load");
-    samples(6000);
+    begin
+      int applies_before;
+      applies_before = applies;
+      @(posedge samp_clk);
+      #1;
+      epoch_load = 1'b1;
+      epoch_sample = TIME_BITS'(symbol_start_1 - 1000);
+      @(posedge samp_clk);
+      #1;
+      load_cycle = cycle;
+      epoch_sample = TIME_BITS'(symbol_start_1 + 5000);
+      @(posedge samp_clk);
+      #1;
+      epoch_load = 1'b0;
+      load_cycle = cycle;
+      while (applies == applies_before && cycle - load_cycle < 3000) begin
+        @(posedge clk);
+      end
+      if (applies != applies_before + 1) begin
+        fail($sformatf("double_load: %0d loads took effect, expected 1", applies - applies_before));
+      end
+      samples(6000);
+    end
 
     $display("checked %0d valid cycles, strobes %0d and %0d", checks, strobes[0], strobes[1]);
     $display("loads that skipped released symbols: %0d carrier cases", skips);
     $display("conversions started in a cycle with a sample tick: %0d", starts_on_tick);
-    if (errors == 0 && checks > 100000 && skips >= 5 && starts_on_tick > 0) begin
+    $display("loads that took effect: %0d; symbols lost, each passed over by its step: %0d", applies,
+             lost_passed_over);
+    if (errors == 0 && checks > 100000 && skips >= 5 && starts_on_tick > 0 && lost_passed_over > 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL errors %0d", errors);
