@@ -121,11 +121,12 @@ the port number, and these on its north edge:
    * - ``tg_next_tag``
      - in
      - 32
-     - bits 16c+15:16c: tag of carrier *c*'s next strobe (frameId 8, subframeId 4, symbolId 4)
+     - bits 16c+15:16c: tag of carrier *c*'s next strobe, as the 'Time grid' section defines it (frameId 8,
+       subframeId 4, symbolId 4)
    * - ``tg_remain``
      - in
      - 28
-     - bits 14c+13:14c: samples until carrier *c*'s next strobe
+     - bits 14c+13:14c: samples from the current sample to the sample of carrier *c*'s next strobe
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - in
      - 1, 1, 6, 32
@@ -215,7 +216,7 @@ What stands of a frame whose keep rule breaks depends on the beat in which it br
    One frame drop is counted. Its sequence number is not judged, so the carrier's reference stays, and nothing of
    the frame is written.
 2. After that beat, the packet's verdict stands. The records completed before the faulty beat stay written, the
-   rest of the frame is dropped, and one frame drop is counted with no section drop.
+   rest of the frame is dropped, one frame drop is counted, and the cut itself counts no section drop.
 3. An RMA frame whose keep breaks after its message type is known is still forwarded whole, and a frame drop is
    counted.
 
@@ -226,7 +227,8 @@ k = 0 to count - 1. A section is dropped, with the rest of the frame, when udIqW
 (block floating point), symInc is 1, or its last PRB, startPrbu + (count - 1) x (1 + rb), is over 105.
 A section cut short by the end of the frame or payload loses its incomplete PRB and counts as a section drop. A
 frame that ends before its payload size does counts a section drop, even when it ends on a section boundary.
-Each frame counts at most one section drop.
+Each frame counts at most one section drop, whatever its packet's verdict: early, late and duplicate packets count
+theirs.
 
 A PRB is 28 bytes: udCompParam, whose bits 3:0 are the exponent *e*, then 24 signed 9-bit mantissas, first bit first,
 in the order I0, Q0, I1, Q1 to I11, Q11.
@@ -247,12 +249,17 @@ h+11 is at the ports. The sequence rule comes first.
    ``OPEN`` and ``CLOSE`` the carrier's bounds in samples, and *C* = max(``CLOSE``, 352):
 
    * ``tg_valid`` = 0: early.
-   * *S* = *N*: the strobe is *t* = *R* samples away. Late if *t* < *C*; early if *t* > ``OPEN``; else accepted.
+   * *S* = *N*: the strobe is *t* = *R* samples away. Late if *t* < *C*; otherwise early if *t* > ``OPEN``;
+     otherwise accepted.
    * *S* is the symbol after *N*: *t* = *R* + len(*N*), where len is 2,208 samples for symbolId 0 and 7 and 2,192
      otherwise. Early if *t* > ``OPEN`` or if fewer than 1,300 cycles have passed since the carrier's last strobe
-     (its ring half is still being drained); else accepted.
+     (its ring half is still being drained); else accepted. A strobe in the cycle of the verdict is 0 cycles
+     before it. A carrier with no strobe since reset has no drain.
    * Otherwise *S* is compared with *N* by frameId first, (S.frameId - N.frameId) mod 256 in 1 to 127 being ahead,
      128 to 255 behind, and by (subframeId, symbolId) when the frameIds are equal. Ahead is early, behind is late.
+
+In the cycle of carrier *c*'s strobe for symbol *M*, *N* is *M* with *R* = 0, so a packet for *M* is late and one for
+the symbol after *M* is early. From the next cycle *N* is the symbol after *M*.
 
 An early or late packet is dropped and counted. An accepted packet is counted, and each PRB of its sections is
 written to the ring. A dropped packet writes nothing.
@@ -386,30 +393,39 @@ Both carriers may hold the same eAxC ID:
 Time grid
 ---------
 
-The ``samp_clk`` side counts samples in a free-running 16-bit Gray counter. In a ``samp_clk`` cycle where
-``epoch_load`` is 1 it holds ``epoch_sample`` with the count of that cycle. The ``clk`` side follows the synchronised
-count, so its absolute time is ``epoch_sample`` plus the samples counted since, modulo 78,643,200 (256 frames of
-307,200 samples). A subframe is 30,720 samples, and each half subframe has seven symbols of 2,208, 2,192, 2,192, 2,192,
-2,192, 2,192 and 2,192 samples. Carrier 0's symbol *S* starts at its boundary T(S); carrier 1's starts 1,096 samples
-later. Each carrier's strobe for *S* is sent when the grid's time reaches its boundary less 3 samples, so the first
+The ``samp_clk`` side counts samples in a free-running 16-bit Gray counter. A sample is a ``samp_clk`` cycle from
+one rising edge to the next. ``epoch_sample`` names the sample that ends at the edge that captures ``epoch_load`` = 1,
+and the grid holds it with the count of that sample. The ``clk`` side follows the synchronised count, so its absolute
+time is ``epoch_sample`` plus the samples counted since, modulo 78,643,200 (256 frames of 307,200 samples). A subframe
+is 30,720 samples, and each half subframe has seven symbols of 2,208, 2,192, 2,192, 2,192, 2,192, 2,192 and 2,192
+samples. Carrier 0's symbol *S* starts at its boundary T(S); carrier 1's starts 1,096 samples later. A boundary's time
+is the rising edge that starts its sample, and an element leaves at the ``clk`` edge that launches it. Each carrier's
+strobe for *S* is sent when the grid's time reaches its boundary less 3 samples, the strobe point, so the first
 element leaves at least 0 and less than 1 sample after the boundary.
 
-``tg_valid`` rises once a load has been converted, at most 600 cycles after the load. ``tg_next_tag`` and
-``tg_remain`` always give the next strobe that will be sent; ``tg_remain`` counts down by one each sample and reaches 0
-in the sample of the strobe.
+``tg_valid`` rises where the first load after reset takes effect, at most 600 cycles after the load, and stays 1
+until reset. The first strobe comes strictly after it rises. ``tg_next_tag`` and ``tg_remain`` give each carrier's
+next strobe at the grid's time. In a strobe's own cycle they give that strobe, with ``tg_remain`` 0. From the next
+cycle they give the carrier's following strobe, and ``tg_remain`` counts the samples from the current sample to its
+sample, one less each sample. Every strobe comes at least 1,300 cycles after the one before it since reset, of
+either carrier.
 
-A load while the grid runs follows these steps:
+A load while the grid runs follows these steps. Until step 3 the grid's time, its strobes and the bus go on as
+before, and ``tg_valid`` stays 1.
 
-1. ``tg_valid`` falls and no strobe is sent.
-2. The grid waits until 1,300 cycles have passed since its last strobe, so every drain ends.
-3. It converts the new time and raises ``tg_valid``.
-4. Each carrier's next strobe is the first boundary ahead of the new time. If that boundary's symbol is the
-   carrier's last strobed symbol or up to 3 symbols before it, the next strobe is the one after the last strobed
-   symbol, so no symbol is released twice. A forward step skips the symbols in between, and a step back of 4 symbols
-   or more starts again from the new time.
+1. The load waits until 1,300 cycles have passed since the last strobe, so every drain has ended, and until each
+   carrier's next strobe is more than 32 samples away. A strobe due meanwhile is sent.
+2. The new time is converted for the sample 32 samples after the wait ends.
+3. At that sample the grid's time, ``tg_next_tag`` and ``tg_remain`` change to the new time in one cycle. Each
+   carrier's next strobe is the first strobe point after the new time. If that symbol is the carrier's last strobed
+   symbol or up to 3 symbols before it, the next strobe is the one after the last strobed symbol.
 
-The first strobe after a load comes strictly after ``tg_valid`` rises. A load that comes while the grid waits or
-converts restarts the sequence, so the latest load wins.
+So a load of the grid's own time changes no strobe. A step forward loses only the symbols whose strobe points lie
+after the old time and at or before the new one, in the sample where it takes effect. A step back releases no
+symbol twice when the first strobe point after the new time is within those 3 symbols, and otherwise releases
+again the symbols from that point on. A load takes effect at most 1,560 cycles after the edge that takes it, and
+until then the TIME register reads the old time. A load that comes before an earlier one takes effect replaces it,
+so the latest load wins.
 
 Configuration agent
 -------------------
