@@ -141,6 +141,10 @@ module tgrid_tb;
   int  apply_cycle = 0;
   int  applies = 0;
   int  lost_passed_over = 0;
+  int  step_old_next [2];
+  bit  step_checked [2] = '{1'b0, 1'b0};
+  int  step_old_time = 0;
+  int  step_new_time = 0;
 
   task automatic fail(input string what);
     errors++;
@@ -178,6 +182,21 @@ module tgrid_tb;
           end
           if (expect_first[c] && next != expected_first[c]) begin
             fail($sformatf("carrier %0d first strobe after the load is %h, expected %h", c, next, expected_first[c]));
+          end
+          // a step forward loses only the symbols whose points it passes over, from the old next strobe to this one
+          if (expect_first[c] && step_checked[c] &&
+              wrap(longint'(step_new_time) - step_old_time) < SAMPLES_PER_CYCLE / 2) begin
+            for (int k = 0; k < 35840 && tag_after(step_old_next[c], k) != next; k++) begin
+              int point;
+              int passed;
+              point = strobe_time(tag_after(step_old_next[c], k), c);
+              passed = wrap(longint'(point) - step_old_time);
+              if (passed == 0 || passed > wrap(longint'(step_new_time) - step_old_time)) begin
+                fail($sformatf("carrier %0d symbol %h lost, its point %0d not passed over by the step from %0d to %0d",
+                               c, tag_after(step_old_next[c], k), point, step_old_time, step_new_time));
+              end
+              lost_passed_over++;
+            end
           end
           expect_first[c] = 1'b0;
           if (no_repeat && released.exists(next * 2 + c)) begin
@@ -217,7 +236,6 @@ module tgrid_tb;
       for (int c = 0; c < 2; c++) begin
         int offset;
         int natural;
-        int old_next;
         natural = tag_after(tag_at(wrap(longint'(new_time) + STROBE_LEAD - c * CARRIER1_OFFSET), offset), 1);
         expected_first[c] = natural;
         if (last_strobed_valid[c]) begin
@@ -230,22 +248,11 @@ module tgrid_tb;
           $display("carrier %0d: last released %h, first boundary ahead %h, expected first strobe %h", c,
                    last_strobed[c], natural, expected_first[c]);
         end
-        // a forward step: every symbol from the old next strobe to the new one lies in the samples it passes over
-        if (tg_valid) begin
-          old_next = int'(tg_next_tag[16*c +: 16]);
-          for (int k = 0; k < 35840 && tag_after(old_next, k) != expected_first[c]; k++) begin
-            int point;
-            point = strobe_time(tag_after(old_next, k), c);
-            if (wrap(longint'(new_time) - old_time) >= 35840 * 2192 / 2) begin
-              break;
-            end
-            if (wrap(longint'(point) - old_time) == 0 || wrap(longint'(point) - old_time) > wrap(longint'(new_time) - old_time)) begin
-              fail($sformatf("carrier %0d symbol %h lost, its point %0d not passed over by the step from %0d to %0d",
-                             c, tag_after(old_next, k), point, old_time, new_time));
-            end
-            lost_passed_over++;
-          end
-        end
+        // the symbols skipped up to the first strobe after the load are checked when that strobe comes
+        step_old_next[c] = int'(tg_next_tag[16*c +: 16]);
+        step_checked[c] = tg_valid;
+        step_old_time = old_time;
+        step_new_time = new_time;
         expect_first[c] = 1'b1;
       end
     end
