@@ -9,8 +9,7 @@ module tgrid_carrier
 
   // GRID
   input  logic                   advance,         // one sample passes after this cycle
-  input  logic                   strobe_enable,
-  input  logic                   load,
+  input  logic                   load,            // the new time takes effect
   input  logic [TAG_BITS-1:0]    load_tag,
   input  logic [REMAIN_BITS-1:0] load_remain,
 
@@ -26,15 +25,17 @@ module tgrid_carrier
 
   logic fire;
 
-  assign fire = advance & strobe_enable & (remain == REMAIN_BITS'(1));
+  assign fire = advance & (remain == REMAIN_BITS'(1));
 
   // NEXT STROBE
-  // remain is 0 for the whole sample of the strobe; the tag moves on in the sample after it
+  // The strobe's own cycle still names its tag, with remain 0, for the release to take. From the next cycle
+  // the carrier names the following strobe, a whole symbol from the strobe's sample. No sample ends in the
+  // strobe's cycle, since the count moves at most once in three cycles.
   logic step_clk;
 
   clock_gate u_step_gate (
     .clk         (clk),
-    .enable      (load | advance),
+    .enable      (load | advance | strobe),
     .test_enable (scan_en),
     .gated_clk   (step_clk)
   );
@@ -46,9 +47,9 @@ module tgrid_carrier
     end else if (load) begin
       next <= load_tag;
       remain <= load_remain;
-    end else if (remain == '0) begin
+    end else if (strobe) begin
       next <= next_tag(next);
-      remain <= symbol_samples(next[3:0]) - REMAIN_BITS'(1);
+      remain <= symbol_samples(next[3:0]);
     end else begin
       remain <= remain - REMAIN_BITS'(1);
     end
