@@ -219,12 +219,15 @@ module tgrid
 
 `ifndef SYNTHESIS
   // From a random start rst_n can read 1 before the top's synchroniser has been reset, with every register
-  // still arbitrary, so the checks start only once this unit has been in reset
+  // still arbitrary, so the checks start only once this unit has been in reset. A scan shift leaves every
+  // register arbitrary too, so the checks stop from the shift's first cycle until the reset that follows it
   logic reset_seen = 1'b0;
 
   always @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       reset_seen <= 1'b1;
+    end else if (scan_en) begin
+      reset_seen <= 1'b0;
     end
   end
 
