@@ -91,26 +91,23 @@ proc eco_point_in_macro {x y halo} {
   return 0
 }
 
-# The new buffer's place: the point outside every macro on the segment from the driver (dx dy) to the centroid
-# (cx cy) nearest its middle, searched from the middle toward the driver first, so that a weak driver whose
-# wire crosses a partition gets its buffer in the channel at its own end, then toward the loads
+# The new buffer's place: the point outside every macro on the driver's half of the segment from the driver
+# (dx dy) to the centroid (cx cy) nearest its middle, so that a weak driver whose wire crosses a partition gets its
+# buffer in the channel at its own end; "" where the driver's half lies wholly on macros. A buffer at the loads'
+# end would leave the driver its whole wire: in run top-skew-1 the band's sg13g2_buf_16 wire2606, driving u_port3's
+# tg_remain[6] across u_port2, was split so, its new buffer legalised 500 um along the channel, and the rerouted
+# nets left 16 router markers and 6 TopMetal1 shorts over u_port2.
 proc eco_split_location {dx dy cx cy} {
   set halo [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set fractions {}
   for {set step 0} {$step <= 24} {incr step} {
-    lappend fractions [expr {0.5 - 0.02 * $step}]
-  }
-  for {set step 1} {$step <= 24} {incr step} {
-    lappend fractions [expr {0.5 + 0.02 * $step}]
-  }
-  foreach fraction $fractions {
+    set fraction [expr {0.5 - 0.02 * $step}]
     set x [expr {round($dx + $fraction * ($cx - $dx))}]
     set y [expr {round($dy + $fraction * ($cy - $dy))}]
     if {![eco_point_in_macro $x $y $halo]} {
       return [list $x $y]
     }
   }
-  error "ECO LIMITS FAIL: no place outside the macros between ($dx, $dy) and ($cx, $cy) for a split buffer"
+  return ""
 }
 
 # The split buffer's cell: the driver's own where it is a buffer, else sg13g2_buf_8 (a partition's pin, or a
@@ -120,7 +117,7 @@ proc eco_split_master {inst} {
   return [expr {[regexp {^sg13g2_buf_[0-9]+$} $name] ? $name : "sg13g2_buf_8"}]
 }
 
-# Splits one net with a new buffer of the given master; returns the buffer's name
+# Splits one net with a new buffer of the given master; returns the buffer's name, or "" where it cannot
 proc eco_split_net {net master_name} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set output ""
@@ -147,7 +144,12 @@ proc eco_split_net {net master_name} {
   set far [lmap load $loads {expr {[lindex $load 0] > $farthest / 2.0 ? $load : [continue]}}]
   set cx [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])}]
   set cy [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / double([llength $far])}]
-  lassign [eco_split_location $dx $dy $cx $cy] x y
+  set place [eco_split_location $dx $dy $cx $cy]
+  if {$place eq ""} {
+    puts "LIMITS left: [$net getName] of [[$output getInst] getName]: its driver's half lies on macros, no place to split"
+    return ""
+  }
+  lassign $place x y
   set name split_buffer_[incr ::eco_split_count]
   insert_buffer -buffer_cell $master_name -net [$net getName] -load_pins [lmap load $far {lindex $load 1}] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net

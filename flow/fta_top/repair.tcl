@@ -18,7 +18,9 @@ set ::clock_tree_built 1
 # parasitics; a net that a repair cuts, makes or resizes a driver of is estimated from placement. Only the nets
 # of new, resized or moved cells lose their wires and are routed again. A round ends with a new extraction,
 # and a second round runs if the first left misses.
-set rounds_allowed 2
+# A third round runs where the second leaves the router's markers: in run top-skew-1 round 2 rerouted 497 nets
+# and left 16 markers, 6 of them TopMetal1 shorts over u_port2 that sign-off's routing and LVS checks failed
+set rounds_allowed 3
 set eco_hold_margin_ns 0.05
 set eco_setup_margin_ns 0.10
 
@@ -359,7 +361,7 @@ lassign [timing_figures before] setup hold misses
 
 set round 0
 set markers [router_markers $build_dir/reports/5_route.drc.rpt]
-while {$round < $rounds_allowed && ($setup < 0 || $hold < 0 || $misses > 0)} {
+while {$round < $rounds_allowed && ($setup < 0 || $hold < 0 || $misses > 0 || $markers > 0)} {
   incr round
   set markers [repair_round $round]
   global_connect
