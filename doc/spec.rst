@@ -266,8 +266,8 @@ high, so a register behind a gate loads at the rising edge that ends a cycle wit
 edge at which 1.1's enable multiplexer loaded it. A gated register has no enable multiplexer. Each gate drives at
 least 16 flops.
 
-The gated registers and their enables are below. Flop counts and enable duties are those of run gating-report-3, on
-the RTL of commit 6af9e86, whose report is runs/gating-1.2.txt. Gates marked 1.1 were already in release 1.1. The
+The gated registers and their enables are below. Flop counts and enable duties are those of run gating-report-4, on
+the RTL of commit 221b813, whose report is runs/gating-1.2.txt. Gates marked 1.1 were already in release 1.1. The
 duty is the share of ``clk`` edges with the enable high in the workload run. A gate that is open in reset has its
 enable high while ``rst_n`` is low (see Reset below), and two kinds stay open until their reset sweep ends.
 
@@ -356,9 +356,16 @@ enable high while ``rst_n`` is low (see Reset below), and two kinds stay open un
      - ``g_place[p].u_gate``, p = 0 to 4 (1.1)
      - queue place p (record, row, bank)
      - ``push & take[p]``
-     - 5 x 249
+     - 5 x 250
      - 0.00% to 2.86%
      - no
+   * - ``u_queue``
+     - ``u_torn_gate``
+     - each bank's cut record: its valid and row
+     - ``strobe_after | !rst_n``
+     - 32
+     - 0.12%
+     - yes
    * - ``g_bank[b].u_bank``
      - ``u_request_gate``
      - SRAM address and write data
@@ -384,7 +391,7 @@ enable high while ``rst_n`` is low (see Reset below), and two kinds stay open un
      - ``g_word[w].u_gate``, w = 0 to 3
      - record word w (word 0 with the tag and exponent)
      - ``read_valid & (step_phase[2][1:0] == w)``
-     - 60, 64, 64, 48
+     - 61, 64, 64, 48
      - 7.00%
      - no
    * - ``u_release``
@@ -459,7 +466,7 @@ enable high while ``rst_n`` is low (see Reset below), and two kinds stay open un
      - ``g_group[g].u_gate``, g = 0 to 11 (1.1)
      - request fields and data pairs of beat g
      - ``group_write[g]``
-     - 48 to 64 each, 721
+     - 48 to 64 each, 728
      - 0.00% to 0.05%
      - no
    * - ``u_cfg_agent.u_serve``
@@ -530,13 +537,13 @@ enable high while ``rst_n`` is low (see Reset below), and two kinds stay open un
      - next tag and remain; last strobe's tag
      - ``load | advance | strobe``, ``fire``
      - 2 x 30, 2 x 16
-     - 24.70%, 0.01%
+     - 24.71%, 0.01%
      - no
    * - ``u_tgrid.u_convert``
      - ``u_datapath_gate``
      - conversion datapath
      - ``busy | start``
-     - 131
+     - 161
      - 0.23%
      - no
    * - ``u_tgrid.u_capture``
@@ -547,8 +554,8 @@ enable high while ``rst_n`` is low (see Reset below), and two kinds stay open un
      - 26.12%, 0.00%
      - no
 
-The partition has 3,603 of its 4,169 flops behind 38 gates, 18 of them open in reset, and the top 3,277 of its own
-3,880 behind 51 gates, 14 of them open in reset (run gating-report-3). Against the RTL before its merge (run
+The partition has 3,641 of its 4,222 flops behind 39 gates, 19 of them open in reset, and the top 3,314 of its own
+3,915 behind 51 gates, 14 of them open in reset (run gating-report-4, RTL of commit 221b813). Against the RTL before its merge (run
 gating-report-2) only the top's enables changed: ``evcnt``'s ten pre-counter gates, ``cfg_parse``'s emit gate and
 ``cfg_tx``'s beat gate now open in reset, which adds the bench's reset cycles to their duty.
 
@@ -598,7 +605,7 @@ The rule at both levels is that every gate in front of a register whose reset va
 opens takes ``!rst_n`` in its enable. In simulation a reset held low from time zero gives the flops no reset edge,
 and such a register would keep its start value. With its gate open while ``rst_n`` is low, it takes the reset value
 from the clock edges instead. In silicon the flop's reset acts on its level, so the rule serves simulation, and its
-cost is the enables' timing (see Enable timing). 18 of the partition's 38 gates and 14 of the top's 51 take
+cost is the enables' timing (see Enable timing). 19 of the partition's 39 gates and 14 of the top's 51 take
 ``!rst_n``, as the tables above show. At the top these include ``evcnt``'s ten pre-counter gates, whose counts are
 read at their group's first turn, ``cfg_parse``'s emit gate and ``cfg_tx``'s beat gate. The other gates hold
 payloads that their unit loads, with their valid, before it reads them, with one exception. No test shows another
@@ -679,7 +686,7 @@ clock-tree-trial-2). Every enable that starts at a partition input is listed bel
      - -0.003 ns at global route with commit 23124ca's flow, met after routing with commit f8b1a82's (run
        flow-trial-2)
    * - ``scan_en``
-     - the test enable (SCE) of all 38 gates, through the scan-enable tree's branch to the gates
+     - the test enable (SCE) of all 39 gates, through the scan-enable tree's branch to the gates
      - 5.0 ns
      - 3.25 ns
      - 1.69 to 1.85 ns

@@ -82,9 +82,9 @@ gate-enables-faults: ## gate-enables fails on a 6.0 ns clock, missing files, a n
 	check $$result cut "ends before its end line"; \
 	exit $$status
 
-# All four builds of this build folder, each against the gate count of the RTL (38 in the partition, 51 in the
+# All four builds of this build folder, each against the gate count of the RTL (39 in the partition, 51 in the
 # top, frozen and ECO alike: the kit update bans no clock gate); a step of make signoff
-GATES_EXPECTED_fta_port := 38
+GATES_EXPECTED_fta_port := 39
 GATES_EXPECTED_fta_top := 51
 .PHONY: gate-enables-all
 gate-enables-all: ## gate-enables on both levels of the frozen and the ECO build

@@ -132,3 +132,5 @@ gate-enables-1.2-port,2026-12-24,fta_port,"make gate-enables on gated-build-1's 
 gated-build-1-pass3,2026-12-24,both,"make signoff SIGNOFF_RECORD=1 pass 3 at dd3387e in gated-build-1's build: fta_port and fta_port-eco SIGNOFF PASS; fta_top FAIL on setup -0.11908 ns (one path), 2 pins over 1.0 ns; ECO top stopped (ECO LIMITS FAIL on two long nets); channels, hold buffers, IR, scan flush pass",-0.119,-0.119,0.050868,0,0,417980,gated-build-1.rst
 ring-late-1,2026-12-24,fta_port,"RTL benches of records around their strobe: on main's RTL held loses 5 PRBs, rewritten tears 2, spread leaves 400 records uncounted (LANES 1 and 2); after the kill at the strobe all 8 runs, the directed run late_spread and the queue bench pass; outputs and SRAM pins equal to release 1.1 on the 12 bench runs; Murphi 29,408 and 4,834,021 states with no error; placed estimate WNS +0.136 ns (main +0.410 ns, both in the release's output stage)",0.136,0.000,-0.277,0,not run,406315,ring-late-1.rst
 scan-assert-1,2026-12-24,both,"RTL benches: a scan shift in mid-traffic fires wq's one_head on main's RTL, in the partition and at the top; after the assertions stop from the shift to the next reset, no assertion fires and three forced ones fire after the reset; netlists of the partition and the flat top byte-identical",not run,not run,not run,not run,not run,not run,scan-assert-1.rst
+gating-report-4,2026-12-24,both,"make gating-report on the repaired RTL (commit 221b813; cell models of run ci-16): partition 3,641 of 4,222 flops behind 39 gates (u_queue.u_torn_gate new), top 3,314 of 3,915 behind 51; mean enable duty 12.10% and 3.42% weighted by flops",not measured,not measured,not measured,not measured,not run,not measured,gating-1.2.txt
+top-skew-1,2026-12-24,fta_top,"gated-build-1 pass 3 rebuilt (7b5e560) and its top repair stage run again with useful skew and the limit split (135bf84): setup -0.119 to +0.102 ns in the stage, 0 pins over the flow limits, 242 hold cells; sign-off then failed routing and LVS on 6 TopMetal1 shorts from a split at the loads end (fixed in 221b813)",0.102,0.000,0.051,0,16 (router),not measured,top-skew-1.rst
