@@ -94,7 +94,7 @@ eco-port: $(ECO_PORT)/8_final.odb $(foreach corner,$(ECO_CORNERS),$(ECO_PORT)/ft
 ECO_TOP_OPENROAD := PARTITION_VIEWS=$(ECO_PORT) ECO_SOURCE=$(ECO_TOP)/frozen.odb $(ECO_OPENROAD)
 ECO_PORT_VIEWS := $(ECO_PORT)/fta_port.lef $(foreach corner,$(ECO_CORNERS),$(ECO_PORT)/fta_port_$(corner).lib)
 
-ECO_TOP_FLOW := $(foreach library,kit stage checks report eco connectivity,flow/lib/$(library).tcl) flow/fta_top/eco.tcl \
+ECO_TOP_FLOW := $(foreach library,kit stage checks report eco connectivity,flow/lib/$(library).tcl) flow/fta_top/eco.tcl flow/fta_top/pin_guides.tcl \
   eco/limit_repair.tcl \
   flow/fta_top/setup.tcl constraints/fta_top.func.sdc
 $(ECO_TOP)/stamps/eco.md5: $(ECO_KIT)/kit.json ECO_FORCE

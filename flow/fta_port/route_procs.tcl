@@ -148,30 +148,58 @@ proc slow_clock_sinks {slew_ns} {
   return $sinks
 }
 
-# Each net's slow clock sinks move to a clock buffer of MASTER of their own at their centre, so that the long
-# wire ends at that buffer's input and the flops see a short one. The buffer adds its delay to those flops'
-# clock; the setup and hold repairs that follow time it.
+# Each net's slow clock sinks move to clock buffers of MASTER of their own, one for each group of sinks that lie
+# within SINK_REACH_UM of the group's first sink, at the group's centre, so that the long wire ends at that
+# buffer's input and the flops see a short one. The buffer adds its delay to those flops' clock; the setup and
+# hold repairs that follow time it. One buffer for all of a net's slow sinks failed on the repaired RTL's first
+# build (run defects-build-1, pass 1): four flops of u_parse at x 291 to 382 um and u_parse.carrier_pick_q at x
+# 1,471 um shared clkbuf_sink_7 at their centre, x 560 um, and the far flop read 247.5 ps at typical against 150.
+set sink_reach_um 100
+
+proc sink_groups {loads reach} {
+  set groups {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "clock pin [[$iterm getInst] getName] has no place"
+    }
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i 0] fx fy
+      if {abs($x - $fx) + abs($y - $fy) <= $reach} {
+        lset groups $i 1 [concat [lindex $groups $i 1] [list $iterm]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [list $x $y] [list $iterm]]
+    }
+  }
+  return [lmap group $groups {lindex $group 1}]
+}
+
 proc buffer_clock_sinks {slew_ns master} {
-  set groups [dict create]
+  set reach [expr {round($::sink_reach_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set nets [dict create]
   foreach iterm [slow_clock_sinks $slew_ns] {
-    dict lappend groups [[$iterm getNet] getName] $iterm
+    dict lappend nets [[$iterm getNet] getName] $iterm
   }
   set count 0
-  dict for {name loads} $groups {
+  dict for {name sinks} $nets {
     set net [[ord::get_db_block] findNet $name]
-    set x 0
-    set y 0
-    foreach iterm $loads {
-      lassign [$iterm getAvgXY] found px py
-      if {!$found} {
-        error "clock pin [[$iterm getInst] getName] has no place"
+    foreach loads [sink_groups $sinks $reach] {
+      set x 0
+      set y 0
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found px py
+        incr x $px
+        incr y $py
       }
-      incr x $px
-      incr y $py
+      set n [llength $loads]
+      buffer_loads $net $master $loads [expr {$x / $n}] [expr {$y / $n}] clkbuf_sink_$count
+      incr count
     }
-    set n [llength $loads]
-    buffer_loads $net $master $loads [expr {$x / $n}] [expr {$y / $n}] clkbuf_sink_$count
-    incr count
   }
   stage_metric clock_sink_buffers $count
   return $count

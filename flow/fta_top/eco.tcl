@@ -3,6 +3,16 @@ foreach library {kit stage checks report} {
 }
 source flow/fta_top/setup.tcl
 source flow/lib/eco.tcl
+source flow/fta_top/pin_guides.tcl
+
+# Each round reads the routes back from the guides after the pins' own cells are given theirs
+# (flow/fta_top/pin_guides.tcl)
+rename eco_load_routes eco_load_routes_shared
+proc eco_load_routes {} {
+  stage_metric pin_guides_added [patch_pin_guides]
+  stage_metric pin_guides_left $::pin_guides_left
+  eco_load_routes_shared
+}
 
 # The frozen final database; ECO_SOURCE may name another routed one. The partitions are read from
 # the views that PARTITION_VIEWS names: the partition's own ECO views.
