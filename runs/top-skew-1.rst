@@ -60,3 +60,33 @@ The repair stage of commit 135bf84 on the same routed database (``make finish-to
 
 The useful skew reads clock arrival per register, so the clock tree's own spread over the band (1.05 ns at
 slow) stays as it was; the skew buffers add to it where they stand.
+
+Sign-off of that top
+--------------------
+
+``make signoff-top`` on that database (``signoff run signoff/fta_top.toml``, commit 135bf84, with the shift
+constraints of commit 499ef31, which leave ``scan_en`` free in ``shift``): ``SIGNOFF FAIL fta_top: 27 passed;
+failed: routing, lvs, levels, record``.
+
+- ``slack`` passes: setup +0.10237 ns and hold +0.050766 ns (func and shift, all corners); the cross-band path
+  that missed by 0.119 ns in gated-build-1's third pass is met.
+- In ``shift`` the paths from ``scan_en`` are now timed: the worst at slow runs from ``scan_en`` to the test
+  enable of ``u_evcnt.u_bank0.u_answer_gate`` with +20.808 ns of slack against its 12.0 ns budget at 40 ns
+  (arrival 21.062 ns, required 41.870 ns). The shift mode's worst setup slack is +7.577 ns at slow and its worst
+  hold +0.050766 ns at fast.
+- ``routing`` and ``lvs`` fail on 6 TopMetal1 shorts over ``u_port2``: ``partition_clk_upper`` with ``u_port2``'s
+  VDD and VSS straps at x 1,287.52 and 1,297.52 um, and the nets of ``u_port3``'s ``reg_wdata[5]`` to ``[7]`` with
+  each other at x 1,061.08 um. The repair's round 2 had rerouted 497 nets and ended with 16 router markers.
+  The split of ``net2603`` (``u_port3``'s ``tg_remain[6]``, driven from the band across ``u_port2``) had put its
+  buffer at the loads' end of that wire, and the legaliser had moved it 500 um along the channel between
+  ``u_port2`` and ``u_port3``. Commit 221b813 splits a net only on its driver's half and gives the repair a
+  third round while the router's markers remain.
+- ``levels`` and ``record`` fail as this run neither signed off the partition again nor recorded.
+
+The top ECO on that database (``make eco-top``) stopped in its third round on ``RSZ-0074`` (``found route to 3
+pins, expected 4`` on ``net1407``), in repair_timing's walk of the global routes. The centre of the load
+``fanout1407/A`` lies at y 2,081.10 um, 0.30 um above the grid cell of its Metal1 pin guide. A retry with that
+net dont-touch stopped the same way five times. With commit 0c8e9ba each such pin gets guides in its own cell
+before the routes are read (flow/fta_top/pin_guides.tcl): on the same second-round database that added guides for
+1,089 pins (43 pins had no pin guide in a next cell and were left), and the third round's repair ran through,
+setup +0.133 ns and hold +0.049 ns at fast on its estimates.
