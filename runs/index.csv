@@ -134,3 +134,5 @@ ring-late-1,2026-12-24,fta_port,"RTL benches of records around their strobe: on 
 scan-assert-1,2026-12-24,both,"RTL benches: a scan shift in mid-traffic fires wq's one_head on main's RTL, in the partition and at the top; after the assertions stop from the shift to the next reset, no assertion fires and three forced ones fire after the reset; netlists of the partition and the flat top byte-identical",not run,not run,not run,not run,not run,not run,scan-assert-1.rst
 gating-report-4,2026-12-24,both,"make gating-report on the repaired RTL (commit 221b813; cell models of run ci-16): partition 3,641 of 4,222 flops behind 39 gates (u_queue.u_torn_gate new), top 3,314 of 3,915 behind 51; mean enable duty 12.10% and 3.42% weighted by flops",not measured,not measured,not measured,not measured,not run,not measured,gating-1.2.txt
 top-skew-1,2026-12-24,fta_top,"gated-build-1 pass 3 rebuilt (7b5e560) and its top repair stage run again with useful skew and the limit split (135bf84): setup -0.119 to +0.102 ns in the stage, 0 pins over the flow limits, 242 hold cells; sign-off then failed routing and LVS on 6 TopMetal1 shorts from a split at the loads end (fixed in 221b813)",0.102,0.000,0.051,0,16 (router),not measured,top-skew-1.rst
+ci-16,2026-12-24,both,".ci/run in a clean clone of fd51086 (the six defects mended) with an empty HOME, 23:22 to 23:43 UTC: 31 passed, 0 failed, 1,261 s",not measured,not measured,not measured,not measured,not run,not measured,README.md
+ci-17,2026-12-25,both,".ci/run in a clean clone of 0c8e9ba with an empty HOME, 00:14 to 00:30 UTC: 31 passed, 0 failed, 949 s",not measured,not measured,not measured,not measured,not run,not measured,README.md

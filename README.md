@@ -105,11 +105,14 @@ The test command is `make ci`; CI runs it through `.ci/run`, which installs pyte
 and names the Python that has the klayout module. It runs the model's unit tests, the function checks of both
 levels (`signoff run ... --only lock,design,bench,coverage,mutants`), the partition's flow through global
 placement, `signoff run --early` on both levels, the floorplan checks and their planted faults, the partition's
-directed interface runs, the clock-gating assertions on their forced faults, the cycle-for-cycle comparison of
-the partition's outputs and SRAM control pins with release 1.1's RTL, the counter unit bench from random starts
-with reset held from time zero, the top bench from 24 random starts, and the planted faults of the project's own
-checks, and ends with a line `N passed, N failed`. It passed 23 of 23 at 063a9c1 in a clean clone with an
-empty HOME, in 751 s (run ci-15); release 1.1 passed 19 of 19 at 698befb (run ci-13).
+directed interface runs, the late-record benches of the ring (records held back, rewritten and spread around
+their strobe) and the write queue's random run with its planted faults, the clock-gating assertions on their
+forced faults, the assertions through a scan shift at both levels, the cycle-for-cycle comparison of the
+partition's outputs and SRAM control pins with release 1.1's RTL, the unit benches of the counters, the RMA agent
+(nibbles, payload size and padding), the time grid, its reloads and the window sweep around a strobe, the top
+bench from 24 random starts, and the planted faults of the project's own checks, and ends with a line
+`N passed, N failed`. It passed 31 of 31 at 0c8e9ba in a clean clone with an empty HOME, in 949 s (run ci-17);
+release 1.1 passed 19 of 19 at 698befb (run ci-13).
 
 ## Documents
 
