@@ -287,6 +287,39 @@ foreach round {1 2} {
 stage_metric clock_balance_stages $stages
 stage_metric clock_offset_after_balance_fast_ns [format %.3f $offset]
 
+# EARLY GATE BRANCHES
+# The gates are moved up the tree where their registers come late (CLOCK GATES above), but a gate whose
+# registers come early stays. In run defects-build-1 (pass 3) g_edge[2]'s answer gate left its registers 0.52262
+# ns before the mean of the top's 81 port registers at slow, against sign-off's port skew limit of 0.5 ns
+# (g_edge[2].u_edge.reg_rdata[0] at 2.641 ns, mean 3.164 ns). As in the partition (flow/fta_port/clock.tcl), a
+# gate whose registers' mean arrival at slow is earlier than the mean of the registers on no gate by more than
+# 0.1 ns gets an sg13g2_buf_2 in front of its clock pin, one a round, six rounds at most.
+set early_gate_buffers 0
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  lassign [tree_walk $clock_net] nets gates registers
+  set free [top_mean [lmap pin $registers {top_arrival $pin}]]
+  set added 0
+  foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} continue
+    set gated [lindex [tree_walk $gated_net] 2]
+    if {![llength $gated]} continue
+    set mean [top_mean [lmap pin $gated {top_arrival $pin}]]
+    if {$free - $mean < 0.1} continue
+    lassign [[$gate findITerm CLK] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$gate getName]/CLK] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_early_gate_$early_gate_buffers -net_name clknet_early_gate_$early_gate_buffers
+    puts [format "BALANCE %s: registers' mean %.3f ns at slow, %.3f ns on no gate" [$gate getName] $mean $free]
+    incr added
+    incr early_gate_buffers
+  }
+  if {$added == 0} break
+}
+stage_metric clock_early_gate_buffers $early_gate_buffers
+detailed_placement -max_displacement {1000 250}
+
 # TIMING AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival once the tree is built: the SDC was read again
 # after the tree, before the balance. Its reference pins follow the registers, so they hold.
