@@ -54,14 +54,16 @@ $(ECO_PORT)/stamps/eco.md5: $(ECO_KIT)/kit.json ECO_FORCE
 	$(call eco_stamp,$(ECO_PORT_FROZEN) $< $(ECO_PORT_FLOW))
 
 # Timing of the frozen database under the new RC, the first round (swap, repair, incremental route), its
-# timing, a second round of repair and route on its extracted wires, and the result's timing, each in a
-# session of its own
+# timing, a second and a third round of repair and route on the previous round's extracted wires, and the
+# result's timing, each in a session of its own
 $(ECO_PORT)/7_route.odb: $(ECO_PORT)/stamps/eco.md5
 	cp $(ECO_PORT_FROZEN) $(ECO_PORT)/frozen.odb
 	$(call eco_step,eco_before,$(ECO_PORT),ECO_MEASURE=before $(ECO_PORT_OPENROAD) flow/fta_port/eco.tcl)
 	$(call eco_step,eco_round1,$(ECO_PORT),ECO_ROUND=1 $(ECO_PORT_OPENROAD) flow/fta_port/eco.tcl)
 	$(call eco_step,eco_round1_measure,$(ECO_PORT),ECO_MEASURE=round1 $(ECO_PORT_OPENROAD) flow/fta_port/eco.tcl)
 	$(call eco_step,eco_round2,$(ECO_PORT),ECO_ROUND=2 $(ECO_PORT_OPENROAD) flow/fta_port/eco.tcl)
+	$(call eco_step,eco_round2_measure,$(ECO_PORT),ECO_MEASURE=round2 $(ECO_PORT_OPENROAD) flow/fta_port/eco.tcl)
+	$(call eco_step,eco_round3,$(ECO_PORT),ECO_ROUND=3 $(ECO_PORT_OPENROAD) flow/fta_port/eco.tcl)
 	$(call eco_step,eco_after,$(ECO_PORT),ECO_MEASURE=after $(ECO_PORT_OPENROAD) flow/fta_port/eco.tcl)
 
 # The flow's own finish script writes the views, from the ECO's folder and with the updated kit's rules

@@ -49,7 +49,8 @@ proc eco_route_layers {} {
 # round's; each writes the SPEFs that time the next round
 if {[info exists ::env(ECO_MEASURE)]} {
   set when $::env(ECO_MEASURE)
-  set databases [dict create before $eco_source round1 $build_dir/eco_round1.odb after $build_dir/7_route.odb]
+  set databases [dict create before $eco_source round1 $build_dir/eco_round1.odb round2 $build_dir/eco_round2.odb \
+                   after $build_dir/7_route.odb]
   eco_measure $when [dict get $databases $when]
 
   # The finish script takes the routed database's SPEFs under the route stage's names
@@ -61,10 +62,16 @@ if {[info exists ::env(ECO_MEASURE)]} {
   exit
 }
 
-# ECO_ROUND=1 swaps and repairs on the frozen database; ECO_ROUND=2 repairs again on the first
-# round's routed wires and gives the result, which the level's finish script reads as it reads the flow's routed database
+# ECO_ROUND=1 swaps and repairs on the frozen database; ECO_ROUND=2 repairs again on the first round's routed
+# wires; ECO_ROUND=3 repairs once more on the second round's and gives the result, which the level's finish
+# script reads as it reads the flow's routed database. In run defects-build-1 (pass 3) the second round's own
+# repair left a new sg13g2_buf_2 (fanout11229) at the end of the scan-enable tree driving 8 SCE pins and 0.275 pF;
+# its route measured setup -0.031 ns and sign-off -0.028392 ns. The third round repairs on those routed wires, as
+# the top's ECO does.
 if {$::env(ECO_ROUND) == 1} {
   eco_apply 1 $eco_source $build_dir/eco_before $build_dir/eco_round1.odb
+} elseif {$::env(ECO_ROUND) == 2} {
+  eco_apply 2 $build_dir/eco_round1.odb $build_dir/eco_round1 $build_dir/eco_round2.odb
 } else {
-  eco_apply 2 $build_dir/eco_round1.odb $build_dir/eco_round1 $build_dir/7_route.odb
+  eco_apply 3 $build_dir/eco_round2.odb $build_dir/eco_round2 $build_dir/7_route.odb
 }
