@@ -9,69 +9,85 @@ and 18 SRAMs. A late kit update (five banned cells, 12% more wire capacitance) i
 
 ![Routed partition fta_port of release 1.2's build, run gated-build-1 pass 2](runs/pictures/fta_port_routed.gated-build-1.png)
 
-The routed partition `fta_port` of release 1.2's build (run gated-build-1, pass 2, commit cbaf941), supplies
-hidden, north up, drawn by scripts/layout_picture.tcl as `make pictures-route-port` draws it. Release 1.2 keeps
-release 1.1's outline (2,154.72 x 861.84 um), pins and floorplan. The routed top of release 1.1 is
-doc/pictures/fta_top_gds.make-signoff-10.png; release 1.2's comes with its proof run.
+The routed partition `fta_port` of release 1.2's first build (run gated-build-1, pass 2, commit cbaf941),
+supplies hidden, north up, drawn by scripts/layout_picture.tcl as `make pictures-route-port` draws it. The outline
+(2,154.72 x 861.84 um), pins and floorplan are release 1.1's.
+
+## State of main
+
+Main carries release 1.2's clock gating and the repairs below. None of it is released yet.
+
+1. The RMA agent reads Read/Write from bits 7:4 and Req/Resp from bits 3:0 of byte h+5, as eCPRI V2.0 section
+   3.2.4.5 has them, and builds its responses the same way.
+2. An RMA request's message ends at its payload size: padding is never write data, and a write whose data ends
+   before *L* bytes gets a Failure and writes nothing.
+3. The grid bus names the next strobe from the cycle after a strobe, so a packet for the symbol after *N* is
+   accepted from that cycle on.
+4. A strobe drops every record of its ring half still in flight (in the realigner or the write queue), counts
+   it as a late record, and the release reads a record cut by the strobe as zeros.
+5. The grid runs on through an epoch load and applies it at one quiet sample: a load of the grid's own time
+   changes no strobe, and a step loses only the symbols whose strobe points it passes over.
+6. No assertion fires from the start of a scan shift to the reset after it.
+7. The top's `shift` mode leaves `scan_en` free, so sign-off times its paths at 40 ns against its 12.0 ns
+   budget (doc/constraints.rst).
+
+Each has a test in tests/ that failed on the RTL before its repair (runs ring-late-1 and scan-assert-1, and the
+commit messages). The interface note and the specification say what the repaired design does.
+
+The repaired design was laid out once, run defects-build-1 (runs/defects-build-1.rst, commit 0c8e9ba, pass 3):
+
+- `fta_port`: `SIGNOFF PASS fta_port: 29 passed`.
+- `fta_top`: `SIGNOFF FAIL`, 29 passed, failed `clocks`: port skew 0.52262 ns against 0.5 ns at slow on one of
+  81 port registers, `g_edge[2].u_edge.reg_rdata[0]`, clocked at 2.641 ns against the mean 3.164 ns.
+- `fta_port-eco`: `SIGNOFF FAIL`, 30 passed, failed `slack`: setup -0.028392 ns at slow from `scan_en` to
+  `u_queue.entry_data[1102]`'s SCE pin, one endpoint.
+- `fta_top-eco`: see runs/defects-build-1.rst; its sign-off had not ended when these figures were written.
 
 ## Releases
 
-- **Release 1.2** (power: clock gating where registers idle, a leaner clock tree) is not yet released. Its RTL,
-  flow and checks are on main. Its build, run gated-build-1 (runs/gated-build-1.rst, three passes), signs off the
-  partition (`SIGNOFF PASS fta_port: 29 passed`) and its ECO build (`SIGNOFF PASS fta_port-eco: 31 passed`). The
-  top does not sign off yet: pass 2 failed on a scan input without its port buffer, and pass 3 (commit dd3387e),
-  with that fixed, misses setup by 0.119 ns on one path, and its ECO stops on two long nets that no allowed cell
-  can drive. Release 1.2 is named when `make signoff SIGNOFF_RECORD=1` from an empty build at one commit (run
-  make-signoff-11) and `make release` there (run release-3) give four SIGNOFF PASS.
-- **Release 1.1 is commit 698befb**: four SIGNOFF PASS in run release-2 (runs/release-2.rst, which also compares
-  it with release 1.0), built by run make-signoff-10.
+- **Release 1.2** (power: clock gating where registers idle, a leaner clock tree) is not yet released. It is
+  named when `make signoff SIGNOFF_RECORD=1` at one commit and `make release` there give four SIGNOFF PASS.
+- **Release 1.1 is commit 698befb**: four SIGNOFF PASS in run release-2 (runs/release-2.rst), built by run
+  make-signoff-10.
 - **Release 1.0 is commit 71a5845**: four SIGNOFF PASS in run release-1 (runs/release-1.rst), built by run
   make-signoff-8.
 
 Each release is rebuilt by `make signoff` in a clone at its commit; its records stay as they were, and a later
-release's are new files. Release 1.2 keeps 1.1's outlines, pins, limits, benches, shared ties and 1.0 ns
-transition limit, and changes the RTL only for the clock gates (doc/spec.rst, section Clocks and modes).
+release's are new files.
 
 ## Targets and results
 
-Release 1.2's build is run gated-build-1: the partition's figures are its sign-off of passes 2 and 3 (the same
-database, commit cbaf941); the top's are pass 2's (cbaf941) unless a row names pass 3 (dd3387e); neither top pass
-signs off (Open). Release 1.1's figures are run release-2's.
+Main's figures are run defects-build-1's, pass 3, commit 0c8e9ba (sign-off's figures lines). Release 1.1's are
+run release-2's.
 
-| requirement | target | release 1.2 (gated-build-1) | release 1.1 (release-2) |
+| requirement | target | main (defects-build-1) | release 1.1 (release-2) |
 |---|---|---|---|
-| sign-off, frozen design | SIGNOFF PASS at both levels | `fta_port`: PASS, 29 passed (pass 2); `fta_top`: FAIL, 29 passed: pass 2 on `scan_in[17]`'s port buffer, pass 3 on setup (-0.11908 ns) | PASS, PASS |
-| sign-off, ECO builds | SIGNOFF PASS under the same limits | `fta_port-eco`: PASS, 31 passed (pass 3); `fta_top-eco`: not built (pass 3's ECO stopped on two long nets) | PASS, PASS |
+| sign-off, frozen design | SIGNOFF PASS at both levels | `fta_port` PASS (29); `fta_top` FAIL on port skew (29 passed) | PASS, PASS |
+| sign-off, ECO builds | SIGNOFF PASS under the same limits | `fta_port-eco` FAIL on setup -0.028 ns (30 passed); `fta_top-eco` in the record | PASS, PASS |
 | latency | first element at most 11 cycles after the strobe, same every symbol | 10 cycles, spread 0 | 10, 0 |
 | throughput | last of 1,272 elements within 1,300 cycles | 1,281 cycles | 1,281 |
 | ingress | one beat per cycle | 0 stall cycles | 0 |
-| setup at slow, 8.51 ns | slack at least 0 | partition +0.13202 ns, ECO +0.18837 ns; top +0.103312 ns (pass 2), -0.11908 ns (pass 3) | +0.25975, +0.17254 ns |
-| hold at every corner | slack at least 0 | partition +0.019966 ns, top +0.050328 ns | +0.093551, +0.051524 ns |
-| partition starting utilization | 56% | 55.32% (the outline held at 1.1's) | 55.97% |
-| hold buffers | under 8% of cell area per level | partition 3.91% (1,071 cells; ECO 3.78%), top 0.93% (pass 3) | 3.24%, 0.36% |
-| channels between partitions | at most 40 um | 37.80 um (pass 3) | 37.80 um |
-| static IR drop | under 3% per rail | VDD 0.213%, VSS 0.167% (pass 3) | 0.243%, 0.365% |
-| size | about 17,000 cells a partition, 9,000 in the top | placed 18,841 a partition, 18,820 in the top | 19,683, 19,220 |
+| setup at slow, 8.51 ns | slack at least 0 | partition +0.067142 ns, top +0.14148 ns | +0.25975, +0.17254 ns |
+| hold at every corner | slack at least 0 | partition +0.087142 ns, top +0.03861 ns | +0.093551, +0.051524 ns |
+| `scan_en` in shift, 40 ns | slack at least 0 | top: timed; worst listed path +21.170 ns at slow | not timed |
+| partition starting utilization | 56% | 55.65% (the floorplan stage's metric; outline held) | 55.97% |
+| hold buffers | under 8% of cell area per level | top 1.69% (435 cells, the repair stage's figure) | 3.24%, 0.36% |
+| static IR drop | under 3% per rail | partition 0.075%, top 0.157% (sign-off's worst) | 0.243%, 0.365% |
+| size | about 17,000 cells a partition, 9,000 in the top | placed 19,079 a partition, 19,187 in the top | 19,683, 19,220 |
 | SRAMs | 18 | 16 in the partitions, 2 in the top | 18 |
 
-Release 1.2's own targets (doc/spec.rst, Budgets; `make release-targets`, scripts/check_release_targets.py):
+Release 1.2's own targets (doc/spec.rst, Budgets; `make release-targets`):
 
-| target | release 1.2 (gated-build-1, pass 2) | release 1.1 | met |
+| target | main (defects-build-1) | release 1.1 | met |
 |---|---|---|---|
-| `fta_port` power at most 24.03 mW | 16.408 mW | 27.314 mW | yes |
-| `fta_port-eco` power at most 24.56 mW | 16.879 mW | 27.913 mW | yes |
-| `fta_top` power at most 117.91 mW | 74.350 mW | 131.021 mW | yes |
-| `fta_top-eco` power at most 120.37 mW | not yet run | 133.751 mW | open |
-| `fta_port` cell area at most 1.1's | 448,230 um2 | 471,964 um2 | yes |
-| `fta_top` cell area at most 1.1's | 418,034 um2 (best of three attempts) | 409,811 um2 | no |
-| tie cells in the whole design at most 2,500 | 538 a partition, 56 in the top: 2,208 | 2,214 | yes |
-| no pin over 1.0 ns at slow, all four builds | partition 0 over (frozen and ECO, worst 0.9868 ns); frozen top 2 over (pass 3); ECO top not built | 0 | no |
-| hold buffers under 8% per level | partition 3.91%, top 0.90% | 3.24%, 0.36% | yes |
-| clock tree power | 4.514 mW in the partition (run clock-tree-1.2) | 9.392 mW (clock-tree-1.1) | |
-| scan-enable tree area | 6,334 um2 in the partition (clock-tree-1.2) | 16,063 um2 | |
+| `fta_port` power at most 24.03 mW | 16.664 mW | 27.314 mW | yes |
+| `fta_port-eco` power at most 24.56 mW | 17.165 mW (that sign-off failed) | 27.913 mW | not signed off |
+| `fta_top` power at most 117.91 mW | 75.398 mW (that sign-off failed) | 131.021 mW | not signed off |
+| `fta_top-eco` power at most 120.37 mW | in the record | 133.751 mW | open |
+| `fta_port` cell area at most 1.1's | 453,340 um2 | 471,964 um2 | yes |
+| `fta_top` cell area at most 1.1's | 426,910 um2 | 409,811 um2 | no |
 
-Power is sign-off's `power_mw` at the typical corner on the workload (runs power-by-class-1 and -2). Release 1.1's
-full table of requirements is in runs/release-2.rst.
+Power is sign-off's `power_mw` at the typical corner on the workload.
 
 ## Rebuild
 
@@ -131,31 +147,33 @@ release 1.1 passed 19 of 19 at 698befb (run ci-13).
 
 ## Open
 
-- **Release 1.2 is not yet released.** The top of run gated-build-1's pass 3 misses setup by 0.119 ns at slow on
-  `u_evcnt.u_bank1.read_ack` to `u_cfg_agent.u_serve.data[27]` (sign-off and flat timing agree), and has 2 pins
-  over 1.0 ns at slow; its ECO stops in its first round because two long-wire buffers are already
-  `sg13g2_buf_16` (`ECO LIMITS FAIL: no allowed cell stronger than sg13g2_buf_16`). Then run make-signoff-11
-  from an empty build at one commit, `make release` (run release-3), `make handoff` and `make view-boundary` on
-  1.2's views, and the ECO top's power remain.
-- **`fta_top` cell area** misses release 1.2's target: sign-off reads 418,034 um2 against release 1.1's 409,811 um2
-  (+2.0%). Three attempts: pass 1, chains stitched in rows (718 hold cells, 418,920 um2 at the finish stage); pass
-  2, each gate's flops together in the chain (228 hold cells, 411,606 um2 at the finish stage, 418,034 um2 at
-  sign-off); the lean clock tree of the partition (run top-clock-tree-trial-1: 398,404 um2 after repair, but setup
-  -0.019 ns and 9 slew or capacitance misses left, not taken). What limits it: the 51 gates' branches add 296
-  clock tree cells to release 1.1's 1,084, and the tree builder uses the root `sg13g2_buf_16` inside them.
-- **Hold slack below release 1.1's**: the partition's +0.019966 ns (1.1: +0.093551 ns); the worst path
-  runs from the record queue's `u_queue.entry_row[1]` to a bank's `sram_addr[3]`, which is behind the bank's
-  request gate since 1.2. The partition repairs hold to its flow margins; sign-off's 0.05 ns uncertainty is met.
-- The views' clock-pin lag (up to 21.9 ps at slow in release 1.1) comes from the views lumping the partition's
-  `clk` net at its pin, which slows the top's partition clock buffers (run views-9); the proposed fix, a clock
-  input buffer at the partition's `clk` pin, is not built. Release 1.2's views are not yet compared.
-- The top's clock gates' test enables are held by case analysis in both sign-off modes and so are not timed.
-  Every gate's enable timing (scripts/report_gate_enables.tcl, a step of `make signoff`) has run on release 1.2's
-  partition only: frozen and ECO pass, worst setup +0.134 ns from `rst_n` (run gate-enables-1.2-port).
-- The partition's ECO build still sizes its own scan-enable tree with release 1.1's rule.
+- **`fta_top` port skew** (run defects-build-1): `g_edge[2].u_edge.reg_rdata[0]` is clocked 0.52262 ns before the
+  mean of the 81 port registers at slow, against 0.5 ns. It sits behind `g_edge[2]`'s answer gate, whose branch
+  the tree builder leaves early; the top has no balance of early gate branches, which the partition has
+  (flow/fta_port/clock.tcl, GATE BRANCHES). Fix known in kind: the same balance in flow/fta_top/clock.tcl.
+- **`fta_port-eco` setup** (run defects-build-1): -0.028392 ns at slow from `scan_en` to one record-queue flop's
+  SCE pin. The partition's ECO build still sizes its own scan-enable tree with release 1.1's rule.
+- **`fta_top-eco`** and the steps after it (flat timing, transitions, gate enables, release targets, hand-off):
+  see runs/defects-build-1.rst for how far they ran.
+- **Strict antenna check of the partition** (`make antenna-strict-port`, run defects-build-1): 1 net over a
+  ratio of 220, `g_bank[1].u_bank.sram_addr[2]` into the hold cell `hold10051` at 234.6; sign-off's own antenna
+  check passes.
+- **Hold slack below release 1.1's** at the top: +0.03861 ns at fast (1.1: +0.051524 ns).
+- **`fta_top` cell area** misses release 1.2's target: 426,910 um2 in run defects-build-1 against release 1.1's
+  409,811 um2. Three attempts in run gated-build-1 (best 418,034 um2) and the lean tree of run
+  top-clock-tree-trial-1 (398,404 um2, setup -0.019 ns) did not meet it. The 51 gates' branches add about 300
+  clock tree cells; the useful skew of the repair stage adds 22 clock buffers (run defects-build-1).
+- Release 1.2's hand-off, `make view-boundary` on its views and `make release` have not run. The views'
+  clock-pin lag of release 1.1 (run views-9) has a proposed fix, a clock input buffer at the partition's `clk`
+  pin, that is not built.
+- The top's limit repair leaves a net whose driver's half lies on a partition (a band buffer driving the outer
+  partition's pin across the inner one): no buffer can stand there.
 - The partition's hold repair on global routes stops short of its margin (RSZ-0064); every `make signoff` pass
   reruns all four sign-offs; the transition check cannot run in CI; OpenROAD's antenna repair names diodes from
   the first free `ANTENNA_n`; the directed interface runs are RTL runs only; one VSS feed point of the top lies
   off its strap.
+- No ECO or metal patch stands outside the build: the repaired RTL was laid out anew. Trial and probe scripts
+  that no stage runs (scripts/trial_*.tcl, scripts/eco_top_round2_probe.tcl, scripts/view_arc_probe.tcl) ran at
+  the commits that their run records name.
 
 The history of the runs and of this file's earlier states is runs/history.rst.
