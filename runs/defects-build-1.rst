@@ -103,3 +103,34 @@ build. It runs, one after the other, ``make finish-top`` and ``make signoff-top 
 its clock tree stage, commit 62587a1), and beside them ``make eco-port`` and ``make signoff-eco-port-built
 SIGNOFF_RECORD=1`` (the partition's ECO with a third round, commit 3d1cd4a). The partition's own stages and
 sign-off are pass 3's.
+
+Pass 3's top ECO (in pass 3's build, on pass 3's frozen top and partition ECO):
+
+- ``eco-top`` ended in 3,102 s. Its measures at slow: setup -4.429 ns after round 1 and -2.756 ns after round 2,
+  both on ``u_evcnt.u_bank1.pointer`` to ``candidate`` through ``_14571_`` (``sg13g2_nor2_1``, 2.166 ns) whose
+  net ``_02078_`` has its loads within 50 um but 97 guides, a detour round the counter SRAM at the band's east
+  end; -0.058 ns after round 3, 0 pins over the limits. The pin guides took every round past RSZ-0074 (874 in
+  round 1, 27 in round 3).
+- ``SIGNOFF FAIL fta_top-eco: 28 passed; failed: slack, clocks, levels``: setup -0.057896 ns at slow,
+  ``u_evcnt.u_bank1.pointer[3]`` to ``candidate[207]``, 2 endpoints; port skew 0.5513 ns on
+  ``g_edge[2].u_edge.reg_rdata[0]`` (the frozen top's cause); ``levels`` on the partition ECO's failed report.
+  Power 77.601 mW, cell area 430,270 um2, hold +0.032255 ns.
+
+Pass 4's figures:
+
+- ``make eco-port`` with the third round: setup after rounds 2 and 3 measured -0.031 and +0.153 ns at slow.
+  ``SIGNOFF PASS fta_port-eco: 31 passed; not applicable: rebuilt, levels, record``: setup +0.1558 ns, hold
+  +0.09487 ns, power 17.165 mW, cell area 471,860 um2.
+- ``make finish-top`` from the clock tree: 57 buffers in front of early gates; setup +0.214 ns and hold +0.025
+  ns after the tree's repair; the repair stage ran three rounds (41, 4 and 0 useful-skew buffers) to setup
+  +0.126 ns, hold +0.050 ns and 0 pins over the flow's limits on its last extraction; 349 hold cells, 1.36% of
+  the top's cell area.
+- ``SIGNOFF PASS fta_top: 30 passed; not applicable: frozen, rebuilt, faults, record`` (``make signoff-top``,
+  read with pass 3's partition sign-off report): setup +0.12657 ns, hold +0.050017 ns, power 75.598 mW, cell area
+  426,380 um2, 19,215 placed cells, IR drop 0.146%; in ``shift`` worst setup +7.397 ns, and the worst path from
+  ``scan_en`` that the setup report lists +21.349 ns to the test enable of ``u_cfg_agent.u_parse.g_group[3]``.
+
+State at the end of this record: ``fta_port`` (pass 3), ``fta_port-eco`` and ``fta_top`` (pass 4) sign off;
+``fta_top-eco`` has not been built on pass 4's top, and the project steps after it (flat timing, transitions,
+gate enables, release targets, hand-off) have not run on the repaired design. The four sign-offs are not yet
+from one ``make signoff`` at one commit, and runs/signoff.csv is not updated.

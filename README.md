@@ -34,14 +34,17 @@ Main carries release 1.2's clock gating and the repairs below. None of it is rel
 Each has a test in tests/ that failed on the RTL before its repair (runs ring-late-1 and scan-assert-1, and the
 commit messages). The interface note and the specification say what the repaired design does.
 
-The repaired design was laid out once, run defects-build-1 (runs/defects-build-1.rst, commit 0c8e9ba, pass 3):
+The repaired design was laid out once, run defects-build-1 (runs/defects-build-1.rst). Pass 3 (commit 0c8e9ba)
+built both levels and both ECO builds; pass 4 took two fixes into a copy of its build: the top from its clock
+tree stage (commit 62587a1) and the partition's ECO with a third round (commit 3d1cd4a).
 
-- `fta_port`: `SIGNOFF PASS fta_port: 29 passed`.
-- `fta_top`: `SIGNOFF FAIL`, 29 passed, failed `clocks`: port skew 0.52262 ns against 0.5 ns at slow on one of
-  81 port registers, `g_edge[2].u_edge.reg_rdata[0]`, clocked at 2.641 ns against the mean 3.164 ns.
-- `fta_port-eco`: `SIGNOFF FAIL`, 30 passed, failed `slack`: setup -0.028392 ns at slow from `scan_en` to
-  `u_queue.entry_data[1102]`'s SCE pin, one endpoint.
-- `fta_top-eco`: see runs/defects-build-1.rst; its sign-off had not ended when these figures were written.
+- `fta_port`: `SIGNOFF PASS fta_port: 29 passed` (pass 3).
+- `fta_port-eco`: `SIGNOFF PASS fta_port-eco: 31 passed` (pass 4). Pass 3's two-round ECO had failed setup by
+  0.028392 ns from `scan_en`.
+- `fta_top`: `SIGNOFF PASS fta_top: 30 passed` (pass 4). Pass 3's had failed `clocks` only: port skew 0.52262 ns against 0.5 ns at slow on
+  `g_edge[2].u_edge.reg_rdata[0]`, behind an early gate branch.
+- `fta_top-eco`: `SIGNOFF FAIL` (pass 3, on pass 3's frozen top): setup -0.057896 ns at slow on two counter
+  endpoints, the frozen top's port skew, and `levels`. Not yet built on pass 4's top.
 
 ## Releases
 
@@ -57,23 +60,23 @@ release's are new files.
 
 ## Targets and results
 
-Main's figures are run defects-build-1's, pass 3, commit 0c8e9ba (sign-off's figures lines). Release 1.1's are
-run release-2's.
+Main's figures are run defects-build-1's (sign-off's figures lines): the partition's of pass 3 (commit 0c8e9ba),
+the ECO partition's and the top's of pass 4 (commits 3d1cd4a and 62587a1). Release 1.1's are run release-2's.
 
 | requirement | target | main (defects-build-1) | release 1.1 (release-2) |
 |---|---|---|---|
-| sign-off, frozen design | SIGNOFF PASS at both levels | `fta_port` PASS (29); `fta_top` FAIL on port skew (29 passed) | PASS, PASS |
-| sign-off, ECO builds | SIGNOFF PASS under the same limits | `fta_port-eco` FAIL on setup -0.028 ns (30 passed); `fta_top-eco` in the record | PASS, PASS |
+| sign-off, frozen design | SIGNOFF PASS at both levels | `fta_port` PASS (29); `fta_top` PASS (30, pass 4) | PASS, PASS |
+| sign-off, ECO builds | SIGNOFF PASS under the same limits | `fta_port-eco` PASS (31, pass 4); `fta_top-eco` FAIL (pass 3: setup -0.057896 ns, port skew) | PASS, PASS |
 | latency | first element at most 11 cycles after the strobe, same every symbol | 10 cycles, spread 0 | 10, 0 |
 | throughput | last of 1,272 elements within 1,300 cycles | 1,281 cycles | 1,281 |
 | ingress | one beat per cycle | 0 stall cycles | 0 |
-| setup at slow, 8.51 ns | slack at least 0 | partition +0.067142 ns, top +0.14148 ns | +0.25975, +0.17254 ns |
-| hold at every corner | slack at least 0 | partition +0.087142 ns, top +0.03861 ns | +0.093551, +0.051524 ns |
-| `scan_en` in shift, 40 ns | slack at least 0 | top: timed; worst listed path +21.170 ns at slow | not timed |
+| setup at slow, 8.51 ns | slack at least 0 | partition +0.067142 ns, top +0.12657 ns | +0.25975, +0.17254 ns |
+| hold at every corner | slack at least 0 | partition +0.087142 ns, top +0.050017 ns | +0.093551, +0.051524 ns |
+| `scan_en` in shift, 40 ns | slack at least 0 | top: timed; worst listed path +21.349 ns at slow | not timed |
 | partition starting utilization | 56% | 55.65% (the floorplan stage's metric; outline held) | 55.97% |
-| hold buffers | under 8% of cell area per level | top 1.69% (435 cells, the repair stage's figure) | 3.24%, 0.36% |
-| static IR drop | under 3% per rail | partition 0.075%, top 0.157% (sign-off's worst) | 0.243%, 0.365% |
-| size | about 17,000 cells a partition, 9,000 in the top | placed 19,079 a partition, 19,187 in the top | 19,683, 19,220 |
+| hold buffers | under 8% of cell area per level | top 1.36% (349 cells, the repair stage's figure) | 3.24%, 0.36% |
+| static IR drop | under 3% per rail | partition 0.075%, top 0.146% (sign-off's worst) | 0.243%, 0.365% |
+| size | about 17,000 cells a partition, 9,000 in the top | placed 19,079 a partition, 19,215 in the top | 19,683, 19,220 |
 | SRAMs | 18 | 16 in the partitions, 2 in the top | 18 |
 
 Release 1.2's own targets (doc/spec.rst, Budgets; `make release-targets`):
@@ -81,11 +84,11 @@ Release 1.2's own targets (doc/spec.rst, Budgets; `make release-targets`):
 | target | main (defects-build-1) | release 1.1 | met |
 |---|---|---|---|
 | `fta_port` power at most 24.03 mW | 16.664 mW | 27.314 mW | yes |
-| `fta_port-eco` power at most 24.56 mW | 17.165 mW (that sign-off failed) | 27.913 mW | not signed off |
-| `fta_top` power at most 117.91 mW | 75.398 mW (that sign-off failed) | 131.021 mW | not signed off |
-| `fta_top-eco` power at most 120.37 mW | in the record | 133.751 mW | open |
+| `fta_port-eco` power at most 24.56 mW | 17.165 mW | 27.913 mW | yes |
+| `fta_top` power at most 117.91 mW | 75.598 mW | 131.021 mW | yes |
+| `fta_top-eco` power at most 120.37 mW | 77.601 mW (pass 3, not signed off) | 133.751 mW | not signed off |
 | `fta_port` cell area at most 1.1's | 453,340 um2 | 471,964 um2 | yes |
-| `fta_top` cell area at most 1.1's | 426,910 um2 | 409,811 um2 | no |
+| `fta_top` cell area at most 1.1's | 426,380 um2 | 409,811 um2 | no |
 
 Power is sign-off's `power_mw` at the typical corner on the workload.
 
@@ -147,22 +150,25 @@ release 1.1 passed 19 of 19 at 698befb (run ci-13).
 
 ## Open
 
-- **`fta_top` port skew** (run defects-build-1): `g_edge[2].u_edge.reg_rdata[0]` is clocked 0.52262 ns before the
-  mean of the 81 port registers at slow, against 0.5 ns. It sits behind `g_edge[2]`'s answer gate, whose branch
-  the tree builder leaves early; the top has no balance of early gate branches, which the partition has
-  (flow/fta_port/clock.tcl, GATE BRANCHES). Fix known in kind: the same balance in flow/fta_top/clock.tcl.
-- **`fta_port-eco` setup** (run defects-build-1): -0.028392 ns at slow from `scan_en` to one record-queue flop's
-  SCE pin. The partition's ECO build still sizes its own scan-enable tree with release 1.1's rule.
-- **`fta_top-eco`** and the steps after it (flat timing, transitions, gate enables, release targets, hand-off):
-  see runs/defects-build-1.rst for how far they ran.
+- **`fta_top` port skew** (run defects-build-1, pass 3): 0.52262 ns against 0.5 ns on `g_edge[2].u_edge.reg_rdata[0]`,
+  behind an early gate branch. Commit 62587a1 balances early gate branches, and pass 4's top signs off;
+  the ECO top has not been built on it.
+- **`fta_top-eco`** (pass 3): setup -0.057896 ns on `u_evcnt.u_bank1.pointer[3]` to `candidate[207]`. Its ECO rounds
+  measured -4.429 and -2.756 ns on a net whose loads lie within 50 um but whose new route detours round the counter
+  SRAM at the band's east end (97 guides); the third round left -0.058 ns. Not yet built on pass 4's top, and the
+  cause of the detour is not yet traced.
+- **Project steps after the ECO top** (flat timing, transitions, gate enables, release targets, hand-off) have not
+  run on the repaired design. The top's repair stage of pass 4 ended with 0 pins over the flow's 1.0 ns on its
+  last extraction; its second round had left 9 scan-enable pins at the counters at 1.04 to 1.14 ns.
 - **Strict antenna check of the partition** (`make antenna-strict-port`, run defects-build-1): 1 net over a
   ratio of 220, `g_bank[1].u_bank.sram_addr[2]` into the hold cell `hold10051` at 234.6; sign-off's own antenna
   check passes.
-- **Hold slack below release 1.1's** at the top: +0.03861 ns at fast (1.1: +0.051524 ns).
-- **`fta_top` cell area** misses release 1.2's target: 426,910 um2 in run defects-build-1 against release 1.1's
+- **Hold slack below release 1.1's** at the top: +0.050017 ns at fast (1.1: +0.051524 ns); setup slack below
+  1.1's at both levels (partition +0.067142 against +0.25975 ns, top +0.12657 against +0.17254 ns).
+- **`fta_top` cell area** misses release 1.2's target: 426,380 um2 in run defects-build-1 (pass 4) against release 1.1's
   409,811 um2. Three attempts in run gated-build-1 (best 418,034 um2) and the lean tree of run
   top-clock-tree-trial-1 (398,404 um2, setup -0.019 ns) did not meet it. The 51 gates' branches add about 300
-  clock tree cells; the useful skew of the repair stage adds 22 clock buffers (run defects-build-1).
+  clock tree cells; the useful skew of the repair stage adds 45 clock buffers and the early-gate balance 57 (pass 4).
 - Release 1.2's hand-off, `make view-boundary` on its views and `make release` have not run. The views'
   clock-pin lag of release 1.1 (run views-9) has a proposed fix, a clock input buffer at the partition's `clk`
   pin, that is not built.
