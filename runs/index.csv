@@ -137,3 +137,4 @@ top-skew-1,2026-12-24,fta_top,"gated-build-1 pass 3 rebuilt (7b5e560) and its to
 ci-16,2026-12-24,both,".ci/run in a clean clone of fd51086 (the six defects mended) with an empty HOME, 23:22 to 23:43 UTC: 31 passed, 0 failed, 1,261 s",not measured,not measured,not measured,not measured,not run,not measured,README.md
 ci-17,2026-12-25,both,".ci/run in a clean clone of 0c8e9ba with an empty HOME, 00:14 to 00:30 UTC: 31 passed, 0 failed, 949 s",not measured,not measured,not measured,not measured,not run,not measured,README.md
 defects-build-1,2026-12-25,both,"make signoff SIGNOFF_RECORD=1 of the repaired RTL, passes 1 to 4 (0c8e9ba, then 62587a1 and 3d1cd4a): fta_port SIGNOFF PASS (29), fta_port-eco PASS (31), fta_top PASS (30); fta_top-eco FAIL on pass 3 (setup -0.057896 ns, port skew), not built on pass 4",0.12657,0.000,0.050017,0,0,426380,defects-build-1.rst
+ci-18,2026-12-25,both,".ci/run in a clean clone of 9738a9c with an empty HOME, 02:46 to 03:01 UTC: 31 passed, 0 failed",not measured,not measured,not measured,not measured,not run,not measured,README.md

@@ -130,7 +130,8 @@ forced faults, the assertions through a scan shift at both levels, the cycle-for
 partition's outputs and SRAM control pins with release 1.1's RTL, the unit benches of the counters, the RMA agent
 (nibbles, payload size and padding), the time grid, its reloads and the window sweep around a strobe, the top
 bench from 24 random starts, and the planted faults of the project's own checks, and ends with a line
-`N passed, N failed`. It passed 31 of 31 at 0c8e9ba in a clean clone with an empty HOME, in 949 s (run ci-17);
+`N passed, N failed`. It passed 31 of 31 at 9738a9c in a clean clone with an empty HOME (run ci-18), and at 0c8e9ba
+in 949 s (run ci-17);
 release 1.1 passed 19 of 19 at 698befb (run ci-13).
 
 ## Documents
