@@ -42,10 +42,19 @@ proc eco_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
-# Over a partition TopMetal1 is the only layer left to the top
+# The reserves of the top's own global route and repair (flow/fta_top/route.tcl, 5_groute): Metal3 and Metal5,
+# the channels' only horizontal layers, give the router all their tracks, Metal2 and Metal4 keep 5%, and
+# TopMetal1 is the only layer over a partition. The kit's 30% on every layer took from the channels tracks that
+# the frozen routes already fill, so that the incremental route sent rerouted nets round an SRAM: in run
+# defects-build-1 (pass 3) net _02078_ of the counter path, loads within 50 um, came back from round 1 with
+# 0.222 pF against 0.0235 pF frozen, its guides reaching 400 um west over u_evcnt.u_bank1's SRAM; on pass 4's
+# top the nets of _12080__eco_g2 and _12103_ went round the SRAM's west end with 0.33 and 0.29 pF (setup -5.492
+# ns at slow after round 1).
 proc eco_route_layers {} {
-  kit_routing_layers $::top_signal_layer
-  set_global_routing_layer_adjustment TopMetal1 0.0
+  top_routing_layers
+  foreach layer {Metal2 Metal4} {
+    set_global_routing_layer_adjustment $layer 0.05
+  }
 }
 
 # ECO_VIEW=lef writes a final database's abstract, and slow, typ or fast its Liberty view at that corner
