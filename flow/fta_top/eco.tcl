@@ -44,12 +44,13 @@ proc eco_constraints {} {
 
 # The reserves of the top's own global route and repair (flow/fta_top/route.tcl, 5_groute): Metal3 and Metal5,
 # the channels' only horizontal layers, give the router all their tracks, Metal2 and Metal4 keep 5%, and
-# TopMetal1 is the only layer over a partition. The kit's 30% on every layer took from the channels tracks that
-# the frozen routes already fill, so that the incremental route sent rerouted nets round an SRAM: in run
-# defects-build-1 (pass 3) net _02078_ of the counter path, loads within 50 um, came back from round 1 with
-# 0.222 pF against 0.0235 pF frozen, its guides reaching 400 um west over u_evcnt.u_bank1's SRAM; on pass 4's
-# top the nets of _12080__eco_g2 and _12103_ went round the SRAM's west end with 0.33 and 0.29 pF (setup -5.492
-# ns at slow after round 1).
+# TopMetal1 is the only layer over a partition. The kit's 30% on every layer gave the incremental route fewer
+# tracks in the channels than the frozen routes already fill: on the same frozen top (run defects-build-1, pass
+# 4) three rounds ended at setup -0.112 ns at slow with one pin over its limit, and with these reserves at
+# +0.122 ns with none (run eco-top-reserves-1). Round 1 still sends some rerouted counter nets round
+# u_evcnt.u_bank1's SRAM (0.2795 pF on _09958_/Y, setup -6.374 ns at slow after round 1): in the frozen top the
+# channel north of that SRAM, x 2,100 to 2,192 um, carries wire on 73% of its Metal3 tracks and 62% of its
+# Metal5 tracks, and the swaps add cells there. Rounds 2 and 3 repair on those wires.
 proc eco_route_layers {} {
   top_routing_layers
   foreach layer {Metal2 Metal4} {
