@@ -138,3 +138,4 @@ ci-16,2026-12-24,both,".ci/run in a clean clone of fd51086 (the six defects mend
 ci-17,2026-12-25,both,".ci/run in a clean clone of 0c8e9ba with an empty HOME, 00:14 to 00:30 UTC: 31 passed, 0 failed, 949 s",not measured,not measured,not measured,not measured,not run,not measured,README.md
 defects-build-1,2026-12-25,both,"make signoff SIGNOFF_RECORD=1 of the repaired RTL, passes 1 to 4 (0c8e9ba, then 62587a1 and 3d1cd4a): fta_port SIGNOFF PASS (29), fta_port-eco PASS (31), fta_top PASS (30); fta_top-eco FAIL on pass 3 (setup -0.057896 ns, port skew), not built on pass 4",0.12657,0.000,0.050017,0,0,426380,defects-build-1.rst
 ci-18,2026-12-25,both,".ci/run in a clean clone of 9738a9c with an empty HOME, 02:46 to 03:01 UTC: 31 passed, 0 failed",not measured,not measured,not measured,not measured,not run,not measured,README.md
+eco-top-reserves-1,2026-12-25,fta_top,"make eco-top twice on defects-build-1 pass 4 frozen top: with the kits 30% route reserve three rounds end at setup -0.112 ns and 1 pin over its limit (target fails); with the tops own reserves (2c7b289) at +0.122 ns, hold +0.047 ns, 0 pins; round 1 detours counter nets round u_evcnt.u_bank1 SRAM in both (channel Metal3 73%, Metal5 62% of tracks); no sign-off",0.122,not measured,0.047,0,not run,not measured,eco-top-reserves-1.rst
