@@ -36,6 +36,7 @@ faults=(
 "no_cut_mark|s/torn_valid\[bank\] <= dead_head\[bank\] \& (word\[bank\] != 2'd1);/torn_valid[bank] <= 1'b0;/"
 "word_not_restarted|s/          word\[bank\] <= 2'd1;/          word[bank] <= word[bank];/"
 "pulses_back_to_back|s/late_next\[c\] = ~ev_late_record\[c\] \& /late_next[c] = /"
+"late_at_free_pool|s/assign arrival_late = rec_late | (rec_valid \& full \& arrival_dead);/assign arrival_late = rec_late | (rec_valid \& 1'b1 \& arrival_dead);/"
 )
 for entry in "${faults[@]}"; do
   name=${entry%%|*}

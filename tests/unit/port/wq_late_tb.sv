@@ -1,5 +1,6 @@
 // Random bench of the record queue's late records against a cycle model of the pool: strobes that kill held records,
-// dead heads, cut marks, late and overflow counts, and the order and content of every bank write.
+// dead heads, cut marks, late and overflow counts, and the order and content of every bank write, after directed
+// arrivals in a strobe cycle.
 `timescale 1ns/1ps
 
 module wq_late_tb;
@@ -239,9 +240,58 @@ module wq_late_tb;
     end
   endtask
 
+  // DIRECTED CASES
+  // One cycle with the given record and strobe; every bank is granted
+  task automatic directed_cycle(input bit valid, input logic carrier, input logic half_of_tag, input logic [1:0] strobe,
+                                input logic [1:0] half);
+    bit due;
+    @(negedge clk);
+    check_registers();
+    due = torn_due;
+    rec_valid = valid;
+    rec_late = 1'b0;
+    rec_carrier = carrier;
+    rec_bank = 2'd0;
+    rec_row = 7'd3;
+    rec_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, 16'($urandom), 16'h0000};
+    rec_data[240] = half_of_tag;
+    tg_strobe_q = strobe;
+    strobe_half = half;
+    q_grant = '1;
+    #0.1;
+    model_cycle();
+    torn_check = due;
+    cycle++;
+  endtask
+
+  // A record that arrives in the strobe cycle of its own ring half, at a pool with free places, is taken in dead and
+  // leaves as exactly one late record; one of the other half is written
+  task automatic directed_arrivals();
+    // the directed cycles count up to 0, so that the random cycles keep their numbers
+    cycle = -39;
+    directed_cycle(1'b1, 1'b0, 1'b0, 2'b01, 2'b00);
+    repeat (12) directed_cycle(1'b0, 1'b0, 1'b0, 2'b00, 2'b00);
+    directed_cycle(1'b1, 1'b1, 1'b1, 2'b10, 2'b10);
+    repeat (12) directed_cycle(1'b0, 1'b0, 1'b0, 2'b00, 2'b00);
+    directed_cycle(1'b1, 1'b0, 1'b1, 2'b01, 2'b00);
+    repeat (12) directed_cycle(1'b0, 1'b0, 1'b0, 2'b00, 2'b00);
+    for (int c = 0; c < 2; c++) begin
+      if (late_seen[c] != 1 || late_expected[c] != 1) begin
+        fail($sformatf("directed: carrier %0d counted %0d late records for one record dead on arrival %s",
+                       c, late_seen[c], $sformatf("at a free pool, the model %0d, 1 expected", late_expected[c])));
+      end
+    end
+    if (overflow_seen[0] + overflow_seen[1] != 0) fail("directed: an overflow counted at a free pool");
+    if (held != 0 || writes != 4) fail($sformatf("directed: %0d records held and %0d words written, 0 and 4 expected",
+                                                  held, writes));
+    $display("CHECK directed arrivals in a strobe cycle: late records %0d %0d (1 1 expected), %0d words written %s",
+             late_seen[0], late_seen[1], writes, "(4 expected)");
+  endtask
+
   initial begin
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
+    directed_arrivals();
     for (cycle = 0; cycle < CYCLES + 300; cycle++) begin
       bit due;
       @(negedge clk);
