@@ -1,7 +1,7 @@
 PYTHON ?= python3
 TOP_BENCH_OUT := build/bench_top
 
-.PHONY: cases-top bench-top bench-top-local bench-top-random reset-probe assert-live scan-assert-top
+.PHONY: cases-top bench-top bench-top-local bench-top-random reset-probe assert-live scan-assert-top never-reset
 
 # case files of the top bench, from the reference model
 cases-top:
@@ -40,3 +40,8 @@ assert-live: ## partition assertions fire on a fault forced after reset
 # a scan shift of 300 and 1,000 cycles in mid-traffic and the reset after it: no assertion of the design fires
 scan-assert-top: ## top bench with a scan shift and the reset after it: no assertion fires
 	MODELS=$(TOP_BENCH_MODELS) tests/unit/top/scan_assert.sh
+
+# the top's registers that the mutant draw left out of reset, proved to change no output once rst_clk_n has held
+# them for one edge, and a control mutant that must fail
+never-reset: ## proof that three lost resets of the top's mutant draw change no output after reset
+	tests/unit/top/never_reset.sh

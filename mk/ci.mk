@@ -6,6 +6,9 @@ CI_RESULTS := $(CI_BUILD)/results.txt
 # The function checks of both levels
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
+# The planted faults of the ingress bench that answer survivors of a mutant draw; the rest run in make ingress-faults
+CI_INGRESS_FAULTS := section_drop_only_at_frame_start
+
 CI_PORT_PLACED := build/flow/fta_port/4_global_place.odb
 CI_TOP_NETLIST := build/flow/fta_top/1_synth.v
 
@@ -29,11 +32,14 @@ ci: ## CI: function checks of both levels, the partition through global placemen
 	$(call ci_step,late-records-port,OUT_DIR=$(CI_BUILD)/late_records tests/unit/port/late_records.sh)
 	$(call ci_step,wq-late,OUT_DIR=$(CI_BUILD)/wq_late tests/unit/port/wq_late.sh)
 	$(call ci_step,hold-room,tests/unit/ingress/hold_room.sh)
+	$(call ci_step,ingress,OUT=$(CI_BUILD)/ingress tests/unit/ingress/run.sh)
+	$(call ci_step,ingress-faults,OUT=$(CI_BUILD)/ingress tests/unit/ingress/inject.sh $(CI_INGRESS_FAULTS))
 	$(call ci_step,unit-top-evcnt,tests/unit/top/run.sh evcnt)
 	$(call ci_step,unit-top-cfg-agent,tests/unit/top/run.sh cfg_agent)
 	$(call ci_step,unit-top-strobe-sweep,tests/unit/top/run.sh strobe_sweep)
 	$(call ci_step,unit-top-tgrid,tests/unit/top/run.sh tgrid)
 	$(call ci_step,unit-top-tgrid-reload,tests/unit/top/run.sh tgrid_reload)
+	$(call ci_step,never-reset-top,OUT_DIR=$(CI_BUILD)/never_reset tests/unit/top/never_reset.sh)
 	$(call ci_step,assert-live-port,OUT_DIR=$(CI_BUILD)/assert_live_port tests/unit/port/assert_live.sh)
 	$(call ci_step,scan-assert-port,OUT_DIR=$(CI_BUILD)/scan_assert_port tests/unit/port/scan_assert.sh)
 	$(call ci_step,compare-outputs-port,OUT_DIR=$(CI_BUILD)/compare tests/unit/port/compare_outputs.sh 698befb && OUT_DIR=$(CI_BUILD)/compare_fault tests/unit/port/compare_outputs.sh 698befb +fault)

@@ -1,5 +1,6 @@
 #!/bin/bash
 # Shows that the ingress unit bench fails on faulty RTL: each fault goes into a scratch copy of rtl/ and must fail.
+# With fault names as arguments, only those run, and the trace bench's fault is left out.
 # Output in build/ingress2/inject/ (or $OUT/inject).
 set -u
 out=${OUT:-build/ingress2}/inject
@@ -20,11 +21,18 @@ faults=(
 "every_place_first|wq.sv|s/first\[place\] = valid\[place\] \& (ahead\[place\] == 3'd0);/first[place] = valid[place];/"
 "strobe_seen_early|realign.sv|s/if (tg_strobe_q\[index\]) begin/if (!tg_strobe_q[index]) begin/"
 "strobe_tag_bit6_lost|realign.sv|s/strobe_tag\[index\] <= tg_next_tag_q\[TAG_BITS\*index +: TAG_BITS\];/strobe_tag[index] <= tg_next_tag_q[TAG_BITS*index +: TAG_BITS] \& 16'hFFBF;/"
+"section_drop_only_at_frame_start|realign.sv|s/assign dropped_now = dropped \& ~frame_start;/assign dropped_now = 1'b1 \& ~frame_start;/"
 )
 
 status=0
+chosen=" $* "
+ran=0
 for entry in "${faults[@]}"; do
   name=${entry%%|*}
+  if [ $# -gt 0 ] && [[ $chosen != *" $name "* ]]; then
+    continue
+  fi
+  ran=$((ran + 1))
   rest=${entry#*|}
   file=${rest%%|*}
   expression=${rest#*|}
@@ -47,12 +55,18 @@ for entry in "${faults[@]}"; do
     status=1
   fi
 done
-# the trace bench must fail on a model whose queue is too small
-if DEPTH=3 OUT=$out/trace_depth3 sh tests/unit/ingress/trace.sh > "$out/trace_depth3.log" 2>&1; then
-  echo "INJECT trace_depth3: the trace bench passed against a model of depth 3"
+if [ $# -gt 0 ] && [ $ran -ne $# ]; then
+  echo "INJECT: $ran of the $# faults named were found"
   status=1
-else
-  echo "INJECT trace_depth3: the trace bench failed, as it must: $(grep -m1 -E '^ERROR' "$out/trace_depth3.log")"
+fi
+# the trace bench must fail on a model whose queue is too small
+if [ $# -eq 0 ]; then
+  if DEPTH=3 OUT=$out/trace_depth3 sh tests/unit/ingress/trace.sh > "$out/trace_depth3.log" 2>&1; then
+    echo "INJECT trace_depth3: the trace bench passed against a model of depth 3"
+    status=1
+  else
+    echo "INJECT trace_depth3: the trace bench failed, as it must: $(grep -m1 -E '^ERROR' "$out/trace_depth3.log")"
+  fi
 fi
 [ $status -eq 0 ] && echo "INJECT PASS: every fault failed its bench" || echo "INJECT FAIL"
 exit $status
