@@ -198,3 +198,99 @@ What the checks leave out
   optimistic in a few rows (a multiplexer with equal inputs and an unknown select gives the input). An unknown
   could therefore be reported that hardware would not show, or, rarely, be missed.
 * The scan flush of the top takes about 4 minutes, so neither check runs in CI.
+
+Survivors of the top's mutant draw
+----------------------------------
+
+Sign-off run defects-build-1 pass 4 drew the top's mutants and the top bench caught 26 of 30 in the draw over all
+modules and 19 of 20 in the control draw, above both bars. Five survived. Two change what the top counts and now
+fail one of our unit benches. Three are lost resets that change no output, and a proof shows it. The results below are
+from run top-survivors-1 (its record, *top-survivors-1: tests and proofs for the survivors of the top's mutant
+draw*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - mutant
+     - answer
+     - command
+     - design, mutant
+   * - 1
+     - ``u_port3.ev_accepted`` never reset (``fta_port`` line 422)
+     - equivalent, proved
+     - ``make never-reset``
+     - proof holds, and fails with ``rst_clk_n`` at 1
+   * - 5
+     - ``u_port3.u_queue.full`` stuck at 1 in ``arrival_late`` (``wq`` line 281)
+     - caught
+     - ``make wq-late`` (fault ``late_at_free_pool``)
+     - 1 and 1 late records, against 2 and 2
+   * - 8
+     - ``g_edge[1].u_edge.ev_lost`` never reset (``port_edge`` line 84)
+     - equivalent, proved
+     - ``make never-reset``
+     - proof holds, and fails with ``rst_clk_n`` at 1
+   * - 9
+     - ``u_cfg_agent.u_parse.ev_dropped`` never reset (``cfg_parse`` line 301)
+     - equivalent, proved
+     - ``make never-reset``
+     - proof holds, and fails with ``rst_clk_n`` at 1
+   * - 94 (control)
+     - ``u_port1.u_align.dropped`` stuck at 1 in ``dropped_now`` (``realign`` line 169)
+     - caught
+     - ``make ingress-faults`` (fault ``section_drop_only_at_frame_start``)
+     - 7 section drops, against 0
+
+All five commands run in ``make ci``, the ingress bench's other twelve faults aside.
+
+Record queue
+~~~~~~~~~~~~
+
+With ``full`` stuck at 1, a record that reaches ``wq`` in the strobe cycle of its own ring half is counted late
+when it arrives, and again when its dead place leaves. The top shows it in counter 32p + 16c + 6. The late-record
+bench now opens with three directed arrivals in a strobe cycle at an empty pool: one of each carrier in the
+strobe's half, and one in the other half. It compares the late-record pulses with its cycle model and with the
+exact count, 1 for each carrier, and the words written with 4. The mutant counts 2 for each carrier. The random
+part of the bench fails on it too (3,431 late records of carrier 0, 3,231 due).
+
+Section drops
+~~~~~~~~~~~~~
+
+With ``dropped`` stuck at 1, ``realign`` counts a section drop only in the cycle of a frame's first beat, so
+almost none is counted (counter 128 + 16p + 1). The ingress bench's case 6 sends frames with bad, cut and padded
+sections and compares the section drops with ``make_cases.py``'s count, 7. The mutant counts 0. The partition bench's ``format``,
+``range`` and ``mixed`` cases fail on it as well, but the top's draw does not count them.
+
+Lost resets
+~~~~~~~~~~~
+
+Each of the three registers takes a value that other reset registers force to 0 while ``rst_clk_n`` is 0:
+
+* ``u_port3.ev_accepted`` loads ``u_port3.u_check.ev_accepted``, which is reset to 0 by the same reset.
+* ``g_edge[1].u_edge.ev_lost`` loads ``u_port1.ev_lost``, a register of the partition reset to 0.
+* ``u_cfg_agent.u_parse.ev_dropped`` loads ``s_first & ~place_free``, and ``s_first`` needs ``held_valid``,
+  which is reset to 0.
+
+``rst_n`` at 0 clears ``u_rst_sync.u_clk_sync`` at once, so ``rst_clk_n`` stays 0 until the second ``clk``
+edge after ``rst_n`` rises. While ``test_mode`` is 0, every reset thus gives at least two edges at which the
+mutant register loads 0, the design's reset value. From then on both load the same value at every edge. Between
+``rst_n`` falling and the next edge the mutant register still holds its old value. Its readers are all reset
+registers, or clock gate enables that ``!rst_n`` holds open, so no output sees it.
+
+``tests/unit/top/never_reset.sh`` proves this with Yosys on the whole top, its macros and clock gate cells cut out.
+``tests/unit/top/step_miter.py`` cuts every register of the design and of the mutant into its present and next
+value, with an asynchronous load applied to both at once. The miter shares every input and present value but those
+of the mutated register. Under the condition that ``rst_clk_n`` is 0 or the two copies of the register are equal,
+``sat`` proves that 2,596 outputs are equal: the top's outputs, every register's next value, and every macro and
+clock gate input. Each mutant is proved twice, on the drawn instance with its reset taken off in the netlist, as
+sign-off's mutant does, and on every instance of its module, moved by ``sed`` into a process without reset. The same
+miter with ``rst_clk_n`` at 1 must find a difference, which shows that the register is read. A control mutant, the
+synchroniser's first stage without reset, must fail, and does. The run takes 26 s on 4 processes.
+
+The proof leaves out these cases:
+
+* A start with no reset since power-up, and a reset held inactive by ``test_mode``. The design's own state is
+  undefined there too.
+* Macro contents. Both sides are taken to start with the same SRAM words, and the proof shows that their SRAM pins
+  stay equal.

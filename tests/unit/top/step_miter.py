@@ -156,7 +156,8 @@ def main():
     compared = [name for name, (direction, width) in sorted(ports.items()) if direction == "output" and name != "probe"]
     lines.append("  wire [%d:0] equal;" % (len(compared) - 1))
     for index, name in enumerate(compared):
-        lines.append("  assign equal[%d] = %s == %s;" % (index, escaped("gold_out_" + name), escaped("gate_out_" + name)))
+        lines.append("  assign equal[%d] = %s == %s;" % (index, escaped("gold_out_" + name),
+                                                      escaped("gate_out_" + name)))
     same = ["(%s == %s)" % (escaped("gold_" + pair), escaped("gate_" + pair)) for pair in pairs]
     lines.append("  wire condition = (%s == 1'b%d) | (%s);" % (escaped("gold_out_probe"), options.probe_active,
                                                                 " & ".join(same)))
@@ -168,7 +169,7 @@ def main():
     lines.append("endmodule")
     with open(os.path.join(options.out, "step_miter.v"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("step_miter: %d inputs, %d outputs compared, %d registers paired" % (
+    print("step_miter: %d inputs, %d outputs compared, mutated registers %d" % (
         sum(1 for d, _ in ports.values() if d == "input"), len(compared), len(pairs)))
 
 

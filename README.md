@@ -125,10 +125,12 @@ and names the Python that has the klayout module. It runs the model's unit tests
 levels (`signoff run ... --only lock,design,bench,coverage,mutants`), the partition's flow through global
 placement, `signoff run --early` on both levels, the floorplan checks and their planted faults, the partition's
 directed interface runs, the late-record benches of the ring (records held back, rewritten and spread around
-their strobe) and the write queue's random run with its planted faults, the clock-gating assertions on their
+their strobe) and the write queue's directed and random runs with their planted faults, the ingress chain's bench
+with its planted fault of the top's surviving mutant in `realign`, the clock-gating assertions on their
 forced faults, the assertions through a scan shift at both levels, the cycle-for-cycle comparison of the
 partition's outputs and SRAM control pins with release 1.1's RTL, the unit benches of the counters, the RMA agent
-(nibbles, payload size and padding), the time grid, its reloads and the window sweep around a strobe, the top
+(nibbles, payload size and padding), the time grid, its reloads and the window sweep around a strobe, the proof
+that the three lost resets among the top's surviving mutants change no output, the top
 bench from 24 random starts, and the planted faults of the project's own checks, and ends with a line
 `N passed, N failed`. It passed 31 of 31 at 9738a9c in a clean clone with an empty HOME (run ci-18), and at 0c8e9ba
 in 949 s (run ci-17);
