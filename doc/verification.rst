@@ -203,8 +203,8 @@ Survivors of the top's mutant draw
 ----------------------------------
 
 Sign-off run defects-build-1 pass 4 drew the top's mutants and the top bench caught 26 of 30 in the draw over all
-modules and 19 of 20 in the control draw, above both bars. Five survived. Two change what the top counts and now
-fail one of our unit benches. Three are lost resets that change no output, and a proof shows it. The results below are
+modules and 19 of 20 in the control draw, above both bars. Five survived. Two change what the top counts and fail
+one of our unit benches. Three are lost resets that change no output, and a proof shows it. The results below are
 from run top-survivors-1 (its record, *top-survivors-1: tests and proofs for the survivors of the top's mutant
 draw*).
 
@@ -258,9 +258,10 @@ Section drops
 ~~~~~~~~~~~~~
 
 With ``dropped`` stuck at 1, ``realign`` counts a section drop only in the cycle of a frame's first beat, so
-almost none is counted (counter 128 + 16p + 1). The ingress bench's case 6 sends frames with bad, cut and padded
-sections and compares the section drops with ``make_cases.py``'s count, 7. The mutant counts 0. The partition bench's ``format``,
-``range`` and ``mixed`` cases fail on it as well, but the top's draw does not count them.
+almost none is counted (counter 128 + 16p + 1). The ingress bench's section-drop case (case 5 in its log) sends
+frames with bad, cut and padded sections and compares the section drops with ``make_cases.py``'s count, 7. The
+mutant counts 0. The partition bench's ``format``, ``range`` and ``mixed`` cases fail on it as well, but the top's
+draw does not count them.
 
 Lost resets
 ~~~~~~~~~~~

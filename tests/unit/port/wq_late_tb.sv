@@ -265,16 +265,22 @@ module wq_late_tb;
   endtask
 
   // A record that arrives in the strobe cycle of its own ring half, at a pool with free places, is taken in dead and
-  // leaves as exactly one late record; one of the other half is written
+  // leaves as exactly one late record; one of the other half is written. Each arrival is followed by 12 quiet cycles,
+  // all from one call site, since Verilator inlines the model at every call.
+  localparam logic       DIRECTED_CARRIER [3] = '{1'b0, 1'b1, 1'b0};
+  localparam logic       DIRECTED_HALF [3] = '{1'b0, 1'b1, 1'b1};           // the record's ring half
+  localparam logic [1:0] DIRECTED_STROBE [3] = '{2'b01, 2'b10, 2'b01};
+  localparam logic [1:0] DIRECTED_STROBE_HALF [3] = '{2'b00, 2'b10, 2'b00};
+
   task automatic directed_arrivals();
     // the directed cycles count up to 0, so that the random cycles keep their numbers
     cycle = -39;
-    directed_cycle(1'b1, 1'b0, 1'b0, 2'b01, 2'b00);
-    repeat (12) directed_cycle(1'b0, 1'b0, 1'b0, 2'b00, 2'b00);
-    directed_cycle(1'b1, 1'b1, 1'b1, 2'b10, 2'b10);
-    repeat (12) directed_cycle(1'b0, 1'b0, 1'b0, 2'b00, 2'b00);
-    directed_cycle(1'b1, 1'b0, 1'b1, 2'b01, 2'b00);
-    repeat (12) directed_cycle(1'b0, 1'b0, 1'b0, 2'b00, 2'b00);
+    for (int arrival = 0; arrival < 3; arrival++) begin
+      for (int step = 0; step < 13; step++) begin
+        directed_cycle(step == 0, DIRECTED_CARRIER[arrival], DIRECTED_HALF[arrival],
+                       step == 0 ? DIRECTED_STROBE[arrival] : 2'b00, DIRECTED_STROBE_HALF[arrival]);
+      end
+    end
     for (int c = 0; c < 2; c++) begin
       if (late_seen[c] != 1 || late_expected[c] != 1) begin
         fail($sformatf("directed: carrier %0d counted %0d late records for one record dead on arrival %s",
