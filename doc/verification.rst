@@ -287,7 +287,7 @@ of the mutated register. Under the condition that ``rst_clk_n`` is 0 or the two 
 clock gate input. Each mutant is proved twice, on the drawn instance with its reset taken off in the netlist, as
 sign-off's mutant does, and on every instance of its module, moved by ``sed`` into a process without reset. The same
 miter with ``rst_clk_n`` at 1 must find a difference, which shows that the register is read. A control mutant, the
-synchroniser's first stage without reset, must fail, and does. The run takes 26 s on 4 processes.
+synchroniser's first stage without reset, must fail, and does. The run takes about 27 s on 4 processes.
 
 The proof leaves out these cases:
 
