@@ -79,10 +79,22 @@ read_top "$root" "$out/gold.json" || { echo "NEVER RESET FAIL: the design did no
 
 # name|expected|drawn register|its source line|file|registers of every instance|sed expressions, separated by ;;
 mutants=(
-"ev_accepted|equivalent|u_port3.ev_accepted|rtl/port/fta_port.sv:422|port/fta_port.sv|u_port0.ev_accepted u_port1.ev_accepted u_port2.ev_accepted u_port3.ev_accepted|/^      ev_accepted <= 2'b00;\$/d;;/^      ev_accepted <= check_accepted;\$/d;;s/^endmodule\$/  always_ff @(posedge clk) ev_accepted <= check_accepted;\n\nendmodule/"
-"edge_ev_lost|equivalent|g_edge[1].u_edge.ev_lost|rtl/top/port_edge.sv:84|top/port_edge.sv|g_edge[0].u_edge.ev_lost g_edge[1].u_edge.ev_lost g_edge[2].u_edge.ev_lost g_edge[3].u_edge.ev_lost|/^      ev_lost <= '0;\$/d;;/^      ev_lost <= port_ev_lost;\$/d;;s/^endmodule\$/  always_ff @(posedge clk) ev_lost <= port_ev_lost;\n\nendmodule/"
-"parse_ev_dropped|equivalent|u_cfg_agent.u_parse.ev_dropped|rtl/top/cfg_parse.sv:301|top/cfg_parse.sv|u_cfg_agent.u_parse.ev_dropped|/^      ev_dropped <= 1'b0;\$/d;;/^      ev_dropped <= s_first \& ~place_free;\$/d;;s/^endmodule\$/  always_ff @(posedge clk) ev_dropped <= s_first \& ~place_free;\n\nendmodule/"
-"control_sync_stage1|differs|u_rst_sync.u_clk_sync.stage1|rtl/common/sync_2ff.sv:15|common/sync_2ff.sv|u_rst_sync.u_clk_sync.stage1 u_rst_sync.u_samp_sync.stage1|/^      stage1 <= '0;\$/d;;/^      stage1 <= d;\$/d;;s/^endmodule\$/  always_ff @(posedge clk) stage1 <= d;\n\nendmodule/"
+"ev_accepted|equivalent|u_port3.ev_accepted|rtl/port/fta_port.sv:422|port/fta_port.sv|"\
+"u_port0.ev_accepted u_port1.ev_accepted u_port2.ev_accepted u_port3.ev_accepted|"\
+"/^      ev_accepted <= 2'b00;\$/d;;/^      ev_accepted <= check_accepted;\$/d;;"\
+"s/^endmodule\$/  always_ff @(posedge clk) ev_accepted <= check_accepted;\n\nendmodule/"
+"edge_ev_lost|equivalent|g_edge[1].u_edge.ev_lost|rtl/top/port_edge.sv:84|top/port_edge.sv|"\
+"g_edge[0].u_edge.ev_lost g_edge[1].u_edge.ev_lost g_edge[2].u_edge.ev_lost g_edge[3].u_edge.ev_lost|"\
+"/^      ev_lost <= '0;\$/d;;/^      ev_lost <= port_ev_lost;\$/d;;"\
+"s/^endmodule\$/  always_ff @(posedge clk) ev_lost <= port_ev_lost;\n\nendmodule/"
+"parse_ev_dropped|equivalent|u_cfg_agent.u_parse.ev_dropped|rtl/top/cfg_parse.sv:301|top/cfg_parse.sv|"\
+"u_cfg_agent.u_parse.ev_dropped|"\
+"/^      ev_dropped <= 1'b0;\$/d;;/^      ev_dropped <= s_first \& ~place_free;\$/d;;"\
+"s/^endmodule\$/  always_ff @(posedge clk) ev_dropped <= s_first \& ~place_free;\n\nendmodule/"
+"control_sync_stage1|differs|u_rst_sync.u_clk_sync.stage1|rtl/common/sync_2ff.sv:15|common/sync_2ff.sv|"\
+"u_rst_sync.u_clk_sync.stage1 u_rst_sync.u_samp_sync.stage1|"\
+"/^      stage1 <= '0;\$/d;;/^      stage1 <= d;\$/d;;"\
+"s/^endmodule\$/  always_ff @(posedge clk) stage1 <= d;\n\nendmodule/"
 )
 
 # check ENTRY: both proofs of one mutant; the status is 0 when both give the expected verdict
