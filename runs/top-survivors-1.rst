@@ -4,8 +4,9 @@ top-survivors-1: tests and proofs for the survivors of the top's mutant draw
 Sign-off run defects-build-1 pass 4 drew 30 mutants of ``fta_top`` over all modules and 20 in control logic. The
 top bench caught 26 and 19, above both bars, and five survived. We first ran each survivor on our own benches, then
 added a directed case or a planted fault where a bench could tell it apart, and a proof where none can. All runs
-were on 2026-12-25 with Verilator 5.046 (4 threads) and Yosys 0.69 with its SystemVerilog reader, on a shared host. "Before" is the RTL and benches at 7f0c4e7, "after" the branch at 5e952cd. The RTL is the
-same in both.
+were on 2026-12-25 with Verilator 5.046 (4 threads) and Yosys 0.69 with its SystemVerilog reader, on a shared
+host. "Before" is the RTL and benches at 7f0c4e7, "after" the branch at ebe48e7. The RTL is the same in
+both.
 
 Survivors
 ---------
@@ -72,10 +73,10 @@ After
 
 The four CI steps, run through the CI recipe's own step macro from a scratch make file::
 
-  pass wq-late 49 s
+  pass wq-late 48 s
   pass ingress 7 s
-  pass ingress-faults 6 s
-  pass never-reset-top 27 s
+  pass ingress-faults 7 s
+  pass never-reset-top 26 s
 
 .. list-table::
    :header-rows: 1
@@ -115,8 +116,8 @@ What was not run
 ----------------
 
 * The whole of ``make ci`` did not run on this branch. Only the four steps above ran, and the other steps are
-  unchanged. The four took 89 s together. ``wq-late`` took 45 s before, with one fault fewer, so CI grows by
-  about 45 s.
+  unchanged. The four took 88 s together. ``wq-late`` took 45 s before, with one fault fewer, so CI grows by
+  about 43 s.
 * Sign-off's mutant check was not rerun. Its draw and the top bench are unchanged, so the same five stay survivors
   in its report. They are answered here, not removed.
 * The ingress bench's other twelve planted faults stay out of CI (about 2 minutes). ``make ingress-faults`` runs
