@@ -284,11 +284,12 @@ registers, or clock gate enables that ``!rst_n`` holds open, so no output sees i
 value, with an asynchronous load applied to both at once. The miter shares every input and present value but those
 of the mutated register. Under the condition that ``rst_clk_n`` is 0 or the two copies of the register are equal,
 ``sat`` proves that 2,596 outputs are equal: the top's outputs, every register's next value, and every macro and
-clock gate input. Registers on ``samp_clk`` and behind clock gates are held to their next value too, so the proof
-holds whichever clock edges come. Each mutant is proved twice, on the drawn instance with its reset taken off in the netlist, as
-sign-off's mutant does, and on every instance of its module, moved by ``sed`` into a process without reset. The same
-miter with ``rst_clk_n`` at 1 must find a difference, which shows that the register is read. A control mutant, the
-synchroniser's first stage without reset, must fail, and does. The run takes 26 s on 4 processes.
+clock gate input. Registers on ``samp_clk`` and behind clock gates are compared by their next value too, so the
+proof holds whichever clock edges come. Each mutant is proved twice, on the drawn instance with its reset taken off
+in the netlist, as sign-off's mutant does, and on every instance of its module, moved by ``sed`` into a process
+without reset. The same miter with ``rst_clk_n`` at 1 must find a difference, which shows that the register is
+read. A control mutant, the synchroniser's first stage without reset, must fail, and does. The run takes 26 s on 4
+processes.
 
 The proof leaves out these cases:
 
