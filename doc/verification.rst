@@ -204,9 +204,9 @@ Survivors of the top's mutant draw
 
 Sign-off run defects-build-1 pass 4 drew the top's mutants and the top bench caught 26 of 30 in the draw over all
 modules and 19 of 20 in the control draw, above both bars. Five survived. Two change what the top counts and fail
-one of our unit benches. Three are lost resets that change no output, and a proof shows it. The results below are
-from run top-survivors-1 (its record, *top-survivors-1: tests and proofs for the survivors of the top's mutant
-draw*).
+one of the project's unit benches. Three are lost resets that change no output, and a proof shows it. The results
+below are from run top-survivors-1 (its record, *top-survivors-1: tests and proofs for the survivors of the top's
+mutant draw*).
 
 .. list-table::
    :header-rows: 1
