@@ -140,3 +140,4 @@ defects-build-1,2026-12-25,both,"make signoff SIGNOFF_RECORD=1 of the repaired R
 ci-18,2026-12-25,both,".ci/run in a clean clone of 9738a9c with an empty HOME, 02:46 to 03:01 UTC: 31 passed, 0 failed",not measured,not measured,not measured,not measured,not run,not measured,README.md
 eco-top-reserves-1,2026-12-25,fta_top,"make eco-top twice on defects-build-1 pass 4 frozen top: with the kits 30% route reserve three rounds end at setup -0.112 ns and 1 pin over its limit (target fails); with the tops own reserves (2c7b289) at +0.122 ns, hold +0.047 ns, 0 pins; round 1 detours counter nets round u_evcnt.u_bank1 SRAM in both (channel Metal3 73%, Metal5 62% of tracks); no sign-off",0.122,not measured,0.047,0,not run,not measured,eco-top-reserves-1.rst
 top-survivors-1,2026-12-25,fta_top,"the five survivors of the mutant draw of fta_top in defects-build-1 pass 4 on the project benches at ebe48e7: draws 5 and 94 fail make wq-late and make ingress-faults on their planted faults, draws 1, 8 and 9 proved equivalent by make never-reset (26 s); the four CI steps pass in 88 s",not timed,not timed,not timed,not measured,not run,not measured,top-survivors-1.rst
+ci-19,2026-12-25,both,".ci/run in a clean clone of cf09e60 (tests of the top mutant survivors added) with an empty HOME, 05:22 to 05:39 UTC: 34 passed, 0 failed, 967 s",not measured,not measured,not measured,not measured,not run,not measured,README.md

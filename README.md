@@ -7,11 +7,11 @@ resource elements to the OFDM modulator at every symbol strobe of an absolute ti
 It is built for IHP SG13G2 at 117.5 MHz as one top, `fta_top`, with four hardened port partitions, `fta_port`,
 and 18 SRAMs. A late kit update (five banned cells, 12% more wire capacitance) is absorbed by an ECO of each level.
 
-![Routed partition fta_port of release 1.2's build, run gated-build-1 pass 2](runs/pictures/fta_port_routed.gated-build-1.png)
+![Routed partition fta_port of run make-signoff-11](runs/pictures/fta_port_routed.make-signoff-11.png)
 
-The routed partition `fta_port` of release 1.2's first build (run gated-build-1, pass 2, commit cbaf941),
-supplies hidden, north up, drawn by scripts/layout_picture.tcl as `make pictures-route-port` draws it. The outline
-(2,154.72 x 861.84 um), pins and floorplan are release 1.1's.
+The routed partition `fta_port` of run make-signoff-11 (commit 2b248f9), supplies hidden, north up, drawn by
+scripts/layout_picture.tcl as `make pictures-route-port` draws it. The outline (2,154.72 x 861.84 um), pins and
+floorplan are release 1.1's. The top's merged GDS of the same run is doc/pictures/fta_top_gds.make-signoff-11.png.
 
 ## State of main
 
@@ -34,22 +34,25 @@ Main carries release 1.2's clock gating and the repairs below. None of it is rel
 Each has a test in tests/ that failed on the RTL before its repair (runs ring-late-1 and scan-assert-1, and the
 commit messages). The interface note and the specification say what the repaired design does.
 
-The repaired design was laid out once, run defects-build-1 (runs/defects-build-1.rst). Pass 3 (commit 0c8e9ba)
-built both levels and both ECO builds; pass 4 took two fixes into a copy of its build: the top from its clock
-tree stage (commit 62587a1) and the partition's ECO with a third round (commit 3d1cd4a).
+The repaired design was laid out in run defects-build-1 (runs/defects-build-1.rst) and built again from an empty
+build at one commit in run make-signoff-11 (runs/make-signoff-11.rst): `make signoff SIGNOFF_RECORD=1` at commit
+2b248f9, whose inputs differ from defects-build-1's last pass only in the top ECO's route reserves (run
+eco-top-reserves-1). Its four sign-offs:
 
-- `fta_port`: `SIGNOFF PASS fta_port: 29 passed` (pass 3).
-- `fta_port-eco`: `SIGNOFF PASS fta_port-eco: 31 passed` (pass 4). Pass 3's two-round ECO had failed setup by
-  0.028392 ns from `scan_en`.
-- `fta_top`: `SIGNOFF PASS fta_top: 30 passed` (pass 4). Pass 3's had failed `clocks` only: port skew 0.52262 ns against 0.5 ns at slow on
-  `g_edge[2].u_edge.reg_rdata[0]`, behind an early gate branch.
-- `fta_top-eco`: `SIGNOFF FAIL` (pass 3, on pass 3's frozen top): setup -0.057896 ns at slow on two counter
-  endpoints, the frozen top's port skew, and `levels`. Not yet built on pass 4's top.
+- `fta_port`: `SIGNOFF PASS fta_port: 29 passed`.
+- `fta_top`: `SIGNOFF PASS fta_top: 30 passed`.
+- `fta_port-eco`: `SIGNOFF PASS fta_port-eco: 31 passed`.
+- `fta_top-eco`: `SIGNOFF PASS fta_top-eco: 31 passed`.
+
+The project's own strict antenna check fails at both levels on one partition net, and release 1.2's cell area
+target for the top is missed (see Open).
 
 ## Releases
 
 - **Release 1.2** (power: clock gating where registers idle, a leaner clock tree) is not yet released. It is
-  named when `make signoff SIGNOFF_RECORD=1` at one commit and `make release` there give four SIGNOFF PASS.
+  named when `make signoff SIGNOFF_RECORD=1` at one commit and `make release` there give four SIGNOFF PASS. The
+  first half stands (run make-signoff-11, commit 2b248f9, runs/signoff.csv committed alone after it); `make
+  release` has not run.
 - **Release 1.1 is commit 698befb**: four SIGNOFF PASS in run release-2 (runs/release-2.rst), built by run
   make-signoff-10.
 - **Release 1.0 is commit 71a5845**: four SIGNOFF PASS in run release-1 (runs/release-1.rst), built by run
@@ -60,35 +63,37 @@ release's are new files.
 
 ## Targets and results
 
-Main's figures are run defects-build-1's (sign-off's figures lines): the partition's of pass 3 (commit 0c8e9ba),
-the ECO partition's and the top's of pass 4 (commits 3d1cd4a and 62587a1). Release 1.1's are run release-2's.
+Main's figures are run make-signoff-11's (sign-off's figures lines and the project's checks, commit 2b248f9).
+Release 1.1's are run release-2's.
 
-| requirement | target | main (defects-build-1) | release 1.1 (release-2) |
+| requirement | target | main (make-signoff-11) | release 1.1 (release-2) |
 |---|---|---|---|
-| sign-off, frozen design | SIGNOFF PASS at both levels | `fta_port` PASS (29); `fta_top` PASS (30, pass 4) | PASS, PASS |
-| sign-off, ECO builds | SIGNOFF PASS under the same limits | `fta_port-eco` PASS (31, pass 4); `fta_top-eco` FAIL (pass 3: setup -0.057896 ns, port skew) | PASS, PASS |
+| sign-off, frozen design | SIGNOFF PASS at both levels | `fta_port` PASS (29), `fta_top` PASS (30) | PASS, PASS |
+| sign-off, ECO builds | SIGNOFF PASS under the same limits | `fta_port-eco` PASS (31), `fta_top-eco` PASS (31) | PASS, PASS |
 | latency | first element at most 11 cycles after the strobe, same every symbol | 10 cycles, spread 0 | 10, 0 |
 | throughput | last of 1,272 elements within 1,300 cycles | 1,281 cycles | 1,281 |
 | ingress | one beat per cycle | 0 stall cycles | 0 |
-| setup at slow, 8.51 ns | slack at least 0 | partition +0.067142 ns, top +0.12657 ns | +0.25975, +0.17254 ns |
-| hold at every corner | slack at least 0 | partition +0.087142 ns, top +0.050017 ns | +0.093551, +0.051524 ns |
-| `scan_en` in shift, 40 ns | slack at least 0 | top: timed; worst listed path +21.349 ns at slow | not timed |
+| setup at slow, 8.51 ns | slack at least 0 | partition +0.067142 ns, top +0.12657 ns; ECO +0.1558, +0.12231 ns | +0.25975, +0.17254 ns |
+| hold at every corner | slack at least 0 | partition +0.087142 ns, top +0.050017 ns; ECO +0.09487, +0.046667 ns | +0.093551, +0.051524 ns |
+| flat timing of the hierarchy | slack at least 0 | setup +0.127 ns, hold +0.050 ns at fast, 0 failing endpoints | +0.173, +0.052 ns |
+| `scan_en` in shift, 40 ns | slack at least 0 | worst listed path from `scan_en` +21.349 ns (ECO +20.989 ns) at slow | not timed |
+| transitions at slow | at most 1.0 ns | worst 0.9795 ns (ECO 0.9235 ns), 0 pins over | 0.9740 ns |
 | partition starting utilization | 56% | 55.65% (the floorplan stage's metric; outline held) | 55.97% |
-| hold buffers | under 8% of cell area per level | top 1.36% (349 cells, the repair stage's figure) | 3.24%, 0.36% |
-| static IR drop | under 3% per rail | partition 0.075%, top 0.146% (sign-off's worst) | 0.243%, 0.365% |
-| size | about 17,000 cells a partition, 9,000 in the top | placed 19,079 a partition, 19,215 in the top | 19,683, 19,220 |
+| hold buffers | under 8% of cell area per level | partition 3.62% (1,003 cells), top 1.36% (349) | 3.24%, 0.36% |
+| static IR drop | under 3% per rail | VDD 0.149%, VSS 0.221% (partition and top added) | 0.243%, 0.365% |
+| size | about 17,000 cells a partition, 9,000 in the top | placed 19,079 a partition, 19,215 in the top (synthesised 12,602 and 13,347) | 19,683, 19,220 |
 | SRAMs | 18 | 16 in the partitions, 2 in the top | 18 |
 
-Release 1.2's own targets (doc/spec.rst, Budgets; `make release-targets`):
+Release 1.2's own targets (doc/spec.rst, Budgets; `make release-targets`, run make-signoff-11):
 
-| target | main (defects-build-1) | release 1.1 | met |
+| target | main (make-signoff-11) | release 1.1 | met |
 |---|---|---|---|
 | `fta_port` power at most 24.03 mW | 16.664 mW | 27.314 mW | yes |
 | `fta_port-eco` power at most 24.56 mW | 17.165 mW | 27.913 mW | yes |
 | `fta_top` power at most 117.91 mW | 75.598 mW | 131.021 mW | yes |
-| `fta_top-eco` power at most 120.37 mW | 77.601 mW (pass 3, not signed off) | 133.751 mW | not signed off |
-| `fta_port` cell area at most 1.1's | 453,340 um2 | 471,964 um2 | yes |
-| `fta_top` cell area at most 1.1's | 426,380 um2 | 409,811 um2 | no |
+| `fta_top-eco` power at most 120.37 mW | 77.799 mW | 133.751 mW | yes |
+| `fta_port` cell area at most 1.1's | 453,344 um2 | 471,964 um2 | yes |
+| `fta_top` cell area at most 1.1's | 426,377 um2 | 409,811 um2 | no |
 
 Power is sign-off's `power_mw` at the typical corner on the workload.
 
@@ -132,8 +137,7 @@ partition's outputs and SRAM control pins with release 1.1's RTL, the unit bench
 (nibbles, payload size and padding), the time grid, its reloads and the window sweep around a strobe, the proof
 that the three lost resets among the top's surviving mutants change no output, the top
 bench from 24 random starts, and the planted faults of the project's own checks, and ends with a line
-`N passed, N failed`. It passed 31 of 31 at 9738a9c in a clean clone with an empty HOME (run ci-18), and at 0c8e9ba
-in 949 s (run ci-17);
+`N passed, N failed`. It passed 34 of 34 at cf09e60 in a clean clone with an empty HOME in 967 s (run ci-19);
 release 1.1 passed 19 of 19 at 698befb (run ci-13).
 
 ## Documents
@@ -153,28 +157,30 @@ release 1.1 passed 19 of 19 at 698befb (run ci-13).
 
 ## Open
 
-- **`fta_top` port skew** (run defects-build-1, pass 3): 0.52262 ns against 0.5 ns on `g_edge[2].u_edge.reg_rdata[0]`,
-  behind an early gate branch. Commit 62587a1 balances early gate branches, and pass 4's top signs off;
-  the ECO top has not been built on it.
-- **`fta_top-eco`** (pass 3): setup -0.057896 ns on `u_evcnt.u_bank1.pointer[3]` to `candidate[207]`. Its ECO rounds
-  measured -4.429 and -2.756 ns on a net whose loads lie within 50 um but whose new route detours round the counter
-  SRAM at the band's east end (97 guides); the third round left -0.058 ns. Not yet built on pass 4's top, and the
-  cause of the detour is not yet traced.
-- **Project steps after the ECO top** (flat timing, transitions, gate enables, release targets, hand-off) have not
-  run on the repaired design. The top's repair stage of pass 4 ended with 0 pins over the flow's 1.0 ns on its
-  last extraction; its second round had left 9 scan-enable pins at the counters at 1.04 to 1.14 ns.
-- **Strict antenna check of the partition** (`make antenna-strict-port`, run defects-build-1): 1 net over a
-  ratio of 220, `g_bank[1].u_bank.sram_addr[2]` into the hold cell `hold10051` at 234.6; sign-off's own antenna
-  check passes.
-- **Hold slack below release 1.1's** at the top: +0.050017 ns at fast (1.1: +0.051524 ns); setup slack below
-  1.1's at both levels (partition +0.067142 against +0.25975 ns, top +0.12657 against +0.17254 ns).
-- **`fta_top` cell area** misses release 1.2's target: 426,380 um2 in run defects-build-1 (pass 4) against release 1.1's
+- **Strict antenna check** (`make antenna-strict-port` and `antenna-strict-top`, run make-signoff-11): `FAIL` at
+  both levels on one partition net, `g_bank[1].u_bank.sram_addr[2]` into the hold cell `hold10051`, at a ratio of
+  234.6 against 220. The top adds one net at 200.3, under 220. Sign-off's own antenna check passes.
+- **`fta_top` cell area** misses release 1.2's target: 426,377 um2 (run make-signoff-11) against release 1.1's
   409,811 um2. Three attempts in run gated-build-1 (best 418,034 um2) and the lean tree of run
   top-clock-tree-trial-1 (398,404 um2, setup -0.019 ns) did not meet it. The 51 gates' branches add about 300
-  clock tree cells; the useful skew of the repair stage adds 45 clock buffers and the early-gate balance 57 (pass 4).
-- Release 1.2's hand-off, `make view-boundary` on its views and `make release` have not run. The views'
-  clock-pin lag of release 1.1 (run views-9) has a proposed fix, a clock input buffer at the partition's `clk`
-  pin, that is not built.
+  clock tree cells; the useful skew of the repair stage adds 45 clock buffers and the early-gate balance 57.
+- **Slack below release 1.1's**: setup at both levels (partition +0.067142 against +0.25975 ns, top +0.12657
+  against +0.17254 ns) and hold at the top (+0.050017 against +0.051524 ns), run make-signoff-11.
+- **Top ECO detours**: round 1 of the top ECO routes some rerouted counter nets round `u_evcnt.u_bank1`'s SRAM
+  (0.2795 pF on `_09958_/Y`, setup -6.374 ns at slow after round 1); rounds 2 and 3 repair them to +0.122 ns (run
+  eco-top-reserves-1). The channel north of that SRAM carries wire on 73% of its Metal3 tracks and 62% of its
+  Metal5 tracks in the frozen top (scripts/channel_wire_use.py). Its congestion is not relieved.
+- The partition's ECO routes with the kit's 30% reserve on every layer, where the partition's own flow reserves
+  65%, 50% and 15%. It signs off, and it was not changed.
+- Release 1.2's `make release` and `make view-boundary` on its views have not run. The views' clock-pin lag of
+  release 1.1 (run views-9) has a proposed fix, a clock input buffer at the partition's `clk` pin, that is not
+  built.
+- The sign-off report of the top still lists five survivors of its mutant draw, since neither the draw nor the
+  locked bench changed. Two fail the project's unit benches and three are proved to change no output (doc/
+  verification.rst, run top-survivors-1).
+- The realigner's last-strobe tag check can no longer trigger at the partition's ports since the ring repair (32
+  flops). The synthesis front end lost carrier 1's result on an indexed part-select write in tgrid; the mutants
+  check caught it and the write is now two fixed halves. It was not reduced to a small case.
 - The top's limit repair leaves a net whose driver's half lies on a partition (a band buffer driving the outer
   partition's pin across the inner one): no buffer can stand there.
 - The partition's hold repair on global routes stops short of its margin (RSZ-0064); every `make signoff` pass
@@ -182,7 +188,7 @@ release 1.1 passed 19 of 19 at 698befb (run ci-13).
   the first free `ANTENNA_n`; the directed interface runs are RTL runs only; one VSS feed point of the top lies
   off its strap.
 - No ECO or metal patch stands outside the build: the repaired RTL was laid out anew. Trial and probe scripts
-  that no stage runs (scripts/trial_*.tcl, scripts/eco_top_round2_probe.tcl, scripts/view_arc_probe.tcl) ran at
-  the commits that their run records name.
+  that no stage runs (scripts/trial_*.tcl, scripts/eco_top_round2_probe.tcl, scripts/view_arc_probe.tcl,
+  scripts/channel_wire_use.py) ran at the commits that their run records name.
 
 The history of the runs and of this file's earlier states is runs/history.rst.
