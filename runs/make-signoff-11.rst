@@ -131,7 +131,9 @@ Project checks
   the commit as 2b248f9-dirty: runs/signoff.csv had been written by the four ``--record`` runs before it.
 
 A second ``make gate-enables-all`` was started by hand in the same build while ``make signoff``'s own was
-running, so the two wrote the same folder at once. Both passed. GATE_RERUN
+running, so the two wrote the same folder at once. Both passed. After
+``make signoff`` had ended, ``make gate-enables-all`` ran again alone in the same build (180 s) and passed on all
+four builds.
 
 CI
 --
