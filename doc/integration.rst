@@ -8,7 +8,9 @@ at commit 698befb from an empty build, the build of release 1.1) unless it names
 frozen databases of run make-signoff-9 bit for bit: the partition's ``8_final.odb`` (md5 19db4386) and the top's
 ``6_final.odb`` (md5 b93141cc) are the same files as in that run's third and fourth passes. The tables marked as
 generated are written by ``make docs-tables`` from one run's databases and reports, name that run, and are renewed
-the same way from a later run.
+the same way from a later run. They are now run make-signoff-11's (commit 2b248f9, main's build with release 1.2's
+clock gating), while the prose figures are still release 1.1's: the two differ, for example, in the top's mean
+``clk`` arrival at slow (3.252 ns in the table, 3.174 ns in the prose).
 
 Views
 -----

@@ -181,6 +181,8 @@ release 1.1 passed 19 of 19 at 698befb (run ci-13).
 - The realigner's last-strobe tag check can no longer trigger at the partition's ports since the ring repair (32
   flops). The synthesis front end lost carrier 1's result on an indexed part-select write in tgrid; the mutants
   check caught it and the write is now two fixed halves. It was not reduced to a small case.
+- The integration notes' prose figures are release 1.1's (run make-signoff-10); only their generated tables are
+  renewed from run make-signoff-11.
 - The top's limit repair leaves a net whose driver's half lies on a partition (a band buffer driving the outer
   partition's pin across the inner one): no buffer can stand there.
 - The partition's hold repair on global routes stops short of its margin (RSZ-0064); every `make signoff` pass
