@@ -135,6 +135,21 @@ running, so the two wrote the same folder at once. Both passed. After
 ``make signoff`` had ended, ``make gate-enables-all`` ran again alone in the same build (180 s) and passed on all
 four builds.
 
+After the run
+-------------
+
+In the same build after ``make signoff`` had ended: ``make excerpts`` (runs/excerpts/make-signoff-11), ``make
+docs-tables``, ``make pictures-route-port`` and ``make docs-picture`` (the pictures named in the README), and ``make
+view-boundary`` on the frozen hand-off views (366 s, ``view_boundary.txt`` in the excerpts):
+
+- Every view pairs with the netlist and SPEF read: 187 partition and 348 top input pins within 0.06 fF.
+- Hold at fast: the top's view optimistic by at most 4.0 ps and the partition's by 4.7 ps, within the 12.5 ps
+  tolerance.
+- Setup at slow: the partition's view within (10.5 ps); the top's view ``FAIL``, optimistic by 16.4 ps on
+  ``scan_in[5]``, 15.2 ps on ``scan_in[9]`` and 13.8 ps on ``scan_in[4]``, 3 of its 20 paths over 12.5 ps. Release
+  1.1's frozen views were 24.6 ps optimistic on the top's ``scan_in`` (run views-6). The ECO views were not
+  compared.
+
 CI
 --
 
