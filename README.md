@@ -44,8 +44,9 @@ eco-top-reserves-1). Its four sign-offs:
 - `fta_port-eco`: `SIGNOFF PASS fta_port-eco: 31 passed`.
 - `fta_top-eco`: `SIGNOFF PASS fta_top-eco: 31 passed`.
 
-The project's own strict antenna check fails at both levels on one partition net, and release 1.2's cell area
-target for the top is missed (see Open).
+Of the project's own checks, the strict antenna check fails at both levels on one partition net and the
+comparison of the hand-off views with flat timing fails on three of the top view's `scan_in` setup paths;
+release 1.2's cell area target for the top is missed (see Open).
 
 ## Releases
 
