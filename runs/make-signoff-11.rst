@@ -147,8 +147,12 @@ view-boundary`` on the frozen hand-off views (366 s, ``view_boundary.txt`` in th
   tolerance.
 - Setup at slow: the partition's view within (10.5 ps); the top's view ``FAIL``, optimistic by 16.4 ps on
   ``scan_in[5]``, 15.2 ps on ``scan_in[9]`` and 13.8 ps on ``scan_in[4]``, 3 of its 20 paths over 12.5 ps. Release
-  1.1's frozen views were 24.6 ps optimistic on the top's ``scan_in`` (run views-6). The ECO views were not
-  compared.
+  1.1's frozen views were 24.6 ps optimistic on the top's ``scan_in`` (run views-6).
+- The same on the ECO views, netlists and SPEFs (``VIEW_BOUNDARY_VIEWS=build/views/eco``,
+  ``VIEW_BOUNDARY_TOP=build/eco/fta_top/6_final``, ``VIEW_BOUNDARY_PORT=build/eco/fta_port/8_final``, 396 s,
+  ``view_boundary_eco.txt``): every pairing passes; hold within (top 5.0 ps, partition 5.3 ps) and the
+  partition's setup within (10.7 ps); the top's setup ``FAIL``, optimistic by 21.4 ps on ``scan_in[5]``, 4 of 20
+  paths over 12.5 ps (release 1.1's ECO views: 27.6 ps, run views-7).
 
 CI
 --

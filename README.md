@@ -175,7 +175,8 @@ release 1.1 passed 19 of 19 at 698befb (run ci-13).
   65%, 50% and 15%. It signs off, and it was not changed.
 - **Hand-off views against flat timing** (`make view-boundary`, run make-signoff-11, frozen views): the top's slow
   view is optimistic by 16.4 ps on `scan_in[5]` setup, 3 of 20 paths over the 12.5 ps tolerance (release 1.1: 24.6
-  ps, run views-6); hold at fast and the partition's views are within. The ECO views were not compared. The
+  ps, run views-6), and the ECO build's by 21.4 ps, 4 of 20 (1.1: 27.6 ps); hold at fast and the partition's
+  views are within. The
   views' clock-pin lag of release 1.1 (run views-9) has a proposed fix, a clock input buffer at the partition's
   `clk` pin, that is not built.
 - `make release` has not run on main.
