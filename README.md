@@ -173,12 +173,11 @@ release 1.1 passed 19 of 19 at 698befb (run ci-13).
   Metal5 tracks in the frozen top (scripts/channel_wire_use.py). Its congestion is not relieved.
 - The partition's ECO routes with the kit's 30% reserve on every layer, where the partition's own flow reserves
   65%, 50% and 15%. It signs off, and it was not changed.
-- **Hand-off views against flat timing** (`make view-boundary`, run make-signoff-11, frozen views): the top's slow
-  view is optimistic by 16.4 ps on `scan_in[5]` setup, 3 of 20 paths over the 12.5 ps tolerance (release 1.1: 24.6
-  ps, run views-6), and the ECO build's by 21.4 ps, 4 of 20 (1.1: 27.6 ps); hold at fast and the partition's
-  views are within. The
-  views' clock-pin lag of release 1.1 (run views-9) has a proposed fix, a clock input buffer at the partition's
-  `clk` pin, that is not built.
+- **Hand-off views against flat timing** (`make view-boundary`, run make-signoff-11): the top's frozen slow view is
+  optimistic by 16.4 ps on `scan_in[5]` setup, 3 of 20 paths over the 12.5 ps tolerance (release 1.1: 24.6 ps, run
+  views-6), and the ECO build's by 21.4 ps, 4 of 20 (1.1: 27.6 ps); hold at fast and the partition's views are
+  within. The views' clock-pin lag of release 1.1 (run views-9) has a proposed fix, a clock input buffer at the
+  partition's `clk` pin, that is not built.
 - `make release` has not run on main.
 - The sign-off report of the top still lists five survivors of its mutant draw, since neither the draw nor the
   locked bench changed. Two fail the project's unit benches and three are proved to change no output (doc/
