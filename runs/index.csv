@@ -142,3 +142,4 @@ eco-top-reserves-1,2026-12-25,fta_top,"make eco-top twice on defects-build-1 pas
 top-survivors-1,2026-12-25,fta_top,"the five survivors of the mutant draw of fta_top in defects-build-1 pass 4 on the project benches at ebe48e7: draws 5 and 94 fail make wq-late and make ingress-faults on their planted faults, draws 1, 8 and 9 proved equivalent by make never-reset (26 s); the four CI steps pass in 88 s",not timed,not timed,not timed,not measured,not run,not measured,top-survivors-1.rst
 ci-19,2026-12-25,both,".ci/run in a clean clone of cf09e60 (tests of the top mutant survivors added) with an empty HOME, 05:22 to 05:39 UTC: 34 passed, 0 failed, 967 s",not measured,not measured,not measured,not measured,not run,not measured,README.md
 make-signoff-11,2026-12-25,both,"make signoff SIGNOFF_RECORD=1 of main at 2b248f9 from an empty build (three passes, the last from 04:33 to 06:33 UTC): four SIGNOFF PASS (fta_port 29, fta_top 30, fta_port-eco 31, fta_top-eco 31); flat timing, IR, transitions, gate enables and hand-off (68 views) pass; strict antenna fails on one partition net (234.6); release targets 5 of 6 (top cell area); slack columns the worst of the four builds, area the top ECO",0.067142,0.000,0.046667,0,0,429290,make-signoff-11.rst
+ci-20,2026-12-25,both,".ci/run in a clean clone of ae34cdd (make-signoff-11 records and README) with an empty HOME, 06:52 to 07:06 UTC: 34 passed, 0 failed, 857 s",not measured,not measured,not measured,not measured,not run,not measured,README.md

@@ -159,3 +159,6 @@ CI
 
 Run ci-19: ``.ci/run`` in a clean clone of cf09e60 (main with the mutant survivors' tests) with an empty HOME,
 2026-12-25 from 05:22:58 to 05:39:05 UTC (967 s): ``34 passed, 0 failed``.
+
+Run ci-20: ``.ci/run`` in a clean clone of ae34cdd (this record and the README) with an empty HOME, 2026-12-25
+from 06:52:16 to 07:06:32 UTC (857 s): ``34 passed, 0 failed``.
