@@ -240,8 +240,9 @@ Clocks and modes
      - 40 ns (25 MHz)
      - every scan chain
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` = 1 and ``test_mode`` = 1 by case analysis. Timing
-is signed off at slow_1p08V_125C for setup and at every corner for hold, with 5% OCV derates on cells and nets, a setup
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` = 1 by case analysis at both levels. The partition
+also holds ``scan_en`` = 1; the top leaves it free, so that sign-off times its paths at the shift period. Timing is
+signed off at slow_1p08V_125C for setup and at every corner for hold, with 5% OCV derates on cells and nets, a setup
 uncertainty of 0.26 ns and a hold uncertainty of 0.05 ns.
 
 The crossings are only at the top: the Gray bits and the epoch flag (synchronisers), the held epoch pair (qualified

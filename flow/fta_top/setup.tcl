@@ -73,12 +73,12 @@ proc top_stage_load {name} {
 
 # The functional SDC with the flow's own limits. scan_en is left free in the flow, as the SDC's case analysis
 # would hide its net from repair_design (a constant net gets no buffer tree: the 3,901 scan-enable pins of
-# run top-route-4 stayed on one net) and the shift paths from hold repair; sign-off holds it in each mode.
-# Left free, scan_en times at the functional period, which no mode gives it: both of sign-off's modes hold
-# it by case analysis (0 in functional mode, 1 in shift). Into samp_clk's flops, where the two
-# clocks share no edge, it read -5.986 ns at placement (run top-route-5, first try); into the partitions'
-# scan flops it was the finish stage's worst path, -0.095 ns, where sign-off times none (run
-# make-signoff-5). The flow leaves the setup of every scan_en path out and keeps their hold.
+# run top-route-4 stayed on one net) and the shift paths from hold repair. Sign-off holds scan_en at 0 in
+# functional mode and times its paths in shift, at the 40 ns shift period. Free here, it would be timed at the
+# functional period, at which no mode runs it: into samp_clk's flops, where the two clocks share no edge, it
+# read -5.986 ns at placement (run top-route-5, first try); into the partitions' scan flops it was the finish
+# stage's worst path, -0.095 ns (run make-signoff-5). The flow therefore leaves the setup of every scan_en
+# path out and keeps their hold.
 proc top_read_constraints {} {
   read_constraints $::sdc_flow
   unset_case_analysis [get_ports scan_en]
