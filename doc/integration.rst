@@ -3,14 +3,12 @@ Integration notes
 
 Cuckfield-FTA is delivered as the hardened, routed top ``fta_top`` with its four port partitions (``u_port0`` to
 ``u_port3``, each an ``fta_port``) and two counter SRAMs inside. These notes give what chip integration needs beyond
-the ports and registers of *Interface of Cuckfield-FTA*. Every figure is from run make-signoff-10 (``make signoff``
-at commit 698befb from an empty build, the build of release 1.1) unless it names another run. That run rebuilt the
-frozen databases of run make-signoff-9 bit for bit: the partition's ``8_final.odb`` (md5 19db4386) and the top's
-``6_final.odb`` (md5 b93141cc) are the same files as in that run's third and fourth passes. The tables marked as
-generated are written by ``make docs-tables`` from one run's databases and reports, name that run, and are renewed
-the same way from a later run. They are now run make-signoff-11's (commit 2b248f9, main's build with release 1.2's
-clock gating), while the prose figures are still release 1.1's: the two differ, for example, in the top's mean
-``clk`` arrival at slow (3.252 ns in the table, 3.174 ns in the prose).
+the ports and registers of *Interface of Cuckfield-FTA*. Every figure is from run make-signoff-11 (``make signoff``
+at commit 2b248f9 from an empty build) unless it names another run. Its final databases are the partition's
+``8_final.odb`` (md5 53c9ba18) and the top's ``6_final.odb`` (md5 7a0072b9), and their ECO builds' (md5 78038d98 and
+a9b77c34). Figures that the project's scripts measured again on copies of those databases name run
+integration-figures-3. The tables marked as generated are written by ``make docs-tables`` from that run's databases
+and reports, and name it.
 
 Views
 -----
@@ -30,11 +28,11 @@ Views
      - the same views of the frozen build, on the kit as installed
 
 Its manifest lists each file with its size, its md5 and the md5 of the database that it came from. In run
-make-signoff-10 it holds 68 files of 498,392,559 bytes.
+make-signoff-11 it holds 68 files of 498,615,077 bytes.
 
-We hand the ECO build's views to the chip. The updated kit bans five cells, and the frozen build still holds 919
-of them in each partition and 1,055 in the top's own logic (run make-signoff-10, counted by each ECO step on the
-frozen database before it changes anything). The ECO build holds none, and its SPEFs carry the 12% higher
+The ECO build's views are the ones for the chip. The updated kit bans five cells, and the frozen build holds 950 of
+them in each partition and 1,020 in the top's own logic (counted by each ECO step on the frozen database before it
+changes anything). The ECO build holds none, and its SPEFs carry the 12% higher
 capacitance of Metal2 to Metal5. The frozen views stay for comparison: they are the design that the RTL
 freeze rebuilds, and the ECO build's sign-off judges its changes against them.
 
@@ -53,7 +51,7 @@ freeze rebuilds, and the ECO build's sign-off judges its changes against them.
   ``clk`` with the late derate inside the arcs, and are not handed over.
 * ``fta_top.lef`` blocks Metal1 to TopMetal2 over the whole die, so the chip routes nothing across the block. Its
   signal pins are on Metal3 and its supply pins are the TopMetal2 straps below. The frozen and ECO builds' abstracts
-  are still the same file (md5 f86f09ec for the top and 434123f9 for the partition, run make-signoff-10).
+  are the same file (md5 f86f09ec for the top and 434123f9 for the partition).
 * ``fta_port.func.sdc`` and ``fta_port.shift.sdc`` (and the top's) are the project's constraints. They take the
   port budgets' reference from sign-off's SDC library (``at_mean_arrival``, see Clocks), which picks the register
   nearest the mean clock arrival, and give its clock pin as ``-reference_pin``. The chip reads the plain files
@@ -66,80 +64,68 @@ freeze rebuilds, and the ECO build's sign-off judges its changes against them.
   and sign-off read (the platform's copy). Sign-off extracts its own SPEF, so its reference arrival can differ
   from the plain file's by the difference between the two extractions. A chip that times the block on other
   parasitics should write the files again from those.
-* ``make handoff`` reads each plain file back on the same netlist and SPEF and compares it with the project's
-  SDC, for setup at slow and hold at fast in both modes. The ten worst paths, the ten worst from inputs, the ten
-  worst to outputs and the worst slack through each port must agree within 1 ps, or the target fails (tables in
-  build/handoff/sdc_check). In run make-signoff-10 all 16 checks, of both levels in both builds, agreed within
-  0.05 ps. A reference moved by 5 ps, and the ``iq_*`` output delay alone moved by 5 ps, both failed in run
-  handoff-sdc-1 (``make handoff-sdc-faults``, on the frozen partition).
+* ``make handoff`` reads each plain file back on the same netlist and SPEF and compares it with the project's SDC,
+  for setup at slow and hold at fast in both modes. The ten worst paths, the ten worst from inputs, the ten worst to
+  outputs and the worst slack through each port must agree within 1 ps, or the target fails (tables in
+  build/handoff/sdc_check). All 16 checks, of both levels in both builds, agreed within 0.05 ps. A reference moved
+  by 5 ps, and the ``iq_*`` output delay alone moved by 5 ps, both failed in run handoff-sdc-1 (``make
+  handoff-sdc-faults``, on the frozen partition).
 
 The hand-off Liberty views are held to flat timing on each class's ten worst boundary paths, setup at slow and hold
 at fast, within 12.5 ps of optimism (``make view-boundary``; the tolerance is derived in *Timing correlation
-between the flow, sign-off and flat timing*, section Tolerance). The views lump the partition's clock net into its
-``clk`` pin, and the top's clock then reaches the partitions 14.5 to 17.4 ps late on the early side at slow,
-against flat timing (run views-2), which makes setup into the partitions optimistic. A chip that times the block
-from these views adds the guard band below to the setup checks named, and the 12.5 ps tolerance to every other
-check. Typical was not compared; the slow figures serve for it.
+between the flow, sign-off and flat timing*, section Tolerance). ``make view-boundary`` ran on both builds' views
+after run make-signoff-11. Every hold path and every path of the partition's view is within the tolerance. Setup at
+slow on the top's ``scan_in`` inputs is not: 3 of the top view's 20 paths are over it in the frozen build and 4 in
+the ECO build. A chip that times the block from these views adds the guard band below to the setup checks named,
+and the 12.5 ps tolerance to every other check. Typical was not compared; the slow figures serve for it.
 
-.. list-table:: Guard bands of the Liberty views, runs views-2 (make-signoff-7's builds), views-6 and views-7 (release 1.1)
+.. list-table:: Guard bands of the Liberty views, make view-boundary on run make-signoff-11's views
    :header-rows: 1
 
    * - view
      - corner, check
      - port group
-     - worst optimism
+     - worst optimism, frozen / ECO
      - guard band
    * - ``fta_port``
      - slow, setup
-     - every input pin (the checks of ``rst_n``, ``reg_addr[*]``, ``tg_remain[*]`` and ``tg_next_tag[*]`` among
-       the ten worst)
-     - 26.5 ps (views-7, ECO build; 24.9 ps frozen, views-6)
-     - 27 ps (24 ps until release 1.0)
+     - inputs (``tg_next_tag[*]`` the worst)
+     - 10.5 ps / 10.7 ps
+     - none beyond the tolerance
    * - ``fta_port``
      - slow, setup
      - outputs
-     - pessimistic by 6.5 ps or more
-     - none
+     - 2.0 ps / pessimistic by 0.5 ps or more
+     - none beyond the tolerance
    * - ``fta_port``
      - fast, hold
      - inputs and outputs
-     - 7.1 ps
+     - 4.7 ps / 5.3 ps
      - none beyond the tolerance
    * - ``fta_top``
      - slow, setup
      - inputs whose paths end in a partition (``scan_in[*]``, ``rx{p}_*``)
-     - 27.6 ps (views-7, ECO build; 24.6 ps frozen, views-6)
-     - 28 ps (26 ps until release 1.0)
+     - 16.4 ps / 21.4 ps, both on ``scan_in[5]``
+     - 22 ps
    * - ``fta_top``
      - slow, setup
      - outputs
-     - pessimistic by 12.0 ps or more
+     - pessimistic by 2.5 ps / 1.4 ps or more
      - none
    * - ``fta_top``
      - fast, hold
-     - inputs and outputs (``iq2_*`` the worst)
-     - 11.9 ps
+     - inputs and outputs
+     - 4.0 ps / 5.0 ps
      - none beyond the tolerance
 
-Run views-4 compared the views of make-signoff-8's builds (release 1.0) the same way. It measured 17.8 ps on the
-partition's inputs and 20.5 ps on the top's inputs at slow, and at most 8.8 ps on every hold path, all inside the
-bands of release 1.0 (24 and 26 ps, from run views-2). Runs views-6 and views-7 compared release 1.1's views
-(make-signoff-10), frozen and ECO. Every hold path is within the tolerance (worst 12.0 ps, the ECO top). Setup
-at slow reads 24.9 and 26.5 ps into the partitions and 24.6 and 27.6 ps on the top's ``scan_in`` inputs, three
-of them outside release 1.0's bands. At slow the views put the clock at the partitions' ``clk`` pins 18.4 to
-21.9 ps later than flat timing, against 8.2 to 12.0 ps in views-4 and views-5. The partition's ``clk`` port net
-runs to three ``sg13g2_buf_16``, the farthest (``sram_clock_buffer``) 765 um from the pin by Manhattan distance,
-and the views give the pin 0.1506 pF (frozen) and 0.1657 pF (ECO), lumped there. Release 1.0 rebuilt at its
-commit has the same loads on that net (0.1515 pF) and the same top partition clock buffers, and lags by 7.9 to
-8.9 ps (run views-8). The lag is made at the top's two partition clock buffers (``sg13g2_buf_16``), which see
-each partition's net as one capacitance at the pin with the views, and through the partition's wire
-resistance in flat timing. At slow their effective capacitance is 0.335 against 0.281 pF and their delay 19.1 ps
-longer in release 1.1, against 13.3 ps longer in 1.0 (run views-9). It grew because release 1.1's top routes
-those nets over a TopMetal1 track 174 to 187 um nearer the buffers, so less resistance (408 against 561 ohm to
-the far pin) shields the far partition's lumped pin. About 4 ps more is where flat timing reads the pin, an
-antenna diode that sat further down the partition's wire in 1.0. A clock input buffer at the partition's ``clk``
-pin would leave the pin only that buffer's input to lump. The bands above are widened to cover release 1.1's
-largest figures, rounded up to the next ps.
+The guard band is the worst optimism of either build, rounded up to the next ps. The ten worst top inputs at slow
+are ``rst_n``, ``cfg_tx_tready`` and eight ``scan_in`` bits in both builds. No ``rx{p}_*`` path is among them: the
+band is given to them as paths of the same kind, not from a measurement of their own. The views lump the partition's
+clock net into its ``clk`` pin. At slow they put the top's clock at the partitions' ``clk`` pins 7.6 to 9.6 ps later
+than flat timing in the frozen build and 8.7 to 11.3 ps later in the ECO build, which makes setup into the
+partitions optimistic by as much. The rest of the ``scan_in`` paths' optimism was not traced. A clock input buffer
+at the partition's ``clk`` pin would leave the pin only that buffer's input to lump; the partition does not have
+one.
 
 Pins
 ----
@@ -161,7 +147,7 @@ supply pins up to them, and the counter SRAMs through TopMetal1 straps over each
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add. Each partition has
 1.5% from its TopMetal1 pins down, and the top has the other 1.5%, from the feed points down to those pins.
 
-.. list-table:: Static IR drop, run make-signoff-10
+.. list-table:: Static IR drop, run make-signoff-11
    :header-rows: 1
 
    * - rail
@@ -170,14 +156,14 @@ The static IR-drop limit of 3% per rail is shared between the levels, since thei
      - sum
      - limit
    * - ``VDD``
-     - 0.067%
-     - 0.175%
-     - 0.243%
+     - 0.049%
+     - 0.100%
+     - 0.149%
      - 3%
    * - ``VSS``
-     - 0.078%
-     - 0.287%
-     - 0.365%
+     - 0.075%
+     - 0.146%
+     - 0.221%
      - 3%
 
 Each level's figure is its sign-off ``ir`` check, and the sum is scripts/sum_ir_drop.py (``make ir-sum``) on the
@@ -186,9 +172,9 @@ two sign-off reports.
 The top's analysis feeds the straps from a flip-chip bump array of 200 um pitch, ``VDD`` and ``VSS`` alternating in
 a checkerboard, each bump on the nearest TopMetal2 strap of its net at the bump's x. That gives 105 ``VDD`` and 104
 ``VSS`` feed points, held as ideal sources (the sign-off configuration's ``[power]`` table, printed by
-scripts/top_feed_points.tcl from the top's grid). On the grid of run make-signoff-10 the script gives the same
+scripts/top_feed_points.tcl from the top's grid). On the grid of run make-signoff-11 the script gives the same
 count, but one ``VSS`` bump, at x 1914.80 um, lands on a strap piece at y 1786.00 um in place of the
-configuration's strap at 1761.48 um (run integration-figures-2). The drop in the chip's own supply network up to
+configuration's strap at 1761.48 um (run integration-figures-3). The drop in the chip's own supply network up to
 those points is in neither figure, and is the chip's to budget. A chip that feeds the straps another way, for
 example from the die edges only, must run the top's IR analysis again with its own feed points.
 
@@ -202,45 +188,43 @@ asynchronous to it. It clocks only the time grid's sample counter and epoch capt
 .. include:: generated/clocks.rst
 
 Every port budget counts from the mean clock arrival at the block's registers (``at_mean_arrival``), not from the
-clock pin. Sign-off's mean arrival of ``clk`` in ``func`` at slow is 3.174 ns after the pin (run make-signoff-10,
-the top's sign-off figure ``clock_arrival_clk_func_slow_1p08V_125C_ns``). An input budget of 3.4 ns therefore means
-that the data, launched by a chip register clocked at that mean arrival, reaches the block's pin within 3.4 ns of
-that edge. An output budget of 4.6 ns means that the chip's register, clocked at that mean arrival, needs the data
-4.6 ns before its edge. Minimum delays are 0.0 ns against the same reference. The chip meets the budgets when its
-clock reaches the MAC's and the modulator's registers at the block's mean arrival. A chip tree that clocks them *d*
-ns later takes *d* ns from every input budget and gives it to every output budget, and the reverse for earlier,
+clock pin. Sign-off's mean arrival of ``clk`` in ``func`` at slow is 3.252 ns after the pin (the top's sign-off
+figure ``clock_arrival_clk_func_slow_1p08V_125C_ns``, in the first table above). An input budget of 3.4 ns therefore
+means that the data, launched by a chip register clocked at that mean arrival, reaches the block's pin within 3.4 ns
+of that edge. An output budget of 4.6 ns means that the chip's register, clocked at that mean arrival, needs the
+data 4.6 ns before its edge. Minimum delays are 0.0 ns against the same reference. The chip meets the budgets when
+its clock reaches the MAC's and the modulator's registers at the block's mean arrival. A chip tree that clocks them
+*d* ns later takes *d* ns from every input budget and gives it to every output budget, and the reverse for earlier,
 with the hold margins moving the other way.
 
-Each Liberty view gives every clock port a min and max clock tree path: the earliest and latest arrival at the
-clock pins of the flip-flops that the port clocks, measured in the session that writes the view, on the build's
-extracted wires with propagated clocks. Each arrival is taken midway between early and late, which with the SDC's
-even derates is the arrival without derates. The path starts from a step at the clock pin, as the views' arcs do,
-so a chip driver with a slow edge adds its own delay. The SDC's ``sg13g2_buf_2`` driving cell adds 0.47 to 0.48 ns
-at slow in run make-signoff-10: the partition's clock measure (scripts/measure_clock.tcl), which keeps that driving
-cell, gives 2.150 to 2.723 ns, and the partition's view from the flow's finish stage 1.680 to 2.245 ns. In the
-final top of run make-signoff-10 the partition clock pins see a rising slew of 0.1961 to 0.2670 ns at slow
-(scripts/measure_partition_clock_slew.tcl), which makes the flip-flops' clock 0.090 to 0.123 ns later than the
-clock tree paths give (scripts/measure_clock_slew_delay.tcl on the partition's final database and slow SPEF). Both
-scripts ran in run integration-figures-2 on copies of that run's databases. The views' checks and arcs take that
-slew from their tables, but the clock tree paths do not: in the top's view the partitions' flip-flops count that
-much early. The SRAMs' clock pins sit on an early branch of their own and are left out. In the top's view the
-partitions' flip-flops count through the partition view's clock tree paths. ``make handoff`` times each hand-off
-netlist, SPEF and ``func`` SDC again and fails when a view's clock tree path differs from that build's insertion by
-more than 10 ps. The views must be read with propagated clocks. With an ideal clock, OpenSTA puts the view's
-registers at zero and so its clock pin one clock tree path early: on the placed top's view of run top-view-1 that
-moved the checks by about 3.0 ns and the clock-to-output arcs by about 4.2 ns.
+Each Liberty view gives every clock port a min and max clock tree path: the earliest and latest arrival at the clock
+pins of the flip-flops that the port clocks, measured in the session that writes the view, on the build's extracted
+wires with propagated clocks. Each arrival is taken midway between early and late, which with the SDC's even derates
+is the arrival without derates. The path starts from a step at the clock pin, as the views' arcs do, so a chip
+driver with a slow edge adds its own delay. The SDC's ``sg13g2_buf_2`` driving cell adds 0.42 ns at slow: the
+partition's clock measure (scripts/measure_clock.tcl), which keeps that driving cell, gives 2.264 to 2.912 ns, and
+the partition's view from the flow's finish stage 1.842 to 2.490 ns. In the final top the partition clock pins see a
+rising slew of 0.1866 to 0.3022 ns at slow (scripts/measure_partition_clock_slew.tcl), which makes the flip-flops'
+clock 0.088 to 0.142 ns later than the clock tree paths give (scripts/measure_clock_slew_delay.tcl on the
+partition's final database and slow SPEF, late arrivals). Both scripts ran in run integration-figures-3. The views'
+checks and arcs take that slew from their tables, but the clock tree paths do not: in the top's view the partitions'
+flip-flops count that much early. The SRAMs' clock pins sit on an early branch of their own and are left out. In the
+top's view the partitions' flip-flops count through the partition view's clock tree paths. ``make handoff`` times
+each hand-off netlist, SPEF and ``func`` SDC again and fails when a view's clock tree path differs from that build's
+insertion by more than 10 ps. The views must be read with propagated clocks. With an ideal clock, OpenSTA puts the
+view's registers at zero and so its clock pin one clock tree path early: on the placed top's view of run top-view-1
+that moved the checks by about 3.0 ns and the clock-to-output arcs by about 4.2 ns.
 
-In run make-signoff-10 the partition's view, written by the flow's finish stage from its final database, gives
-``clk`` 1.680 / 2.245 ns (rising edge) at slow, 1.078 / 1.469 ns at typ and 0.738 / 1.037 ns at fast, over its
-4,169 flip-flops. write_timing_model's own min was 0.245 ns at slow, the arrival at the SRAMs' clock pins
-(0.245 to 0.249 ns).
-The top's hand-off view of the frozen build gives ``clk`` 2.438 / 3.288 ns (rising edge) at slow and
-1.137 / 1.541 ns at fast, over 3,818 flip-flops and the four partitions, and ``samp_clk`` 0.702 / 0.712 ns and
-0.310 / 0.320 ns over 62 flip-flops (run make-signoff-10). ``make handoff`` found the clock tree paths of every
-hand-off view within 0.00001 ns of its build's insertion. The top's own clock measure
-(scripts/measure_clock_top.tcl) adds the partition view's max clock tree path to the arrival at the partition's
-pin. The balance that it reports is therefore taken against the partition's latest flip-flop, 0.270 ns after
-their mean at slow (run make-signoff-10, scripts/measure_clock.tcl: 2.723 ns against a mean of 2.453 ns).
+The partition's view, written by the flow's finish stage from its final database, gives ``clk`` the clock tree
+paths in the second table above (rising edge), over its 4,222 flip-flops: 1.842 / 2.490 ns at slow.
+write_timing_model's own min was 0.227 ns at slow, the arrival at the SRAMs' clock pins (0.227 to 0.233 ns).
+The top's hand-off view of the frozen build gives the paths in the first table (rising edge): ``clk`` 2.531 /
+3.705 ns at slow, over 3,853 flip-flops and the four partitions, and ``samp_clk`` 0.789 / 0.809 ns over 62
+flip-flops. ``make handoff`` found the clock tree paths of every hand-off view within 0.00001 ns of its build's
+insertion. The top's own clock measure (scripts/measure_clock_top.tcl) adds the partition view's max clock tree
+path to the arrival at the partition's pin. The balance that it reports is therefore taken against the
+partition's latest flip-flop, 0.316 ns after their mean at slow (scripts/measure_clock.tcl: 2.912 ns against a
+mean of 2.596 ns).
 
 .. list-table:: Port budgets in ``func``, from the mean clock arrival
    :header-rows: 1
@@ -303,17 +287,17 @@ below was flushed end to end by the scan shift bench, on netlists written from t
 
 .. include:: generated/scan_fta_port.rst
 
-Chain 16 holds 3,818 flops against 1,042 or 1,043 in each partition chain and 62 in chain 17, so it sets the shift
-time of one load. In run make-signoff-10 the scan flush (``make dft-checks``) traced and measured those lengths and
-passed on all 18 chains of the top and the 4 of the partition, with 0 mismatches and 0 unknown bits.
+Chain 16 holds 3,853 flops against 1,055 or 1,056 in each partition chain and 62 in chain 17, so it sets the shift
+time of one load. The scan flush (``make dft-checks``) traced and measured those lengths and passed on all 18 chains
+of the top and the 4 of the partition, with 0 mismatches and 0 unknown bits.
 
 Size
 ----
 
 .. include:: generated/cells.rst
 
-The synthesized netlists' cells come to 66,661 (run make-signoff-10, sign-off's ``synth_cells``: 13,155 in each
-partition and 14,041 in the top's own logic, SRAMs and partitions left out). That is under the total estimate of
+The synthesized netlists' cells come to 63,755 (sign-off's ``synth_cells``: 12,602 in each partition and 13,347 in
+the top's own logic, SRAMs and partitions left out). That is under the total estimate of
 77,000, though the top's own cells are over its estimate of 9,000. Sign-off counts the synthesized netlist as
 written, and the table counts the cells of that netlist that remain in the final database, after the floorplan
 stage has removed the synthesized buffers. The placed totals are over every estimate because of the cells that the
@@ -326,9 +310,10 @@ ECO build
 The ECO build applies the late kit update to each level's frozen final database (*Late kit update by ECO*). The
 outline, the pins, the abstracts and the RTL are the frozen build's. What differs:
 
-* Every banned instance is replaced by allowed cells of the same function: 919 in each partition and 1,055 in the
-  top. Each level's ECO step finds 0 left in its final database (``BANNED pass``). Timing is repaired under the
-  updated kit and the changed nets are routed again.
+* Every banned instance is replaced by allowed cells of the same function: 950 in each partition (242
+  ``sg13g2_xor2_1``, 415 ``sg13g2_xnor2_1``, 293 ``sg13g2_mux4_1``) and 1,020 in the top (454 ``sg13g2_xor2_1``, 566
+  ``sg13g2_xnor2_1``). Each level's ECO step finds 0 left in its final database (``BANNED pass``). Timing is
+  repaired under the updated kit and the changed nets are routed again.
 * The SPEFs and Liberty views are extracted and written with the 12% higher capacitance of Metal2 to Metal5.
 * The SDC files are the same.
 
@@ -336,7 +321,7 @@ Both ECO builds sign off under the same limits as the frozen builds. Each sign-o
 lists ``record`` as not applicable, so no count below includes it. The setup slack is the worst of both modes at
 slow, and the hold slack the worst at fast.
 
-.. list-table:: Sign-off of the frozen and ECO builds, run make-signoff-10
+.. list-table:: Sign-off of the frozen and ECO builds, run make-signoff-11
    :header-rows: 1
 
    * - figure
@@ -350,38 +335,38 @@ slow, and the hold slack the worst at fast.
      - ``SIGNOFF PASS``, 30 passed
      - ``SIGNOFF PASS``, 31 passed
    * - setup slack
-     - +0.25975 ns
-     - +0.088312 ns
-     - +0.17254 ns
-     - +0.17396 ns
+     - +0.067142 ns
+     - +0.155802 ns
+     - +0.126565 ns
+     - +0.122308 ns
    * - hold slack
-     - +0.093551 ns
-     - +0.08389 ns
-     - +0.051524 ns
-     - +0.045216 ns
+     - +0.087142 ns
+     - +0.09487 ns
+     - +0.050017 ns
+     - +0.046667 ns
    * - power in the sign-off workload, typ
-     - 27.31 mW
-     - 27.91 mW
-     - 131.02 mW
-     - 133.75 mW
+     - 16.66 mW
+     - 17.17 mW
+     - 75.60 mW
+     - 77.80 mW
    * - cell area
-     - 471,964 um2
-     - 479,744 um2
-     - 409,811 um2
-     - 412,277 um2
+     - 453,344 um2
+     - 471,860 um2
+     - 426,377 um2
+     - 429,292 um2
    * - placed cells (sign-off's ``placed_cells``)
-     - 19,683
-     - 21,104
-     - 19,220
-     - 20,305
+     - 19,079
+     - 20,550
+     - 19,215
+     - 20,306
 
 The top's power includes its four partitions.
 
 ``make handoff`` counts the instances that each ECO build changed against its frozen final database, matched by
-name, with fill left out (scripts/count_eco_changes.py, committed as runs/eco-changes.make-signoff-10.txt). The
+name, with fill left out (scripts/count_eco_changes.py, committed as runs/eco-changes.make-signoff-11.txt). The
 instance counts include the SRAMs and, in the top, the four partitions.
 
-.. list-table:: Instances changed by the ECO, run make-signoff-10
+.. list-table:: Instances changed by the ECO, run make-signoff-11
    :header-rows: 1
 
    * - level
@@ -392,64 +377,65 @@ instance counts include the SRAMs and, in the top, the four partitions.
      - resized
      - moved
    * - ``fta_port``
-     - 19,687
-     - 21,108
-     - 2,943 (33)
-     - 1,522
-     - 66
-     - 11
+     - 19,083
+     - 20,554
+     - 3,033 (22)
+     - 1,562
+     - 84
+     - 23
    * - ``fta_top``
-     - 19,226
-     - 20,311
-     - 2,141 (7)
-     - 1,056
-     - 53
-     - 12
+     - 19,221
+     - 20,312
+     - 2,112 (15)
+     - 1,021
+     - 89
+     - 15
 
 Every moved instance was also resized. Sign-off's own ``cells_added`` leaves the antenna diodes out, so it reads
-2,910 for the partition and 2,134 for the top. The partition's removed instances are the 919 banned cells, the
-601 buffers of the frozen ``scan_en`` tree, which the ECO builds again, and 2 wire buffers. The top's are the 1,055
-banned cells and one fanout buffer.
+3,011 for the partition and 2,097 for the top. The partition's removed instances are the 950 banned cells, the
+611 buffers of the frozen ``scan_en`` tree, which the ECO builds again with 611 of its own, and one buffer that
+timing repair removed. The top's are the 1,020 banned cells and one buffer that timing repair removed.
 
 SRAM power
 ----------
 
 Sign-off's power reads the typical Liberty and weighs each state-dependent energy of an SRAM's ``A_CLK`` pin by the
 duties of ``A_MEN``, ``A_WEN`` and ``A_REN`` taken one by one. A bank's enables rise together for one access, so
-that weighting gives far fewer read and write edges than the workload makes. We counted each macro's clock edges
-by enable state in the locked benches' workload runs of release 1.1's RTL, and priced them at the same Liberty's
-``A_CLK`` energies (typ_1p20V_25C: 68.90 pJ a read and 80.02 pJ a write in the 512x64 banks, 26.01 and 33.45 pJ in
-the 256x32 counter SRAMs) at 117.5 MHz (``make sram-access-energy``, run sram-access-energy-1). These are estimates
-at the typical corner. Address, data and leakage energy are left out of the access figure and are in sign-off's.
+that weighting gives far fewer read and write edges than the workload makes. ``make sram-access-energy`` counts each
+macro's clock edges by enable state in the locked benches' workload runs of the build's RTL, and prices them at the
+same Liberty's ``A_CLK`` energies (typ_1p20V_25C: 68.90 pJ a read and 80.02 pJ a write in the 512x64 banks, 26.01
+and 33.45 pJ in the 256x32 counter SRAMs) at 117.5 MHz. It ran at commit 2b248f9 beside run make-signoff-11's
+sign-off power, in run integration-figures-3. These are estimates at the typical corner. Address, data and leakage
+energy are left out of the access figure and are in sign-off's.
 
-.. list-table:: SRAM power on the workload, access-based and sign-off's, run sram-access-energy-1
+.. list-table:: SRAM power on the workload, access-based and sign-off's, run integration-figures-3
    :header-rows: 1
 
    * - macros
      - reads per 1,400 cycles
      - writes per 1,400 cycles
      - access-based
-     - sign-off (make-signoff-10)
+     - sign-off (make-signoff-11)
    * - ``fta_port``, one bank
      - 97.7 to 98.2
      - 115.4 to 115.5
      - 1.340 to 1.344 mW
-     - 0.256 to 0.257 mW
+     - 0.249 mW
    * - ``fta_port``, four banks
      - 391.9
      - 461.8
      - 5.368 mW
-     - 1.025 mW
+     - 0.995 mW
    * - ``fta_top``, two counter SRAMs
      - 12.5
      - 37.5
      - 0.226 mW
-     - 0.222 mW
+     - 0.223 mW
 
 In a bank, sign-off's weighting puts 1.2% of the edges in the write state and 1.0% in the read state, where the
 workload has 8.3% and 7.0%. Its ``A_CLK`` term is then 0.207 mW against the accesses' 1.344 mW, and the address,
-data and enable pins and leakage bring it to 0.257 mW. A partition's SRAM accesses alone take 5.368 mW, 4.343 mW
-above the whole SRAM figure inside sign-off's 27.31 mW. The counter SRAMs agree only because two errors offset:
+data and enable pins and leakage bring it to 0.249 mW. A partition's SRAM accesses alone take 5.368 mW, 4.373 mW
+above the whole SRAM figure inside sign-off's 16.66 mW. The counter SRAMs agree only because two errors offset:
 their ``A_WEN`` and ``A_REN`` alternate every cycle while ``A_MEN`` is low, and the weighting's missing writes are
 made up by read-and-write states that do not occur.
 
@@ -458,20 +444,11 @@ therefore keep the enables' waveforms, or sign-off's SRAM power moves while the 
 workload each partition's banks make 142.0 reads and 792.7 writes per 1,400 cycles (6.144 mW a partition), which
 no sign-off figure covers, since the top's power adds the partitions' own sign-off figures.
 
-Release 1.2's clock-gated RTL keeps every bank's ``A_MEN``, ``A_WEN`` and ``A_REN`` waveform cycle for cycle
-(tests/unit/port/compare_outputs.sh), and its workload accesses are release 1.1's to the digit: 391.9 reads and
-461.8 writes per 1,400 cycles, 5.368 mW from the accesses (run sram-access-energy-2). Sign-off's SRAM figure of its
-partition is 0.995 mW (run gated-build-1), 0.030 mW below release 1.1's, since the banks' address and write data
-now hold between accesses behind their request gates.
-
 Open
 ----
 
-* The Liberty views are optimistic for setup at slow on paths into the partitions, by the lumped clock pin,
-  beyond their 12.5 ps tolerance; the guard bands are in Views. Release 1.1's views measured up to 26.5 ps into
-  the partitions and 27.6 ps on the top's inputs (runs views-6 and views-7), outside release 1.0's bands of 24
-  and 26 ps; the bands were widened to 27 and 28 ps. The clock pins' lag against flat timing doubled from
-  release 1.0. It is made at the top's partition clock buffers by the lumped pin, and grew with release 1.1's
-  shorter, less resistive top route to the far partitions (run views-9). The partition's clock stage does not
-  yet buffer the ``clk`` pin.
+* The Liberty views are optimistic for setup at slow on the top's ``scan_in`` inputs beyond their 12.5 ps
+  tolerance: 16.4 ps in the frozen build and 21.4 ps in the ECO build. The guard band of 22 ps is in Views. The
+  views lump the partition's clock net into its ``clk`` pin, which accounts for 7.6 to 11.3 ps at the pins; the
+  rest was not traced. The partition's clock stage does not buffer the ``clk`` pin.
 * The top's clock measure balances against the partition's latest flip-flop, not its mean (see Clocks).

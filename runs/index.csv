@@ -143,3 +143,4 @@ top-survivors-1,2026-12-25,fta_top,"the five survivors of the mutant draw of fta
 ci-19,2026-12-25,both,".ci/run in a clean clone of cf09e60 (tests of the top mutant survivors added) with an empty HOME, 05:22 to 05:39 UTC: 34 passed, 0 failed, 967 s",not measured,not measured,not measured,not measured,not run,not measured,README.md
 make-signoff-11,2026-12-25,both,"make signoff SIGNOFF_RECORD=1 of main at 2b248f9 from an empty build (three passes, the last from 04:33 to 06:33 UTC): four SIGNOFF PASS (fta_port 29, fta_top 30, fta_port-eco 31, fta_top-eco 31); flat timing, IR, transitions, gate enables and hand-off (68 views) pass; strict antenna fails on one partition net (234.6); release targets 5 of 6 (top cell area); slack columns the worst of the four builds, area the top ECO",0.067142,0.000,0.046667,0,0,429290,make-signoff-11.rst
 ci-20,2026-12-25,both,".ci/run in a clean clone of ae34cdd (make-signoff-11 records and README) with an empty HOME, 06:52 to 07:06 UTC: 34 passed, 0 failed, 857 s",not measured,not measured,not measured,not measured,not run,not measured,README.md
+integration-figures-3,2026-12-25,both,"integration notes' prose brought to make-signoff-11 (2b248f9): figures read from its build; 7 script sessions on copies of its databases (partition clock slews 0.1866 to 0.3022 ns, their delay 0.088 to 0.142 ns, feed points 105 and 104) and make sram-access-energy beside its sign-off power (0.995 mW a partition); view guard bands from its make view-boundary (top inputs 22 ps)",not measured,not measured,not measured,not measured,not run,not measured,integration-figures-3.rst

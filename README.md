@@ -177,8 +177,8 @@ release 1.1 passed 19 of 19 at 698befb (run ci-13).
 - **Hand-off views against flat timing** (`make view-boundary`, run make-signoff-11): the top's frozen slow view is
   optimistic by 16.4 ps on `scan_in[5]` setup, 3 of 20 paths over the 12.5 ps tolerance (release 1.1: 24.6 ps, run
   views-6), and the ECO build's by 21.4 ps, 4 of 20 (1.1: 27.6 ps); hold at fast and the partition's views are
-  within. The views' clock-pin lag of release 1.1 (run views-9) has a proposed fix, a clock input buffer at the
-  partition's `clk` pin, that is not built.
+  within. The integration notes give chip timing a guard band of 22 ps on those inputs. A clock input buffer at the
+  partition's `clk` pin, proposed against the views' clock-pin lag (7.6 to 11.3 ps at slow), is not built.
 - `make release` has not run on main.
 - The sign-off report of the top still lists five survivors of its mutant draw, since neither the draw nor the
   locked bench changed. Two fail the project's unit benches and three are proved to change no output (doc/
@@ -186,8 +186,6 @@ release 1.1 passed 19 of 19 at 698befb (run ci-13).
 - The realigner's last-strobe tag check can no longer trigger at the partition's ports since the ring repair (32
   flops). The synthesis front end lost carrier 1's result on an indexed part-select write in tgrid; the mutants
   check caught it and the write is now two fixed halves. It was not reduced to a small case.
-- The integration notes' prose figures are release 1.1's (run make-signoff-10); only their generated tables are
-  renewed from run make-signoff-11.
 - The top's limit repair leaves a net whose driver's half lies on a partition (a band buffer driving the outer
   partition's pin across the inner one): no buffer can stand there.
 - The partition's hold repair on global routes stops short of its margin (RSZ-0064); every `make signoff` pass
