@@ -144,3 +144,4 @@ ci-19,2026-12-25,both,".ci/run in a clean clone of cf09e60 (tests of the top mut
 make-signoff-11,2026-12-25,both,"make signoff SIGNOFF_RECORD=1 of main at 2b248f9 from an empty build (three passes, the last from 04:33 to 06:33 UTC): four SIGNOFF PASS (fta_port 29, fta_top 30, fta_port-eco 31, fta_top-eco 31); flat timing, IR, transitions, gate enables and hand-off (68 views) pass; strict antenna fails on one partition net (234.6); release targets 5 of 6 (top cell area); slack columns the worst of the four builds, area the top ECO",0.067142,0.000,0.046667,0,0,429290,make-signoff-11.rst
 ci-20,2026-12-25,both,".ci/run in a clean clone of ae34cdd (make-signoff-11 records and README) with an empty HOME, 06:52 to 07:06 UTC: 34 passed, 0 failed, 857 s",not measured,not measured,not measured,not measured,not run,not measured,README.md
 integration-figures-3,2026-12-25,both,"integration notes' prose brought to make-signoff-11 (2b248f9): figures read from its build; 7 script sessions on copies of its databases (partition clock slews 0.1866 to 0.3022 ns, their delay 0.088 to 0.142 ns, feed points 105 and 104) and make sram-access-energy beside its sign-off power (0.995 mW a partition); view guard bands from its make view-boundary (top inputs 22 ps)",not measured,not measured,not measured,not measured,not run,not measured,integration-figures-3.rst
+ci-21,2026-12-25,both,".ci/run in a clean clone of d1a4f70 (the spec's shift sentence, the top flow comment and the integration notes' figures) with an empty HOME, 08:32 to 08:47 UTC: 34 passed, 0 failed, 903 s",not measured,not measured,not measured,not measured,not run,not measured,README.md

@@ -138,9 +138,8 @@ partition's outputs and SRAM control pins with release 1.1's RTL, the unit bench
 (nibbles, payload size and padding), the time grid, its reloads and the window sweep around a strobe, the proof
 that the three lost resets among the top's surviving mutants change no output, the top
 bench from 24 random starts, and the planted faults of the project's own checks, and ends with a line
-`N passed, N failed`. It passed 34 of 34 at ae34cdd in a clean clone with an empty HOME in 857 s (run ci-20) and at cf09e60 in 967 s
-(run ci-19);
-release 1.1 passed 19 of 19 at 698befb (run ci-13).
+`N passed, N failed`. It passed 34 of 34 at d1a4f70 in a clean clone with an empty HOME in 903 s (run ci-21) and at
+ae34cdd in 857 s (run ci-20); release 1.1 passed 19 of 19 at 698befb (run ci-13).
 
 ## Documents
 
