@@ -47,7 +47,7 @@ eco-kit: $(ECO_KIT)/kit.json ## the updated kit in build/eco/kit: dont-use list,
 ECO_PORT_OPENROAD := ECO_SOURCE=$(ECO_PORT)/frozen.odb $(ECO_OPENROAD)
 # The flow libraries and the SDC that the sessions read are stamped too, so that a change such as the cell
 # Liberty that kit_liberty gives runs the ECO again
-ECO_PORT_FLOW := $(foreach library,kit stage checks report scan ties eco connectivity,flow/lib/$(library).tcl) flow/fta_port/eco.tcl \
+ECO_PORT_FLOW := $(foreach library,kit stage checks report scan ties eco connectivity diodes,flow/lib/$(library).tcl) flow/fta_port/eco.tcl \
   eco/scan_enable_tree.tcl eco/limit_repair.tcl \
   flow/fta_port/setup.tcl constraints/fta_port.func.sdc
 $(ECO_PORT)/stamps/eco.md5: $(ECO_KIT)/kit.json ECO_FORCE
@@ -96,7 +96,7 @@ eco-port: $(ECO_PORT)/8_final.odb $(foreach corner,$(ECO_CORNERS),$(ECO_PORT)/ft
 ECO_TOP_OPENROAD := PARTITION_VIEWS=$(ECO_PORT) ECO_SOURCE=$(ECO_TOP)/frozen.odb $(ECO_OPENROAD)
 ECO_PORT_VIEWS := $(ECO_PORT)/fta_port.lef $(foreach corner,$(ECO_CORNERS),$(ECO_PORT)/fta_port_$(corner).lib)
 
-ECO_TOP_FLOW := $(foreach library,kit stage checks report eco connectivity,flow/lib/$(library).tcl) flow/fta_top/eco.tcl flow/fta_top/pin_guides.tcl \
+ECO_TOP_FLOW := $(foreach library,kit stage checks report eco connectivity diodes,flow/lib/$(library).tcl) flow/fta_top/eco.tcl flow/fta_top/pin_guides.tcl \
   eco/limit_repair.tcl \
   flow/fta_top/setup.tcl constraints/fta_top.func.sdc
 $(ECO_TOP)/stamps/eco.md5: $(ECO_KIT)/kit.json ECO_FORCE

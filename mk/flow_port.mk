@@ -21,7 +21,7 @@ PORT_ABC_SCRIPT := $(if $(filter delay,$(PORT_ABC)),flow/synth/abc_delay.script)
 # The ECO library serves only the ECO build, so the frozen stages do not follow it
 # The partition's stages read every flow library but the ECO's and the repair-connectivity procs, which only
 # the top's repair and the ECO source; a library added here reruns every partition stage
-PORT_FLOW := $(filter-out flow/lib/eco.tcl flow/lib/connectivity.tcl,$(wildcard flow/lib/*.tcl)) flow/fta_port/setup.tcl \
+PORT_FLOW := $(filter-out flow/lib/eco.tcl flow/lib/connectivity.tcl flow/lib/diodes.tcl,$(wildcard flow/lib/*.tcl)) flow/fta_port/setup.tcl \
   constraints/fta_port.func.sdc
 
 # A stamp holds the md5 of its stage's inputs and settings and is rewritten only when they differ,

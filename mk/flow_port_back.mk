@@ -3,21 +3,21 @@
 
 # ROUTING
 $(PORT_STAMPS)/global_route.md5: $(PORT_DIR)/6_cts.odb FORCE
-	$(call content_stamp,$< flow/fta_port/route.tcl flow/fta_port/route_procs.tcl flow/lib/connectivity.tcl $(PORT_FLOW))
+	$(call content_stamp,$< flow/fta_port/route.tcl flow/fta_port/route_procs.tcl flow/lib/connectivity.tcl flow/lib/diodes.tcl $(PORT_FLOW))
 
 $(PORT_DIR)/7_1_global_route.odb: $(PORT_STAMPS)/global_route.md5
 	@rm -f $(PORT_DIR)/reports/7_1_global_route.metrics
 	$(call port_stage,7_1_global_route,ROUTE_STEP=global $(PORT_OPENROAD) flow/fta_port/route.tcl)
 
 $(PORT_STAMPS)/detail_route.md5: $(PORT_DIR)/7_1_global_route.odb FORCE
-	$(call content_stamp,$< flow/fta_port/route.tcl flow/fta_port/route_procs.tcl flow/lib/connectivity.tcl $(PORT_FLOW))
+	$(call content_stamp,$< flow/fta_port/route.tcl flow/fta_port/route_procs.tcl flow/lib/connectivity.tcl flow/lib/diodes.tcl $(PORT_FLOW))
 
 $(PORT_DIR)/7_2_detail_route.odb: $(PORT_STAMPS)/detail_route.md5
 	@rm -f $(PORT_DIR)/reports/7_2_detail_route.metrics
 	$(call port_stage,7_2_detail_route,ROUTE_STEP=detail $(PORT_OPENROAD) flow/fta_port/route.tcl)
 
 $(PORT_STAMPS)/route.md5: $(PORT_DIR)/7_2_detail_route.odb FORCE
-	$(call content_stamp,$< flow/fta_port/route.tcl flow/fta_port/route_procs.tcl flow/lib/connectivity.tcl $(PORT_FLOW))
+	$(call content_stamp,$< flow/fta_port/route.tcl flow/fta_port/route_procs.tcl flow/lib/connectivity.tcl flow/lib/diodes.tcl $(PORT_FLOW))
 
 $(PORT_DIR)/7_route.odb: $(PORT_STAMPS)/route.md5
 	@rm -f $(PORT_DIR)/reports/7_route.metrics
@@ -28,7 +28,7 @@ route-port: $(PORT_DIR)/7_route.odb ## fill, detailed route, antenna rounds, the
 
 # The last slew and capacitance misses on the routed, extracted database: drivers resized, their nets routed again
 $(PORT_STAMPS)/limits.md5: $(PORT_DIR)/7_route.odb FORCE
-	$(call content_stamp,$< flow/fta_port/limits.tcl flow/fta_port/route_procs.tcl flow/lib/connectivity.tcl $(PORT_FLOW))
+	$(call content_stamp,$< flow/fta_port/limits.tcl flow/fta_port/route_procs.tcl flow/lib/connectivity.tcl flow/lib/diodes.tcl $(PORT_FLOW))
 
 $(PORT_DIR)/7_3_limits.odb: $(PORT_STAMPS)/limits.md5
 	@rm -f $(PORT_DIR)/reports/7_3_limits.metrics

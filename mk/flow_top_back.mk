@@ -64,7 +64,7 @@ cts-top: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/reports/4_cts.clock.txt ## clock tr
 ROUTE_OVERFLOW_LIMIT ?= 0
 export ROUTE_OVERFLOW_LIMIT
 $(TOP_STAMPS)/groute.md5: $(TOP_BUILD)/4_cts.odb TOP_FORCE
-	$(call top_stamp,$< flow/fta_top/route.tcl $(TOP_BACK_FLOW),$(TOP_BACK_THREADS) overflow limit $(ROUTE_OVERFLOW_LIMIT))
+	$(call top_stamp,$< flow/fta_top/route.tcl flow/lib/diodes.tcl $(TOP_BACK_FLOW),$(TOP_BACK_THREADS) overflow limit $(ROUTE_OVERFLOW_LIMIT))
 
 $(TOP_BUILD)/5_groute.odb: $(TOP_STAMPS)/groute.md5
 	@rm -f $(TOP_BUILD)/reports/5_groute.metrics
@@ -74,7 +74,7 @@ groute-top: $(TOP_BUILD)/5_groute.odb ## antenna cells at the partitions, global
 
 # DETAILED ROUTE
 $(TOP_STAMPS)/route.md5: $(TOP_BUILD)/5_groute.odb TOP_FORCE
-	$(call top_stamp,$< flow/fta_top/route.tcl $(TOP_BACK_FLOW),$(TOP_ROUTE_THREADS))
+	$(call top_stamp,$< flow/fta_top/route.tcl flow/lib/diodes.tcl $(TOP_BACK_FLOW),$(TOP_ROUTE_THREADS))
 
 $(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/route.md5
 	@rm -f $(TOP_BUILD)/reports/5_route.metrics
@@ -84,7 +84,7 @@ route-top: $(TOP_BUILD)/5_route.odb ## global and detailed routing of the top
 
 # REPAIR ON EXTRACTED WIRES
 $(TOP_STAMPS)/repair.md5: $(TOP_BUILD)/5_route.odb TOP_FORCE
-	$(call top_stamp,$< flow/fta_top/repair.tcl flow/fta_top/useful_skew.tcl eco/limit_repair.tcl flow/lib/connectivity.tcl flow/fta_top/repair_limits.tcl flow/fta_top/extracted.tcl flow/fta_top/extract.tcl $(TOP_BACK_FLOW),$(TOP_ROUTE_THREADS))
+	$(call top_stamp,$< flow/fta_top/repair.tcl flow/fta_top/useful_skew.tcl eco/limit_repair.tcl flow/lib/connectivity.tcl flow/lib/diodes.tcl flow/fta_top/repair_limits.tcl flow/fta_top/extracted.tcl flow/fta_top/extract.tcl $(TOP_BACK_FLOW),$(TOP_ROUTE_THREADS))
 
 $(TOP_BUILD)/5_repair.odb: $(TOP_STAMPS)/repair.md5
 	@rm -f $(TOP_BUILD)/reports/5_repair.metrics

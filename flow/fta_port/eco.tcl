@@ -1,5 +1,6 @@
 source flow/fta_port/setup.tcl
 source flow/lib/eco.tcl
+source flow/lib/diodes.tcl
 # The ECO's scan-enable tree is named apart from the frozen build's, so that its change report counts it
 set ::scan_tree_prefix scan_tree_eco
 source eco/scan_enable_tree.tcl
@@ -39,6 +40,12 @@ proc eco_level_edits {round} {
   if {$round == 1} {
     scan_tree_rebuild scan_en
   }
+}
+
+# Diodes beside the SRAMs' inputs and the gates that they drive, at the route stage's reach
+# (flow/fta_port/route_procs.tcl)
+proc eco_level_diodes {round} {
+  place_block_diodes_counted eco_round$round $::diode 20.0 $::gate_diode_reach_um antenna_sram_eco$round
 }
 
 proc eco_route_layers {} {

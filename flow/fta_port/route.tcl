@@ -12,6 +12,7 @@ if {$step eq "global"} {
   route_load 6_cts
   route_layers
   place_input_diodes $diode
+  place_sram_diodes placed
   global_connect
   detailed_placement
 
@@ -46,6 +47,8 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   repair_timing -setup -hold -hold_margin $hold_margin_ns -repair_tns 100 -verbose
   global_route -start_incremental
+  # The repair's buffers split nets at the SRAMs: their new nets get diodes too
+  place_sram_diodes global_repair
   detailed_placement
   check_placement -verbose
   sta::redirect_string_begin
@@ -177,6 +180,7 @@ if {$hold_before < 0 || $limits_before > 0 || $slow_clock_buffers > 0 || $slow_s
   # Setup by sizing and pin swaps only: a new buffer's net would have no parasitics here
   repair_timing -setup -skip_buffering -skip_gate_cloning -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $eco_hold_margin_ns -verbose
+  place_sram_diodes routed_repair
   detailed_placement
   check_placement -verbose
 

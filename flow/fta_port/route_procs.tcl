@@ -1,6 +1,7 @@
 # Settings and procedures of the partition's routing stages (route.tcl) and of its last limit
 # repair on the routed database (limits.tcl)
 source flow/lib/connectivity.tcl
+source flow/lib/diodes.tcl
 
 # The tree is built: port budgets count from the registers' mean arrival
 set ::clock_tree_built 1
@@ -10,6 +11,9 @@ set ::clock_tree_built 1
 # nets into the bank fences read short (run port-route-1).
 set setup_gate_ns -0.30
 set diode sg13g2_antennanp
+# A diode beside an SRAM input goes in the nearest free row within this reach of the pin: the rows stop 10 um
+# short of a bank. The partition's ECO uses the same reach (flow/fta_port/eco.tcl).
+set sram_diode_reach_um 20.0
 
 # Hold is repaired to these margins at every corner, on global routes and again once extracted:
 # 0.03 ns left nothing at sign-off on this kit. On the extracted wires the new hold buffers' nets have no
@@ -279,6 +283,11 @@ proc place_input_diodes {master_name} {
   }
   stage_metric antenna_cells_inputs $count
   return $count
+}
+
+# Diodes beside the SRAMs' inputs and the gates that they drive, where missing (flow/lib/diodes.tcl)
+proc place_sram_diodes {when} {
+  place_block_diodes_counted $when $::diode $::sram_diode_reach_um $::gate_diode_reach_um antenna_sram_$when
 }
 
 # A detailed route of every net without wires; returns the router's violations

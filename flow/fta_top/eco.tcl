@@ -1,4 +1,4 @@
-foreach library {kit stage checks report} {
+foreach library {kit stage checks report diodes} {
   source flow/lib/$library.tcl
 }
 source flow/fta_top/setup.tcl
@@ -51,6 +51,13 @@ proc eco_constraints {} {
 # u_evcnt.u_bank1's SRAM (0.2795 pF on _09958_/Y, setup -6.374 ns at slow after round 1): in the frozen top the
 # channel north of that SRAM, x 2,100 to 2,192 um, carries wire on 73% of its Metal3 tracks and 62% of its
 # Metal5 tracks, and the swaps add cells there. Rounds 2 and 3 repair on those wires.
+# Diodes beside the partitions' and SRAMs' inputs and the gates that they drive, as the route stage places them
+# (flow/fta_top/route.tcl); a partition pin without a free row within reach is counted and left
+proc eco_level_diodes {round} {
+  place_block_diodes_counted eco_round$round $::diode $::diode_reach $::gate_diode_reach_um antenna_block_eco$round \
+    [list $::partition]
+}
+
 proc eco_route_layers {} {
   top_routing_layers
   foreach layer {Metal2 Metal4} {

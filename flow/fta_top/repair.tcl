@@ -1,4 +1,4 @@
-foreach library {kit stage checks report connectivity} {
+foreach library {kit stage checks report connectivity diodes} {
   source flow/lib/$library.tcl
 }
 source flow/fta_top/setup.tcl
@@ -291,6 +291,9 @@ proc repair_round {round} {
   stage_metric skew_buffers_round$round [skew_capture_registers $::eco_setup_margin_ns $::eco_hold_margin_ns 4]
   repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -setup_margin $::eco_setup_margin_ns -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::eco_hold_margin_ns -verbose
+  # The repair's buffers split nets at the blocks: their new nets get diodes too (flow/fta_top/route.tcl)
+  place_block_diodes_counted repair_round$round $::diode_master $::diode_reach $::gate_diode_reach_um \
+    antenna_block_repair$round [list $::partition]
   detailed_placement -max_displacement {1000 250}
   check_placement -verbose
 

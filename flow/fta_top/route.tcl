@@ -1,4 +1,4 @@
-foreach library {kit stage checks report} {
+foreach library {kit stage checks report diodes} {
   source flow/lib/$library.tcl
 }
 source flow/fta_top/setup.tcl
@@ -6,152 +6,24 @@ source flow/fta_top/timing.tcl
 set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
 set ::clock_tree_built 1
 
-# Shapes of the top's routing; its cells and layers are in setup.tcl
-set diode_reach 40.0                  ;# um from a partition pin to the nearest free row
-
-# ANTENNA CELLS AT THE PARTITIONS
+# ANTENNA CELLS AT THE HARDENED BLOCKS
 # The partition's views carry no antenna figures, so the router can't see a long top wire on a gate inside
-# the partition, nor a long wire from a partition's driver on a top gate. A diode goes beside each partition
-# input and beside each gate that a partition drives. A pin with no free row within reach (the outer
-# partitions' north pins face a plain channel, which holds no cell) gets none and is counted. Diodes fixed
-# in the channels' rows were tried (run top-groute-2, run H): those rows have no supply rails, and the grid check
-# failed on the diodes' VDD pins.
-# The rows' free stretches: each row less the hard placement blockages that cover it
-proc free_rows {block} {
-  set blockages {}
-  foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
-    set box [$blockage getBBox]
-    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set rows {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set stretches [list [list [$box xMin] [$box xMax]]]
-    foreach area $blockages {
-      lassign $area x1 y1 x2 y2
-      if {$y2 <= [$box yMin] || $y1 >= [$box yMax]} continue
-      set cut {}
-      foreach stretch $stretches {
-        lassign $stretch from to
-        if {$x1 > $from} {
-          lappend cut [list $from [expr {min($to, $x1)}]]
-        }
-        if {$x2 < $to} {
-          lappend cut [list [expr {max($from, $x2)}] $to]
-        }
-      }
-      set stretches [lmap stretch $cut {expr {[lindex $stretch 1] > [lindex $stretch 0] ? $stretch : [continue]}}]
-    }
-    foreach stretch $stretches {
-      lappend rows [list [lindex $stretch 0] [$box yMin] [lindex $stretch 1] [$box yMax]]
-    }
-  }
-  return $rows
-}
-
-# The nearest point of a free row within reach of x y, or nothing
-proc free_point_near {rows x y reach margin} {
-  set best ""
-  set best_distance $reach
-  foreach row $rows {
-    lassign $row x1 y1 x2 y2
-    if {$x2 - $x1 < $margin} continue
-    set px [expr {min(max($x, $x1), $x2 - $margin)}]
-    set distance [expr {hypot($px - $x, ($y1 + $y2) / 2.0 - $y)}]
-    if {$distance < $best_distance} {
-      set best [list $px $y1]
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
-proc add_diode {block master net x y name} {
-  set diode [odb::dbInst_create $block $master $name]
-  [$diode findITerm A] connect $net
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-}
-
-proc place_partition_diodes {} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::diode_master]
-  set dbu [$block getDbUnitsPerMicron]
-  set rows [free_rows $block]
-  set inputs 0
-  set gates 0
-  set skipped {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::partition} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        set point [free_point_near $rows $x $y [expr {$::diode_reach * $dbu}] [$master getWidth]]
-        if {$point eq ""} {
-          lappend skipped $pin_name
-          continue
-        }
-        add_diode $block $master $net {*}$point "antenna_in_[incr inputs]"
-      } else {
-        foreach sink [$net getITerms] {
-          if {![$sink isInputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
-          lassign [[$sink getInst] getLocation] x y
-          add_diode $block $master $net $x $y "antenna_gate_[incr gates]"
-        }
-      }
-    }
-  }
-  stage_metric antenna_cells_partition_inputs $inputs
-  stage_metric antenna_cells_partition_driven_gates $gates
-  stage_metric antenna_cells_pins_without_row [llength $skipped]
-  set file [open $::build_dir/reports/$::stage_name.antenna_skipped.txt w]
-  puts $file [join $skipped \n]
+# the partition, nor a long wire from a partition's driver on a top gate. A counter SRAM's input pin leads to a
+# gate of 0.2 um2 inside it (its LEF's ANTENNAGATEAREA), so a top net of about 45 um2 of metal reaches a ratio
+# of 220: the strict check of make-signoff-4 found such a gate inside the lower counter SRAM at 239.0. So a
+# diode goes beside each input of a partition or SRAM driven by logic, and beside each gate that one of them
+# drives (flow/lib/diodes.tcl). A partition pin with no free row within reach (the outer partitions' north pins
+# face a plain channel, which holds no cell) gets none and is counted: the partition has its own diode beside
+# each input. An SRAM pin without one stops the stage. Diodes fixed in the channels' rows were tried (run
+# top-groute-2, run H): those rows have no supply rails, and the grid check failed on the diodes' VDD pins.
+# The stages run this again after each repair, for the nets that its buffers make.
+proc place_top_block_diodes {when} {
+  set result [place_block_diodes_counted $when $::diode_master $::diode_reach $::gate_diode_reach_um \
+                antenna_block_$when [list $::partition]]
+  set file [open $::build_dir/reports/$::stage_name.antenna_skipped_$when.txt w]
+  puts $file [join [dict get $result rowless] \n]
   close $file
-}
-
-# ANTENNA CELLS AT THE SRAM INPUTS
-# A counter SRAM's input pin leads to a gate of 0.2 um2 inside it (its LEF's ANTENNAGATEAREA), so a top net
-# of about 45 um2 of metal reaches a ratio of 220. The flow's antenna check counts the driver's diffusion as
-# protection; the strict check counts only diodes. The strict check of make-signoff-4 found such a gate inside
-# the lower counter SRAM at a ratio of 239.0, and 241.9 in run top-limits-1, which had a diode only on the
-# SRAM clock net: the net is net3070, to pin A_MEN, routed up to Metal5 from a repair buffer. So every SRAM
-# input driven by logic gets a diode beside its pin; pins held by tie cells, whose nets are a few microns
-# long, get none. A pin with no free row within reach stops the stage.
-proc place_sram_input_diodes {} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::diode_master]
-  set dbu [$block getDbUnitsPerMicron]
-  set rows [free_rows $block]
-  set count 0
-  foreach inst [$block getInsts] {
-    set inst_master [$inst getMaster]
-    if {![$inst_master isBlock] || [$inst_master getName] eq $::partition} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
-      set tied 0
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal] && [string match *tie* [[[$driver getInst] getMaster] getName]]} {
-          set tied 1
-        }
-      }
-      if {$tied} continue
-      lassign [$iterm getAvgXY] found x y
-      set point [free_point_near $rows $x $y [expr {$::diode_reach * $dbu}] [$master getWidth]]
-      if {$point eq ""} {
-        error "no free row within $::diode_reach um of [$inst getName]/[[$iterm getMTerm] getName]"
-      }
-      add_diode $block $master $net {*}$point "antenna_sram_in_[incr count]"
-    }
-  }
-  if {$count == 0} {
-    error "no SRAM input pin found for a diode"
-  }
-  stage_metric antenna_cells_sram_inputs $count
+  return $result
 }
 
 # SRAM KEEP-OUTS
@@ -241,8 +113,7 @@ if {$step eq "global"} {
   }
 
   obstruct_srams
-  place_partition_diodes
-  place_sram_input_diodes
+  place_top_block_diodes placed
   set_placement_padding -global -left 1 -right 1
   detailed_placement -max_displacement {1000 250}
   global_connect
@@ -274,7 +145,15 @@ if {$step eq "global"} {
     repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -skip_last_gasp -skip_buffering
     repair_timing -hold -hold_margin 0.03
   }
-  top_incremental_place
+  # The repair's buffers split nets at the blocks: their new nets get diodes too
+  global_route -start_incremental
+  place_top_block_diodes global_repair
+  detailed_placement -max_displacement {1000 250}
+  if {$::overflow > 0} {
+    global_route -end_incremental -allow_congestion
+  } else {
+    global_route -end_incremental
+  }
 
   # ANTENNAS OF THE TOP'S OWN NETS
   repair_antennas $diode_master -iterations 5 -ratio_margin 10

@@ -93,6 +93,8 @@ proc top_repair_design {} {
 # ROUTING
 # Cells of the routing stages
 set diode_master sg13g2_antennanp
+# A diode beside a partition's or SRAM's input goes in the nearest free row within this reach of the pin, in um
+set diode_reach 40.0
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Top signals on Metal2 to TopMetal1. Over a partition TopMetal1 is the only layer left to the top, and

@@ -647,7 +647,7 @@ proc eco_read_extracted {spef_prefix} {
 }
 
 # THE ECO
-# The level's eco.tcl defines eco_load, eco_constraints and eco_route_layers and sets build_dir, eco_setup_margin_ns, hold_margin_ns,
+# The level's eco.tcl defines eco_load, eco_constraints, eco_route_layers and eco_level_diodes and sets build_dir, eco_setup_margin_ns, hold_margin_ns,
 # fill_cells, diode and supply_nets. A round starts from a routed database whose wires were extracted by
 # the updated rules in a session of their own (eco_measure): this session extracts nothing, since
 # extraction drops the router's patches. Round 1 starts from the frozen database and swaps; round 2
@@ -716,6 +716,12 @@ proc eco_apply {round source spef_prefix result_db} {
   eco_repair_timing -setup -hold -setup_margin $::eco_setup_margin_ns -hold_margin $::hold_margin_ns \
     -repair_tns 100 -verbose
   eco_repair_limits
+  # The repair's buffers split nets at the hardened blocks: a diode beside each of their pins and each gate that
+  # they drive, where missing (flow/lib/diodes.tcl), placed by the legalisation with the other new cells
+  if {[llength [info procs eco_level_diodes]] == 0} {
+    error "ECO FAIL: the level's eco.tcl gives no eco_level_diodes"
+  }
+  eco_level_diodes $round
   eco_legalise $before
   stage_metric setup_wns_repaired_ns [format %.3f [worst_slack -max -corner slow]]
   eco_report_paths repaired
