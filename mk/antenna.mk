@@ -1,7 +1,7 @@
 # STRICT ANTENNA CHECK OF BOTH LEVELS
 # The kit's antenna deck with a driver counted only from the metal that joins it; a ratio up to 220 against
 # the limit of 200 may stand. Output in build/antenna.
-.PHONY: antenna-strict-port antenna-strict-top antenna-strict-faults
+.PHONY: antenna-strict-port antenna-strict-top antenna-strict-faults block-diodes-port
 
 antenna-strict-port: ## strict antenna check of the partition's final GDS (half an hour or more)
 	scripts/check_antenna_strict.py build/flow/fta_port/8_final.gds fta_port build/antenna/fta_port
@@ -28,3 +28,8 @@ antenna-strict-faults: ## strict antenna check on four drawn gates: long wire an
 	  fi; \
 	  grep -E "rule Ant.b_Metal[12] |gate_shapes|nets over|time|PASS|FAIL" $$log | sed 's/^/  /'; \
 	done; exit $$status
+
+# The flow's diodes beside the SRAMs (flow/lib/diodes.tcl) on the partition's placed database: every untied SRAM
+# input and every gate that an SRAM drives covered, a second call adds none, a reach too short for the rows stops
+block-diodes-port: ## diode placement beside the SRAMs on the placed partition, against its own count of the pins
+	ODB=build/flow/fta_port/4_global_place.odb openroad -no_init -no_splash -threads 4 -exit tests/flow/block_diodes.tcl

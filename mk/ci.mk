@@ -51,6 +51,7 @@ ci: ## CI: function checks of both levels, the partition through global placemen
 	$(call ci_step,flow-port,$(MAKE) --no-print-directory $(CI_PORT_PLACED))
 	$(call ci_step,early-port,signoff run signoff/fta_port.toml --early $(CI_PORT_PLACED) -j 4 --out $(CI_SIGNOFF)/fta_port.early)
 	$(call ci_step,floorplan-port,LEVEL=fta_port ODB=$(CI_PORT_PLACED) openroad -no_splash -exit scripts/check_floorplan.tcl)
+	$(call ci_step,block-diodes-port,ODB=$(CI_PORT_PLACED) openroad -no_init -no_splash -threads 4 -exit tests/flow/block_diodes.tcl)
 	$(call ci_step,abstract-port,$(MAKE) --no-print-directory abstract-port PORT_SOURCE_DB=$(CI_PORT_PLACED))
 	$(call ci_step,synth-top,$(MAKE) --no-print-directory $(CI_TOP_NETLIST))
 	$(call ci_step,early-top,signoff run signoff/fta_top.toml --early $(CI_TOP_NETLIST) -j 4 --out $(CI_SIGNOFF)/fta_top.early)
