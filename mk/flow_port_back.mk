@@ -34,7 +34,7 @@ $(PORT_DIR)/7_3_limits.odb: $(PORT_STAMPS)/limits.md5
 	@rm -f $(PORT_DIR)/reports/7_3_limits.metrics
 	$(call port_stage,7_3_limits,$(PORT_OPENROAD) flow/fta_port/limits.tcl)
 
-limits-port: $(PORT_DIR)/7_3_limits.odb ## each driver still over a slew or capacitance limit on the extracted wires resized, its nets routed again
+limits-port: $(PORT_DIR)/7_3_limits.odb ## on the extracted wires, each driver over a slew or capacitance limit resized and setup under 0.03 ns repaired by sizing, their nets routed again
 
 # FINAL DATABASE AND VIEWS
 PORT_VIEW_CORNERS := slow typ fast

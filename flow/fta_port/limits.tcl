@@ -9,7 +9,16 @@ source flow/fta_port/route_procs.tcl
 # the final extraction takes the next stronger cell of its family; only the resized cells move, only
 # their nets and those of cells that the legaliser moved are routed again, and the wires are extracted
 # and judged once more. The stage fails if a pin is still over after the rounds allowed.
+#
+# Setup is judged on the same final extraction. The hold stage repairs setup by sizing on the detailed route's
+# wires and then routes the nets that it touched again, which can lose what the sizing won: in run
+# make-signoff-12's first pass its repair ended at -0.017 ns, and this stage read -0.101 ns at slow on its extracted
+# result, on rst_n's path into u_align.u_section_gate's enable; one round of sizing took it to +0.059 ns (2 cells
+# resized, 6 nets routed again). While the slack at slow is under the margin, a round also repairs setup by
+# sizing and pin swaps only (a new buffer's net would have no wire), and its cells move and route as the limits'
+# drivers do. The stage leaves a miss to sign-off and keeps its figure.
 set rounds_allowed 2
+set setup_margin_ns 0.03
 
 # Drivers of the nets with a pin over its Liberty slew or capacitance limit at any corner
 proc limit_drivers {} {
@@ -63,23 +72,36 @@ proc stronger_master {master} {
   error "no stronger cell than $name in its family"
 }
 
-# One round: resize the drivers, legalise with every other cell locked, route their nets again
+# Worst setup slack at slow on the loaded wires
+proc setup_slow {} {
+  return [worst_slack -max -corner slow]
+}
+
+# One round: resize the drivers, repair setup by sizing where it is under the margin, legalise with every other
+# cell locked, route their nets again
 proc limits_round {round drivers} {
   set block [ord::get_db_block]
   remove_fillers
   set before [cell_signatures]
   global_route -start_incremental
-  set resized {}
   foreach inst $drivers {
     set master [stronger_master [$inst getMaster]]
     puts "LIMITS round $round: [$inst getName] [[$inst getMaster] getName] to [$master getName]"
     $inst swapMaster $master
-    lappend resized [$inst getName]
   }
+  if {[setup_slow] < $::setup_margin_ns} {
+    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -setup_margin $::setup_margin_ns \
+      -repair_tns 100 -verbose
+  }
+  stage_metric setup_wns_slow_repaired_round${round}_ns [format %.3f [setup_slow]]
   # Only the resized cells move: the others are locked around the legaliser
+  set resized [dict create]
+  foreach inst [cells_changed_since $before] {
+    dict set resized [$inst getName] 1
+  }
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized [$inst getName]] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $resized [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -133,6 +155,8 @@ foreach corner [dict keys $kit_corners] {
 route_constraints
 lassign [limit_drivers] pins drivers
 stage_metric limit_pins_before $pins
+set setup [setup_slow]
+stage_metric setup_wns_slow_before_ns [format %.3f $setup]
 
 # The routing stage's own figures stand if no round runs
 set previous [open $build_dir/reports/7_route.metrics]
@@ -144,10 +168,13 @@ foreach line [split [read $previous] \n] {
 close $previous
 
 set round 0
-while {[llength $drivers] > 0} {
+while {[llength $drivers] > 0 || $setup < $setup_margin_ns} {
   incr round
   if {$round > $rounds_allowed} {
-    error "LIMITS FAIL: $pins pins still over their limits after $rounds_allowed rounds"
+    if {$pins > 0} {
+      error "LIMITS FAIL: $pins pins still over their limits after $rounds_allowed rounds"
+    }
+    break
   }
   lassign [limits_round $round $drivers] router_violations antenna_nets
   # Saved before extraction, which drops the router's patches
@@ -155,8 +182,11 @@ while {[llength $drivers] > 0} {
   stage_save 7_3_limits
   route_extract $build_dir/7_3_limits
   lassign [limit_drivers] pins drivers
+  set setup [setup_slow]
   stage_metric limit_pins_after_round$round $pins
+  stage_metric setup_wns_slow_after_round${round}_ns [format %.3f $setup]
 }
+set round [expr {min($round, $rounds_allowed)}]
 if {$round == 0} {
   check_supplies $supply_nets
   stage_save 7_3_limits
