@@ -17,8 +17,18 @@ source flow/fta_port/route_procs.tcl
 # resized, 6 nets routed again). While the slack at slow is under the margin, a round also repairs setup by
 # sizing and pin swaps only (a new buffer's net would have no wire), and its cells move and route as the limits'
 # drivers do. The stage leaves a miss to sign-off and keeps its figure.
+#
+# Late registers are judged there too. Sign-off holds every register's clock within 0.5 ns of the mean arrival at
+# slow (port skew), and the kit update's wires put the latest ones later still: in run make-signoff-12 (pass 2)
+# the five registers that the hold stage's sink buffer clkbuf_sink_12 clocks, g_bank[3].u_bank.sram_wdata[44] and
+# four beside it, came 0.446 ns after the mean in the frozen build and 0.509 ns in the ECO build, whose clock tree
+# is frozen. A register more than late_register_ns after the mean (late arrival, derated, at slow) has the two
+# buffers nearest it on its clock path sized to the next stronger cell in the same round. On that pass's final
+# database, sizing clkbuf_sink_12 to sg13g2_buf_8 and its driver to sg13g2_buf_16 took those registers' arrival
+# from 3.208 to 3.093 ns on sign-off's slow SPEF (a what-if, wires unchanged).
 set rounds_allowed 2
 set setup_margin_ns 0.03
+set late_register_ns 0.40
 
 # Drivers of the nets with a pin over its Liberty slew or capacitance limit at any corner
 proc limit_drivers {} {
@@ -70,6 +80,50 @@ proc stronger_master {master} {
     }
   }
   error "no stronger cell than $name in its family"
+}
+
+# The buffers to size for late registers: up to two nearest each register whose clock arrives more than
+# late_register_ns after the mean of all registers (SRAMs left out), those already the largest left out
+proc late_clock_buffers {} {
+  set arrivals {}
+  foreach cell [all_registers -edge_triggered] {
+    if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} continue
+    foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+      lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "no register clock pin found for the late registers"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap pair $arrivals {lindex $pair 0}]] / [llength $arrivals]}]
+  # get_property gives user units, ns
+  set limit [expr {$mean + $::late_register_ns}]
+  set buffers [dict create]
+  set late 0
+  set latest 0.0
+  foreach pair $arrivals {
+    lassign $pair arrival pin
+    set latest [expr {max($latest, $arrival - $mean)}]
+    if {$arrival <= $limit} continue
+    incr late
+    set iterm [sta::sta_to_db_pin $pin]
+    for {set level 0} {$level < 2} {incr level} {
+      set driver ""
+      foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+      if {[[$driver getMaster] getName] ne "sg13g2_buf_16"} {
+        dict set buffers [$driver getName] $driver
+      }
+      set iterm [$driver findITerm A]
+    }
+  }
+  stage_metric late_registers $late
+  stage_metric latest_register_after_mean_ns [format %.3f $latest]
+  return [dict values $buffers]
 }
 
 # Worst setup slack at slow on the loaded wires
@@ -155,6 +209,7 @@ foreach corner [dict keys $kit_corners] {
 route_constraints
 lassign [limit_drivers] pins drivers
 stage_metric limit_pins_before $pins
+set late_buffers [late_clock_buffers]
 set setup [setup_slow]
 stage_metric setup_wns_slow_before_ns [format %.3f $setup]
 
@@ -168,7 +223,7 @@ foreach line [split [read $previous] \n] {
 close $previous
 
 set round 0
-while {[llength $drivers] > 0 || $setup < $setup_margin_ns} {
+while {[llength $drivers] > 0 || [llength $late_buffers] > 0 || $setup < $setup_margin_ns} {
   incr round
   if {$round > $rounds_allowed} {
     if {$pins > 0} {
@@ -176,12 +231,17 @@ while {[llength $drivers] > 0 || $setup < $setup_margin_ns} {
     }
     break
   }
-  lassign [limits_round $round $drivers] router_violations antenna_nets
+  foreach buffer $late_buffers {
+    puts "LIMITS round $round: clock buffer [$buffer getName] before a late register"
+  }
+  stage_metric late_clock_buffers_sized_round$round [llength $late_buffers]
+  lassign [limits_round $round [lsort -unique [concat $drivers $late_buffers]]] router_violations antenna_nets
   # Saved before extraction, which drops the router's patches
   check_supplies $supply_nets
   stage_save 7_3_limits
   route_extract $build_dir/7_3_limits
   lassign [limit_drivers] pins drivers
+  set late_buffers [late_clock_buffers]
   set setup [setup_slow]
   stage_metric limit_pins_after_round$round $pins
   stage_metric setup_wns_slow_after_round${round}_ns [format %.3f $setup]
