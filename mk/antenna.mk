@@ -1,13 +1,20 @@
-# STRICT ANTENNA CHECK OF BOTH LEVELS
+# STRICT ANTENNA CHECK OF BOTH LEVELS AND BOTH BUILDS
 # The kit's antenna deck with a driver counted only from the metal that joins it; a ratio up to 220 against
 # the limit of 200 may stand. Output in build/antenna.
-.PHONY: antenna-strict-port antenna-strict-top antenna-strict-faults block-diodes-port
+.PHONY: antenna-strict-port antenna-strict-top antenna-strict-eco-port antenna-strict-eco-top antenna-strict-faults \
+  block-diodes-port
 
 antenna-strict-port: ## strict antenna check of the partition's final GDS (half an hour or more)
 	scripts/check_antenna_strict.py build/flow/fta_port/8_final.gds fta_port build/antenna/fta_port
 
 antenna-strict-top: ## strict antenna check of the top's final GDS
 	scripts/check_antenna_strict.py build/flow/fta_top/6_final.gds fta_top build/antenna/fta_top
+
+antenna-strict-eco-port: ## strict antenna check of the partition ECO's final GDS
+	scripts/check_antenna_strict.py build/eco/fta_port/8_final.gds fta_port build/antenna/fta_port_eco
+
+antenna-strict-eco-top: ## strict antenna check of the top ECO's final GDS
+	scripts/check_antenna_strict.py build/eco/fta_top/6_final.gds fta_top build/antenna/fta_top_eco
 
 # Passes only when each planted case ends as listed: a failure for another reason than the ratio doesn't count
 antenna-strict-faults: ## strict antenna check on four drawn gates: long wire and late driver must fail

@@ -11,21 +11,22 @@
 #   listed, the top's sign-off, which reads the partition's sign-off report, and the checks that read it (in
 #   run make-signoff-8's third pass the top was already built, and its sign-off ran while the partition's had
 #   emptied its folder: `macro.report: there is no file build/flow/fta_port/signoff/report.json`);
-# - the ECO builds: the partition's ECO; then its sign-off beside the top's ECO, which starts once the top's
-#   finish step is listed and reads the frozen top and the partition's ECO views; then the top ECO's sign-off,
-#   which reads the partition ECO's sign-off report.
+# - the ECO builds: the partition's ECO; then its sign-off and strict antenna check beside the top's ECO, which
+#   starts once the top's finish step is listed and reads the frozen top and the partition's ECO views; then the
+#   top ECO's sign-off, which reads the partition ECO's sign-off report, beside its strict antenna check.
 # The steps that read both levels and both builds come last. Nothing is started by hand.
 SIGNOFF_FIRST := finish-port
 SIGNOFF_PORT_CHAIN := signoff-port antenna-strict-port measure-clock-port
 SIGNOFF_TOP_BUILD := views-port finish-top
 SIGNOFF_TOP_CHAIN := signoff-top antenna-strict-top measure-channels hold-buffers dft-checks
 SIGNOFF_ECO_CHAIN := eco-port
-SIGNOFF_ECO_PORT_SIGNOFF := signoff-eco-port-built
+SIGNOFF_ECO_PORT_SIGNOFF := signoff-eco-port-built antenna-strict-eco-port
 SIGNOFF_ECO_TOP_CHAIN := eco-top
 SIGNOFF_ECO_TOP_SIGNOFF := signoff-eco-top
+SIGNOFF_ECO_TOP_ANTENNA := antenna-strict-eco-top
 SIGNOFF_LAST := flat-timing ir-sum transitions gate-enables-all release-targets handoff
 SIGNOFF_STEPS := $(SIGNOFF_FIRST) $(SIGNOFF_PORT_CHAIN) $(SIGNOFF_TOP_BUILD) $(SIGNOFF_TOP_CHAIN) $(SIGNOFF_ECO_CHAIN) \
-  $(SIGNOFF_ECO_PORT_SIGNOFF) $(SIGNOFF_ECO_TOP_CHAIN) $(SIGNOFF_ECO_TOP_SIGNOFF) $(SIGNOFF_LAST)
+  $(SIGNOFF_ECO_PORT_SIGNOFF) $(SIGNOFF_ECO_TOP_CHAIN) $(SIGNOFF_ECO_TOP_SIGNOFF) $(SIGNOFF_ECO_TOP_ANTENNA) $(SIGNOFF_LAST)
 SIGNOFF_LIST := build/signoff_steps.txt
 # SIGNOFF_RECORD=1 gives each sign-off run of both levels and both ECO builds --record, so that the run writes
 # its figures into runs/signoff.csv for committing ('signoff help project', record). Off by default: a run
@@ -61,7 +62,8 @@ signoff: ## rebuild both levels and their ECO builds, run signoff on each and th
 	  { $(call signoff_chain,$(SIGNOFF_ECO_CHAIN)); \
 	    { $(call signoff_chain,$(SIGNOFF_ECO_PORT_SIGNOFF)); } & \
 	    { $(call signoff_wait_for,finish-top); $(call signoff_chain,$(SIGNOFF_ECO_TOP_CHAIN)); } & \
-	    wait; $(call signoff_chain,$(SIGNOFF_ECO_TOP_SIGNOFF)); } & \
+	    wait; { $(call signoff_chain,$(SIGNOFF_ECO_TOP_SIGNOFF)); } & { $(call signoff_chain,$(SIGNOFF_ECO_TOP_ANTENNA)); } & \
+	    wait; } & \
 	  wait
 	@$(call signoff_chain,$(SIGNOFF_LAST))
 	@failed=$$(grep -c '^FAIL' $(SIGNOFF_LIST)); ran=$$(grep -c -E '^(PASS|FAIL)' $(SIGNOFF_LIST)); \
