@@ -42,10 +42,11 @@ proc eco_level_edits {round} {
   }
 }
 
-# Diodes beside the SRAMs' inputs and the gates that they drive, at the route stage's reach
-# (flow/fta_port/route_procs.tcl)
+# Diodes beside the SRAMs' inputs, at the route stage's reach (flow/fta_port/route_procs.tcl), and beside the gates
+# that they drive where the net holds none: the route stage placed one beside each such gate, and the legaliser can
+# move a new one further than the gate reach, so that each round would add another (flow/fta_top/setup.tcl)
 proc eco_level_diodes {round} {
-  place_block_diodes_counted eco_round$round $::diode 20.0 $::gate_diode_reach_um antenna_sram_eco$round
+  place_block_diodes_counted eco_round$round $::diode 20.0 100000.0 antenna_sram_eco$round
 }
 
 proc eco_route_layers {} {

@@ -14,9 +14,9 @@ source flow/fta_port/route_procs.tcl
 # wires and then routes the nets that it touched again, which can lose what the sizing won: in run
 # make-signoff-12's first pass its repair ended at -0.017 ns, and this stage read -0.101 ns at slow on its extracted
 # result, on rst_n's path into u_align.u_section_gate's enable; one round of sizing took it to +0.059 ns (2 cells
-# resized, 6 nets routed again). While the slack at slow is under the margin, a round also repairs setup by
+# resized, 6 nets routed again). When the slack at slow is under the margin, a round also repairs setup by
 # sizing and pin swaps only (a new buffer's net would have no wire), and its cells move and route as the limits'
-# drivers do. The stage leaves a miss to sign-off and keeps its figure.
+# drivers do, in the first round. The stage leaves a miss to sign-off and keeps its figure.
 #
 # Late registers are judged there too. Sign-off holds every register's clock within 0.5 ns of the mean arrival at
 # slow (port skew), and the kit update's wires put the latest ones later still: in run make-signoff-12 (pass 2)
@@ -143,7 +143,7 @@ proc limits_round {round drivers} {
     puts "LIMITS round $round: [$inst getName] [[$inst getMaster] getName] to [$master getName]"
     $inst swapMaster $master
   }
-  if {[setup_slow] < $::setup_margin_ns} {
+  if {$round == 1 && [setup_slow] < $::setup_margin_ns} {
     repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -setup_margin $::setup_margin_ns \
       -repair_tns 100 -verbose
   }
@@ -223,13 +223,19 @@ foreach line [split [read $previous] \n] {
 close $previous
 
 set round 0
-while {[llength $drivers] > 0 || [llength $late_buffers] > 0 || $setup < $setup_margin_ns} {
+# Setup and late registers take the first round only. In run make-signoff-12 (third pass) a second round for setup
+# alone changed no cell and routed no net, and its extraction then read 50 pins over their limits and -0.227 ns;
+# the cause was not traced.
+while {[llength $drivers] > 0 || ($round == 0 && ([llength $late_buffers] > 0 || $setup < $setup_margin_ns))} {
   incr round
   if {$round > $rounds_allowed} {
     if {$pins > 0} {
       error "LIMITS FAIL: $pins pins still over their limits after $rounds_allowed rounds"
     }
     break
+  }
+  if {$round > 1} {
+    set late_buffers {}
   }
   foreach buffer $late_buffers {
     puts "LIMITS round $round: clock buffer [$buffer getName] before a late register"

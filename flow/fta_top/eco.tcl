@@ -54,7 +54,7 @@ proc eco_constraints {} {
 # Diodes beside the partitions' and SRAMs' inputs and the gates that they drive, as the route stage places them
 # (flow/fta_top/route.tcl); a partition pin without a free row within reach is counted and left
 proc eco_level_diodes {round} {
-  place_block_diodes_counted eco_round$round $::diode $::diode_reach $::gate_diode_reach_um antenna_block_eco$round \
+  place_block_diodes_counted eco_round$round $::diode $::diode_reach $::driven_net_diode_reach antenna_block_eco$round \
     [list $::partition]
 }
 

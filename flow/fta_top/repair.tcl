@@ -292,7 +292,7 @@ proc repair_round {round} {
   repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -setup_margin $::eco_setup_margin_ns -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::eco_hold_margin_ns -verbose
   # The repair's buffers split nets at the blocks: their new nets get diodes too (flow/fta_top/route.tcl)
-  place_block_diodes_counted repair_round$round $::diode_master $::diode_reach $::gate_diode_reach_um \
+  place_block_diodes_counted repair_round$round $::diode_master $::diode_reach $::driven_net_diode_reach \
     antenna_block_repair$round [list $::partition]
   detailed_placement -max_displacement {1000 250}
   check_placement -verbose

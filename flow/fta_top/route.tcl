@@ -17,8 +17,8 @@ set ::clock_tree_built 1
 # each input. An SRAM pin without one stops the stage. Diodes fixed in the channels' rows were tried (run
 # top-groute-2, run H): those rows have no supply rails, and the grid check failed on the diodes' VDD pins.
 # The stages run this again after each repair, for the nets that its buffers make.
-proc place_top_block_diodes {when} {
-  set result [place_block_diodes_counted $when $::diode_master $::diode_reach $::gate_diode_reach_um \
+proc place_top_block_diodes {when gate_reach} {
+  set result [place_block_diodes_counted $when $::diode_master $::diode_reach $gate_reach \
                 antenna_block_$when [list $::partition]]
   set file [open $::build_dir/reports/$::stage_name.antenna_skipped_$when.txt w]
   puts $file [join [dict get $result rowless] \n]
@@ -113,7 +113,7 @@ if {$step eq "global"} {
   }
 
   obstruct_srams
-  place_top_block_diodes placed
+  place_top_block_diodes placed $gate_diode_reach_um
   set_placement_padding -global -left 1 -right 1
   detailed_placement -max_displacement {1000 250}
   global_connect
@@ -147,7 +147,7 @@ if {$step eq "global"} {
   }
   # The repair's buffers split nets at the blocks: their new nets get diodes too
   global_route -start_incremental
-  place_top_block_diodes global_repair
+  place_top_block_diodes global_repair $driven_net_diode_reach
   detailed_placement -max_displacement {1000 250}
   if {$::overflow > 0} {
     global_route -end_incremental -allow_congestion

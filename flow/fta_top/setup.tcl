@@ -95,6 +95,11 @@ proc top_repair_design {} {
 set diode_master sg13g2_antennanp
 # A diode beside a partition's or SRAM's input goes in the nearest free row within this reach of the pin, in um
 set diode_reach 40.0
+# After the first placement, a gate that a block drives counts as covered while its net holds a diode anywhere
+# within this reach, in um, which spans the die: legalisation in the band moved gate diodes up to 59 um from their
+# gates, and each repair then added another (run make-signoff-12, pass 2: six on u_evcnt.u_bank0.sram_dout[17] in
+# the top ECO, whose SRAM output pin then broke its limit). The first placement uses gate_diode_reach_um.
+set driven_net_diode_reach 100000.0
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Top signals on Metal2 to TopMetal1. Over a partition TopMetal1 is the only layer left to the top, and
