@@ -99,7 +99,9 @@ ECO steps
    Scan-enable tree). Only the new cells are legalised; every other cell is locked. ``repair_design``
    mends fanout, slew and capacitance (each input of a swapped XOR2 or XNOR2 now drives two pins), then setup and
    hold are repaired at every corner. The driver of each pin still over its slew or capacitance limit takes the
-   next stronger cell of its family (section Limits), and the changed cells are legalised again. The nets of every
+   next stronger cell of its family (section Limits). A diode then goes beside each SRAM or partition input that
+   has none within the route stage's reach, and beside each gate that one of them drives on a net that holds none
+   (flow/lib/diodes.tcl), and the changed cells are legalised again. The nets of every
    new, resized or moved cell lose their wires, and of a cell that only changed the nets on some pins, those pins'
    nets before and after; they are routed again (``global_route -end_incremental``, ``detailed_route``), with
    antenna diodes and up to three more routes while a rerouted net breaks the antenna rule. Fill goes back and the

@@ -10,6 +10,11 @@ a9b77c34). Figures that the project's scripts measured again on copies of those 
 integration-figures-3. The tables marked as generated are written by ``make docs-tables`` from that run's databases
 and reports, and name it.
 
+The build of run make-signoff-12 (commit c60b5f0) replaces that build. Its flow adds an antenna diode beside each
+input of an SRAM or partition that logic drives and beside each gate that one of them drives, and sizes the two
+clock buffers before five late partition registers. Its sign-off figures are in the README and in the run's
+record. The figures of these notes were not read again on it, and its databases' md5s differ from those above.
+
 Views
 -----
 

@@ -145,3 +145,6 @@ make-signoff-11,2026-12-25,both,"make signoff SIGNOFF_RECORD=1 of main at 2b248f
 ci-20,2026-12-25,both,".ci/run in a clean clone of ae34cdd (make-signoff-11 records and README) with an empty HOME, 06:52 to 07:06 UTC: 34 passed, 0 failed, 857 s",not measured,not measured,not measured,not measured,not run,not measured,README.md
 integration-figures-3,2026-12-25,both,"integration notes' prose brought to make-signoff-11 (2b248f9): figures read from its build; 7 script sessions on copies of its databases (partition clock slews 0.1866 to 0.3022 ns, their delay 0.088 to 0.142 ns, feed points 105 and 104) and make sram-access-energy beside its sign-off power (0.995 mW a partition); view guard bands from its make view-boundary (top inputs 22 ps)",not measured,not measured,not measured,not measured,not run,not measured,integration-figures-3.rst
 ci-21,2026-12-25,both,".ci/run in a clean clone of d1a4f70 (the spec's shift sentence, the top flow comment and the integration notes' figures) with an empty HOME, 08:32 to 08:47 UTC: 34 passed, 0 failed, 903 s",not measured,not measured,not measured,not measured,not run,not measured,README.md
+ci-22,2026-12-26,both,".ci/run in a clean clone of fbdf8eb (diodes beside the hardened blocks, their test in CI, setup sizing in the limits stage) with an empty HOME under nice beside run make-signoff-12, 13:51 to 14:11 UTC: 35 passed, 0 failed, 1,191 s",not measured,not measured,not measured,not measured,not run,not measured,README.md
+ci-23,2026-12-26,both,".ci/run in a clean clone of c60b5f0 (the flow of run make-signoff-12) with an empty HOME under nice beside that run, 15:42 to 16:04 UTC: 35 passed, 0 failed, 1,326 s",not measured,not measured,not measured,not measured,not run,not measured,README.md
+make-signoff-12,2026-12-26,both,"make signoff SIGNOFF_RECORD=1 with diodes beside the hardened blocks (four passes, the last at c60b5f0 from 15:41 UTC): SIGNOFF PASS fta_port 29, fta_top 30, fta_port-eco 31; SIGNOFF FAIL fta_top-eco (clocks: clock pin slew 181.58 ps at typ, 5 pins); strict antenna passes on all four GDS (partition 0 nets over 200, top 1 at 202.4); flat timing, IR, transitions pass; release targets 5 of 6 (top cell area); slack columns the worst of the four builds, area the top ECO",0.035216,0.000,0.044011,0,0,429684,make-signoff-12.rst

@@ -7,11 +7,11 @@ resource elements to the OFDM modulator at every symbol strobe of an absolute ti
 It is built for IHP SG13G2 at 117.5 MHz as one top, `fta_top`, with four hardened port partitions, `fta_port`,
 and 18 SRAMs. A late kit update (five banned cells, 12% more wire capacitance) is absorbed by an ECO of each level.
 
-![Routed partition fta_port of run make-signoff-11](runs/pictures/fta_port_routed.make-signoff-11.png)
+![Routed partition fta_port of run make-signoff-12](runs/pictures/fta_port_routed.make-signoff-12.png)
 
-The routed partition `fta_port` of run make-signoff-11 (commit 2b248f9), supplies hidden, north up, drawn by
+The routed partition `fta_port` of run make-signoff-12 (commit c60b5f0), supplies hidden, north up, drawn by
 scripts/layout_picture.tcl as `make pictures-route-port` draws it. The outline (2,154.72 x 861.84 um), pins and
-floorplan are release 1.1's. The top's merged GDS of the same run is doc/pictures/fta_top_gds.make-signoff-11.png.
+floorplan are release 1.1's. The top's merged GDS of the same run is doc/pictures/fta_top_gds.make-signoff-12.png.
 
 ## State of main
 
@@ -34,26 +34,29 @@ Main carries release 1.2's clock gating and the repairs below. None of it is rel
 Each has a test in tests/ that failed on the RTL before its repair (runs ring-late-1 and scan-assert-1, and the
 commit messages). The interface note and the specification say what the repaired design does.
 
-The repaired design was laid out in run defects-build-1 (runs/defects-build-1.rst) and built again from an empty
-build at one commit in run make-signoff-11 (runs/make-signoff-11.rst): `make signoff SIGNOFF_RECORD=1` at commit
-2b248f9, whose inputs differ from defects-build-1's last pass only in the top ECO's route reserves (run
-eco-top-reserves-1). Its four sign-offs:
+The repaired design is built by the flow of commit c60b5f0 in run make-signoff-12 (runs/make-signoff-12.rst):
+`make signoff SIGNOFF_RECORD=1`, whose last pass took the partition's stages up to its routed repair from the
+pass before at the same inputs. The flow puts a diode beside every input of a hardened block (SRAM or partition)
+that logic drives and beside every gate that one drives, at both levels and again after each repair
+(flow/lib/diodes.tcl). The partition's limits stage also sizes for setup and for registers clocked more than
+0.40 ns after the mean, on the final extraction. Its four sign-offs:
 
 - `fta_port`: `SIGNOFF PASS fta_port: 29 passed`.
 - `fta_top`: `SIGNOFF PASS fta_top: 30 passed`.
 - `fta_port-eco`: `SIGNOFF PASS fta_port-eco: 31 passed`.
-- `fta_top-eco`: `SIGNOFF PASS fta_top-eco: 31 passed`.
+- `fta_top-eco`: `SIGNOFF FAIL fta_top-eco (not signed off): 30 passed; failed: clocks` (see Open).
 
-Of the project's own checks, the strict antenna check fails at both levels on one partition net and the
-comparison of the hand-off views with flat timing fails on three of the top view's `scan_in` setup paths;
-release 1.2's cell area target for the top is missed (see Open).
+The project's strict antenna check passes on the GDS of all four builds: no net over 200 in the partition's, one
+at 202.4 in the top's, under the 220 that may stand. The top's ECO build fails sign-off's clock pin slew at typ,
+release 1.2's cell area target for the top is missed, and the hand-off views were not compared with flat timing
+on this build (see Open).
 
 ## Releases
 
 - **Release 1.2** (power: clock gating where registers idle, a leaner clock tree) is not yet released. It is
-  named when `make signoff SIGNOFF_RECORD=1` at one commit and `make release` there give four SIGNOFF PASS. The
-  first half stands (run make-signoff-11, commit 2b248f9, runs/signoff.csv committed alone after it); `make
-  release` has not run.
+  named when `make signoff SIGNOFF_RECORD=1` at one commit and `make release` there give four SIGNOFF PASS. Run
+  make-signoff-12 (commit c60b5f0) gives three: `fta_top-eco` fails (see Open). runs/signoff.csv holds its four
+  runs' figures, committed alone after it. `make release` has not run.
 - **Release 1.1 is commit 698befb**: four SIGNOFF PASS in run release-2 (runs/release-2.rst), built by run
   make-signoff-10.
 - **Release 1.0 is commit 71a5845**: four SIGNOFF PASS in run release-1 (runs/release-1.rst), built by run
@@ -64,37 +67,38 @@ release's are new files.
 
 ## Targets and results
 
-Main's figures are run make-signoff-11's (sign-off's figures lines and the project's checks, commit 2b248f9).
+Main's figures are run make-signoff-12's (sign-off's figures lines and the project's checks, commit c60b5f0).
 Release 1.1's are run release-2's.
 
-| requirement | target | main (make-signoff-11) | release 1.1 (release-2) |
+| requirement | target | main (make-signoff-12) | release 1.1 (release-2) |
 |---|---|---|---|
 | sign-off, frozen design | SIGNOFF PASS at both levels | `fta_port` PASS (29), `fta_top` PASS (30) | PASS, PASS |
-| sign-off, ECO builds | SIGNOFF PASS under the same limits | `fta_port-eco` PASS (31), `fta_top-eco` PASS (31) | PASS, PASS |
+| sign-off, ECO builds | SIGNOFF PASS under the same limits | `fta_port-eco` PASS (31); `fta_top-eco` **FAIL** (30 passed; `clocks`: clock pin slew at typ 181.58 ps against 150, 5 of 3,915 pins) | PASS, PASS |
 | latency | first element at most 11 cycles after the strobe, same every symbol | 10 cycles, spread 0 | 10, 0 |
 | throughput | last of 1,272 elements within 1,300 cycles | 1,281 cycles | 1,281 |
 | ingress | one beat per cycle | 0 stall cycles | 0 |
-| setup at slow, 8.51 ns | slack at least 0 | partition +0.067142 ns, top +0.12657 ns; ECO +0.1558, +0.12231 ns | +0.25975, +0.17254 ns |
-| hold at every corner | slack at least 0 | partition +0.087142 ns, top +0.050017 ns; ECO +0.09487, +0.046667 ns | +0.093551, +0.051524 ns |
-| flat timing of the hierarchy | slack at least 0 | setup +0.127 ns, hold +0.050 ns at fast, 0 failing endpoints | +0.173, +0.052 ns |
-| `scan_en` in shift, 40 ns | slack at least 0 | worst listed path from `scan_en` +21.349 ns (ECO +20.989 ns) at slow | not timed |
-| transitions at slow | at most 1.0 ns | worst 0.9795 ns (ECO 0.9235 ns), 0 pins over | 0.9740 ns |
+| setup at slow, 8.51 ns | slack at least 0 | partition +0.035216 ns, top +0.15979 ns; ECO +0.070615, +0.061927 ns | +0.25975, +0.17254 ns |
+| hold at every corner | slack at least 0 | partition +0.074271 ns, top +0.047669 ns; ECO +0.084586, +0.044011 ns | +0.093551, +0.051524 ns |
+| flat timing of the hierarchy | slack at least 0 | setup +0.160 ns, hold +0.048 ns at fast, 0 failing endpoints | +0.173, +0.052 ns |
+| `scan_en` in shift, 40 ns | slack at least 0 | worst listed path from `scan_en` +21.174 ns at slow (frozen top) | not timed |
+| transitions at slow | at most 1.0 ns | worst 0.9803 ns (ECO 0.9863 ns), 0 pins over | 0.9740 ns |
 | partition starting utilization | 56% | 55.65% (the floorplan stage's metric; outline held) | 55.97% |
-| hold buffers | under 8% of cell area per level | partition 3.62% (1,003 cells), top 1.36% (349) | 3.24%, 0.36% |
-| static IR drop | under 3% per rail | VDD 0.149%, VSS 0.221% (partition and top added) | 0.243%, 0.365% |
-| size | about 17,000 cells a partition, 9,000 in the top | placed 19,079 a partition, 19,215 in the top (synthesised 12,602 and 13,347) | 19,683, 19,220 |
+| hold buffers | under 8% of cell area per level | partition 3.99% (1,110 cells), top 1.36% (349) | 3.24%, 0.36% |
+| static IR drop | under 3% per rail | VDD 0.154%, VSS 0.228% (partition and top added) | 0.243%, 0.365% |
+| size | about 17,000 cells a partition, 9,000 in the top | placed 19,754 a partition, 19,313 in the top (synthesised 12,602 and 13,347) | 19,683, 19,220 |
 | SRAMs | 18 | 16 in the partitions, 2 in the top | 18 |
+| strict antenna, ratio up to 220 may stand | no net over 220 | 0 over 200 in the partition's GDS (frozen and ECO); 1 net at 202.4 in the top's (frozen and ECO) | not run |
 
-Release 1.2's own targets (doc/spec.rst, Budgets; `make release-targets`, run make-signoff-11):
+Release 1.2's own targets (doc/spec.rst, Budgets; `make release-targets`, run make-signoff-12):
 
-| target | main (make-signoff-11) | release 1.1 | met |
+| target | main (make-signoff-12) | release 1.1 | met |
 |---|---|---|---|
-| `fta_port` power at most 24.03 mW | 16.664 mW | 27.314 mW | yes |
-| `fta_port-eco` power at most 24.56 mW | 17.165 mW | 27.913 mW | yes |
-| `fta_top` power at most 117.91 mW | 75.598 mW | 131.021 mW | yes |
-| `fta_top-eco` power at most 120.37 mW | 77.799 mW | 133.751 mW | yes |
-| `fta_port` cell area at most 1.1's | 453,344 um2 | 471,964 um2 | yes |
-| `fta_top` cell area at most 1.1's | 426,377 um2 | 409,811 um2 | no |
+| `fta_port` power at most 24.03 mW | 16.706 mW | 27.314 mW | yes |
+| `fta_port-eco` power at most 24.56 mW | 17.198 mW | 27.913 mW | yes |
+| `fta_top` power at most 117.91 mW | 75.757 mW | 131.021 mW | yes |
+| `fta_top-eco` power at most 120.37 mW | 77.927 mW | 133.751 mW | yes |
+| `fta_port` cell area at most 1.1's | 458,528 um2 | 471,964 um2 | yes |
+| `fta_top` cell area at most 1.1's | 426,720 um2 | 409,811 um2 | no |
 
 Power is sign-off's `power_mw` at the typical corner on the workload.
 
@@ -137,9 +141,11 @@ forced faults, the assertions through a scan shift at both levels, the cycle-for
 partition's outputs and SRAM control pins with release 1.1's RTL, the unit benches of the counters, the RMA agent
 (nibbles, payload size and padding), the time grid, its reloads and the window sweep around a strobe, the proof
 that the three lost resets among the top's surviving mutants change no output, the top
-bench from 24 random starts, and the planted faults of the project's own checks, and ends with a line
-`N passed, N failed`. It passed 34 of 34 at d1a4f70 in a clean clone with an empty HOME in 903 s (run ci-21) and at
-ae34cdd in 857 s (run ci-20); release 1.1 passed 19 of 19 at 698befb (run ci-13).
+bench from 24 random starts, the flow's diode placement beside the SRAMs on the placed partition, and the planted
+faults of the project's own checks, and ends with a line `N passed, N failed`. It passed 35 of 35 at c60b5f0, the
+flow of run make-signoff-12, in a clean clone with an empty HOME in 1,326 s (run ci-23, beside that run) and at
+fbdf8eb in 1,191 s (run ci-22); the commits after c60b5f0 change records and documents only. Release 1.1 passed 19
+of 19 at 698befb (run ci-13).
 
 ## Documents
 
@@ -158,22 +164,41 @@ ae34cdd in 857 s (run ci-20); release 1.1 passed 19 of 19 at 698befb (run ci-13)
 
 ## Open
 
-- **Strict antenna check** (`make antenna-strict-port` and `antenna-strict-top`, run make-signoff-11): `FAIL` at
-  both levels on one partition net, `g_bank[1].u_bank.sram_addr[2]` into the hold cell `hold10051`, at a ratio of
-  234.6 against 220. The top adds one net at 200.3, under 220. Sign-off's own antenna check passes.
-- **`fta_top` cell area** misses release 1.2's target: 426,377 um2 (run make-signoff-11) against release 1.1's
+- **`fta_top-eco` fails sign-off** (run make-signoff-12): `clocks`, `slew/func/typ_1p20V_25C: 181.58 ps (at most
+  150), u_evcnt.u_bank1.candidate[324]$_DFF_PN0_/CLK; 5 of 3915 pins over`, and the same in `shift`. The frozen
+  top's worst clock pin slew at typ is 97.875 ps. The five flops share the leaf net
+  `clknet_4_10__leaf_u_evcnt.u_bank1.g_group[2].u_gate.gated_clk` (an `sg13g2_buf_16` driver) near x 2,211 um, y
+  2,174 um, by the channel of the Top ECO detours below; the ECO build's worst data transition at slow, 0.9863
+  ns, is on the test enable of the same group's gate, `u_evcnt.u_bank1.g_group[2].u_gate.u_cell/SCE`. Why the
+  slew there nearly doubles was not traced. Every other check of the build passes. Run make-signoff-11's top ECO
+  passed on its own layout.
+- **Strict antenna at the top**: one net at a ratio of 202.4 (gate at x 393.46 um, y 2,096.57 um) in both top
+  builds, under the 220 that may stand and over the technology LEF's 200; not traced to its net name.
+- **Diode coverage after repairs**: after the first placement, a repair's diode pass counts a gate that a block
+  drives as covered while its net holds any diode, since the legaliser puts diodes up to 59 um from their gates in
+  the top's band (flow/fta_top/setup.tcl). A gate that a repair moves away from its net's diode keeps none beside
+  it; the strict check of the GDS is the test of it.
+- **Partition limits stage**: a second round in the same session, for setup alone, changed no cell and routed no
+  net, and its extraction read 50 pins over their limits and -0.227 ns (run make-signoff-12, pass 3). Setup and
+  late-register sizing now take the first round only; the cause was not traced, and a second round for limit
+  pins, as before, may meet the same.
+- **Integration notes**: their figures are run make-signoff-11's build's and were not read again on run
+  make-signoff-12's (doc/integration.rst says so); their generated tables too.
+- **`fta_top` cell area** misses release 1.2's target: 426,720 um2 (run make-signoff-12) against release 1.1's
   409,811 um2. Three attempts in run gated-build-1 (best 418,034 um2) and the lean tree of run
   top-clock-tree-trial-1 (398,404 um2, setup -0.019 ns) did not meet it. The 51 gates' branches add about 300
   clock tree cells; the useful skew of the repair stage adds 45 clock buffers and the early-gate balance 57.
-- **Slack below release 1.1's**: setup at both levels (partition +0.067142 against +0.25975 ns, top +0.12657
-  against +0.17254 ns) and hold at the top (+0.050017 against +0.051524 ns), run make-signoff-11.
+- **Slack below release 1.1's**: setup at both levels (partition +0.035216 against +0.25975 ns, top +0.15979
+  against +0.17254 ns) and hold at both (partition +0.074271 against +0.093551 ns, top +0.047669 against +0.051524
+  ns), run make-signoff-12.
 - **Top ECO detours**: round 1 of the top ECO routes some rerouted counter nets round `u_evcnt.u_bank1`'s SRAM
   (0.2795 pF on `_09958_/Y`, setup -6.374 ns at slow after round 1); rounds 2 and 3 repair them to +0.122 ns (run
   eco-top-reserves-1). The channel north of that SRAM carries wire on 73% of its Metal3 tracks and 62% of its
   Metal5 tracks in the frozen top (scripts/channel_wire_use.py). Its congestion is not relieved.
 - The partition's ECO routes with the kit's 30% reserve on every layer, where the partition's own flow reserves
   65%, 50% and 15%. It signs off, and it was not changed.
-- **Hand-off views against flat timing** (`make view-boundary`, run make-signoff-11): the top's frozen slow view is
+- **Hand-off views against flat timing** were not compared on run make-signoff-12's build. On run
+  make-signoff-11's (`make view-boundary`) the top's frozen slow view is
   optimistic by 16.4 ps on `scan_in[5]` setup, 3 of 20 paths over the 12.5 ps tolerance (release 1.1: 24.6 ps, run
   views-6), and the ECO build's by 21.4 ps, 4 of 20 (1.1: 27.6 ps); hold at fast and the partition's views are
   within. The integration notes give chip timing a guard band of 22 ps on those inputs. A clock input buffer at the
