@@ -69,8 +69,11 @@ Passes
   PASS transitions 139 s
   PASS gate-enables-all 267 s
   FAIL release-targets 1 s
+  PASS handoff 1907 s
+  # ended 2026-12-26T18:34:27Z, 2 of 23 steps failed
 
-``handoff``, the last step, was still running when this record was written; the run's list ends with it.
+``make signoff`` ended with status 1 on the two failed steps, the top ECO's sign-off and the release targets
+(below). Pass 4 took 2 h 52 min 40 s.
 
 Sign-off
 --------
@@ -149,6 +152,11 @@ Project checks
 - The scan and four-state checks (``dft-checks``): pass.
 - Clock gates (``gate-enables-all``): every enable meets setup and hold at both levels of both builds.
 - Release targets: 5 of 6 met. ``fta_top``'s cell area, 426,720 um2 against release 1.1's 409,811 um2, is missed.
+- ``handoff``: 68 views, 501,799,461 bytes, every one read back, the plain SDCs checked (manifest
+  runs/handoff-manifest.make-signoff-12.csv; ECO counts runs/eco-changes.make-signoff-12.txt). The ECO added 3,087
+  instances in the partition (64 of them diodes), removed 1,561 and resized 81; in the top 2,119 (20 diodes),
+  1,020 and 114. Both files name the commit as c60b5f0-dirty: runs/signoff.csv had been written by the four
+  ``--record`` runs before them.
 
 Diodes
 ------
