@@ -409,13 +409,28 @@ handoff-sdc-faults: ## the plain SDC's check on its planted faults (a reference 
 	done; \
 	exit $$status
 
+# CLOCK NETS OF THE ECO BUILDS
+# Each level's clock nets in its ECO build against its frozen build (scripts/eco_clock_nets.py): pins unchanged and
+# no routed length grown by more than 50 um. Run make-signoff-12's top ECO DEFs fail it (875.9 um on one leaf).
+.PHONY: eco-clock-nets
+eco-clock-nets: ## each level's clock nets, ECO build against frozen build: pins and routed length
+	@status=0; \
+	for level in fta_port:8_final fta_top:6_final; do \
+	  name=$${level%%:*}; stage=$${level##*:}; \
+	  python3 scripts/eco_clock_nets.py --level $$name --frozen build/flow/$$name/$$stage.def \
+	    --eco $(ECO_BUILD)/$$name/$$stage.def > $(ECO_BUILD)/clock_nets_$$name.txt 2>&1 || status=1; \
+	  grep -E '^(clock_|ECO CLOCK NETS)' $(ECO_BUILD)/clock_nets_$$name.txt | head -20; \
+	done; \
+	exit $$status
+
 # PLANTED FAULTS
 # Each must fail: the kit derived from a platform whose setRC.tcl lacks Metal4; a swap that leaves the
 # mux4 cells, which the banned count catches; a swap that builds each XOR as an XNOR and the reverse, which
-# the function check catches; a net whose guides are removed, which stops the route read. The swaps stop
-# before routing, on the partition's frozen database.
+# the function check catches; a net whose guides are removed, which stops the route read; a register on the
+# clock resized, whose clock net the clock-net check finds before routing. The swaps stop before routing, on the
+# partition's frozen database.
 ECO_FAULTS := $(ECO_BUILD)/faults
-eco-faults: $(ECO_KIT)/kit.json ## the kit derivation, banned count and function check, each on its planted fault
+eco-faults: $(ECO_KIT)/kit.json ## the kit derivation, banned count, function check and clock-net check, each on its planted fault
 	@rm -rf $(ECO_FAULTS)
 	@mkdir -p $(ECO_FAULTS)/platform
 	@for file in $(ECO_INSTALLED_PLATFORM)/*; do ln -s $$(realpath $$file) $(ECO_FAULTS)/platform/$$(basename $$file); done
@@ -436,6 +451,12 @@ eco-faults: $(ECO_KIT)/kit.json ## the kit derivation, banned count and function
 	elif grep -q 'ECO FAIL: the global router read no routes' $(ECO_FAULTS)/guides.log; then \
 	  echo "ECO_FAULT guides missing: failed as it must: $$(grep -h -o 'ECO FAIL: the global router.*' $(ECO_FAULTS)/guides.log | head -1)"; \
 	else echo "ECO_FAULT guides missing: failed for another reason, see $(ECO_FAULTS)/guides.log"; status=1; fi; \
+	if ECO_FAULT=clock_sink_resized ECO_ROUND=1 ECO_STOP=swap ECO_BUILD_DIR=$(ECO_FAULTS)/clock $(ECO_OPENROAD) flow/fta_port/eco.tcl \
+	     > $(ECO_FAULTS)/clock.log 2>&1; then \
+	  echo "ECO_FAULT clock sink resized: the round went on, so the clock-net check misses its fault"; status=1; \
+	elif grep -q 'ECO FAIL: 1 clock nets would be routed again' $(ECO_FAULTS)/clock.log; then \
+	  echo "ECO_FAULT clock sink resized: failed as it must: $$(grep -h -o 'ECO FAIL: 1 clock nets.*' $(ECO_FAULTS)/clock.log | head -1)"; \
+	else echo "ECO_FAULT clock sink resized: failed for another reason, see $(ECO_FAULTS)/clock.log"; status=1; fi; \
 	if ECO_FAULT=wrong_function ECO_ROUND=1 ECO_STOP=swap ECO_BUILD_DIR=$(ECO_FAULTS)/function $(ECO_OPENROAD) flow/fta_port/eco.tcl \
 	     > $(ECO_FAULTS)/function_eco.log 2>&1 \
 	   && python3 eco/cut_registers.py $(ECO_FAULTS)/function/eco_before.v $(ECO_FAULTS)/function/eco_before_cut.v $(ECO_CUT_LIBERTY) \

@@ -24,7 +24,7 @@ SIGNOFF_ECO_PORT_SIGNOFF := signoff-eco-port-built antenna-strict-eco-port
 SIGNOFF_ECO_TOP_CHAIN := eco-top
 SIGNOFF_ECO_TOP_SIGNOFF := signoff-eco-top
 SIGNOFF_ECO_TOP_ANTENNA := antenna-strict-eco-top
-SIGNOFF_LAST := flat-timing ir-sum transitions gate-enables-all release-targets handoff
+SIGNOFF_LAST := eco-clock-nets flat-timing ir-sum transitions gate-enables-all release-targets handoff
 SIGNOFF_STEPS := $(SIGNOFF_FIRST) $(SIGNOFF_PORT_CHAIN) $(SIGNOFF_TOP_BUILD) $(SIGNOFF_TOP_CHAIN) $(SIGNOFF_ECO_CHAIN) \
   $(SIGNOFF_ECO_PORT_SIGNOFF) $(SIGNOFF_ECO_TOP_CHAIN) $(SIGNOFF_ECO_TOP_SIGNOFF) $(SIGNOFF_ECO_TOP_ANTENNA) $(SIGNOFF_LAST)
 SIGNOFF_LIST := build/signoff_steps.txt

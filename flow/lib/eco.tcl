@@ -33,9 +33,38 @@ proc eco_read_kit {} {
     }
   }
   set_dont_use [get_lib_cells [lmap cell $::eco_dont_use {string cat */ $cell}]]
+  puts "ECO kit $kit: [llength $::eco_dont_use] dont-use cells, banned [join $::eco_banned {, }]"
+  eco_hold_clock_sinks
   kit_set_rc
   eco_corner_rc
-  puts "ECO kit $kit: [llength $::eco_dont_use] dont-use cells, banned [join $::eco_banned {, }]"
+}
+
+# CLOCK SINKS KEEP THEIR CELLS
+# A register, latch or clock gate on another master moves its clock pin, so its clock net loses its wire and
+# goes back to the global router, which routes it around whatever the ECO has crowded. In run make-signoff-12
+# the top's ECO resized 45 flops (sg13g2_sdfrbpq_1 to _2) and the partition's 23; one of them,
+# u_evcnt.u_bank1.candidate[326], sent its leaf net back to the router, which detoured it from 234 to 1,110 um
+# and took five flops' clock pins to 181.58 ps of slew at typ against sign-off's 150. Every Liberty cell with a
+# clock pin is dont-use in the ECO's session, so that the repairs buffer or resize around the clock's sinks and
+# no clock net is routed again. They join the session's dont-use list, from which the ECO's limit repair takes its
+# stronger cells (eco/limit_repair.tcl), so a register over its limit has its net split. The kit's list and the
+# frozen flows are unchanged.
+proc eco_hold_clock_sinks {} {
+  set names {}
+  foreach cell [get_lib_cells */*] {
+    set library [get_name [$cell liberty_library]]
+    if {[llength [get_lib_pins -quiet -filter "is_clock==1" $library/[get_name $cell]/*]] > 0} {
+      lappend names [get_name $cell]
+    }
+  }
+  set ::eco_clock_sink_masters [lsort -unique $names]
+  if {[llength $::eco_clock_sink_masters] == 0} {
+    error "ECO FAIL: no Liberty cell read has a clock pin, so the clock's sinks cannot be held"
+  }
+  set_dont_use [get_lib_cells [lmap cell $::eco_clock_sink_masters {string cat */ $cell}]]
+  set ::eco_dont_use [lsort -unique [concat $::eco_dont_use $::eco_clock_sink_masters]]
+  puts "ECO clock sinks held: [llength $::eco_clock_sink_masters] cells with a clock pin are dont-use\
+        ([join $::eco_clock_sink_masters {, }])"
 }
 
 # RC CORNERS
@@ -227,6 +256,20 @@ proc eco_swap_banned {} {
   return $replaced
 }
 
+# The planted fault of the clock-net check: the first register of sg13g2_sdfrbpq_1 whose clock pin is on a
+# clock net becomes sg13g2_sdfrbpq_2
+proc eco_fault_resize_clock_sink {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+    puts "ECO_FAULT clock_sink_resized: [$inst getName] to sg13g2_sdfrbpq_2, on clock net [$net getName]"
+    return
+  }
+  error "ECO_FAULT clock_sink_resized: no sg13g2_sdfrbpq_1 on a clock net"
+}
+
 # LEGALISATION
 # Cells that the ECO added or resized move; every other cell is locked where it stands
 proc eco_changed_cells {before} {
@@ -278,8 +321,7 @@ proc eco_moved_cells {places} {
 # turned or on another master; of a cell that only changed pin nets, the nets of those pins before and after.
 # The scan-enable tree's rebuild moves one pin of each of 4,179 registers onto a new net: releasing all their nets
 # would route most of the partition again, its clock leaves among them.
-proc eco_release_nets {signatures cells} {
-  set block [ord::get_db_block]
+proc eco_nets_to_release {signatures cells} {
   set names [dict create]
   foreach inst $cells {
     set now [cell_signature $inst]
@@ -303,8 +345,31 @@ proc eco_release_nets {signatures cells} {
       dict set names $net 1
     }
   }
+  return [dict keys $names]
+}
+
+# No clock net may lose its wire: the ECO leaves the clock's sinks and tree as they are, so a clock net among
+# the nets to release means that a repair or an edit changed one of them. The round stops before routing.
+proc eco_require_clock_nets_kept {names} {
+  set block [ord::get_db_block]
+  set clock {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend clock $name
+    }
+  }
+  stage_metric clock_nets_to_release [llength $clock]
+  if {[llength $clock] > 0} {
+    error "ECO FAIL: [llength $clock] clock nets would be routed again: [lrange $clock 0 4]"
+  }
+  puts "ECO clock nets kept: none of [llength $names] nets to release is a clock net"
+}
+
+proc eco_release_nets {names} {
+  set block [ord::get_db_block]
   set released 0
-  foreach name [dict keys $names] {
+  foreach name $names {
     # A net that the ECO destroyed has gone with its wire
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
@@ -685,6 +750,10 @@ proc eco_apply {round source spef_prefix result_db} {
   if {[llength [info procs eco_level_edits]] > 0} {
     eco_level_edits $round
   }
+  if {[info exists ::env(ECO_FAULT)] && $::env(ECO_FAULT) eq "clock_sink_resized"} {
+    # Deliberate fault: one register on the clock takes a stronger twin, as a repair would without the hold
+    eco_fault_resize_clock_sink
+  }
   eco_legalise $before
 
   # ECO_STOP=swap ends here, with the netlist and the count, for the function check and its faults
@@ -692,6 +761,7 @@ proc eco_apply {round source spef_prefix result_db} {
     write_verilog -remove_cells $::fill_cells $::build_dir/eco_after.v
     eco_require_no_banned
     eco_report_changes $before
+    eco_require_clock_nets_kept [eco_nets_to_release $places [cells_changed_since $places]]
     return
   }
   # The estimate comes after the swap: the swap edits the netlist outside the resizer, which stopped its
@@ -729,7 +799,9 @@ proc eco_apply {round source spef_prefix result_db} {
 
   # INCREMENTAL ROUTE
   # Nets of every new, resized or moved cell lose their wires and are routed again; the rest stay
-  eco_release_nets $places [eco_moved_cells $places]
+  set names [eco_nets_to_release $places [eco_moved_cells $places]]
+  eco_require_clock_nets_kept $names
+  eco_release_nets $names
   global_route -end_incremental -verbose
   eco_detailed_route $::diode
   filler_placement $::fill_cells
