@@ -96,14 +96,19 @@ ECO steps
    starts its incremental mode, so that it follows every change from here on, and reads the database's routes
    back from its guides, which the repair needs (below). Fill is removed, the banned
    instances are swapped. At the partition, ``scan_en``'s buffer tree is then built again for arrival (section
-   Scan-enable tree). Only the new cells are legalised; every other cell is locked. ``repair_design``
+   Scan-enable tree). Only the new cells are legalised; every other cell is locked. Every Liberty cell with a
+   clock pin (the flops, latches and clock gates, and the partition's SRAM) is dont-use in the ECO's sessions, so
+   that no repair puts a register or clock gate on another master: a resized cell's nets lose their wires, its
+   clock net among them, and the global router then routes that clock net round whatever the ECO has crowded.
+   ``repair_design``
    mends fanout, slew and capacitance (each input of a swapped XOR2 or XNOR2 now drives two pins), then setup and
    hold are repaired at every corner. The driver of each pin still over its slew or capacitance limit takes the
-   next stronger cell of its family (section Limits). A diode then goes beside each SRAM or partition input that
+   next stronger cell of its family (section Limits), or, where the driver is a register, a buffer for its farther
+   loads. A diode then goes beside each SRAM or partition input that
    has none within the route stage's reach, and beside each gate that one of them drives on a net that holds none
    (flow/lib/diodes.tcl), and the changed cells are legalised again. The nets of every
    new, resized or moved cell lose their wires, and of a cell that only changed the nets on some pins, those pins'
-   nets before and after; they are routed again (``global_route -end_incremental``, ``detailed_route``), with
+   nets before and after. The round stops with ``ECO FAIL`` if one of them is a clock net. They are routed again (``global_route -end_incremental``, ``detailed_route``), with
    antenna diodes and up to three more routes while a rerouted net breaks the antenna rule. Fill goes back and the
    supplies are connected (``global_connect``). Every other net keeps its frozen wires.
 4. ``round1``: round 1's result is extracted and timed as in step 2.
@@ -117,6 +122,10 @@ ECO steps
    netlist, SPEF, GDS and abstract LEF from the ECO's folder, and one Liberty view a corner, each corner in its own
    session. The top's ECO writes the same files itself, and make merges the partitions' ECO GDS into the top's.
 8. The banned count (``eco/count_banned.tcl``) runs on the final database and fails on any banned instance.
+
+``make eco-clock-nets`` then compares each level's clock nets in the ECO build with the frozen build's, from the two
+final DEFs (scripts/eco_clock_nets.py): every clock net must keep its pins, and none may grow by more than 50 um of
+routed wire. The detailed router still moves clock wires beside the ECO's cells, since it repairs around them.
 
 An extraction is never made in a session that then writes a database, because extraction drops the router's
 patches. The partition's route stage does the same.
@@ -347,6 +356,9 @@ swaps stop before routing, on the partition's frozen final database. Its run at 
    * - every XOR2 built as an XNOR2 and the reverse (``ECO_FAULT=wrong_function``)
      - the function check
      - ``Of those cells 41692 are proven and 723 are unproven``
+   * - one register on a clock net taken to ``sg13g2_sdfrbpq_2`` after the swap (``ECO_FAULT=clock_sink_resized``)
+     - the clock-net check before the release of the nets
+     - ``ECO FAIL: 1 clock nets would be routed again: clknet_leaf_45_clk_regs`` (run eco-clock-trial-1)
    * - one net's guides removed before the routes are read (``ECO_FAULT=guides_missing``, top round 2, run
        eco-top-round2-routes; not yet in ``make eco-faults``)
      - the route read of each round
