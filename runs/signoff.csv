@@ -21,18 +21,18 @@ fta_port-eco,bench_drain_cycles,1281
 fta_port-eco,bench_latency_cycles,10
 fta_port-eco,bench_latency_spread_cycles,0
 fta_port-eco,bench_rx_stall_cycles,0
-fta_port-eco,cell_area_um2,477479
+fta_port-eco,cell_area_um2,477982
 fta_port-eco,core_area_um2,1.79124e+06
 fta_port-eco,die_area_um2,1.85702e+06
 fta_port-eco,excepted_endpoints,0
 fta_port-eco,exceptions,3
-fta_port-eco,hold_slack_ns,0.084586
+fta_port-eco,hold_slack_ns,0.088529
 fta_port-eco,period_ns,8.51
-fta_port-eco,power_mw,17.1981
-fta_port-eco,setup_slack_ns,0.070615
+fta_port-eco,power_mw,17.1983
+fta_port-eco,setup_slack_ns,0.141253
 fta_port-eco,synth_cells,12602
 fta_port-eco,timed_endpoints,23223
-fta_port-eco,wire_length_um,1.86975e+06
+fta_port-eco,wire_length_um,1.8702e+06
 fta_top,bench_rx_stall_cycles,0
 fta_top,cell_area_um2,426720
 fta_top,core_area_um2,8.78356e+06
@@ -48,16 +48,16 @@ fta_top,synth_cells,13347
 fta_top,timed_endpoints,25417
 fta_top,wire_length_um,2.05256e+06
 fta_top-eco,bench_rx_stall_cycles,0
-fta_top-eco,cell_area_um2,429684
+fta_top-eco,cell_area_um2,430630
 fta_top-eco,core_area_um2,8.78356e+06
 fta_top-eco,die_area_um2,8.81557e+06
 fta_top-eco,excepted_endpoints,248
 fta_top-eco,exceptions,20
-fta_top-eco,hold_slack_ns,0.044011
+fta_top-eco,hold_slack_ns,0.043506
 fta_top-eco,max_delays_ns,8.5
 fta_top-eco,period_ns,8.51
-fta_top-eco,power_mw,77.927
-fta_top-eco,setup_slack_ns,0.061927
+fta_top-eco,power_mw,77.921
+fta_top-eco,setup_slack_ns,0.112859
 fta_top-eco,synth_cells,13347
 fta_top-eco,timed_endpoints,25417
-fta_top-eco,wire_length_um,2.06816e+06
+fta_top-eco,wire_length_um,2.06646e+06
