@@ -148,3 +148,7 @@ ci-21,2026-12-25,both,".ci/run in a clean clone of d1a4f70 (the spec's shift sen
 ci-22,2026-12-26,both,".ci/run in a clean clone of fbdf8eb (diodes beside the hardened blocks, their test in CI, setup sizing in the limits stage) with an empty HOME under nice beside run make-signoff-12, 13:51 to 14:11 UTC: 35 passed, 0 failed, 1,191 s",not measured,not measured,not measured,not measured,not run,not measured,README.md
 ci-23,2026-12-26,both,".ci/run in a clean clone of c60b5f0 (the flow of run make-signoff-12) with an empty HOME under nice beside that run, 15:42 to 16:04 UTC: 35 passed, 0 failed, 1,326 s",not measured,not measured,not measured,not measured,not run,not measured,README.md
 make-signoff-12,2026-12-26,both,"make signoff SIGNOFF_RECORD=1 with diodes beside the hardened blocks (four passes, the last at c60b5f0 from 15:41 UTC): SIGNOFF PASS fta_port 29, fta_top 30, fta_port-eco 31; SIGNOFF FAIL fta_top-eco (clocks: clock pin slew 181.58 ps at typ, 5 pins); strict antenna passes on all four GDS (partition 0 nets over 200, top 1 at 202.4); flat timing, IR, transitions pass; release targets 5 of 6 (top cell area); slack columns the worst of the four builds, area the top ECO",0.035216,0.000,0.044011,0,0,429684,make-signoff-12.rst
+eco-clock-trial-1,2026-12-26,both,"the ECO chain of d3a2011 (cells with a clock pin held, clock-net check) on copies of make-signoff-12's frozen final databases, 19:25 to 21:50 UTC: make eco-faults passes (planted resized register fails as it must), no clock net released in any round at either level, make eco-clock-nets passes (growth at most 7.7 um and 9.1 um), SIGNOFF PASS fta_top-eco 32 passed without --record; its ECO databases are those of make-signoff-13",not measured,not measured,not measured,not measured,not run,not measured,make-signoff-13.rst
+ci-24,2026-12-26,both,".ci/run in a clean clone of d3a2011 (the flow of run make-signoff-13) with an empty HOME under nice beside that run, 20:57 to 21:32 UTC: 35 passed, 0 failed, 2,101 s",not measured,not measured,not measured,not measured,not run,not measured,README.md
+make-signoff-13,2026-12-26,both,"make signoff SIGNOFF_RECORD=1 at d3a2011 from an empty build, 19:24 to 23:02 UTC: SIGNOFF PASS fta_port 29, fta_top 30, fta_port-eco 31, fta_top-eco 31 (clock pin slew 104.89 ps at typ); no clock net rerouted by the ECO; strict antenna passes on all four GDS; flat timing, IR, transitions pass; release targets 5 of 6 (top cell area); make view-boundary fails at slow on setup into the partitions (top 22.0 and 30.1 ps, partition 20.7 and 27.5 ps); slack columns the worst of the four builds, area the top ECO",0.035216,0.000,0.043506,0,0,430630,make-signoff-13.rst
+integration-figures-4,2026-12-26,both,"integration notes brought to make-signoff-13 (d3a2011): figures read from its build; 5 script sessions (partition clock slews 0.1844 to 0.1995 ns, their delay 0.086 to 0.101 ns, feed points 105 and 104), make sram-access-energy (0.996 mW a partition), make docs-tables, make view-boundary on both builds (guard bands 31 ps top inputs, 28 ps partition inputs)",not measured,not measured,not measured,not measured,not run,not measured,integration-figures-4.rst
