@@ -3,17 +3,11 @@ Integration notes
 
 Cuckfield-FTA is delivered as the hardened, routed top ``fta_top`` with its four port partitions (``u_port0`` to
 ``u_port3``, each an ``fta_port``) and two counter SRAMs inside. These notes give what chip integration needs beyond
-the ports and registers of *Interface of Cuckfield-FTA*. Every figure is from run make-signoff-11 (``make signoff``
-at commit 2b248f9 from an empty build) unless it names another run. Its final databases are the partition's
-``8_final.odb`` (md5 53c9ba18) and the top's ``6_final.odb`` (md5 7a0072b9), and their ECO builds' (md5 78038d98 and
-a9b77c34). Figures that the project's scripts measured again on copies of those databases name run
-integration-figures-3. The tables marked as generated are written by ``make docs-tables`` from that run's databases
-and reports, and name it.
-
-The build of run make-signoff-12 (commit c60b5f0) replaces that build. Its flow adds an antenna diode beside each
-input of an SRAM or partition that logic drives and beside each gate that one of them drives, and sizes the two
-clock buffers before five late partition registers. Its sign-off figures are in the README and in the run's
-record. The figures of these notes were not read again on it, and its databases' md5s differ from those above.
+the ports and registers of *Interface of Cuckfield-FTA*. Every figure is from run make-signoff-13 (``make signoff``
+at commit d3a2011 from an empty build) unless it names another run. Its final databases are the partition's
+``8_final.odb`` (md5 33015110) and the top's ``6_final.odb`` (md5 4f6d718e), and their ECO builds' (md5 ca614f64 and
+d9a6bb2b). Figures that the project's scripts measured on those databases name run integration-figures-4. The
+tables marked as generated are written by ``make docs-tables`` from that run's databases and reports, and name it.
 
 Views
 -----
@@ -33,7 +27,7 @@ Views
      - the same views of the frozen build, on the kit as installed
 
 Its manifest lists each file with its size, its md5 and the md5 of the database that it came from. In run
-make-signoff-11 it holds 68 files of 498,615,077 bytes.
+make-signoff-13 it holds 68 files of 502,014,071 bytes.
 
 The ECO build's views are the ones for the chip. The updated kit bans five cells, and the frozen build holds 950 of
 them in each partition and 1,020 in the top's own logic (counted by each ECO step on the frozen database before it
@@ -72,19 +66,21 @@ freeze rebuilds, and the ECO build's sign-off judges its changes against them.
 * ``make handoff`` reads each plain file back on the same netlist and SPEF and compares it with the project's SDC,
   for setup at slow and hold at fast in both modes. The ten worst paths, the ten worst from inputs, the ten worst to
   outputs and the worst slack through each port must agree within 1 ps, or the target fails (tables in
-  build/handoff/sdc_check). All 16 checks, of both levels in both builds, agreed within 0.05 ps. A reference moved
+  build/handoff/sdc_check). All 16 checks, of both levels in both builds, agreed within 0.06 ps. A reference moved
   by 5 ps, and the ``iq_*`` output delay alone moved by 5 ps, both failed in run handoff-sdc-1 (``make
   handoff-sdc-faults``, on the frozen partition).
 
 The hand-off Liberty views are held to flat timing on each class's ten worst boundary paths, setup at slow and hold
 at fast, within 12.5 ps of optimism (``make view-boundary``; the tolerance is derived in *Timing correlation
-between the flow, sign-off and flat timing*, section Tolerance). ``make view-boundary`` ran on both builds' views
-after run make-signoff-11. Every hold path and every path of the partition's view is within the tolerance. Setup at
-slow on the top's ``scan_in`` inputs is not: 3 of the top view's 20 paths are over it in the frozen build and 4 in
-the ECO build. A chip that times the block from these views adds the guard band below to the setup checks named,
-and the 12.5 ps tolerance to every other check. Typical was not compared; the slow figures serve for it.
+between the flow, sign-off and flat timing*, section Tolerance). ``make view-boundary`` ran on both builds' views of
+run make-signoff-13 (501 s and 508 s, runs/excerpts/make-signoff-13/view_boundary.txt and view_boundary_eco.txt).
+Every hold path at fast and every output path at slow is within the tolerance. Setup at slow on inputs whose paths
+end in a partition is not: 9 of the top view's 10 worst input paths (``scan_in[*]``) and 7 of the partition view's
+10 worst (``tg_next_tag[*]`` and ``rst_n``) are over it in each build, so ``make view-boundary`` fails on them. A
+chip that times the block from these views adds the guard bands below to the setup checks named, and the 12.5 ps
+tolerance to every other check. Typical was not compared; the slow figures serve for it.
 
-.. list-table:: Guard bands of the Liberty views, make view-boundary on run make-signoff-11's views
+.. list-table:: Guard bands of the Liberty views, make view-boundary on run make-signoff-13's views
    :header-rows: 1
 
    * - view
@@ -95,42 +91,43 @@ and the 12.5 ps tolerance to every other check. Typical was not compared; the sl
    * - ``fta_port``
      - slow, setup
      - inputs (``tg_next_tag[*]`` the worst)
-     - 10.5 ps / 10.7 ps
-     - none beyond the tolerance
+     - 20.7 ps / 27.5 ps
+     - 28 ps
    * - ``fta_port``
      - slow, setup
      - outputs
-     - 2.0 ps / pessimistic by 0.5 ps or more
-     - none beyond the tolerance
+     - pessimistic by 9.0 ps / 18.1 ps or more
+     - none
    * - ``fta_port``
      - fast, hold
      - inputs and outputs
-     - 4.7 ps / 5.3 ps
+     - 7.4 ps / 8.7 ps
      - none beyond the tolerance
    * - ``fta_top``
      - slow, setup
      - inputs whose paths end in a partition (``scan_in[*]``, ``rx{p}_*``)
-     - 16.4 ps / 21.4 ps, both on ``scan_in[5]``
-     - 22 ps
+     - 22.0 ps on ``scan_in[8]`` / 30.1 ps on ``scan_in[9]``
+     - 31 ps
    * - ``fta_top``
      - slow, setup
      - outputs
-     - pessimistic by 2.5 ps / 1.4 ps or more
+     - pessimistic by 13.3 ps / 23.2 ps or more
      - none
    * - ``fta_top``
      - fast, hold
      - inputs and outputs
-     - 4.0 ps / 5.0 ps
+     - 9.7 ps / 10.5 ps
      - none beyond the tolerance
 
 The guard band is the worst optimism of either build, rounded up to the next ps. The ten worst top inputs at slow
-are ``rst_n``, ``cfg_tx_tready`` and eight ``scan_in`` bits in both builds. No ``rx{p}_*`` path is among them: the
-band is given to them as paths of the same kind, not from a measurement of their own. The views lump the partition's
-clock net into its ``clk`` pin. At slow they put the top's clock at the partitions' ``clk`` pins 7.6 to 9.6 ps later
-than flat timing in the frozen build and 8.7 to 11.3 ps later in the ECO build, which makes setup into the
-partitions optimistic by as much. The rest of the ``scan_in`` paths' optimism was not traced. A clock input buffer
-at the partition's ``clk`` pin would leave the pin only that buffer's input to lump; the partition does not have
-one.
+are ``rst_n`` (within the tolerance) and nine ``scan_in`` bits in both builds. No ``rx{p}_*`` path is among them: the
+band is given to them as paths of the same kind, not from a measurement of their own. The partition's ``rst_n`` paths
+are over the tolerance in one partition of each build (15.7 ps and 23.0 ps) and are covered by the partition's band.
+The views lump the partition's clock net into its ``clk`` pin. At slow they put the top's clock at the partitions'
+``clk`` pins 14.7 to 15.3 ps later than flat timing in the frozen build and 17.8 to 18.9 ps later in the ECO build
+(flat timing read at the first load inside each partition), which makes setup into the partitions optimistic by as
+much. The rest of the optimism was not traced. A clock input buffer at the partition's ``clk`` pin would leave the
+pin only that buffer's input to lump; the partition does not have one.
 
 Pins
 ----
@@ -152,7 +149,7 @@ supply pins up to them, and the counter SRAMs through TopMetal1 straps over each
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add. Each partition has
 1.5% from its TopMetal1 pins down, and the top has the other 1.5%, from the feed points down to those pins.
 
-.. list-table:: Static IR drop, run make-signoff-11
+.. list-table:: Static IR drop, run make-signoff-13
    :header-rows: 1
 
    * - rail
@@ -161,14 +158,14 @@ The static IR-drop limit of 3% per rail is shared between the levels, since thei
      - sum
      - limit
    * - ``VDD``
-     - 0.049%
-     - 0.100%
-     - 0.149%
+     - 0.047%
+     - 0.107%
+     - 0.154%
      - 3%
    * - ``VSS``
-     - 0.075%
-     - 0.146%
-     - 0.221%
+     - 0.072%
+     - 0.156%
+     - 0.228%
      - 3%
 
 Each level's figure is its sign-off ``ir`` check, and the sum is scripts/sum_ir_drop.py (``make ir-sum``) on the
@@ -177,10 +174,10 @@ two sign-off reports.
 The top's analysis feeds the straps from a flip-chip bump array of 200 um pitch, ``VDD`` and ``VSS`` alternating in
 a checkerboard, each bump on the nearest TopMetal2 strap of its net at the bump's x. That gives 105 ``VDD`` and 104
 ``VSS`` feed points, held as ideal sources (the sign-off configuration's ``[power]`` table, printed by
-scripts/top_feed_points.tcl from the top's grid). On the grid of run make-signoff-11 the script gives the same
-count, but one ``VSS`` bump, at x 1914.80 um, lands on a strap piece at y 1786.00 um in place of the
-configuration's strap at 1761.48 um (run integration-figures-3). The drop in the chip's own supply network up to
-those points is in neither figure, and is the chip's to budget. A chip that feeds the straps another way, for
+scripts/top_feed_points.tcl from the top's grid). On the grid and the final database of run make-signoff-13 the
+script gives the same count, but one ``VSS`` bump, at x 1914.80 um, lands on a strap piece at y 1786.00 um in place
+of the configuration's strap at 1761.48 um (run integration-figures-4). The drop in the chip's own supply network up
+to those points is in neither figure, and is the chip's to budget. A chip that feeds the straps another way, for
 example from the die edges only, must run the top's IR analysis again with its own feed points.
 
 Clocks
@@ -193,7 +190,7 @@ asynchronous to it. It clocks only the time grid's sample counter and epoch capt
 .. include:: generated/clocks.rst
 
 Every port budget counts from the mean clock arrival at the block's registers (``at_mean_arrival``), not from the
-clock pin. Sign-off's mean arrival of ``clk`` in ``func`` at slow is 3.252 ns after the pin (the top's sign-off
+clock pin. Sign-off's mean arrival of ``clk`` in ``func`` at slow is 3.284 ns after the pin (the top's sign-off
 figure ``clock_arrival_clk_func_slow_1p08V_125C_ns``, in the first table above). An input budget of 3.4 ns therefore
 means that the data, launched by a chip register clocked at that mean arrival, reaches the block's pin within 3.4 ns
 of that edge. An output budget of 4.6 ns means that the chip's register, clocked at that mean arrival, needs the
@@ -207,11 +204,11 @@ pins of the flip-flops that the port clocks, measured in the session that writes
 wires with propagated clocks. Each arrival is taken midway between early and late, which with the SDC's even derates
 is the arrival without derates. The path starts from a step at the clock pin, as the views' arcs do, so a chip
 driver with a slow edge adds its own delay. The SDC's ``sg13g2_buf_2`` driving cell adds 0.42 ns at slow: the
-partition's clock measure (scripts/measure_clock.tcl), which keeps that driving cell, gives 2.264 to 2.912 ns, and
-the partition's view from the flow's finish stage 1.842 to 2.490 ns. In the final top the partition clock pins see a
-rising slew of 0.1866 to 0.3022 ns at slow (scripts/measure_partition_clock_slew.tcl), which makes the flip-flops'
-clock 0.088 to 0.142 ns later than the clock tree paths give (scripts/measure_clock_slew_delay.tcl on the
-partition's final database and slow SPEF, late arrivals). Both scripts ran in run integration-figures-3. The views'
+partition's clock measure (scripts/measure_clock.tcl), which keeps that driving cell, gives 2.258 to 2.952 ns, and
+the partition's view from the flow's finish stage 1.841 to 2.535 ns. In the final top the partition clock pins see a
+rising slew of 0.1844 to 0.1995 ns at slow (scripts/measure_partition_clock_slew.tcl), which makes the flip-flops'
+clock 0.086 to 0.101 ns later than the clock tree paths give (scripts/measure_clock_slew_delay.tcl on the
+partition's final database and slow SPEF, late arrivals). Both scripts ran in run integration-figures-4. The views'
 checks and arcs take that slew from their tables, but the clock tree paths do not: in the top's view the partitions'
 flip-flops count that much early. The SRAMs' clock pins sit on an early branch of their own and are left out. In the
 top's view the partitions' flip-flops count through the partition view's clock tree paths. ``make handoff`` times
@@ -221,15 +218,15 @@ view's registers at zero and so its clock pin one clock tree path early: on the 
 that moved the checks by about 3.0 ns and the clock-to-output arcs by about 4.2 ns.
 
 The partition's view, written by the flow's finish stage from its final database, gives ``clk`` the clock tree
-paths in the second table above (rising edge), over its 4,222 flip-flops: 1.842 / 2.490 ns at slow.
-write_timing_model's own min was 0.227 ns at slow, the arrival at the SRAMs' clock pins (0.227 to 0.233 ns).
-The top's hand-off view of the frozen build gives the paths in the first table (rising edge): ``clk`` 2.531 /
-3.705 ns at slow, over 3,853 flip-flops and the four partitions, and ``samp_clk`` 0.789 / 0.809 ns over 62
+paths in the second table above (rising edge), over its 4,222 flip-flops: 1.841 / 2.535 ns at slow.
+write_timing_model's own min was 0.236 ns at slow, the arrival at the SRAMs' clock pins (0.236 to 0.247 ns).
+The top's hand-off view of the frozen build gives the paths in the first table (rising edge): ``clk`` 2.579 /
+3.742 ns at slow, over 3,853 flip-flops and the four partitions, and ``samp_clk`` 0.794 / 0.812 ns over 62
 flip-flops. ``make handoff`` found the clock tree paths of every hand-off view within 0.00001 ns of its build's
 insertion. The top's own clock measure (scripts/measure_clock_top.tcl) adds the partition view's max clock tree
 path to the arrival at the partition's pin. The balance that it reports is therefore taken against the
-partition's latest flip-flop, 0.316 ns after their mean at slow (scripts/measure_clock.tcl: 2.912 ns against a
-mean of 2.596 ns).
+partition's latest flip-flop, 0.343 ns after their mean at slow (scripts/measure_clock.tcl: 2.952 ns against a
+mean of 2.609 ns).
 
 .. list-table:: Port budgets in ``func``, from the mean clock arrival
    :header-rows: 1
@@ -321,12 +318,14 @@ outline, the pins, the abstracts and the RTL are the frozen build's. What differ
   repaired under the updated kit and the changed nets are routed again.
 * The SPEFs and Liberty views are extracted and written with the 12% higher capacitance of Metal2 to Metal5.
 * The SDC files are the same.
+* The clock trees are the frozen build's. The worst clock pin slew at typ is 104.5 ps in the partition and 104.89 ps
+  in the top (96.039 ps and 97.875 ps frozen), against sign-off's 150 ps.
 
 Both ECO builds sign off under the same limits as the frozen builds. Each sign-off ran with ``--record``, which
 lists ``record`` as not applicable, so no count below includes it. The setup slack is the worst of both modes at
 slow, and the hold slack the worst at fast.
 
-.. list-table:: Sign-off of the frozen and ECO builds, run make-signoff-11
+.. list-table:: Sign-off of the frozen and ECO builds, run make-signoff-13
    :header-rows: 1
 
    * - figure
@@ -340,38 +339,38 @@ slow, and the hold slack the worst at fast.
      - ``SIGNOFF PASS``, 30 passed
      - ``SIGNOFF PASS``, 31 passed
    * - setup slack
-     - +0.067142 ns
-     - +0.155802 ns
-     - +0.126565 ns
-     - +0.122308 ns
+     - +0.035216 ns
+     - +0.141253 ns
+     - +0.15979 ns
+     - +0.112859 ns
    * - hold slack
-     - +0.087142 ns
-     - +0.09487 ns
-     - +0.050017 ns
-     - +0.046667 ns
+     - +0.074271 ns
+     - +0.088529 ns
+     - +0.047669 ns
+     - +0.043506 ns
    * - power in the sign-off workload, typ
-     - 16.66 mW
-     - 17.17 mW
-     - 75.60 mW
-     - 77.80 mW
+     - 16.71 mW
+     - 17.20 mW
+     - 75.76 mW
+     - 77.92 mW
    * - cell area
-     - 453,344 um2
-     - 471,860 um2
-     - 426,377 um2
-     - 429,292 um2
+     - 458,528 um2
+     - 477,982 um2
+     - 426,720 um2
+     - 430,630 um2
    * - placed cells (sign-off's ``placed_cells``)
-     - 19,079
-     - 20,550
-     - 19,215
-     - 20,306
+     - 19,754
+     - 21,296
+     - 19,313
+     - 20,463
 
 The top's power includes its four partitions.
 
 ``make handoff`` counts the instances that each ECO build changed against its frozen final database, matched by
-name, with fill left out (scripts/count_eco_changes.py, committed as runs/eco-changes.make-signoff-11.txt). The
+name, with fill left out (scripts/count_eco_changes.py, committed as runs/eco-changes.make-signoff-13.txt). The
 instance counts include the SRAMs and, in the top, the four partitions.
 
-.. list-table:: Instances changed by the ECO, run make-signoff-11
+.. list-table:: Instances changed by the ECO, run make-signoff-13
    :header-rows: 1
 
    * - level
@@ -382,24 +381,27 @@ instance counts include the SRAMs and, in the top, the four partitions.
      - resized
      - moved
    * - ``fta_port``
-     - 19,083
-     - 20,554
-     - 3,033 (22)
-     - 1,562
-     - 84
-     - 23
+     - 19,758
+     - 21,300
+     - 3,103 (54)
+     - 1,561
+     - 61
+     - 21
    * - ``fta_top``
-     - 19,221
-     - 20,312
-     - 2,112 (15)
-     - 1,021
-     - 89
+     - 19,319
+     - 20,469
+     - 2,170 (30)
+     - 1,020
+     - 64
      - 15
 
 Every moved instance was also resized. Sign-off's own ``cells_added`` leaves the antenna diodes out, so it reads
-3,011 for the partition and 2,097 for the top. The partition's removed instances are the 950 banned cells, the
-611 buffers of the frozen ``scan_en`` tree, which the ECO builds again with 611 of its own, and one buffer that
-timing repair removed. The top's are the 1,020 banned cells and one buffer that timing repair removed.
+3,049 for the partition and 2,140 for the top. The partition's removed instances are the 950 banned cells and the
+611 buffers of the frozen ``scan_en`` tree, which the ECO builds again with 611 of its own. The top's are the 1,020
+banned cells. No register, latch or clock gate is resized or moved: the ECO keeps every clock net's pins and wires
+from its own router, and ``make eco-clock-nets`` found every clock net's pins unchanged and no clock net's routed
+wire grown by more than 7.7 um in the partition and 9.1 um in the top (the detailed router's repairs beside new
+cells).
 
 SRAM power
 ----------
@@ -409,18 +411,18 @@ duties of ``A_MEN``, ``A_WEN`` and ``A_REN`` taken one by one. A bank's enables 
 that weighting gives far fewer read and write edges than the workload makes. ``make sram-access-energy`` counts each
 macro's clock edges by enable state in the locked benches' workload runs of the build's RTL, and prices them at the
 same Liberty's ``A_CLK`` energies (typ_1p20V_25C: 68.90 pJ a read and 80.02 pJ a write in the 512x64 banks, 26.01
-and 33.45 pJ in the 256x32 counter SRAMs) at 117.5 MHz. It ran at commit 2b248f9 beside run make-signoff-11's
-sign-off power, in run integration-figures-3. These are estimates at the typical corner. Address, data and leakage
+and 33.45 pJ in the 256x32 counter SRAMs) at 117.5 MHz. It ran at commit d3a2011 beside run make-signoff-13's
+sign-off power, in run integration-figures-4. These are estimates at the typical corner. Address, data and leakage
 energy are left out of the access figure and are in sign-off's.
 
-.. list-table:: SRAM power on the workload, access-based and sign-off's, run integration-figures-3
+.. list-table:: SRAM power on the workload, access-based and sign-off's, run integration-figures-4
    :header-rows: 1
 
    * - macros
      - reads per 1,400 cycles
      - writes per 1,400 cycles
      - access-based
-     - sign-off (make-signoff-11)
+     - sign-off (make-signoff-13)
    * - ``fta_port``, one bank
      - 97.7 to 98.2
      - 115.4 to 115.5
@@ -430,7 +432,7 @@ energy are left out of the access figure and are in sign-off's.
      - 391.9
      - 461.8
      - 5.368 mW
-     - 0.995 mW
+     - 0.996 mW
    * - ``fta_top``, two counter SRAMs
      - 12.5
      - 37.5
@@ -438,9 +440,10 @@ energy are left out of the access figure and are in sign-off's.
      - 0.223 mW
 
 In a bank, sign-off's weighting puts 1.2% of the edges in the write state and 1.0% in the read state, where the
-workload has 8.3% and 7.0%. Its ``A_CLK`` term is then 0.207 mW against the accesses' 1.344 mW, and the address,
-data and enable pins and leakage bring it to 0.249 mW. A partition's SRAM accesses alone take 5.368 mW, 4.373 mW
-above the whole SRAM figure inside sign-off's 16.66 mW. The counter SRAMs agree only because two errors offset:
+workload has 8.3% and 7.0% (run integration-figures-3, on the same workload counts as run integration-figures-4).
+Its ``A_CLK`` term is then 0.207 mW against the accesses' 1.344 mW, and the address, data and enable pins and leakage
+bring it to 0.249 mW. A partition's SRAM accesses alone take 5.368 mW, 4.372 mW above the whole SRAM figure inside
+sign-off's 16.71 mW. The counter SRAMs agree only because two errors offset:
 their ``A_WEN`` and ``A_REN`` alternate every cycle while ``A_MEN`` is low, and the weighting's missing writes are
 made up by read-and-write states that do not occur.
 
@@ -452,8 +455,9 @@ no sign-off figure covers, since the top's power adds the partitions' own sign-o
 Open
 ----
 
-* The Liberty views are optimistic for setup at slow on the top's ``scan_in`` inputs beyond their 12.5 ps
-  tolerance: 16.4 ps in the frozen build and 21.4 ps in the ECO build. The guard band of 22 ps is in Views. The
-  views lump the partition's clock net into its ``clk`` pin, which accounts for 7.6 to 11.3 ps at the pins; the
-  rest was not traced. The partition's clock stage does not buffer the ``clk`` pin.
+* The Liberty views are optimistic for setup at slow on inputs whose paths end in a partition, beyond their 12.5 ps
+  tolerance: the top's ``scan_in`` inputs by 22.0 ps in the frozen build and 30.1 ps in the ECO build, the
+  partition's ``tg_next_tag`` and ``rst_n`` inputs by 20.7 ps and 27.5 ps. The guard bands of 31 ps and 28 ps are in
+  Views. The views lump the partition's clock net into its ``clk`` pin, which accounts for 14.7 to 18.9 ps at the
+  pins; the rest was not traced. The partition's clock stage does not buffer the ``clk`` pin.
 * The top's clock measure balances against the partition's latest flip-flop, not its mean (see Clocks).
