@@ -108,7 +108,8 @@ ECO steps
    has none within the route stage's reach, and beside each gate that one of them drives on a net that holds none
    (flow/lib/diodes.tcl), and the changed cells are legalised again. The nets of every
    new, resized or moved cell lose their wires, and of a cell that only changed the nets on some pins, those pins'
-   nets before and after. The round stops with ``ECO FAIL`` if one of them is a clock net. They are routed again (``global_route -end_incremental``, ``detailed_route``), with
+   nets before and after. The round stops with ``ECO FAIL`` if one of them is a clock net. They are routed again
+   (``global_route -end_incremental``, ``detailed_route``), with
    antenna diodes and up to three more routes while a rerouted net breaks the antenna rule. Fill goes back and the
    supplies are connected (``global_connect``). Every other net keeps its frozen wires.
 4. ``round1``: round 1's result is extracted and timed as in step 2.
