@@ -41,14 +41,12 @@ proc eco_read_kit {} {
 
 # CLOCK SINKS KEEP THEIR CELLS
 # A register, latch or clock gate on another master moves its clock pin, so its clock net loses its wire and
-# goes back to the global router, which routes it around whatever the ECO has crowded. In run make-signoff-12
-# the top's ECO resized 45 flops (sg13g2_sdfrbpq_1 to _2) and the partition's 23; one of them,
-# u_evcnt.u_bank1.candidate[326], sent its leaf net back to the router, which detoured it from 234 to 1,110 um
-# and took five flops' clock pins to 181.58 ps of slew at typ against sign-off's 150. Every Liberty cell with a
-# clock pin is dont-use in the ECO's session, so that the repairs buffer or resize around the clock's sinks and
-# no clock net is routed again. They join the session's dont-use list, from which the ECO's limit repair takes its
-# stronger cells (eco/limit_repair.tcl), so a register over its limit has its net split. The kit's list and the
-# frozen flows are unchanged.
+# goes back to the global router, which routes it round whatever the ECO has crowded. A leaf detoured so can break
+# sign-off's clock pin slew limit, and sign-off's frozen check keeps the clock tree, so no buffer may mend it.
+# Every Liberty cell with a clock pin is dont-use in the ECO's session, so that the repairs buffer or resize around
+# the clock's sinks and no clock net is routed again. They join the session's dont-use list, from which the ECO's
+# limit repair takes its stronger cells (eco/limit_repair.tcl), so a register over its limit has its net split.
+# The kit's list and the frozen flows are unchanged.
 proc eco_hold_clock_sinks {} {
   set names {}
   foreach cell [get_lib_cells */*] {
