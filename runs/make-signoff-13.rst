@@ -27,6 +27,17 @@ Run make-signoff-12's top ECO failed sign-off's clock pin slew at typ (181.58 ps
   top grew by more than 13.6 um, and none of the partition's by more than 7.7 um. Those small changes come from the
   detailed router's repairs beside the ECO's cells.
 
+.. image:: pictures/top-eco-leaf.make-signoff-12.png
+   :width: 100%
+
+.. image:: pictures/top-eco-leaf.make-signoff-13.png
+   :width: 100%
+
+The leaf net in the top's ECO build of run make-signoff-12 (upper) and of this run (lower), highlighted, with the
+cells and the bank's SRAM, x 1,700 to 2,300 um and y 1,950 to 2,230 um, north up. scripts/net_picture.tcl drew both
+(``AREA_DB`` the build's ``eco/fta_top/6_final.odb``, ``AREA_UM="1700 1950 2300 2230"``,
+``NET_PIN='u_evcnt.u_bank1.candidate\[324\]$_DFF_PN0_/CLK'``, ``QT_QPA_PLATFORM=offscreen openroad -gui``).
+
 The change, commit d3a2011: every Liberty cell with a clock pin is dont-use in the ECO's sessions (16 kit cells,
 flops, latches and clock gates; the sessions' SRAM and, at the top, partition views as well, since they have a clock
 pin too), so that the repairs size and buffer round the clock's sinks, and the limit repair splits a register's net
