@@ -216,6 +216,6 @@ eco-faults` passed). Release 1.1 passed 19 of 19 at 698befb (run ci-13).
   off its strap.
 - No ECO or metal patch stands outside the build: the repaired RTL was laid out anew. Trial and probe scripts
   that no stage runs (scripts/trial_*.tcl, scripts/eco_top_round2_probe.tcl, scripts/view_arc_probe.tcl,
-  scripts/channel_wire_use.py) ran at the commits that their run records name.
+  scripts/channel_wire_use.py, scripts/net_picture.tcl) ran at the commits that their run records name.
 
 The history of the runs and of this file's earlier states is runs/history.rst.
