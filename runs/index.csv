@@ -152,3 +152,4 @@ eco-clock-trial-1,2026-12-26,both,"the ECO chain of d3a2011 (cells with a clock 
 ci-24,2026-12-26,both,".ci/run in a clean clone of d3a2011 (the flow of run make-signoff-13) with an empty HOME under nice beside that run, 20:57 to 21:32 UTC: 35 passed, 0 failed, 2,101 s",not measured,not measured,not measured,not measured,not run,not measured,README.md
 make-signoff-13,2026-12-26,both,"make signoff SIGNOFF_RECORD=1 at d3a2011 from an empty build, 19:24 to 23:02 UTC: SIGNOFF PASS fta_port 29, fta_top 30, fta_port-eco 31, fta_top-eco 31 (clock pin slew 104.89 ps at typ); no clock net rerouted by the ECO; strict antenna passes on all four GDS; flat timing, IR, transitions pass; release targets 5 of 6 (top cell area); make view-boundary fails at slow on setup into the partitions (top 22.0 and 30.1 ps, partition 20.7 and 27.5 ps); slack columns the worst of the four builds, area the top ECO",0.035216,0.000,0.043506,0,0,430630,make-signoff-13.rst
 integration-figures-4,2026-12-26,both,"integration notes brought to make-signoff-13 (d3a2011): figures read from its build; 5 script sessions (partition clock slews 0.1844 to 0.1995 ns, their delay 0.086 to 0.101 ns, feed points 105 and 104), make sram-access-energy (0.996 mW a partition), make docs-tables, make view-boundary on both builds (guard bands 31 ps top inputs, 28 ps partition inputs)",not measured,not measured,not measured,not measured,not run,not measured,integration-figures-4.rst
+ci-25,2026-12-26,both,".ci/run in a clean clone of 3773be0 (run make-signoff-13's records, the integration notes, README and one comment of flow/lib/eco.tcl after d3a2011) with an empty HOME, 23:18 to 23:38 UTC: 35 passed, 0 failed, 1,226 s",not measured,not measured,not measured,not measured,not run,not measured,README.md

@@ -145,9 +145,9 @@ partition's outputs and SRAM control pins with release 1.1's RTL, the unit bench
 that the three lost resets among the top's surviving mutants change no output, the top
 bench from 24 random starts, the flow's diode placement beside the SRAMs on the placed partition, and the planted
 faults of the project's own checks, and ends with a line `N passed, N failed`. It passed 35 of 35 at d3a2011, the
-flow of run make-signoff-13, in a clean clone with an empty HOME in 2,101 s (run ci-24, beside that run); the
-commits after d3a2011 change records and documents, and one comment in flow/lib/eco.tcl (after which `make
-eco-faults` passed). Release 1.1 passed 19 of 19 at 698befb (run ci-13).
+flow of run make-signoff-13, in a clean clone with an empty HOME in 2,101 s (run ci-24, beside that run), and at
+3773be0 in 1,226 s (run ci-25). The commits after d3a2011 change records and documents, and one comment in
+flow/lib/eco.tcl (after which `make eco-faults` passed); those after 3773be0 add a picture script that no stage runs. Release 1.1 passed 19 of 19 at 698befb (run ci-13).
 
 ## Documents
 
